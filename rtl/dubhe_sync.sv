@@ -1,20 +1,16 @@
 module dubhe_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
 
-  logic stage1;
+  // no clear: the raw reset is sampled here, and a clear would make its
+  // assertion asynchronous again
+  logic sync_stage1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      q      <= 1'b0;
-    end else begin
-      stage1 <= d;
-      q      <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    sync_stage1 <= d;
+    q           <= sync_stage1;
   end
 
 endmodule

@@ -1,0 +1,187 @@
+module dubhe_cpe_estimator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               active,
+  input  logic               test_mode,
+  input  logic               cl_valid,
+  input  logic               cl_first,
+  input  logic               cl_last,
+  input  logic               cl_continual,
+  input  logic [7:0]         cl_cp_rank,
+  input  logic signed [11:0] cl_xi,
+  input  logic signed [11:0] cl_xq,
+  input  logic               cl_store,
+  output logic signed [32:0] cpe_ci,
+  output logic signed [32:0] cpe_cq
+);
+
+  localparam int QUEUE_DEPTH = 3;
+
+  logic               pilot;
+  logic               write_request;
+  logic               read_request;
+  logic               pop;
+  logic               restart;
+  logic               read_now;
+  logic [1:0]         read_pending;
+  logic [2:0]         owned;
+  logic [1:0]         count;
+  logic [1:0]         push_slot;
+  logic [7:0]         fetch_rank;
+  logic [23:0]        queue [QUEUE_DEPTH];
+  logic [23:0]        queue_popped [QUEUE_DEPTH];
+  logic [31:0]        cps_rdata;
+
+  logic               port_en;
+  logic               port_we;
+  logic [7:0]         port_addr;
+  logic [31:0]        port_wdata;
+
+  logic               operand_clk;
+  logic               product_clk;
+  logic               sum_clk;
+  logic               operand_valid;
+  logic               operand_first;
+  logic               product_valid;
+  logic               product_first;
+  logic signed [11:0] operand_xi;
+  logic signed [11:0] operand_xq;
+  logic signed [11:0] operand_pi;
+  logic signed [11:0] operand_pq;
+  logic signed [23:0] product_ii;
+  logic signed [23:0] product_qq;
+  logic signed [23:0] product_qi;
+  logic signed [23:0] product_iq;
+
+  assign pilot = cl_valid & cl_continual;
+
+  // Writes take the port first and reads fill the other cycles. Three entries are enough for continual
+  // pilots two carriers apart, the closest that the port can serve.
+  assign read_now      = port_en & ~port_we;
+  assign owned         = 3'(count) + 3'(read_now) + 3'(read_pending[0]) + 3'(read_pending[1]);
+  assign pop           = pilot & (count != 2'd0);
+  assign write_request = pilot & cl_store;
+  assign read_request  = ~write_request & ~restart & (owned - 3'(pop) < 3'(QUEUE_DEPTH));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_en <= 1'b0;
+      port_we <= 1'b0;
+    end else begin
+      port_en <= active & (write_request | read_request);
+      port_we <= write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_addr <= write_request ? cl_cp_rank : fetch_rank;
+    if (write_request) begin
+      port_wdata <= {{4{cl_xq[11]}}, cl_xq, {4{cl_xi[11]}}, cl_xi};
+    end
+  end
+
+  dubhe_sram_256x32 u_cps (
+    .clk   (clk),
+    .en    (port_en & active),
+    .we    (port_we),
+    .addr  (port_addr),
+    .wdata (port_wdata),
+    .wmask ('1),
+    .rdata (cps_rdata)
+  );
+
+  // The queue restarts at rank 0 after every last carrier. A symbol that breaks off before its last carrier
+  // leaves the next symbol's sums misaligned, which is harmless because that symbol makes no phase update.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart      <= 1'b0;
+      read_pending <= 2'b00;
+      count        <= 2'd0;
+      fetch_rank   <= 8'd0;
+    end else begin
+      restart <= cl_valid & cl_last;
+      if (restart) begin
+        read_pending <= 2'b00;
+        count        <= 2'd0;
+        fetch_rank   <= 8'd0;
+      end else begin
+        read_pending <= {read_pending[0], read_now};
+        count        <= count - 2'(pop) + 2'(read_pending[1]);
+        fetch_rank   <= fetch_rank + 8'(read_request);
+      end
+    end
+  end
+
+  assign push_slot = count - 2'(pop);
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+      queue_popped[e] = pop ? queue[e + 1] : queue[e];
+    end
+    queue_popped[QUEUE_DEPTH - 1] = queue[QUEUE_DEPTH - 1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue[e] <= (read_pending[1] && push_slot == 2'(e)) ? {cps_rdata[27:16], cps_rdata[11:0]} : queue_popped[e];
+    end
+  end
+
+  // operands, edge 3 for the last carrier
+  dubhe_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (pilot),
+    .test_enable (test_mode),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_xi <= cl_xi;
+    operand_xq <= cl_xq;
+    operand_pi <= queue[0][11:0];
+    operand_pq <= queue[0][23:12];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+    end else begin
+      operand_valid <= pilot;
+      operand_first <= cl_valid & cl_first;
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+    end
+  end
+
+  // products, edge 4
+  dubhe_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (test_mode),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_ii <= operand_xi * operand_pi;
+    product_qq <= operand_xq * operand_pq;
+    product_qi <= operand_xq * operand_pi;
+    product_iq <= operand_xi * operand_pq;
+  end
+
+  // sums, closed at edge 5
+  dubhe_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid | product_first),
+    .test_enable (test_mode),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    cpe_ci <= (product_first ? 33'sd0 : cpe_ci) + (product_valid ? 33'(product_ii) + 33'(product_qq) : 33'sd0);
+    cpe_cq <= (product_first ? 33'sd0 : cpe_cq) + (product_valid ? 33'(product_qi) - 33'(product_iq) : 33'sd0);
+  end
+
+endmodule

@@ -1,0 +1,498 @@
+module dubhe_kernel_estimator #(
+  parameter int KERNEL_TAPS = 3
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  active,
+  input  logic                                  test_mode,
+  input  logic                                  cl_valid,
+  input  logic                                  cl_first,
+  input  logic                                  cl_last,
+  input  logic [1:0]                            cl_class,
+  input  logic                                  cl_neg,
+  input  logic signed [15:0]                    cl_yi,
+  input  logic signed [15:0]                    cl_yq,
+  input  logic                                  cl_store,
+  input  logic                                  kern_phase_valid,
+  input  logic [4:0]                            cfg_dx,
+  input  logic [4:0]                            cfg_dy,
+  output logic [KERNEL_TAPS-1:0][35:0]          ke_a_diag,
+  output logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_re,
+  output logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_im,
+  output logic [KERNEL_TAPS-1:0][35:0]          ke_b_re,
+  output logic [KERNEL_TAPS-1:0][35:0]          ke_b_im
+);
+
+  localparam int T = KERNEL_TAPS;
+  localparam int HL = (T == 5) ? 2 : 1;
+  localparam int JOBS = T * (T + 3) / 2;
+  localparam int LANES = (JOBS > 10) ? 2 : 1;
+  localparam int SLOTS = (JOBS + LANES - 1) / LANES;
+
+  // job k multiplies conj(x[job_i(k)]) by x[job_j(k)], x = {a, t}
+  function automatic int job_i(input int job);
+    int count;
+    count = 0;
+    for (int i = 0; i < T; i++) begin
+      for (int j = i; j <= T; j++) begin
+        if (count == job) begin
+          return i;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int job_j(input int job);
+    int count;
+    count = 0;
+    for (int i = 0; i < T; i++) begin
+      for (int j = i; j <= T; j++) begin
+        if (count == job) begin
+          return j;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int job_of(input int lane, input int slot);
+    return lane + slot * LANES;
+  endfunction
+
+  function automatic int lane_jobs(input int lane);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (job_of(lane, slot) < JOBS) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int lane_complex_jobs(input int lane);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (job_of(lane, slot) < JOBS && job_i(job_of(lane, slot)) != job_j(job_of(lane, slot))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ring position of a job among its lane's complex jobs
+  function automatic int complex_position(input int job);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (job_of(job % LANES, slot) == job) begin
+        return count;
+      end
+      if (job_i(job_of(job % LANES, slot)) != job_j(job_of(job % LANES, slot))) begin
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic signed [11:0] quantize(input logic signed [16:0] value);
+    logic signed [16:0] rounded;
+    rounded = value + 17'sd8;
+    return rounded[15:4];
+  endfunction
+
+  logic start;
+  logic pilot_now;
+
+  assign start = cl_valid & cl_first;
+  assign pilot_now = cl_valid & cl_class[1];
+
+  // lattice index of the carrier on the bus
+  logic [11:0] next_quotient;
+  logic [4:0]  next_remainder;
+  logic [11:0] lattice;
+  logic [4:0]  remainder;
+
+  assign lattice = cl_first ? 12'd0 : next_quotient;
+  assign remainder = cl_first ? 5'd0 : next_remainder;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_quotient <= '0;
+      next_remainder <= '0;
+    end else if (cl_valid) begin
+      if (remainder + 5'd1 == cfg_dx) begin
+        next_quotient <= lattice + 12'd1;
+        next_remainder <= '0;
+      end else begin
+        next_quotient <= lattice;
+        next_remainder <= remainder + 5'd1;
+      end
+    end
+  end
+
+  // window of quantized values, newest first
+  logic signed [11:0] window_re [T];
+  logic signed [11:0] window_im [T];
+
+  always_ff @(posedge clk) begin
+    if (cl_valid) begin
+      window_re[0] <= quantize(17'(cl_yi));
+      window_im[0] <= quantize(17'(cl_yq));
+      for (int s = 1; s < T; s++) begin
+        window_re[s] <= cl_first ? 12'sd0 : window_re[s - 1];
+        window_im[s] <= cl_first ? 12'sd0 : window_im[s - 1];
+      end
+    end
+  end
+
+  // pilot tracking
+  logic        pending;
+  logic [1:0]  distance;
+  logic        ended;
+  logic        read_wait;
+  logic        pilot_neg;
+  logic [11:0] pilot_lattice;
+  logic        trigger;
+  logic        slow_read;
+  logic        prefetch_valid;
+  logic [11:0] prefetch_lattice;
+  logic        prefetch_issue;
+
+  assign slow_read = pilot_now & kern_phase_valid & !(prefetch_valid & (prefetch_lattice == lattice));
+  assign trigger = pending & ((distance == 2'(HL)) | ended) & !read_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      distance <= '0;
+      ended <= 1'b0;
+      read_wait <= 1'b0;
+      prefetch_valid <= 1'b0;
+      prefetch_issue <= 1'b0;
+    end else begin
+      read_wait <= slow_read;
+      prefetch_issue <= trigger & !ended;
+      if (start) begin
+        ended <= cl_last;
+      end else if (cl_valid & cl_last) begin
+        ended <= 1'b1;
+      end
+      if (pilot_now & kern_phase_valid) begin
+        pending <= 1'b1;
+        distance <= '0;
+      end else if (trigger | start) begin
+        pending <= 1'b0;
+      end else if (cl_valid & pending) begin
+        distance <= distance + 2'd1;
+      end
+      if (start) begin
+        prefetch_valid <= 1'b0;
+      end else if (trigger & !ended) begin
+        prefetch_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pilot_now) begin
+      pilot_neg <= cl_neg;
+      pilot_lattice <= lattice;
+    end
+    if (trigger) begin
+      prefetch_lattice <= pilot_lattice + 12'(cfg_dy);
+    end
+  end
+
+  // stored channel banks
+  logic [1:0]        bank_en;
+  logic [1:0]        bank_we;
+  logic [1:0][9:0]   bank_addr;
+  logic [1:0][63:0]  bank_rdata;
+  logic              write_pending;
+  logic [11:0]       write_lattice;
+  logic [31:0]       write_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= pilot_now & cl_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pilot_now) begin
+      write_lattice <= lattice;
+      write_value <= cl_neg ? {-cl_yq, -cl_yi} : {cl_yq, cl_yi};
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic write_here;
+      logic slow_here;
+      logic prefetch_here;
+      write_here = write_pending & (write_lattice[1] == 1'(bank));
+      slow_here = slow_read & (lattice[1] == 1'(bank));
+      prefetch_here = prefetch_issue & (prefetch_lattice[1] == 1'(bank));
+      bank_en[bank] = active & (write_here | slow_here | prefetch_here);
+      bank_we[bank] = write_here;
+      if (write_here) begin
+        bank_addr[bank] = write_lattice[11:2];
+      end else if (slow_here) begin
+        bank_addr[bank] = lattice[11:2];
+      end else begin
+        bank_addr[bank] = prefetch_lattice[11:2];
+      end
+    end
+  end
+
+  dubhe_sram_1024x64 u_cs0 (
+    .clk   (clk),
+    .en    (bank_en[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata ({write_value, write_value}),
+    .wmask (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
+    .rdata (bank_rdata[0])
+  );
+
+  dubhe_sram_1024x64 u_cs1 (
+    .clk   (clk),
+    .en    (bank_en[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata ({write_value, write_value}),
+    .wmask (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
+    .rdata (bank_rdata[1])
+  );
+
+  // regressors at the trigger
+  logic signed [11:0] vector_re [T + 1];
+  logic signed [11:0] vector_im [T + 1];
+  logic signed [11:0] held_re [T + 1];
+  logic signed [11:0] held_im [T + 1];
+
+  always_comb begin
+    logic [63:0] word;
+    logic [31:0] stored;
+    logic signed [16:0] z_re;
+    logic signed [16:0] z_im;
+    int tap;
+    word = bank_rdata[pilot_lattice[1]];
+    stored = pilot_lattice[0] ? word[63:32] : word[31:0];
+    z_re = pilot_neg ? -17'($signed(stored[15:0])) : 17'($signed(stored[15:0]));
+    z_im = pilot_neg ? -17'($signed(stored[31:16])) : 17'($signed(stored[31:16]));
+    vector_re[0] = quantize(z_re);
+    vector_im[0] = quantize(z_im);
+    tap = 1;
+    for (int m = -HL; m <= T - 1 - HL; m++) begin
+      if (m != 0) begin
+        vector_re[tap] = 12'sd0;
+        vector_im[tap] = 12'sd0;
+        for (int d = 0; d <= HL; d++) begin
+          if (int'(distance) == d && d + m >= 0) begin
+            vector_re[tap] = window_re[d + m];
+            vector_im[tap] = window_im[d + m];
+          end
+        end
+        tap++;
+      end
+    end
+    vector_re[T] = window_re[0];
+    vector_im[T] = window_im[0];
+    for (int d = 1; d <= HL; d++) begin
+      if (int'(distance) == d) begin
+        vector_re[T] = window_re[d];
+        vector_im[T] = window_im[d];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger) begin
+      held_re <= vector_re;
+      held_im <= vector_im;
+    end
+  end
+
+  // job sequencing
+  logic       running;
+  logic [3:0] slot;
+  logic [3:0] slot_now;
+
+  assign slot_now = trigger ? 4'd0 : slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      slot <= '0;
+    end else if (start) begin
+      running <= 1'b0;
+    end else if (trigger) begin
+      running <= (SLOTS > 1);
+      slot <= 4'd1;
+    end else if (running) begin
+      running <= (slot != 4'(SLOTS - 1));
+      slot <= slot + 4'd1;
+    end
+  end
+
+  logic [35:0] diag_sum [T];
+  logic [35:0] offdiag_re [T * (T - 1) / 2];
+  logic [35:0] offdiag_im [T * (T - 1) / 2];
+  logic [35:0] rhs_re [T];
+  logic [35:0] rhs_im [T];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int RE_LENGTH = lane_jobs(lane);
+    localparam int IM_LENGTH = lane_complex_jobs(lane);
+
+    logic signed [11:0] mult_x [4];
+    logic signed [11:0] mult_y [4];
+    logic               op_valid;
+    logic               op_diag;
+    logic signed [23:0] product [4];
+    logic               product_valid;
+    logic               product_diag;
+    logic signed [35:0] re_ring [RE_LENGTH];
+    logic signed [35:0] im_ring [IM_LENGTH];
+    logic               re_enable;
+    logic               im_enable;
+    logic               re_clock;
+    logic               im_clock;
+
+    // operands, one register set per multiplier
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op_valid <= 1'b0;
+        op_diag <= 1'b0;
+      end else begin
+        op_valid <= 1'b0;
+        op_diag <= 1'b0;
+        if (!start && (trigger || running)) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_now == 4'(s) && job_of(lane, s) < JOBS) begin
+              op_valid <= 1'b1;
+              op_diag <= job_i(job_of(lane, s)) == job_j(job_of(lane, s));
+            end
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (trigger || running) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_now == 4'(s) && job_of(lane, s) < JOBS) begin
+            mult_x[0] <= trigger ? vector_re[job_i(job_of(lane, s))] : held_re[job_i(job_of(lane, s))];
+            mult_y[0] <= trigger ? vector_re[job_j(job_of(lane, s))] : held_re[job_j(job_of(lane, s))];
+            mult_x[1] <= trigger ? vector_im[job_i(job_of(lane, s))] : held_im[job_i(job_of(lane, s))];
+            mult_y[1] <= trigger ? vector_im[job_j(job_of(lane, s))] : held_im[job_j(job_of(lane, s))];
+            mult_x[2] <= trigger ? vector_re[job_i(job_of(lane, s))] : held_re[job_i(job_of(lane, s))];
+            mult_y[2] <= trigger ? vector_im[job_j(job_of(lane, s))] : held_im[job_j(job_of(lane, s))];
+            mult_x[3] <= trigger ? vector_im[job_i(job_of(lane, s))] : held_im[job_i(job_of(lane, s))];
+            mult_y[3] <= trigger ? vector_re[job_j(job_of(lane, s))] : held_re[job_j(job_of(lane, s))];
+          end
+        end
+      end
+    end
+
+    // products
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_valid <= 1'b0;
+        product_diag <= 1'b0;
+      end else begin
+        product_valid <= op_valid & !start;
+        product_diag <= op_diag;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++) begin
+        product[k] <= mult_x[k] * mult_y[k];
+      end
+    end
+
+    // rotating accumulators, clocked on product cycles
+    assign re_enable = start | product_valid;
+    assign im_enable = start | (product_valid & !product_diag);
+
+    dubhe_clock_gate u_re_gate (
+      .clk         (clk),
+      .enable      (re_enable),
+      .test_enable (test_mode),
+      .gclk        (re_clock)
+    );
+
+    dubhe_clock_gate u_im_gate (
+      .clk         (clk),
+      .enable      (im_enable),
+      .test_enable (test_mode),
+      .gclk        (im_clock)
+    );
+
+    always_ff @(posedge re_clock) begin
+      if (start) begin
+        for (int k = 0; k < RE_LENGTH; k++) begin
+          re_ring[k] <= '0;
+        end
+      end else if (product_valid) begin
+        for (int k = 0; k < RE_LENGTH - 1; k++) begin
+          re_ring[k] <= re_ring[k + 1];
+        end
+        re_ring[RE_LENGTH - 1] <= re_ring[0] + 36'(product[0]) + 36'(product[1]);
+      end
+    end
+
+    always_ff @(posedge im_clock) begin
+      if (start) begin
+        for (int k = 0; k < IM_LENGTH; k++) begin
+          im_ring[k] <= '0;
+        end
+      end else if (product_valid & !product_diag) begin
+        for (int k = 0; k < IM_LENGTH - 1; k++) begin
+          im_ring[k] <= im_ring[k + 1];
+        end
+        im_ring[IM_LENGTH - 1] <= im_ring[0] + 36'(product[2]) - 36'(product[3]);
+      end
+    end
+
+    // ring positions to sums
+    for (genvar s = 0; s < SLOTS; s++) begin : g_map
+      localparam int JOB = lane + s * LANES;
+      if (JOB < JOBS) begin : g_job
+        localparam int I = job_i(JOB);
+        localparam int J = job_j(JOB);
+        if (I == J) begin : g_diag
+          assign diag_sum[I] = re_ring[s];
+        end else if (J == T) begin : g_rhs
+          assign rhs_re[I] = re_ring[s];
+          assign rhs_im[I] = im_ring[complex_position(JOB)];
+        end else begin : g_offdiag
+          localparam int K = I * T - I * (I + 1) / 2 + (J - I - 1);
+          assign offdiag_re[K] = re_ring[s];
+          assign offdiag_im[K] = im_ring[complex_position(JOB)];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < T; i++) begin : g_out
+    assign ke_a_diag[i] = diag_sum[i];
+    assign ke_b_re[i] = rhs_re[i];
+    assign ke_b_im[i] = rhs_im[i];
+  end
+
+  for (genvar k = 0; k < T * (T - 1) / 2; k++) begin : g_out_offdiag
+    assign ke_a_re[k] = offdiag_re[k];
+    assign ke_a_im[k] = offdiag_im[k];
+  end
+
+endmodule

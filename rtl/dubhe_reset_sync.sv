@@ -1,0 +1,40 @@
+module dubhe_reset_sync (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic rst_n_in,
+  output logic rst_n_out,
+  output logic active
+);
+
+  logic run_request;
+  logic active_q;
+  logic active_delayed;
+  logic clearing;
+  logic clearing_delayed1;
+  logic clearing_delayed2;
+
+  dubhe_sync u_sync (
+    .clk (clk),
+    .d   (rst_n_in),
+    .q   (run_request)
+  );
+
+  // drain, clear, wake
+  // once active has fallen the clear follows two cycles later even if the
+  // request has gone away, so a short pulse never leaves the domain stopped
+  // but uncleared. a request held low drives every register here to a known
+  // value from any start. the clear is stored high-active so that a register
+  // file starting at zero still sees a falling edge on rst_n_out.
+  always_ff @(posedge clk) begin
+    active_q          <= run_request & ~clearing & ~clearing_delayed1 & (active_q | clearing_delayed2);
+    active_delayed    <= active_q;
+    clearing          <= ~(active_q | active_delayed) & ~(run_request & (clearing | clearing_delayed2));
+    clearing_delayed1 <= clearing;
+    clearing_delayed2 <= clearing_delayed1;
+  end
+
+  // scan bypass
+  assign active    = test_mode ? rst_n_in : active_q;
+  assign rst_n_out = test_mode ? rst_n_in : ~clearing;
+
+endmodule
