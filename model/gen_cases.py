@@ -1,0 +1,1144 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+import zlib
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dubhe_cpe_model import (ADDR_CLIP, ADDR_CPE_FLOOR, ADDR_CPT, ADDR_CTRL, ADDR_FRAME, ADDR_FRAME_POS,
+                             ADDR_GAIN, ADDR_ID, ADDR_IN_FORCE, ADDR_J0_THRESH, ADDR_KERNEL, ADDR_MODE,
+                             ADDR_PHASE, ADDR_PIVOT_FLOOR, ADDR_STATUS, ADDR_SYMBOLS, CARRIERS, D_OUT,
+                             EITHER, K_EXT, MIN_GAP, OKAY, PATTERNS, SLVERR, DubheModel, reference_signs,
+                             sincos)
+
+COMMAND = "python3 model/gen_cases.py"
+
+# cycles one posted AXI access may take in the worst case, used to decide where a sync can stall
+AXI_COST = 40
+
+SIGNS = np.array(reference_signs(CARRIERS[-1]))
+
+
+def continual_table():
+    rng = np.random.default_rng(7)
+    bounds = [(0, 852), (853, 1704), (1705, 3408), (3409, 6816), (6817, 6912)]
+    counts = [20, 20, 36, 72, 4]
+    table = []
+    prefix = []
+    for (low, high), count in zip(bounds, counts):
+        inner = sorted(rng.choice(np.arange(low + 2, high - 2, 2), size=count - 1, replace=False).tolist())
+        table.extend(inner + [high])
+        prefix.append(len(table))
+    table[3] = table[2] + 2
+    assert all(b - a >= 2 for a, b in zip(table, table[1:]))
+    return table, prefix
+
+
+# synthetic continual pilot positions for test only, not the tables of the standard
+CPT_TABLE, CPT_PREFIX = continual_table()
+
+
+def dense_table(size, count, seed):
+    rng = np.random.default_rng(seed)
+    positions = [2 * n for n in range(8)]
+    candidates = np.arange(18, size - 1, 2)
+    positions += sorted(rng.choice(candidates, size=count - 9, replace=False).tolist())
+    positions.append(size - 1)
+    assert len(positions) == count and all(b - a >= 2 for a, b in zip(positions, positions[1:]))
+    return positions
+
+
+def to_hex12(value):
+    return value & 0xFFF
+
+
+def carrier_text(i, q):
+    return "%03x%03x" % (to_hex12(i), to_hex12(q))
+
+
+class Source:
+    """Synthetic received symbols with a known frame position, phase and ICI."""
+
+    def __init__(self, seed, mode, pattern, amplitude=420.0, noise=0.004, delay_spread=0.032):
+        self.rng = np.random.default_rng(seed)
+        self.amplitude = amplitude
+        self.noise = noise
+        self.delay_spread = delay_spread
+        self.set_mode(mode, pattern)
+        self.pn_flip = True
+        self.phase = 0.0
+        self.ici = {}
+
+    def set_mode(self, mode, pattern, continual=None):
+        self.mode = mode
+        self.pattern = pattern
+        self.size = CARRIERS[mode]
+        self.continual = continual if continual is not None else CPT_TABLE[:CPT_PREFIX[mode]]
+        paths = 3
+        delays = np.sort(self.rng.uniform(0, self.delay_spread, paths))
+        gains = self.rng.normal(size=paths) + 1j * self.rng.normal(size=paths)
+        gains *= np.exp(-np.arange(paths))
+        gains /= np.sqrt(np.sum(np.abs(gains) ** 2))
+        k = np.arange(self.size)
+        self.channel = np.sum(gains[None, :] * np.exp(-2j * np.pi * np.outer(k, delays)), axis=1)
+        self.channel /= np.sqrt(np.mean(np.abs(self.channel) ** 2))
+
+    def transmitted(self, position, kind):
+        size = self.size
+        levels = np.array([-3, -1, 1, 3]) / math.sqrt(10)
+        x = self.rng.choice(levels, size) + 1j * self.rng.choice(levels, size)
+        sign = -1.0 if (self.pn_flip and self.rng.random() < 0.5) else 1.0
+        pilots = np.zeros(size, dtype=bool)
+        k = np.arange(size)
+        dx, dy = PATTERNS[self.pattern]
+        if kind == "data":
+            kr = k - K_EXT[self.mode]
+            pilots |= np.mod(kr, dx * dy) == dx * (position % dy)
+        elif kind == "p2":
+            pilots |= np.mod(k, 3) == 0
+        elif kind == "closing":
+            pilots |= np.mod(k - K_EXT[self.mode], dx) == 0
+        pilots[[p for p in self.continual if p < size]] = True
+        x[pilots] = sign * SIGNS[:size][pilots] * 4.0 / 3.0
+        return x
+
+    def receive(self, x, phase=None, ici=None, channel=None, noise=None):
+        phase = self.phase if phase is None else phase
+        ici = self.ici if ici is None else ici
+        noise = self.noise if noise is None else noise
+        h = self.channel if channel is None else channel
+        faded = h * x
+        y = faded.copy()
+        for m, value in ici.items():
+            shifted = np.zeros_like(faded)
+            if m > 0:
+                shifted[m:] = faded[:-m]
+            else:
+                shifted[:m] = faded[-m:]
+            y += value * shifted
+        y *= np.exp(1j * phase)
+        y += noise * (self.rng.normal(size=len(y)) + 1j * self.rng.normal(size=len(y)))
+        scaled = np.round(y * self.amplitude)
+        i = np.clip(scaled.real, -2048, 2047).astype(int).tolist()
+        q = np.clip(scaled.imag, -2048, 2047).astype(int).tolist()
+        return list(zip(i, q))
+
+    def symbol(self, position, kind, **impairments):
+        return self.receive(self.transmitted(position, kind), **impairments)
+
+
+class Case:
+    def __init__(self, name, title):
+        self.name = name
+        self.model = DubheModel()
+        self.lines = ["# generated by %s %s, do not edit" % (COMMAND, name), "N " + title]
+        self.edge = 0
+        self.uncertain = False
+        self.axi_busy_until = 0
+        self.reads_outstanding = False
+        self.symbol_id = 0
+        self.last_complete = None
+        self.records = []
+        self.rng = np.random.default_rng(zlib.crc32(name.encode()))
+        self.write_order = 0
+
+    # script primitives
+
+    def note(self, text):
+        self.lines.append("N " + text)
+
+    def idle(self, cycles):
+        if cycles > 0:
+            self.lines.append("I %d" % cycles)
+            self.edge += cycles
+
+    def post(self):
+        start = max(self.edge, self.axi_busy_until)
+        self.axi_busy_until = start + AXI_COST
+
+    def write(self, addr, data, strb=0xF, expect=None, abortable=False, response=None):
+        status = self.model.axi_write(addr, data, strb)
+        if expect is not None:
+            assert status == expect, (self.name, hex(addr), status, expect)
+        response = status if response is None else response
+        if abortable:
+            response = 0xA
+        self.write_order = (self.write_order + 1) % 3
+        self.lines.append("W %03x %08x %x %x %d" % (addr, data & 0xFFFFFFFF, strb, response, self.write_order))
+        self.post()
+        return response
+
+    def read(self, addr, expect=None, abortable=False, response=None, mask=None):
+        status, data, model_mask = self.model.axi_read(addr)
+        if mask is None:
+            mask = model_mask
+        if response is not None:
+            status = response
+        if expect is not None:
+            assert data & mask == expect & mask, (self.name, hex(addr), hex(data), hex(expect))
+        if abortable:
+            status = 0xA
+            mask = 0
+        self.lines.append("R %03x %08x %08x %x" % (addr, data & mask, mask, status))
+        self.post()
+        self.reads_outstanding = True
+        return data
+
+    def sync(self, may_stall=True):
+        if may_stall:
+            self.lines.append("Y 0")
+            if self.axi_busy_until > self.edge:
+                self.uncertain = True
+        else:
+            assert self.axi_busy_until <= self.edge, (self.name, "sync would stall")
+            self.lines.append("Y 1")
+        self.axi_busy_until = min(self.axi_busy_until, self.edge)
+        self.reads_outstanding = False
+
+    def reset(self, core=0, axi=0):
+        if core and axi:
+            self.lines.append("Z b %d %d" % (core, axi))
+        elif core:
+            self.lines.append("Z c %d" % core)
+        else:
+            self.lines.append("Z a %d" % axi)
+        self.model.reset(core=bool(core), axi=bool(axi))
+        self.edge += 1 + max(core, 2 * axi + 1)
+        if axi:
+            self.uncertain = True
+            self.axi_busy_until = self.edge
+        if core:
+            self.last_complete = None
+
+    def settle(self, cycles=80):
+        if self.last_complete is not None and self.edge < self.last_complete + cycles:
+            self.idle(self.last_complete + cycles - self.edge)
+
+    def check(self, *addresses):
+        self.settle()
+        for addr in addresses:
+            self.read(addr)
+        self.sync()
+
+    # symbols
+
+    def symbol(self, carriers, gap=MIN_GAP, inner=None, label=None, posts=None):
+        """Stream one symbol starting gap edges after the previous symbol's last carrier."""
+        self.symbol_id += 1
+        ended = self.last_complete if self.last_complete is not None else self.edge
+        wait = max(0, ended + gap - 1 - self.edge)
+        if self.axi_busy_until > self.edge or self.reads_outstanding:
+            self.idle(wait)
+            wait = 0
+            self.sync(may_stall=self.axi_busy_until > self.edge)
+        head = "S %d" % self.symbol_id
+        if label:
+            head += " " + label
+        self.lines.append(head)
+        before = len(self.model.completed)
+        reference = self.model.last_end is not None
+        result = None
+        for index, (i, q) in enumerate(carriers):
+            if posts and index in posts:
+                posts[index](self)
+            spacing = wait if index == 0 else (inner[index] if inner is not None else 0)
+            self.edge += spacing + 1
+            if spacing:
+                self.lines.append("%s %d" % (carrier_text(i, q), spacing))
+            else:
+                self.lines.append(carrier_text(i, q))
+            outcome = self.model.carrier(self.edge, index == 0, index, i, q)
+            if outcome is not None:
+                result = outcome
+        if len(self.model.completed) > before:
+            self.last_complete = self.edge
+            if self.uncertain and reference:
+                assert result.admitted, (self.name, self.symbol_id, "outcome depends on a sync delay")
+            if result.admitted:
+                self.uncertain = False
+                self.expect(result)
+        elif self.uncertain and reference and self.model.last_end is not None:
+            raise AssertionError((self.name, self.symbol_id, "ignored symbol after a sync delay"))
+        self.records.append(result)
+        return result
+
+    def expect(self, symbol):
+        self.lines.append("O %d %d %d" % (self.symbol_id, D_OUT, len(symbol.outputs)))
+        self.lines.extend(carrier_text(i, q) for i, q in symbol.outputs)
+
+    def raw(self, start, index, i, q, spacing=0):
+        """One carrier with free start flag and index, for error cases."""
+        self.edge += spacing + 1
+        self.lines.append("K %d %d %s %d" % (start, index, carrier_text(i, q), spacing))
+        outcome = self.model.carrier(self.edge, start, index, i, q)
+        if outcome is not None:
+            self.last_complete = self.edge
+            if outcome.admitted:
+                self.expect(outcome)
+        return outcome
+
+    # software sequences
+
+    def load_table(self, positions, base=0):
+        for offset, position in enumerate(positions):
+            self.write(ADDR_CPT + 4 * (base + offset), position, expect=OKAY)
+
+    def configure(self, mode, pattern, cp_count, frame=(64, 1, 0), gain=64, enable=1, apply=True,
+                  position=None):
+        self.write(ADDR_MODE, mode | (pattern << 4) | (cp_count << 8), expect=OKAY)
+        length, p2_count, closing = frame
+        self.write(ADDR_FRAME, length | (p2_count << 8) | (closing << 12), expect=OKAY)
+        self.write(ADDR_GAIN, gain, expect=OKAY)
+        self.write(ADDR_CTRL, enable | (2 if apply else 0), expect=OKAY)
+        if position is not None:
+            self.write(ADDR_FRAME_POS, position, expect=OKAY)
+
+    def power_up(self):
+        self.reset(core=8, axi=8)
+        self.idle(16)
+
+    def finish(self):
+        self.settle(D_OUT + 8)
+        self.sync()
+        if self.model.admitted:
+            last = self.model.admitted[-1]
+            self.idle(max(0, last.edge + D_OUT + last.size + 8 - self.edge))
+        self.lines.append("E")
+        self.lines.insert(2, "T %d" % (self.edge * 5 // 4 + 20000))
+        return "\n".join(self.lines) + "\n"
+
+
+class Frame:
+    """True frame position of the transmitted signal."""
+
+    def __init__(self, length, p2_count, closing, position):
+        self.length = length
+        self.p2_count = p2_count
+        self.closing = closing
+        self.position = position
+
+    def kind(self):
+        if self.position < self.p2_count:
+            return "p2"
+        if self.closing and self.position == self.length - 1:
+            return "closing"
+        return "data"
+
+    def advance(self):
+        self.position = (self.position + 1) % self.length
+
+
+def send(case, source, frame, gap=MIN_GAP, inner=None, label=None, posts=None, **impairments):
+    carriers = source.symbol(frame.position, frame.kind(), **impairments)
+    result = case.symbol(carriers, gap=gap, inner=inner, label=label, posts=posts)
+    frame.advance()
+    return result
+
+
+def random_inner(rng, size, rate=0.02, longest=6):
+    inner = [0] * size
+    for index in range(1, size):
+        if rng.random() < rate:
+            inner[index] = int(rng.integers(1, longest + 1))
+    return inner
+
+
+def walk(source, rng, step_deg=3.0, ici=0.03):
+    source.phase += math.radians(rng.normal(0, step_deg))
+    source.ici = {m: ici * (rng.normal() + 1j * rng.normal()) / math.sqrt(2) for m in (-1, 1)}
+
+
+def standard_start(case, table=None):
+    case.power_up()
+    case.load_table(table if table is not None else CPT_TABLE)
+
+
+# sustained workload
+
+def case_workload():
+    case = Case("workload", "sustained workload over every FFT size and pilot pattern")
+    standard_start(case)
+    rng = case.rng
+    segments = [(0, 7, 20), (0, 0, 6), (1, 2, 6), (1, 4, 6), (2, 5, 5), (2, 6, 6), (3, 1, 4), (4, 3, 4)]
+    frame = Frame(200, 1, 0, 190)
+    source = Source(11, 0, 7)
+    mode, pattern, _ = segments[0]
+    case.configure(mode, pattern, CPT_PREFIX[mode], frame=(200, 1, 0), position=frame.position)
+    for index, (mode, pattern, count) in enumerate(segments):
+        source.set_mode(mode, pattern)
+        case.note("mode %d PP%d" % (mode, pattern + 1))
+        for n in range(count):
+            walk(source, rng)
+            full_rate = n % 3 == 0
+            gap = MIN_GAP if full_rate else MIN_GAP + int(rng.integers(0, 40))
+            inner = None if full_rate else random_inner(rng, CARRIERS[mode])
+            posts = {}
+            if n == count - 1 and index + 1 < len(segments):
+                posts[100] = lambda case, following=segments[index + 1]: apply_mode(case, following[0], following[1])
+            send(case, source, frame, gap=gap, inner=inner, posts=posts)
+    updates = [r for r in case.model.completed if r.notes.get("update_phase")]
+    kernels = [r for r in case.model.completed if r.notes.get("kernel_update")]
+    assert len(updates) > 30 and len(kernels) > 10, (len(updates), len(kernels))
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS)
+    case.lines.append("F")
+    return case
+
+
+def apply_mode(case, mode, pattern, cp_count=None, enable=1):
+    cp_count = CPT_PREFIX[mode] if cp_count is None else cp_count
+    case.write(ADDR_MODE, mode | (pattern << 4) | (cp_count << 8), expect=OKAY)
+    case.write(ADDR_CTRL, enable | 2, expect=OKAY)
+
+
+def next_position(frame, ahead):
+    return (frame.position + ahead) % frame.length
+
+
+def kinds_at(frame, position):
+    probe = Frame(frame.length, frame.p2_count, frame.closing, position)
+    return probe.kind()
+
+
+def lattice_fails(carriers, mode, pattern, position):
+    dx, dy = PATTERNS[pattern]
+    first = (dx * (position % dy) + K_EXT[mode]) % (dx * dy)
+    power = [i * i + q * q for i, q in carriers]
+    return 4 * dx * dy * sum(power[first::dx * dy]) < 5 * sum(power)
+
+
+def status_clear(case, bits=0x1F):
+    case.write(ADDR_STATUS, bits, expect=OKAY)
+
+
+def track(case, source, frame, count, rng, step_deg=3.0, ici=0.03, **options):
+    results = []
+    for _ in range(count):
+        walk(source, rng, step_deg, ici)
+        results.append(send(case, source, frame, **options))
+    return results
+
+
+# wrong frame position, then a corrected one, in each pilot pattern
+
+def case_frame():
+    case = Case("frame", "wrong then corrected frame position in every pilot pattern, core reset in P2 and data")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(12, 1, 1, 2)
+    source = Source(21, 0, 0, delay_spread=0.004)
+    for pattern in range(8):
+        dx, dy = PATTERNS[pattern]
+        case.note("PP%d wrong position" % (pattern + 1))
+        while True:
+            choices = [offset for offset in (1, 3, 5, 7)
+                       if all(kinds_at(frame, next_position(frame, n)) == "data"
+                              and kinds_at(frame, next_position(frame, n) + offset) == "data"
+                              and next_position(frame, n) + offset < frame.length
+                              and (next_position(frame, n) + offset) % dy != next_position(frame, n) % dy
+                              for n in (0, 1))]
+            if choices:
+                break
+            track(case, source, frame, 1, rng)
+        offset = choices[0]
+        source.set_mode(0, pattern)
+        if pattern == 0:
+            case.configure(0, pattern, CPT_PREFIX[0], frame=(12, 1, 1), position=frame.position + offset)
+        else:
+            case.write(ADDR_FRAME_POS, frame.position + offset, expect=OKAY)
+            apply_mode(case, 0, pattern)
+        for attempt in range(50):
+            drafts = []
+            for n in range(2):
+                walk(source, rng)
+                position = next_position(frame, n)
+                drafts.append(source.symbol(position, "data"))
+            if all(lattice_fails(draft, 0, pattern, next_position(frame, n) + offset)
+                   for n, draft in enumerate(drafts)):
+                break
+        for draft in drafts:
+            result = case.symbol(draft)
+            frame.advance()
+            assert result.notes["mismatch"], ("frame", pattern)
+        case.check(ADDR_STATUS, ADDR_IN_FORCE)
+        status_clear(case)
+        case.note("PP%d corrected position" % (pattern + 1))
+        case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+        results = track(case, source, frame, min(dy, 4) + 1, rng)
+        while not any(r.notes["update_phase"] for r in results):
+            results += track(case, source, frame, 1, rng)
+        assert not any(r.notes["mismatch"] for r in results)
+        case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+    for kind in ("p2", "data"):
+        case.note("core reset in a %s symbol" % kind)
+        while frame.kind() != kind:
+            track(case, source, frame, 1, rng)
+        walk(source, rng)
+        send(case, source, frame, posts={400: lambda case: case.reset(core=8)})
+        case.read(ADDR_STATUS, response=EITHER)
+        case.idle(16)
+        case.check(ADDR_STATUS, ADDR_IN_FORCE, ADDR_SYMBOLS)
+        case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+        results = track(case, source, frame, 6, rng)
+        assert any(r.notes["update_phase"] for r in results)
+        case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS)
+    return case
+
+
+# first symbols after reset, mode changes and enable, and an all-zero symbol
+
+def case_startup():
+    case = Case("startup", "first symbols after reset, mode change and enable, all-zero symbol")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(40, 1, 0, 3)
+    source = Source(31, 0, 0)
+    case.configure(0, 0, CPT_PREFIX[0], frame=(40, 1, 0), position=frame.position)
+    case.note("after power-up")
+    track(case, source, frame, 6, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+
+    changes = [("carrier mode", 1, 0, None), ("pilot pattern", 1, 2, None), ("cp_count", 1, 2, CPT_PREFIX[1] - 3)]
+    for text, mode, pattern, count in changes:
+        case.note("after a change of %s" % text)
+        walk(source, rng)
+        send(case, source, frame, posts={50: lambda case, m=mode, p=pattern, c=count: apply_mode(case, m, p, c)})
+        source.set_mode(mode, pattern)
+        if count is not None:
+            source.continual = CPT_TABLE[:count]
+        results = track(case, source, frame, PATTERNS[pattern][1] + 2, rng)
+        assert not results[0].notes["update_phase"] and not results[0].notes["kernel_eligible"]
+        case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+
+    case.note("disable, then enable")
+    walk(source, rng)
+    send(case, source, frame, posts={50: lambda case: case.write(ADDR_CTRL, 2, expect=OKAY)})
+    track(case, source, frame, 2, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+    walk(source, rng)
+    send(case, source, frame, posts={50: lambda case: case.write(ADDR_CTRL, 3, expect=OKAY)})
+    results = track(case, source, frame, 6, rng)
+    assert not results[0].notes["update_phase"]
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+
+    case.note("all-zero symbol")
+    while frame.kind() != "data":
+        track(case, source, frame, 1, rng)
+    case.symbol([(0, 0)] * source.size)
+    frame.advance()
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL)
+    status_clear(case)
+    track(case, source, frame, 3, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL)
+
+    case.note("after a core reset")
+    case.settle()
+    case.reset(core=8)
+    case.idle(16)
+    case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+    results = track(case, source, frame, 6, rng)
+    assert results[0].outputs == results[0].carriers
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS)
+
+    case.note("after a register reset")
+    case.settle()
+    case.reset(axi=8)
+    case.check(ADDR_CTRL, ADDR_MODE, ADDR_GAIN, ADDR_FRAME, ADDR_FRAME_POS, ADDR_STATUS, ADDR_IN_FORCE)
+    track(case, source, frame, 3, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+    return case
+
+
+# resets alone and together, in mid-symbol and mid-transfer
+
+def case_resets():
+    case = Case("resets", "each reset alone and together, mid-symbol, mid-transfer and the first access after")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(30, 1, 0, 1)
+    source = Source(41, 0, 1)
+    case.configure(0, 1, CPT_PREFIX[0], frame=(30, 1, 0), position=frame.position)
+    track(case, source, frame, 4, rng)
+
+    case.note("register reset alone in mid-symbol and mid-write")
+    posts = {300: lambda case: case.write(ADDR_GAIN, 70, abortable=True),
+             303: lambda case: case.reset(axi=8),
+             304: lambda case: case.read(ADDR_ID, expect=0x44504345)}
+    walk(source, rng)
+    send(case, source, frame, posts=posts)
+    case.check(ADDR_CTRL, ADDR_MODE, ADDR_GAIN, ADDR_FRAME, ADDR_IN_FORCE, ADDR_STATUS)
+    track(case, source, frame, 3, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE)
+
+    case.note("core reset alone in mid-symbol and mid-read")
+    case.configure(0, 1, CPT_PREFIX[0], frame=(30, 1, 0), apply=False)
+    posts = {300: lambda case: case.read(ADDR_SYMBOLS, response=EITHER, mask=0),
+             302: lambda case: case.reset(core=8),
+             303: lambda case: case.read(ADDR_SYMBOLS, response=EITHER)}
+    walk(source, rng)
+    send(case, source, frame, posts=posts)
+    case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+    track(case, source, frame, 4, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE, ADDR_SYMBOLS)
+
+    case.note("both resets in mid-symbol and mid-write")
+    posts = {300: lambda case: case.write(ADDR_CLIP, 3000, abortable=True),
+             301: lambda case: case.reset(core=8, axi=8),
+             302: lambda case: case.read(ADDR_ID, expect=0x44504345)}
+    walk(source, rng)
+    send(case, source, frame, posts=posts)
+    case.idle(16)
+    case.check(ADDR_CTRL, ADDR_CLIP, ADDR_STATUS, ADDR_IN_FORCE, ADDR_SYMBOLS)
+    case.load_table(CPT_TABLE[:CPT_PREFIX[0]])
+    case.configure(0, 1, CPT_PREFIX[0], frame=(30, 1, 0), position=frame.position)
+    track(case, source, frame, 4, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE)
+
+    case.note("apply lost by a register reset")
+    case.write(ADDR_MODE, 0 | (3 << 4) | (CPT_PREFIX[0] << 8), expect=OKAY)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    case.check(ADDR_CTRL, ADDR_STATUS)
+    case.reset(axi=8)
+    case.check(ADDR_CTRL, ADDR_MODE, ADDR_STATUS)
+    track(case, source, frame, 2, rng)
+    case.check(ADDR_IN_FORCE, ADDR_STATUS)
+
+    case.note("full copy of unapplied registers after a core reset")
+    case.configure(0, 1, CPT_PREFIX[0], frame=(30, 1, 0), apply=False)
+    case.write(ADDR_MODE, 0 | (5 << 4) | (CPT_PREFIX[0] << 8), expect=OKAY)
+    case.check(ADDR_CTRL)
+    case.reset(core=8)
+    case.idle(16)
+    case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+    source.set_mode(0, 5)
+    track(case, source, frame, 4, rng)
+    case.check(ADDR_IN_FORCE, ADDR_STATUS, ADDR_PHASE)
+
+    case.note("resets in each cycle of a table access")
+    walk(source, rng)
+    send(case, source, frame, posts={50: lambda case: case.write(ADDR_CTRL, 2, expect=OKAY)})
+    track(case, source, frame, 1, rng)
+    case.settle()
+    case.sync()
+    for offset in range(16):
+        entry = 40 + offset
+        near = ADDR_CPT + 4 * (offset % 8)
+        case.read(near, response=EITHER, mask=0)
+        case.idle(offset)
+        case.reset(core=8)
+        case.read(near, response=EITHER)
+        case.idle(24)
+        case.read(near)
+        case.sync()
+
+        case.write(ADDR_CPT + 4 * entry, 0x100 + offset, response=EITHER)
+        case.idle(offset)
+        case.reset(core=8)
+        case.model.cpt[entry] = None
+        case.idle(24)
+        case.write(ADDR_CPT + 4 * entry, 0x200 + offset, expect=OKAY)
+        case.read(ADDR_CPT + 4 * entry)
+        case.sync()
+
+        case.write(ADDR_CPT + 4 * entry, 0x300 + offset, abortable=True)
+        case.idle(offset)
+        case.reset(axi=8)
+        case.model.cpt[entry] = None
+        case.write(ADDR_CPT + 4 * entry, 0x400 + offset, expect=OKAY)
+        case.read(ADDR_CPT + 4 * entry)
+        case.sync()
+
+        case.read(near, abortable=True)
+        case.idle(offset)
+        case.reset(core=8, axi=8)
+        case.read(ADDR_ID)
+        case.idle(16)
+        case.sync()
+    case.load_table(CPT_TABLE[:CPT_PREFIX[0]])
+    case.configure(0, 1, CPT_PREFIX[0], frame=(30, 1, 0), position=frame.position)
+    source.set_mode(0, 1)
+    track(case, source, frame, 4, rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE, ADDR_SYMBOLS)
+    return case
+
+
+# every shortening of the symbol at the minimum gap and at the gap that just suffices
+
+def case_shorten():
+    case = Case("shorten", "every shortening change at the minimum gap and the gap that just suffices")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(100, 1, 0, 1)
+    source = Source(51, 4, 1)
+    case.configure(4, 1, CPT_PREFIX[4], frame=(100, 1, 0), position=frame.position)
+
+    plan = []
+    for long_mode in (4, 3, 2, 1):
+        for short_mode in range(long_mode - 1, -1, -1):
+            plan.append((long_mode, short_mode))
+    schedule = []
+    for long_mode, short_mode in plan:
+        difference = CARRIERS[long_mode] - CARRIERS[short_mode]
+        schedule += [(long_mode, MIN_GAP, True), (short_mode, MIN_GAP, False),
+                     (long_mode, MIN_GAP, True), (short_mode, difference + 1, True)]
+        if long_mode == 4 and short_mode in (3, 0):
+            schedule += [(long_mode, MIN_GAP, True), (short_mode, difference, False)]
+
+    # two and more short symbols after one 8K extended symbol
+    schedule += [(4, MIN_GAP, True)] + [(0, MIN_GAP, False)] * 7 + [(0, MIN_GAP, True)]
+
+    for index, (mode, gap, admitted) in enumerate(schedule):
+        posts = None
+        if index + 1 < len(schedule) and schedule[index + 1][0] != mode:
+            posts = {20: lambda case, following=schedule[index + 1][0]: apply_mode(case, following, 1)}
+        source.set_mode(mode, 1)
+        walk(source, rng)
+        result = send(case, source, frame, gap=gap, label="m%d gap %d" % (mode, gap), posts=posts)
+        assert result.admitted == admitted, (mode, gap, result.admitted)
+    case.check(ADDR_STATUS, ADDR_SYMBOLS, ADDR_IN_FORCE)
+    return case
+
+
+# position table writes while enabled, full reload while disabled and streaming
+
+def case_table():
+    case = Case("table", "position table write while enabled and a full reload while streaming")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(50, 1, 0, 1)
+    source = Source(61, 1, 2)
+    case.configure(1, 2, CPT_PREFIX[1], frame=(50, 1, 0), position=frame.position)
+    track(case, source, frame, 3, rng)
+
+    case.note("table access while enabled")
+    posts = {10: lambda case: case.write(ADDR_CPT + 20, 0x123, expect=SLVERR),
+             11: lambda case: case.read(ADDR_CPT + 20, response=SLVERR, mask=0),
+             12: lambda case: case.write(ADDR_CTRL, 0, expect=OKAY),
+             13: lambda case: case.write(ADDR_CPT + 24, 0x124, expect=SLVERR),
+             14: lambda case: case.write(ADDR_CTRL, 2, expect=OKAY),
+             15: lambda case: case.write(ADDR_CPT + 28, 0x125, expect=SLVERR),
+             16: lambda case: case.read(ADDR_CPT + 28, response=SLVERR, mask=0)}
+    walk(source, rng)
+    send(case, source, frame, posts=posts)
+    dense = dense_table(CARRIERS[1], 256, 62)
+
+    case.note("full reload while disabled and streaming")
+    for block in range(8):
+        chunk = {60 + 40 * n: (lambda case, e=32 * block + n: case.write(ADDR_CPT + 4 * e, dense[e], expect=OKAY))
+                 for n in range(32)}
+        walk(source, rng)
+        send(case, source, frame, posts=chunk)
+    for block in range(8):
+        chunk = {60 + 40 * n: (lambda case, e=32 * block + n: case.read(ADDR_CPT + 4 * e)) for n in range(32)}
+        walk(source, rng)
+        send(case, source, frame, posts=chunk)
+        case.reads_outstanding = False
+    case.check(ADDR_STATUS, ADDR_IN_FORCE)
+
+    case.note("tracking with the reloaded table")
+    case.write(ADDR_MODE, 1 | (2 << 4) | (256 << 8), expect=OKAY)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+    source.set_mode(1, 2, continual=dense)
+    results = track(case, source, frame, 6, rng)
+    assert sum(r.notes["update_phase"] for r in results) >= 4
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE)
+    case.read(ADDR_CPT + 4 * 255, response=SLVERR, mask=0)
+    case.write(ADDR_CPT + 4 * 255, 5, expect=SLVERR)
+    case.sync()
+    return case
+
+
+# kernel held on the J0 quality threshold
+
+def case_quality():
+    case = Case("quality", "kernel held on the J0 quality threshold, pivot floor and clip")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(60, 1, 0, 1)
+    source = Source(71, 0, 1)
+    case.configure(0, 1, CPT_PREFIX[0], frame=(60, 1, 0), position=frame.position)
+    results = track(case, source, frame, 5, rng, ici=0.05)
+    assert results[-1].notes["kernel_update"]
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+
+    case.note("threshold above every quality figure")
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_J0_THRESH, 0x7FFF, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    results = track(case, source, frame, 3, rng, ici=0.05)
+    assert all(r.notes["kernel_eligible"] and not r.notes["ok"] for r in results)
+    case.check(ADDR_STATUS, ADDR_KERNEL, ADDR_PHASE)
+    status_clear(case)
+
+    case.note("threshold restored")
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_J0_THRESH, 2048, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    results = track(case, source, frame, 3, rng, ici=0.05)
+    assert all(r.notes["kernel_update"] for r in results)
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+
+    case.note("decorrelated channel")
+    walk(source, rng, ici=0.05)
+    spacing = PATTERNS[1][0] * PATTERNS[1][1]
+    scrambled = source.channel * np.where((np.arange(source.size) // spacing) % 2 == 0, 1.0, -1.0)
+    result = send(case, source, frame, channel=scrambled)
+    assert result.notes["kernel_eligible"] and not result.notes["ok"], result.notes.get("j0q")
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+    status_clear(case)
+    track(case, source, frame, 3, rng, ici=0.05)
+
+    case.note("pivot floor and clip")
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_PIVOT_FLOOR, 0xFFFF, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    results = track(case, source, frame, 2, rng, ici=0.05)
+    if any(r.notes.get("ok") for r in results):
+        print("quality: the pivot floor did not hold the kernel", file=sys.stderr)
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+    status_clear(case)
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_PIVOT_FLOOR, 16, expect=OKAY),
+                                                       case.write(ADDR_CLIP, 64, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    results = track(case, source, frame, 3, rng, ici=0.08)
+    assert results[-1].notes["kernel_update"]
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+    return case
+
+
+# latency with the last carrier a scattered pilot, a continual pilot and data
+
+def last_carrier_positions(mode, pattern, length):
+    dx, dy = PATTERNS[pattern]
+    last = CARRIERS[mode] - 1 - K_EXT[mode]
+    scattered = None
+    other = None
+    for position in range(1, length):
+        hit = (last % (dx * dy)) == dx * (position % dy)
+        if hit and scattered is None:
+            scattered = position
+        if not hit and other is None:
+            other = position
+    return scattered, other
+
+
+def case_latency():
+    case = Case("latency", "latency in every size and pilot pattern by class of the last carrier")
+    standard_start(case)
+    rng = case.rng
+    length = 64
+    frame = Frame(length, 1, 0, 1)
+    source = Source(81, 0, 0)
+    plan = []
+    for mode in range(5):
+        for pattern in range(8):
+            scattered, other = last_carrier_positions(mode, pattern, length)
+            plan.append((mode, pattern, CPT_PREFIX[mode], scattered if scattered is not None else other))
+            plan.append((mode, pattern, CPT_PREFIX[mode] - 1, other))
+    mode, pattern, count, position = plan[0]
+    case.configure(mode, pattern, count, frame=(length, 1, 0), position=position)
+    for index, (mode, pattern, count, position) in enumerate(plan):
+        source.set_mode(mode, pattern, continual=CPT_TABLE[:count])
+        frame.position = position
+        posts = None
+        if index + 1 < len(plan):
+            following = plan[index + 1]
+            posts = {30: lambda case, f=following: (apply_mode(case, f[0], f[1], f[2]),
+                                                    case.write(ADDR_FRAME_POS, f[3], expect=OKAY))}
+        walk(source, rng)
+        result = send(case, source, frame, posts=posts, label="m%d PP%d" % (mode, pattern + 1))
+        last = CARRIERS[mode] - 1
+        result.notes["last_class"] = (last in result.notes["continual"], last in result.notes["scattered"])
+    classes = {r.notes["last_class"] for r in case.records}
+    assert classes >= {(True, True), (False, False), (True, False)}, classes
+    case.lines.append("F")
+    return case
+
+
+# phase ramp across frame boundaries, and the settling of a constant ramp
+
+def case_ramp():
+    case = Case("ramp", "phase ramp across frame boundaries with P2 symbols, settling at gain 64")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(10, 2, 1, 2)
+    source = Source(91, 0, 0, noise=0.002)
+    case.configure(0, 0, CPT_PREFIX[0], frame=(10, 2, 1), position=frame.position)
+    case.note("30 degrees a symbol across frame boundaries")
+    for n in range(30):
+        source.phase += math.radians(30)
+        source.ici = {}
+        result = send(case, source, frame)
+        if result.kind == "data" and result.notes["update_phase"]:
+            assert abs(result.notes["delta"] - 5461) < 60, result.notes["delta"]
+        if n % 10 == 9:
+            case.check(ADDR_PHASE, ADDR_STATUS)
+
+    case.note("10 degrees a symbol at gain 64")
+    walk(source, rng, 0, 0)
+    send(case, source, frame, posts={30: lambda case: case.write(ADDR_CTRL, 2, expect=OKAY)})
+    send(case, source, frame)
+    case.write(ADDR_FRAME, 200 | (1 << 8), expect=OKAY)
+    case.write(ADDR_GAIN, 64, expect=OKAY)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    case.write(ADDR_FRAME_POS, 1, expect=OKAY)
+    frame = Frame(200, 1, 0, 1)
+    origin = None
+    errors = []
+    for n in range(24):
+        source.phase += math.radians(10)
+        result = send(case, source, frame)
+        if origin is None:
+            origin = source.phase
+        true_turns = (source.phase - origin) / (2 * math.pi)
+        error = (true_turns * 65536 - result.notes["phi"] + 32768) % 65536 - 32768
+        errors.append(error)
+        case.check(ADDR_PHASE)
+    drift = [abs(b - a) for a, b in zip(errors, errors[1:])]
+    assert max(drift[19:]) < 20, drift
+    return case
+
+
+# gain-only apply keeps the frame position; kernel held until each lattice phase is stored
+
+def case_review():
+    case = Case("review", "gain-only apply keeps the frame position, late mode change holds the kernel")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(20, 1, 0, 1)
+    source = Source(101, 0, 0)
+    case.configure(0, 0, CPT_PREFIX[0], frame=(20, 1, 0), position=frame.position)
+    track(case, source, frame, 6, rng)
+    case.write(ADDR_FRAME_POS, 15, expect=OKAY)
+    case.check(ADDR_FRAME_POS)
+
+    case.note("FRAME_POS load then a gain-only apply")
+    walk(source, rng)
+    frame.position = 15
+    send(case, source, frame)
+    track(case, source, frame, 1, rng)
+    walk(source, rng)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_GAIN, 100, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    results = track(case, source, frame, 3, rng)
+    assert [r.position for r in results] == [18, 19, 0], [r.position for r in results]
+    assert results[0].notes["update_phase"] and results[1].notes["kernel_eligible"]
+    case.check(ADDR_IN_FORCE, ADDR_STATUS, ADDR_FRAME_POS, ADDR_PHASE)
+
+    case.note("mode change with its first data symbol late in the frame")
+    walk(source, rng)
+    send(case, source, frame, posts={30: lambda case: (apply_mode(case, 0, 2),
+                                                       case.write(ADDR_FRAME_POS, 18, expect=OKAY))})
+    frame.position = 18
+    source.set_mode(0, 2)
+    results = track(case, source, frame, 12, rng)
+    eligible = [(r.position, r.notes["kernel_eligible"]) for r in results]
+    assert eligible[:8] == [(18, False), (19, False), (0, False), (1, False), (2, True), (3, True),
+                            (4, False), (5, True)], eligible
+    case.check(ADDR_STATUS, ADDR_KERNEL, ADDR_IN_FORCE)
+    return case
+
+
+# round half to even and saturation at the output
+
+def crafted_values(cos, sin, rng):
+    grid = np.arange(-2048, 2048, dtype=np.int64)
+    wanted = {}
+    for target_part in ("re", "im"):
+        for i_value in range(-2048, 2048, 512):
+            block = np.arange(i_value, i_value + 512, dtype=np.int64)[:, None]
+            q = grid[None, :]
+            value = cos * block + sin * q if target_part == "re" else cos * q - sin * block
+            for name, condition in (
+                    ("tie even", (value % 16384 == 8192) & ((value >> 14) % 2 == 0)),
+                    ("tie odd", (value % 16384 == 8192) & ((value >> 14) % 2 == 1)),
+                    ("above", value > 2048 * 16384),
+                    ("below", value < -2049 * 16384)):
+                key = (target_part, name, i_value >= 0)
+                if key in wanted:
+                    continue
+                rows, columns = np.nonzero(condition)
+                if len(rows):
+                    choice = int(rng.integers(len(rows)))
+                    wanted[key] = (int(block[rows[choice], 0]), int(grid[columns[choice]]))
+    picks = list(wanted.values())
+    picks += [(2047, 2047), (-2048, -2048), (2047, -2048), (-2048, 2047), (0, 0), (-2048, 0), (0, -2048)]
+    return picks, sorted(wanted)
+
+
+def case_rounding():
+    case = Case("rounding", "round half to even and saturation at the output")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(50, 1, 0, 1)
+    source = Source(111, 0, 0, noise=0.002)
+    case.configure(0, 0, CPT_PREFIX[0], frame=(50, 1, 0), position=frame.position)
+    case.write(ADDR_CLIP, 0, expect=OKAY)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    updates = 0
+    while updates < 3 or min(abs(value) for value in sincos(case.model.phi)) < 6000:
+        source.phase += math.radians(23.0)
+        source.ici = {}
+        updates += send(case, source, frame).notes["update_phase"]
+    walk(source, rng, 0, 0)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    phi = case.model.phi
+    cos, sin = sincos(phi)
+    assert abs(sin) > 2000 and abs(cos) > 2000, phi
+    picks, found = crafted_values(cos, sin, rng)
+    case.note("crafted carriers at phase %d, %d cases" % (phi, len(found)))
+    for repeat in range(2):
+        carriers = source.symbol(frame.position, frame.kind())
+        spots = rng.choice(np.arange(5, source.size - 5), size=len(picks), replace=False)
+        for spot, value in zip(spots, picks):
+            carriers[int(spot)] = value
+        result = case.symbol(carriers)
+        frame.advance()
+        assert case.model.phi == phi and all(v == (0, 0) for v in case.model.kernel.values())
+    case.check(ADDR_PHASE, ADDR_KERNEL)
+    return case
+
+
+# input errors, gap errors and the register map
+
+def case_errors():
+    case = Case("errors", "input and gap errors, illegal register values and unmapped addresses")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(40, 1, 0, 1)
+    source = Source(121, 0, 0)
+
+    case.note("register map")
+    case.read(ADDR_ID, expect=0x44504345)
+    for addr in (ADDR_CTRL, ADDR_MODE, ADDR_GAIN, ADDR_CPE_FLOOR, ADDR_J0_THRESH, ADDR_CLIP, ADDR_PIVOT_FLOOR,
+                 ADDR_FRAME, ADDR_FRAME_POS):
+        case.read(addr)
+    case.write(ADDR_GAIN, 90, strb=0x7, expect=SLVERR)
+    case.write(ADDR_GAIN, 0, expect=SLVERR)
+    case.write(ADDR_GAIN, 129, expect=SLVERR)
+    case.write(ADDR_GAIN, 128, expect=OKAY)
+    case.write(ADDR_MODE, 5, expect=SLVERR)
+    case.write(ADDR_MODE, 7 | (2 << 4), expect=SLVERR)
+    case.write(ADDR_MODE, 1 | (257 << 8), expect=SLVERR)
+    case.write(ADDR_MODE, 2 | (7 << 4) | (256 << 8), expect=OKAY)
+    case.write(ADDR_FRAME, 0 | (3 << 8), expect=SLVERR)
+    case.write(ADDR_FRAME, 10 | (3 << 8) | (1 << 12), expect=OKAY)
+    case.write(ADDR_FRAME_POS, 10, expect=SLVERR)
+    case.write(ADDR_FRAME_POS, 9, expect=OKAY)
+    case.write(ADDR_CPE_FLOOR, 0xDEADBEEF, expect=OKAY)
+    case.write(ADDR_J0_THRESH, 0x1234, strb=0xE, expect=SLVERR)
+    case.write(ADDR_J0_THRESH, 0x1234, expect=OKAY)
+    case.write(ADDR_CLIP, 0x2345, expect=OKAY)
+    case.write(ADDR_PIVOT_FLOOR, 0x3456, expect=OKAY)
+    case.write(ADDR_CPT, 0x10, strb=0x3, expect=SLVERR)
+    for addr in (ADDR_CTRL, ADDR_MODE, ADDR_GAIN, ADDR_CPE_FLOOR, ADDR_J0_THRESH, ADDR_CLIP, ADDR_PIVOT_FLOOR,
+                 ADDR_FRAME, ADDR_FRAME_POS, ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS):
+        case.read(addr)
+    for addr in (0x03C, 0x100, 0x3FC, 0x800, 0xFFC):
+        case.read(addr, expect=0)
+        case.write(addr, 0x5A5A5A5A, expect=SLVERR)
+    case.sync()
+    case.load_table(CPT_TABLE[:CPT_PREFIX[0]])
+    case.write(ADDR_CPE_FLOOR, 1024, expect=OKAY)
+    case.write(ADDR_J0_THRESH, 2048, expect=OKAY)
+    case.write(ADDR_CLIP, 4096, expect=OKAY)
+    case.write(ADDR_PIVOT_FLOOR, 16, expect=OKAY)
+    case.configure(0, 0, CPT_PREFIX[0], frame=(40, 1, 0), position=frame.position)
+    track(case, source, frame, 4, rng)
+
+    case.note("symbol start inside the minimum gap")
+    walk(source, rng)
+    result = send(case, source, frame, gap=MIN_GAP - 1)
+    assert result is None
+    frame.position = (frame.position - 1) % frame.length
+    case.idle(MIN_GAP)
+    walk(source, rng)
+    send(case, source, frame, gap=MIN_GAP)
+    case.check(ADDR_STATUS, ADDR_SYMBOLS, ADDR_IN_FORCE)
+    status_clear(case)
+    track(case, source, frame, 2, rng)
+
+    case.note("index jump inside a symbol")
+    carriers = source.symbol(frame.position, frame.kind())
+    case.idle(MIN_GAP)
+    case.lines.append("S %d broken" % (case.symbol_id + 1))
+    case.symbol_id += 1
+    for index in range(200):
+        case.raw(index == 0, index, *carriers[index])
+    for index in range(201, source.size):
+        case.raw(0, index, *carriers[index])
+    case.check(ADDR_STATUS, ADDR_SYMBOLS)
+    status_clear(case)
+    case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+    case.sync()
+    track(case, source, frame, 3, rng)
+
+    case.note("new start before the last carrier")
+    carriers = source.symbol(frame.position, frame.kind())
+    case.idle(MIN_GAP)
+    case.symbol_id += 1
+    for index in range(400):
+        case.raw(index == 0, index, *carriers[index])
+        if index == 50:
+            case.write(ADDR_FRAME_POS, (frame.position + 1) % frame.length, expect=OKAY)
+    frame.advance()
+    walk(source, rng)
+    send(case, source, frame, gap=0)
+    case.check(ADDR_STATUS, ADDR_SYMBOLS, ADDR_IN_FORCE)
+    status_clear(case)
+
+    case.note("start with a non-zero index")
+    carriers = source.symbol(frame.position, frame.kind())
+    case.idle(MIN_GAP)
+    case.symbol_id += 1
+    for index in range(5, 300):
+        case.raw(index == 5, index, *carriers[index])
+    case.check(ADDR_STATUS, ADDR_SYMBOLS)
+    status_clear(case)
+    case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+    track(case, source, frame, 3, rng)
+    case.check(ADDR_STATUS, ADDR_SYMBOLS, ADDR_IN_FORCE, ADDR_PHASE)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "frame": case_frame,
+    "startup": case_startup,
+    "resets": case_resets,
+    "shorten": case_shorten,
+    "table": case_table,
+    "quality": case_quality,
+    "latency": case_latency,
+    "ramp": case_ramp,
+    "review": case_review,
+    "rounding": case_rounding,
+    "errors": case_errors,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    os.makedirs(args.out, exist_ok=True)
+    for name in names:
+        case = CASES[name]()
+        text = case.finish()
+        with open(os.path.join(args.out, name + ".case"), "w") as handle:
+            handle.write(text)
+        admitted = len(case.model.admitted)
+        print("%-10s %7d lines %6.2f MB %4d admitted %8d cycles" % (
+            name, text.count("\n"), len(text) / 1e6, admitted, case.edge))
+
+
+if __name__ == "__main__":
+    main()
