@@ -1,0 +1,64 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+-include $(PROJECT_DIR)/tools/pnr.mk
+
+export DESIGN_NAME = dubhe_cpe
+export DESIGN_NICKNAME = dubhe_cpe
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# design inputs
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# the stock flow unsets SDC_FILE before the clock tree hook reads it again
+export DESIGN_SDC = $(SDC_FILE)
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export DIE_SIDE ?= 2400
+export CORE_MARGIN = 20
+export MACRO_HALO = 10
+export TARGET_UTILIZATION = 0.53
+export UTILIZATION_TOLERANCE = 0.02
+export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA := $(shell echo $(DIE_SIDE) $(CORE_MARGIN) | awk '{print $$2, $$2, $$1 - $$2, $$1 - $$2}')
+export FLOORPLAN_PLAN = $(RESULTS_DIR)/floorplan_plan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export SCAN_SYNC_FIRST_STAGE = *stage1*
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# hold into the SRAM inputs needs the extra margin
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing
+# no decap cells, which break rule M1.b next to some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
