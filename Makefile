@@ -1,0 +1,97 @@
+SHELL := /bin/bash
+PDK_ROOT ?= /opt/pdk
+.DELETE_ON_ERROR:
+
+design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+
+TOP := $(call design_field,design["top"])
+RTL_FILES := $(call design_field," ".join(design["files"]))
+MACROS := $(call design_field," ".join(design["macros"]))
+BENCH_TOP := $(call design_field,design["bench"]["top"])
+BENCH_FILES := $(call design_field," ".join(design["bench"]["files"]))
+PERIOD_NS := $(call design_field,design["clocks"][0]["period_ns"])
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIM_DIR := build/sim
+
+# the equivalence checker refuses paths through the build link
+EQUIV_DIR := $(shell realpath -m build)/eqcheck
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+# layout results, written by the flow under build/pnr
+LAYOUT_RESULTS := build/pnr/results/ihp-sg13g2/$(TOP)/base
+PLACED_DEF ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
+PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_3_place_gp.v
+LAYOUT = $(MAKE) -f flow/flow.mk LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) OPENROAD_EXE=$(PNR_EXE)
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
+
+include tools/tools.mk
+
+.PHONY: sim sim-four-state synth place eqcheck early check-floorplan ci signoff
+
+# testbench on the rtl, every run that design.json lists
+$(SIM_DIR)/runs.txt: design.json
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(SIM_DIR)/files.f: design.json
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(SIM_DIR)/obj/V$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES) $(SIM_DIR)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+	    --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -f $(SIM_DIR)/files.f \
+	    > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/obj/V$(BENCH_TOP) $(SIM_DIR)/runs.txt
+	status=0; while read -r args; do \
+	    name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_'); \
+	    $(SIM_DIR)/obj/V$(BENCH_TOP) $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+	    last=$$(grep -v '^- ' $(SIM_DIR)/$$name.log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	        echo "pass $$args"; else echo "FAIL $$args: $$last"; status=1; fi; \
+	done < $(SIM_DIR)/runs.txt; exit $$status
+
+sim-four-state: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
+	$(simulate_four_state)
+
+# synthesis at the slow corner
+$(SYNTH_DIR)/rtl.f: design.json
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_DIR)/rtl.f constraints/func.sdc tools/synth.tcl
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, power grid, scan and global placement
+place: $(SYNTH_NETLIST)
+	$(LAYOUT) layout-global-place
+
+check-floorplan: $(SYNTH_NETLIST)
+	$(LAYOUT) check-floorplan
+
+eqcheck: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
+	$(prove_equivalence)
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+signoff: $(SYNTH_NETLIST)
+	$(LAYOUT) layout-final
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,50 @@
+include = "signoff/dubhe_cpe.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/dubhe_cpe.v"
+def = "build/pnr/results/ihp-sg13g2/dubhe_cpe/base/6_final.def"
+gds = "build/pnr/results/ihp-sg13g2/dubhe_cpe/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# shift mode first, because the synchronizers are bypassed there
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, and each reset port drives its domain's clear pins as an input timed on the tester's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from the chip, sampled by the two-flop synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+modes = ["func"]
+reason = "AXI reset from the chip, sampled by the two-flop synchronizer of the AXI domain"
