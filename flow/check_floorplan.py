@@ -302,7 +302,7 @@ def check_scan(check, block, settings):
     check.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
 
     enable = block.findBTerm("scan_en")
-    first_stage = settings.get("SCAN_SYNC_FIRST_STAGE", "")
+    first_stages = settings.get("SCAN_SYNC_FIRST_STAGES", "").split()
     for flop in flops:
         if source_port(flop.findITerm("SCE")) != "scan_en":
             check.expect(False, f"scan enable of {flop.getName()} is not driven from {enable.getName()}")
@@ -331,9 +331,10 @@ def check_scan(check, block, settings):
         domain = "axi_aclk" if index == CORE_CHAINS else "clk"
         clocks = {source_port(f.findITerm("CLK")) for f in chain}
         check.expect(clocks == {domain}, f"chain {index} is clocked by {sorted(map(str, clocks))}, not {domain}")
-        if first_stage and chain:
-            check.expect(not fnmatch.fnmatchcase(chain[-1].getName(), first_stage),
-                         f"chain {index} ends on the synchronizer stage {chain[-1].getName()}")
+        if chain:
+            last = chain[-1].getName().replace("\\", "")
+            check.expect(not any(fnmatch.fnmatchcase(last, stage) for stage in first_stages),
+                         f"chain {index} ends on the synchronizer stage {last}")
         for flop in chain:
             check.expect(flop.getName() not in chained, f"{flop.getName()} is in two chains")
             chained[flop.getName()] = index

@@ -5,10 +5,10 @@ export FLOW_DIR = $(PROJECT_DIR)/flow
 export DESIGN_NAME = dubhe_cpe
 export DESIGN_NICKNAME = dubhe_cpe
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # design inputs
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/flow/layout.sdc
 # the stock flow unsets SDC_FILE before the clock tree hook reads it again
 export DESIGN_SDC = $(SDC_FILE)
 
@@ -25,7 +25,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 export CORNERS = slow fast
 
 # floorplan
-export DIE_SIDE ?= 2400
+# side for 53 percent of the L core at the measured placed area
+export DIE_SIDE ?= 2686
 export CORE_MARGIN = 20
 export MACRO_HALO = 10
 export TARGET_UTILIZATION = 0.53
@@ -37,13 +38,15 @@ export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export SCAN_SYNC_FIRST_STAGE = *stage1*
+# the first stages of the two reset synchronizers, and no other flop
+export SCAN_SYNC_FIRST_STAGES = u_core_reset.u_sync.sync_stage1* u_axi_reset.u_sync.sync_stage1*
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 
 # clock tree
 # the kit's fanout limit of 8 holds on clock nets too

@@ -128,6 +128,7 @@ def write_tcl(plan, out):
     print(f"set notch_corner {plan.half:.3f}", file=out)
     print(f"set core_margin {plan.margin:.3f}", file=out)
     print(f"set macro_halo {plan.halo:.3f}", file=out)
+    print(f"set notch_pin_layer {PIN_LAYER_HORIZONTAL}", file=out)
     print(file=out)
 
     print("# macros: name, instance, master, orientation, lower left", file=out)

@@ -69,10 +69,18 @@ foreach row [$block getRows] {
 }
 
 odb::dbBlockage_create $block $core_corner $core_corner $die $die
+
+# the router reads a pin that abuts an obstruction as a short, so on the
+# layer of the notch pins the obstruction keeps one spacing off the edge
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer $notch $notch $die $die
+  if {[$layer getType] ne "ROUTING"} {
+    continue
   }
+  set clearance 0
+  if {[$layer getName] eq $notch_pin_layer} {
+    set clearance [$layer getSpacing]
+  }
+  odb::dbObstruction_create $block $layer [expr {$notch + $clearance}] $notch $die $die
 }
 
 source $::env(FLOW_DIR)/scan_replace.tcl

@@ -4,7 +4,7 @@ include $(PROJECT_DIR)/tools/pnr.mk
 LAYOUT_HOME ?= $(PROJECT_DIR)/build/pnr
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/dubhe_cpe/base
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST_FILES)
-LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+LAYOUT_SDC ?= $(PROJECT_DIR)/flow/layout.sdc
 LAYOUT_OPTIONS ?=
 
 # the netlist is copied here, so the stock flow never runs its own synthesis
@@ -60,7 +60,7 @@ layout-clean-final:
 
 LAYOUT_SETTINGS = $(LAYOUT_HOME)/settings.txt
 LAYOUT_CHECKED = TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_SIDE CORE_MARGIN MACRO_HALO \
-	TARGET_UTILIZATION UTILIZATION_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGE
+	TARGET_UTILIZATION UTILIZATION_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGES
 
 .PHONY: layout-settings
 layout-settings:
@@ -82,5 +82,28 @@ check-floorplan-moved: layout-settings
 .PHONY: layout-image
 layout-image: layout-settings
 	QT_QPA_PLATFORM=offscreen LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
-		LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_IMAGE=$(LAYOUT_HOME)/floorplan.png \
+		LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_IMAGE=$(LAYOUT_HOME)/placed.png \
 		openroad -exit $(PROJECT_DIR)/flow/save_image.tcl
+
+# worst paths of a stage for triage, by the committed func constraints
+PATHS_STAGE ?= 3_place
+PATHS_CORNER ?= slow
+PATHS_CLOCK_TREE ?= 0
+PATHS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PATHS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PATHS_VIEW = $(if $(filter fast,$(PATHS_CORNER)),fast_1p32V_m40C,slow_1p08V_125C)
+PATHS_SRAM_VIEW = $(if $(filter fast,$(PATHS_CORNER)),fast_1p32V_m55C,slow_1p08V_125C)
+# the cell views that the flow and sign-off read, which are the platform's
+PATHS_LIBS = $(PATHS_PLATFORM)/lib/sg13g2_stdcell_$(PATHS_VIEW).lib \
+	$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(PATHS_SRAM_VIEW).lib)
+
+.PHONY: layout-paths
+layout-paths:
+	PATHS_LIBS="$(PATHS_LIBS)" PATHS_SDC=$(PROJECT_DIR)/constraints/func.sdc PATHS_CLOCK_TREE=$(PATHS_CLOCK_TREE) \
+		LAYOUT_ODB=$(LAYOUT_RESULTS)/$(PATHS_STAGE).odb PLATFORM_DIR=$(PATHS_PLATFORM) \
+		$(OPENROAD_EXE) -exit $(PROJECT_DIR)/flow/report_paths.tcl \
+		| tee $(LAYOUT_HOME)/paths_$(PATHS_STAGE)_$(PATHS_CORNER).txt
+
+.PHONY: layout-global-route
+layout-global-route: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT) $(LAYOUT_RESULTS)/5_1_grt.odb

@@ -111,12 +111,20 @@ foreach inst [$block getInsts] {
 # a synchronizer's first stage travels with the stage that samples it
 set follower [dict create]
 set followed [dict create]
-foreach inst [concat [dict get $domain_flops core] [dict get $domain_flops axi]] {
-  if {![string match $::env(SCAN_SYNC_FIRST_STAGE) [$inst getName]]} {
-    continue
+set all_flops [concat [dict get $domain_flops core] [dict get $domain_flops axi]]
+foreach pattern $::env(SCAN_SYNC_FIRST_STAGES) {
+  set matches {}
+  foreach inst $all_flops {
+    if {[string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
   }
-  set net [[$inst findITerm Q] getNet]
+  if {[llength $matches] != 1} {
+    error "scan: [llength $matches] flops match the synchronizer stage $pattern"
+  }
+  set first [lindex $matches 0]
   set second ""
+  set net [[$first findITerm Q] getNet]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "D" && [lsearch -exact $scan_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
@@ -125,10 +133,10 @@ foreach inst [concat [dict get $domain_flops core] [dict get $domain_flops axi]]
     }
   }
   if {$second eq ""} {
-    error "scan: synchronizer stage [$inst getName] feeds no second stage"
+    error "scan: synchronizer stage [$first getName] feeds no second stage"
   }
-  dict set follower $inst $second
-  dict set followed $second $inst
+  dict set follower $first $second
+  dict set followed $second $first
 }
 
 # serpentine order over horizontal bands, cut into chains of equal length

@@ -1,0 +1,2 @@
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
+write_verilog $::env(RESULTS_DIR)/3_3_place_gp.v
