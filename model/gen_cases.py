@@ -13,7 +13,8 @@ from dubhe_cpe_model import (ADDR_CLIP, ADDR_CPE_FLOOR, ADDR_CPT, ADDR_CTRL, ADD
                              ADDR_GAIN, ADDR_ID, ADDR_IN_FORCE, ADDR_J0_THRESH, ADDR_KERNEL, ADDR_MODE,
                              ADDR_PHASE, ADDR_PIVOT_FLOOR, ADDR_STATUS, ADDR_SYMBOLS, CARRIERS, D_OUT,
                              EITHER, K_EXT, MIN_GAP, OKAY, PATTERNS, SLVERR, DubheModel, reference_signs,
-                             sincos)
+                             round_shift, sincos)
+from kernel_solver import factor, pivot_checks, solve
 
 COMMAND = "python3 model/gen_cases.py"
 
@@ -187,6 +188,15 @@ class Case:
         self.post()
         self.reads_outstanding = True
         return data
+
+    def refused(self, addr, data=None):
+        """A core-domain access made while the core is held in reset, which must end with SLVERR."""
+        if data is None:
+            self.lines.append("R %03x 00000000 ffffffff %x" % (addr, SLVERR))
+        else:
+            self.write_order = (self.write_order + 1) % 3
+            self.lines.append("W %03x %08x f %x %d" % (addr, data & 0xFFFFFFFF, SLVERR, self.write_order))
+        self.post()
 
     def sync(self, may_stall=True):
         if may_stall:
@@ -412,6 +422,41 @@ def lattice_fails(carriers, mode, pattern, position):
 
 def status_clear(case, bits=0x1F):
     case.write(ADDR_STATUS, bits, expect=OKAY)
+
+
+def lattice(mode, pattern, position):
+    dx, dy = PATTERNS[pattern]
+    first = (dx * (position % dy) + K_EXT[mode]) % (dx * dy)
+    return range(first, CARRIERS[mode], dx * dy)
+
+
+def send_collinear(case, source, frame, spread, pull=0j, posts=None):
+    """Send a data symbol whose regressor Y'(p - 1) nearly repeats Y'(p + 1) at every scattered pilot p.
+
+    The difference d between the two neighbours is random with a deviation of spread times the carrier
+    amplitude, and the pilot itself moves by pull times d, which the solve returns as J(+1) = pull and
+    J(-1) = -pull on top of the channel's own taps.
+    """
+    rng = source.rng
+    carriers = source.symbol(frame.position, frame.kind())
+    size = len(carriers)
+    deviation = spread * source.amplitude
+    for p in lattice(source.mode, source.pattern, frame.position):
+        if p < 1 or p + 1 >= size:
+            continue
+        difference = complex(*rng.normal(0.0, deviation, 2))
+        after = complex(*carriers[p + 1])
+        pilot = complex(*carriers[p]) + pull * difference
+        for index, value in ((p - 1, after + difference), (p, pilot)):
+            carriers[index] = (int(np.clip(round(value.real), -2048, 2047)),
+                               int(np.clip(round(value.imag), -2048, 2047)))
+    result = case.symbol(carriers, posts=posts)
+    frame.advance()
+    return result
+
+
+def solve_parts(result):
+    return factor(result.notes["a"], result.notes["b"])
 
 
 def track(case, source, frame, count, rng, step_deg=3.0, ici=0.03, **options):
@@ -657,6 +702,20 @@ def case_resets():
         case.read(ADDR_ID)
         case.idle(16)
         case.sync()
+
+    # the two ID reads delay the refused accesses until the core has left the active state
+    case.note("core registers and table refused while the core is held in reset")
+    case.read(ADDR_ID)
+    case.read(ADDR_ID)
+    for addr in (ADDR_STATUS, ADDR_PHASE, ADDR_SYMBOLS, ADDR_CPT + 4 * 41):
+        case.refused(addr)
+    case.refused(ADDR_CPT + 4 * 41, 0x1ABC)
+    case.refused(ADDR_STATUS, 0x1F)
+    case.reset(core=96)
+    case.idle(24)
+    case.read(ADDR_CPT + 4 * 41)
+    case.read(ADDR_STATUS)
+    case.sync()
     case.load_table(CPT_TABLE[:CPT_PREFIX[0]])
     case.configure(0, 1, CPT_PREFIX[0], frame=(30, 1, 0), position=frame.position)
     source.set_mode(0, 1)
@@ -808,7 +867,75 @@ def case_quality():
     results = track(case, source, frame, 3, rng, ici=0.08)
     assert results[-1].notes["kernel_update"]
     case.check(ADDR_STATUS, ADDR_KERNEL)
+
+    case.note("third pivot alone under the floor")
+    results = track(case, source, frame, 2, rng, ici=0.05)
+    a00, c22, det, _ = solve_parts(results[-1])
+    floor = (c22 << 11) // a00 // 3
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_PIVOT_FLOOR, floor, expect=OKAY),
+                                                       case.write(ADDR_CLIP, 4096, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    walk(source, rng, ici=0.05)
+    result = send_collinear(case, source, frame, spread=0.05)
+    a00, c22, det, _ = solve_parts(result)
+    assert result.notes["kernel_eligible"] and pivot_checks(a00, c22, det, floor) == (True, True, False)
+    assert solve(full_matrix(result.notes["a"]), result.notes["b"], 3, 0, 2048, 4096)[0]
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+    status_clear(case)
+
+    case.note("kernel beyond the clip limit, rotated through every quadrant")
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_PIVOT_FLOOR, 0, expect=OKAY),
+                                                       case.write(ADDR_CLIP, 0xFFFF, expect=OKAY),
+                                                       case.write(ADDR_GAIN, 128, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    walk(source, rng, ici=0.05)
+    result = send_collinear(case, source, frame, spread=0.15, pull=6 + 6j,
+                            posts={30: lambda case: (case.write(ADDR_J0_THRESH, 0x7FFF, expect=OKAY),
+                                                     case.write(ADDR_CTRL, 3, expect=OKAY))})
+    assert result.notes["kernel_update"]
+    assert sorted(case.model.kernel.values()) == [(-32767, -32767), (32767, 32767)], case.model.kernel
+    case.check(ADDR_KERNEL)
+    limits = set()
+    for n in range(16):
+        walk(source, rng, 0, 0.05)
+        source.phase += math.radians(40)
+        send(case, source, frame)
+        limits |= rotation_limits(case.model)
+        if len(limits) == 4 and n >= 8:
+            break
+    assert len(limits) == 4, limits
+    case.check(ADDR_STATUS, ADDR_KERNEL, ADDR_PHASE)
+    status_clear(case)
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_PIVOT_FLOOR, 16, expect=OKAY),
+                                                       case.write(ADDR_CLIP, 4096, expect=OKAY),
+                                                       case.write(ADDR_GAIN, 64, expect=OKAY),
+                                                       case.write(ADDR_J0_THRESH, 2048, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    results = track(case, source, frame, 3, rng, ici=0.05)
+    assert results[-1].notes["kernel_update"]
+    case.check(ADDR_STATUS, ADDR_KERNEL)
     return case
+
+
+def full_matrix(upper):
+    return [[upper[row][column] if column >= row else (upper[column][row][0], -upper[column][row][1])
+             for column in range(3)] for row in range(3)]
+
+
+def rotation_limits(model):
+    """Which of the rotated kernel taps' components reached the 16-bit limits before saturation."""
+    cos, sin = sincos(model.phi)
+    limits = set()
+    for kr, ki in model.kernel.values():
+        for part, value in (("re", round_shift(kr * cos + ki * sin, 14)), ("im", round_shift(ki * cos - kr * sin, 14))):
+            if value > 32767:
+                limits.add((part, "high"))
+            elif value < -32768:
+                limits.add((part, "low"))
+    return limits
 
 
 # latency with the last carrier a scattered pilot, a continual pilot and data
@@ -901,7 +1028,35 @@ def case_ramp():
         case.check(ADDR_PHASE)
     drift = [abs(b - a) for a, b in zip(errors, errors[1:])]
     assert max(drift[19:]) < 20, drift
+
+    case.note("every entry of the sine table at gain 128")
+    walk(source, rng, 0, 0)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_GAIN, 128, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    visited = {table_entry(case.model.phi)}
+    for n in range(400):
+        if len(visited) == 256:
+            break
+        step = min((sweep_step(case.model, entry) for entry in range(256) if entry not in visited), key=abs)
+        source.phase += step * 2 * math.pi / 65536
+        send(case, source, frame)
+        visited.add(table_entry(case.model.phi))
+        if n % 64 == 63:
+            case.check(ADDR_PHASE)
+    assert len(visited) == 256, 256 - len(visited)
+    case.check(ADDR_PHASE, ADDR_STATUS)
     return case
+
+
+def table_entry(phi):
+    return ((phi + 32) >> 6) & 255
+
+
+def sweep_step(model, entry):
+    """Phase step in binary-angle units that brings the running phase to the middle of a table entry."""
+    reach = model.phi + model.residual
+    steps = [(64 * (entry + 256 * quadrant) - reach + 32768) % 65536 - 32768 for quadrant in range(4)]
+    return min(steps, key=abs)
 
 
 # gain-only apply keeps the frame position; kernel held until each lattice phase is stored
@@ -1043,6 +1198,12 @@ def case_errors():
     for addr in (0x03C, 0x100, 0x3FC, 0x800, 0xFFC):
         case.read(addr, expect=0)
         case.write(addr, 0x5A5A5A5A, expect=SLVERR)
+    for addr in (0x00E, 0x025, 0x402, 0x7FF):
+        case.read(addr, expect=0)
+        case.write(addr, 0x3C, expect=SLVERR)
+    case.read(ADDR_GAIN)
+    case.read(ADDR_FRAME_POS)
+    case.read(ADDR_CPT)
     case.sync()
     case.load_table(CPT_TABLE[:CPT_PREFIX[0]])
     case.write(ADDR_CPE_FLOOR, 1024, expect=OKAY)

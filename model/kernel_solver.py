@@ -45,17 +45,8 @@ def _cofactor(value):
     return _sat(_round_shift(value, CORE_SHIFT), -2048, 2047)
 
 
-def solve(A, b, taps, pivot_floor, j0_thresh, clip):
-    """Solve A u = b for u = [J(0), J(-1), J(+1)].
-
-    A[i][j] for i <= j and b[i] are (re, im) integer pairs as closed by the
-    kernel estimator. Returns (ok, c, j0q) with c = [(re, im) of c(-1),
-    (re, im) of c(+1)], c(m) = -J(m) clipped, Q1.14.
-    """
-    count = taps if isinstance(taps, int) else len(taps)
-    if count != 3:
-        raise ValueError("the kernel solver is defined for three taps only")
-
+def factor(A, b):
+    """Normalized cofactor solve: a00, C22, the determinant and the six numerators."""
     a, bn = _normalize(A, b)
     a00 = a[(0, 0)][0]
     a11 = a[(1, 1)][0]
@@ -66,7 +57,6 @@ def solve(A, b, taps, pivot_floor, j0_thresh, clip):
     b0r, b0i = bn[0]
     b1r, b1i = bn[1]
     b2r, b2i = bn[2]
-    floor_c = min(pivot_floor, 4095)
 
     # cofactors
     c00 = _cofactor(a11 * a22 - a12r * a12r - a12i * a12i)
@@ -90,10 +80,28 @@ def solve(A, b, taps, pivot_floor, j0_thresh, clip):
         c02r * b0i - c02i * b0r + c12r * b1i - c12i * b1r + c22 * b2i,
     ]
 
-    # pivots d0 = a00, d1 = C22 / a00, d2 = det / C22
-    pivot_ok = a00 >= pivot_floor
-    pivot_ok = pivot_ok and (c22 << CORE_SHIFT) >= floor_c * a00
-    pivot_ok = pivot_ok and det >= floor_c * c22
+    return a00, c22, det, numerators
+
+
+def pivot_checks(a00, c22, det, pivot_floor):
+    """Pivots d0 = a00, d1 = C22 / a00 and d2 = det / C22 against the floor."""
+    floor_c = min(pivot_floor, 4095)
+    return a00 >= pivot_floor, (c22 << CORE_SHIFT) >= floor_c * a00, det >= floor_c * c22
+
+
+def solve(A, b, taps, pivot_floor, j0_thresh, clip):
+    """Solve A u = b for u = [J(0), J(-1), J(+1)].
+
+    A[i][j] for i <= j and b[i] are (re, im) integer pairs as closed by the
+    kernel estimator. Returns (ok, c, j0q) with c = [(re, im) of c(-1),
+    (re, im) of c(+1)], c(m) = -J(m) clipped, Q1.14.
+    """
+    count = taps if isinstance(taps, int) else len(taps)
+    if count != 3:
+        raise ValueError("the kernel solver is defined for three taps only")
+
+    a00, c22, det, numerators = factor(A, b)
+    pivot_ok = all(pivot_checks(a00, c22, det, pivot_floor))
 
     # reciprocal of det and scaled numerators
     exponent = det.bit_length() if det > 0 else 0
