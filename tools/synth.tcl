@@ -3,8 +3,9 @@ lassign $argv top sdc out_dir file_list macros
 set_thread_count 4
 
 # slow corner, standard cells first because the first library sets the units
+# the cell library is the flow platform's copy, which layout and sign-off time with
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

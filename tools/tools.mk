@@ -4,7 +4,7 @@ PNR_EXE := $(shell command -v laypnr)
 EQUIV := eqcheck
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # netlist, cell counts and the stages that guide the equivalence proof
