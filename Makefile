@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 .DELETE_ON_ERROR:
 
 design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
@@ -33,6 +35,12 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v)
 
 include tools/tools.mk
+include tools/fourstate.mk
+
+# no control output unknown after reset, in four states
+.PHONY: four-state
+four-state:
+	$(check_four_state)
 
 .PHONY: sim sim-four-state synth place eqcheck early check-floorplan ci signoff
 

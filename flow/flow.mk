@@ -42,8 +42,11 @@ layout-cts: $(LAYOUT_RESULTS)/1_2_yosys.v
 layout-route: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT) route
 
+# sign-off reads the final layout as DEF
 layout-final: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT) finish
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def \
+		$(OPENROAD_EXE) -exit $(PROJECT_DIR)/flow/write_def.tcl
 
 # a stage and all after it run again: make layout-clean-place layout-route
 .PHONY: layout-clean-floorplan layout-clean-place layout-clean-cts layout-clean-route layout-clean-final
