@@ -94,7 +94,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
