@@ -1,0 +1,166 @@
+Dubhe-CPE design review
+=======================
+
+The plan was reviewed before design work against the requirements, in one round, for ordinary operation,
+for limits, errors and mode changes, and against the budgets. A second set of cases was raised later from a
+reading of the plan. Each row gives the failing case, its severity, the change made or the reason for none,
+and the test or run that covers it. Test names are the testbench runs (``+test=NAME``) and the project's own
+scripts.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No frame marker at the ports, and a symbol counter started at reset. After a reset in mid-frame, P2 and
+       data symbols are confused, and in PP2 an offset of one puts data carriers into the channel store.
+     - serious
+     - ``FRAME_POS`` sets the position that the next symbol start takes. The lattice power check runs on every
+       data symbol, and a mismatch sets ``LATTICE_MISMATCH`` and holds the estimates.
+     - ``frame``: a wrong position then a corrected one in every pilot pattern, and a core reset in a P2 and
+       in a data symbol
+   * - R2
+     - After a reset or mode change the stores hold old or power-up contents, the first CPE correlates with
+       garbage, J(0) can be zero, and an all-zero symbol gives a CORDIC angle outside the fold.
+     - serious
+     - Estimates held at c = (1, 0, 0) with the phase unchanged until CPS and the CS lattice phase are valid.
+       Floor on the CPE magnitude and no step for a zero sum, pivot floor, clipping of c(m). Input ignored
+       until the first symbol start after reset.
+     - ``startup``: first symbols after each reset, mode change and enable, an all-zero symbol; gate-level
+       runs of every test from random starts
+   * - R3
+     - Core copies that follow the AXI registers let a core reset alone change the mode mid-frame, or an AXI
+       reset alone change the mode mid-symbol.
+     - serious
+     - Full copy at the first symbol start after the core's own reset, later copies only after the apply
+       bit. An AXI reset leaves the copies and the tracking as they were. ``IN_FORCE`` shows the copies.
+     - ``resets``: each reset alone in mid-symbol and mid-transfer, both together, an access in the first
+       cycle after each ends; the register interface unit bench at every phase of an 8-cycle reset
+   * - R4
+     - A shorter symbol after a longer one at the minimum gap collides with the previous output or breaks
+       the latency bound.
+     - serious
+     - A symbol is output only if E - E_a >= N_a against the last admitted symbol. Otherwise it is written,
+       not output, and sets ``ERR_SHORT``.
+     - ``shorten``: every shortening change at the minimum gap and at the gap that just suffices
+   * - R5
+     - A position table reload overlaps a streaming symbol and shares CPT's port with the prefetch.
+     - serious
+     - CPT is accessible only while tracking is disabled, in the register and in force. Otherwise SLVERR and
+       no change.
+     - ``table``: a write while enabled, and a full reload while disabled with symbols streaming
+   * - R6
+     - Dividing by J(0) normalizes the taps twice, so the taps are far too large at speed, and J(0) can pass
+       through zero.
+     - serious
+     - c(0) = 1 and c(m) = -J(m), rotated by the negative running phase. J(0) is a quality figure with a
+       threshold below which the previous kernel is kept.
+     - ``quality``: a threshold hold; the model's Doppler check in every FFT size
+   * - R7
+     - The last carrier can be a scattered pilot whose products share multipliers, so the least-squares sums
+       close later than planned.
+     - minor
+     - Ledger corrected: sums closed at edge 15. The final ledger puts the output at edge 44.
+     - ``latency``: every FFT size and pilot pattern with a scattered pilot, a continual pilot and data as
+       the last carrier; ``bench_latency_cycles`` goal
+   * - R8
+     - Estimators clocked only around a symbol's end would stop the accumulators.
+     - minor
+     - Accumulators are clocked on their product cycles; only the phase tracker, solver, rotator and
+       coefficient registers are gated to the symbol's end.
+     - ``workload`` against the model in every pilot pattern
+   * - R9
+     - P2 and frame-closing symbols leave CPS 3.2 symbol periods old, so a fast ramp folds to the wrong sign.
+     - minor
+     - The CPE compares consecutive data symbols only. The first data symbol after P2 and frame-closing
+       symbols refreshes CPS and leaves the phase as it was.
+     - ``ramp``: a phase ramp across frame boundaries with P2 symbols
+   * - R10
+     - The first floorplan did not fit: macros overlapped the arm, crossed the core edge, or faced pin edges
+       across narrow channels.
+     - serious
+     - Floorplan with exact macro sizes, banks in two columns with pins facing the filter and buffer areas.
+     - the floorplan check, which fails on a moved macro (``make check-floorplan-moved``)
+   * - R11
+     - On macros turned by 90 degrees the Metal4 supply stripes run parallel to the Metal5 straps, so no via
+       lands.
+     - serious
+     - TopMetal1 straps join the Metal4 stripes of CS1 and CPS by via stacks.
+     - the flow through placement in CI, which stops on an unconnected supply; sign-off grid and ir
+   * - R12
+     - FFT pins spread along the whole notch edge land behind CPS and CS0.
+     - minor
+     - FFT pins confined between CPS and CS0, the inside corner free.
+     - the floorplan check of pin sides and ranges
+   * - R13
+     - SRAM inputs need up to 1.4 ns of hold at the slow corner, so about 1,000 pins would need delay cells.
+     - minor
+     - SRAM clock pins take the clock ahead of the registers, and the remaining delay cells are counted.
+     - placed and routed timing at the fast and slow corners, hold into every macro pin
+   * - R14
+     - The block takes the whole 3% IR drop budget, leaving none to the chip.
+     - minor
+     - None. The block is flat and the requirement gives the block 3% per rail. The integration notes state
+       the feed points.
+     - sign-off ir with sources where the chip's straps cross the block's pins
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The phase tracker never measures its own error. With a gain of 1/2 and a ramp of 10 degrees a symbol,
+       the running phase falls behind by 5 degrees more every symbol.
+     - serious
+     - The CPE correlates raw pilots, so it measures the true step. A residual register keeps what the gain
+       has not yet applied, so the running phase follows the sum of the steps. A ramp leaves a constant lag of
+       delta (128 - g) / g and a step settles to zero.
+     - ``ramp``: a constant ramp at g = 64, whose phase readback settles within 20 symbols
+   * - S2
+     - Skew between the ``clk`` and ``axi_aclk`` pins is not budgeted, so crossings can fail hold in silicon.
+     - serious
+     - The integration notes limit the pin skew to 150 ps either way, and the constraints add it to the
+       uncertainty between the two clocks in both directions.
+     - sign-off timing in both modes at every corner
+   * - S3
+     - An asynchronous reset assertion clears one domain's registers while the other domain samples them, or
+       changes an SRAM address inside its window.
+     - serious
+     - Reset assertion is synchronized too. ``active`` falls first and blocks every crossing, handshake and
+       memory enable, and the registers are cleared two cycles later. The minimum length covers the sequence.
+     - ``resets``; the register interface unit bench at ten phases of each reset
+   * - S4
+     - The second short symbol after an 8K symbol is admitted because it is measured against the dropped first
+       one, and its output lands on top of the 8K output.
+     - serious
+     - Admission is measured against the last admitted symbol, and dropped symbols never update it.
+     - ``shorten``: two and more 1K symbols after an 8K extended symbol at the minimum gap
+   * - S5
+     - An apply of a gain alone, or a core reset, reloads an old frame position.
+     - serious
+     - The position is loaded only when ``FRAME_POS`` has been written since the last load. After a core
+       reset the position is unknown and the estimates are held until it is loaded.
+     - ``review``: an apply of a gain alone in mid-frame; ``frame``: a core reset in mid-frame
+   * - S6
+     - Dy data symbols that span a frame boundary can miss a lattice phase, and the kernel then reads stale
+       channel values.
+     - serious
+     - One valid bit per lattice phase. The kernel is updated only when the valid bit of the symbol's own
+       phase was set.
+     - ``review``: a mode change whose first data symbol is late in the frame
