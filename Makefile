@@ -36,6 +36,7 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 include tools/tools.mk
 include tools/fourstate.mk
+include tools/scan.mk
 
 # no control output unknown after reset, in four states
 .PHONY: four-state
@@ -100,6 +101,37 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# the customer's fanout rule, on the synthesized and the placed netlist
+SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FANOUT_NETLISTS ?= $(SYNTH_NETLIST) $(PLACED_NETLIST)
+
+.PHONY: check-fanout scan-shift own-checks
+check-fanout: $(SYNTH_NETLIST)
+	status=0; for netlist in $(FANOUT_NETLISTS); do \
+	    echo "$$netlist"; python3 signoff/check_fanout.py $$netlist --liberty $(SLOW_LIBERTY) || status=1; \
+	done; exit $$status
+
+# every chain of the stitched netlist, traced and then shifted
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR ?= build/scan
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	python3 signoff/scan_chains.py $(SCAN_NETLIST) --liberty $(SLOW_LIBERTY) --plusargs $(SCAN_DIR)/chains.args
+	$(simulate_scan_shift)
+
+# the project's own checks on the final layout
+FINAL_NETLIST := $(LAYOUT_RESULTS)/6_final.v
+own-checks:
+	status=0; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-fanout FANOUT_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(FINAL_NETLIST)" || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
+
+# every level from the netlist to GDS, then sign-off and the own checks; a miss in either fails
 signoff: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status

@@ -83,9 +83,12 @@ check-floorplan-moved: layout-settings
 	test $$? -eq 1
 
 .PHONY: layout-image
+IMAGE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+IMAGE_FILE ?= $(LAYOUT_HOME)/placed.png
+IMAGE_RESOLUTION ?= 2
 layout-image: layout-settings
 	QT_QPA_PLATFORM=offscreen LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
-		LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_IMAGE=$(LAYOUT_HOME)/placed.png \
+		LAYOUT_DEF=$(IMAGE_DEF) LAYOUT_IMAGE=$(IMAGE_FILE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 		openroad -exit $(PROJECT_DIR)/flow/save_image.tcl
 
 # worst paths of a stage for triage, by the committed func constraints

@@ -13,4 +13,4 @@ read_def $::env(LAYOUT_DEF)
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 2 $::env(LAYOUT_IMAGE)
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(LAYOUT_IMAGE)
