@@ -142,6 +142,8 @@ module dubhe_cpe #(
   // phase path
   logic signed [32:0] cpe_ci;
   logic signed [32:0] cpe_cq;
+  logic [9:0]         cpe_ci_sign;
+  logic [4:0]         cpe_cq_sign;
   logic [15:0] ph_phase;
   logic [15:0] ph_delta;
   logic signed [15:0] ph_cos;
@@ -409,7 +411,9 @@ module dubhe_cpe #(
     .cl_xq        (cl_xq),
     .cl_store     (cl_store),
     .cpe_ci       (cpe_ci),
-    .cpe_cq       (cpe_cq)
+    .cpe_cq       (cpe_cq),
+    .cpe_ci_sign  (cpe_ci_sign),
+    .cpe_cq_sign  (cpe_cq_sign)
   );
 
   dubhe_phase_tracker u_phase_tracker (
@@ -425,6 +429,8 @@ module dubhe_cpe #(
     .cfg_cpe_floor (cfg_cpe_floor),
     .cpe_ci        (cpe_ci),
     .cpe_cq        (cpe_cq),
+    .cpe_ci_sign   (cpe_ci_sign),
+    .cpe_cq_sign   (cpe_cq_sign),
     .ph_phase      (ph_phase),
     .ph_delta      (ph_delta),
     .ph_cos        (ph_cos),

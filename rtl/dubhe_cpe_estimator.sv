@@ -12,7 +12,9 @@ module dubhe_cpe_estimator (
   input  logic signed [11:0] cl_xq,
   input  logic               cl_store,
   output logic signed [32:0] cpe_ci,
-  output logic signed [32:0] cpe_cq
+  output logic signed [32:0] cpe_cq,
+  output logic [9:0]         cpe_ci_sign,
+  output logic [4:0]         cpe_cq_sign
 );
 
   localparam int QUEUE_DEPTH = 3;
@@ -52,6 +54,8 @@ module dubhe_cpe_estimator (
   logic signed [23:0] product_qq;
   logic signed [23:0] product_qi;
   logic signed [23:0] product_iq;
+  logic signed [32:0] ci_next;
+  logic signed [32:0] cq_next;
 
   assign pilot = cl_valid & cl_continual;
 
@@ -179,9 +183,16 @@ module dubhe_cpe_estimator (
     .gclk        (sum_clk)
   );
 
+  assign ci_next = (product_first ? 33'sd0 : cpe_ci) + (product_valid ? 33'(product_ii) + 33'(product_qq) : 33'sd0);
+  assign cq_next = (product_first ? 33'sd0 : cpe_cq) + (product_valid ? 33'(product_qi) - 33'(product_iq) : 33'sd0);
+
+  // The sum signs steer the phase tracker's fold, 66 bits for CI and 33 for CQ. Copies of each sign steer
+  // seven bits apiece, so that no register drives more than 16 loads.
   always_ff @(posedge sum_clk) begin
-    cpe_ci <= (product_first ? 33'sd0 : cpe_ci) + (product_valid ? 33'(product_ii) + 33'(product_qq) : 33'sd0);
-    cpe_cq <= (product_first ? 33'sd0 : cpe_cq) + (product_valid ? 33'(product_qi) - 33'(product_iq) : 33'sd0);
+    cpe_ci      <= ci_next;
+    cpe_cq      <= cq_next;
+    cpe_ci_sign <= {10{ci_next[32]}};
+    cpe_cq_sign <= {5{cq_next[32]}};
   end
 
 endmodule

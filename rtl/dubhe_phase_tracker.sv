@@ -11,6 +11,8 @@ module dubhe_phase_tracker (
   input  logic [31:0]        cfg_cpe_floor,
   input  logic signed [32:0] cpe_ci,
   input  logic signed [32:0] cpe_cq,
+  input  logic [9:0]         cpe_ci_sign,
+  input  logic [4:0]         cpe_cq_sign,
   output logic [15:0]        ph_phase,
   output logic [15:0]        ph_delta,
   output logic signed [15:0] ph_cos,
@@ -26,6 +28,8 @@ module dubhe_phase_tracker (
   logic               loop_clk;
   logic               sincos_clk;
 
+  logic        [32:0] ci_negated;
+  logic        [32:0] cq_negated;
   logic        [32:0] fold_x;
   logic signed [32:0] fold_y;
   logic        [32:0] magnitude_y;
@@ -39,6 +43,7 @@ module dubhe_phase_tracker (
 
   logic               apply;
   logic signed [23:0] error;
+  logic signed [23:0] error_copy;
   logic signed [31:0] gain_product;
   logic signed [23:0] step;
   logic signed [23:0] residual;
@@ -67,10 +72,16 @@ module dubhe_phase_tracker (
     .gclk        (fold_clk)
   );
 
+  assign ci_negated = 33'(-cpe_ci);
+  assign cq_negated = 33'(-cpe_cq);
+
+  // each sign copy selects seven bits
   always_ff @(posedge fold_clk) begin
-    fold_x      <= cpe_ci[32] ? 33'(-cpe_ci) : 33'(cpe_ci);
-    fold_y      <= cpe_ci[32] ? -cpe_cq : cpe_cq;
-    magnitude_y <= cpe_cq[32] ? 33'(-cpe_cq) : 33'(cpe_cq);
+    for (int b = 0; b < 33; b++) begin
+      fold_x[b]      <= cpe_ci_sign[b / 7] ? ci_negated[b] : cpe_ci[b];
+      fold_y[b]      <= cpe_ci_sign[5 + b / 7] ? cq_negated[b] : cpe_cq[b];
+      magnitude_y[b] <= cpe_cq_sign[b / 7] ? cq_negated[b] : cpe_cq[b];
+    end
   end
 
   // normalize, edge 7
@@ -115,11 +126,13 @@ module dubhe_phase_tracker (
     .gclk        (loop_clk)
   );
 
-  // these reload unchanged inputs at each loop edge, so they need no enable
+  // These reload unchanged inputs at each loop edge, so they need no enable. The error is held twice, one
+  // copy for each gain nibble, to keep every bit within 16 loads.
   always_ff @(posedge loop_clk) begin
     apply        <= upd_phase & measured;
     error        <= residual + 24'(delta);
-    gain_product <= error * $signed({1'b0, cfg_gain}) + 32'sd64;
+    error_copy   <= residual + 24'(delta);
+    gain_product <= error * $signed({1'b0, cfg_gain[3:0]}) + ((error_copy * $signed({1'b0, cfg_gain[7:4]})) <<< 4) + 32'sd64;
   end
 
   assign step = 24'(gain_product >>> 7);
