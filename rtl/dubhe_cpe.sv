@@ -155,6 +155,7 @@ module dubhe_cpe #(
 
   // kernel path
   logic [KERNEL_TAPS-1:0][35:0] ke_a_diag;
+  logic [KERNEL_TAPS-1:0][4:0]  ke_a_diag_sign;
   logic [PAIRS-1:0][35:0]       ke_a_re;
   logic [PAIRS-1:0][35:0]       ke_a_im;
   logic [KERNEL_TAPS-1:0][35:0] ke_b_re;
@@ -456,6 +457,7 @@ module dubhe_cpe #(
     .cfg_dx           (cfg_dx),
     .cfg_dy           (cfg_dy),
     .ke_a_diag        (ke_a_diag),
+    .ke_a_diag_sign   (ke_a_diag_sign),
     .ke_a_re          (ke_a_re),
     .ke_a_im          (ke_a_im),
     .ke_b_re          (ke_b_re),
@@ -475,6 +477,7 @@ module dubhe_cpe #(
     .cfg_j0_thresh   (cfg_j0_thresh),
     .cfg_clip        (cfg_clip),
     .ke_a_diag       (ke_a_diag),
+    .ke_a_diag_sign  (ke_a_diag_sign),
     .ke_a_re         (ke_a_re),
     .ke_a_im         (ke_a_im),
     .ke_b_re         (ke_b_re),

@@ -17,6 +17,7 @@ module dubhe_kernel_estimator #(
   input  logic [4:0]                            cfg_dx,
   input  logic [4:0]                            cfg_dy,
   output logic [KERNEL_TAPS-1:0][35:0]          ke_a_diag,
+  output logic [KERNEL_TAPS-1:0][4:0]           ke_a_diag_sign,
   output logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_re,
   output logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_im,
   output logic [KERNEL_TAPS-1:0][35:0]          ke_b_re,
@@ -344,6 +345,7 @@ module dubhe_kernel_estimator #(
   end
 
   logic [35:0] diag_sum [T];
+  logic [4:0]  diag_sign [T];
   logic [35:0] offdiag_re [T * (T - 1) / 2];
   logic [35:0] offdiag_im [T * (T - 1) / 2];
   logic [35:0] rhs_re [T];
@@ -361,6 +363,7 @@ module dubhe_kernel_estimator #(
     logic               product_valid;
     logic               product_diag;
     logic signed [35:0] re_ring [RE_LENGTH];
+    logic signed [35:0] re_tail;
     logic signed [35:0] im_ring [IM_LENGTH];
     logic               re_enable;
     logic               im_enable;
@@ -438,6 +441,8 @@ module dubhe_kernel_estimator #(
       .gclk        (im_clock)
     );
 
+    assign re_tail = re_ring[0] + 36'(product[0]) + 36'(product[1]);
+
     always_ff @(posedge re_clock) begin
       if (start) begin
         for (int k = 0; k < RE_LENGTH; k++) begin
@@ -447,7 +452,7 @@ module dubhe_kernel_estimator #(
         for (int k = 0; k < RE_LENGTH - 1; k++) begin
           re_ring[k] <= re_ring[k + 1];
         end
-        re_ring[RE_LENGTH - 1] <= re_ring[0] + 36'(product[0]) + 36'(product[1]);
+        re_ring[RE_LENGTH - 1] <= re_tail;
       end
     end
 
@@ -471,7 +476,20 @@ module dubhe_kernel_estimator #(
         localparam int I = job_i(JOB);
         localparam int J = job_j(JOB);
         if (I == J) begin : g_diag
+          logic [4:0] sign_copy;
+
+          // five copies of this position's sign take its next value and each mask 7 of the
+          // solver's 35 diagonal bits, to keep every register within 16 loads
+          always_ff @(posedge re_clock) begin
+            if (start) begin
+              sign_copy <= '0;
+            end else if (product_valid) begin
+              sign_copy <= {5{(s == RE_LENGTH - 1) ? re_tail[35] : re_ring[(s + 1) % RE_LENGTH][35]}};
+            end
+          end
+
           assign diag_sum[I] = re_ring[s];
+          assign diag_sign[I] = sign_copy;
         end else if (J == T) begin : g_rhs
           assign rhs_re[I] = re_ring[s];
           assign rhs_im[I] = im_ring[complex_position(JOB)];
@@ -486,6 +504,7 @@ module dubhe_kernel_estimator #(
 
   for (genvar i = 0; i < T; i++) begin : g_out
     assign ke_a_diag[i] = diag_sum[i];
+    assign ke_a_diag_sign[i] = diag_sign[i];
     assign ke_b_re[i] = rhs_re[i];
     assign ke_b_im[i] = rhs_im[i];
   end

@@ -11,6 +11,7 @@ module dubhe_kernel_solver #(
   input  logic [15:0]                           cfg_j0_thresh,
   input  logic [15:0]                           cfg_clip,
   input  logic [KERNEL_TAPS-1:0][35:0]          ke_a_diag,
+  input  logic [KERNEL_TAPS-1:0][4:0]           ke_a_diag_sign,
   input  logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_re,
   input  logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_im,
   input  logic [KERNEL_TAPS-1:0][35:0]          ke_b_re,
@@ -26,8 +27,8 @@ module dubhe_kernel_solver #(
     $error("dubhe_kernel_solver supports KERNEL_TAPS = 3 only");
   end
 
-  localparam int LANES = 9;
-  localparam int STEPS = 9;
+  localparam int LANES = 8;
+  localparam int STEPS = 11;
 
   // operand codes: x side
   localparam int XA00 = 0;
@@ -81,41 +82,38 @@ module dubhe_kernel_solver #(
   localparam int SUB = 2;
   localparam int FIRST = 4;
 
-  localparam int STEP_TIME [STEPS] = '{16, 17, 18, 21, 22, 23, 24, 25, 29};
+  localparam int STEP_TIME [STEPS] = '{16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 29};
 
   // program: x code, y code, flags for every lane and step
   localparam int PROG_X [LANES][STEPS] = '{
-    '{XA11,  XA12R, XA12I, XC00,  XC01R, XC01I, XC02R, XC02I, XJ0},
-    '{XA00,  XA02R, XA02I, XC00,  XC01R, XC01I, XC02R, XC02I, XN1R},
-    '{XA00,  XA01R, XA01I, XC00,  XC01R, XC01I, XC02R, XC02I, XN1I},
-    '{XA02R, XA02I, XA01R, XC01R, XC01I, XC11,  XC12R, XC12I, XN2R},
-    '{XA02I, XA02R, XA01I, XC01R, XC01I, XC11,  XC12R, XC12I, XN2I},
-    '{XA01R, XA01I, XA02R, XC02R, XC02I, XC12R, XC12I, XC22,  XA00},
-    '{XA01R, XA01I, XA02I, XC02R, XC02I, XC12R, XC12I, XC22,  XA00},
-    '{XA02R, XA02I, XA00,  XA00,  XC22,  XA00,  XA00,  XA00,  XA00},
-    '{XA02I, XA02R, XA00,  XA00,  XA00,  XA00,  XA00,  XA00,  XA00}
+    '{XA11,  XA12R, XA12I, XA00,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XJ0},
+    '{XA00,  XA02R, XA02I, XA00,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XN1R},
+    '{XA00,  XA01R, XA01I, XA00,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XN1I},
+    '{XA02R, XA02I, XA01R, XA00,  XA00,  XC01R, XC01I, XC11,  XC12R, XC12I, XN2R},
+    '{XA02I, XA02R, XA01I, XA00,  XA00,  XC01R, XC01I, XC11,  XC12R, XC12I, XN2I},
+    '{XA01R, XA01I, XA02R, XA00,  XA00,  XC02R, XC02I, XC22,  XC12R, XC12I, XA00},
+    '{XA01R, XA01I, XA02I, XA00,  XA00,  XC02R, XC02I, XC22,  XC12R, XC12I, XA00},
+    '{XA02R, XA02I, XA00,  XA02I, XA02R, XA00,  XA00,  XC22,  XA00,  XA00,  XA00}
   };
   localparam int PROG_Y [LANES][STEPS] = '{
-    '{YA22,  YA12R, YA12I, YA00,  YA01R, YA01I, YA02R, YA02I, YRECIP},
-    '{YA22,  YA02R, YA02I, YB0R,  YB1R,  YB1I,  YB2R,  YB2I,  YRECIP},
-    '{YA11,  YA01R, YA01I, YB0I,  YB1I,  YB1R,  YB2I,  YB2R,  YRECIP},
-    '{YA12R, YA12I, YA22,  YB0R,  YB0I,  YB1R,  YB2R,  YB2I,  YRECIP},
-    '{YA12R, YA12I, YA22,  YB0I,  YB0R,  YB1I,  YB2I,  YB2R,  YRECIP},
-    '{YA12R, YA12I, YA11,  YB0R,  YB0I,  YB1R,  YB1I,  YB2R,  YA00},
-    '{YA12I, YA12R, YA11,  YB0I,  YB0R,  YB1I,  YB1R,  YB2I,  YA00},
-    '{YA01R, YA01I, YA12R, YFLOOR, YFLOOR, YA00, YA00,  YA00,  YA00},
-    '{YA01R, YA01I, YA12I, YA00,  YA00,  YA00,  YA00,  YA00,  YA00}
+    '{YA22,  YA12R, YA12I, YA00,  YA00,  YA00,  YA01R, YA01I, YA02R, YA02I, YRECIP},
+    '{YA22,  YA02R, YA02I, YA00,  YA00,  YB0R,  YB1R,  YB1I,  YB2R,  YB2I,  YRECIP},
+    '{YA11,  YA01R, YA01I, YA00,  YA00,  YB0I,  YB1I,  YB1R,  YB2I,  YB2R,  YRECIP},
+    '{YA12R, YA12I, YA22,  YA00,  YA00,  YB0R,  YB0I,  YB1R,  YB2R,  YB2I,  YRECIP},
+    '{YA12R, YA12I, YA22,  YA00,  YA00,  YB0I,  YB0R,  YB1I,  YB2I,  YB2R,  YRECIP},
+    '{YA12R, YA12I, YA11,  YA00,  YA00,  YB0R,  YB0I,  YB2R,  YB1R,  YB1I,  YA00},
+    '{YA12I, YA12R, YA11,  YA00,  YA00,  YB0I,  YB0R,  YB2I,  YB1I,  YB1R,  YA00},
+    '{YA01R, YA01I, YA12R, YA01R, YA01I, YA12I, YFLOOR, YFLOOR, YA00, YA00,  YA00}
   };
   localparam int PROG_F [LANES][STEPS] = '{
-    '{ADD+FIRST, SUB, SUB, ADD+FIRST, ADD, ADD, ADD, ADD, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, ADD+FIRST, ADD, SUB, ADD, SUB, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, ADD+FIRST, ADD, ADD, ADD, ADD, ADD+FIRST},
-    '{ADD+FIRST, ADD, SUB, ADD+FIRST, ADD, ADD, ADD, SUB, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, ADD+FIRST, SUB, ADD, ADD, ADD, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, ADD+FIRST, ADD, ADD, ADD, ADD, NONE},
-    '{ADD+FIRST, ADD, SUB, ADD+FIRST, SUB, ADD, SUB, ADD, NONE},
-    '{ADD+FIRST, ADD, SUB, ADD+FIRST, ADD+FIRST, NONE, NONE, NONE, NONE},
-    '{ADD+FIRST, SUB, SUB, NONE, NONE, NONE, NONE, NONE, NONE}
+    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, ADD, ADD+FIRST},
+    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, SUB, ADD, SUB, ADD+FIRST},
+    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, ADD, ADD+FIRST},
+    '{ADD+FIRST, ADD, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, SUB, ADD+FIRST},
+    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, SUB, ADD, ADD, ADD, ADD+FIRST},
+    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, ADD, NONE},
+    '{ADD+FIRST, ADD, SUB, NONE, NONE, ADD+FIRST, SUB, ADD, ADD, SUB, NONE},
+    '{ADD+FIRST, ADD, SUB, ADD+FIRST, SUB, SUB, ADD+FIRST, ADD+FIRST, NONE, NONE, NONE}
   };
 
   function automatic logic [11:0] recip_entry(input int index);
@@ -156,19 +154,22 @@ module dubhe_kernel_solver #(
   );
 
   // block normalization
-  logic [35:0] diag_or;
+  logic [34:0] diag_masked [3];
+  logic [34:0] diag_or;
   logic [5:0]  diag_length;
   logic [4:0]  norm_shift;
 
+  // a negative diagonal counts as zero; each sign copy masks 7 bits
   always_comb begin
     diag_or = '0;
     for (int i = 0; i < 3; i++) begin
-      if (!ke_a_diag[i][35]) begin
-        diag_or = diag_or | ke_a_diag[i];
+      for (int bit_index = 0; bit_index < 35; bit_index++) begin
+        diag_masked[i][bit_index] = ke_a_diag[i][bit_index] & !ke_a_diag_sign[i][bit_index / 7];
       end
+      diag_or = diag_or | diag_masked[i];
     end
     diag_length = '0;
-    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+    for (int bit_index = 0; bit_index < 35; bit_index++) begin
       if (diag_or[bit_index]) begin
         diag_length = 6'(bit_index + 1);
       end
@@ -185,7 +186,7 @@ module dubhe_kernel_solver #(
   always_ff @(posedge gclk) begin
     if (eos_timer == 6'd15) begin
       for (int i = 0; i < 3; i++) begin
-        a_diag[i] <= ke_a_diag[i][35] ? 12'sd0 : sat12($signed(ke_a_diag[i]) >>> norm_shift);
+        a_diag[i] <= sat12($signed({1'b0, diag_masked[i]}) >>> norm_shift);
         a_re[i] <= sat12($signed(ke_a_re[i]) >>> norm_shift);
         a_im[i] <= sat12($signed(ke_a_im[i]) >>> norm_shift);
         b_re[i] <= sat13($signed(ke_b_re[i]) >>> norm_shift);
@@ -196,7 +197,10 @@ module dubhe_kernel_solver #(
 
   // lanes
   logic signed [11:0] op_x [LANES];
-  logic signed [12:0] op_y [LANES];
+  logic               op_x_lsb [LANES];
+  logic               op_x_sign [LANES];
+  logic signed [12:0] op_y_low [LANES];
+  logic signed [12:0] op_y_high [LANES];
   logic               op_valid [LANES];
   logic               op_sub [LANES];
   logic               op_first [LANES];
@@ -207,11 +211,12 @@ module dubhe_kernel_solver #(
   logic               product_first [LANES];
   logic               product_round [LANES];
   logic signed [27:0] acc [LANES];
+  logic               acc_sign [1:6];
 
   logic signed [11:0] x_source [XCODES];
   logic signed [12:0] y_source [YCODES];
   logic signed [11:0] cofactor_now [LANES];
-  logic signed [11:0] cofactor [LANES];
+  logic signed [11:0] cofactor [9];
   logic signed [11:0] scaled [6];
   logic signed [11:0] j0_max;
   logic [6:0]         recip_index;
@@ -231,9 +236,15 @@ module dubhe_kernel_solver #(
     assign cofactor_now[lane] = sat12((36'(acc[lane]) + 36'sd1024) >>> 11);
   end
 
+  // lane 7 finishes the imaginary part of C12 three cycles after the others
   always_ff @(posedge gclk) begin
     if (eos_timer == 6'd21) begin
-      cofactor <= cofactor_now;
+      for (int k = 0; k < LANES; k++) begin
+        cofactor[k] <= cofactor_now[k];
+      end
+    end
+    if (eos_timer == 6'd24) begin
+      cofactor[8] <= cofactor_now[7];
     end
   end
 
@@ -258,9 +269,10 @@ module dubhe_kernel_solver #(
     x_source[XA02I] = a_im[1];
     x_source[XA12R] = a_re[2];
     x_source[XA12I] = a_im[2];
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < LANES; k++) begin
       x_source[XC00 + k] = use_now ? cofactor_now[k] : cofactor[k];
     end
+    x_source[XC12I] = cofactor[8];
     x_source[XJ0] = j0_max;
     x_source[XN1R] = scaled[2];
     x_source[XN1I] = scaled[3];
@@ -304,19 +316,32 @@ module dubhe_kernel_solver #(
       end
     end
 
-    // operands
+    // operands, y and the end bits of x held twice to halve their loads
     always_ff @(posedge gclk) begin
       op_x[lane] <= x_next;
-      op_y[lane] <= y_next;
+      op_x_lsb[lane] <= x_next[0];
+      op_x_sign[lane] <= x_next[11];
+      op_y_low[lane] <= y_next;
+      op_y_high[lane] <= y_next;
       op_valid[lane] <= valid_next;
       op_sub[lane] <= sub_next;
       op_first[lane] <= first_next;
       op_round[lane] <= round_next;
     end
 
-    // product
+    // the end bits of x enter as gated copies of y, since synthesis otherwise gives them up to 30 loads
+    logic signed [18:0] low_product;
+    logic signed [18:0] high_product;
+    logic signed [12:0] lsb_term;
+    logic signed [12:0] sign_term;
+
+    assign low_product = $signed({1'b0, op_x[lane][5:1]}) * op_y_low[lane];
+    assign high_product = $signed({1'b0, op_x[lane][10:6]}) * op_y_high[lane];
+    assign lsb_term = {op_y_high[lane][12:7] & {6{op_x_lsb[lane]}}, op_y_low[lane][6:0] & {7{op_x[lane][0]}}};
+    assign sign_term = {op_y_high[lane][12:7] & {6{op_x_sign[lane]}}, op_y_low[lane][6:0] & {7{op_x[lane][11]}}};
+
     always_ff @(posedge gclk) begin
-      product[lane] <= op_x[lane] * op_y[lane];
+      product[lane] <= 25'(lsb_term) + (25'(low_product) <<< 1) + (25'(high_product) <<< 6) - (25'(sign_term) <<< 11);
       product_valid[lane] <= op_valid[lane];
       product_sub[lane] <= op_sub[lane];
       product_first[lane] <= op_first[lane];
@@ -324,11 +349,24 @@ module dubhe_kernel_solver #(
     end
 
     // accumulate
+    logic signed [27:0] acc_next;
+
+    assign acc_next = (product_first[lane] ? 28'sd0 : acc[lane])
+                    + (product_sub[lane] ? -28'(product[lane]) : 28'(product[lane]))
+                    + (product_round[lane] ? 28'sd64 : 28'sd0);
+
     always_ff @(posedge gclk) begin
       if (product_valid[lane]) begin
-        acc[lane] <= (product_first[lane] ? 28'sd0 : acc[lane])
-                   + (product_sub[lane] ? -28'(product[lane]) : 28'(product[lane]))
-                   + (product_round[lane] ? 28'sd64 : 28'sd0);
+        acc[lane] <= acc_next;
+      end
+    end
+
+    // the numerator scaling takes the sign from a copy, to keep the accumulator within 16 loads
+    if (lane >= 1 && lane <= 6) begin : g_sign
+      always_ff @(posedge gclk) begin
+        if (product_valid[lane]) begin
+          acc_sign[lane] <= acc_next[27];
+        end
       end
     end
   end
@@ -338,7 +376,7 @@ module dubhe_kernel_solver #(
   logic pivot2_ok;
 
   always_ff @(posedge gclk) begin
-    if (eos_timer == 6'd24) begin
+    if (eos_timer == 6'd25) begin
       pivot1_ok <= (36'(cofactor[2]) <<< 11) >= 36'(acc[7]);
     end
     if (eos_timer == 6'd28) begin
@@ -369,7 +407,7 @@ module dubhe_kernel_solver #(
       recip_index <= det_regular ? 7'(acc[0] >>> (det_shift + 5'd2)) : 7'd0;
       for (int k = 0; k < 6; k++) begin
         logic signed [27:0] shifted;
-        shifted = acc[k + 1] >>> det_shift;
+        shifted = $signed({acc_sign[k + 1], acc[k + 1][26:0]}) >>> det_shift;
         if (!det_regular) begin
           scaled[k] <= '0;
         end else if (shifted > 28'sd2047) begin
