@@ -133,5 +133,6 @@ own-checks:
 # every level from the netlist to GDS, then sign-off and the own checks; a miss in either fails
 signoff: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final
+	python3 signoff/power_sources.py $(LAYOUT_RESULTS)/6_final.def signoff/$(TOP).power.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status

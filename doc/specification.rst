@@ -325,7 +325,34 @@ are kept in 36-bit accumulators, cleared at the symbol's start.
 Kernel solve
 ~~~~~~~~~~~~
 
-The solver's fixed-point method is described in the section below on the kernel solver.
+The solver uses Cramer's rule on the 3 x 3 system, with one reciprocal, in exact integer arithmetic between
+the roundings listed here. ``model/kernel_solver.py`` is its bit-exact reference.
+
+#. Normalization. D is the OR of the diagonal sums that are not negative, and s = max(0, bitlen(D) - 11).
+   Then a(i, i) = A(i, i) >> s (0 if negative), each component of a(i, j) = sat12(A(i, j) >> s) and of
+   b(i) = sat13(b(i) >> s), where sat12 and sat13 clamp to 12 and 13 bits.
+#. Cofactors, each component rounded as sat12((C + 1024) >> 11):
+   c00 = a11 a22 - abs(a12)^2, c11 = a00 a22 - abs(a02)^2, c22 = a00 a11 - abs(a01)^2,
+   C01 = a02 conj(a12) - a01 a22, C02 = a01 a12 - a02 a11, C12 = a02 conj(a01) - a00 a12.
+#. det = a00 c00 + Re(conj(a01) C01) + Re(conj(a02) C02), and the numerators
+   N0 = c00 b0 + C01 b1 + C02 b2, N1 = conj(C01) b0 + c11 b1 + C12 b2,
+   N2 = conj(C02) b0 + conj(C12) b1 + c22 b2, all exact.
+#. Pivots. With F = min(``PIVOT_FLOOR``, 4095), the pivots d0 = a00, d1 = c22 / a00 and d2 = det / c22 pass
+   when a00 >= ``PIVOT_FLOOR``, c22 2^11 >= F a00 and det >= F c22. No division is needed.
+#. Reciprocal. With e = bitlen(det), the solve is regular when det > 0 and e >= 10. Then
+   sh = e - 10, the index is (det >> (e - 8)) mod 128, and each numerator component is clamped to
+   Ns = clamp(N >> sh, -2047, 2047). The table is RECIP(j) = (2^21 + 257 + 2 j) div (2 (257 + 2 j)), which is
+   2^19 / (128.5 + j) rounded, for j = 0 to 127 (4,080 down to 2,052).
+#. J = (Ns RECIP(index) + 64) >> 7 in units of 2^-14, and the quality figure is
+   j0q = (max(abs(Re Ns0), abs(Im Ns0)) RECIP(index) + 64) >> 7.
+#. c(m) = clamp(-J(m), -L, L) with L = min(``CLIP``, 32767).
+#. The result is valid when the three pivots pass, the solve is regular and j0q >= ``J0_THRESH``.
+
+After normalization the largest diagonal element lies between 1,024 and 2,047, which sets the scale of
+``PIVOT_FLOOR``. The clamp of Ns holds abs(J) below about 2, so j0q never exceeds 65,248. A symbol that is
+not eligible for a kernel update accumulates nothing, so its sums are zero and the solve is not valid. The
+solver supports three taps only. Four and five taps would need about 22 edges of solve with this method, and
+the unit stops elaboration for them.
 
 Coefficient rotation and filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,3 +584,186 @@ between the domains).
 Every register is a scan flop. Chains never cross a clock domain: seven balanced core chains and one AXI
 chain. ``scan_mode`` opens every clock gate and bypasses the reset synchronizers. Clock gates built on
 ``sg13g2_slgcp_1`` sit in front of every register group with an enable.
+
+Memory port schedules
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Schedule
+   * - SB0 to SB3
+     - An even carrier is held until its odd neighbour arrives, and the pair is written in the next odd cycle
+       with the full mask. An even last carrier is written alone with the mask of half 0. Every write of a
+       symbol is issued by cycle 5. Reads of an admitted symbol start in cycle 7 or later, one word in each
+       even cycle while a read-ahead queue of six words has room, and the buffer streams carrier j to the
+       filter in cycle 37 - hl + j.
+   * - CS0, CS1
+     - The stored value of the next scattered pilot, Dy lattice entries on, is read ahead one cycle after a
+       pilot's products start. A pilot whose value was not read ahead (the first of a symbol) is read on
+       arrival. The new value is written with the half mask one cycle after the pilot.
+   * - CPS
+     - A continual pilot on the carrier bus in cycle c writes its value in cycle c + 1. Every other cycle may
+       read the next rank ahead into a queue of three entries.
+   * - CPT
+     - Entries 0 and 1 are held in registers, and the next positions are read ahead. Register interface
+       accesses take cycles that the read-ahead leaves free, and only while tracking is disabled.
+
+Continual pilot positions in the table must be strictly ascending and at least two carriers apart, so that
+the CPS port, which carries one write and one read per continual pilot, keeps up at full input rate. The
+read-ahead of a symbol restarts after its last carrier and needs 8 cycles, which the 56-cycle gap covers.
+
+The next symbol's carrier 2w + 1 is written no earlier than cycle 60 + 2w after the current symbol's edge 0,
+while the current symbol's word w is read no later than cycle 33 - hl + 2w. The read is therefore ahead of
+the overwrite by at least 27 + hl cycles, and by 33 cycles as measured at the minimum gap.
+
+Floorplan
+---------
+
+The die is an L, drawn as a square of side 2,686 um with its upper-right quarter, above and to the right of
+the corner at (1,343, 1,343), cut away for the FFT engine. The notch has no rows, cells, wires or supply
+straps. The core lies 20 um inside every edge of the L. Utilization is the standard-cell area plus the macro
+area over the L core's own area, and it is 53% at the first placement, with scan flops in, before the clock
+tree and repair.
+
+The outline follows from the area measured at the first global placement of the whole design. With
+half-side h and core margin m = 20 um, the L core is (h - 2m)(3h - 2m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells at the first global placement, scan flops and tie cells in
+     - 1,093,299 um2
+   * - Six 1024x64 macros, one 256x32, one 256x16
+     - 1,661,293 um2
+   * - L core area for 53%
+     - 5,197,343 um2
+   * - Half-side h from (h - 40)(3h - 40)
+     - 1,343 um
+   * - Die side
+     - 2,686 um
+
+The plan sized the die at 2,400 um from an estimate of 31,000 cells. The synthesized design has 72,000
+cells, because the filter, the coefficient rotator and the solver came out two to four times their estimates
+(see the section on size), so the outline grew to keep the plan's utilization.
+
+.. list-table:: Macro places (die coordinates)
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pins face
+   * - SB0
+     - ``u_symbol_buffer.u_sb0``
+     - 20 to 804.48
+     - 20 to 356.46
+     - MX
+     - up, into the filter area
+   * - SB2
+     - ``u_symbol_buffer.u_sb2``
+     - 20 to 804.48
+     - 986.54 to 1,323
+     - R0
+     - down, into the filter area
+   * - SB1
+     - ``u_symbol_buffer.u_sb1``
+     - 1,881.52 to 2,666
+     - 20 to 356.46
+     - MX
+     - up, into the buffer area
+   * - SB3
+     - ``u_symbol_buffer.u_sb3``
+     - 1,881.52 to 2,666
+     - 986.54 to 1,323
+     - R0
+     - down, into the buffer area
+   * - CS0
+     - ``u_kernel_estimator.u_cs0``
+     - 538.52 to 1,323
+     - 2,329.54 to 2,666
+     - R0
+     - down, into the estimator area
+   * - CS1
+     - ``u_kernel_estimator.u_cs1``
+     - 20 to 356.46
+     - 1,343 to 2,127.48
+     - R90
+     - right, into the estimator area
+   * - CPS
+     - ``u_cpe_estimator.u_cps``
+     - 1,204.22 to 1,323
+     - 1,343 to 1,759.64
+     - R270
+     - left, into the estimator area
+   * - CPT
+     - ``u_classifier.u_cpt``
+     - 40 to 276.80
+     - 2,547.22 to 2,666
+     - R0
+     - down
+
+The filter area between SB0 and SB2 is 630 um high and holds the capture registers of SB0 and SB2, the
+filter and the output registers. The middle of the lower arm, from x 804 to 1,882, holds the register
+interface and the read pipeline from SB1 and SB3. The upper arm's interior holds the estimators and reaches
+the lower arm through the 400 um opening between SB2 and CPS. Every macro keeps a 10 um placement keep-out,
+no two macros are closer than 20 um, and no pin edge faces another macro.
+
+.. list-table:: Pin fields
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Range (um)
+   * - FFT input
+     - the notch's inner vertical edge, x = 1,343
+     - y 1,793 to 2,286, between CPS and CS0
+   * - Carrier output
+     - left edge
+     - y 400 to 943, beside the filter area
+   * - AXI4-Lite, clocks, resets, scan
+     - bottom edge
+     - x 993 to 1,693
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps over the rows and
+across the macros' Metal4 supply stripes, and vertical TopMetal1 straps at a 37.8 um pitch, which are the
+block's supply pins. On CS1 and CPS, whose Metal4 stripes run horizontally, the TopMetal1 straps join the
+stripes by via stacks. Nothing is drawn on TopMetal2.
+
+Size
+----
+
+.. list-table:: Synthesized cells at the slow corner, KERNEL_TAPS = 3
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan's estimate
+   * - Kernel solver
+     - 18,509
+     - 4,500
+   * - Deconvolution filter
+     - 16,558
+     - 6,500
+   * - Coefficient rotator
+     - 10,161
+     - 3,500
+   * - Kernel estimator
+     - 7,814
+     - 6,000
+   * - Whole block
+     - 72,038
+     - 31,300
+
+The 16-load rule on every register between the accumulators and the tap multipliers doubles the filter: each
+real multiplier gets its own copy of its coefficient, and each byte product is built as rows of AND gates,
+because a recoded multiplier puts up to 27 loads on a coefficient bit. The solver fits its 18 edges only
+with eight parallel multiply-accumulate lanes. The rotator forms four 16 x 16 products for each side tap in
+two edges. KERNEL_TAPS = 3, the smallest legal value, is the value nearest 31,000 cells. Four and five taps
+were not synthesized whole, because the solver supports three taps only. The filter alone grows to 21,767
+cells at four taps and 27,215 at five.

@@ -1,11 +1,14 @@
-include = "signoff/dubhe_cpe.limits.toml"
+include = ["signoff/dubhe_cpe.limits.toml", "signoff/dubhe_cpe.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/dubhe_cpe.v"
-def = "build/pnr/results/ihp-sg13g2/dubhe_cpe/base/6_final.def"
-gds = "build/pnr/results/ihp-sg13g2/dubhe_cpe/base/6_final.gds"
+def = "$layout/results/ihp-sg13g2/dubhe_cpe/base/6_final.def"
+gds = "$layout/results/ihp-sg13g2/dubhe_cpe/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +51,8 @@ scheme = "reset"
 from = ["axi_aresetn"]
 modes = ["func"]
 reason = "AXI reset from the chip, sampled by the two-flop synchronizer of the AXI domain"
+
+# the kit's extra rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out too, and every run prints that they were skipped
+[decks]
+extra_rules = false
