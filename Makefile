@@ -95,7 +95,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) place
 	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -130,9 +130,15 @@ own-checks:
 	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
+# GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff
+.PHONY: handoff
+handoff:
+	$(LAYOUT) layout-handoff
+
 # every level from the netlist to GDS, then sign-off and the own checks; a miss in either fails
 signoff: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final
 	python3 signoff/power_sources.py $(LAYOUT_RESULTS)/6_final.def signoff/$(TOP).power.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; exit $$status

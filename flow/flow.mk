@@ -113,3 +113,80 @@ layout-paths:
 .PHONY: layout-global-route
 layout-global-route: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT) $(LAYOUT_RESULTS)/5_1_grt.odb
+
+# hand-off views of the final layout
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cpe.v func.sdc shift.sdc dubhe_cpe_pins.csv) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_$(corner).lib $(HANDOFF_DIR)/dubhe_cpe_$(corner).spef)
+
+.PHONY: layout-handoff
+layout-handoff: $(HANDOFF_VIEWS)
+	openroad -python -exit $(PROJECT_DIR)/flow/check_handoff.py \
+		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --lef $(HANDOFF_DIR)/dubhe_cpe.lef --cell dubhe_cpe \
+		--slow $(HANDOFF_DIR)/dubhe_cpe_slow.lib --fast $(HANDOFF_DIR)/dubhe_cpe_fast.lib \
+		--liberty $(HANDOFF_DIR)/dubhe_cpe_typ.lib
+
+$(HANDOFF_DIR)/dubhe_cpe.gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dubhe_cpe.v: $(LAYOUT_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dubhe_cpe_pins.csv: $(LAYOUT_RESULTS)/6_final.def $(PROJECT_DIR)/flow/pin_order.py
+	mkdir -p $(@D)
+	python3 $(PROJECT_DIR)/flow/pin_order.py $< $@
+
+# the abstract blocks each used layer over the whole die, and the notch is cut out after
+$(HANDOFF_DIR)/dubhe_cpe.lef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/handoff_lef.tcl $(PROJECT_DIR)/flow/lef_notch.py
+	mkdir -p $(HANDOFF_WORK)
+	LAYOUT_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_WORK)/dubhe_cpe_abstract.lef \
+		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	python3 $(PROJECT_DIR)/flow/lef_notch.py $(HANDOFF_WORK)/dubhe_cpe_abstract.lef $@
+
+# parasitics from the kit's rules, as sign-off extracts them
+EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+$(HANDOFF_WORK)/dubhe_cpe_extracted.spef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/extract.tcl
+	mkdir -p $(HANDOFF_WORK)
+	LAYOUT_ODB=$(HANDOFF_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ \
+		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+
+# the rules hold one corner, so the slow and fast views scale every
+# capacitance by 12 percent up and down, which is sign-off's spread
+HANDOFF_CAPACITANCE_slow = 1.12
+HANDOFF_CAPACITANCE_typ = 1
+HANDOFF_CAPACITANCE_fast = 0.88
+$(HANDOFF_DIR)/dubhe_cpe_%.spef: $(HANDOFF_WORK)/dubhe_cpe_extracted.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF$$' $@
+
+# a driving cell on the ports would be counted into every arc of the views
+$(HANDOFF_WORK)/views.sdc: $(PROJECT_DIR)/constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+HANDOFF_CELLS_slow = slow_1p08V_125C
+HANDOFF_CELLS_typ = typ_1p20V_25C
+HANDOFF_CELLS_fast = fast_1p32V_m40C
+HANDOFF_SRAMS_slow = slow_1p08V_125C
+HANDOFF_SRAMS_typ = typ_1p20V_25C
+HANDOFF_SRAMS_fast = fast_1p32V_m55C
+handoff_liberty = $(PATHS_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(1)).lib \
+	$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib)
+
+# one corner a session, or every view takes the slow clock-to-output
+$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_DIR)/dubhe_cpe_%.spef $(HANDOFF_WORK)/views.sdc $(PROJECT_DIR)/flow/handoff_lib.tcl
+	HANDOFF_LIBERTY="$(call handoff_liberty,$*)" LAYOUT_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$< \
+		HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIBRARY=dubhe_cpe_$* HANDOFF_LIB=$@ \
+		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }

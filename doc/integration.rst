@@ -1,0 +1,374 @@
+Dubhe-CPE integration notes
+===========================
+
+Dubhe-CPE is delivered as one flat hard macro, ``dubhe_cpe``, for the IHP SG13G2 process. It is placed once on
+the chip, between the FFT engine and the channel estimator, and runs at 100.57 MHz with its register
+interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
+and the chip's supply straps on it feed the block. Every figure below is read from the routed layout of
+run 5 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
+named.
+
+Outline
+-------
+
+The block is an L inside a square of 2,686 by 2,686 um whose upper-right quarter is cut away. The FFT engine
+sits in that notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x (um)
+     - y (um)
+   * - Lower arm
+     - 0 to 2,686
+     - 0 to 1,343
+   * - Upper arm
+     - 0 to 1,343
+     - 1,343 to 2,686
+   * - Notch, free for the chip
+     - 1,343 to 2,686
+     - 1,343 to 2,686
+
+The origin is the lower-left corner of the block in orientation R0. The standard-cell core lies 20 um inside
+every edge of the L, so no cell of the block comes closer than 20 um to the notch. The block contains no row,
+cell, wire, pin or strap in the notch, and its abstract carries no obstruction there on any layer. The FFT
+engine and the chip's wiring may use the notch freely, but must stay out of Metal1 to TopMetal1 over the L.
+TopMetal2 may be used over the whole block.
+
+Pins
+----
+
+Every signal pin touches the outer edge of the L. The FFT inputs sit on the notch's inner vertical edge, so
+the FFT engine reaches them from inside the notch, and the inside corner carries no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pin centres (um)
+     - Pitch (um)
+     - Pins
+   * - FFT input
+     - notch's vertical edge, x = 1,343
+     - Metal3
+     - x 1,342.6, y 1,800.12 to 2,278.92
+     - 12.6
+     - 39
+   * - Carrier output
+     - left edge, x = 0
+     - Metal3
+     - x 0.4, y 400.26 to 942.90
+     - 14.28
+     - 39
+   * - AXI4-Lite, clocks, resets, scan
+     - bottom edge, y = 0
+     - Metal2
+     - x 993.12 to 1,619.04, y 0.36
+     - 0.96 at least
+     - 128
+
+The FFT and carrier pins run from the lowest y upward in the order valid, symbol start, index[0] to [12],
+I[0] to [11] and Q[0] to [11]. The pins on the bottom edge were placed by the pin placer and are interleaved.
+Among them are ``scan_en`` at x = 1,096.80, ``clk`` at 1,143.84, ``axi_aclk`` at 1,272.48, ``axi_aresetn``
+at 1,277.28, ``rst_n`` at 1,294.56 and ``scan_mode`` at 1,368.48. Metal3 pins are 0.8 um deep and 0.2 um
+wide, and Metal2 pins are 0.2 um wide and 0.72 um deep.
+
+The pin order file ``dubhe_cpe_pins.csv`` lists every signal pin, generated from the final DEF by
+``flow/pin_order.py``. It has one row a pin, grouped by edge (bottom, then notch, then left) and sorted by
+the coordinate along the edge, x on horizontal edges and y on vertical ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``port``
+     - port name, with the bit in brackets
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``bottom``, ``notch`` or ``left``
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape in block coordinates, in um
+   * - ``layer``
+     - metal layer of the pin
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+   * - ``core_clk``
+     - ``clk``
+     - 9.943 ns (100.57 MHz)
+     - chip clock
+   * - ``axi_clk``
+     - ``axi_aclk``
+     - 19.886 ns (50.29 MHz)
+     - ``clk`` divided by two on the chip
+
+The two clocks are synchronous. ``axi_aclk`` must rise together with every other rising edge of ``clk``,
+and the chip must deliver the two to the block's pins within 150 ps of each other, either way. The block's
+constraints add that skew to the uncertainty of every path between the clocks, so the crossings inside the
+block are timed with it. There is no other clock and no asynchronous crossing.
+
+Each clock has its own tree inside the block, and the timing views give its insertion delay from the pin.
+At the smallest input slew these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Slow corner (ns)
+     - Typical corner (ns)
+     - Fast corner (ns)
+   * - ``clk``
+     - 0.93 to 1.83
+     - 0.59 to 1.14
+     - 0.40 to 0.75
+   * - ``axi_aclk``
+     - 0.82 to 0.86
+     - 0.51 to 0.54
+     - 0.34 to 0.37
+
+The range on ``clk`` spans every sink of the core tree, the SRAM clock pins included, which take the clock
+ahead of the registers to cover the SRAM inputs' hold time. The chip balances its tree to the block's clock
+pins, not to the registers inside.
+
+Port budgets
+------------
+
+The block's constraints reserve the following external delay at each port in functional mode. Each input
+may change from 0 ns after the clock edge, and the minimum output delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - External delay (ns)
+   * - ``fft_valid``, ``fft_sym_start``, ``fft_index``, ``fft_i``, ``fft_q``
+     - ``core_clk``
+     - in
+     - 3.6
+   * - ``ce_valid``, ``ce_sym_start``, ``ce_index``, ``ce_i``, ``ce_q``
+     - ``core_clk``
+     - out
+     - 4.6
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - in
+     - 9.1
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - out
+     - 9.1
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - ``core_clk``
+     - in or out
+     - 3.0
+   * - ``axi_aresetn``, ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - in or out
+     - 3.0
+
+The delays count from the mean clock arrival at the block's own port registers, as sign-off measures them,
+and not from the clock pin. The chip's paths to and from the block should therefore be timed with the
+Liberty views, which refer every arc to the clock pin with the tree included. Every input is captured in a
+register and every output comes straight from one, so the arcs are short. At the smallest slew and load,
+clock to ``ce_valid`` is 2.47 ns at the slow corner and 0.98 ns at the fast corner, and clock to
+``s_axi_rdata[0]`` is 1.70 ns and 0.67 ns. A port load of 15 fF is assumed.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is sampled by a two-flop synchronizer of its own clock,
+so the chip may assert and release it at any time. The full behaviour of each reset is specified in the
+interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_n``
+     - 8 cycles of ``clk`` (79.5 ns)
+     - Clears the core. The symbol in flight and any output end, the running phase and kernel return to 0
+       and identity, and the frame position becomes unknown. The configuration registers keep their values,
+       and core-domain registers answer SLVERR until the core is active again.
+   * - ``axi_aresetn``
+     - 8 cycles of ``axi_aclk`` (159.1 ns)
+     - Clears the register interface and the configuration registers. No AXI4-Lite transfer is accepted
+       during the reset. The core's copies of the configuration and its tracking are kept.
+
+Both resets together start the block as from power-up. The FFT stream is ignored until the first
+``fft_sym_start`` after a core reset, so the FFT engine need not be held in reset with the block.
+
+Scan
+----
+
+Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
+domain. The lengths below were traced on ``6_final.v`` of run 5 by ``signoff/scan_chains.py``, and no chain
+inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``scan_in[0]`` to ``[6]``
+     - ``scan_out[0]`` to ``[6]``
+     - ``clk``
+     - 953 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``axi_aclk``
+     - 266
+
+The chains hold 6,937 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate and bypasses the reset
+synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
+shifting. The shift constraints give the tester 12 ns each way at every port. In functional mode the chip
+must hold ``scan_en`` and ``scan_mode`` at 0.
+
+Power
+-----
+
+The supply pins are the block's vertical TopMetal1 straps, 4 um wide, at a 37.8 um pitch for each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres (um)
+     - Straps
+   * - ``VDD``
+     - x = 52.66 + 37.8 k, up to 2,660.86
+     - 70, and a short one at x = 24.44 beside CPT
+   * - ``VSS``
+     - x = 33.76 + 37.8 k, up to 2,641.96
+     - 70
+
+In the upper arm the straps run from y = 22.46 um to about 2,665 um, and the last ones are at x = 1,337.86
+(``VDD``) and 1,318.96 (``VSS``). Under the notch they end at y = 1,341.36. The block draws nothing on
+TopMetal2.
+
+The chip feeds the block from horizontal TopMetal2 straps with a via at every crossing with a TopMetal1
+strap of the same net. The block's static IR-drop analysis assumes that grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Chip TopMetal2 straps
+   * - ``VDD``
+     - y = 100 + 200 k um
+   * - ``VSS``
+     - y = 200 + 200 k um
+
+``signoff/power_sources.py`` writes the feed points at those crossings from the final DEF. A chip grid with
+a wider pitch, or fewer vias, must be analysed again with its own feed points. The chip's straps must keep
+the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
+for more than 50 um. The requirements give the block 3% of static drop per rail, and the block is analysed
+against the whole of it, because it is placed flat on the chip with no level between. Any drop in the chip's
+own grid up to the TopMetal2 straps therefore comes on top.
+
+Delivered views
+---------------
+
+``make handoff`` writes the views from the final layout into ``build/handoff``. It reads ``6_final.odb``,
+``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout run, and the committed constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made by
+   * - ``dubhe_cpe.gds``
+     - layout with the cells and SRAMs merged in
+     - copy of ``6_final.gds``
+   * - ``dubhe_cpe.lef``
+     - abstract of the L
+     - ``flow/handoff_lef.tcl``, then ``flow/lef_notch.py``
+   * - ``dubhe_cpe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, functional mode
+     - ``flow/handoff_lib.tcl``, one session a corner
+   * - ``dubhe_cpe_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of every net
+     - ``flow/extract.tcl``
+   * - ``dubhe_cpe.v``
+     - routed netlist, with scan stitched
+     - copy of ``6_final.v``
+   * - ``func.sdc``, ``shift.sdc``
+     - block constraints of the two modes
+     - copies of ``constraints/``
+   * - ``dubhe_cpe_pins.csv``
+     - pin order
+     - ``flow/pin_order.py``
+
+The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
+bounding square. ``flow/lef_notch.py`` cuts every obstruction back to the L and adds the L as two OVERLAP
+rectangles, which give the block's true outline. The routing obstructions that keep the router out of the
+notch are removed from the database before the abstract is written, because on TopMetal2 they would bar the
+chip's straps. The abstract has obstructions on Metal1 to TopMetal1 over the L and none on TopMetal2. Its pins
+carry the antenna areas of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance times 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - as extracted
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance times 0.88
+
+The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The slow and
+fast files scale every capacitance by the spread that sign-off applies to those rules and keep the
+resistance. Each Liberty view is written in a session that has only its own corner loaded, because with
+several corners loaded every view would take the slow corner's clock-to-output. The views are written from
+``func.sdc`` without its ``set_driving_cell`` line, which would otherwise count the port driver into every
+arc. They describe functional mode only, with ``scan_en`` and ``scan_mode`` held at 0.
+
+The delivered ``func.sdc`` and ``shift.sdc`` source the sign-off command's ``sdc.tcl`` for the mean clock
+arrival. A chip flow without that command can replace ``{*}[at_mean_arrival NAME]`` by ``-clock NAME``,
+which gives the same budgets before the clock tree is built.
+
+Checks of the views
+-------------------
+
+``make handoff`` reads the views back in OpenROAD and fails unless all of the following hold. The abstract
+must read with the kit's technology LEF, with no obstruction or pin shape in the notch and no obstruction on
+TopMetal2. The three Liberty files must read, and every output's clock-to-output at the slow corner must
+exceed that at the fast corner. On run 5 the abstract read as 2,686 by 2,686 um with 208 pins, and the
+largest clock-to-output over the 88 outputs was 5.18 ns slow and 2.11 ns fast (``scan_out[4]``, at the
+largest slew and load of its table).
+
+The views were not compared with flat timing of the block on its own SPEF, and no chip-level run has read
+them. The GDS is the one that sign-off checks for DRC and LVS, and it is delivered unchanged.
