@@ -96,10 +96,22 @@ early:
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(MAKE) unit-regif
 	$(MAKE) place
 	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# the register interface and reset synchronizers alone
+UNIT_DIR := build/unit/regif
+.PHONY: unit-regif
+unit-regif:
+	mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dubhe_regif_tb -Mdir $(UNIT_DIR) \
+	    tests/unit/dubhe_regif_tb.sv tb/sg13g2_slgcp_1.sv rtl/dubhe_regif.sv rtl/dubhe_reset_sync.sv \
+	    rtl/dubhe_sync.sv rtl/dubhe_clock_gate.sv > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
+	$(UNIT_DIR)/Vdubhe_regif_tb > $(UNIT_DIR)/run.log 2>&1; \
+	    last=$$(grep -v '^- ' $(UNIT_DIR)/run.log | tail -1); echo "$$last"; test "$$last" = "BENCH PASS"
 
 # the customer's fanout rule, on the synthesized and the placed netlist
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

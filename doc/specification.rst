@@ -646,7 +646,8 @@ half-side h and core margin m = 20 um, the L core is (h - 2m)(3h - 2m).
    * - Die side
      - 2,686 um
 
-The plan sized the die at 2,400 um from an estimate of 31,000 cells. The synthesized design has 72,000
+The outline was fixed with the RTL, at commit ``ba2b6af``. The plan sized the die at 2,400 um from an
+estimate of 31,000 cells. The synthesized design has 72,000
 cells, because the filter, the coefficient rotator and the solver came out two to four times their estimates
 (see the section on size), so the outline grew to keep the plan's utilization.
 
@@ -745,7 +746,7 @@ Size
      - Cells
      - Plan's estimate
    * - Kernel solver
-     - 18,509
+     - 18,409
      - 4,500
    * - Deconvolution filter
      - 16,558
@@ -754,10 +755,10 @@ Size
      - 10,161
      - 3,500
    * - Kernel estimator
-     - 7,814
+     - 7,795
      - 6,000
    * - Whole block
-     - 72,038
+     - 71,948
      - 31,300
 
 The 16-load rule on every register between the accumulators and the tap multipliers doubles the filter: each
@@ -767,3 +768,63 @@ with eight parallel multiply-accumulate lanes. The rotator forms four 16 x 16 pr
 two edges. KERNEL_TAPS = 3, the smallest legal value, is the value nearest 31,000 cells. Four and five taps
 were not synthesized whole, because the solver supports three taps only. The filter alone grows to 21,767
 cells at four taps and 27,215 at five.
+
+Verification
+------------
+
+``model/dubhe_cpe_model.py`` is the bit-exact reference model of this specification, with the solver in
+``model/kernel_solver.py``. ``model/gen_cases.py`` writes one case file for each testbench run into
+``tests/cases``. A case file holds the register accesses with their expected responses and data, the resets,
+every input carrier with the idle cycles before it, and the expected corrected carriers of every admitted
+symbol. The testbench ``tb/dubhe_cpe_tb.sv`` plays a case and checks every output carrier's value, index and
+cycle, and every register response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - every FFT size and pilot pattern at full rate, with the minimum gap and random gaps, phase noise and
+       a small ICI kernel; prints ``FIGURE carriers_per_cycle`` and ``FIGURE latency_cycles``
+   * - ``frame``
+     - a wrong frame position, then the right one, in every pilot pattern; core resets in P2 and data
+       symbols
+   * - ``startup``
+     - the first symbols after each reset, mode change and enable, and an all-zero symbol
+   * - ``resets``
+     - each reset alone and both together in mid-symbol and mid-transfer at the minimum length, accesses
+       during and right after each reset
+   * - ``shorten``
+     - every shortening change at the minimum gap and at the gap that just suffices, several short symbols
+       after an 8K extended one
+   * - ``table``
+     - position table writes while enabled, and a full reload while disabled with symbols streaming
+   * - ``quality``
+     - the quality threshold, each pivot floor, and a kernel beyond the clip level
+   * - ``latency``
+     - every FFT size and pilot pattern with a scattered pilot, a continual pilot and data last
+   * - ``ramp``
+     - a phase ramp across frame boundaries with P2 symbols, the settling of the loop, and every entry of
+       the sine table
+   * - ``review``
+     - an apply of a gain alone in mid-frame, and a mode change whose first data symbol is late in the frame
+   * - ``rounding``
+     - rounding ties and saturation at the output
+   * - ``errors``
+     - index, start and gap errors, and the register map with every SLVERR case
+
+The continual pilot positions in the cases are synthetic ascending positions that meet the spacing rule,
+not the standard's tables. ``model/doppler_check.py`` runs a floating-point OFDM signal with 16-QAM data,
+boosted pilots, a time-varying multipath channel at 90 km/h and Wiener phase noise through the model, and
+fails unless the corrected error vector is smaller than the uncorrected one in every FFT size. It passes in
+every size, but in 1K, 4K and 8K extended the kernel makes the result 0.4 to 2.5 dB worse than the phase
+correction alone, because the stored channel is Dy symbols old and the fit then follows the channel's
+change, while J(0) stays near 1 and the quality threshold does not hold the kernel.
+
+The project's own checks cover what the sign-off command does not measure: ``make four-state`` (no control
+output unknown after both resets, in a four-state simulation from an unknown start), ``make check-fanout``
+(the 16-load rule on the synthesized, placed and routed netlists), ``make scan-shift`` (a pattern through
+each of the eight chains of the routed netlist) and ``make check-floorplan`` (utilization on the L,
+keep-outs, pin sides and ranges, macro places and orientations, the empty notch, chains, routing layers and
+no TopMetal2). Each was seen to fail on a deliberately broken input.

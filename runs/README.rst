@@ -1,0 +1,79 @@
+Runs
+====
+
+Every run starts from the synthesized netlist of its commit and goes through the flow in ``flow/`` at the
+slow corner in func mode. Slack before the tree is the flow's own, with ideal clocks, after placement repair.
+Slack and hold after routing are the sign-off command's, with extracted parasitics, 5% derates and every
+mode and corner (hold at the fast corner). Area is the standard-cell area. ``signoff.csv`` holds the figures
+of the recorded run, written by ``signoff run --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1, first synthesis
+     - synthesis
+     - +0.41 estimate
+     -
+     -
+     -
+     -
+     - 949,273
+   * - 2, die 2,666 um
+     - global placement
+     - not read
+     -
+     -
+     -
+     -
+     - 1,093,299
+   * - 2, die 2,686 um
+     - detailed route
+     - -0.352 placed, +0.585 after the tree
+     - -5.97 placed
+     - +0.10 after the tree
+     - 45 tracks on 34 edges
+     - 39 router
+     - 1,109,384 placed
+   * - 2, notch pin clearance
+     - detailed route
+     - as above
+     - as above
+     - as above
+     - 40 tracks on 32 edges
+     - 0 router
+     - 1,134,240 routed
+   * - 3, scan_mode free (rejected)
+     - detailed route
+     - -5.32 at global route
+     - -15.93
+     - +0.10
+     - 58 tracks on 57 edges
+     - 0 router
+     - 1,109,573 placed
+   * - 4, first whole sign-off
+     - sign-off
+     - +0.696
+     - 0
+     - +0.050
+     - within free tracks
+     - 0 router, 0 kit DRC with extra rules
+     - 1,131,700
+   * - 5, fanout fix, recorded sign-off
+     - sign-off
+     - +0.421
+     - 0
+     - +0.038
+     - within free tracks
+     - 0 router, 0 kit DRC (main rules)
+     - 1,139,990
+
+Records: ``r01_first_synthesis.rst``, ``r02_outline_and_first_route.rst``, ``r03_scan_mode_buffering.rst``,
+``r04_first_signoff.rst``, ``r05_fanout_and_recorded_signoff.rst``.
