@@ -395,12 +395,22 @@ Dropped symbols never change E_a and N_a, so two short symbols after a long one 
 long one's output. A dropped symbol has already written its pilots into the stores, so it clears their
 validity.
 
+A carrier with ``fft_sym_start`` set always begins a new symbol, which takes the register copies and moves
+the frame position, even when its index is not 0. Such a symbol is then dropped at once. A valid carrier
+after a complete symbol's last carrier and before the next start sets ``ERR_INPUT`` and is discarded, but the
+completed symbol is still output, since its output is already scheduled. After a core reset the input is
+also ignored for the 4 cycles after ``active`` rises, while the classifier fetches the first two table
+entries, so the first symbol start that can be taken is captured 4 cycles after the core becomes active.
+The gap rule measures from the last complete symbol, and a refused start is ignored with everything up to
+the next start.
+
 Frame position and symbol type
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ports carry no frame marker. The frame position l is loaded from ``FRAME_POS`` at a symbol start only
 when software has written ``FRAME_POS`` since the last load, and otherwise advances by one per symbol,
-wrapping at ``frame_len``. After a core reset the position is unknown until it is loaded, the status shows
+wrapping at ``frame_len`` of the copy in force (a loaded position at or above it wraps to 0 at the next
+symbol). After a core reset the position is unknown until it is loaded, the status shows
 ``POS_UNKNOWN``, and no store is written and no estimate is updated. A symbol is a P2 symbol when
 l < ``p2_count``, a frame-closing symbol when ``closing`` is set and l = ``frame_len`` - 1, and a data symbol
 otherwise.
