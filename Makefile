@@ -19,7 +19,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIM_DIR := build/sim
 
 # the equivalence checker refuses paths through the build link
-EQUIV_DIR := $(shell realpath -m build)/eqcheck
+EQUIV_DIR := $(shell realpath -m build)/equivalence
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 # layout results, written by the flow under build/pnr
@@ -43,7 +43,7 @@ include tools/scan.mk
 four-state:
 	$(check_four_state)
 
-.PHONY: sim sim-four-state synth place eqcheck early check-floorplan ci signoff
+.PHONY: sim sim-four-state synth place equivalence early check-floorplan ci signoff
 
 # testbench on the rtl, every run that design.json lists
 $(SIM_DIR)/runs.txt: design.json
@@ -88,7 +88,7 @@ place: $(SYNTH_NETLIST)
 check-floorplan: $(SYNTH_NETLIST)
 	$(LAYOUT) check-floorplan
 
-eqcheck: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
+equivalence: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 	$(prove_equivalence)
 
 early:
@@ -98,7 +98,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) unit-regif
 	$(MAKE) place
-	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

@@ -714,7 +714,7 @@ module dubhe_regif_tb;
     end
   endtask
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic core_reset(input int cycles);
     @(posedge clk);
     #(0.5 + $urandom % 10);
