@@ -838,3 +838,19 @@ output unknown after both resets, in a four-state simulation from an unknown sta
 each of the eight chains of the routed netlist) and ``make check-floorplan`` (utilization on the L,
 keep-outs, pin sides and ranges, macro places and orientations, the empty notch, chains, routing layers and
 no TopMetal2). Each was seen to fail on a deliberately broken input.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- With few scattered pilots (9 a symbol in 1K PP7) on a frequency-selective channel, a symbol at the right
+  frame position can fail the lattice check when its pilots sit in fades. The estimates are then held for
+  that symbol and the stores refill. The ``frame`` run uses a flatter channel so that its outcome depends on
+  the position alone.
+- The four-state check does not catch a missing reset on an output register that is also gated by
+  ``active``, because the simulator takes the gated value while the clear is still unknown. Such an output is
+  0 either way.
+- The quality threshold on J(0) does not hold the kernel in the Doppler cases where the kernel is worse than
+  phase correction alone, because J(0) stays near 1 there.
+- The mutant check catches 25 of 30. The five survivors change logic that no input reaches: the SRAM wrapper's
+  capture after a write, a cofactor's low saturation, the clearing of a negative diagonal sum, the imaginary
+  product of a diagonal job, and a solver register reloaded after its last read.
