@@ -75,5 +75,9 @@ of the recorded run, written by ``signoff run --record``.
      - 0 router, 0 kit DRC (main rules)
      - 1,139,990
 
+Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
+rebuilt the layout from synthesis and gave the same figures, so the record check passed against
+``signoff.csv``, and ended with ``SIGNOFF OPEN dubhe_cpe (not signed off): 29 passed; open: mutants``.
+
 Records: ``r01_first_synthesis.rst``, ``r02_outline_and_first_route.rst``, ``r03_scan_mode_buffering.rst``,
 ``r04_first_signoff.rst``, ``r05_fanout_and_recorded_signoff.rst``.
