@@ -143,9 +143,17 @@ own-checks:
 	exit $$status
 
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff
-.PHONY: handoff
+.PHONY: handoff drc-extra
 handoff:
 	$(LAYOUT) layout-handoff
+
+# the kit's main and extra DRC rules on the final GDS; the configured run leaves the extra rules out
+EXTRA_DRC_DIR := build/signoff/drc-extra
+drc-extra:
+	mkdir -p build/drc-extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc-extra/$(TOP).toml
+	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP).toml
+	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
 
 # every level from the netlist to GDS, then sign-off and the own checks; a miss in either fails
 signoff: $(SYNTH_NETLIST)
