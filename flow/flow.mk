@@ -115,29 +115,32 @@ layout-global-route: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT) $(LAYOUT_RESULTS)/5_1_grt.odb
 
 # hand-off views of the final layout
+.SECONDEXPANSION:
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cpe.v func.sdc shift.sdc dubhe_cpe_pins.csv) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_$(corner).lib $(HANDOFF_DIR)/dubhe_cpe_$(corner).spef)
+HANDOFF_SHIFT_CORNERS = slow fast
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cpe.v dubhe_cpe_pins.csv) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_$(corner).spef \
+		$(HANDOFF_DIR)/func_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/shift_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_shift_$(corner).lib)
 
 .PHONY: layout-handoff
 layout-handoff: $(HANDOFF_VIEWS)
 	openroad -python -exit $(PROJECT_DIR)/flow/check_handoff.py \
 		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --lef $(HANDOFF_DIR)/dubhe_cpe.lef --cell dubhe_cpe \
-		--slow $(HANDOFF_DIR)/dubhe_cpe_slow.lib --fast $(HANDOFF_DIR)/dubhe_cpe_fast.lib \
-		--liberty $(HANDOFF_DIR)/dubhe_cpe_typ.lib
+		--slow $(HANDOFF_DIR)/dubhe_cpe_func_slow.lib --fast $(HANDOFF_DIR)/dubhe_cpe_func_fast.lib \
+		--liberty $(HANDOFF_DIR)/dubhe_cpe_func_typ.lib
+	openroad -python -exit $(PROJECT_DIR)/flow/check_handoff.py \
+		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --lef $(HANDOFF_DIR)/dubhe_cpe.lef --cell dubhe_cpe \
+		--slow $(HANDOFF_DIR)/dubhe_cpe_shift_slow.lib --fast $(HANDOFF_DIR)/dubhe_cpe_shift_fast.lib
 
 $(HANDOFF_DIR)/dubhe_cpe.gds: $(LAYOUT_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/dubhe_cpe.v: $(LAYOUT_RESULTS)/6_final.v
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -170,11 +173,6 @@ $(HANDOFF_DIR)/dubhe_cpe_%.spef: $(HANDOFF_WORK)/dubhe_cpe_extracted.spef
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF$$' $@
 
-# a driving cell on the ports would be counted into every arc of the views
-$(HANDOFF_WORK)/views.sdc: $(PROJECT_DIR)/constraints/func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
 HANDOFF_CELLS_slow = slow_1p08V_125C
 HANDOFF_CELLS_typ = typ_1p20V_25C
 HANDOFF_CELLS_fast = fast_1p32V_m40C
@@ -183,10 +181,38 @@ HANDOFF_SRAMS_typ = typ_1p20V_25C
 HANDOFF_SRAMS_fast = fast_1p32V_m55C
 handoff_liberty = $(PATHS_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(1)).lib \
 	$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(HANDOFF_SRAMS_$(1)).lib)
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+# constraints as plain SDC, one corner a session, each read back in a fresh session
+# that must load it with no warning and give the same slack at every port
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,$$*).spef \
+		$(PROJECT_DIR)/constraints/$$(call handoff_mode,$$*).sdc $(PROJECT_DIR)/flow/handoff_sdc.tcl $(PROJECT_DIR)/flow/check_sdc.tcl
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" LAYOUT_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$(call handoff_corner,$*).spef \
+		MODE_SDC=$(PROJECT_DIR)/constraints/$(call handoff_mode,$*).sdc HANDOFF_MODE=$(call handoff_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SDC=$(HANDOFF_WORK)/$*.sdc HANDOFF_SLACK=$(HANDOFF_WORK)/$*.slack \
+		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" LAYOUT_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$(call handoff_corner,$*).spef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/$*.sdc HANDOFF_SLACK=$(HANDOFF_WORK)/$*.slack \
+		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/check_sdc.tcl > $(HANDOFF_WORK)/check_sdc_$*.log 2>&1 \
+		|| { grep -E 'MISS|rror' $(HANDOFF_WORK)/check_sdc_$*.log | head -20; exit 1; }
+	! grep -i -E 'warning|error' $(HANDOFF_WORK)/check_sdc_$*.log
+	grep 'port slacks compared, 0 differ' $(HANDOFF_WORK)/check_sdc_$*.log
+	cp $(HANDOFF_WORK)/$*.sdc $@
+
+# a driving cell on the ports would be counted into every arc of the views
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/%.sdc
+	grep -v '^set_driving_cell' $< > $@
 
 # one corner a session, or every view takes the slow clock-to-output
-$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_DIR)/dubhe_cpe_%.spef $(HANDOFF_WORK)/views.sdc $(PROJECT_DIR)/flow/handoff_lib.tcl
-	HANDOFF_LIBERTY="$(call handoff_liberty,$*)" LAYOUT_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$< \
-		HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIBRARY=dubhe_cpe_$* HANDOFF_LIB=$@ \
+$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,$$*).spef $(HANDOFF_WORK)/views_%.sdc \
+		$(PROJECT_DIR)/flow/handoff_lib.tcl
+	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" LAYOUT_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$(call handoff_corner,$*).spef \
+		HANDOFF_SDC=$(HANDOFF_WORK)/views_$*.sdc HANDOFF_LIBRARY=dubhe_cpe_$* HANDOFF_LIB=$@ \
 		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
