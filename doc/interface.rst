@@ -203,8 +203,8 @@ read that ends with SLVERR returns 0.
      - ``IN_FORCE``
      - RO
      - 0x0000_0003
-     - core copies: [2:0] ``carrier_mode``, [6:4] ``pilot_pattern``, [7] ``enable``, [15:8] frame position,
-       [16] position known
+     - core copies: [2:0] ``carrier_mode``, [6:4] ``pilot_pattern``, [7] ``enable``, [15:8] frame position
+       (a count of symbol starts while [16] is 0), [16] position known
    * - 0x038
      - ``SYMBOLS``
      - RO

@@ -411,7 +411,9 @@ The ports carry no frame marker. The frame position l is loaded from ``FRAME_POS
 when software has written ``FRAME_POS`` since the last load, and otherwise advances by one per symbol,
 wrapping at ``frame_len`` of the copy in force (a loaded position at or above it wraps to 0 at the next
 symbol). After a core reset the position is unknown until it is loaded, the status shows
-``POS_UNKNOWN``, and no store is written and no estimate is updated. A symbol is a P2 symbol when
+``POS_UNKNOWN``, and no store is written and no estimate is updated. In that state ``IN_FORCE`` bit 16
+reads 0 and bits [15:8] hold no frame position. They count the symbol starts taken since the core reset from
+0, wrapping at ``frame_len``, and the testbench does not check them. A symbol is a P2 symbol when
 l < ``p2_count``, a frame-closing symbol when ``closing`` is set and l = ``frame_len`` - 1, and a data symbol
 otherwise.
 
@@ -594,6 +596,12 @@ between the domains).
 Every register is a scan flop. Chains never cross a clock domain: seven balanced core chains and one AXI
 chain. ``scan_mode`` opens every clock gate and bypasses the reset synchronizers. Clock gates built on
 ``sg13g2_slgcp_1`` sit in front of every register group with an enable.
+
+The reset bypass is a multiplexer built of logic gates in front of the clear pins, and a change of its select
+can glitch the output low while both of its inputs are high. ``scan_mode`` must therefore change only while
+both ``rst_n`` and ``axi_aresetn`` are asserted and have been for at least the minimum reset length, so that
+the raw reset and the synchronized clear are both low on each side of the multiplexer. The chip enters and
+leaves test mode under reset, and holds ``scan_mode`` static at 0 in functional operation.
 
 Memory port schedules
 ~~~~~~~~~~~~~~~~~~~~~
