@@ -135,6 +135,10 @@ layout-handoff: $(HANDOFF_VIEWS)
 	openroad -python -exit $(PROJECT_DIR)/flow/check_handoff.py \
 		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --lef $(HANDOFF_DIR)/dubhe_cpe.lef --cell dubhe_cpe \
 		--slow $(HANDOFF_DIR)/dubhe_cpe_shift_slow.lib --fast $(HANDOFF_DIR)/dubhe_cpe_shift_fast.lib
+	openroad -python -exit -threads 4 $(PROJECT_DIR)/flow/check_antenna_lef.py \
+		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(PATHS_PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+		--def $(basename $(HANDOFF_ODB)).def --odb $(HANDOFF_ODB) --lef $(HANDOFF_DIR)/dubhe_cpe.lef
 
 $(HANDOFF_DIR)/dubhe_cpe.gds: $(LAYOUT_RESULTS)/6_final.gds
 	mkdir -p $(@D)
