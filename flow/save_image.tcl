@@ -10,7 +10,12 @@ foreach lef [concat $setting(TECH_LEF) $setting(SC_LEF) $setting(ADDITIONAL_LEFS
 }
 read_def $::env(LAYOUT_DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(LAYOUT_IMAGE)
+# cells, macros and pins, with the grid and the wiring left out
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option [list "Nets/Power" false] \
+  -display_option [list "Nets/Ground" false] \
+  -display_option [list "Shape Types/Routing/*" false] \
+  -display_option [list "Instances/Physical/*" false] \
+  -display_option [list "Misc/Detailed view" true] \
+  -display_option [list "Shape Types/Pins" true] \
+  $::env(LAYOUT_IMAGE)
