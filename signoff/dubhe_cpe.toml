@@ -1,10 +1,6 @@
 include = ["signoff/dubhe_cpe.limits.toml", "signoff/dubhe_cpe.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
-# the sequential proofs that would replace the mutant check's survivors (13, 22, 27, 28, 30 of the
-# recorded run 5) were stopped at their 20 s time limit with no verdict on this 130,000-cell proof
-# netlist; ten times the time-outs gives each about three minutes
-patience = 10
 
 [vars]
 layout = "build/pnr"
