@@ -246,6 +246,11 @@ synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly an
 shifting. The shift constraints give the tester 12 ns each way at every port. In functional mode the chip
 must hold ``scan_en`` and ``scan_mode`` at 0.
 
+The reset bypass is built of logic gates, so a change of ``scan_mode`` while a reset input is high can pulse
+the clear pins. The chip must change ``scan_mode`` only while both ``rst_n`` and ``axi_aresetn`` are low,
+and only after both have been low for their minimum length, so that entry to and exit from test mode happen
+under reset.
+
 Power
 -----
 
@@ -284,9 +289,29 @@ strap of the same net. The block's static IR-drop analysis assumes that grid:
 ``signoff/power_sources.py`` writes the feed points at those crossings from the final DEF. A chip grid with
 a wider pitch, or fewer vias, must be analysed again with its own feed points. The chip's straps must keep
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
-for more than 50 um. The requirements give the block 3% of static drop per rail, and the block is analysed
-against the whole of it, because it is placed flat on the chip with no level between. Any drop in the chip's
-own grid up to the TopMetal2 straps therefore comes on top.
+for more than 50 um.
+
+With that feed, the static analysis of run 5 gave the block's own drop, from the TopMetal2 crossings to the
+cells, at the workload's average power of 34.7 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feed points
+     - Worst drop
+     - At
+   * - ``VDD``
+     - 700
+     - 0.221 mV (0.018%)
+     - a clock buffer at (1,273.7, 1,153.4) um
+   * - ``VSS``
+     - 665
+     - 0.224 mV (0.019%)
+     - a register at (1,391.6, 1,307.6) um
+
+The requirements allow 3% of static drop per rail from the chip's supply to the block's cells. The chip's own
+drop up to its TopMetal2 straps adds to the block's figure above, and the sum must stay within that 3%.
 
 Delivered views
 ---------------
@@ -304,71 +329,117 @@ Delivered views
      - layout with the cells and SRAMs merged in
      - copy of ``6_final.gds``
    * - ``dubhe_cpe.lef``
-     - abstract of the L
+     - abstract of the L, with antenna data on every signal pin
      - ``flow/handoff_lef.tcl``, then ``flow/lef_notch.py``
-   * - ``dubhe_cpe_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``dubhe_cpe_func_slow.lib``, ``_func_typ.lib``, ``_func_fast.lib``
      - timing views, functional mode
+     - ``flow/handoff_lib.tcl``, one session a corner
+   * - ``dubhe_cpe_shift_slow.lib``, ``_shift_fast.lib``
+     - timing views, scan shift mode
      - ``flow/handoff_lib.tcl``, one session a corner
    * - ``dubhe_cpe_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of every net
-     - ``flow/extract.tcl``
+     - ``flow/extract.tcl``, then scaled by corner
+   * - ``func_slow.sdc``, ``func_typ.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``, ``shift_fast.sdc``
+     - block constraints by mode and corner, plain SDC
+     - ``flow/handoff_sdc.tcl``, one session a corner
    * - ``dubhe_cpe.v``
      - routed netlist, with scan stitched
      - copy of ``6_final.v``
-   * - ``func.sdc``, ``shift.sdc``
-     - block constraints of the two modes
-     - copies of ``constraints/``
    * - ``dubhe_cpe_pins.csv``
      - pin order
      - ``flow/pin_order.py``
+
+Each view serves one mode at one corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Liberty
+     - SDC
+     - SPEF
+   * - func
+     - slow, 1.08 V, 125 C
+     - ``dubhe_cpe_func_slow.lib``
+     - ``func_slow.sdc``
+     - ``dubhe_cpe_slow.spef``
+   * - func
+     - typ, 1.20 V, 25 C
+     - ``dubhe_cpe_func_typ.lib``
+     - ``func_typ.sdc``
+     - ``dubhe_cpe_typ.spef``
+   * - func
+     - fast, 1.32 V, -40 C (SRAMs -55 C)
+     - ``dubhe_cpe_func_fast.lib``
+     - ``func_fast.sdc``
+     - ``dubhe_cpe_fast.spef``
+   * - shift
+     - slow
+     - ``dubhe_cpe_shift_slow.lib``
+     - ``shift_slow.sdc``
+     - ``dubhe_cpe_slow.spef``
+   * - shift
+     - fast
+     - ``dubhe_cpe_shift_fast.lib``
+     - ``shift_fast.sdc``
+     - ``dubhe_cpe_fast.spef``
+
+The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The typical
+file is that extraction. The slow and fast files scale every capacitance by 1.12 and 0.88, the spread that
+sign-off applies to those rules, and keep the resistance. On run 5 sign-off's own extraction gave 654.2,
+584.1 and 514.0 pF of wire capacitance at the three corners, the same ratios.
+
+Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
+several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
+chip level. The views are timed with the hand-off SDC of their mode and corner, without its
+``set_driving_cell`` line, which would otherwise count the port driver into every arc. The functional views
+hold ``scan_en`` and ``scan_mode`` at 0, and the shift views hold both at 1 with both clocks at 40 ns.
+
+The block's constraints in ``constraints/`` take their port budgets from a procedure of the sign-off
+command, which places each budget at the clock's mean arrival at the block's registers. The hand-off SDC is
+written from the routed database after that procedure has run, so every value in it is a number, with no
+procedure, variable or sourced file. Each port delay keeps the ``-reference_pin`` option that names the
+register clock pin whose arrival is the reference, because that arrival differs by corner and, through the
+clock tree's common-path credit, by path. A trial that folded the reference latency into the numbers instead
+missed the port slack by up to 0.1 ns at the slow corner, so the reference pin is kept and one SDC is written
+for each corner.
+
+The abstract's antenna data are written from the routed design. Every input pin carries the gate area that it
+drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``),
+each with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net.
+The chip's router checks the antenna ratio of its own wires on a pin against these figures. On run 5 the 118
+inputs drive 25.48 um2 of gate in all, mostly a single buffer input of 0.18 um2 each, and the 88 outputs have
+95.30 um2 of diffusion. The block has no diode at every input. The router's antenna repair placed a diode
+(``sg13g2_antennanp``, 2.02 um2) on 16 input nets whose wires inside the block are long, and those 16 pins
+list its area as ``ANTENNADIFFAREA`` beside their gate area.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
 bounding square. ``flow/lef_notch.py`` cuts every obstruction back to the L and adds the L as two OVERLAP
 rectangles, which give the block's true outline. The routing obstructions that keep the router out of the
 notch are removed from the database before the abstract is written, because on TopMetal2 they would bar the
-chip's straps. The abstract has obstructions on Metal1 to TopMetal1 over the L and none on TopMetal2. Its pins
-carry the antenna areas of the layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Cells
-     - SRAMs
-     - Parasitics
-   * - slow
-     - 1.08 V, 125 C
-     - 1.08 V, 125 C
-     - capacitance times 1.12
-   * - typ
-     - 1.20 V, 25 C
-     - 1.20 V, 25 C
-     - as extracted
-   * - fast
-     - 1.32 V, -40 C
-     - 1.32 V, -55 C
-     - capacitance times 0.88
-
-The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The slow and
-fast files scale every capacitance by the spread that sign-off applies to those rules and keep the
-resistance. Each Liberty view is written in a session that has only its own corner loaded, because with
-several corners loaded every view would take the slow corner's clock-to-output. The views are written from
-``func.sdc`` without its ``set_driving_cell`` line, which would otherwise count the port driver into every
-arc. They describe functional mode only, with ``scan_en`` and ``scan_mode`` held at 0.
-
-The delivered ``func.sdc`` and ``shift.sdc`` source the sign-off command's ``sdc.tcl`` for the mean clock
-arrival. A chip flow without that command can replace ``{*}[at_mean_arrival NAME]`` by ``-clock NAME``,
-which gives the same budgets before the clock tree is built.
+chip's straps. The abstract has obstructions on Metal1 to TopMetal1 over the L and none on TopMetal2.
 
 Checks of the views
 -------------------
 
-``make handoff`` reads the views back in OpenROAD and fails unless all of the following hold. The abstract
-must read with the kit's technology LEF, with no obstruction or pin shape in the notch and no obstruction on
-TopMetal2. The three Liberty files must read, and every output's clock-to-output at the slow corner must
-exceed that at the fast corner. On run 5 the abstract read as 2,686 by 2,686 um with 208 pins, and the
-largest clock-to-output over the 88 outputs was 5.18 ns slow and 2.11 ns fast (``scan_out[4]``, at the
-largest slew and load of its table).
+``make handoff`` reads the views back and fails unless all of the following hold.
+
+- The abstract reads with the kit's technology LEF, with no obstruction or pin shape in the notch and no
+  obstruction on TopMetal2.
+- Every signal pin of the abstract carries its antenna figures, and they equal the gate and diffusion areas
+  of the pins on its net in the routed database (``flow/check_antenna_lef.py``).
+- Each SDC loads in a fresh timing session of its own corner with no warning, and gives the same setup and
+  hold slack at every port as the constraints in ``constraints/`` on the same database
+  (``flow/check_sdc.tcl``).
+- The Liberty files read, and in each mode every output's clock-to-output at the slow corner exceeds that
+  at the fast corner.
+
+On run 5 the abstract read as 2,686 by 2,686 um with 208 pins, and the largest clock-to-output over the 88
+outputs in functional mode was 5.18 ns slow and 2.11 ns fast (``scan_out[4]``, at the largest slew and load
+of its table). Each SDC gave the same slack as the block's constraints at all 206 signal ports, setup and
+hold.
 
 The views were not compared with flat timing of the block on its own SPEF, and no chip-level run has read
 them. The GDS is the one that sign-off checks for DRC and LVS, and it is delivered unchanged.
