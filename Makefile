@@ -156,9 +156,11 @@ drc-extra:
 	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
 
 # every level from the netlist to GDS, then sign-off and the own checks; a miss in either fails
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final
 	python3 signoff/power_sources.py $(LAYOUT_RESULTS)/6_final.def signoff/$(TOP).power.toml
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; exit $$status
