@@ -812,14 +812,15 @@ cycle, and every register response.
      - the first symbols after each reset, mode change and enable, and an all-zero symbol
    * - ``resets``
      - each reset alone and both together in mid-symbol and mid-transfer at the minimum length, accesses
-       during and right after each reset
+       during and right after each reset, and a core reset in each cycle of a kernel solve
    * - ``shorten``
      - every shortening change at the minimum gap and at the gap that just suffices, several short symbols
        after an 8K extended one
    * - ``table``
      - position table writes while enabled, and a full reload while disabled with symbols streaming
    * - ``quality``
-     - the quality threshold, each pivot floor, and a kernel beyond the clip level
+     - the quality threshold, each pivot floor, a kernel beyond the clip level, a nearly singular Gram
+       matrix at the top of the normalized range, and full-scale pilots and neighbours in 8K extended
    * - ``latency``
      - every FFT size and pilot pattern with a scattered pilot, a continual pilot and data last
    * - ``ramp``

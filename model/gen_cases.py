@@ -721,6 +721,20 @@ def case_resets():
     source.set_mode(0, 1)
     track(case, source, frame, 4, rng)
     case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE, ADDR_SYMBOLS)
+
+    # a reset line after n idle cycles drops the core's active at eos_timer n + 3, so these offsets stop the
+    # core in each cycle from 14 to 34 after the symbol's end, across the whole kernel solve
+    case.note("core reset in each cycle of a kernel solve")
+    for offset in range(11, 32):
+        results = track(case, source, frame, 1, rng)
+        while not results[-1].notes["kernel_eligible"]:
+            results = track(case, source, frame, 1, rng)
+        case.idle(offset)
+        case.reset(core=8)
+        case.idle(16)
+        case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
+        track(case, source, frame, PATTERNS[source.pattern][1], rng)
+    case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS)
     return case
 
 
@@ -917,7 +931,87 @@ def case_quality():
     results = track(case, source, frame, 3, rng, ici=0.05)
     assert results[-1].notes["kernel_update"]
     case.check(ADDR_STATUS, ADDR_KERNEL)
+
+    case.note("nearly singular Gram matrix at full scale")
+    while any(kinds_at(frame, next_position(frame, n)) != "data" for n in range(9)):
+        track(case, source, frame, 1, rng, ici=0.05)
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: case.write(ADDR_CTRL, 2, expect=OKAY)})
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: (case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY),
+                                                       case.write(ADDR_CTRL, 3, expect=OKAY))})
+    result = send_singular(case, frame, rng, 0, 1)
+    gram = result.notes["a"]
+    assert result.notes["kernel_eligible"] and not result.notes["ok"]
+    assert gram[0][1] == gram[0][0] == gram[2][2] and abs(gram[0][2][0]) < gram[0][0][0] >> 6, gram
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+    status_clear(case)
+
+    case.note("full-scale pilots and neighbours in 8K extended PP2")
+    walk(source, rng, ici=0.05)
+    send(case, source, frame, posts={30: lambda case: apply_mode(case, 4, 1)})
+    results = [send_full_scale(case, frame, rng, 4, 1) for _ in range(3)]
+    assert results[-1].notes["kernel_eligible"]
+    case.check(ADDR_STATUS, ADDR_KERNEL)
     return case
+
+
+# 1944 puts the normalized diagonal of the 71 pilots of 1K PP2 at 2047, the top of its range
+SINGULAR_LEVEL = 1944
+
+
+def quiet_symbol(rng, size, level=40):
+    return [(int(i), int(q)) for i, q in rng.integers(-level, level + 1, (size, 2))]
+
+
+def send_singular(case, frame, rng, mode, pattern):
+    """Send three data symbols of one lattice phase, the last with a nearly singular Gram matrix.
+
+    The running phase must be 0 and held, so that Y' = 8 X. In the last symbol Y'(p + 1) repeats the stored
+    channel at every scattered pilot p, and Y'(p - 1) alternates in sign, so the first two regressors are equal
+    and the third is orthogonal to them, all at full scale. A cofactor then reaches the low end of its range.
+    """
+    assert case.model.phi == 0
+    size = CARRIERS[mode]
+    level = SINGULAR_LEVEL
+    pilots = list(lattice(mode, pattern, frame.position))
+    stored = quiet_symbol(rng, size)
+    for p in pilots:
+        stored[p] = (level, level) if p + 1 < size else (0, 0)
+    case.symbol(stored)
+    frame.advance()
+
+    other = quiet_symbol(rng, size)
+    for p in lattice(mode, pattern, frame.position):
+        for k in range(max(p - 1, 0), min(p + 2, size)):
+            other[k] = (level, level)
+    case.symbol(other)
+    frame.advance()
+
+    carriers = quiet_symbol(rng, size)
+    sign = 1
+    for p in pilots:
+        if p + 1 < size:
+            carriers[p + 1] = stored[p]
+        carriers[p] = (level, -level)
+        if p >= 1:
+            carriers[p - 1] = (sign * level, sign * level)
+            sign = -sign
+    result = case.symbol(carriers)
+    frame.advance()
+    return result
+
+
+def send_full_scale(case, frame, rng, mode, pattern):
+    """Send a data symbol with every scattered pilot and both its neighbours at the most negative input."""
+    size = CARRIERS[mode]
+    carriers = quiet_symbol(rng, size)
+    for p in lattice(mode, pattern, frame.position):
+        for k in range(max(p - 1, 0), min(p + 2, size)):
+            carriers[k] = (-2048, -2048)
+    result = case.symbol(carriers)
+    frame.advance()
+    return result
 
 
 def full_matrix(upper):
