@@ -208,7 +208,7 @@ for m other than 0. Each scattered pilot then writes w(p) Y'(p) as the new store
 regressors Y'(p - m) already carry the current symbol's common term, so J(m) for m other than 0 is the
 relative ICI tap. The coefficients applied are c(0) = 1 and c(m) = -J(m), all rotated by the negative running
 phase. J(0) is the correlation of the stored channel with the current one, and is used only as a quality
-figure: where |J(0)| is below ``J0_THRESH`` the previous kernel is kept. The filter output is
+figure: where the magnitude of J(0) is below ``J0_THRESH`` the previous kernel is kept. The filter output is
 
 | out(k) = e^(-j phi) (X(k) - sum over m != 0 of J(m) X(k - m)).
 
@@ -306,7 +306,7 @@ CPE and CORDIC
 
 For each continual pilot of rank r, the product X(k) conj(CPS[r]) is added to (CI, CQ), and X(k) is written
 back into CPS[r]. At the symbol's end the sum is folded: if CI < 0, both components are negated. With
-m = max(CI, |CQ|), no measurement is made when m = 0 or m < ``CPE_FLOOR``, and the running phase and the
+m = max(CI, abs(CQ)), no measurement is made when m = 0 or m < ``CPE_FLOOR``, and the running phase and the
 residual stay as they were. Otherwise s = max(0, bitlen(m) - 15), x0 = CI >> s and y0 = CQ >> s.
 
 The vectoring CORDIC runs 16 iterations, i = 0 to 15, with z = 0 at the start and
@@ -860,6 +860,8 @@ Known weaknesses
   0 either way.
 - The quality threshold on J(0) does not hold the kernel in the Doppler cases where the kernel is worse than
   phase correction alone, because J(0) stays near 1 there.
-- The mutant check catches 25 of 30. The five survivors change logic that no input reaches: the SRAM wrapper's
-  capture after a write, a cofactor's low saturation, the clearing of a negative diagonal sum, the imaginary
-  product of a diagonal job, and a solver register reloaded after its last read.
+- The mutant check catches 25 of 30, one short of its bar. The five survivors change logic that no input
+  reaches: the SRAM wrapper's capture after a write, a cofactor's low saturation, the clearing of a negative
+  diagonal sum, the imaginary product of a diagonal job, and a solver register reloaded after its last read.
+  The bounds behind each, and the directed cases that were run at those bounds, are in the run record of the
+  mutant survivors.
