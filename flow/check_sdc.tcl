@@ -1,8 +1,4 @@
-foreach library $::env(HANDOFF_LIBERTY) {
-  read_liberty $library
-}
-read_db $::env(LAYOUT_ODB)
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] read_corner.tcl]
 
 # a fresh session reads the hand-off file alone
 read_sdc $::env(HANDOFF_SDC)

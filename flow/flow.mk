@@ -191,7 +191,8 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 # constraints as plain SDC, one corner a session, each read back in a fresh session
 # that must load it with no warning and give the same slack at every port
 $(HANDOFF_DIR)/%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,$$*).spef \
-		$(PROJECT_DIR)/constraints/$$(call handoff_mode,$$*).sdc $(PROJECT_DIR)/flow/handoff_sdc.tcl $(PROJECT_DIR)/flow/check_sdc.tcl
+		$(PROJECT_DIR)/constraints/$$(call handoff_mode,$$*).sdc $(PROJECT_DIR)/flow/handoff_sdc.tcl $(PROJECT_DIR)/flow/check_sdc.tcl \
+		$(PROJECT_DIR)/flow/read_corner.tcl
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" LAYOUT_ODB=$(HANDOFF_ODB) \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$(call handoff_corner,$*).spef \
@@ -214,7 +215,7 @@ $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/%.sdc
 
 # one corner a session, or every view takes the slow clock-to-output
 $(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,$$*).spef $(HANDOFF_WORK)/views_%.sdc \
-		$(PROJECT_DIR)/flow/handoff_lib.tcl
+		$(PROJECT_DIR)/flow/handoff_lib.tcl $(PROJECT_DIR)/flow/read_corner.tcl
 	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" LAYOUT_ODB=$(HANDOFF_ODB) \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$(call handoff_corner,$*).spef \
 		HANDOFF_SDC=$(HANDOFF_WORK)/views_$*.sdc HANDOFF_LIBRARY=dubhe_cpe_$* HANDOFF_LIB=$@ \

@@ -1,8 +1,4 @@
-foreach library $::env(HANDOFF_LIBERTY) {
-  read_liberty $library
-}
-read_db $::env(LAYOUT_ODB)
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] read_corner.tcl]
 
 # the constraints propagate the clocks once the tree is built
 set ::clock_tree_built 1
