@@ -5,8 +5,8 @@ Dubhe-CPE is delivered as one flat hard macro, ``dubhe_cpe``, for the IHP SG13G2
 the chip, between the FFT engine and the channel estimator, and runs at 100.57 MHz with its register
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
 and the chip's supply straps on it feed the block. Every figure below is read from the routed layout of
-run 5 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
-named.
+run 10 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
+named. Run 10 rebuilt the layout of run 5 unchanged.
 
 Outline
 -------
@@ -218,7 +218,7 @@ Scan
 ----
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
-domain. The lengths below were traced on ``6_final.v`` of run 5 by ``signoff/scan_chains.py``, and no chain
+domain. The lengths below were traced on ``6_final.v`` of run 10 by ``signoff/scan_chains.py``, and no chain
 inverts.
 
 .. list-table::
@@ -291,7 +291,7 @@ a wider pitch, or fewer vias, must be analysed again with its own feed points. T
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um.
 
-With that feed, the static analysis of run 5 gave the block's own drop, from the TopMetal2 crossings to the
+With that feed, the static analysis of run 10 gave the block's own drop, from the TopMetal2 crossings to the
 cells, at the workload's average power of 34.7 mW:
 
 .. list-table::
@@ -388,7 +388,7 @@ Each view serves one mode at one corner:
 
 The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The typical
 file is that extraction. The slow and fast files scale every capacitance by 1.12 and 0.88, the spread that
-sign-off applies to those rules, and keep the resistance. On run 5 sign-off's own extraction gave 654.2,
+sign-off applies to those rules, and keep the resistance. On run 10 sign-off's own extraction gave 654.2,
 584.1 and 514.0 pF of wire capacitance at the three corners, the same ratios.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
@@ -402,14 +402,14 @@ command, which places each budget at the clock's mean arrival at the block's reg
 written from the routed database after that procedure has run, so every value in it is a number, with no
 procedure, variable or sourced file. Each port delay keeps the ``-reference_pin`` option that names the
 register clock pin whose arrival is the reference, because that arrival differs by corner and, through the
-clock tree's common-path credit, by path. A trial that folded the reference latency into the numbers instead
+clock tree's common-path credit, by path. A trial on the layout of run 5 that folded the reference latency into the numbers instead
 missed the port slack by up to 0.1 ns at the slow corner, so the reference pin is kept and one SDC is written
 for each corner.
 
 The abstract's antenna data are written from the routed design. Every input pin carries the gate area that it
 drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``),
 each with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net.
-The chip's router checks the antenna ratio of its own wires on a pin against these figures. On run 5 the 118
+The chip's router checks the antenna ratio of its own wires on a pin against these figures. On run 10 the 118
 inputs drive 25.48 um2 of gate in all, mostly a single buffer input of 0.18 um2 each, and the 88 outputs have
 95.30 um2 of diffusion. The block has no diode at every input. The router's antenna repair placed a diode
 (``sg13g2_antennanp``, 2.02 um2) on 16 input nets whose wires inside the block are long, and those 16 pins
@@ -436,7 +436,7 @@ Checks of the views
 - The Liberty files read, and in each mode every output's clock-to-output at the slow corner exceeds that
   at the fast corner.
 
-On run 5 the abstract read as 2,686 by 2,686 um with 208 pins, and the largest clock-to-output over the 88
+On run 10 the abstract read as 2,686 by 2,686 um with 208 pins, and the largest clock-to-output over the 88
 outputs in functional mode was 5.18 ns slow and 2.11 ns fast (``scan_out[4]``, at the largest slew and load
 of its table). Each SDC gave the same slack as the block's constraints at all 206 signal ports, setup and
 hold.

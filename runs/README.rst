@@ -75,9 +75,50 @@ of the recorded run, written by ``signoff run --record``.
      - 0 router, 0 kit DRC (main rules)
      - 1,139,990
 
+   * - 6, clean rebuild of run 5
+     - sign-off
+     - +0.421
+     - 0
+     - +0.038
+     - within free tracks
+     - 0 router, 0 kit DRC (main rules)
+     - 1,139,990
+   * - 7, mutants with more proof time
+     - mutant check only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 8, directed cases at the solver's extremes
+     - mutant check only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 9, kit's extra DRC rules on the final GDS
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0 kit DRC, main and extra rules
+     -
+   * - 10, recorded sign-off from a clean checkout
+     - sign-off
+     - +0.421
+     - 0
+     - +0.038
+     - within free tracks
+     - 0 router, 0 kit DRC (main rules)
+     - 1,139,990
+
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
 ``signoff.csv``, and ended with ``SIGNOFF OPEN dubhe_cpe (not signed off): 29 passed; open: mutants``.
 
-Records: ``r01_first_synthesis.rst``, ``r02_outline_and_first_route.rst``, ``r03_scan_mode_buffering.rst``,
-``r04_first_signoff.rst``, ``r05_fanout_and_recorded_signoff.rst``.
+Runs 7 and 8 ran the mutant check alone and are recorded with the five surviving mutants. Runs 9 and 10 are
+recorded with the final layout. Run 10 wrote ``signoff.csv``.
