@@ -6,7 +6,8 @@ the chip, between the FFT engine and the channel estimator, and runs at 100.57 M
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
 and the chip's supply straps on it feed the block. Every figure below is read from the routed layout of
 run 10 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
-named. Run 10 rebuilt the layout of run 5 unchanged.
+named. Run 10 rebuilt the layout of run 5 unchanged, and release 1.0 (run 11) rebuilt it and the views again
+with the same results.
 
 Outline
 -------

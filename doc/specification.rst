@@ -860,6 +860,10 @@ Known weaknesses
   0 either way.
 - The quality threshold on J(0) does not hold the kernel in the Doppler cases where the kernel is worse than
   phase correction alone, because J(0) stays near 1 there.
+- The input buffers behind the ports are placed far from their pins in the layout of run 10 (381 um at the
+  median, up to 1,400 um for ``scan_in[5]`` and ``scan_mode``), so the port wires are long. The port budgets
+  are met, but 16 inputs needed an antenna diode. Placing the buffers by each pin group could shorten the
+  wires, which was not tried.
 - The mutant check catches 25 of 30, one short of its bar. The five survivors change logic that no input
   reaches: the SRAM wrapper's capture after a write, a cofactor's low saturation, the clearing of a negative
   diagonal sum, the imaginary product of a diagonal job, and a solver register reloaded after its last read.

@@ -116,9 +116,27 @@ of the recorded run, written by ``signoff run --record``.
      - 0 router, 0 kit DRC (main rules)
      - 1,139,990
 
+   * - 11, release 1.0 rebuilt from a clean checkout
+     - sign-off
+     - +0.421
+     - 0
+     - +0.038
+     - within free tracks
+     - 0 router, 0 kit DRC (main rules)
+     - 1,139,990
+   * - 12, release bars on run 11
+     - sign-off
+     - +0.421
+     - 0
+     - +0.038
+     - within free tracks
+     - 0 router, 0 kit DRC (main rules)
+     - 1,139,990
+
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
 ``signoff.csv``, and ended with ``SIGNOFF OPEN dubhe_cpe (not signed off): 29 passed; open: mutants``.
 
-Runs 7 and 8 ran the mutant check alone and are recorded with the five surviving mutants. Runs 9 and 10 are
-recorded with the final layout. Run 10 wrote ``signoff.csv``.
+Runs 7 and 8 ran the mutant check alone and are recorded with the five surviving mutants. Runs 9 to 12 are
+recorded with the final layout. Run 10 wrote ``signoff.csv``, run 11 matched it, and run 12 applied the release
+bars, where the open mutant item fails.

@@ -1,5 +1,5 @@
-Runs 9 and 10: the final layout
-===============================
+Runs 9 to 12: the final layout and release 1.0
+===============================================
 
 The layout did not change after run 5. The RTL is that of commit ``ba2b6af`` and the flow's layout steps are
 unchanged, so every rebuild gives the same database. Run 10's final DEF is byte for byte that of run 5, and its
@@ -83,3 +83,33 @@ The figures written to ``signoff.csv`` equal those of run 5. The outline goal pa
 
 The bench grew by the directed cases, which moved no coverage figure. A clean-checkout trial of commit
 ``713879b``, before those cases, was stopped during its DRC to free memory for run 10, and is not counted.
+
+Runs 11 and 12: release 1.0
+---------------------------
+
+Release 1.0 is commit ``e01e114`` (tag ``dubhe-cpe-1.0``), made from the layout above with the block not
+signed off. On a clean checkout of that commit, run 11 was ``make signoff`` (synthesis to GDS, the whole
+sign-off run, the own checks and the hand-off views). It left the checkout unchanged, its record check
+compared 16 figures with ``signoff.csv`` of run 10 and found them equal, and it exited 0:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN dubhe_cpe (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+   floorplan check: PASS (0 misses)
+   handoff views: PASS                                     (func and shift)
+   antenna figures: 206 signal pins (118 inputs, 88 outputs), 0 failures, 0 unparsed: PASS
+
+The own checks and the SDC read-back gave the same lines as in run 10. Run 12 was then
+``signoff run signoff/dubhe_cpe.toml --release`` in the same checkout. At a release a pending item fails:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1322 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 2204 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF FAIL dubhe_cpe (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed at the release bars. Release 1.0 therefore stands as the best routed layout, not
+signed off, with the mutant check as its only miss.
