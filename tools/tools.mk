@@ -42,3 +42,10 @@ define simulate_four_state
 	        echo "pass $$args"; else echo "FAIL $$args: $$last"; status=1; fi; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 endef
+
+# one unit alone, with the block's script and a unit clock (size table)
+define synthesize_unit
+	mkdir -p $(UNIT_SIZE_DIR)/$(1)
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(UNIT_SIZE_DIR)/$(1) $(SYNTH_DIR)/rtl.f "$(MACROS)" \
+	    > $(UNIT_SIZE_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(UNIT_SIZE_DIR)/$(1)/synth.log; exit 1; }
+endef
