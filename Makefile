@@ -113,6 +113,22 @@ unit-regif:
 	$(UNIT_DIR)/Vdubhe_regif_tb > $(UNIT_DIR)/run.log 2>&1; \
 	    last=$$(grep -v '^- ' $(UNIT_DIR)/run.log | tail -1); echo "$$last"; test "$$last" = "BENCH PASS"
 
+# each unit synthesized alone with the block's script, and the block itself (size table)
+UNIT_SIZE_DIR := build/unit-size
+UNITS := dubhe_regif dubhe_core_ctrl dubhe_input_stage dubhe_pilot_classifier dubhe_derotator \
+    dubhe_cpe_estimator dubhe_phase_tracker dubhe_kernel_estimator dubhe_kernel_solver dubhe_coef_rotator \
+    dubhe_symbol_buffer dubhe_deconv_filter
+unit_sdc = $(if $(filter dubhe_regif,$(1)),constraints/unit_axi.sdc,constraints/unit_core.sdc)
+
+$(UNIT_SIZE_DIR)/%/results.txt: $(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl constraints/unit_core.sdc \
+    constraints/unit_axi.sdc
+	$(call synthesize_unit,$*,$(call unit_sdc,$*))
+
+.PHONY: unit-size
+unit-size: $(foreach unit,$(UNITS),$(UNIT_SIZE_DIR)/$(unit)/results.txt) $(SYNTH_NETLIST)
+	python3 flow/unit_size.py --block $(SYNTH_DIR) $(addprefix $(UNIT_SIZE_DIR)/,$(UNITS)) \
+	    | tee $(UNIT_SIZE_DIR)/size.txt
+
 # the customer's fanout rule, on the synthesized and the placed netlist
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
