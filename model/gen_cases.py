@@ -723,9 +723,10 @@ def case_resets():
     case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE, ADDR_SYMBOLS)
 
     # a reset line after n idle cycles drops the core's active at eos_timer n + 3, so these offsets stop the
-    # core in each cycle from 14 to 34 after the symbol's end, across the whole kernel solve
-    case.note("core reset in each cycle of a kernel solve")
-    for offset in range(11, 32):
+    # core in each cycle from 3 to 50 after the symbol's end, through the solve, rotation, distribution,
+    # switch-over and tap pipeline up to the first output
+    case.note("core reset in each cycle from the sums to the first output")
+    for offset in range(0, 48):
         results = track(case, source, frame, 1, rng)
         while not results[-1].notes["kernel_eligible"]:
             results = track(case, source, frame, 1, rng)

@@ -73,10 +73,10 @@ module dubhe_coef_rotator #(
     end
   end
 
-  // kernel in force and first product stage, edge 34
+  // kernel in force and first product stage, edge 40
   dubhe_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (symbol_end & (eos_timer == 6'd33)),
+    .enable      (symbol_end & (eos_timer == 6'd39)),
     .test_enable (test_mode),
     .gclk        (product_clk)
   );
@@ -126,11 +126,11 @@ module dubhe_coef_rotator #(
     if (!rst_n) begin
       kern_held <= 1'b0;
     end else begin
-      kern_held <= symbol_end & (eos_timer == 6'd33) & upd_kernel_elig & ~ks_ok;
+      kern_held <= symbol_end & (eos_timer == 6'd39) & upd_kernel_elig & ~ks_ok;
     end
   end
 
-  // round, saturate and register every tap, edge 35
+  // round, saturate and register every tap, edge 41
   for (genvar j = 0; j < SIDE_TAPS; j++) begin : g_round
     logic signed [33:0] sum_re;
     logic signed [33:0] sum_im;
@@ -151,7 +151,7 @@ module dubhe_coef_rotator #(
 
   dubhe_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (symbol_end & (eos_timer == 6'd34)),
+    .enable      (symbol_end & (eos_timer == 6'd40)),
     .test_enable (test_mode),
     .gclk        (output_clk)
   );

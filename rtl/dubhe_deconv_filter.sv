@@ -28,7 +28,7 @@ module dubhe_deconv_filter #(
   localparam int NEGATIVE_TAPS = (KERNEL_TAPS == 5) ? 2 : 1;
   localparam int FIRST_GROUP = (KERNEL_TAPS + 1) / 2;
 
-  // coefficient load strobes, edges 36 to 38
+  // coefficient load strobes, edges 42 to 44
   logic first_copy_load;
   logic second_copy_load;
   logic switch_load;
@@ -39,7 +39,7 @@ module dubhe_deconv_filter #(
       second_copy_load <= 1'b0;
       switch_load <= 1'b0;
     end else begin
-      first_copy_load <= sym_complete & sym_admitted & (eos_timer == 6'd34);
+      first_copy_load <= sym_complete & sym_admitted & (eos_timer == 6'd40);
       second_copy_load <= first_copy_load;
       switch_load <= second_copy_load;
     end

@@ -144,7 +144,7 @@ module dubhe_kernel_solver #(
   logic run;
 
   // solver clock around the symbol end
-  assign run = active & sym_complete & (eos_timer >= 6'd15) & (eos_timer <= 6'd32);
+  assign run = active & sym_complete & (eos_timer >= 6'd15) & (eos_timer <= 6'd36);
 
   dubhe_clock_gate u_gate (
     .clk         (clk),
@@ -451,7 +451,7 @@ module dubhe_kernel_solver #(
       ks_c_re <= '0;
       ks_c_im <= '0;
       ks_j0q <= '0;
-    end else if (eos_timer == 6'd32) begin
+    end else if (eos_timer == 6'd36) begin
       ks_ok <= pivot0_ok & pivot1_ok & pivot2_ok & regular & (j0q_next >= cfg_j0_thresh);
       ks_c_re[0] <= tap_clipped[0];
       ks_c_im[0] <= tap_clipped[1];
