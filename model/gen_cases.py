@@ -723,10 +723,18 @@ def case_resets():
     case.check(ADDR_STATUS, ADDR_PHASE, ADDR_IN_FORCE, ADDR_SYMBOLS)
 
     # a reset line after n idle cycles drops the core's active at eos_timer n + 3, so these offsets stop the
-    # core in each cycle from 3 to 50 after the symbol's end, through the solve, rotation, distribution,
-    # switch-over and tap pipeline up to the first output
-    case.note("core reset in each cycle from the sums to the first output")
-    for offset in range(0, 48):
+    # core in each cycle from 14 to 34 after the symbol's end
+    case.note("core reset in each cycle of a kernel solve")
+    reset_sweep(case, source, frame, rng, range(11, 32))
+
+    # the rest of the chain, from edge 3 to the first output at edge 50
+    case.note("core reset in each cycle of the chain outside the solve, up to the first output")
+    reset_sweep(case, source, frame, rng, list(range(0, 11)) + list(range(32, 48)))
+    return case
+
+
+def reset_sweep(case, source, frame, rng, offsets):
+    for offset in offsets:
         results = track(case, source, frame, 1, rng)
         while not results[-1].notes["kernel_eligible"]:
             results = track(case, source, frame, 1, rng)
@@ -736,7 +744,6 @@ def case_resets():
         case.write(ADDR_FRAME_POS, frame.position, expect=OKAY)
         track(case, source, frame, PATTERNS[source.pattern][1], rng)
     case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS)
-    return case
 
 
 # every shortening of the symbol at the minimum gap and at the gap that just suffices
