@@ -164,3 +164,43 @@ Second round
      - One valid bit per lattice phase. The kernel is updated only when the valid bit of the symbol's own
        phase was set.
      - ``review``: a mode change whose first data symbol is late in the frame
+
+Release 1.1: area recovery
+--------------------------
+
+The plan for the area recovery was read against the budgets (latency, restart and buffer read-ahead, the
+16-load rule, the clock period, bit-exact function, area and outline, IR drop) before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The cases were to stay fixed while the first output could move from edge 44 to 50. Every output line
+       of every case carries the output edge 44, so at edge 50 each run fails on carrier 0. The core-reset
+       sweep of ``resets`` stops the core at edges 14 to 34 only and misses the new solve, rotation,
+       distribution and switch-over edges. The interface gives the channel estimator 44 cycles.
+     - serious
+     - Only the testbench code is fixed. The model's output edge is 50 and the cases were regenerated. They
+       differ from release 1.0's in output offsets, the trailing idle count and the watchdog line only, and
+       ``resets`` gains a segment that stops the core at every other edge from 3 to 50. The ledger, the
+       interface and the integration notes give edge 50.
+     - every testbench run on the regenerated cases; ``model/compare_cases.py`` against release 1.0's cases
+       (recorded in ``runs/``); ``resets``
+   * - R16
+     - The plan said the eight macros fit an L of side 2,000 um. There CS0 overlaps CS1 and CPT. The
+       arrangement needs a side of 2,322 um (CS0 against CS1, 20 um apart).
+     - minor
+     - A side of 2,322 um at least. Utilization sets the side above about 25,000 cells.
+     - ``make check-floorplan`` at the new side
+   * - R17
+     - The plan offered the Hermitian symmetry of the cofactors as a saving, but release 1.0 already forms
+       only the nine real values of the six cofactors.
+     - minor
+     - Candidate removed.
+     - none needed
