@@ -387,7 +387,7 @@ symbol is the clock edge at which its last carrier is captured.
    * - a start captured less than 56 cycles after the previous symbol's edge 0
      - ``ERR_GAP``, the whole symbol is ignored: nothing is written, estimated or counted
    * - complete, and E - E_a >= N_a, where E_a and N_a are edge 0 and length of the last admitted symbol
-     - admitted: output from edge E + 44
+     - admitted: output from edge E + 50
    * - complete, but E - E_a < N_a
      - dropped: written but not output, ``ERR_SHORT``, no estimate update, store validity cleared
 
@@ -461,8 +461,10 @@ Latency ledger
 --------------
 
 Cycle 0 is the edge at which the input register captures the symbol's last carrier. The first corrected
-carrier is in the output register at edge 44 in every mode, pilot pattern and class of the last carrier, and
-carrier k at edge 44 + k. The depth never depends on the data.
+carrier is in the output register at edge 50 in every mode, pilot pattern and class of the last carrier, and
+carrier k at edge 50 + k. The depth never depends on the data. Release 1.0 put the first carrier at edge 44.
+Release 1.1 spends six of its reserve edges on a longer solve and rotation, which share fewer arithmetic
+units, and keeps two edges of the 52 for a later change.
 
 .. list-table::
    :header-rows: 1
@@ -488,26 +490,27 @@ carrier k at edge 44 + k. The depth never depends on the data.
    * - Least-squares sums closed
      - 15
    * - Kernel solve, beside the CORDIC
-     - 16 to 33
+     - 16 to 37
    * - Coefficient rotation
-     - 34 to 35
+     - 38 to 41
    * - Distribution copies beside the filter
-     - 36 to 37
+     - 42 to 43
    * - Switch-over register, every tap at once
-     - 38
-   * - Tap products
-     - 39 to 40
-   * - Tap sum
-     - 41 to 42
-   * - Round half to even and saturate
-     - 43
-   * - Output register
      - 44
+   * - Tap products
+     - 45 to 46
+   * - Tap sum
+     - 47 to 48
+   * - Round half to even and saturate
+     - 49
+   * - Output register
+     - 50
 
-The requirement allows 52 edges, so 8 remain in reserve. The solve takes 18 edges against the plan's 15,
-which used 3 of the plan's 11 reserve edges. No register between the pilot accumulators and the tap
-multipliers drives more than 16 loads, counted through buffers and inverters, so the distribution stage holds
-a copy of each coefficient for every tap multiplier.
+The requirement allows 52 edges, so 2 remain in reserve. No register between the pilot accumulators and the
+tap multipliers drives more than 16 loads, counted through buffers and inverters.
+
+The symbol buffer starts streaming the symbol to the filter so that carrier 0 reaches the tap products at
+edge 45.
 
 Memories
 --------
@@ -542,7 +545,7 @@ half-word writes. A read issued in cycle c is in the wrapper's capture register 
 
 Reads of the symbol buffer take even cycles and writes odd cycles of a free-running parity, so the single
 port never sees both. The next symbol can start 56 cycles after the current one ends, so its word w is written
-no earlier than edge 57 + 2w, while the current symbol's word w is read well before edge 38 + 2w.
+no earlier than edge 57 + 2w, while the current symbol's word w is read well before edge 44 + 2w.
 
 Clocks, resets and modes
 ------------------------
