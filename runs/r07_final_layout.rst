@@ -87,7 +87,7 @@ The bench grew by the directed cases, which moved no coverage figure. A clean-ch
 Runs 11 and 12: release 1.0
 ---------------------------
 
-Release 1.0 is commit ``e01e114`` (tag ``dubhe-cpe-1.0``), made from the layout above with the block not
+Release 1.0 is commit ``e01e114``, made from the layout above with the block not
 signed off. On a clean checkout of that commit, run 11 was ``make signoff`` (synthesis to GDS, the whole
 sign-off run, the own checks and the hand-off views). It left the checkout unchanged, its record check
 compared 16 figures with ``signoff.csv`` of run 10 and found them equal, and it exited 0:
