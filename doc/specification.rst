@@ -619,7 +619,7 @@ Memory port schedules
        with the full mask. An even last carrier is written alone with the mask of half 0. Every write of a
        symbol is issued by cycle 5. Reads of an admitted symbol start in cycle 7 or later, one word in each
        even cycle while a read-ahead queue of six words has room, and the buffer streams carrier j to the
-       filter in cycle 37 - hl + j.
+       filter in cycle 43 - hl + j.
    * - CS0, CS1
      - The stored value of the next scattered pilot, Dy lattice entries on, is read ahead one cycle after a
        pilot's products start. A pilot whose value was not read ahead (the first of a symbol) is read on
