@@ -20,85 +20,73 @@ module dubhe_coef_rotator #(
   output logic                               kern_held
 );
 
+  // the schedule gives one edge to each of the four side-tap results
+  if (KERNEL_TAPS != 3) begin : g_taps_check
+    $error("dubhe_coef_rotator supports KERNEL_TAPS = 3 only");
+  end
+
   localparam int SIDE_TAPS = KERNEL_TAPS - 1;
   localparam int CENTER    = (KERNEL_TAPS - 1) / 2;
 
   logic symbol_end;
-  logic copy_clk;
-  logic product_clk;
+  logic phase_clk;
+  logic kernel_clk;
+  logic select_clk;
+  logic held_clk;
   logic output_clk;
 
-  // Each copy of cos and sin feeds exactly one multiplier, to keep every register within 16 loads.
-  logic signed [15:0] cos_zero;
-  logic signed [15:0] sin_zero;
-  logic signed [15:0] cos_re [SIDE_TAPS];
-  logic signed [15:0] sin_re [SIDE_TAPS];
-  logic signed [15:0] cos_im [SIDE_TAPS];
-  logic signed [15:0] sin_im [SIDE_TAPS];
-  logic        [1:0]  reset_copy [SIDE_TAPS];
-  logic        [1:0]  update_copy [SIDE_TAPS];
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [15:0] sine_negated;
 
   logic signed [15:0] kernel_re [SIDE_TAPS];
   logic signed [15:0] kernel_im [SIDE_TAPS];
-  logic signed [15:0] next_re [SIDE_TAPS];
-  logic signed [15:0] next_im [SIDE_TAPS];
-  logic signed [25:0] re_low [SIDE_TAPS];
-  logic signed [25:0] re_high [SIDE_TAPS];
-  logic signed [25:0] im_low [SIDE_TAPS];
-  logic signed [25:0] im_high [SIDE_TAPS];
-  logic signed [15:0] rotated_re [SIDE_TAPS];
-  logic signed [15:0] rotated_im [SIDE_TAPS];
-  logic [2*SIDE_TAPS-1:0] kernel_nonzero;
+  logic [SIDE_TAPS*2-1:0] kernel_nonzero;
+
+  // one-hot selects, one copy for each byte they steer
+  logic       select_update;
+  logic       select_keep;
+  logic       select_minus;
+  logic [3:0] select_plus;
+  logic [3:0] select_real;
+  logic [3:0] select_imag;
+  logic       take_solver;
+  logic       take_minus;
+
+  logic signed [15:0] operand_re;
+  logic signed [15:0] operand_im;
+  logic signed [15:0] factor_re;
+  logic signed [15:0] factor_im;
+  logic signed [30:0] rotation;
+  logic signed [16:0] rounded;
+  logic signed [15:0] rotated;
+  logic signed [15:0] held [3];
 
   assign symbol_end = active & sym_complete;
 
-  // copies, edge 29
-  dubhe_clock_gate u_copy_gate (
+  // phase copies, edge 29
+  dubhe_clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (symbol_end & (eos_timer == 6'd28)),
     .test_enable (test_mode),
-    .gclk        (copy_clk)
+    .gclk        (phase_clk)
   );
 
-  always_ff @(posedge copy_clk) begin
-    cos_zero <= ph_cos;
-    sin_zero <= ph_sin;
-    for (int j = 0; j < SIDE_TAPS; j++) begin
-      cos_re[j]      <= ph_cos;
-      sin_re[j]      <= ph_sin;
-      cos_im[j]      <= ph_cos;
-      sin_im[j]      <= ph_sin;
-      reset_copy[j]  <= {2{kern_reset}};
-      update_copy[j] <= {2{upd_kernel_elig}};
-    end
+  always_ff @(posedge phase_clk) begin
+    cosine       <= ph_cos;
+    sine         <= ph_sin;
+    sine_negated <= -ph_sin;
   end
 
-  // kernel in force and first product stage, edge 40
-  dubhe_clock_gate u_product_gate (
+  // kernel in force, edge 38, clocked only when it changes
+  dubhe_clock_gate u_kernel_gate (
     .clk         (clk),
-    .enable      (symbol_end & (eos_timer == 6'd39)),
+    .enable      (symbol_end & (eos_timer == 6'd37) & (kern_reset | (upd_kernel_elig & ks_ok))),
     .test_enable (test_mode),
-    .gclk        (product_clk)
+    .gclk        (kernel_clk)
   );
 
-  always_comb begin
-    for (int j = 0; j < SIDE_TAPS; j++) begin
-      next_re[j] = kernel_re[j];
-      next_im[j] = kernel_im[j];
-      if (reset_copy[j][0]) begin
-        next_re[j] = 16'sd0;
-      end else if (update_copy[j][0] & ks_ok) begin
-        next_re[j] = $signed(ks_c_re[j]);
-      end
-      if (reset_copy[j][1]) begin
-        next_im[j] = 16'sd0;
-      end else if (update_copy[j][1] & ks_ok) begin
-        next_im[j] = $signed(ks_c_im[j]);
-      end
-    end
-  end
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
+  always_ff @(posedge kernel_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < SIDE_TAPS; j++) begin
         kernel_re[j] <= 16'sd0;
@@ -106,19 +94,35 @@ module dubhe_coef_rotator #(
       end
     end else begin
       for (int j = 0; j < SIDE_TAPS; j++) begin
-        kernel_re[j] <= next_re[j];
-        kernel_im[j] <= next_im[j];
+        kernel_re[j] <= kern_reset ? 16'sd0 : $signed(ks_c_re[j]);
+        kernel_im[j] <= kern_reset ? 16'sd0 : $signed(ks_c_im[j]);
       end
     end
   end
 
-  // split cos and sin into a signed high byte and an unsigned low byte
-  always_ff @(posedge product_clk) begin
-    for (int j = 0; j < SIDE_TAPS; j++) begin
-      re_low[j]  <= 26'(next_re[j] * $signed({1'b0, cos_re[j][7:0]})) + 26'(next_im[j] * $signed({1'b0, sin_re[j][7:0]}));
-      re_high[j] <= 26'(next_re[j] * $signed(cos_re[j][15:8])) + 26'(next_im[j] * $signed(sin_re[j][15:8]));
-      im_low[j]  <= 26'(next_im[j] * $signed({1'b0, cos_im[j][7:0]})) - 26'(next_re[j] * $signed({1'b0, sin_im[j][7:0]}));
-      im_high[j] <= 26'(next_im[j] * $signed(cos_im[j][15:8])) - 26'(next_re[j] * $signed(sin_im[j][15:8]));
+  // step selects: tap -1 real part at edge 38, imaginary at 39, tap +1 at 40 and 41
+  dubhe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (symbol_end & (eos_timer >= 6'd36) & (eos_timer <= 6'd40)),
+    .test_enable (test_mode),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_update <= 1'b0;
+      select_keep   <= 1'b0;
+      select_minus  <= 1'b0;
+      select_plus   <= '0;
+      select_real   <= '0;
+      select_imag   <= '0;
+    end else begin
+      select_update <= (eos_timer == 6'd36) & ~kern_reset & upd_kernel_elig;
+      select_keep   <= (eos_timer == 6'd36) & ~kern_reset & ~upd_kernel_elig;
+      select_minus  <= eos_timer == 6'd37;
+      select_plus   <= {4{(eos_timer == 6'd38) | (eos_timer == 6'd39)}};
+      select_real   <= {4{(eos_timer == 6'd36) | (eos_timer == 6'd38)}};
+      select_imag   <= {4{(eos_timer == 6'd37) | (eos_timer == 6'd39)}};
     end
   end
 
@@ -130,21 +134,45 @@ module dubhe_coef_rotator #(
     end
   end
 
-  // round, saturate and register every tap, edge 41
-  for (genvar j = 0; j < SIDE_TAPS; j++) begin : g_round
-    logic signed [33:0] sum_re;
-    logic signed [33:0] sum_im;
-    logic signed [19:0] scaled_re;
-    logic signed [19:0] scaled_im;
+  // the first step reads the kernel that edge 38 is about to write
+  assign take_solver = select_update & ks_ok;
+  assign take_minus  = select_minus | select_keep | (select_update & ~ks_ok);
 
-    assign sum_re    = 34'(re_high[j]) * 34'sd256 + 34'(re_low[j]) + 34'sd8192;
-    assign sum_im    = 34'(im_high[j]) * 34'sd256 + 34'(im_low[j]) + 34'sd8192;
-    assign scaled_re = 20'(sum_re >>> 14);
-    assign scaled_im = 20'(sum_im >>> 14);
+  // operand multiplexers
+  for (genvar half = 0; half < 2; half++) begin : g_operand
+    assign operand_re[8*half +: 8] = (ks_c_re[0][8*half +: 8] & {8{take_solver}})
+                                   | (kernel_re[0][8*half +: 8] & {8{take_minus}})
+                                   | (kernel_re[1][8*half +: 8] & {8{select_plus[half]}});
+    assign operand_im[8*half +: 8] = (ks_c_im[0][8*half +: 8] & {8{take_solver}})
+                                   | (kernel_im[0][8*half +: 8] & {8{take_minus}})
+                                   | (kernel_im[1][8*half +: 8] & {8{select_plus[2 + half]}});
+    assign factor_re[8*half +: 8]  = (cosine[8*half +: 8] & {8{select_real[half]}})
+                                   | (sine_negated[8*half +: 8] & {8{select_imag[half]}});
+    assign factor_im[8*half +: 8]  = (sine[8*half +: 8] & {8{select_real[2 + half]}})
+                                   | (cosine[8*half +: 8] & {8{select_imag[2 + half]}});
+  end
 
-    assign rotated_re[j] = (scaled_re > 20'sd32767) ? 16'sd32767 : (scaled_re < -20'sd32768) ? -16'sd32768 : 16'(scaled_re);
-    assign rotated_im[j] = (scaled_im > 20'sd32767) ? 16'sd32767 : (scaled_im < -20'sd32768) ? -16'sd32768 : 16'(scaled_im);
+  // kr C + ki S for the real part, kr (-S) + ki C for the imaginary part
+  assign rotation = operand_re * factor_re + operand_im * factor_im + 31'sd8192;
+  assign rounded  = rotation[30:14];
+  assign rotated  = (rounded > 17'sd32767) ? 16'sd32767 : (rounded < -17'sd32768) ? -16'sd32768 : 16'(rounded);
 
+  // first three results, edges 38 to 40
+  dubhe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (symbol_end & (eos_timer >= 6'd37) & (eos_timer <= 6'd39)),
+    .test_enable (test_mode),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held[2] <= rotated;
+    held[1] <= held[2];
+    held[0] <= held[1];
+  end
+
+  // rotated coefficients, edge 41
+  for (genvar j = 0; j < SIDE_TAPS; j++) begin : g_nonzero
     assign kernel_nonzero[2*j]     = kernel_re[j] != 16'sd0;
     assign kernel_nonzero[2*j + 1] = kernel_im[j] != 16'sd0;
   end
@@ -163,13 +191,13 @@ module dubhe_coef_rotator #(
       cr_re[CENTER] <= 16'd16384;
       kernel_in_use <= 1'b0;
     end else begin
-      cr_re[CENTER] <= cos_zero;
-      cr_im[CENTER] <= -sin_zero;
-      for (int j = 0; j < SIDE_TAPS; j++) begin
-        cr_re[(j < CENTER) ? j : j + 1] <= rotated_re[j];
-        cr_im[(j < CENTER) ? j : j + 1] <= rotated_im[j];
-      end
-      kernel_in_use <= |kernel_nonzero;
+      cr_re[CENTER - 1] <= held[0];
+      cr_im[CENTER - 1] <= held[1];
+      cr_re[CENTER]     <= cosine;
+      cr_im[CENTER]     <= sine_negated;
+      cr_re[CENTER + 1] <= held[2];
+      cr_im[CENTER + 1] <= rotated;
+      kernel_in_use     <= |kernel_nonzero;
     end
   end
 
