@@ -45,6 +45,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
+# the port buffers are put in beside their pins ahead of global placement
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# farthest that a port's cell may lie from its pin, in um
+export PORT_BUFFER_DISTANCE = 60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 
