@@ -13,6 +13,9 @@ SCAN_FLOPS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_
 CORE_CHAINS = 7
 CHAIN_SPREAD = 2
 FACING_DEPTH = 100.0
+GRID_LAYER = "Metal4"
+DIODES = ("sg13g2_antennanp",)
+CLOCK_PINS = ("CLK", "A_CLK")
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 
 
@@ -133,7 +136,7 @@ def ports_through_buffers(net, direction):
     return ports
 
 
-def check_macros(check, block, plan, um, moves):
+def check_macros(check, block, plan, um, moves, instances):
     boxes = {}
     for name, key, master, orient, x, y in plan.macros:
         found = [i for i in block.getInsts()
@@ -152,6 +155,7 @@ def check_macros(check, block, plan, um, moves):
                      f"macro {name} is not fixed ({inst.getPlacementStatus()})")
         check.expect(in_core(box, plan), f"macro {name} leaves the core of the L")
         boxes[name] = (box, PIN_FACING[inst.getOrient()])
+        instances[name] = inst
 
     macro_count = sum(1 for i in block.getInsts() if i.getMaster().isBlock())
     check.expect(macro_count == len(plan.macros),
@@ -259,6 +263,78 @@ def check_layers(check, block, plan, um, settings):
         bbox = row.getBBox()
         box = (bbox.xMin() / um, bbox.yMin() / um, bbox.xMax() / um, bbox.yMax() / um)
         check.expect(not overlaps(box, notch_core), f"row {row.getName()} reaches into the notch")
+
+
+def supply_vias(block):
+    vias = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if not sbox.isVia():
+                    continue
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                if via.getBottomLayer().getName() == GRID_LAYER:
+                    vias.setdefault(net.getName(), []).append(
+                        (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()))
+    return vias
+
+
+def check_grid(check, block, um, instances, moves):
+    # every supply stripe of every macro, upright or turned, takes a via from the grid
+    vias = supply_vias(block)
+    for name, inst in instances.items():
+        dx, dy = (round(v * um) for v in moves.get(name, (0.0, 0.0)))
+        transform = inst.getTransform()
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            iterm = inst.findITerm(mterm.getName())
+            net = iterm.getNet() if iterm is not None else None
+            if not check.expect(net is not None, f"macro {name} supply pin {mterm.getName()} is not connected"):
+                continue
+            stripes = fed = 0
+            for mpin in mterm.getMPins():
+                for shape in mpin.getGeometry():
+                    layer = shape.getTechLayer()
+                    if layer is None or layer.getName() != GRID_LAYER:
+                        continue
+                    corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+                    for corner in corners:
+                        transform.apply(corner)
+                    box = (min(c.x() for c in corners) + dx, min(c.y() for c in corners) + dy,
+                           max(c.x() for c in corners) + dx, max(c.y() for c in corners) + dy)
+                    stripes += 1
+                    fed += any(overlaps(via, box) for via in vias.get(net.getName(), []))
+            check.expect(stripes > 0 and fed == stripes,
+                         f"macro {name}: {stripes - fed} of {stripes} {mterm.getName()} stripes on {GRID_LAYER} "
+                         f"take no via from {net.getName()}")
+
+
+def check_ports(check, block, um, limit):
+    # each signal port's one cell lies beside its pin, and clock ports feed their trees
+    far = []
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if bterm.getSigType() in ("POWER", "GROUND") or net is None or net.getSigType() == "CLOCK":
+            continue
+        if any(t.getMTerm().getName() in CLOCK_PINS for t in net.getITerms()):
+            continue
+        boxes = [b for p in bterm.getBPins() for b in p.getBoxes()]
+        if not boxes:
+            continue
+        cells = [t for t in net.getITerms() if t.getInst().getMaster().getName() not in DIODES]
+        if not check.expect(len(cells) == 1, f"port {bterm.getName()} drives or is driven by {len(cells)} cells"):
+            continue
+        box = boxes[0]
+        found, x, y = cells[0].getAvgXY()
+        if not found:
+            x, y = cells[0].getInst().getLocation()
+        distance = (abs(x - (box.xMin() + box.xMax()) / 2) + abs(y - (box.yMin() + box.yMax()) / 2)) / um
+        if distance > limit:
+            far.append(f"{bterm.getName()} {distance:.0f} um")
+    check.expect(not far, f"{len(far)} port cells lie over {limit:.0f} um from their pins: {', '.join(far[:8])}")
 
 
 def check_pins(check, block, plan, um):
@@ -378,10 +454,13 @@ def main():
         name, dx, dy = args.move_macro
         moves[name] = (float(dx), float(dy))
 
-    boxes = check_macros(check, block, plan, um, moves)
+    instances = {}
+    boxes = check_macros(check, block, plan, um, moves, instances)
+    check_grid(check, block, um, instances, moves)
     cell_area, macro_area = check_cells(check, block, plan, um, boxes)
     check_layers(check, block, plan, um, settings)
     check_pins(check, block, plan, um)
+    check_ports(check, block, um, float(settings["PORT_BUFFER_DISTANCE"]))
     check_scan(check, block, settings)
 
     target = float(settings["TARGET_UTILIZATION"])

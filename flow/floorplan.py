@@ -155,7 +155,7 @@ def write_tcl(plan, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the floorplan of the L-shaped block as Tcl.")
-    parser.add_argument("--side", type=float, default=2400.0, help="die side in um")
+    parser.add_argument("--side", type=float, help="die side in um (DIE_SIDE)")
     parser.add_argument("--margin", type=float, default=20.0, help="core inset from every edge of the L in um")
     parser.add_argument("--halo", type=float, default=10.0, help="placement keep-out around each macro in um")
     parser.add_argument("--output", help="Tcl file to write")
@@ -168,6 +168,8 @@ def main():
         print(side_for_area(args.area, args.utilization, args.margin))
         return 0
 
+    if args.side is None:
+        parser.error("--side is needed to write a floorplan")
     plan = Floorplan(args.side, args.margin, args.halo)
     if args.output:
         with open(args.output, "w") as out:

@@ -17,7 +17,18 @@ LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
 	$(LAYOUT_OPTIONS)
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+# a new side lays out the floorplan and every later stage again, since the
+# flow's own stages do not follow settings
+LAYOUT_SIDE = $(LAYOUT_RESULTS)/die_side.txt
+$(LAYOUT_SIDE): FORCE
+	mkdir -p $(@D)
+	$(LAYOUT) -s print-DIE_SIDE > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SIDE)
 	mkdir -p $(@D)
 	cp $(LAYOUT_NETLIST) $@
 	cp $(LAYOUT_SDC) $(@D)/1_2_yosys.sdc
@@ -63,7 +74,8 @@ layout-clean-final:
 
 LAYOUT_SETTINGS = $(LAYOUT_HOME)/settings.txt
 LAYOUT_CHECKED = TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_SIDE CORE_MARGIN MACRO_HALO \
-	TARGET_UTILIZATION UTILIZATION_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGES
+	TARGET_UTILIZATION UTILIZATION_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGES \
+	PORT_BUFFER_DISTANCE
 
 .PHONY: layout-settings
 layout-settings:
@@ -81,6 +93,18 @@ check-floorplan-moved: layout-settings
 	openroad -python -exit $(PROJECT_DIR)/flow/check_floorplan.py \
 		--settings $(LAYOUT_SETTINGS) --move-macro SB2 0 -40 $(LAYOUT_RESULTS)/3_place.def; \
 	test $$? -eq 1
+
+# die side for the target utilization, from the area at global placement
+.PHONY: layout-side
+layout-side: layout-settings
+	python3 $(PROJECT_DIR)/flow/derive_side.py --settings $(LAYOUT_SETTINGS) \
+		$(LAYOUT_HOME)/logs/ihp-sg13g2/dubhe_cpe/base/3_3_place_gp.json
+
+# pin to port buffer distances and antenna diodes on the port nets
+PORTS_DEF ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
+.PHONY: layout-ports
+layout-ports: layout-settings
+	openroad -python -exit $(PROJECT_DIR)/flow/port_distance.py --settings $(LAYOUT_SETTINGS) $(PORTS_DEF)
 
 .PHONY: layout-image
 IMAGE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
