@@ -26,47 +26,37 @@ module dubhe_deconv_filter #(
 );
 
   localparam int NEGATIVE_TAPS = (KERNEL_TAPS == 5) ? 2 : 1;
-  localparam int FIRST_GROUP = (KERNEL_TAPS + 1) / 2;
+  localparam int CARRIER_DIGITS = 6;
+  localparam int SUM_DIGITS = 7;
+  localparam int SUM_WIDTH = (KERNEL_TAPS == 5) ? 31 : 30;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - 14;
+  localparam int FLAG_STAGES = 5;
+  localparam int RESULT_STAGES = 4;
 
-  // coefficient load strobes, edges 42 to 44
-  logic first_copy_load;
-  logic second_copy_load;
-  logic switch_load;
+  // switch-over strobe, edge 44
+  logic [1:0] switch_delay;
+  logic       switch_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_copy_load <= 1'b0;
-      second_copy_load <= 1'b0;
+      switch_delay <= '0;
       switch_load <= 1'b0;
     end else begin
-      first_copy_load <= sym_complete & sym_admitted & (eos_timer == 6'd40);
-      second_copy_load <= first_copy_load;
-      switch_load <= second_copy_load;
+      switch_delay <= {switch_delay[0], sym_complete & sym_admitted & (eos_timer == 6'd40)};
+      switch_load <= switch_delay[1];
     end
   end
 
-  // distribution copies
-  logic first_copy_clk;
-  logic second_copy_clk;
-  logic switch_clk;
-  logic [15:0] first_re [KERNEL_TAPS];
-  logic [15:0] first_im [KERNEL_TAPS];
-  logic [15:0] second_re [KERNEL_TAPS];
-  logic [15:0] second_im [KERNEL_TAPS];
-
-  dubhe_clock_gate u_first_copy_gate (
-    .clk         (clk),
-    .enable      (first_copy_load),
-    .test_enable (test_mode),
-    .gclk        (first_copy_clk)
-  );
-
-  dubhe_clock_gate u_second_copy_gate (
-    .clk         (clk),
-    .enable      (second_copy_load),
-    .test_enable (test_mode),
-    .gclk        (second_copy_clk)
-  );
+  // Switch-over copies of a, a + b and b - a, for (a, b) = (cr_re, cr_im).
+  // Bit 0 has a second copy for the upper rows, because synthesis merges the
+  // bottom bit of a row with the row's carry-in and gave bit 0 up to 16 loads.
+  logic        switch_clk;
+  logic [15:0] coef_real [KERNEL_TAPS];
+  logic [16:0] coef_sum [KERNEL_TAPS];
+  logic [16:0] coef_difference [KERNEL_TAPS];
+  logic        coef_real_low [KERNEL_TAPS];
+  logic        coef_sum_low [KERNEL_TAPS];
+  logic        coef_difference_low [KERNEL_TAPS];
 
   dubhe_clock_gate u_switch_gate (
     .clk         (clk),
@@ -75,40 +65,47 @@ module dubhe_deconv_filter #(
     .gclk        (switch_clk)
   );
 
-  always_ff @(posedge first_copy_clk) begin
-    for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      first_re[tap] <= cr_re[tap];
-      first_im[tap] <= cr_im[tap];
-    end
-  end
-
-  always_ff @(posedge second_copy_clk) begin
-    for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      second_re[tap] <= first_re[tap];
-      second_im[tap] <= first_im[tap];
-    end
-  end
-
-  // switch-over, one copy per real multiplier
-  logic [15:0] coef_re_xi [KERNEL_TAPS];
-  logic [15:0] coef_re_xq [KERNEL_TAPS];
-  logic [15:0] coef_im_xi [KERNEL_TAPS];
-  logic [15:0] coef_im_xq [KERNEL_TAPS];
-
+  // the rotator holds cr_re and cr_im from edge 41 to the next symbol's edge 41
   always_ff @(posedge switch_clk) begin
     for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      coef_re_xi[tap] <= second_re[tap];
-      coef_re_xq[tap] <= second_re[tap];
-      coef_im_xi[tap] <= second_im[tap];
-      coef_im_xq[tap] <= second_im[tap];
+      coef_real[tap] <= cr_re[tap];
+      coef_sum[tap] <= 17'($signed(cr_re[tap])) + 17'($signed(cr_im[tap]));
+      coef_difference[tap] <= 17'($signed(cr_im[tap])) - 17'($signed(cr_re[tap]));
+      coef_real_low[tap] <= cr_re[tap][0];
+      coef_sum_low[tap] <= cr_re[tap][0] ^ cr_im[tap][0];
+      coef_difference_low[tap] <= cr_re[tap][0] ^ cr_im[tap][0];
     end
   end
 
-  // carrier window, entry t feeds tap t
-  logic [KERNEL_TAPS-1:0] window_valid;
-  logic [KERNEL_TAPS-1:0] window_first;
-  logic [11:0] window_i [KERNEL_TAPS];
-  logic [11:0] window_q [KERNEL_TAPS];
+  // radix-4 digits of a 13-bit value, {negative, 2, 1} each
+  function automatic logic [3*SUM_DIGITS-1:0] booth_digits(input logic [12:0] value);
+    logic [14:0]               padded;
+    logic [2:0]                group;
+    logic [3*SUM_DIGITS-1:0]   code;
+    padded = {value[12], value, 1'b0};
+    for (int digit = 0; digit < SUM_DIGITS; digit++) begin
+      group = padded[2*digit +: 3];
+      code[3*digit] = group[1] ^ group[0];
+      code[3*digit+1] = (group == 3'b100) | (group == 3'b011);
+      code[3*digit+2] = group[2];
+    end
+    return code;
+  endfunction
+
+  // Carrier window, entry t feeds tap t. The top digit of x + y is -1, 0 or
+  // 1, so its 2 bit is not stored.
+  logic [KERNEL_TAPS-1:0]        window_valid;
+  logic [KERNEL_TAPS-1:0]        window_first;
+  logic [3*CARRIER_DIGITS-1:0]   digits_i [KERNEL_TAPS];
+  logic [3*CARRIER_DIGITS-1:0]   digits_q [KERNEL_TAPS];
+  logic [3*SUM_DIGITS-2:0]       digits_sum [KERNEL_TAPS];
+  logic [3*SUM_DIGITS-1:0]       entry_i;
+  logic [3*SUM_DIGITS-1:0]       entry_q;
+  logic [3*SUM_DIGITS-1:0]       entry_sum;
+
+  assign entry_i = booth_digits(13'($signed(sb_xi)));
+  assign entry_q = booth_digits(13'($signed(sb_xq)));
+  assign entry_sum = booth_digits(13'($signed(sb_xi)) + 13'($signed(sb_xq)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,11 +118,13 @@ module dubhe_deconv_filter #(
   end
 
   always_ff @(posedge clk) begin
-    window_i[0] <= sb_xi;
-    window_q[0] <= sb_xq;
+    digits_i[0] <= entry_i[3*CARRIER_DIGITS-1:0];
+    digits_q[0] <= entry_q[3*CARRIER_DIGITS-1:0];
+    digits_sum[0] <= {entry_sum[3*SUM_DIGITS-1], entry_sum[3*SUM_DIGITS-3:0]};
     for (int tap = 1; tap < KERNEL_TAPS; tap++) begin
-      window_i[tap] <= window_i[tap-1];
-      window_q[tap] <= window_q[tap-1];
+      digits_i[tap] <= digits_i[tap-1];
+      digits_q[tap] <= digits_q[tap-1];
+      digits_sum[tap] <= digits_sum[tap-1];
     end
   end
 
@@ -143,165 +142,164 @@ module dubhe_deconv_filter #(
     end
   end
 
-  // tap products, first stage
-  logic               product_valid;
-  logic               product_first;
-  logic signed [19:0] high_re_xi [KERNEL_TAPS];
-  logic signed [19:0] high_re_xq [KERNEL_TAPS];
-  logic signed [19:0] high_im_xi [KERNEL_TAPS];
-  logic signed [19:0] high_im_xq [KERNEL_TAPS];
-  logic signed [20:0] low_re_xi [KERNEL_TAPS];
-  logic signed [20:0] low_re_xq [KERNEL_TAPS];
-  logic signed [20:0] low_im_xi [KERNEL_TAPS];
-  logic signed [20:0] low_im_xq [KERNEL_TAPS];
-  logic signed [11:0] operand_i [KERNEL_TAPS];
-  logic signed [11:0] operand_q [KERNEL_TAPS];
+  // A zeroed entry clears only the magnitude bits. A row with no magnitude
+  // and the sign set still adds up to zero with its carry-in.
+  logic [3*CARRIER_DIGITS-1:0] code_i [KERNEL_TAPS];
+  logic [3*CARRIER_DIGITS-1:0] code_q [KERNEL_TAPS];
+  logic [3*SUM_DIGITS-1:0]     code_sum [KERNEL_TAPS];
 
   always_comb begin
     for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      operand_i[tap] = keep[tap] ? window_i[tap] : 12'd0;
-      operand_q[tap] = keep[tap] ? window_q[tap] : 12'd0;
+      for (int digit = 0; digit < SUM_DIGITS - 1; digit++) begin
+        code_sum[tap][3*digit +: 3] = digits_sum[tap][3*digit +: 3] & {1'b1, {2{keep[tap]}}};
+      end
+      code_sum[tap][3*SUM_DIGITS-1] = digits_sum[tap][3*SUM_DIGITS-2];
+      code_sum[tap][3*SUM_DIGITS-2] = 1'b0;
+      code_sum[tap][3*SUM_DIGITS-3] = digits_sum[tap][3*SUM_DIGITS-3] & keep[tap];
+      for (int digit = 0; digit < CARRIER_DIGITS; digit++) begin
+        code_i[tap][3*digit +: 3] = digits_i[tap][3*digit +: 3] & {1'b1, {2{keep[tap]}}};
+        code_q[tap][3*digit +: 3] = digits_q[tap][3*digit +: 3] & {1'b1, {2{keep[tap]}}};
+      end
     end
   end
 
-  // each coefficient byte is multiplied as eight and-rows, written out so that
-  // synthesis cannot recode the coefficient. a recoded coefficient bit drove
-  // up to 27 loads, and the fanout limit is 16.
-  function automatic logic signed [20:0] byte_product(input logic [7:0] coef_byte,
-                                                      input logic top_negative,
-                                                      input logic signed [11:0] operand);
-    logic signed [20:0] sum;
-    logic signed [20:0] row;
-    sum = '0;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      row = coef_byte[bit_index] ? (21'(operand) <<< bit_index) : 21'sd0;
-      if (top_negative && bit_index == 7) begin
-        sum = sum - row;
-      end else begin
-        sum = sum + row;
-      end
-    end
-    return sum;
+  // One row of a product, d c 4^digit, with its top bit inverted so that no
+  // row is sign-extended. The top bit is written out so that the
+  // coefficient's sign bit meets two selectors a row, not three.
+  function automatic logic [SUM_WIDTH-1:0] narrow_row(input logic [15:0] coef,
+                                                     input logic [2:0] code,
+                                                     input int digit);
+    logic [16:0] once;
+    logic [16:0] multiple;
+    logic [16:0] row;
+    once = {coef[15], coef};
+    multiple = ({17{code[0]}} & once) | ({17{code[1]}} & (once << 1));
+    multiple[16] = (code[0] | code[1]) & coef[15];
+    row = multiple ^ {17{code[2]}};
+    row[16] = ~row[16];
+    return (SUM_WIDTH'(row) << (2 * digit)) + (SUM_WIDTH'(code[2]) << (2 * digit));
   endfunction
 
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      high_re_xi[tap] <= 20'(byte_product(coef_re_xi[tap][15:8], 1'b1, operand_i[tap]));
-      high_re_xq[tap] <= 20'(byte_product(coef_re_xq[tap][15:8], 1'b1, operand_q[tap]));
-      high_im_xi[tap] <= 20'(byte_product(coef_im_xi[tap][15:8], 1'b1, operand_i[tap]));
-      high_im_xq[tap] <= 20'(byte_product(coef_im_xq[tap][15:8], 1'b1, operand_q[tap]));
-      low_re_xi[tap] <= byte_product(coef_re_xi[tap][7:0], 1'b0, operand_i[tap]);
-      low_re_xq[tap] <= byte_product(coef_re_xq[tap][7:0], 1'b0, operand_q[tap]);
-      low_im_xi[tap] <= byte_product(coef_im_xi[tap][7:0], 1'b0, operand_i[tap]);
-      low_im_xq[tap] <= byte_product(coef_im_xq[tap][7:0], 1'b0, operand_q[tap]);
+  function automatic logic [SUM_WIDTH-1:0] wide_row(input logic [16:0] coef,
+                                                   input logic [2:0] code,
+                                                   input logic negate,
+                                                   input int digit);
+    logic [17:0] once;
+    logic [17:0] multiple;
+    logic [17:0] row;
+    logic        negative;
+    once = {coef[16], coef};
+    multiple = ({18{code[0]}} & once) | ({18{code[1]}} & (once << 1));
+    multiple[17] = (code[0] | code[1]) & coef[16];
+    negative = code[2] ^ negate;
+    row = multiple ^ {18{negative}};
+    row[17] = ~row[17];
+    return (SUM_WIDTH'(row) << (2 * digit)) + (SUM_WIDTH'(negative) << (2 * digit));
+  endfunction
+
+  // the inverted top bits of every row, taken back once in the common sum
+  function automatic logic [SUM_WIDTH-1:0] row_bias(input int top, input int rows);
+    logic [SUM_WIDTH-1:0] bias;
+    bias = '0;
+    for (int digit = 0; digit < rows; digit++) begin
+      bias = bias + (SUM_WIDTH'(KERNEL_TAPS) << (top + 2 * digit));
     end
-  end
+    return bias;
+  endfunction
 
-  // tap products, second stage
-  logic               tap_valid;
-  logic               tap_first;
-  logic signed [28:0] tap_re [KERNEL_TAPS];
-  logic signed [28:0] tap_im [KERNEL_TAPS];
+  localparam logic [SUM_WIDTH-1:0] COMMON_START = -row_bias(16, SUM_DIGITS) - row_bias(17, CARRIER_DIGITS);
 
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      tap_re[tap] <= (29'(high_re_xi[tap]) <<< 8) + 29'(low_re_xi[tap])
-                   - (29'(high_im_xq[tap]) <<< 8) - 29'(low_im_xq[tap]);
-      tap_im[tap] <= (29'(high_re_xq[tap]) <<< 8) + 29'(low_re_xq[tap])
-                   + (29'(high_im_xi[tap]) <<< 8) + 29'(low_im_xi[tap]);
-    end
-  end
-
-  // tap sum, two stages
-  logic               group_valid;
-  logic               group_first;
-  logic signed [30:0] group_re [2];
-  logic signed [30:0] group_im [2];
-  logic signed [30:0] group_re_next [2];
-  logic signed [30:0] group_im_next [2];
-  logic               sum_valid;
-  logic               sum_first;
-  logic signed [30:0] sum_re;
-  logic signed [30:0] sum_im;
+  // Three real products a tap, a (x + y), (a + b) y and (b - a) x, give
+  // re = a (x + y) - (a + b) y and im = a (x + y) + (b - a) x. The sums are
+  // exact, so this equals the four-product form bit for bit.
+  logic [SUM_WIDTH-1:0] common_next;
+  logic [SUM_WIDTH-1:0] pair_re_next;
+  logic [SUM_WIDTH-1:0] pair_im_next;
 
   always_comb begin
-    group_re_next[0] = '0;
-    group_im_next[0] = '0;
-    group_re_next[1] = '0;
-    group_im_next[1] = '0;
+    logic [15:0] real_operand;
+    logic [16:0] sum_operand;
+    logic [16:0] difference_operand;
+    common_next = COMMON_START;
+    pair_re_next = '0;
+    pair_im_next = '0;
     for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
-      if (tap < FIRST_GROUP) begin
-        group_re_next[0] = group_re_next[0] + 31'(tap_re[tap]);
-        group_im_next[0] = group_im_next[0] + 31'(tap_im[tap]);
-      end else begin
-        group_re_next[1] = group_re_next[1] + 31'(tap_re[tap]);
-        group_im_next[1] = group_im_next[1] + 31'(tap_im[tap]);
+      for (int digit = 0; digit < SUM_DIGITS; digit++) begin
+        real_operand = coef_real[tap];
+        if (digit >= CARRIER_DIGITS / 2) begin
+          real_operand[0] = coef_real_low[tap];
+        end
+        common_next = common_next + narrow_row(real_operand, code_sum[tap][3*digit +: 3], digit);
+      end
+      for (int digit = 0; digit < CARRIER_DIGITS; digit++) begin
+        sum_operand = coef_sum[tap];
+        difference_operand = coef_difference[tap];
+        if (digit >= CARRIER_DIGITS / 2) begin
+          sum_operand[0] = coef_sum_low[tap];
+          difference_operand[0] = coef_difference_low[tap];
+        end
+        pair_re_next = pair_re_next + wide_row(sum_operand, code_q[tap][3*digit +: 3], 1'b1, digit);
+        pair_im_next = pair_im_next + wide_row(difference_operand, code_i[tap][3*digit +: 3], 1'b0, digit);
       end
     end
   end
 
+  // partial sums, edge 45
+  logic [SUM_WIDTH-1:0] common;
+  logic [SUM_WIDTH-1:0] pair_re;
+  logic [SUM_WIDTH-1:0] pair_im;
+
   always_ff @(posedge clk) begin
-    group_re <= group_re_next;
-    group_im <= group_im_next;
-    sum_re <= group_re[0] + group_re[1];
-    sum_im <= group_im[0] + group_im[1];
+    common <= common_next;
+    pair_re <= pair_re_next;
+    pair_im <= pair_im_next;
   end
 
   // round half to even on 2^14, saturate to 12 bits
-  logic               result_valid;
-  logic               result_first;
-  logic signed [11:0] result_i;
-  logic signed [11:0] result_q;
-
-  function automatic logic signed [11:0] round_saturate(input logic signed [30:0] value);
-    logic signed [17:0] rounded;
-    logic               round_up;
+  function automatic logic [11:0] round_saturate(input logic [SUM_WIDTH-1:0] value);
+    logic signed [ROUNDED_WIDTH-1:0] rounded;
+    logic                            round_up;
     round_up = value[13] & ((|value[12:0]) | value[14]);
-    rounded = 18'($signed(value[30:14])) + 18'(round_up);
-    if (rounded > 18'sd2047) begin
-      return 12'sd2047;
-    end else if (rounded < -18'sd2048) begin
-      return -12'sd2048;
+    rounded = value[SUM_WIDTH-1:14] + ROUNDED_WIDTH'(round_up);
+    if (rounded > 2047) begin
+      return 12'h7ff;
+    end else if (rounded < -2048) begin
+      return 12'h800;
     end
     return rounded[11:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    result_i <= round_saturate(sum_re);
-    result_q <= round_saturate(sum_im);
-  end
+  // exact sum and its rounding at edge 46, then a delay line to edge 49
+  logic [11:0] result_i [RESULT_STAGES];
+  logic [11:0] result_q [RESULT_STAGES];
 
-  // valid and start flags along the pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      tap_valid <= 1'b0;
-      tap_first <= 1'b0;
-      group_valid <= 1'b0;
-      group_first <= 1'b0;
-      sum_valid <= 1'b0;
-      sum_first <= 1'b0;
-      result_valid <= 1'b0;
-      result_first <= 1'b0;
-    end else begin
-      product_valid <= window_valid[NEGATIVE_TAPS];
-      product_first <= window_first[NEGATIVE_TAPS];
-      tap_valid <= product_valid;
-      tap_first <= product_first;
-      group_valid <= tap_valid;
-      group_first <= tap_first;
-      sum_valid <= group_valid;
-      sum_first <= group_first;
-      result_valid <= sum_valid;
-      result_first <= sum_first;
+  always_ff @(posedge clk) begin
+    result_i[0] <= round_saturate(pair_re + common);
+    result_q[0] <= round_saturate(pair_im + common);
+    for (int stage = 1; stage < RESULT_STAGES; stage++) begin
+      result_i[stage] <= result_i[stage-1];
+      result_q[stage] <= result_q[stage-1];
     end
   end
 
-  // output register
+  // valid and start flags along the pipeline
+  logic [FLAG_STAGES-1:0] stage_valid;
+  logic [FLAG_STAGES-1:0] stage_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+    end else begin
+      stage_valid <= {stage_valid[FLAG_STAGES-2:0], window_valid[NEGATIVE_TAPS]};
+      stage_first <= {stage_first[FLAG_STAGES-2:0], window_first[NEGATIVE_TAPS]};
+    end
+  end
+
+  // output register, edge 50
   logic output_valid;
 
-  assign output_valid = result_valid & active;
+  assign output_valid = stage_valid[FLAG_STAGES-1] & active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,14 +310,14 @@ module dubhe_deconv_filter #(
       ce_q <= '0;
     end else begin
       ce_valid <= output_valid;
-      ce_sym_start <= output_valid & result_first;
-      if (!output_valid || result_first) begin
+      ce_sym_start <= output_valid & stage_first[FLAG_STAGES-1];
+      if (!output_valid || stage_first[FLAG_STAGES-1]) begin
         ce_index <= '0;
       end else begin
         ce_index <= ce_index + 13'd1;
       end
-      ce_i <= output_valid ? result_i : 12'sd0;
-      ce_q <= output_valid ? result_q : 12'sd0;
+      ce_i <= output_valid ? result_i[RESULT_STAGES-1] : 12'd0;
+      ce_q <= output_valid ? result_q[RESULT_STAGES-1] : 12'd0;
     end
   end
 
