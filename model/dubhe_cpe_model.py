@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kernel_solver import solve
 
-D_OUT = 50
+D_OUT = 45
 MIN_GAP = 56
 
 CARRIERS = [853, 1705, 3409, 6817, 6913]

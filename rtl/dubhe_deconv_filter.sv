@@ -30,20 +30,15 @@ module dubhe_deconv_filter #(
   localparam int SUM_DIGITS = 7;
   localparam int SUM_WIDTH = (KERNEL_TAPS == 5) ? 31 : 30;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 14;
-  localparam int FLAG_STAGES = 5;
-  localparam int RESULT_STAGES = 4;
 
-  // switch-over strobe, edge 44
-  logic [1:0] switch_delay;
-  logic       switch_load;
+  // switch-over enable, for edge 42
+  logic switch_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      switch_delay <= '0;
       switch_load <= 1'b0;
     end else begin
-      switch_delay <= {switch_delay[0], sym_complete & sym_admitted & (eos_timer == 6'd40)};
-      switch_load <= switch_delay[1];
+      switch_load <= sym_complete & sym_admitted & (eos_timer == 6'd40);
     end
   end
 
@@ -244,7 +239,7 @@ module dubhe_deconv_filter #(
     end
   end
 
-  // partial sums, edge 45
+  // partial sums, edge 43
   logic [SUM_WIDTH-1:0] common;
   logic [SUM_WIDTH-1:0] pair_re;
   logic [SUM_WIDTH-1:0] pair_im;
@@ -269,37 +264,33 @@ module dubhe_deconv_filter #(
     return rounded[11:0];
   endfunction
 
-  // exact sum and its rounding at edge 46, then a delay line to edge 49
-  logic [11:0] result_i [RESULT_STAGES];
-  logic [11:0] result_q [RESULT_STAGES];
+  // exact sum and its rounding, edge 44
+  logic [11:0] result_i;
+  logic [11:0] result_q;
 
   always_ff @(posedge clk) begin
-    result_i[0] <= round_saturate(pair_re + common);
-    result_q[0] <= round_saturate(pair_im + common);
-    for (int stage = 1; stage < RESULT_STAGES; stage++) begin
-      result_i[stage] <= result_i[stage-1];
-      result_q[stage] <= result_q[stage-1];
-    end
+    result_i <= round_saturate(pair_re + common);
+    result_q <= round_saturate(pair_im + common);
   end
 
   // valid and start flags along the pipeline
-  logic [FLAG_STAGES-1:0] stage_valid;
-  logic [FLAG_STAGES-1:0] stage_first;
+  logic [1:0] stage_valid;
+  logic [1:0] stage_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_first <= '0;
     end else begin
-      stage_valid <= {stage_valid[FLAG_STAGES-2:0], window_valid[NEGATIVE_TAPS]};
-      stage_first <= {stage_first[FLAG_STAGES-2:0], window_first[NEGATIVE_TAPS]};
+      stage_valid <= {stage_valid[0], window_valid[NEGATIVE_TAPS]};
+      stage_first <= {stage_first[0], window_first[NEGATIVE_TAPS]};
     end
   end
 
-  // output register, edge 50
+  // output register, edge 45
   logic output_valid;
 
-  assign output_valid = stage_valid[FLAG_STAGES-1] & active;
+  assign output_valid = stage_valid[1] & active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,14 +301,14 @@ module dubhe_deconv_filter #(
       ce_q <= '0;
     end else begin
       ce_valid <= output_valid;
-      ce_sym_start <= output_valid & stage_first[FLAG_STAGES-1];
-      if (!output_valid || stage_first[FLAG_STAGES-1]) begin
+      ce_sym_start <= output_valid & stage_first[1];
+      if (!output_valid || stage_first[1]) begin
         ce_index <= '0;
       end else begin
         ce_index <= ce_index + 13'd1;
       end
-      ce_i <= output_valid ? result_i[RESULT_STAGES-1] : 12'd0;
-      ce_q <= output_valid ? result_q[RESULT_STAGES-1] : 12'd0;
+      ce_i <= output_valid ? result_i : 12'd0;
+      ce_q <= output_valid ? result_q : 12'd0;
     end
   end
 

@@ -30,7 +30,7 @@ module dubhe_symbol_buffer #(
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
   localparam logic [POINTER_BITS-1:0] FIFO_LAST = POINTER_BITS'(FIFO_DEPTH - 1);
   localparam logic [5:0] JOB_TIME = 6'd5;
-  localparam logic [5:0] STREAM_TIME = 6'(41 - NEGATIVE_TAPS);
+  localparam logic [5:0] STREAM_TIME = 6'(39 - NEGATIVE_TAPS);
 
   // port parity
   logic write_slot;
