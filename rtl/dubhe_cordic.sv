@@ -7,18 +7,18 @@ module dubhe_cordic (
 );
 
   logic        [3:0]  iteration;
-  logic signed [19:0] x;
-  logic signed [19:0] y;
+  logic signed [17:0] x;
+  logic signed [17:0] y;
   logic signed [17:0] z;
   logic               z_sign;
   logic        [17:0] arctangent;
-  logic        [19:0] x_shifted;
-  logic        [19:0] y_shifted;
-  logic        [19:0] x_operand;
-  logic        [19:0] y_operand;
+  logic        [17:0] x_shifted;
+  logic        [17:0] y_shifted;
+  logic        [17:0] x_operand;
+  logic        [17:0] y_operand;
   logic        [17:0] z_operand;
-  logic signed [19:0] x_next;
-  logic signed [19:0] y_next;
+  logic signed [17:0] x_next;
+  logic signed [17:0] y_next;
   logic signed [17:0] z_next;
 
   // Six copies of the sign of y, each steering half of one adder, keep every copy within 16 loads.
@@ -49,20 +49,20 @@ module dubhe_cordic (
   assign y_shifted = y >>> iteration;
 
   // add or subtract by conditional inversion
-  assign x_operand = {y_shifted[19:10] ^ {10{y_negative[1]}}, y_shifted[9:0] ^ {10{y_negative[0]}}};
-  assign y_operand = {x_shifted[19:10] ^ {10{~y_negative[3]}}, x_shifted[9:0] ^ {10{~y_negative[2]}}};
+  assign x_operand = {y_shifted[17:9] ^ {9{y_negative[1]}}, y_shifted[8:0] ^ {9{y_negative[0]}}};
+  assign y_operand = {x_shifted[17:9] ^ {9{~y_negative[3]}}, x_shifted[8:0] ^ {9{~y_negative[2]}}};
   assign z_operand = {arctangent[17:9] ^ {9{y_negative[5]}}, arctangent[8:0] ^ {9{y_negative[4]}}};
 
-  assign x_next = x + $signed(x_operand) + $signed({19'd0, y_negative[0]});
-  assign y_next = y + $signed(y_operand) + $signed({19'd0, ~y_negative[2]});
+  assign x_next = x + $signed(x_operand) + $signed({17'd0, y_negative[0]});
+  assign y_next = y + $signed(y_operand) + $signed({17'd0, ~y_negative[2]});
   assign z_next = z + $signed(z_operand) + $signed({17'd0, y_negative[4]});
 
   // z starts at 2 so that the rounded angle is a plain slice
   always_ff @(posedge clk) begin
     if (start) begin
       iteration  <= 4'd0;
-      x          <= 20'(x_in);
-      y          <= 20'(y_in);
+      x          <= 18'(x_in);
+      y          <= 18'(y_in);
       z          <= 18'sd2;
       z_sign     <= 1'b0;
       y_negative <= {6{y_in[15]}};
@@ -72,7 +72,7 @@ module dubhe_cordic (
       y          <= y_next;
       z          <= z_next;
       z_sign     <= z_next[17];
-      y_negative <= {6{y_next[19]}};
+      y_negative <= {6{y_next[17]}};
     end
   end
 

@@ -37,7 +37,8 @@ module dubhe_cpe_estimator (
   logic               port_en;
   logic               port_we;
   logic [7:0]         port_addr;
-  logic [31:0]        port_wdata;
+  logic [23:0]        port_wdata;
+  logic               write_clk;
 
   logic               operand_clk;
   logic               product_clk;
@@ -46,14 +47,22 @@ module dubhe_cpe_estimator (
   logic               operand_first;
   logic               product_valid;
   logic               product_first;
+  logic signed [11:0] pilot_pi;
+  logic signed [11:0] pilot_pq;
+  logic signed [12:0] sum_x;
+  logic signed [12:0] difference_p;
+  logic signed [12:0] sum_p;
+  logic signed [24:0] common_product;
+  logic [1:0]         second_step;
+  logic signed [11:0] shared_x;
+  logic signed [12:0] shared_y;
+  logic signed [24:0] shared_product;
   logic signed [11:0] operand_xi;
-  logic signed [11:0] operand_xq;
-  logic signed [11:0] operand_pi;
-  logic signed [11:0] operand_pq;
-  logic signed [23:0] product_ii;
-  logic signed [23:0] product_qq;
-  logic signed [23:0] product_qi;
-  logic signed [23:0] product_iq;
+  logic signed [12:0] operand_sum_p;
+  logic signed [24:0] common_held;
+  logic signed [24:0] partial_re;
+  logic signed [24:0] product_re;
+  logic signed [24:0] product_im;
   logic signed [32:0] ci_next;
   logic signed [32:0] cq_next;
 
@@ -79,9 +88,17 @@ module dubhe_cpe_estimator (
 
   always_ff @(posedge clk) begin
     port_addr <= write_request ? cl_cp_rank : fetch_rank;
-    if (write_request) begin
-      port_wdata <= {{4{cl_xq[11]}}, cl_xq, {4{cl_xi[11]}}, cl_xi};
-    end
+  end
+
+  dubhe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_request),
+    .test_enable (test_mode),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    port_wdata <= {cl_xq, cl_xi};
   end
 
   dubhe_sram_256x32 u_cps (
@@ -89,7 +106,7 @@ module dubhe_cpe_estimator (
     .en    (port_en & active),
     .we    (port_we),
     .addr  (port_addr),
-    .wdata (port_wdata),
+    .wdata ({{4{port_wdata[23]}}, port_wdata[23:12], {4{port_wdata[11]}}, port_wdata[11:0]}),
     .wmask ('1),
     .rdata (cps_rdata)
   );
@@ -131,7 +148,21 @@ module dubhe_cpe_estimator (
     end
   end
 
-  // operands, edge 3 for the last carrier
+  // X conj(P) from three real products: re = Pi (Xi + Xq) - Xq (Pi - Pq) on the pilot's cycle, then
+  // im = Pi (Xi + Xq) - Xi (Pi + Pq) on the next. The second and third products share one multiplier,
+  // which the table's spacing of at least two carriers between continual pilots leaves free.
+  assign pilot_pi = queue[0][11:0];
+  assign pilot_pq = queue[0][23:12];
+  assign sum_x = cl_xi + cl_xq;
+  assign difference_p = pilot_pi - pilot_pq;
+  assign sum_p = pilot_pi + pilot_pq;
+  assign common_product = pilot_pi * sum_x;
+
+  assign shared_x = second_step[0] ? operand_xi : cl_xq;
+  assign shared_y = second_step[1] ? operand_sum_p : difference_p;
+  assign shared_product = shared_x * shared_y;
+
+  // real part, edge 3 for the last carrier
   dubhe_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (pilot),
@@ -140,10 +171,10 @@ module dubhe_cpe_estimator (
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_xi <= cl_xi;
-    operand_xq <= cl_xq;
-    operand_pi <= queue[0][11:0];
-    operand_pq <= queue[0][23:12];
+    partial_re    <= common_product - shared_product;
+    common_held   <= common_product;
+    operand_xi    <= cl_xi;
+    operand_sum_p <= sum_p;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,15 +183,17 @@ module dubhe_cpe_estimator (
       operand_first <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
+      second_step   <= 2'b00;
     end else begin
       operand_valid <= pilot;
+      second_step   <= {2{pilot}};
       operand_first <= cl_valid & cl_first;
       product_valid <= operand_valid;
       product_first <= operand_first;
     end
   end
 
-  // products, edge 4
+  // imaginary part, edge 4
   dubhe_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (operand_valid),
@@ -169,10 +202,8 @@ module dubhe_cpe_estimator (
   );
 
   always_ff @(posedge product_clk) begin
-    product_ii <= operand_xi * operand_pi;
-    product_qq <= operand_xq * operand_pq;
-    product_qi <= operand_xq * operand_pi;
-    product_iq <= operand_xi * operand_pq;
+    product_re <= partial_re;
+    product_im <= common_held - shared_product;
   end
 
   // sums, closed at edge 5
@@ -183,8 +214,8 @@ module dubhe_cpe_estimator (
     .gclk        (sum_clk)
   );
 
-  assign ci_next = (product_first ? 33'sd0 : cpe_ci) + (product_valid ? 33'(product_ii) + 33'(product_qq) : 33'sd0);
-  assign cq_next = (product_first ? 33'sd0 : cpe_cq) + (product_valid ? 33'(product_qi) - 33'(product_iq) : 33'sd0);
+  assign ci_next = (product_first ? 33'sd0 : cpe_ci) + (product_valid ? 33'(product_re) : 33'sd0);
+  assign cq_next = (product_first ? 33'sd0 : cpe_cq) + (product_valid ? 33'(product_im) : 33'sd0);
 
   // The sum signs steer the phase tracker's fold, 66 bits for CI and 33 for CQ. Copies of each sign steer
   // seven bits apiece, so that no register drives more than 16 loads.

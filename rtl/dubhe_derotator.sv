@@ -11,37 +11,25 @@ module dubhe_derotator (
   output logic signed [15:0] cl_yq
 );
 
-  logic signed [27:0] i_cos;
-  logic signed [27:0] q_sin;
-  logic signed [27:0] q_cos;
-  logic signed [27:0] i_sin;
-  logic signed [28:0] sum_i;
-  logic signed [28:0] sum_q;
-  logic signed [15:0] cos_for_i;
-  logic signed [15:0] cos_for_q;
-  logic signed [15:0] sin_for_i;
-  logic signed [15:0] sin_for_q;
+  logic signed [15:0] cos_copy;
+  logic signed [15:0] cos_minus_sin;
+  logic signed [15:0] cos_plus_sin;
+  logic signed [12:0] sum_iq;
+  logic signed [26:0] sum_i;
+  logic signed [26:0] sum_q;
 
-  // one copy per multiplier keeps the phase tracker's sine and cosine
-  // registers within the 16-load limit of the coefficient chain
+  // C + S and C - S stay within 16 bits because C^2 + S^2 is about 2^28
   always_ff @(posedge clk) begin
-    cos_for_i <= ph_cos;
-    cos_for_q <= ph_cos;
-    sin_for_i <= ph_sin;
-    sin_for_q <= ph_sin;
+    cos_copy <= ph_cos;
+    cos_minus_sin <= ph_cos - ph_sin;
+    cos_plus_sin <= ph_cos + ph_sin;
   end
 
-  // products
-  always_ff @(posedge clk) begin
-    i_cos <= port_i * cos_for_i;
-    q_sin <= port_q * sin_for_q;
-    q_cos <= port_q * cos_for_q;
-    i_sin <= port_i * sin_for_i;
-  end
-
-  // sum and round at bit 11
-  assign sum_i = 29'(i_cos) + 29'(q_sin) + 29'sd1024;
-  assign sum_q = 29'(q_cos) - 29'(i_sin) + 29'sd1024;
+  // I C + Q S and Q C - I S from three products, C (I + Q) - Q (C - S) and
+  // C (I + Q) - I (C + S), rounded at bit 11 and kept modulo 2^27
+  assign sum_iq = stage1_i + stage1_q;
+  assign sum_i = sum_iq * cos_copy - stage1_q * cos_minus_sin + 27'sd1024;
+  assign sum_q = sum_iq * cos_copy - stage1_i * cos_plus_sin + 27'sd1024;
 
   // a disabled symbol passes 8 X, the result for phase 0, without waiting
   // for the phase tracker to clear its phase

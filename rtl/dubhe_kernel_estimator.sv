@@ -112,6 +112,23 @@ module dubhe_kernel_estimator #(
   assign start = cl_valid & cl_first;
   assign pilot_now = cl_valid & cl_class[1];
 
+  logic carrier_clock;
+  logic pilot_clock;
+
+  dubhe_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (cl_valid),
+    .test_enable (test_mode),
+    .gclk        (carrier_clock)
+  );
+
+  dubhe_clock_gate u_pilot_gate (
+    .clk         (clk),
+    .enable      (pilot_now),
+    .test_enable (test_mode),
+    .gclk        (pilot_clock)
+  );
+
   // lattice index of the carrier on the bus
   logic [11:0] next_quotient;
   logic [4:0]  next_remainder;
@@ -121,11 +138,11 @@ module dubhe_kernel_estimator #(
   assign lattice = cl_first ? 12'd0 : next_quotient;
   assign remainder = cl_first ? 5'd0 : next_remainder;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge carrier_clock or negedge rst_n) begin
     if (!rst_n) begin
       next_quotient <= '0;
       next_remainder <= '0;
-    end else if (cl_valid) begin
+    end else begin
       if (remainder + 5'd1 == cfg_dx) begin
         next_quotient <= lattice + 12'd1;
         next_remainder <= '0;
@@ -140,14 +157,12 @@ module dubhe_kernel_estimator #(
   logic signed [11:0] window_re [T];
   logic signed [11:0] window_im [T];
 
-  always_ff @(posedge clk) begin
-    if (cl_valid) begin
-      window_re[0] <= quantize(17'(cl_yi));
-      window_im[0] <= quantize(17'(cl_yq));
-      for (int s = 1; s < T; s++) begin
-        window_re[s] <= cl_first ? 12'sd0 : window_re[s - 1];
-        window_im[s] <= cl_first ? 12'sd0 : window_im[s - 1];
-      end
+  always_ff @(posedge carrier_clock) begin
+    window_re[0] <= quantize(17'(cl_yi));
+    window_im[0] <= quantize(17'(cl_yq));
+    for (int s = 1; s < T; s++) begin
+      window_re[s] <= cl_first ? 12'sd0 : window_re[s - 1];
+      window_im[s] <= cl_first ? 12'sd0 : window_im[s - 1];
     end
   end
 
@@ -199,14 +214,9 @@ module dubhe_kernel_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pilot_now) begin
-      pilot_neg <= cl_neg;
-      pilot_lattice <= lattice;
-    end
-    if (trigger) begin
-      prefetch_lattice <= pilot_lattice + 12'(cfg_dy);
-    end
+  always_ff @(posedge pilot_clock) begin
+    pilot_neg <= cl_neg;
+    pilot_lattice <= lattice;
   end
 
   // stored channel banks
@@ -226,11 +236,9 @@ module dubhe_kernel_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pilot_now) begin
-      write_lattice <= lattice;
-      write_value <= cl_neg ? {-cl_yq, -cl_yi} : {cl_yq, cl_yi};
-    end
+  always_ff @(posedge pilot_clock) begin
+    write_lattice <= lattice;
+    write_value <= cl_neg ? {-cl_yq, -cl_yi} : {cl_yq, cl_yi};
   end
 
   always_comb begin
@@ -315,11 +323,19 @@ module dubhe_kernel_estimator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (trigger) begin
-      held_re <= vector_re;
-      held_im <= vector_im;
-    end
+  logic trigger_clock;
+
+  dubhe_clock_gate u_trigger_gate (
+    .clk         (clk),
+    .enable      (trigger),
+    .test_enable (test_mode),
+    .gclk        (trigger_clock)
+  );
+
+  always_ff @(posedge trigger_clock) begin
+    held_re <= vector_re;
+    held_im <= vector_im;
+    prefetch_lattice <= pilot_lattice + 12'(cfg_dy);
   end
 
   // job sequencing
@@ -355,11 +371,27 @@ module dubhe_kernel_estimator #(
     localparam int RE_LENGTH = lane_jobs(lane);
     localparam int IM_LENGTH = lane_complex_jobs(lane);
 
-    logic signed [11:0] mult_x [4];
-    logic signed [11:0] mult_y [4];
+    logic               operand_clock;
+    logic [T-1:0]       select_i;
+    logic [T:0]         select_j;
+    logic signed [11:0] held_a;
+    logic signed [11:0] held_b;
+    logic signed [11:0] held_c;
+    logic signed [11:0] held_d;
+    logic signed [11:0] chosen_a;
+    logic signed [11:0] chosen_b;
+    logic signed [11:0] chosen_c;
+    logic signed [11:0] chosen_d;
+    logic signed [11:0] operand_a;
+    logic signed [11:0] operand_b;
+    logic signed [11:0] operand_c;
+    logic signed [12:0] difference_ab;
+    logic signed [12:0] sum_cd;
+    logic signed [12:0] difference_dc;
     logic               op_valid;
     logic               op_diag;
-    logic signed [23:0] product [4];
+    logic signed [24:0] product_re;
+    logic signed [24:0] product_im;
     logic               product_valid;
     logic               product_diag;
     logic signed [35:0] re_ring [RE_LENGTH];
@@ -370,7 +402,7 @@ module dubhe_kernel_estimator #(
     logic               re_clock;
     logic               im_clock;
 
-    // operands, one register set per multiplier
+    // operands of conj(x_i) x_j, with x_i = a + jb and x_j = c + jd
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         op_valid <= 1'b0;
@@ -389,24 +421,54 @@ module dubhe_kernel_estimator #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (trigger || running) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (slot_now == 4'(s) && job_of(lane, s) < JOBS) begin
-            mult_x[0] <= trigger ? vector_re[job_i(job_of(lane, s))] : held_re[job_i(job_of(lane, s))];
-            mult_y[0] <= trigger ? vector_re[job_j(job_of(lane, s))] : held_re[job_j(job_of(lane, s))];
-            mult_x[1] <= trigger ? vector_im[job_i(job_of(lane, s))] : held_im[job_i(job_of(lane, s))];
-            mult_y[1] <= trigger ? vector_im[job_j(job_of(lane, s))] : held_im[job_j(job_of(lane, s))];
-            mult_x[2] <= trigger ? vector_re[job_i(job_of(lane, s))] : held_re[job_i(job_of(lane, s))];
-            mult_y[2] <= trigger ? vector_im[job_j(job_of(lane, s))] : held_im[job_j(job_of(lane, s))];
-            mult_x[3] <= trigger ? vector_im[job_i(job_of(lane, s))] : held_im[job_i(job_of(lane, s))];
-            mult_y[3] <= trigger ? vector_re[job_j(job_of(lane, s))] : held_re[job_j(job_of(lane, s))];
-          end
+    always_comb begin
+      held_a = '0;
+      held_b = '0;
+      held_c = '0;
+      held_d = '0;
+      for (int k = 0; k < T; k++) begin
+        held_a = held_a | (held_re[k] & {12{select_i[k]}});
+        held_b = held_b | (held_im[k] & {12{select_i[k]}});
+      end
+      for (int k = 0; k <= T; k++) begin
+        held_c = held_c | (held_re[k] & {12{select_j[k]}});
+        held_d = held_d | (held_im[k] & {12{select_j[k]}});
+      end
+    end
+
+    dubhe_clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      (trigger | running),
+      .test_enable (test_mode),
+      .gclk        (operand_clock)
+    );
+
+    // the first job takes the regressors as they are captured, later ones
+    // the captured copy through selects decoded one job ahead
+    assign chosen_a = trigger ? vector_re[job_i(lane)] : held_a;
+    assign chosen_b = trigger ? vector_im[job_i(lane)] : held_b;
+    assign chosen_c = trigger ? vector_re[job_j(lane)] : held_c;
+    assign chosen_d = trigger ? vector_im[job_j(lane)] : held_d;
+
+    // operands and pre-sums of re = c (a - b) + b (c + d), im = c (a - b) + a (d - c)
+    always_ff @(posedge operand_clock) begin
+      operand_a <= chosen_a;
+      operand_b <= chosen_b;
+      operand_c <= chosen_c;
+      difference_ab <= chosen_a - chosen_b;
+      sum_cd <= chosen_c + chosen_d;
+      difference_dc <= chosen_d - chosen_c;
+      select_i <= '0;
+      select_j <= '0;
+      for (int s = 0; s < SLOTS - 1; s++) begin
+        if (slot_now == 4'(s) && job_of(lane, s + 1) < JOBS) begin
+          select_i <= T'(1) << job_i(job_of(lane, s + 1));
+          select_j <= (T + 1)'(1) << job_j(job_of(lane, s + 1));
         end
       end
     end
 
-    // products
+    // three products
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         product_valid <= 1'b0;
@@ -418,12 +480,12 @@ module dubhe_kernel_estimator #(
     end
 
     always_ff @(posedge clk) begin
-      for (int k = 0; k < 4; k++) begin
-        product[k] <= mult_x[k] * mult_y[k];
-      end
+      product_re <= operand_c * difference_ab + operand_b * sum_cd;
+      product_im <= operand_c * difference_ab + operand_a * difference_dc;
     end
 
-    // rotating accumulators, clocked on product cycles
+    // rotating accumulators, clocked on product cycles. Their gated clocks
+    // tick only on a start or a product, so the rings need no hold branch.
     assign re_enable = start | product_valid;
     assign im_enable = start | (product_valid & !product_diag);
 
@@ -441,14 +503,14 @@ module dubhe_kernel_estimator #(
       .gclk        (im_clock)
     );
 
-    assign re_tail = re_ring[0] + 36'(product[0]) + 36'(product[1]);
+    assign re_tail = re_ring[0] + 36'(product_re);
 
     always_ff @(posedge re_clock) begin
       if (start) begin
         for (int k = 0; k < RE_LENGTH; k++) begin
           re_ring[k] <= '0;
         end
-      end else if (product_valid) begin
+      end else begin
         for (int k = 0; k < RE_LENGTH - 1; k++) begin
           re_ring[k] <= re_ring[k + 1];
         end
@@ -461,11 +523,11 @@ module dubhe_kernel_estimator #(
         for (int k = 0; k < IM_LENGTH; k++) begin
           im_ring[k] <= '0;
         end
-      end else if (product_valid & !product_diag) begin
+      end else begin
         for (int k = 0; k < IM_LENGTH - 1; k++) begin
           im_ring[k] <= im_ring[k + 1];
         end
-        im_ring[IM_LENGTH - 1] <= im_ring[0] + 36'(product[2]) - 36'(product[3]);
+        im_ring[IM_LENGTH - 1] <= im_ring[0] + 36'(product_im);
       end
     end
 
@@ -483,7 +545,7 @@ module dubhe_kernel_estimator #(
           always_ff @(posedge re_clock) begin
             if (start) begin
               sign_copy <= '0;
-            end else if (product_valid) begin
+            end else begin
               sign_copy <= {5{(s == RE_LENGTH - 1) ? re_tail[35] : re_ring[(s + 1) % RE_LENGTH][35]}};
             end
           end

@@ -23,10 +23,9 @@ module dubhe_phase_tracker (
   logic               enable_seen;
   logic               disable_clear;
   logic               disable_clear_late;
-  logic               fold_clk;
   logic               cordic_clk;
   logic               loop_clk;
-  logic               sincos_clk;
+  logic               phase_clk;
 
   logic        [32:0] ci_negated;
   logic        [32:0] cq_negated;
@@ -43,7 +42,6 @@ module dubhe_phase_tracker (
 
   logic               apply;
   logic signed [23:0] error;
-  logic signed [23:0] error_copy;
   logic signed [31:0] gain_product;
   logic signed [23:0] step;
   logic signed [23:0] residual;
@@ -64,27 +62,21 @@ module dubhe_phase_tracker (
     end
   end
 
-  // fold, edge 6
-  dubhe_clock_gate u_fold_gate (
-    .clk         (clk),
-    .enable      (symbol_end & (eos_timer == 6'd5)),
-    .test_enable (test_mode),
-    .gclk        (fold_clk)
-  );
-
+  // The sums hold still from edge 5 until the next symbol's first pilot, which comes after edge 56, so the
+  // fold and the normalization read them directly for the CORDIC at edge 7 and for the floor test at edge 24.
   assign ci_negated = 33'(-cpe_ci);
   assign cq_negated = 33'(-cpe_cq);
 
-  // each sign copy selects seven bits
-  always_ff @(posedge fold_clk) begin
+  // fold, each sign copy selecting seven bits
+  always_comb begin
     for (int b = 0; b < 33; b++) begin
-      fold_x[b]      <= cpe_ci_sign[b / 7] ? ci_negated[b] : cpe_ci[b];
-      fold_y[b]      <= cpe_ci_sign[5 + b / 7] ? cq_negated[b] : cpe_cq[b];
-      magnitude_y[b] <= cpe_cq_sign[b / 7] ? cq_negated[b] : cpe_cq[b];
+      fold_x[b]      = cpe_ci_sign[b / 7] ? ci_negated[b] : cpe_ci[b];
+      fold_y[b]      = cpe_ci_sign[5 + b / 7] ? cq_negated[b] : cpe_cq[b];
+      magnitude_y[b] = cpe_cq_sign[b / 7] ? cq_negated[b] : cpe_cq[b];
     end
   end
 
-  // normalize, edge 7
+  // normalize
   assign magnitude_any = fold_x | magnitude_y;
 
   always_comb begin
@@ -126,16 +118,15 @@ module dubhe_phase_tracker (
     .gclk        (loop_clk)
   );
 
-  // These reload unchanged inputs at each loop edge, so they need no enable. The error is held twice, one
-  // copy for each gain nibble, to keep every bit within 16 loads.
-  always_ff @(posedge loop_clk) begin
-    apply        <= upd_phase & measured;
-    error        <= residual + 24'(delta);
-    error_copy   <= residual + 24'(delta);
-    gain_product <= error * $signed({1'b0, cfg_gain[3:0]}) + ((error_copy * $signed({1'b0, cfg_gain[7:4]})) <<< 4) + 32'sd64;
-  end
+  // The residual and the angle hold still from edge 23 to the update at edge 26, so the error is formed
+  // where it is read. The step reloads unchanged inputs at each loop edge, so it needs no enable.
+  assign error = residual + 24'(delta);
+  assign gain_product = error * $signed({1'b0, cfg_gain}) + 32'sd64;
 
-  assign step = 24'(gain_product >>> 7);
+  always_ff @(posedge loop_clk) begin
+    apply <= upd_phase & measured;
+    step  <= 24'(gain_product >>> 7);
+  end
 
   always_comb begin
     phase_next = ph_phase;
@@ -146,7 +137,15 @@ module dubhe_phase_tracker (
     end
   end
 
-  always_ff @(posedge loop_clk or negedge rst_n) begin
+  // running phase, edge 26
+  dubhe_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      ((symbol_end & apply & (eos_timer == 6'd25)) | disable_clear),
+    .test_enable (test_mode),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       ph_phase <= 16'd0;
       residual <= 24'sd0;
@@ -155,7 +154,7 @@ module dubhe_phase_tracker (
       ph_phase <= 16'd0;
       residual <= 24'sd0;
       ph_delta <= 16'd0;
-    end else if (apply & (eos_timer == 6'd25)) begin
+    end else begin
       ph_phase <= phase_next;
       residual <= error - step;
       ph_delta <= delta;
@@ -163,19 +162,15 @@ module dubhe_phase_tracker (
   end
 
   // sine and cosine, edges 26 to 27
-  dubhe_clock_gate u_sincos_gate (
-    .clk         (clk),
-    .enable      ((symbol_end & (eos_timer >= 6'd25) & (eos_timer <= 6'd26)) | disable_clear | disable_clear_late),
-    .test_enable (test_mode),
-    .gclk        (sincos_clk)
-  );
-
   dubhe_sincos u_sincos (
-    .clk     (sincos_clk),
-    .rst_n   (rst_n),
-    .phase   (phase_next),
-    .cos_out (ph_cos),
-    .sin_out (ph_sin)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .near_step ((symbol_end & (eos_timer == 6'd25)) | disable_clear),
+    .far_step  ((symbol_end & (eos_timer == 6'd26)) | disable_clear_late),
+    .phase     (phase_next),
+    .cos_out   (ph_cos),
+    .sin_out   (ph_sin)
   );
 
 endmodule
