@@ -27,10 +27,11 @@ module dubhe_kernel_solver #(
     $error("dubhe_kernel_solver supports KERNEL_TAPS = 3 only");
   end
 
-  localparam int LANES = 8;
-  localparam int STEPS = 11;
+  localparam int LANES = 4;
+  localparam int STEPS = 20;
+  localparam int FIRST_STEP = 16;
 
-  // operand codes: x side
+  // x operands
   localparam int XA00 = 0;
   localparam int XA11 = 1;
   localparam int XA22 = 2;
@@ -50,13 +51,10 @@ module dubhe_kernel_solver #(
   localparam int XC12R = 16;
   localparam int XC12I = 17;
   localparam int XJ0 = 18;
-  localparam int XN1R = 19;
-  localparam int XN1I = 20;
-  localparam int XN2R = 21;
-  localparam int XN2I = 22;
-  localparam int XCODES = 23;
+  localparam int XNS = 19;
+  localparam int XCODES = 20;
 
-  // operand codes: y side
+  // y operands
   localparam int YA00 = 0;
   localparam int YA11 = 1;
   localparam int YA22 = 2;
@@ -76,68 +74,82 @@ module dubhe_kernel_solver #(
   localparam int YRECIP = 16;
   localparam int YCODES = 17;
 
-  // term flags
+  // product sign and start value of a job (0, 1024, 64, 63 or c22 2^11)
   localparam int NONE = 0;
   localparam int ADD = 1;
   localparam int SUB = 2;
-  localparam int FIRST = 4;
+  localparam int ZERO = 4;
+  localparam int COFACTOR = 8;
+  localparam int FINAL = 16;
+  localparam int TAP = 32;
+  localparam int PIVOT = 64;
 
-  localparam int STEP_TIME [STEPS] = '{16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 29};
-
-  // program: x code, y code, flags for every lane and step
+  // one column a cycle, cycles 16 to 35
   localparam int PROG_X [LANES][STEPS] = '{
-    '{XA11,  XA12R, XA12I, XA00,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XJ0},
-    '{XA00,  XA02R, XA02I, XA00,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XN1R},
-    '{XA00,  XA01R, XA01I, XA00,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XN1I},
-    '{XA02R, XA02I, XA01R, XA00,  XA00,  XC01R, XC01I, XC11,  XC12R, XC12I, XN2R},
-    '{XA02I, XA02R, XA01I, XA00,  XA00,  XC01R, XC01I, XC11,  XC12R, XC12I, XN2I},
-    '{XA01R, XA01I, XA02R, XA00,  XA00,  XC02R, XC02I, XC22,  XC12R, XC12I, XA00},
-    '{XA01R, XA01I, XA02I, XA00,  XA00,  XC02R, XC02I, XC22,  XC12R, XC12I, XA00},
-    '{XA02R, XA02I, XA00,  XA02I, XA02R, XA00,  XA00,  XC22,  XA00,  XA00,  XA00}
+    '{XA12R, XA02I, XA22,  XA12R, XA01I, XA11,  XA02I, XA01I, XA00,  XA00,
+      XC01R, XC01I, XC11,  XC12I, XC12R, XA00,  XNS,   XJ0,   XA00,  XA00},
+    '{XA12R, XA02R, XA22,  XA01R, XA12R, XA11,  XC00,  XC01R, XC01I, XC02R,
+      XC02I, XC01R, XC01I, XC11,  XC12R, XC12I, XA00,  XNS,   XA00,  XA00},
+    '{XA12R, XA12I, XA22,  XA01R, XA01I, XA00,  XC00,  XC01R, XC01I, XC02R,
+      XC02I, XA00,  XC02R, XC02I, XC12R, XC12I, XC22,  XA00,  XNS,   XA00},
+    '{XA02R, XA02I, XA22,  XA00,  XC00,  XC01R, XC01I, XC02R, XC02I, XC22,
+      XA02R, XA02I, XA12R, XC02R, XC02I, XC12R, XC12I, XC22,  XA00,  XNS}
   };
   localparam int PROG_Y [LANES][STEPS] = '{
-    '{YA22,  YA12R, YA12I, YA00,  YA00,  YA00,  YA01R, YA01I, YA02R, YA02I, YRECIP},
-    '{YA22,  YA02R, YA02I, YA00,  YA00,  YB0R,  YB1R,  YB1I,  YB2R,  YB2I,  YRECIP},
-    '{YA11,  YA01R, YA01I, YA00,  YA00,  YB0I,  YB1I,  YB1R,  YB2I,  YB2R,  YRECIP},
-    '{YA12R, YA12I, YA22,  YA00,  YA00,  YB0R,  YB0I,  YB1R,  YB2R,  YB2I,  YRECIP},
-    '{YA12R, YA12I, YA22,  YA00,  YA00,  YB0I,  YB0R,  YB1I,  YB2I,  YB2R,  YRECIP},
-    '{YA12R, YA12I, YA11,  YA00,  YA00,  YB0R,  YB0I,  YB2R,  YB1R,  YB1I,  YA00},
-    '{YA12I, YA12R, YA11,  YA00,  YA00,  YB0I,  YB0R,  YB2I,  YB1I,  YB1R,  YA00},
-    '{YA01R, YA01I, YA12R, YA01R, YA01I, YA12I, YFLOOR, YFLOOR, YA00, YA00,  YA00}
+    '{YA02R,  YA12I,  YA01R,  YA01R,  YA12I,  YA02R,  YA01R,  YA02R,  YA12I,  YFLOOR,
+      YB0R,   YB0I,   YB1R,   YB2I,   YB2R,   YA00,   YRECIP, YRECIP, YA00,   YA00},
+    '{YA02I,  YA12I,  YA01I,  YA12I,  YA01I,  YA02I,  YB0R,   YB1R,   YB1I,   YB2R,
+      YB2I,   YB0I,   YB0R,   YB1I,   YB2I,   YB2R,   YA00,   YRECIP, YA00,   YA00},
+    '{YA12R,  YA12I,  YA11,   YA01R,  YA01I,  YA11,   YB0I,   YB1I,   YB1R,   YB2I,
+      YB2R,   YA00,   YB0R,   YB0I,   YB1R,   YB1I,   YB2R,   YA00,   YRECIP, YA00},
+    '{YA02R,  YA02I,  YA00,   YA00,   YA00,   YA01R,  YA01I,  YA02R,  YA02I,  YFLOOR,
+      YA01R,  YA01I,  YA00,   YB0I,   YB0R,   YB1I,   YB1R,   YB2I,   YA00,   YRECIP}
   };
-  localparam int PROG_F [LANES][STEPS] = '{
-    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, ADD, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, SUB, ADD, SUB, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, ADD, ADD+FIRST},
-    '{ADD+FIRST, ADD, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, SUB, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, SUB, ADD, ADD, ADD, ADD+FIRST},
-    '{ADD+FIRST, SUB, SUB, NONE, NONE, ADD+FIRST, ADD, ADD, ADD, ADD, NONE},
-    '{ADD+FIRST, ADD, SUB, NONE, NONE, ADD+FIRST, SUB, ADD, ADD, SUB, NONE},
-    '{ADD+FIRST, ADD, SUB, ADD+FIRST, SUB, SUB, ADD+FIRST, ADD+FIRST, NONE, NONE, NONE}
+  localparam int PROG_OP [LANES][STEPS] = '{
+    '{ADD+COFACTOR, ADD,          SUB,          ADD+COFACTOR, SUB,          SUB,          ADD+COFACTOR, SUB,          SUB,          SUB+PIVOT,
+      ADD+ZERO,     ADD,          ADD,          SUB,          ADD,          NONE,         SUB+TAP,      ADD+FINAL,    NONE,         NONE},
+    '{ADD+COFACTOR, SUB,          SUB,          ADD+COFACTOR, ADD,          SUB,          ADD+ZERO,     ADD,          SUB,          ADD,
+      SUB,          ADD+ZERO,     SUB,          ADD,          ADD,          ADD,          NONE,         SUB+TAP,      NONE,         NONE},
+    '{SUB+COFACTOR, SUB,          ADD,          SUB+COFACTOR, SUB,          ADD,          ADD+ZERO,     ADD,          ADD,          ADD,
+      ADD,          NONE,         ADD+ZERO,     ADD,          ADD,          ADD,          ADD,          NONE,         SUB+TAP,      NONE},
+    '{SUB+COFACTOR, SUB,          ADD,          NONE,         ADD+ZERO,     ADD,          ADD,          ADD,          ADD,          SUB,
+      ADD+COFACTOR, ADD,          SUB,          ADD+ZERO,     SUB,          ADD,          SUB,          ADD,          NONE,         SUB+TAP}
+  };
+
+  // normalizer sources, one row a cycle from 15
+  localparam int SOURCE_DIAG = 0;
+  localparam int SOURCE_RE = 1;
+  localparam int SOURCE_IM = 2;
+  localparam int SOURCE_B_RE = 3;
+  localparam int SOURCE_B_IM = 4;
+  localparam int NORM_KIND [5][3] = '{
+    '{SOURCE_RE,   SOURCE_IM,   SOURCE_RE},
+    '{SOURCE_IM,   SOURCE_DIAG, SOURCE_RE},
+    '{SOURCE_IM,   SOURCE_DIAG, SOURCE_DIAG},
+    '{SOURCE_B_RE, SOURCE_B_IM, SOURCE_B_RE},
+    '{SOURCE_B_IM, SOURCE_B_RE, SOURCE_B_IM}
+  };
+  localparam int NORM_INDEX [5][3] = '{
+    '{1, 1, 2},
+    '{2, 2, 0},
+    '{0, 1, 0},
+    '{0, 0, 1},
+    '{1, 2, 2}
   };
 
   function automatic logic [11:0] recip_entry(input int index);
     return 12'((2 ** 21 + 257 + 2 * index) / (2 * (257 + 2 * index)));
   endfunction
 
-  function automatic logic signed [11:0] sat12(input logic signed [35:0] value);
-    if (value > 36'sd2047) begin
+  // sum plus 1024 within 25 bits, so bits 26:25 only repeat the sign
+  function automatic logic signed [11:0] cofactor_of(input logic signed [26:0] sum);
+    if (!sum[24] && sum[23:22] != 2'b00) begin
       return 12'sd2047;
     end
-    if (value < -36'sd2048) begin
+    if (sum[24] && sum[23:22] != 2'b11) begin
       return -12'sd2048;
     end
-    return value[11:0];
-  endfunction
-
-  function automatic logic signed [12:0] sat13(input logic signed [35:0] value);
-    if (value > 36'sd4095) begin
-      return 13'sd4095;
-    end
-    if (value < -36'sd4096) begin
-      return -13'sd4096;
-    end
-    return value[12:0];
+    return sum[22:11];
   endfunction
 
   logic gclk;
@@ -152,6 +164,41 @@ module dubhe_kernel_solver #(
     .test_enable (test_mode),
     .gclk        (gclk)
   );
+
+  // cycle of the solve from 16 to 36, one-hot, decoded a cycle ahead
+  // the reset keeps a cycle that a core reset froze from opening the output gate at the next symbol
+  logic [STEPS:0] step_now;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_now <= '0;
+    end else begin
+      for (int step = 0; step <= STEPS; step++) begin
+        step_now[step] <= eos_timer == 6'(FIRST_STEP - 1 + step);
+      end
+    end
+  end
+
+  // registers written at one cycle of the solve have a gate of their own
+  logic         armed;
+  logic [36:15] cycle_enable;
+  logic [36:15] cycle_clock;
+
+  assign armed = active & sym_complete;
+  assign cycle_enable = {step_now, eos_timer == 6'd15};
+
+  for (genvar cycle = 15; cycle <= 36; cycle++) begin : g_cycle_gate
+    if (cycle <= 19 || cycle == 22 || cycle == 25 || cycle == 29 || cycle >= 33) begin : g_gate
+      dubhe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (armed & cycle_enable[cycle]),
+        .test_enable (test_mode),
+        .gclk        (cycle_clock[cycle])
+      );
+    end else begin : g_none
+      assign cycle_clock[cycle] = 1'b0;
+    end
+  end
 
   // block normalization
   logic [34:0] diag_masked [3];
@@ -177,287 +224,479 @@ module dubhe_kernel_solver #(
     norm_shift = (diag_length > 6'd11) ? 5'(diag_length - 6'd11) : 5'd0;
   end
 
-  logic signed [11:0] a_diag [3];
-  logic signed [11:0] a_re [3];
-  logic signed [11:0] a_im [3];
-  logic signed [12:0] b_re [3];
-  logic signed [12:0] b_im [3];
+  // sum >> shift saturated to 13 bits, with only the bits that the result needs shifted
+  function automatic logic signed [12:0] normalize(input logic signed [35:0] sum, input logic [4:0] shift);
+    logic [27:0]  stage16;
+    logic [19:0]  stage8;
+    logic [15:0]  stage4;
+    logic [13:0]  stage2;
+    logic [12:0]  field;
+    logic [36:12] differs_above;
 
-  always_ff @(posedge gclk) begin
-    if (eos_timer == 6'd15) begin
-      for (int i = 0; i < 3; i++) begin
-        a_diag[i] <= sat12($signed({1'b0, diag_masked[i]}) >>> norm_shift);
-        a_re[i] <= sat12($signed(ke_a_re[i]) >>> norm_shift);
-        a_im[i] <= sat12($signed(ke_a_im[i]) >>> norm_shift);
-        b_re[i] <= sat13($signed(ke_b_re[i]) >>> norm_shift);
-        b_im[i] <= sat13($signed(ke_b_im[i]) >>> norm_shift);
+    stage16 = shift[4] ? 28'(sum >>> 16) : sum[27:0];
+    stage8 = shift[3] ? stage16[27:8] : stage16[19:0];
+    stage4 = shift[2] ? stage8[19:4] : stage8[15:0];
+    stage2 = shift[1] ? stage4[15:2] : stage4[13:0];
+    field = shift[0] ? stage2[13:1] : stage2[12:0];
+    differs_above[36] = 1'b0;
+    differs_above[35] = 1'b0;
+    for (int bit_index = 34; bit_index >= 12; bit_index--) begin
+      differs_above[bit_index] = differs_above[bit_index + 1] | (sum[bit_index] ^ sum[35]);
+    end
+    if (differs_above[6'(shift) + 6'd12]) begin
+      return sum[35] ? -13'sd4096 : 13'sd4095;
+    end
+    return field;
+  endfunction
+
+  // three normalizers take the fifteen sums over cycles 15 to 19
+  logic signed [12:0] normalized [3];
+
+  for (genvar unit = 0; unit < 3; unit++) begin : g_norm
+    logic signed [35:0] sum;
+
+    always_comb begin
+      sum = '0;
+      for (int cycle = 0; cycle < 5; cycle++) begin
+        if (eos_timer == 6'(15 + cycle)) begin
+          case (NORM_KIND[cycle][unit])
+            SOURCE_DIAG: sum = $signed({1'b0, diag_masked[NORM_INDEX[cycle][unit]]});
+            SOURCE_RE:   sum = $signed(ke_a_re[NORM_INDEX[cycle][unit]]);
+            SOURCE_IM:   sum = $signed(ke_a_im[NORM_INDEX[cycle][unit]]);
+            SOURCE_B_RE: sum = $signed(ke_b_re[NORM_INDEX[cycle][unit]]);
+            default:     sum = $signed(ke_b_im[NORM_INDEX[cycle][unit]]);
+          endcase
+        end
       end
     end
+
+    assign normalized[unit] = normalize(sum, norm_shift);
   end
 
-  // lanes
-  logic signed [11:0] op_x [LANES];
-  logic               op_x_lsb [LANES];
-  logic               op_x_sign [LANES];
-  logic signed [12:0] op_y_low [LANES];
-  logic signed [12:0] op_y_high [LANES];
-  logic               op_valid [LANES];
-  logic               op_sub [LANES];
-  logic               op_first [LANES];
-  logic               op_round [LANES];
-  logic signed [24:0] product [LANES];
-  logic               product_valid [LANES];
-  logic               product_sub [LANES];
-  logic               product_first [LANES];
-  logic               product_round [LANES];
-  logic signed [27:0] acc [LANES];
-  logic               acc_sign [1:6];
+  function automatic logic signed [11:0] sat12(input logic signed [12:0] value);
+    if (value > 13'sd2047) begin
+      return 12'sd2047;
+    end
+    if (value < -13'sd2048) begin
+      return -12'sd2048;
+    end
+    return value[11:0];
+  endfunction
+
+  // normalized matrix and right-hand side
+  logic [10:0]        a00;
+  logic [10:0]        a11;
+  logic [10:0]        a22;
+  logic signed [11:0] a01_re;
+  logic signed [11:0] a01_im;
+  logic signed [11:0] a02_re;
+  logic signed [11:0] a02_im;
+  logic signed [11:0] a12_re;
+  logic signed [11:0] a12_im;
+  logic signed [12:0] b0_re;
+  logic signed [12:0] b0_im;
+  logic signed [12:0] b1_re;
+  logic signed [12:0] b1_im;
+  logic signed [12:0] b2_re;
+  logic signed [12:0] b2_im;
+
+  always_ff @(posedge cycle_clock[15]) begin
+    a02_re <= sat12(normalized[0]);
+    a02_im <= sat12(normalized[1]);
+    a12_re <= sat12(normalized[2]);
+  end
+
+  always_ff @(posedge cycle_clock[16]) begin
+    a12_im <= sat12(normalized[0]);
+    a22 <= normalized[1][10:0];
+    a01_re <= sat12(normalized[2]);
+  end
+
+  always_ff @(posedge cycle_clock[17]) begin
+    a01_im <= sat12(normalized[0]);
+    a11 <= normalized[1][10:0];
+    a00 <= normalized[2][10:0];
+  end
+
+  always_ff @(posedge cycle_clock[18]) begin
+    b0_re <= normalized[0];
+    b0_im <= normalized[1];
+    b1_re <= normalized[2];
+  end
+
+  always_ff @(posedge cycle_clock[19]) begin
+    b1_im <= normalized[0];
+    b2_re <= normalized[1];
+    b2_im <= normalized[2];
+  end
+
+  // cofactors, solve state and sources
+  logic signed [11:0] c00;
+  logic signed [11:0] c11;
+  logic signed [11:0] c22;
+  logic signed [11:0] c01_re;
+  logic signed [11:0] c01_im;
+  logic signed [11:0] c02_re;
+  logic signed [11:0] c02_im;
+  logic signed [11:0] c12_re;
+  logic signed [11:0] c12_im;
+  logic signed [11:0] scaled;
+  logic [10:0]        j0_max;
+  logic [11:0]        recip;
+  logic [11:0]        floor_clamped;
 
   logic signed [11:0] x_source [XCODES];
   logic signed [12:0] y_source [YCODES];
-  logic signed [11:0] cofactor_now [LANES];
-  logic signed [11:0] cofactor [9];
-  logic signed [11:0] scaled [6];
-  logic signed [11:0] j0_max;
-  logic [6:0]         recip_index;
-  logic [11:0]        recip;
-  logic [11:0]        recip_rom [128];
-  logic [11:0]        floor_clamped;
+  logic signed [26:0] acc [LANES];
+  logic signed [11:0] lane_cofactor [LANES];
+
+  assign floor_clamped = (cfg_pivot_floor > 16'd4095) ? 12'd4095 : cfg_pivot_floor[11:0];
+
+  always_comb begin
+    x_source[XA00] = $signed({1'b0, a00});
+    x_source[XA11] = $signed({1'b0, a11});
+    x_source[XA22] = $signed({1'b0, a22});
+    x_source[XA01R] = a01_re;
+    x_source[XA01I] = a01_im;
+    x_source[XA02R] = a02_re;
+    x_source[XA02I] = a02_im;
+    x_source[XA12R] = a12_re;
+    x_source[XA12I] = a12_im;
+    x_source[XC00] = c00;
+    x_source[XC11] = c11;
+    x_source[XC22] = c22;
+    x_source[XC01R] = c01_re;
+    x_source[XC01I] = c01_im;
+    x_source[XC02R] = c02_re;
+    x_source[XC02I] = c02_im;
+    x_source[XC12R] = c12_re;
+    x_source[XC12I] = c12_im;
+    x_source[XJ0] = $signed({1'b0, j0_max});
+    x_source[XNS] = scaled;
+    y_source[YA00] = $signed({2'b0, a00});
+    y_source[YA11] = $signed({2'b0, a11});
+    y_source[YA22] = $signed({2'b0, a22});
+    y_source[YA01R] = 13'(a01_re);
+    y_source[YA01I] = 13'(a01_im);
+    y_source[YA02R] = 13'(a02_re);
+    y_source[YA02I] = 13'(a02_im);
+    y_source[YA12R] = 13'(a12_re);
+    y_source[YA12I] = 13'(a12_im);
+    y_source[YB0R] = b0_re;
+    y_source[YB0I] = b0_im;
+    y_source[YB1R] = b1_re;
+    y_source[YB1I] = b1_im;
+    y_source[YB2R] = b2_re;
+    y_source[YB2I] = b2_im;
+    y_source[YFLOOR] = $signed({1'b0, floor_clamped});
+    y_source[YRECIP] = $signed({1'b0, recip});
+  end
+
+  // lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [XCODES-1:0] x_select;
+    logic [YCODES-1:0] y_select;
+    logic              valid;
+    logic              sub;
+    logic              keep;
+    logic              start_cofactor;
+    logic              start_final;
+    logic              start_tap;
+    logic              start_pivot;
+
+    // selects from the program
+    always_comb begin
+      x_select = '0;
+      y_select = '0;
+      valid = 1'b0;
+      sub = 1'b0;
+      keep = 1'b0;
+      start_cofactor = 1'b0;
+      start_final = 1'b0;
+      start_tap = 1'b0;
+      start_pivot = 1'b0;
+      for (int step = 0; step < STEPS; step++) begin
+        if (PROG_OP[lane][step] != NONE) begin
+          x_select[PROG_X[lane][step]] = x_select[PROG_X[lane][step]] | step_now[step];
+          y_select[PROG_Y[lane][step]] = y_select[PROG_Y[lane][step]] | step_now[step];
+          valid = valid | step_now[step];
+        end
+        if ((PROG_OP[lane][step] & SUB) != 0) begin
+          sub = sub | step_now[step];
+        end
+        if ((PROG_OP[lane][step] & (ADD + SUB)) != 0 && (PROG_OP[lane][step] & (ZERO + COFACTOR + FINAL + TAP + PIVOT)) == 0) begin
+          keep = keep | step_now[step];
+        end
+        if ((PROG_OP[lane][step] & COFACTOR) != 0) begin
+          start_cofactor = start_cofactor | step_now[step];
+        end
+        if ((PROG_OP[lane][step] & FINAL) != 0) begin
+          start_final = start_final | step_now[step];
+        end
+        if ((PROG_OP[lane][step] & TAP) != 0) begin
+          start_tap = start_tap | step_now[step];
+        end
+        if ((PROG_OP[lane][step] & PIVOT) != 0) begin
+          start_pivot = start_pivot | step_now[step];
+        end
+      end
+    end
+
+    // operands
+    logic signed [11:0] x;
+    logic signed [12:0] y;
+
+    always_comb begin
+      x = '0;
+      for (int code = 0; code < XCODES; code++) begin
+        x = x | (x_source[code] & {12{x_select[code]}});
+      end
+      y = '0;
+      for (int code = 0; code < YCODES; code++) begin
+        y = y | (y_source[code] & {13{y_select[code]}});
+      end
+    end
+
+    // multiply and accumulate, where a subtraction inverts the accumulator before the sum and the sum
+    // after it, since a - p = ~(~a + p)
+    logic signed [24:0] product;
+    logic signed [26:0] base;
+    logic signed [26:0] acc_next;
+
+    assign product = x * y;
+
+    always_comb begin
+      base = acc[lane] & {27{keep}};
+      base = base | (start_cofactor ? 27'sd1024 : 27'sd0);
+      base = base | (start_final ? 27'sd64 : 27'sd0);
+      base = base | (start_tap ? 27'sd63 : 27'sd0);
+      base = base | (start_pivot ? 27'(c22) <<< 11 : 27'sd0);
+      acc_next = ((base ^ {27{sub}}) + 27'(product)) ^ {27{sub}};
+    end
+
+    logic               lane_clock;
+    logic signed [26:0] accumulator;
+
+    dubhe_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (run & valid),
+      .test_enable (test_mode),
+      .gclk        (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      accumulator <= acc_next;
+    end
+
+    assign acc[lane] = accumulator;
+
+    assign lane_cofactor[lane] = cofactor_of(acc[lane]);
+  end
+
+  // cofactor registers
+  always_ff @(posedge cycle_clock[19]) begin
+    c01_re <= lane_cofactor[0];
+    c01_im <= lane_cofactor[1];
+    c00 <= lane_cofactor[2];
+    c11 <= lane_cofactor[3];
+  end
+
+  always_ff @(posedge cycle_clock[22]) begin
+    c02_re <= lane_cofactor[0];
+    c02_im <= lane_cofactor[1];
+    c22 <= lane_cofactor[2];
+  end
+
+  always_ff @(posedge cycle_clock[25]) begin
+    c12_im <= lane_cofactor[0];
+  end
+
+  always_ff @(posedge cycle_clock[29]) begin
+    c12_re <= lane_cofactor[3];
+  end
+
+  // exponent of the determinant in lane 3
+  logic [4:0]  det_length;
+  logic        det_regular;
+  logic [6:0]  det_index;
+  logic [15:0] shift_select_next;
+  logic [15:0] shift_select;
+  logic        regular;
+  logic [11:0] recip_rom [128];
 
   for (genvar j = 0; j < 128; j++) begin : g_recip
     assign recip_rom[j] = recip_entry(j);
   end
 
-  assign recip = recip_rom[recip_index];
-  assign floor_clamped = (cfg_pivot_floor > 16'd4095) ? 12'd4095 : cfg_pivot_floor[11:0];
-
-  // cofactor rounding
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_cofactor
-    assign cofactor_now[lane] = sat12((36'(acc[lane]) + 36'sd1024) >>> 11);
-  end
-
-  // lane 7 finishes the imaginary part of C12 three cycles after the others
-  always_ff @(posedge gclk) begin
-    if (eos_timer == 6'd21) begin
-      for (int k = 0; k < LANES; k++) begin
-        cofactor[k] <= cofactor_now[k];
-      end
-    end
-    if (eos_timer == 6'd24) begin
-      cofactor[8] <= cofactor_now[7];
-    end
-  end
-
-  // magnitude for the quality figure
   always_comb begin
-    logic signed [11:0] magnitude_re;
-    logic signed [11:0] magnitude_im;
-    magnitude_re = scaled[0][11] ? -scaled[0] : scaled[0];
-    magnitude_im = scaled[1][11] ? -scaled[1] : scaled[1];
-    j0_max = (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-  end
-
-  always_comb begin
-    logic use_now;
-    use_now = (eos_timer == 6'd21);
-    x_source[XA00] = a_diag[0];
-    x_source[XA11] = a_diag[1];
-    x_source[XA22] = a_diag[2];
-    x_source[XA01R] = a_re[0];
-    x_source[XA01I] = a_im[0];
-    x_source[XA02R] = a_re[1];
-    x_source[XA02I] = a_im[1];
-    x_source[XA12R] = a_re[2];
-    x_source[XA12I] = a_im[2];
-    for (int k = 0; k < LANES; k++) begin
-      x_source[XC00 + k] = use_now ? cofactor_now[k] : cofactor[k];
-    end
-    x_source[XC12I] = cofactor[8];
-    x_source[XJ0] = j0_max;
-    x_source[XN1R] = scaled[2];
-    x_source[XN1I] = scaled[3];
-    x_source[XN2R] = scaled[4];
-    x_source[XN2I] = scaled[5];
-    for (int k = 0; k < 9; k++) begin
-      y_source[k] = 13'(x_source[k]);
-    end
-    for (int k = 0; k < 3; k++) begin
-      y_source[YB0R + 2 * k] = b_re[k];
-      y_source[YB0I + 2 * k] = b_im[k];
-    end
-    y_source[YFLOOR] = $signed({1'b0, floor_clamped});
-    y_source[YRECIP] = $signed({1'b0, recip});
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic signed [11:0] x_next;
-    logic signed [12:0] y_next;
-    logic               valid_next;
-    logic               sub_next;
-    logic               first_next;
-    logic               round_next;
-
-    always_comb begin
-      x_next = '0;
-      y_next = '0;
-      valid_next = 1'b0;
-      sub_next = 1'b0;
-      first_next = 1'b0;
-      round_next = 1'b0;
-      for (int step = 0; step < STEPS; step++) begin
-        if (eos_timer == 6'(STEP_TIME[step]) && PROG_F[lane][step] != NONE) begin
-          x_next = x_source[PROG_X[lane][step]];
-          y_next = y_source[PROG_Y[lane][step]];
-          valid_next = 1'b1;
-          sub_next = (PROG_F[lane][step] & SUB) != 0;
-          first_next = (PROG_F[lane][step] & FIRST) != 0;
-          round_next = (step == STEPS - 1);
-        end
+    det_length = '0;
+    for (int bit_index = 0; bit_index < 25; bit_index++) begin
+      if (acc[3][bit_index]) begin
+        det_length = 5'(bit_index + 1);
       end
     end
-
-    // operands, y and the end bits of x held twice to halve their loads
-    always_ff @(posedge gclk) begin
-      op_x[lane] <= x_next;
-      op_x_lsb[lane] <= x_next[0];
-      op_x_sign[lane] <= x_next[11];
-      op_y_low[lane] <= y_next;
-      op_y_high[lane] <= y_next;
-      op_valid[lane] <= valid_next;
-      op_sub[lane] <= sub_next;
-      op_first[lane] <= first_next;
-      op_round[lane] <= round_next;
-    end
-
-    // the end bits of x enter as gated copies of y, since synthesis otherwise gives them up to 30 loads
-    logic signed [18:0] low_product;
-    logic signed [18:0] high_product;
-    logic signed [12:0] lsb_term;
-    logic signed [12:0] sign_term;
-
-    assign low_product = $signed({1'b0, op_x[lane][5:1]}) * op_y_low[lane];
-    assign high_product = $signed({1'b0, op_x[lane][10:6]}) * op_y_high[lane];
-    assign lsb_term = {op_y_high[lane][12:7] & {6{op_x_lsb[lane]}}, op_y_low[lane][6:0] & {7{op_x[lane][0]}}};
-    assign sign_term = {op_y_high[lane][12:7] & {6{op_x_sign[lane]}}, op_y_low[lane][6:0] & {7{op_x[lane][11]}}};
-
-    always_ff @(posedge gclk) begin
-      product[lane] <= 25'(lsb_term) + (25'(low_product) <<< 1) + (25'(high_product) <<< 6) - (25'(sign_term) <<< 11);
-      product_valid[lane] <= op_valid[lane];
-      product_sub[lane] <= op_sub[lane];
-      product_first[lane] <= op_first[lane];
-      product_round[lane] <= op_round[lane];
-    end
-
-    // accumulate
-    logic signed [27:0] acc_next;
-
-    assign acc_next = (product_first[lane] ? 28'sd0 : acc[lane])
-                    + (product_sub[lane] ? -28'(product[lane]) : 28'(product[lane]))
-                    + (product_round[lane] ? 28'sd64 : 28'sd0);
-
-    always_ff @(posedge gclk) begin
-      if (product_valid[lane]) begin
-        acc[lane] <= acc_next;
-      end
-    end
-
-    // the numerator scaling takes the sign from a copy, to keep the accumulator within 16 loads
-    if (lane >= 1 && lane <= 6) begin : g_sign
-      always_ff @(posedge gclk) begin
-        if (product_valid[lane]) begin
-          acc_sign[lane] <= acc_next[27];
-        end
+    det_regular = !acc[3][26] && (det_length >= 5'd10);
+    det_index = 7'(acc[3] >>> (det_length - 5'd8));
+    shift_select_next = '0;
+    for (int shift = 0; shift < 16; shift++) begin
+      if (det_regular && det_length == 5'(shift + 10)) begin
+        shift_select_next[shift] = 1'b1;
       end
     end
   end
 
-  // pivot checks
+  // the reciprocal of an irregular solve multiplies only zeros
+  always_ff @(posedge cycle_clock[25]) begin
+    regular <= det_regular;
+    shift_select <= shift_select_next;
+    recip <= recip_rom[det_index];
+  end
+
+  // pivots
   logic pivot1_ok;
   logic pivot2_ok;
 
   always_ff @(posedge gclk) begin
-    if (eos_timer == 6'd25) begin
-      pivot1_ok <= (36'(cofactor[2]) <<< 11) >= 36'(acc[7]);
-    end
-    if (eos_timer == 6'd28) begin
-      pivot2_ok <= acc[0] >= acc[7];
+    if (step_now[26 - FIRST_STEP]) begin
+      pivot1_ok <= !acc[0][26];
+      pivot2_ok <= !acc[3][26];
     end
   end
 
-  // reciprocal index and scaled numerators
-  logic [4:0]  det_length;
-  logic        det_regular;
-  logic [4:0]  det_shift;
-  logic        regular;
+  // bit n is set when a bit from n to 25 differs from the sign
+  function automatic logic [26:11] differs_above(input logic signed [26:0] value);
+    logic [26:11] differs;
 
+    differs[26] = 1'b0;
+    for (int bit_index = 25; bit_index >= 11; bit_index--) begin
+      differs[bit_index] = differs[bit_index + 1] | (value[bit_index] ^ value[26]);
+    end
+    return differs;
+  endfunction
+
+  // numerator scaling, one lane a cycle
+  logic [LANES-1:0]   scale_select;
+  logic               scale_enable;
+  logic signed [26:0] numerator;
+  logic [26:11]       numerator_differs;
+  logic [10:0]        numerator_field;
+  logic               numerator_over;
+  logic signed [11:0] numerator_clamped;
+  logic               scaled_sign;
+
+  assign scale_select[0] = step_now[31 - FIRST_STEP];
+  assign scale_select[1] = step_now[27 - FIRST_STEP] | step_now[32 - FIRST_STEP];
+  assign scale_select[2] = step_now[28 - FIRST_STEP] | step_now[33 - FIRST_STEP];
+  assign scale_select[3] = step_now[34 - FIRST_STEP];
+
+  // shift by the one-hot select, which is empty for an irregular solve and then gives 0
   always_comb begin
-    det_length = '0;
-    for (int bit_index = 0; bit_index < 27; bit_index++) begin
-      if (acc[0][bit_index]) begin
-        det_length = 5'(bit_index + 1);
-      end
+    numerator = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      numerator = numerator | (acc[lane] & {27{scale_select[lane]}});
     end
-    det_regular = !acc[0][27] && (det_length >= 5'd10);
-    det_shift = det_length - 5'd10;
+    numerator_differs = differs_above(numerator);
+    numerator_field = '0;
+    numerator_over = 1'b0;
+    for (int shift = 0; shift < 16; shift++) begin
+      numerator_field = numerator_field | (numerator[shift +: 11] & {11{shift_select[shift]}});
+      numerator_over = numerator_over | (shift_select[shift] & numerator_differs[shift + 11]);
+    end
+    if (numerator_over) begin
+      numerator_clamped = numerator[26] ? -12'sd2047 : 12'sd2047;
+    end else if (numerator[26] && numerator_field == 11'd0 && regular) begin
+      numerator_clamped = -12'sd2047;
+    end else begin
+      numerator_clamped = $signed({numerator[26] & regular, numerator_field});
+    end
   end
+
+  assign scale_enable = |scale_select;
+
+  // the sign is held twice, to keep scaled within 16 loads
+  always_ff @(posedge gclk) begin
+    if (scale_enable) begin
+      scaled <= numerator_clamped;
+      scaled_sign <= numerator_clamped[11];
+    end
+  end
+
+  // larger magnitude of the first numerator for the quality figure
+  logic [10:0] scaled_magnitude;
+  logic [10:0] j0_base;
+
+  assign scaled_magnitude = 11'(scaled_sign ? -scaled : scaled);
+  assign j0_base = step_now[28 - FIRST_STEP] ? 11'd0 : j0_max;
 
   always_ff @(posedge gclk) begin
-    if (eos_timer == 6'd28) begin
-      regular <= det_regular;
-      recip_index <= det_regular ? 7'(acc[0] >>> (det_shift + 5'd2)) : 7'd0;
-      for (int k = 0; k < 6; k++) begin
-        logic signed [27:0] shifted;
-        shifted = $signed({acc_sign[k + 1], acc[k + 1][26:0]}) >>> det_shift;
-        if (!det_regular) begin
-          scaled[k] <= '0;
-        end else if (shifted > 28'sd2047) begin
-          scaled[k] <= 12'sd2047;
-        end else if (shifted < -28'sd2047) begin
-          scaled[k] <= -12'sd2047;
-        end else begin
-          scaled[k] <= shifted[11:0];
-        end
-      end
+    if (step_now[28 - FIRST_STEP] || step_now[29 - FIRST_STEP]) begin
+      j0_max <= (scaled_magnitude > j0_base) ? scaled_magnitude : j0_base;
     end
   end
 
-  // result
+  // taps clipped one a cycle as the lanes finish them
+  // a tap job subtracts Ns RECIP from 63, which gives -J = (63 - Ns RECIP) >> 7 without a negation
+  logic [LANES-1:0]   clip_select;
   logic signed [16:0] clip_limit;
-  logic signed [16:0] tap [4];
-  logic signed [15:0] tap_clipped [4];
+  logic signed [16:0] tap;
+  logic signed [15:0] tap_clipped;
+  logic signed [15:0] tap_minus_re;
+  logic signed [15:0] tap_minus_im;
+  logic signed [15:0] tap_plus_re;
   logic               pivot0_ok;
-  logic [15:0]        j0q_next;
+
+  assign clip_select[0] = step_now[33 - FIRST_STEP];
+  assign clip_select[1] = step_now[34 - FIRST_STEP];
+  assign clip_select[2] = step_now[35 - FIRST_STEP];
+  assign clip_select[3] = step_now[36 - FIRST_STEP];
 
   assign clip_limit = (cfg_clip > 16'd32767) ? 17'sd32767 : $signed({1'b0, cfg_clip});
-  assign pivot0_ok = {4'd0, a_diag[0]} >= cfg_pivot_floor;
-  assign j0q_next = 16'(acc[0] >>> 7);
 
-  for (genvar k = 0; k < 4; k++) begin : g_clip
-    always_comb begin
-      tap[k] = -17'(acc[k + 1] >>> 7);
-      if (tap[k] > clip_limit) begin
-        tap_clipped[k] = 16'(clip_limit);
-      end else if (tap[k] < -clip_limit) begin
-        tap_clipped[k] = 16'(-clip_limit);
-      end else begin
-        tap_clipped[k] = tap[k][15:0];
-      end
+  always_comb begin
+    tap = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tap = tap | (acc[lane][23:7] & {17{clip_select[lane]}});
+    end
+    if (tap > clip_limit) begin
+      tap_clipped = 16'(clip_limit);
+    end else if (tap < -clip_limit) begin
+      tap_clipped = 16'(-clip_limit);
+    end else begin
+      tap_clipped = tap[15:0];
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge cycle_clock[33]) begin
+    tap_minus_re <= tap_clipped;
+  end
+
+  always_ff @(posedge cycle_clock[34]) begin
+    tap_minus_im <= tap_clipped;
+  end
+
+  always_ff @(posedge cycle_clock[35]) begin
+    tap_plus_re <= tap_clipped;
+  end
+
+  // result, with j0q held in lane 0
+  logic [15:0] j0q;
+
+  assign j0q = acc[0][22:7];
+  assign pivot0_ok = {5'd0, a00} >= cfg_pivot_floor;
+
+  always_ff @(posedge cycle_clock[36] or negedge rst_n) begin
     if (!rst_n) begin
       ks_ok <= 1'b0;
       ks_c_re <= '0;
       ks_c_im <= '0;
       ks_j0q <= '0;
-    end else if (eos_timer == 6'd36) begin
-      ks_ok <= pivot0_ok & pivot1_ok & pivot2_ok & regular & (j0q_next >= cfg_j0_thresh);
-      ks_c_re[0] <= tap_clipped[0];
-      ks_c_im[0] <= tap_clipped[1];
-      ks_c_re[1] <= tap_clipped[2];
-      ks_c_im[1] <= tap_clipped[3];
-      ks_j0q <= j0q_next;
+    end else begin
+      ks_ok <= pivot0_ok & pivot1_ok & pivot2_ok & regular & (j0q >= cfg_j0_thresh);
+      ks_c_re[0] <= tap_minus_re;
+      ks_c_im[0] <= tap_minus_im;
+      ks_c_re[1] <= tap_plus_re;
+      ks_c_im[1] <= tap_clipped;
+      ks_j0q <= j0q;
     end
   end
 
