@@ -387,8 +387,6 @@ module dubhe_cpe #(
 
   dubhe_derotator u_derotator (
     .clk        (clk),
-    .port_i     (port_i),
-    .port_q     (port_q),
     .stage1_i   (stage1_i),
     .stage1_q   (stage1_q),
     .ph_cos     (ph_cos),

@@ -1,7 +1,5 @@
 module dubhe_derotator (
   input  logic               clk,
-  input  logic signed [11:0] port_i,
-  input  logic signed [11:0] port_q,
   input  logic signed [11:0] stage1_i,
   input  logic signed [11:0] stage1_q,
   input  logic signed [15:0] ph_cos,
@@ -18,7 +16,7 @@ module dubhe_derotator (
   logic signed [26:0] sum_i;
   logic signed [26:0] sum_q;
 
-  // C + S and C - S stay within 16 bits because C^2 + S^2 is about 2^28
+  // abs(C) + abs(S) is at most 23,170 over the table, so C + S and C - S fit 16 bits
   always_ff @(posedge clk) begin
     cos_copy <= ph_cos;
     cos_minus_sin <= ph_cos - ph_sin;
