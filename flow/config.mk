@@ -26,7 +26,7 @@ export CORNERS = slow fast
 
 # floorplan
 # side for 53 percent of the L core at the measured placed area
-export DIE_SIDE ?= 2686
+export DIE_SIDE ?= 2488
 export CORE_MARGIN = 20
 export MACRO_HALO = 10
 export TARGET_UTILIZATION = 0.53
