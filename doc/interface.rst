@@ -110,7 +110,7 @@ Carrier streams
 
 A symbol is the carriers 0 to K of the mode in force, in index order, with any number of idle cycles between
 them. The first carrier has ``fft_sym_start`` set. The next symbol may start no earlier than 56 cycles after
-the edge that captured the current symbol's last carrier. The corrected symbol leaves the block 50 cycles
+the edge that captured the current symbol's last carrier. The corrected symbol leaves the block 45 cycles
 after its last carrier was captured, one carrier every cycle from index 0 to K with ``ce_sym_start`` on
 index 0. Symbols that break these rules are handled as the specification's section on symbol control
 states: they raise a status bit and are not output.
