@@ -186,10 +186,10 @@ The plan for the area recovery was read against the budgets (latency, restart an
        sweep of ``resets`` stops the core at edges 14 to 34 only and misses the new solve, rotation,
        distribution and switch-over edges. The interface gives the channel estimator 44 cycles.
      - serious
-     - Only the testbench code is fixed. The model's output edge is 50 and the cases were regenerated. They
-       differ from release 1.0's in output offsets, the trailing idle count and the watchdog line only, and
-       ``resets`` gains a segment that stops the core at every other edge from 3 to 50. The ledger, the
-       interface and the integration notes give edge 50.
+     - Only the testbench code is fixed. The model's output edge follows the RTL (45 in release 1.1) and the
+       cases were regenerated. They differ from release 1.0's in output offsets, the trailing idle count and
+       the watchdog line only, and ``resets`` gains a segment that stops the core at every other edge from 3
+       to 50. The ledger, the interface and the integration notes give the new edge.
      - every testbench run on the regenerated cases; ``model/compare_cases.py`` against release 1.0's cases
        (recorded in ``runs/``); ``resets``
    * - R16
@@ -204,3 +204,83 @@ The plan for the area recovery was read against the budgets (latency, restart an
      - minor
      - Candidate removed.
      - none needed
+
+Release 1.1: new ledger and structures
+--------------------------------------
+
+The new ledger and the drafts of the solver, rotator, filter and estimator structures were reviewed before
+their RTL against the requirements and the specification. Edges, loads, operand widths and the period were
+worked through the drafts, and the arithmetic was checked against the model on random and extreme cases.
+Each fix is given as the frozen RTL of release 1.1 has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Solver: the draft did not say what the scaled numerators are when the solve is not regular. With
+       det = 403 (e = 9) the 4-bit shift e - 10 wraps to 15, the first numerator (-6699, -4151) scales to
+       (-1, -1), and the quality figure reads 32 where the model gives 0.
+     - serious
+     - The one-hot shift select is empty unless the solve is regular, so every Ns is 0 and J and j0q are 0,
+       as in the model. The reciprocal register is loaded at any index and then multiplies only zeros.
+     - ``quality``, ``review`` (``KERNEL`` read back after each solve)
+   * - R19
+     - Solver: shift and index registered at edge 26 drive 21 to 53 loads inside the 16-load cone.
+     - serious
+     - The regular flag and a 16-bit one-hot shift select, whose bits steer 12 multiplexer inputs each, are
+       decoded from lane 3's determinant and registered at edge 26. The reciprocal is read from the table
+       straight into its register, and no register holds the index.
+     - ``make check-fanout`` on the synthesized, placed and routed netlists
+   * - R20
+     - Solver: a registered normalization shift would drive three 36-bit shifters, and without the
+       diagonal sign copies one sign bit drives 37 loads. The draft named the pivot tests two ways, and some
+       of its counts and bounds were misstated.
+     - minor
+     - The shift is formed from the sums without a register, the five sign copies of each diagonal sum
+       stay, and the text was corrected.
+     - ``make check-fanout``
+   * - R21
+     - Rotator: the registers of C, C - S and C + S fed the shared multiplier directly, 17 to 19 loads each.
+     - serious
+     - The three-product form was dropped. Two real multipliers form one component of one side tap per
+       edge, at edges 38 to 41, from AND-OR multiplexers whose one-hot selects have one copy per byte.
+       C, S and -S reach the multipliers only through these multiplexers.
+     - ``make check-fanout``
+   * - R22
+     - Sine and cosine from one shared table: when tracking is disabled in mid-stream the sequence is not
+       started by the symbol end, both edges read TAB(0), and C = S = 0 where the output must equal the
+       input. The reset values were not stated.
+     - serious
+     - The near step runs at edge 26 or at the clear that follows a disable, and the far step at edge 27 or
+       one edge after the clear. TAB(256) = 16,384 is a constant for n = 0, and the outputs reset to
+       C = 16,384 and S = 0.
+     - ``startup`` (enable changes with symbols streaming), ``four-state``
+   * - R23
+     - Filter: at position 16 the draft shared c[15] for 4c, which takes c[14]. With C = 16,384 and
+       X = 4 the product reads 131,072 and the output 8 instead of 4.
+     - minor
+     - The final filter recodes the carrier in radix-4 digits, so a row selects c or 2c only and the top bit
+       of both is the sign of c. No row takes 4c.
+     - ``rounding``, ``workload``
+   * - R24
+     - Filter: zero digits set once on entry to the window are wrong for back-to-back symbols, where the
+       first carrier of the next symbol is zero for the last carrier of the previous one and not zero one edge
+       later as the centre.
+     - minor
+     - The digit magnitudes of each tap are cleared in each cycle from the symbol-start flags between that
+       entry and the window's centre.
+     - ``latency``, ``shorten`` (symbols at the gap that just suffices)
+   * - R25
+     - Estimator: the kernel-sums schedule was numbered one edge late (sums at 16, read by the solver at 16).
+       One stated bound (C^2 + S^2) is false at n = 114, and two ranges were misstated.
+     - minor
+     - The last regressors are captured at edge 5 and the sums close at edge 15. The bound is
+       abs(C) + abs(S) <= 23,170, and the CPE products are 25 bits wide. The widths of the derotator were
+       unaffected.
+     - every testbench run
