@@ -42,6 +42,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export SCAN_SYNC_FIRST_STAGES = u_core_reset.u_sync.sync_stage1* u_axi_reset.u_sync.sync_stage1*
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# repair
+# sign-off's extraction reads up to 4% more load than the flow's estimate, and
+# one SRAM output ended 4% over its 64 fF limit without this margin
+export CAP_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
