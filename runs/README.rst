@@ -132,6 +132,30 @@ of the recorded run, written by ``signoff run --record``.
      - within free tracks
      - 0 router, 0 kit DRC (main rules)
      - 1,139,990
+   * - 13, size baseline and area recovery
+     - synthesis
+     - -1.80 ideal clocks, +0.08 layout estimate
+     -
+     -
+     -
+     -
+     - 587,421 synthesized
+   * - 14, release 1.1 at 2,488 um
+     - sign-off
+     - +0.615
+     - 0
+     - +0.006
+     - 63 tracks on 57 edges, none short
+     - 0 router, 0 kit DRC (main rules)
+     - 731,630
+   * - 15, capacitance margin
+     - sign-off
+     - +0.416
+     - 0
+     - +0.004
+     - 89 tracks on 83 edges, none short
+     - 0 router, 0 kit DRC (main rules)
+     - 733,284
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -140,3 +164,8 @@ rebuilt the layout from synthesis and gave the same figures, so the record check
 Runs 7 and 8 ran the mutant check alone and are recorded with the five surviving mutants. Runs 9 to 12 are
 recorded with the final layout. Run 10 wrote ``signoff.csv``, run 11 matched it, and run 12 applied the release
 bars, where the open mutant item fails.
+
+Run 13 measured each unit alone and the block before and after the area recovery of release 1.1
+(record "Run 13: area baseline and recovery"). Runs 14 and 15 laid out the frozen RTL at the new side of
+2,488 um (record "Runs 14 and 15: the release 1.1 layout"). Run 14 failed the electrical check on one SRAM output, which the flow's
+capacitance margin mended in run 15. Both failed the record check only because it compares with release 1.0.
