@@ -103,7 +103,9 @@ First round
    * - R13
      - SRAM inputs need up to 1.4 ns of hold at the slow corner, so about 1,000 pins would need delay cells.
      - minor
-     - SRAM clock pins take the clock ahead of the registers, and the remaining delay cells are counted.
+     - SRAM clock pins take the clock ahead of the registers, and the remaining delay cells are counted. The
+       tree does not build that lead on purpose. In release 1.1 seven of the eight SRAM clock pins get the
+       clock before any register, SB1's does not, and the hold repair's delay cells cover its inputs.
      - placed and routed timing at the fast and slow corners, hold into every macro pin
    * - R14
      - The block takes the whole 3% IR drop budget, leaving none to the chip.

@@ -5,14 +5,14 @@ Dubhe-CPE is delivered as one flat hard macro, ``dubhe_cpe``, for the IHP SG13G2
 the chip, between the FFT engine and the channel estimator, and runs at 100.57 MHz with its register
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
 and the chip's supply straps on it feed the block. Every figure below is read from the routed layout of
-run 10 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
-named. Run 10 rebuilt the layout of run 5 unchanged, and release 1.0 (run 11) rebuilt it and the views again
-with the same results.
+run 15 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
+named. Run 15 is the preview sign-off of release 1.1, on the layout of commit ``c6a7823``. Release 1.1's
+recorded run rebuilds the same layout from a clean checkout.
 
 Outline
 -------
 
-The block is an L inside a square of 2,686 by 2,686 um whose upper-right quarter is cut away. The FFT engine
+The block is an L inside a square of 2,488 by 2,488 um whose upper-right quarter is cut away. The FFT engine
 sits in that notch.
 
 .. list-table::
@@ -22,14 +22,14 @@ sits in that notch.
      - x (um)
      - y (um)
    * - Lower arm
-     - 0 to 2,686
-     - 0 to 1,343
+     - 0 to 2,488
+     - 0 to 1,244
    * - Upper arm
-     - 0 to 1,343
-     - 1,343 to 2,686
+     - 0 to 1,244
+     - 1,244 to 2,488
    * - Notch, free for the chip
-     - 1,343 to 2,686
-     - 1,343 to 2,686
+     - 1,244 to 2,488
+     - 1,244 to 2,488
 
 The origin is the lower-left corner of the block in orientation R0. The standard-cell core lies 20 um inside
 every edge of the L, so no cell of the block comes closer than 20 um to the notch. The block contains no row,
@@ -53,29 +53,29 @@ the FFT engine reaches them from inside the notch, and the inside corner carries
      - Pitch (um)
      - Pins
    * - FFT input
-     - notch's vertical edge, x = 1,343
+     - notch's vertical edge, x = 1,244
      - Metal3
-     - x 1,342.6, y 1,800.12 to 2,278.92
-     - 12.6
+     - x 1,243.6, y 1,699.32 to 2,082.36
+     - 10.08
      - 39
    * - Carrier output
      - left edge, x = 0
      - Metal3
-     - x 0.4, y 400.26 to 942.90
-     - 14.28
+     - x 0.4, y 406.56 to 837.48
+     - 11.34
      - 39
    * - AXI4-Lite, clocks, resets, scan
      - bottom edge, y = 0
      - Metal2
-     - x 993.12 to 1,619.04, y 0.36
+     - x 894.24 to 1,496.16, y 0.36
      - 0.96 at least
      - 128
 
 The FFT and carrier pins run from the lowest y upward in the order valid, symbol start, index[0] to [12],
 I[0] to [11] and Q[0] to [11]. The pins on the bottom edge were placed by the pin placer and are interleaved.
-Among them are ``scan_en`` at x = 1,096.80, ``clk`` at 1,143.84, ``axi_aclk`` at 1,272.48, ``axi_aresetn``
-at 1,277.28, ``rst_n`` at 1,294.56 and ``scan_mode`` at 1,368.48. Metal3 pins are 0.8 um deep and 0.2 um
-wide, and Metal2 pins are 0.2 um wide and 0.72 um deep.
+Among them are ``axi_aresetn`` at x = 968.16, ``rst_n`` at 970.08, ``scan_mode`` at 974.88, ``axi_aclk`` at
+976.80, ``scan_en`` at 977.76 and ``clk`` at 1,067.04. Metal3 pins are 0.8 um deep and 0.2 um wide, and
+Metal2 pins are 0.2 um wide and 0.72 um deep.
 
 The pin order file ``dubhe_cpe_pins.csv`` lists every signal pin, generated from the final DEF by
 ``flow/pin_order.py``. It has one row a pin, grouped by edge (bottom, then notch, then left) and sorted by
@@ -132,20 +132,28 @@ At the smallest input slew these are:
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 0.93 to 1.83
-     - 0.59 to 1.14
-     - 0.40 to 0.75
+     - 0.80 to 1.65
+     - 0.51 to 1.03
+     - 0.34 to 0.68
    * - ``axi_aclk``
-     - 0.82 to 0.86
-     - 0.51 to 0.54
-     - 0.34 to 0.37
+     - 0.90 to 0.93
+     - 0.56 to 0.58
+     - 0.37 to 0.39
 
-The range on ``clk`` spans every sink of the core tree, the SRAM clock pins included, which take the clock
-ahead of the registers to cover the SRAM inputs' hold time. The chip balances its tree to the block's clock
-pins, not to the registers inside.
+The range on ``clk`` spans every sink of the core tree, the SRAM clock pins included. Seven of the eight
+SRAM clock pins take the clock earlier than any register, but the tree is not built to do so, and SB1's
+clock pin does not. On the block's worst hold path, timed by sign-off at the fast corner, the clock reaches
+SB1's ``A_CLK`` at 0.803 ns and the launching register ``u_symbol_buffer.stage_high[22]`` at 0.724 ns. The
+flow's hold repair covers the SRAM inputs' hold time with delay cells, and the hold slack into the SRAM
+inputs is the block's worst hold figure, +0.004 ns at the fast corner into ``A_DIN[54]`` of SB1. The chip
+balances its tree to the block's clock pins, not to the registers inside.
 
 Port budgets
 ------------
+
+The channel estimator sees the first corrected carrier of a symbol on the ``ce_*`` ports 45 cycles of ``clk``
+after the edge that captured the symbol's last carrier from the ``fft_*`` ports (44 in release 1.0). The
+other carriers follow one every cycle, as the interface specification states in its section Carrier streams.
 
 The block's constraints reserve the following external delay at each port in functional mode. Each input
 may change from 0 ns after the clock edge, and the minimum output delay is 0 ns.
@@ -186,8 +194,8 @@ The delays count from the mean clock arrival at the block's own port registers, 
 and not from the clock pin. The chip's paths to and from the block should therefore be timed with the
 Liberty views, which refer every arc to the clock pin with the tree included. Every input is captured in a
 register and every output comes straight from one, so the arcs are short. At the smallest slew and load,
-clock to ``ce_valid`` is 2.47 ns at the slow corner and 0.98 ns at the fast corner, and clock to
-``s_axi_rdata[0]`` is 1.70 ns and 0.67 ns. A port load of 15 fF is assumed.
+clock to ``ce_valid`` is 2.28 ns at the slow corner and 0.91 ns at the fast corner, and clock to
+``s_axi_rdata[0]`` is 1.79 ns and 0.70 ns. A port load of 15 fF is assumed.
 
 Resets
 ------
@@ -219,8 +227,8 @@ Scan
 ----
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
-domain. The lengths below were traced on ``6_final.v`` of run 10 by ``signoff/scan_chains.py``, and no chain
-inverts.
+domain. The lengths below were traced on ``6_final.v`` of run 15 by ``signoff/scan_chains.py``
+(``make scan-shift``), and no chain inverts.
 
 .. list-table::
    :header-rows: 1
@@ -234,14 +242,14 @@ inverts.
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 953 each
+     - 645, and 646 on chains 1 and 5
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``axi_aclk``
      - 266
 
-The chains hold 6,937 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+The chains hold 4,783 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
 at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate and bypasses the reset
 synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
 shifting. The shift constraints give the tester 12 ns each way at every port. In functional mode the chip
@@ -264,15 +272,16 @@ The supply pins are the block's vertical TopMetal1 straps, 4 um wide, at a 37.8 
      - Strap centres (um)
      - Straps
    * - ``VDD``
-     - x = 52.66 + 37.8 k, up to 2,660.86
-     - 70, and a short one at x = 24.44 beside CPT
+     - x = 52.66 + 37.8 k, up to 2,434.06
+     - 64, and a short one at x = 24.44 beside CPT
    * - ``VSS``
-     - x = 33.76 + 37.8 k, up to 2,641.96
-     - 70
+     - x = 33.76 + 37.8 k, up to 2,452.96
+     - 65
 
-In the upper arm the straps run from y = 22.46 um to about 2,665 um, and the last ones are at x = 1,337.86
-(``VDD``) and 1,318.96 (``VSS``). Under the notch they end at y = 1,341.36. The block draws nothing on
-TopMetal2.
+The straps start at y = 22.05 to 22.46 um. In the upper arm they run to about 2,465 um, and the last ones
+are at x = 1,224.46 (``VDD``) and 1,205.56 (``VSS``), so 32 straps of each net cross the upper arm besides
+the short one. Under the notch they end at y = 1,242.36 (``VDD``) and 1,242.73 (``VSS``). The block draws
+nothing on TopMetal2.
 
 The chip feeds the block from horizontal TopMetal2 straps with a via at every crossing with a TopMetal1
 strap of the same net. The block's static IR-drop analysis assumes that grid:
@@ -282,18 +291,30 @@ strap of the same net. The block's static IR-drop analysis assumes that grid:
 
    * - Net
      - Chip TopMetal2 straps
+     - Over the lower arm
+     - Over the upper arm
+     - Feed points
    * - ``VDD``
      - y = 100 + 200 k um
+     - 6, each crossing 64 straps
+     - 6, each crossing 32 straps
+     - 576
    * - ``VSS``
      - y = 200 + 200 k um
+     - 6, each crossing 65 straps
+     - 6, each crossing 32 straps
+     - 582
 
-``signoff/power_sources.py`` writes the feed points at those crossings from the final DEF. A chip grid with
-a wider pitch, or fewer vias, must be analysed again with its own feed points. The chip's straps must keep
+Each chip strap below y = 1,244 um crosses every strap of its net, and each one above crosses only the
+straps of the upper arm, so the count of feed points follows the side. The short ``VDD`` strap beside CPT
+(y 2,339.19 to 2,461.41) meets no chip strap. ``signoff/power_sources.py`` writes the feed points at those
+crossings from the final DEF. A chip grid with a wider pitch, or fewer vias, must be analysed again with its
+own feed points. The chip's straps must keep
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um.
 
-With that feed, the static analysis of run 10 gave the block's own drop, from the TopMetal2 crossings to the
-cells, at the workload's average power of 34.7 mW:
+With that feed, the static analysis of run 15 gave the block's own drop, from the TopMetal2 crossings to the
+cells, at the workload's average power of 27.5 mW:
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +324,13 @@ cells, at the workload's average power of 34.7 mW:
      - Worst drop
      - At
    * - ``VDD``
-     - 700
-     - 0.221 mV (0.018%)
-     - a clock buffer at (1,273.7, 1,153.4) um
+     - 576
+     - 0.246 mV (0.0205%)
+     - a clock buffer at (981.1, 1,764.8) um
    * - ``VSS``
-     - 665
-     - 0.224 mV (0.019%)
-     - a register at (1,391.6, 1,307.6) um
+     - 582
+     - 0.215 mV (0.0179%)
+     - a clock buffer at (1,085.2, 1,852.0) um
 
 The requirements allow 3% of static drop per rail from the chip's supply to the block's cells. The chip's own
 drop up to its TopMetal2 straps adds to the block's figure above, and the sum must stay within that 3%.
@@ -389,8 +410,8 @@ Each view serves one mode at one corner:
 
 The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The typical
 file is that extraction. The slow and fast files scale every capacitance by 1.12 and 0.88, the spread that
-sign-off applies to those rules, and keep the resistance. On run 10 sign-off's own extraction gave 654.2,
-584.1 and 514.0 pF of wire capacitance at the three corners, the same ratios.
+sign-off applies to those rules, and keep the resistance. On run 15 sign-off's own extraction gave 409.0,
+365.2 and 321.4 pF of wire capacitance at the slow, typical and fast corners, the same ratios.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
 several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
@@ -403,18 +424,17 @@ command, which places each budget at the clock's mean arrival at the block's reg
 written from the routed database after that procedure has run, so every value in it is a number, with no
 procedure, variable or sourced file. Each port delay keeps the ``-reference_pin`` option that names the
 register clock pin whose arrival is the reference, because that arrival differs by corner and, through the
-clock tree's common-path credit, by path. A trial on the layout of run 5 that folded the reference latency into the numbers instead
-missed the port slack by up to 0.1 ns at the slow corner, so the reference pin is kept and one SDC is written
-for each corner.
+clock tree's common-path credit, by path. A trial on the layout of run 5 that folded the reference latency
+into the numbers instead missed the port slack by up to 0.1 ns at the slow corner, so the reference pin is
+kept and one SDC is written for each corner.
 
 The abstract's antenna data are written from the routed design. Every input pin carries the gate area that it
 drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``),
 each with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net.
-The chip's router checks the antenna ratio of its own wires on a pin against these figures. On run 10 the 118
-inputs drive 25.48 um2 of gate in all, mostly a single buffer input of 0.18 um2 each, and the 88 outputs have
-95.30 um2 of diffusion. The block has no diode at every input. The router's antenna repair placed a diode
-(``sg13g2_antennanp``, 2.02 um2) on 16 input nets whose wires inside the block are long, and those 16 pins
-list its area as ``ANTENNADIFFAREA`` beside their gate area.
+The chip's router checks the antenna ratio of its own wires on a pin against these figures. On run 15 the 118
+inputs drive 24.37 um2 of gate in all, 103 of them a single buffer input of 0.18 um2, and the 88 outputs have
+62.36 um2 of diffusion, 0.71 um2 each. No port net carries an antenna diode, so no input pin lists a
+diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
 bounding square. ``flow/lef_notch.py`` cuts every obstruction back to the L and adds the L as two OVERLAP
@@ -437,8 +457,8 @@ Checks of the views
 - The Liberty files read, and in each mode every output's clock-to-output at the slow corner exceeds that
   at the fast corner.
 
-On run 10 the abstract read as 2,686 by 2,686 um with 208 pins, and the largest clock-to-output over the 88
-outputs in functional mode was 5.18 ns slow and 2.11 ns fast (``scan_out[4]``, at the largest slew and load
+On run 15 the abstract read as 2,488 by 2,488 um with 208 pins, and the largest clock-to-output over the 88
+outputs in functional mode was 5.22 ns slow and 2.10 ns fast (``scan_out[4]``, at the largest slew and load
 of its table). Each SDC gave the same slack as the block's constraints at all 206 signal ports, setup and
 hold.
 

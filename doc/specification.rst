@@ -1353,37 +1353,50 @@ the overwrite by at least 23 + hl cycles.
 Floorplan
 ---------
 
-The die is an L, drawn as a square of side 2,686 um with its upper-right quarter, above and to the right of
-the corner at (1,343, 1,343), cut away for the FFT engine. The notch has no rows, cells, wires or supply
+The die is an L, drawn as a square of side 2,488 um with its upper-right quarter, above and to the right of
+the corner at (1,244, 1,244), cut away for the FFT engine. The notch has no rows, cells, wires or supply
 straps. The core lies 20 um inside every edge of the L. Utilization is the standard-cell area plus the macro
-area over the L core's own area, and it is 53% at the first placement, with scan flops in, before the clock
-tree and repair.
+area over the L core's own area, and it is 53% at the first placement, with scan flops and port buffers in,
+before the clock tree and repair.
 
-The outline follows from the area measured at the first global placement of the whole design. With
-half-side h and core margin m = 20 um, the L core is (h - 2m)(3h - 2m).
+The outline follows from the area measured at the first global placement of the frozen RTL. With half-side h
+and core margin m = 20 um, the L core is (h - 2m)(3h - 2m). ``make -f flow/flow.mk layout-side`` reads the
+standard-cell and macro areas from the metrics of that placement, solves for the smallest whole h that
+gives 53%, and compares the result with the smallest side at which the macro arrangement below still fits.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells at the first global placement, scan flops and tie cells in
-     - 1,093,299 um2
+   * - Standard cells at the first global placement, scan flops, tie cells and port buffers in
+     - 692,820 um2
    * - Six 1024x64 macros, one 256x32, one 256x16
      - 1,661,293 um2
-   * - L core area for 53%
-     - 5,197,343 um2
-   * - Half-side h from (h - 40)(3h - 40)
-     - 1,343 um
-   * - Die side
-     - 2,686 um
+   * - L core for 53%
+     - 4,441,717 um2
+   * - Half-side h from (h - 40)(3h - 40), rounded up
+     - 1,244 um
+   * - Smallest side for the macro arrangement
+     - 2,322 um
+   * - Die side (``DIE_SIDE`` in ``flow/config.mk``)
+     - 2,488 um
+   * - L core at that side, and utilization
+     - 4,445,168 um2, 52.96%
 
-The outline was fixed with the RTL, at commit ``ba2b6af``. The plan sized the die at 2,400 um from an
-estimate of 31,000 cells. The synthesized design has 72,000
-cells, because the filter, the coefficient rotator and the solver came out two to four times their estimates
-(see the section on size), so the outline grew to keep the plan's utilization.
+The outline was fixed after the RTL of release 1.1 was frozen at commit ``e00e5c7``. The side for the macros
+is smaller than the side for the area, so utilization sets the outline. Release 1.0 had a side of 2,686 um,
+because its 71,948 synthesized cells placed in 1,093,299 um2. Release 1.1 has 41,514 cells, and its die is
+14% smaller in area with the same macro arrangement and pin edges.
 
-.. list-table:: Macro places (die coordinates)
+``flow/floorplan.py`` writes the macro places and the pin fields from the side alone, and
+``flow/floorplan.tcl`` applies them after the die is made. Each macro is found by its master and instance
+name and fixed in place, every macro gets a keep-out, the rows are cut back at the inner corner, and a
+placement blockage and a routing obstruction on every layer cover the notch. On Metal3, the layer of the
+notch pins, the obstruction starts one spacing inside the notch, because the router reads a pin that abuts
+an obstruction as a short.
+
+.. list-table:: Macro places at a side of 2,488 um (die coordinates)
    :header-rows: 1
 
    * - Macro
@@ -1401,72 +1414,139 @@ cells, because the filter, the coefficient rotator and the solver came out two t
    * - SB2
      - ``u_symbol_buffer.u_sb2``
      - 20 to 804.48
-     - 986.54 to 1,323
+     - 887.54 to 1,224
      - R0
      - down, into the filter area
    * - SB1
      - ``u_symbol_buffer.u_sb1``
-     - 1,881.52 to 2,666
+     - 1,683.52 to 2,468
      - 20 to 356.46
      - MX
      - up, into the buffer area
    * - SB3
      - ``u_symbol_buffer.u_sb3``
-     - 1,881.52 to 2,666
-     - 986.54 to 1,323
+     - 1,683.52 to 2,468
+     - 887.54 to 1,224
      - R0
      - down, into the buffer area
    * - CS0
      - ``u_kernel_estimator.u_cs0``
-     - 538.52 to 1,323
-     - 2,329.54 to 2,666
+     - 439.52 to 1,224
+     - 2,131.54 to 2,468
      - R0
      - down, into the estimator area
    * - CS1
      - ``u_kernel_estimator.u_cs1``
      - 20 to 356.46
-     - 1,343 to 2,127.48
+     - 1,244 to 2,028.48
      - R90
      - right, into the estimator area
    * - CPS
      - ``u_cpe_estimator.u_cps``
-     - 1,204.22 to 1,323
-     - 1,343 to 1,759.64
+     - 1,105.22 to 1,224
+     - 1,244 to 1,660.64
      - R270
      - left, into the estimator area
    * - CPT
      - ``u_classifier.u_cpt``
      - 40 to 276.80
-     - 2,547.22 to 2,666
+     - 2,349.22 to 2,468
      - R0
      - down
 
-The filter area between SB0 and SB2 is 630 um high and holds the capture registers of SB0 and SB2, the
-filter and the output registers. The middle of the lower arm, from x 804 to 1,882, holds the register
+Each macro keeps its distance to the edges of the L that it stands against, so the arrangement scales with
+h. The filter area between SB0 and SB2 is 531 um high and holds the capture registers of SB0 and SB2, the
+filter and the output registers. The middle of the lower arm, from x 804 to 1,684, holds the register
 interface and the read pipeline from SB1 and SB3. The upper arm's interior holds the estimators and reaches
-the lower arm through the 400 um opening between SB2 and CPS. Every macro keeps a 10 um placement keep-out,
-no two macros are closer than 20 um, and no pin edge faces another macro.
+the lower arm through the opening between SB2 and CPS, which is h - 943.26 um wide (300.74 um at 2,488 um,
+against 399.74 um in release 1.0). CS1's top and CS0's bottom are h - 1,140.94 um apart (103.06 um). Every
+macro keeps a 10 um placement keep-out, no two macros are closer than 20 um, and no pin edge faces another
+macro.
+
+The narrower opening was judged at global route before the side was fixed. In the layout of run 15 the
+global route exceeded the router's derated capacity by 89 tracks on 83 gcell edges, and by 76 tracks on 71
+edges after the timing repair. No edge was short of tracks.
 
 .. list-table:: Pin fields
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Range (um)
+     - Field (um)
+     - At 2,488 um
    * - FFT input
-     - the notch's inner vertical edge, x = 1,343
-     - y 1,793 to 2,286, between CPS and CS0
+     - the notch's inner vertical edge, x = h
+     - y from h + 450 to 2h - 400, between CPS and CS0
+     - y 1,694 to 2,088
    * - Carrier output
      - left edge
-     - y 400 to 943, beside the filter area
+     - y from 400 to h - 400, beside the filter area
+     - y 400 to 844
    * - AXI4-Lite, clocks, resets, scan
      - bottom edge
-     - x 993 to 1,693
+     - x from h - 350 to h + 350
+     - x 894 to 1,594
+
+The FFT and carrier pins are placed by ``flow/floorplan.py`` in bit order from the lowest y, at the widest
+pitch on a 0.42 um grid that fits the field (10.08 um and 11.34 um at 2,488 um), centred in it. The
+pin placer places the bottom pins within their field.
+
+Each input and output port has one buffer between its pin and the logic, except the two clock ports, which
+feed their trees. ``flow/port_buffers.tcl`` inserts these buffers before global placement and puts each on
+the free row site nearest its pin, within 100 um of it, fixed for global placement only so that repair and
+legalization can still size and move it. ``scan_mode`` is held by case analysis, so the repair leaves all of
+its loads on the port net. ``flow/buffer_scan_mode.tcl`` therefore splits them by place into groups of eight
+behind their own buffers, with one root buffer beside the pin. ``make check-floorplan`` fails a port cell
+more than 60 um from its pin (``PORT_BUFFER_DISTANCE``). ``make -f flow/flow.mk layout-ports`` on the final
+DEF of run 15 measured the distance from each pin to its port cell along x plus y:
+
+.. list-table:: Port buffers in run 15
+   :header-rows: 1
+
+   * - Pin group
+     - Ports
+     - Median (um)
+     - Largest (um)
+   * - FFT input, notch
+     - 39 inputs
+     - 31.9
+     - 42.1
+   * - Carrier output, left edge
+     - 39 outputs
+     - 27.5
+     - 42.8
+   * - Bottom edge, inputs without the two clocks
+     - 77 inputs
+     - 28.3
+     - 45.1
+   * - Bottom edge, outputs
+     - 49 outputs
+     - 28.4
+     - 45.6
+   * - All inputs
+     - 116
+     - 28.7
+     - 45.1
+   * - All outputs
+     - 88
+     - 28.3
+     - 45.6
+
+No port net carries an antenna diode, and the router's antenna repair placed two diodes in the whole
+layout, both on internal nets. Release 1.0 left the port buffers to global placement, which put the
+input buffers 381 um from their pins at the median and up to 1,400 um, and 16 port nets needed a diode.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps over the rows and
-across the macros' Metal4 supply stripes, and vertical TopMetal1 straps at a 37.8 um pitch, which are the
-block's supply pins. On CS1 and CPS, whose Metal4 stripes run horizontally, the TopMetal1 straps join the
-stripes by via stacks. Nothing is drawn on TopMetal2.
+across the macros' Metal4 supply stripes, and vertical TopMetal1 straps, which are the block's supply pins.
+``flow/pdn.tcl`` draws every layer of the grid at a fixed pitch from the core's edge, so the pitch does not
+change with the side and only the number of straps does. The TopMetal1 straps are 4 um wide at a 37.8 um
+pitch for each net, with ``VDD`` and ``VSS`` 18.9 um apart, and the Metal5 straps are 2 um wide at the same
+pitch. Over the upright macros Metal5 runs at a 15 um pitch across their Metal4 stripes. On CS1 and CPS,
+whose Metal4 stripes run horizontally, the TopMetal1 straps join the stripes by via stacks. Nothing is drawn
+on TopMetal2. At 2,488 um the block has 64 ``VDD`` straps and a short one beside CPT, and 65 ``VSS`` straps.
+Of these, 32 of each net and the short one run up the upper arm. The chip feeds the straps where its
+TopMetal2 straps cross them, at 576 ``VDD`` and 582 ``VSS`` points with the chip grid that the Dubhe-CPE
+integration notes assume in their section Power.
 
 Size
 ----
@@ -1634,10 +1714,16 @@ Known weaknesses
   0 either way.
 - The quality threshold on J(0) does not hold the kernel in the Doppler cases where the kernel is worse than
   phase correction alone, because J(0) stays near 1 there.
-- The input buffers behind the ports are placed far from their pins in the layout of run 10 (381 um at the
-  median, up to 1,400 um for ``scan_in[5]`` and ``scan_mode``), so the port wires are long. The port budgets
-  are met, but 16 inputs needed an antenna diode. Placing the buffers by each pin group could shorten the
-  wires, which was not tried.
+- The port buffers are placed by their pins, but they are fixed for global placement only, and
+  ``make check-floorplan`` holds them to ``PORT_BUFFER_DISTANCE`` on the placed design, not on the final
+  layout. The distances on the final layout in the section Floorplan were measured with
+  ``make -f flow/flow.mk layout-ports``, which no sign-off run calls.
+- The hold slack at the fast corner into SB1's data inputs is only +0.004 ns in run 15, from
+  ``u_symbol_buffer.stage_high[22]`` to ``A_DIN[54]``, and it is the block's worst hold figure. The flow
+  repairs hold against its own wire estimate at the nominal capacitance, and sign-off's fast extraction
+  takes 0.88 of it, so the data wires are faster at sign-off than the flow expects. The flow's final report
+  gives +0.04 ns on the same path. Raising the flow's hold margin from 0.1 to 0.15 ns moved the path to
+  -0.001 ns in a trial, so the margin was kept at 0.1 ns.
 - The CPE estimator's shared multiplier gives a wrong real part for the second of two continual pilots on
   consecutive cycles, because it is still forming the first pilot's third product. That happens only where
   a symbol breaks off on a continual pilot and the next start carries one at index 0, and it is harmless,
