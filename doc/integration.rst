@@ -7,7 +7,8 @@ interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is le
 and the chip's supply straps on it feed the block. Every figure below is read from the routed layout of
 run 15 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
 named. Run 15 is the preview sign-off of release 1.1, on the layout of commit ``c6a7823``. Release 1.1's
-recorded run rebuilds the same layout from a clean checkout.
+recorded run (run 17, on a clean checkout of commit ``75da0d2``) rebuilt the same layout, with a DEF equal
+byte for byte and a GDS equal apart from its dates, and the same sign-off figures.
 
 Outline
 -------
