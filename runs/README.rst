@@ -156,6 +156,30 @@ of the recorded run, written by ``signoff run --record``.
      - 89 tracks on 83 edges, none short
      - 0 router, 0 kit DRC (main rules)
      - 733,284
+   * - 16, kit's extra DRC rules on the GDS of run 15
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0 kit DRC, main and extra rules
+     -
+   * - 17, release 1.1 recorded from a clean checkout
+     - sign-off
+     - +0.416
+     - 0
+     - +0.004
+     - 89 tracks on 83 edges, none short
+     - 0 router, 0 kit DRC (main rules)
+     - 733,284
+   * - 18, release bars on run 17
+     - sign-off
+     - +0.416
+     - 0
+     - +0.004
+     - 89 tracks on 83 edges, none short
+     - 0 router, 0 kit DRC (main rules)
+     - 733,284
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -169,3 +193,6 @@ Run 13 measured each unit alone and the block before and after the area recovery
 (record "Run 13: area baseline and recovery"). Runs 14 and 15 laid out the frozen RTL at the new side of
 2,488 um (record "Runs 14 and 15: the release 1.1 layout"). Run 14 failed the electrical check on one SRAM output, which the flow's
 capacitance margin mended in run 15. Both failed the record check only because it compares with release 1.0.
+
+Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.1". Run 17 wrote ``signoff.csv`` and ended with
+SIGNOFF PASS, and run 18 applied the release bars to the same checkout.
