@@ -86,8 +86,8 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 52
 
-# outline fixed at RTL freeze: the L on a 2,686 um square, whose core makes
+# outline fixed at RTL freeze: the L on a 2,488 um square, whose core makes
 # the synthesized cells and the eight macros 53% of it
 [[goal]]
 figure = "die_area_um2"
-max = 7214596
+max = 6190144
