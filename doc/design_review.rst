@@ -286,3 +286,141 @@ Each fix is given as the frozen RTL of release 1.1 has it.
        abs(C) + abs(S) <= 23,170, and the CPE products are 25 bits wide. The widths of the derotator were
        unaffected.
      - every testbench run
+
+Release 1.2: kernel significance
+--------------------------------
+
+The plan for the significance test as a functional ECO was reviewed against the requirements and the
+specification of release 1.1 (R26 to R30). The specification's new parts (the test's arithmetic with its
+roundings and widths, its schedule by edge, the commit of the kernel in force, and the register and status
+bits) were then reviewed before their RTL by reviewers who had no part in them. They worked random,
+adversarial and extreme integers through the arithmetic with the solver's model, and stepped the schedule,
+the commit rule and the register outcomes edge by edge against the release 1.1 RTL (R31 to R40). Each fix
+is given as release 1.2 has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The first form compared E_full - E_0 with E_0 formed from b(0) and a00. In 1K PP1 (N = 72) with
+       J(0) = 1, no ICI and pilot noise at -20 dB, the solver's J(0) is 16,552 + 72j against an exact
+       16,561.7 + 92j, and a00 E_full - abs(b0)^2 2^14 is -478,417, so the test fails even without a
+       threshold. The difference was negative in 119 of 200 such solves, because the reciprocal's error (up
+       to 0.4%) exceeds the energy that the side taps explain.
+     - serious
+     - D = a00 (E_full - E_0) 2^14 is formed from the side taps only, with J(0) eliminated through row 0 of
+       the normalized system, and a00 R 2^14 as W 2^14 - D, clamped at 0. ``KERNEL_SIG`` = 0 bypasses the
+       test.
+     - the model's significance check (the sign of D and R' over random solves, and the two forms of the
+       test against each other); every release 1.1 case at ``KERNEL_SIG`` = 0
+   * - R27
+     - The rotator writes the kernel in force at edge 38 and the test's result comes later. A symbol that
+       fails the test would be output with phase correction alone while ``KERNEL`` reads "in use", and a
+       following P2 symbol, or one that fails ``J0_THRESH``, would keep "the previous kernel" from the
+       solver's register, which applies the rejected side taps.
+     - serious
+     - The kernel in force changes only at the commit: a passing solve commits its kernel, a failing one
+       commits phase correction alone, and an invalid one commits nothing. Edge 41 clears the kernel in
+       force and the side taps of the output coefficients of a dropping symbol.
+     - ``commit``: a P2 symbol and a frame-closing symbol after a symbol whose side taps failed, with
+       ``KERNEL`` read after each
+   * - R28
+     - E_full needs six products of b (13 bits) and J (17 bits), which reach 31 bits against the lanes'
+       27-bit accumulators, and the test would land after the switch-over at edge 42. E_t is not bounded by
+       s: pilots at full scale with neighbours at 1 give a valid solve with s = 0 and E_t above 2^30.
+     - serious
+     - The test has arithmetic of its own, laid out by edge with its widths before the RTL. It ends at edge
+       39, so the rotator's write at edge 41 and the first output at edge 45 stay. E_t has its own range and
+       width (32 bits).
+     - the specification's test tables; ``latency`` and ``bench_latency_cycles``
+   * - R29
+     - E_t as a tenth job in the real ring of the kernel estimator makes that ring ten places long, so at
+       edge 15 the ring has made nine of its ten shifts and the normalizers read a02r, a02i, a12r and s from
+       the wrong places.
+     - serious
+     - E_t has an accumulator of its own outside the rings, so A and b close at edge 15 as before.
+     - every release 1.1 case at ``KERNEL_SIG`` = 0, which ends symbols on a scattered pilot in every pattern
+   * - R30
+     - The plan asked for segments at N = 3 and 4 and a rule for N at most 3. The lattice gives at least 8
+       scattered pilots in a data symbol (1K PP8 at l mod 16 = 15) and at most 577 (8K extended PP1), so
+       neither can be driven at the ports.
+     - minor
+     - Segments at N = 8 and N = 577. The rule for N at most 3 is dropped, since N - 3 is at least 5.
+     - ``significance``: the sparsest and the densest lattice
+   * - R31
+     - Three figures of the width table were miscalculated (the bounds of D, of D M and of K W). Widths were
+       unaffected.
+     - minor
+     - Figures corrected.
+     - the specification's width table
+   * - R32
+     - The stated ranges of the targets' energy could not be reached: abs(C) + abs(S) <= 23,170 bounds each
+       target component by 1,448, and the largest square sum found over all phases at full-scale inputs is
+       2,099,089 a pilot. Segments at the extremes of each sum could not drive the stated figures.
+     - minor
+     - The ranges follow from the bound of 1,448 (E_t at most 2,419,596,416, 32 bits), and the figure
+       reached by search is given for the segments.
+     - ``significance``: full-scale pilots at 45 degrees
+   * - R33
+     - The signedness of the test's second multiplier was not stated. M reaches 13,279, so a signed 14-bit
+       operand reads 9,184 + K as negative and turns the test over.
+     - minor
+     - A 44-bit signed by 14-bit unsigned multiplier.
+     - ``significance`` at N = 577
+   * - R34
+     - The draft said that D / 2^14 is a00 (E_full - E_0) with E_full = Re(b^H J). With the solver's rounded
+       J, J(0) included, a reference built from that sentence gives -65,907,730 where D is 45,263,604 in a
+       1K PP1 solve at -20 dB.
+     - minor
+     - D is defined by its formula, equal to a00 (E_full - E_0) 2^14 only for the exact solution.
+     - the model's significance check
+   * - R35
+     - At a high pilot signal-to-noise ratio the normalization floors decide W and R'. With no ICI, R' was
+       clamped to 0 in about half of 200 quantization-only solves, so the side taps pass at any T.
+     - minor
+     - No change to the design, since the side taps are then small. The specification states the limit of
+       the test's resolution, about 30 dB of pilot signal-to-noise ratio.
+     - the model's significance check; the Doppler regression
+   * - R36
+     - ``KERNEL`` bit 16 was written at edge 41 from the kernel in force before its clear, so after a drop
+       ``KERNEL`` read "in use" with "dropped" until the next symbol's edge 41.
+     - serious
+     - Bit 16 is written from the kernel in force with the drop applied.
+     - ``commit``: ``KERNEL`` read after a dropping symbol
+   * - R37
+     - The draft did not say when the drop selects clear. If they hold, the next passing symbol's kernel is
+       written as zero, its edges 39 to 41 rotate a zero kernel, and later symbols keep zero. A level for the
+       sticky event would also defeat a W1C write for a whole symbol.
+     - serious
+     - The drop selects clear at edge 41 with the step selects and on a core reset, and the clear of the
+       kernel is steered by a timing select. ``KERNEL_DROPPED`` is set by a one-cycle strobe at edge 41.
+     - ``commit``: a passing symbol after a dropping one; ``significance``: a W1C clear at the strobe
+   * - R38
+     - The live bit was written at every edge 41, so a P2 symbol after a drop cleared it while the kernel in
+       force was still the dropped commit.
+     - minor
+     - Set by a drop, cleared by a passing commit, a clear of the kernel and a core reset, kept otherwise.
+     - ``commit``
+   * - R39
+     - The drop was defined for any valid solve that fails, but a data symbol with a lattice mismatch or a
+       short length accumulates and can give a valid solve that is never committed.
+     - minor
+     - The event and the drop require eligibility for a kernel update.
+     - ``significance``: a mismatched symbol whose solve fails the test
+   * - R40
+     - The draft did not state ``KERNEL_SIG``'s domain, reset and unused bits, nor the outcome of a write
+       while an apply is pending: the core copies the registers as they stand at the symbol start, so a
+       write after ``CTRL.apply`` but before the start is taken. The release 1.1 read decode also gates every
+       index from ``STATUS`` on by the core's activity, which would have covered 0x03C.
+     - minor
+     - ``KERNEL_SIG`` is a register of the register domain, reset by ``axi_aresetn``, answering during a
+       core reset, with bits 31 to 12 ignored. The interface states the outcome of a write while an apply is
+       pending.
+     - ``significance``: ``KERNEL_SIG`` written between and during symbols and with an apply pending;
+       the register unit test

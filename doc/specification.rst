@@ -755,6 +755,15 @@ ahead of the product.
 Every value is read at least one edge after it is written. A cofactor whose last product is taken at edge n
 is registered at n + 1 and read from n + 2, so the determinant and N0 take their C02 terms at edge 24 or
 later, and N1 and N2 take their c12r terms at edge 31 or later. Of the 80 lane cycles 69 carry a product.
+The d2 test has no start value of its own and subtracts F c22 from the determinant that lane 3 holds.
+
+The lane table is not the output of a generator. Its start edges and the normalizer order were set
+directly, on an assignment of jobs to lanes that a search chose for the narrowest operand multiplexers, and
+that search is not kept. Besides the read rule above, a lane takes the first product
+of its next job no earlier than the edge at which its last result is registered, so lane 0 forms the quality
+figure after its tap and holds it until edge 37. Neither the RTL nor the testbench checks these rules
+directly, so a breach shows only as a difference from the model in the testbench's bit-exact comparison of
+every solve.
 
 .. list-table::
    :header-rows: 1
