@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 .DELETE_ON_ERROR:
 
-design_field = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+DESIGN_JSON := design.json
+design_field = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 TOP := $(call design_field,design["top"])
 RTL_FILES := $(call design_field," ".join(design["files"]))
@@ -19,7 +20,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIM_DIR := build/sim
 
 # the equivalence checker refuses paths through the build link
-EQUIV_DIR := $(shell realpath -m build)/equivalence
+BUILD_DIR := $(shell realpath -m build)
+EQUIV_DIR := $(BUILD_DIR)/equivalence
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 # layout results, written by the flow under build/pnr
@@ -43,14 +45,15 @@ include tools/scan.mk
 four-state:
 	$(check_four_state)
 
-.PHONY: sim sim-four-state synth place equivalence early check-floorplan ci signoff
+.PHONY: sim sim-four-state synth place equivalence early check-floorplan ci signoff FORCE
+FORCE:
 
 # testbench on the rtl, every run that design.json lists
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(DESIGN_JSON)
 	mkdir -p $(SIM_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $@
 
-$(SIM_DIR)/files.f: design.json
+$(SIM_DIR)/files.f: $(DESIGN_JSON)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES) > $@
 
@@ -72,7 +75,7 @@ sim-four-state: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	$(simulate_four_state)
 
 # synthesis at the slow corner
-$(SYNTH_DIR)/rtl.f: design.json
+$(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $@
 
@@ -88,6 +91,10 @@ place: $(SYNTH_NETLIST)
 check-floorplan: $(SYNTH_NETLIST)
 	$(LAYOUT) check-floorplan
 
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	$(LAYOUT) check-floorplan-final
+
 equivalence: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 	$(prove_equivalence)
 
@@ -101,15 +108,22 @@ ci:
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_CI_OUT)
+	$(MAKE) eco-model
+	$(ECO_MAKE) unit-regif
+	$(MAKE) eco-synth
 
 # the register interface and reset synchronizers alone
-UNIT_DIR := build/unit/regif
+UNIT_DIR ?= build/unit/regif
+UNIT_SOURCE ?= .
 .PHONY: unit-regif
 unit-regif:
 	mkdir -p $(UNIT_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dubhe_regif_tb -Mdir $(UNIT_DIR) \
-	    tests/unit/dubhe_regif_tb.sv tb/sg13g2_slgcp_1.sv rtl/dubhe_regif.sv rtl/dubhe_reset_sync.sv \
-	    rtl/dubhe_sync.sv rtl/dubhe_clock_gate.sv > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
+	    $(addprefix $(UNIT_SOURCE)/,tests/unit/dubhe_regif_tb.sv tb/sg13g2_slgcp_1.sv rtl/dubhe_regif.sv \
+	    rtl/dubhe_reset_sync.sv rtl/dubhe_sync.sv rtl/dubhe_clock_gate.sv) \
+	    > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
 	$(UNIT_DIR)/Vdubhe_regif_tb > $(UNIT_DIR)/run.log 2>&1; \
 	    last=$$(grep -v '^- ' $(UNIT_DIR)/run.log | tail -1); echo "$$last"; test "$$last" = "BENCH PASS"
 
@@ -137,7 +151,7 @@ FANOUT_NETLISTS ?= $(SYNTH_NETLIST) $(PLACED_NETLIST)
 .PHONY: check-fanout scan-shift own-checks
 check-fanout: $(SYNTH_NETLIST)
 	status=0; for netlist in $(FANOUT_NETLISTS); do \
-	    echo "$$netlist"; python3 signoff/check_fanout.py $$netlist --liberty $(SLOW_LIBERTY) || status=1; \
+	    echo "$$netlist"; python3 signoff/check_fanout.py $$netlist --liberty $(SLOW_LIBERTY) $(FANOUT_FLAGS) || status=1; \
 	done; exit $$status
 
 # every chain of the stitched netlist, traced and then shifted
@@ -150,13 +164,23 @@ scan-shift:
 
 # the project's own checks on the final layout
 FINAL_NETLIST := $(LAYOUT_RESULTS)/6_final.v
+FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+OWN_FANOUT_NETLISTS ?= $(SYNTH_NETLIST) $(PLACED_NETLIST) $(FINAL_NETLIST)
+OWN_FLOORPLAN_CHECK ?= check-floorplan
 own-checks:
 	status=0; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) check-fanout FANOUT_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(FINAL_NETLIST)" || status=1; \
+	$(MAKE) check-fanout FANOUT_NETLISTS="$(OWN_FANOUT_NETLISTS)" || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) $(OWN_FLOORPLAN_CHECK) || status=1; \
+	$(MAKE) check-ports PORTS_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
+
+# every port's cell within PORT_BUFFER_DISTANCE of its pin, on a placed or final DEF
+.PHONY: check-ports
+PORTS_DEF ?= $(PLACED_DEF)
+check-ports:
+	$(LAYOUT) check-ports PORTS_DEF=$(abspath $(PORTS_DEF))
 
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff
 .PHONY: handoff drc-extra
@@ -171,7 +195,101 @@ drc-extra:
 	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP).toml
 	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
 
-# every level from the netlist to GDS, then sign-off and the own checks; a miss in either fails
+# release 1.2: the patch applied to a copy of the frozen sources, and the copy
+# synthesized with the block's script into a database of its own
+ECO_DIR := build/eco
+ECO_PATCH ?= eco/release_1_2.patch
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_BASE_SOURCES := rtl model tests tb design.json
+ECO_PATCHED_FOLDERS := rtl/ model/ tests/cases/ tests/unit/ tb/ design.json
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CI_OUT := build/signoff/$(TOP)-eco-ci
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
+
+# the ECO's layout stage provides ECO_LAYOUT_TARGET, which writes 6_final.odb,
+# .def, .gds and .v into ECO_RESULTS from the ECO netlist and the base database
+ECO_LAYOUT_TARGET ?= eco-layout
+ECO_RESULTS ?= $(ECO_DIR)/pnr/results/ihp-sg13g2/$(TOP)/eco
+
+# the copy follows the content of the patch and the sources, not their dates
+ECO_STAMP := $(ECO_DIR)/source.sha256
+$(ECO_STAMP): FORCE
+	mkdir -p $(@D)
+	{ sha256sum $(ECO_PATCH) && find $(ECO_BASE_SOURCES) -type f ! -name '*.pyc' | sort | xargs sha256sum; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the patch is confined to the copied folders; the copy is synced by checksum,
+# so that files the patch leaves alone keep their dates
+$(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
+	! grep -E '^(\+\+\+|---) [ab]/' $(ECO_PATCH) | cut -c7- | grep -v -E '^($(subst $() ,|,$(ECO_PATCHED_FOLDERS)))'
+	rm -rf $(ECO_DIR)/patched
+	mkdir -p $(ECO_DIR)/patched $(ECO_SOURCE)
+	cp -r $(ECO_BASE_SOURCES) $(ECO_DIR)/patched
+	find $(ECO_DIR)/patched -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/patched -i $(abspath $(ECO_PATCH))
+	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SOURCE)/
+	rm -rf $(ECO_DIR)/patched
+	python3 eco/source_design.py $(ECO_SOURCE) $@
+
+.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler
+eco-source: $(ECO_DESIGN)
+
+# the release 1.1 cases at KERNEL_SIG = 0 differ only at the new address and by
+# the segments appended to three of them, and the test's two forms and its
+# pass rates hold over random solves
+eco-model: eco-source
+	python3 $(ECO_SOURCE)/model/compare_cases.py tests/cases $(ECO_SOURCE)/tests/cases --only-address 03c \
+	    --new-segments quality frame errors
+	python3 $(ECO_SOURCE)/model/significance_check.py
+
+# the Doppler and phase-noise regression of the kernel with its significance test
+eco-doppler: eco-source
+	python3 $(ECO_SOURCE)/model/doppler_check.py
+
+# the block's targets run again on the copy, each into its own folder under build/eco
+ECO_MAKE = $(MAKE) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SIM_DIR=$(ECO_DIR)/sim \
+    EQUIV_DIR=$(BUILD_DIR)/eco/equivalence SCAN_DIR=$(ECO_DIR)/scan \
+    XCHECK_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_xcheck_tb.sv SCAN_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_scan_tb.sv \
+    LAYOUT_HOME=$(abspath $(ECO_DIR))/pnr LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(abspath $(ECO_DIR))/handoff \
+    UNIT_SOURCE=$(ECO_SOURCE) UNIT_DIR=$(ECO_DIR)/unit/regif FANOUT_FLAGS="$(ECO_FANOUT_FLAGS)"
+
+# the target energy and the pilot count are pilot accumulators too, so the
+# fanout rule starts at them as it does at the rings
+ECO_FANOUT_FLAGS := --from 'u_kernel_estimator.g_lane*.re_ring*' 'u_kernel_estimator.g_lane*.im_ring*' \
+    'u_cpe_estimator.cpe_ci*' 'u_cpe_estimator.cpe_cq*' 'u_kernel_estimator.energy*' 'u_kernel_estimator.pilots*'
+
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+	$(ECO_MAKE) equivalence
+
+# The ECO keeps the base's grid, so its feed points must equal the committed ones.
+# It has no placed database of its own, so fanout is checked on the synthesized
+# and final netlists, and the floorplan on the final DEF.
+eco-own-checks: eco-source
+	status=0; \
+	python3 signoff/power_sources.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/power.toml \
+	    && cmp $(ECO_DIR)/power.toml signoff/$(TOP).power.toml || status=1; \
+	$(ECO_MAKE) own-checks OWN_FANOUT_NETLISTS="$(ECO_DIR)/synth/$(TOP).v $(ECO_RESULTS)/6_final.v" \
+	    OWN_FLOORPLAN_CHECK=check-floorplan-final || status=1; \
+	exit $$status
+
+eco-handoff: eco-source
+	$(ECO_MAKE) handoff
+
+# the ECO on release 1.1's routed database; every part runs, and a miss in any fails
+eco-signoff: eco-source
+	status=0; \
+	$(ECO_MAKE) synth || status=1; \
+	$(ECO_MAKE) equivalence || status=1; \
+	$(MAKE) $(ECO_LAYOUT_TARGET) || status=1; \
+	signoff run $(ECO_CONFIG) -D layout=$(ECO_RESULTS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	exit $$status
+
+# every level from the netlist to GDS, then sign-off, the own checks and the hand-off,
+# and all of it again for the ECO; a miss in any fails
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST)
@@ -179,4 +297,5 @@ signoff: $(SYNTH_NETLIST)
 	python3 signoff/power_sources.py $(LAYOUT_RESULTS)/6_final.def signoff/$(TOP).power.toml
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; exit $$status
+	$(MAKE) handoff || status=1; \
+	$(MAKE) eco-signoff || status=1; exit $$status

@@ -88,6 +88,12 @@ check-floorplan: layout-place layout-settings
 	openroad -python -exit $(PROJECT_DIR)/flow/check_floorplan.py \
 		--settings $(LAYOUT_SETTINGS) $(LAYOUT_RESULTS)/3_place.def
 
+# the same targets on a finished layout, which is not placed again for it
+.PHONY: check-floorplan-final
+check-floorplan-final: layout-settings
+	openroad -python -exit $(PROJECT_DIR)/flow/check_floorplan.py \
+		--settings $(LAYOUT_SETTINGS) $(LAYOUT_RESULTS)/6_final.def
+
 # the check must find a macro moved off its planned place, and exit with 1 for it
 check-floorplan-moved: layout-settings
 	openroad -python -exit $(PROJECT_DIR)/flow/check_floorplan.py \
@@ -105,6 +111,18 @@ PORTS_DEF ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
 .PHONY: layout-ports
 layout-ports: layout-settings
 	openroad -python -exit $(PROJECT_DIR)/flow/port_distance.py --settings $(LAYOUT_SETTINGS) $(PORTS_DEF)
+
+# the same distances held to PORT_BUFFER_DISTANCE, on the final layout too
+PORTS_REPORT = $(LAYOUT_HOME)/ports_$(basename $(notdir $(PORTS_DEF))).txt
+.PHONY: check-ports
+check-ports: layout-settings
+	openroad -python -exit $(PROJECT_DIR)/flow/port_distance.py --settings $(LAYOUT_SETTINGS) --list $(PORTS_DEF) \
+		> $(PORTS_REPORT) 2>&1; status=$$?; grep -v '^input \|^output ' $(PORTS_REPORT); test $$status -eq 0
+	limit=$$(sed -n 's/^PORT_BUFFER_DISTANCE: *//p' $(LAYOUT_SETTINGS)); \
+	awk -v limit="$$limit" '($$1 == "input" || $$1 == "output") && $$NF == "um" { \
+			ports++; if ($$4 + 0 > limit + 0) { over++; print "over the limit: " $$2 " " $$4 " um" } } \
+		END { if (limit == "" || ports == 0) { print "no limit or no port distances read"; exit 1 } \
+			printf "port cells: %d of %d over %s um\n", over, ports, limit; exit over > 0 }' $(PORTS_REPORT)
 
 .PHONY: layout-image
 IMAGE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
