@@ -328,7 +328,7 @@ is given as release 1.2 has it.
      - The kernel in force changes only at the commit: a passing solve commits its kernel, a failing one
        commits phase correction alone, and an invalid one commits nothing. Edge 41 clears the kernel in
        force and the side taps of the output coefficients of a dropping symbol.
-     - ``commit``: a P2 symbol and a frame-closing symbol after a symbol whose side taps failed, with
+     - ``frame``: a P2 symbol and a frame-closing symbol after a symbol whose side taps failed, with
        ``KERNEL`` read after each
    * - R28
      - E_full needs six products of b (13 bits) and J (17 bits), which reach 31 bits against the lanes'
@@ -352,7 +352,7 @@ is given as release 1.2 has it.
        neither can be driven at the ports.
      - minor
      - Segments at N = 8 and N = 577. The rule for N at most 3 is dropped, since N - 3 is at least 5.
-     - ``significance``: the sparsest and the densest lattice
+     - ``quality``: the sparsest and the densest lattice
    * - R31
      - Three figures of the width table were miscalculated (the bounds of D, of D M and of K W). Widths were
        unaffected.
@@ -366,13 +366,13 @@ is given as release 1.2 has it.
      - minor
      - The ranges follow from the bound of 1,448 (E_t at most 2,419,596,416, 32 bits), and the figure
        reached by search is given for the segments.
-     - ``significance``: full-scale pilots at 45 degrees
+     - ``quality``: full-scale pilots at 45 degrees
    * - R33
      - The signedness of the test's second multiplier was not stated. M reaches 13,279, so a signed 14-bit
        operand reads 9,184 + K as negative and turns the test over.
      - minor
      - A 44-bit signed by 14-bit unsigned multiplier.
-     - ``significance`` at N = 577
+     - ``quality`` at N = 577
    * - R34
      - The draft said that D / 2^14 is a00 (E_full - E_0) with E_full = Re(b^H J). With the solver's rounded
        J, J(0) included, a reference built from that sentence gives -65,907,730 where D is 45,263,604 in a
@@ -392,7 +392,7 @@ is given as release 1.2 has it.
        ``KERNEL`` read "in use" with "dropped" until the next symbol's edge 41.
      - serious
      - Bit 16 is written from the kernel in force with the drop applied.
-     - ``commit``: ``KERNEL`` read after a dropping symbol
+     - ``frame``: ``KERNEL`` read after a dropping symbol
    * - R37
      - The draft did not say when the drop selects clear. If they hold, the next passing symbol's kernel is
        written as zero, its edges 39 to 41 rotate a zero kernel, and later symbols keep zero. A level for the
@@ -400,19 +400,19 @@ is given as release 1.2 has it.
      - serious
      - The drop selects clear at edge 41 with the step selects and on a core reset, and the clear of the
        kernel is steered by a timing select. ``KERNEL_DROPPED`` is set by a one-cycle strobe at edge 41.
-     - ``commit``: a passing symbol after a dropping one; ``significance``: a W1C clear at the strobe
+     - ``frame``: a passing symbol after a dropping one; ``quality``: a W1C clear at the strobe
    * - R38
      - The live bit was written at every edge 41, so a P2 symbol after a drop cleared it while the kernel in
        force was still the dropped commit.
      - minor
      - Set by a drop, cleared by a passing commit, a clear of the kernel and a core reset, kept otherwise.
-     - ``commit``
+     - ``frame``
    * - R39
      - The drop was defined for any valid solve that fails, but a data symbol with a lattice mismatch or a
        short length accumulates and can give a valid solve that is never committed.
      - minor
      - The event and the drop require eligibility for a kernel update.
-     - ``significance``: a mismatched symbol whose solve fails the test
+     - ``quality``: a mismatched symbol whose solve fails the test
    * - R40
      - The draft did not state ``KERNEL_SIG``'s domain, reset and unused bits, nor the outcome of a write
        while an apply is pending: the core copies the registers as they stand at the symbol start, so a
@@ -422,5 +422,5 @@ is given as release 1.2 has it.
      - ``KERNEL_SIG`` is a register of the register domain, reset by ``axi_aresetn``, answering during a
        core reset, with bits 31 to 12 ignored. The interface states the outcome of a write while an apply is
        pending.
-     - ``significance``: ``KERNEL_SIG`` written between and during symbols and with an apply pending;
+     - ``quality``: ``KERNEL_SIG`` written between and during symbols and with an apply pending;
        the register unit test

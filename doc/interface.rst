@@ -187,7 +187,7 @@ read that ends with SLVERR returns 0.
      - RO, W1C
      - 0
      - sticky: [0] ``ERR_INPUT``, [1] ``ERR_GAP``, [2] ``ERR_SHORT``, [3] ``LATTICE_MISMATCH``,
-       [4] ``KERNEL_HELD``; live: [8] CPS valid, [9] a CS phase valid, [10] ``POS_UNKNOWN``, [11] apply
+       [4] ``KERNEL_HELD``, [5] ``KERNEL_DROPPED``; live: [8] CPS valid, [9] a CS phase valid, [10] ``POS_UNKNOWN``, [11] apply
        pending, [12] position load pending, [13] core active
    * - 0x02C
      - ``PHASE``
@@ -198,7 +198,8 @@ read that ends with SLVERR returns 0.
      - ``KERNEL``
      - RO
      - 0
-     - [15:0] quality figure of the last solve, [16] kernel in use (not identity)
+     - [15:0] quality figure of the last solve, [16] kernel in use (not identity), [17] side taps dropped:
+       the kernel in force was committed by a valid solve whose side taps failed the significance test
    * - 0x034
      - ``IN_FORCE``
      - RO
@@ -210,13 +211,19 @@ read that ends with SLVERR returns 0.
      - RO
      - 0
      - admitted symbols, wraps
+   * - 0x03C
+     - ``KERNEL_SIG``
+     - RW
+     - 0
+     - [11:0] significance threshold T of the kernel's side taps, in units of 1/16; 0 applies every valid
+       kernel, as release 1.1 does
    * - 0x400 to 0x7FC
      - ``CPT``
      - RW
      - undefined
      - entry (address - 0x400) / 4, [12:0] continual pilot position
 
-``STATUS`` bits 0 to 4 are cleared by writing 1. ``PHASE``, ``KERNEL``, ``IN_FORCE``, ``SYMBOLS``,
+``STATUS`` bits 0 to 5 are cleared by writing 1. ``PHASE``, ``KERNEL``, ``IN_FORCE``, ``SYMBOLS``,
 ``STATUS`` and ``CPT`` live in the core domain.
 
 Outcomes where requests meet
@@ -233,6 +240,9 @@ Outcomes where requests meet
      - the read returns the old value
    * - ``CTRL.apply`` written while an apply is pending
      - stays pending, and the core takes one copy
+   * - a gain, threshold or ``KERNEL_SIG`` written while an apply is pending
+     - the core copies the register as it stands at the symbol start that takes the apply, so a write that
+       completes before that start is taken, and one that completes in the cycle of the copy is not
    * - ``FRAME_POS`` written twice before the core loads it
      - the later value is loaded, once
    * - a W1C clear of a status bit in the same core cycle as a new event of that bit

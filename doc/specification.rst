@@ -213,7 +213,9 @@ for m other than 0. Each scattered pilot then writes w(p) Y'(p) as the new store
 regressors Y'(p - m) already carry the current symbol's common term, so J(m) for m other than 0 is the
 relative ICI tap. The coefficients applied are c(0) = 1 and c(m) = -J(m), all rotated by the negative running
 phase. J(0) is the correlation of the stored channel with the current one, and is used only as a quality
-figure: where the magnitude of J(0) is below ``J0_THRESH`` the previous kernel is kept. The filter output is
+figure: where the magnitude of J(0) is below ``J0_THRESH`` the previous kernel is kept. The side taps are
+applied only where they are significant against their own estimation noise, and a valid solve whose side
+taps fail that test commits phase correction alone. The filter output is
 
 | out(k) = e^(-j phi) (X(k) - sum over m != 0 of J(m) X(k - m)).
 
@@ -838,11 +840,263 @@ every solve.
 Every lane forms numerators, so every accumulator keeps 27 bits. A partial sum holds at most five products,
 so it never leaves that range. Each bit of the shift select steers 12 multiplexer inputs.
 
+Kernel significance test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The side taps J(-1) and J(+1) are applied only where they explain more of the pilots than their own
+estimation noise would. The test is a nested least-squares comparison of the three-tap fit with the fit of
+J(0) alone. With N the number of scattered pilots that entered the symbol's sums, E_t the energy of the
+targets, E_full = Re(b^H J) the energy that the three-tap fit explains and E_0 = abs(b(0))^2 / A(0, 0) the
+energy that J(0) alone explains, the side taps pass when
+
+| (E_full - E_0) (N - 3) >= T R,  R = E_t - E_full,
+
+where T = ``KERNEL_SIG`` / 16. ``KERNEL_SIG`` = 0 bypasses the test, so that every valid solve passes and the
+block behaves as release 1.1.
+
+A data symbol holds at least 8 scattered pilots (1K, PP8, l mod 16 = 15) and at most 577 (8K extended, PP1
+and PP2). A symbol whose stored channel is not valid accumulates nothing. A data symbol with a valid stored
+channel accumulates its full lattice even when it later turns out to be short or mismatched, but its result
+is then never committed. In every symbol whose result is used, N - 3 therefore lies between 5 and 574.
+
+Arithmetic
+^^^^^^^^^^
+
+The test runs on the solver's normalized values (a00, a01, a02, b0, b1, b2, with the shift s of the
+normalization) and on the unclipped side taps J(m) in units of 2^-14, as the tap jobs leave them in the
+lanes before the clipper. E_t = sum of tr^2 + ti^2 over the targets t = q(Y'(p)) of the pilots that entered
+the sums, and e_t = E_t >> s. s comes from A's diagonal only, so e_t gets its own width below.
+
+Multiplying both sides by a00 and 2^14 removes every division. E_0 and J(0) are never formed, so that
+neither the rounding of J(0) nor the reciprocal's error can decide the sign of E_full - E_0:
+
+#. u(m) = a00 b(m) - conj(a(0, m)) b(0) for m = -1 (index 1) and m = +1 (index 2), exact:
+   u(m)r = a00 bmr - a0mr b0r - a0mi b0i, u(m)i = a00 bmi - a0mr b0i + a0mi b0r.
+#. D = Re of the sum over m of conj(u(m)) J(m) = sum over m of u(m)r Jr(m) + u(m)i Ji(m), exact. This is
+   J(0) eliminated through row 0 of the normalized system, so for the exact least-squares solution D / 2^14
+   equals a00 (E_full - E_0). With the solver's rounded J the identity is approximate, and D is defined by
+   its formula, never through E_full.
+#. W = a00 e_t - abs(b0)^2, exact, so that a00 R 2^14 = W 2^14 - D.
+#. The test, with K = ``KERNEL_SIG`` and R' = max(0, W 2^14 - D):
+
+   | pass = (K = 0) or (16 (N - 3) D >= K R').
+
+   The block evaluates the equivalent form
+
+   | pass = (K = 0) or (D >= 0 and D M >= K W 2^14),  M = 16 (N - 3) + K,
+
+   which needs one product after D is known. The two forms agree for every N above 3: for D < 0 both fail,
+   since the left side of the first is negative and R' is not; for D >= 0 and W 2^14 >= D they are the same
+   inequality; for D >= 0 and W 2^14 < D both pass.
+
+The only roundings are those that the solver already makes (the normalization of A and b, the cofactors,
+the reciprocal and J = (Ns RECIP + 64) >> 7) and the floor of e_t = E_t >> s. Everything after them is
+exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Range
+   * - tr, ti
+     - 12-bit signed
+     - -1,448 to 1,448, since abs(Y') components are at most 23,170 (abs(C) + abs(S) <= 23,170)
+   * - tr^2, ti^2
+     - 21-bit unsigned each
+     - 0 to 1,448^2 = 2,096,704
+   * - tr^2 + ti^2 of one pilot
+     - not registered
+     - 0 to 4,193,408
+   * - E_t
+     - 32-bit unsigned
+     - 0 to 577 x 4,193,408 = 2,419,596,416, below 2^32
+   * - N
+     - 10-bit unsigned
+     - 0 to 577
+   * - e_t = E_t >> s
+     - 32-bit unsigned
+     - as E_t, since s can be 0 while E_t is at its maximum
+   * - a00 e_t
+     - 43-bit unsigned
+     - 0 to 2,047 x 2,419,596,416 = 4,952,913,863,552, below 2^43
+   * - abs(b0)^2
+     - 26-bit unsigned
+     - 0 to 2 x 4,096^2 = 33,554,432
+   * - W
+     - 44-bit signed
+     - -33,554,432 to 4,952,913,863,552
+   * - one product of u(m)
+     - 25-bit signed
+     - abs at most 2,048 x 4,096 = 8,388,608
+   * - u(m) components
+     - 26-bit signed
+     - abs at most 2,047 x 4,096 + 2 x 2,048 x 4,096 = 25,161,728
+   * - J(m) components
+     - 17-bit signed
+     - -65,248 to 65,248
+   * - D
+     - 44-bit signed
+     - abs at most 4 x 25,161,728 x 65,248 = 6,567,009,714,176, below 2^43
+   * - K
+     - 12-bit unsigned
+     - 0 to 4,095
+   * - M = 16 (N - 3) + K
+     - 14-bit unsigned
+     - 80 to 16 x 574 + 4,095 = 13,279 where the result is used
+   * - K W
+     - 56-bit signed
+     - -137,405,399,040 to 4,095 x 4,952,913,863,552 = 20,282,182,271,245,440
+   * - D M
+     - 58-bit signed
+     - abs at most 6,567,009,714,176 x 13,279 = 87,203,321,994,543,104, below 2^57
+   * - (D M) >> 14
+     - 44-bit signed
+     - compared with K W, which is the same as comparing D M with K W 2^14, because K W 2^14 has no bits
+       below bit 14
+
+Schedule
+^^^^^^^^
+
+The kernel estimator squares each target as its regressors are captured and keeps E_t and N in
+accumulators of their own, outside its two rings, so that A and b close at edge 15 and the normalizers read
+them at edge 16 exactly as in release 1.1. One 12-bit squarer forms tr^2 in the cycle after the capture and
+ti^2 in the next, and the E_t accumulator adds them at the two following edges. N counts a pilot at its
+capture. For the last pilot, captured at edge 5 at the latest, E_t closes at edge 8. Consecutive captures
+are at least 11 cycles apart, so the squares of two pilots never overlap. E_t and N are cleared at the
+symbol's start together with the rings.
+
+The test has arithmetic of its own in the solver: one multiply-accumulate unit of 26 x 17 bits with a
+44-bit accumulator, one 11 x 32-bit multiplier (a00 by e_t, both unsigned) and one multiplier of a 44-bit signed by a 14-bit
+unsigned operand (W by K, then D by M). M reaches 13,279, above 2^13, so it must never be read as signed. It reads the solver's
+registers from the edge after they are written and the side taps from the lane accumulators in the cycle
+after each tap job, before lane 0 loads the quality figure.
+
+.. list-table:: Test
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 16
+     - e_t = E_t >> s registered, with the shift s that the normalizers use
+   * - 17
+     - M = 16 (N - 3) + K registered
+   * - 19
+     - a00 e_t registered (a00 is written at edge 18)
+   * - 20, 21
+     - MAC: b0r b0r, then + b0i b0i
+   * - 22
+     - W = a00 e_t - abs(b0)^2 registered from the accumulator; MAC: a00 b1r
+   * - 23, 24
+     - MAC: - a01r b0r, - a01i b0i; K W registered at 23 from the 44 x 14 multiplier
+   * - 25 to 27
+     - u(-1)r registered at 25 from the accumulator; MAC: a00 b1i, - a01r b0i, + a01i b0r
+   * - 28 to 30
+     - u(-1)i registered at 28; MAC: a00 b2r, - a02r b0r, - a02i b0i
+   * - 31 to 33
+     - u(+1)r registered at 31; MAC: a00 b2i, - a02r b0i, + a02i b0r
+   * - 34
+     - u(+1)i registered; MAC: u(-1)r Jr(-1) from lane 0 (tap job at edge 33)
+   * - 35
+     - MAC: + u(-1)i Ji(-1) from lane 1 (tap job at edge 34)
+   * - 36
+     - MAC: + u(+1)r Jr(+1) from lane 2 (tap job at edge 35)
+   * - 37
+     - MAC: + u(+1)i Ji(+1) from lane 3 (tap job at edge 36), so D closes; ``ks_ok`` and ``ks_c`` as in
+       release 1.1
+   * - 38
+     - bits 57 to 14 of D M registered from the 44 x 14 multiplier
+   * - 39
+     - ``ks_pass`` registered
+   * - 40
+     - rotator: drop selects registered, set when the symbol is eligible for a kernel update, ``ks_ok`` is 1
+       and ``ks_pass`` is 0
+   * - 41
+     - rotator: side taps of ``cr_re`` and ``cr_im`` written as 0 where the drop selects are set, the kernel
+       in force cleared, ``kernel_in_use`` written as the kernel after the clear, the live drop bit updated,
+       ``kern_dropped`` strobe, drop selects cleared with the step selects
+
+The 11 x 32-bit multiplier recodes a00 in radix-4 digits, as the filter recodes its carriers, so that no
+register bit selects a whole row of e_t. The lowest digit needs no recoding gate, so it is taken from five
+registered copies of a00[1:0], each selecting seven bits of its row, and e_t has two registered copies, each
+serving three rows. Every register of the test then stays within the 16-load rule.
+
+The lanes hold -J, since a tap job subtracts Ns RECIP from 63. The MAC subtracts those products, which adds
+u J. Each J is taken from accumulator bits 23 to 7, as the clipper takes it.
+
+Commit of the kernel in force
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kernel in force changes only at the commit of a symbol's result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Kernel in force after the symbol
+     - Side taps of the symbol's output
+   * - kernel cleared (store validity cleared)
+     - zero
+     - zero
+   * - eligible, valid solve, side taps pass
+     - the solver's c(-1), c(+1)
+     - the solver's, rotated
+   * - eligible, valid solve, side taps fail
+     - zero (phase correction alone)
+     - zero
+   * - eligible, solve not valid
+     - unchanged, the kernel last committed
+     - the kernel last committed, rotated
+   * - not eligible (P2, frame closing, no valid store)
+     - unchanged
+     - the kernel last committed, rotated
+
+A stale kernel from an earlier symbol is no better under phase noise that is independent from symbol to
+symbol, so a failed test never falls back to it. The rotator writes the solver's c(m) into the kernel in
+force at edge 38 as in release 1.1 and rotates it at edges 38 to 41. When the drop selects are set, edge 41
+clears the kernel in force and writes the side taps of ``cr_re`` and ``cr_im`` as zero, so that neither the
+filter nor a later symbol ever sees a kernel whose side taps failed. ``kernel_in_use`` at edge 41 is taken
+from the kernel in force with the drop applied, so it never reads the rejected taps. The drop select reaches
+64 coefficient bits, so it has one registered copy for each byte that it steers, and the clear of the
+kernel in force is steered by a timing select at edge 41, with a drop copy only in the clock gate's enable.
+The drop selects, ``ks_pass`` and the live drop bit are cleared by the core reset, and the drop selects are
+cleared again at edge 41, so a drop never reaches the next symbol.
+
+Register fields
+^^^^^^^^^^^^^^^
+
+T is the field ``KERNEL_SIG`` at 0x03C, [11:0] in units of 1/16, and the Dubhe-CPE interface specification
+gives it with the status bits. ``KERNEL_SIG`` is a configuration register of the register domain, like ``J0_THRESH``. It is cleared by
+``axi_aresetn`` only, answers during a core reset, ignores bits 31 to 12 on a write and reads them as 0.
+The core copies it with the other thresholds at the symbol start that takes an apply, as the value stands
+at that start: a write that completes before that start is taken even if it came after ``CTRL.apply``, and
+a write that completes in the cycle of the copy is not. A write during a symbol therefore never changes the
+test of a symbol already started.
+
+``STATUS`` bit 5, ``KERNEL_DROPPED``, is sticky. It is set by the rotator's ``kern_dropped`` strobe at edge
+41 of a symbol whose drop selects are set (eligible, valid solve, side taps failed), and is cleared by
+writing 1, as bits 0 to 4; an event in the cycle of the clear wins. ``KERNEL`` bit 17 is live: it is set at
+edge 41 of a drop, cleared at edge 41 of a symbol that commits a passing solve or clears the kernel, and by
+a core reset, and kept otherwise, so that it describes the kernel in force. ``KERNEL`` bit 16 reads the
+kernel in force as committed.
+
+Resolution of the test
+^^^^^^^^^^^^^^^^^^^^^^
+
+The statistic 16 (N - 3) D / R' follows 16 times an F distribution with 4 and 2 (N - 3) degrees of freedom
+when the side taps are absent and the pilot noise is white, so T sets the rate of false passes. The
+normalization floors a00, b and e_t, and the solver rounds J, so W and R' carry an error of a few units of
+a00 + e_t + 2 abs(b0) in normalized units. Where the residual a00 R is not well above that, which is roughly
+at a pilot signal-to-noise ratio above 30 dB, R' can be clamped to 0 and the side taps pass at any T. The
+side taps are then small, so little is lost, but in such symbols the outcome and ``KERNEL_DROPPED`` are
+decided by rounding and not by the statistic.
+
 Coefficient rotation and filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kernel in force kc(m), for m other than 0, is replaced by the solver's c(m) when the symbol updates the
-kernel, set to zero when the store validity is cleared, and otherwise kept. With C and S of the running phase
+kernel and its side taps pass the significance test, set to zero when they fail it or when the store
+validity is cleared, and otherwise kept. With C and S of the running phase
 after the symbol's update, cr(0) = (C, -S), and for m other than 0,
 cr(m) = (round(kr C + ki S, 14), round(ki C - kr S, 14)) saturated to 16 bits. The filter forms
 out(k) = sum over m of cr(m) X(k - m) from the raw buffered carriers of the same symbol, with X = 0 outside 0
@@ -1173,7 +1427,9 @@ run of Dy data symbols that spans a frame boundary and misses a phase leaves tha
 A data symbol updates the running phase when it is admitted, tracking is enabled, the position is known, the
 lattice matches and CPS was valid at its start. The first data symbol after P2 and frame-closing symbols
 therefore refreshes CPS and leaves the running phase as it was. It updates the kernel when in addition the
-valid bit of its own lattice phase was set at its start and the solver's result is valid. When all CS valid
+valid bit of its own lattice phase was set at its start and the solver's result is valid. Such an update
+commits the solver's kernel when its side taps pass the significance test, and phase correction alone when
+they fail it. When all CS valid
 bits are cleared, the kernel in force returns to identity, c = (1, 0, 0). The running phase is not changed by
 a mode change. While tracking is disabled, the running phase and residual are 0, nothing is written to CPS
 or CS, and the output equals the input.
