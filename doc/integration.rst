@@ -224,6 +224,58 @@ interface specification, section Resets.
 Both resets together start the block as from power-up. The FFT stream is ignored until the first
 ``fft_sym_start`` after a core reset, so the FFT engine need not be held in reset with the block.
 
+Kernel significance threshold
+-----------------------------
+
+``KERNEL_SIG`` (0x03C) sets the threshold T of the kernel's significance test in units of 1/16, and resets
+to 0, which applies every valid kernel as release 1.1 did. The recommended setting is ``KERNEL_SIG`` = 198
+(T = 12.375). It was chosen by ``model/doppler_check.py --choose`` of the release 1.2 model on seeds 1000 to
+1007, as the geometric middle of the run of values (143 to 275) that met both criteria of the regression on
+those seeds, and it was then measured on seeds 2000 to 2007, which were not used to choose it. Like the other
+thresholds it takes effect at the next symbol start that takes an apply.
+
+.. list-table:: Mean corrected error vector on seeds 2000 to 2007 at ``KERNEL_SIG`` = 198 (``make eco-doppler``)
+   :header-rows: 1
+
+   * - FFT size
+     - Doppler: phase only
+     - Doppler: with the test
+     - Phase noise: release 1.1
+     - Phase noise: with the test
+   * - 1K (PP1)
+     - -29.85 dB
+     - -29.95 dB
+     - -26.00 dB
+     - -25.84 dB
+   * - 2K (PP2)
+     - -26.60 dB
+     - -26.75 dB
+     - -23.74 dB
+     - -23.72 dB
+   * - 4K (PP3)
+     - -23.58 dB
+     - -23.58 dB
+     - -20.98 dB
+     - -20.91 dB
+   * - 8K (PP2)
+     - -19.98 dB
+     - -20.50 dB
+     - -18.11 dB
+     - -18.11 dB
+   * - 8K extended (PP4)
+     - -20.72 dB
+     - -20.62 dB
+     - -18.15 dB
+     - -18.11 dB
+
+The Doppler case is 90 km/h at 800 MHz with a 5 Hz oscillator linewidth on a five-path urban profile, 12
+symbols a run. The phase-noise case is 1 km/h at 800 MHz with a 40 Hz linewidth, 24 symbols a run, where
+release 1.1's kernel gains at least 2.25 dB over phase correction alone on every seed and size. The test
+meets its criteria (at most 0.1 dB above phase correction alone in the Doppler case, within 0.2 dB of release
+1.1 in the phase-noise case) in every size but Doppler 8K extended, which is 0.102 dB above phase correction
+alone. A lower T keeps more kernels in the phase-noise case at some cost under Doppler, and a higher T the
+reverse. A receiver that knows it is stationary can leave ``KERNEL_SIG`` at 0.
+
 Scan
 ----
 
