@@ -187,8 +187,8 @@ read that ends with SLVERR returns 0.
      - RO, W1C
      - 0
      - sticky: [0] ``ERR_INPUT``, [1] ``ERR_GAP``, [2] ``ERR_SHORT``, [3] ``LATTICE_MISMATCH``,
-       [4] ``KERNEL_HELD``, [5] ``KERNEL_DROPPED``; live: [8] CPS valid, [9] a CS phase valid, [10] ``POS_UNKNOWN``, [11] apply
-       pending, [12] position load pending, [13] core active
+       [4] ``KERNEL_HELD``, [5] ``KERNEL_DROPPED``; live: [8] CPS valid, [9] a CS phase valid,
+       [10] ``POS_UNKNOWN``, [11] apply pending, [12] position load pending, [13] core active
    * - 0x02C
      - ``PHASE``
      - RO

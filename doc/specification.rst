@@ -966,11 +966,11 @@ capture. For the last pilot, captured at edge 5 at the latest, E_t closes at edg
 are at least 11 cycles apart, so the squares of two pilots never overlap. E_t and N are cleared at the
 symbol's start together with the rings.
 
-The test has arithmetic of its own in the solver: one multiply-accumulate unit of 26 x 17 bits with a
-44-bit accumulator, one 11 x 32-bit multiplier (a00 by e_t, both unsigned) and one multiplier of a 44-bit signed by a 14-bit
-unsigned operand (W by K, then D by M). M reaches 13,279, above 2^13, so it must never be read as signed. It reads the solver's
-registers from the edge after they are written and the side taps from the lane accumulators in the cycle
-after each tap job, before lane 0 loads the quality figure.
+The test has arithmetic of its own in the solver: one multiply-accumulate unit of 26 x 17 bits with a 44-bit
+accumulator, one 11 x 32-bit multiplier (a00 by e_t, both unsigned) and one multiplier of a 44-bit signed by a
+14-bit unsigned operand (W by K, then D by M). M reaches 13,279, above 2^13, so it must never be read as
+signed. It reads the solver's registers from the edge after they are written and the side taps from the lane
+accumulators in the cycle after each tap job, before lane 0 loads the quality figure.
 
 .. list-table:: Test
    :header-rows: 1
@@ -1066,19 +1066,19 @@ Register fields
 ^^^^^^^^^^^^^^^
 
 T is the field ``KERNEL_SIG`` at 0x03C, [11:0] in units of 1/16, and the Dubhe-CPE interface specification
-gives it with the status bits. ``KERNEL_SIG`` is a configuration register of the register domain, like ``J0_THRESH``. It is cleared by
-``axi_aresetn`` only, answers during a core reset, ignores bits 31 to 12 on a write and reads them as 0.
-The core copies it with the other thresholds at the symbol start that takes an apply, as the value stands
-at that start: a write that completes before that start is taken even if it came after ``CTRL.apply``, and
-a write that completes in the cycle of the copy is not. A write during a symbol therefore never changes the
-test of a symbol already started.
+gives it with the status bits. ``KERNEL_SIG`` is a configuration register of the register domain, like
+``J0_THRESH``. It is cleared by ``axi_aresetn`` only, answers during a core reset, ignores bits 31 to 12 on a
+write and reads them as 0. The core copies it with the other thresholds at the symbol start that takes an
+apply, as the value stands at that start: a write that completes before that start is taken even if it came
+after ``CTRL.apply``, and a write that completes in the cycle of the copy is not. A write during a symbol
+therefore never changes the test of a symbol already started.
 
-``STATUS`` bit 5, ``KERNEL_DROPPED``, is sticky. It is set by the rotator's ``kern_dropped`` strobe at edge
-41 of a symbol whose drop selects are set (eligible, valid solve, side taps failed), and is cleared by
-writing 1, as bits 0 to 4; an event in the cycle of the clear wins. ``KERNEL`` bit 17 is live: it is set at
-edge 41 of a drop, cleared at edge 41 of a symbol that commits a passing solve or clears the kernel, and by
-a core reset, and kept otherwise, so that it describes the kernel in force. ``KERNEL`` bit 16 reads the
-kernel in force as committed.
+``STATUS`` bit 5, ``KERNEL_DROPPED``, is sticky. It is set at edge 42 from the rotator's ``kern_dropped``
+strobe, registered at edge 41 of a symbol whose drop selects are set (eligible, valid solve, side taps
+failed), as bit 4 is set at edge 41 from ``kern_held``. It is cleared by writing 1, as bits 0 to 4; an event
+in the cycle of the clear wins. ``KERNEL`` bit 17 is live: it is set at edge 41 of a drop, cleared at edge 41
+of a symbol that commits a passing solve or clears the kernel, and by a core reset, and kept otherwise, so
+that it describes the kernel in force. ``KERNEL`` bit 16 reads the kernel in force as committed.
 
 Resolution of the test
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1925,7 +1925,9 @@ cycle, and every register response.
        a small ICI kernel; prints ``FIGURE carriers_per_cycle`` and ``FIGURE latency_cycles``
    * - ``frame``
      - a wrong frame position, then the right one, in every pilot pattern; core resets in P2 and data
-       symbols
+       symbols; in release 1.2 also the commit of the kernel in force: P2 and frame-closing symbols, a
+       symbol under ``J0_THRESH``, a passing symbol, a drop and a kernel clear after a drop, with ``KERNEL``
+       and ``STATUS`` read after each
    * - ``startup``
      - the first symbols after each reset, mode change and enable, and an all-zero symbol
    * - ``resets``
@@ -1939,7 +1941,12 @@ cycle, and every register response.
      - position table writes while enabled, and a full reload while disabled with symbols streaming
    * - ``quality``
      - the quality threshold, each pivot floor, a kernel beyond the clip level, a nearly singular Gram
-       matrix at the top of the normalized range, and full-scale pilots and neighbours in 8K extended
+       matrix at the top of the normalized range, and full-scale pilots and neighbours in 8K extended;
+       in release 1.2 also the significance test: exactly at its threshold and one step of ``KERNEL_SIG``
+       beyond it at N = 8 and N = 577, threshold brackets at s = 0 with E_t above 2^30 and at larger s, the
+       extremes of E_t, D < 0, a clamped residual, a mismatched symbol whose solve fails the test,
+       ``KERNEL_SIG`` written between and during symbols and with an apply pending, a W1C clear at the drop,
+       and a core reset at each edge from 16 to 41
    * - ``latency``
      - every FFT size and pilot pattern with a scattered pilot, a continual pilot and data last
    * - ``ramp``
@@ -1950,22 +1957,40 @@ cycle, and every register response.
    * - ``rounding``
      - rounding ties and saturation at the output
    * - ``errors``
-     - index, start and gap errors, and the register map with every SLVERR case
+     - index, start and gap errors, and the register map with every SLVERR case; in release 1.2 also a
+       symbol broken off on a continual pilot and a start with a continual pilot at index 0, so that the CPE
+       estimator sees two continual pilots on consecutive cycles
 
 The continual pilot positions in the cases are synthetic ascending positions that meet the spacing rule,
-not the standard's tables. ``model/doppler_check.py`` runs a floating-point OFDM signal with 16-QAM data,
-boosted pilots, a time-varying multipath channel at 90 km/h and Wiener phase noise through the model, and
-fails unless the corrected error vector is smaller than the uncorrected one in every FFT size. It passes in
-every size, but in 1K, 4K and 8K extended the kernel makes the result 0.4 to 2.5 dB worse than the phase
-correction alone, because the stored channel is Dy symbols old and the fit then follows the channel's
-change, while J(0) stays near 1 and the quality threshold does not hold the kernel.
+not the standard's tables.
+
+Release 1.2 is built from release 1.1's sources and the patch ``eco/release_1_2.patch``, which changes the
+RTL, the model, the cases and the register unit test. Its segments are appended to three of the twelve runs,
+because the sign-off command takes at most twelve. ``make eco-model`` shows that the release 1.1 cases,
+regenerated by the release 1.2 model at ``KERNEL_SIG`` = 0, equal release 1.1's apart from the two register
+accesses at 0x03C in ``errors`` and the appended segments, and runs ``model/significance_check.py``, which
+checks the two forms of the test against each other over random and extreme operands and measures the pass
+rates over random solves with and without side taps.
+
+``model/doppler_check.py`` of release 1.2 runs a floating-point OFDM signal with 16-QAM data, boosted pilots,
+a time-varying multipath channel and Wiener phase noise through the model, in two scenarios: mobile Doppler
+(90 km/h at 800 MHz, 5 Hz oscillator linewidth, 12 symbols a run) and phase noise on a slowly varying
+channel (1 km/h, 40 Hz linewidth, 24 symbols a run, where release 1.1's kernel gains at least 1 dB over
+phase correction alone on every seed and size). ``--choose`` sweeps ``KERNEL_SIG`` on seeds 1000 to 1007,
+and the default run reports on seeds 2000 to 2007 at the chosen value. It fails unless, in every FFT size,
+the mean corrected error vector is at most 0.1 dB above phase correction alone in the Doppler case and
+within 0.2 dB of release 1.1's in the phase-noise case. The integration notes give its figures. It misses
+in one size, as the known weaknesses say.
 
 The project's own checks cover what the sign-off command does not measure: ``make four-state`` (no control
 output unknown after both resets, in a four-state simulation from an unknown start), ``make check-fanout``
 (the 16-load rule on the synthesized, placed and routed netlists), ``make scan-shift`` (a pattern through
 each of the eight chains of the routed netlist) and ``make check-floorplan`` (utilization on the L,
 keep-outs, pin sides and ranges, macro places and orientations, the empty notch, chains, routing layers and
-no TopMetal2). Each was seen to fail on a deliberately broken input.
+no TopMetal2). ``make check-ports`` holds every port's cell within ``PORT_BUFFER_DISTANCE`` of its pin on the
+final layout. Each was seen to fail on a deliberately broken input. ``make signoff`` runs them on the final
+layout of release 1.1 and again on that of the ECO, where the fanout rule also starts at the kernel
+estimator's target energy and pilot count, which are pilot accumulators too.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -1977,12 +2002,17 @@ Known weaknesses
 - The four-state check does not catch a missing reset on an output register that is also gated by
   ``active``, because the simulator takes the gated value while the clear is still unknown. Such an output is
   0 either way.
-- The quality threshold on J(0) does not hold the kernel in the Doppler cases where the kernel is worse than
-  phase correction alone, because J(0) stays near 1 there.
-- The port buffers are placed by their pins, but they are fixed for global placement only, and
-  ``make check-floorplan`` holds them to ``PORT_BUFFER_DISTANCE`` on the placed design, not on the final
-  layout. The distances on the final layout in the section Floorplan were measured with
-  ``make -f flow/flow.mk layout-ports``, which no sign-off run calls.
+- Under mobile Doppler the stored channel is Dy symbols old, so the side taps are fitted to the channel's
+  change. Release 1.1's quality threshold on J(0) does not hold such a kernel, because J(0) stays near 1.
+  The significance test of release 1.2 drops most of these kernels at the recommended ``KERNEL_SIG`` of 198,
+  but in 8K extended the mean corrected error vector over the reporting seeds stays 0.102 dB above phase
+  correction alone, against a limit of 0.1 dB. Three attempts were measured: a 30 Hz phase-noise case with
+  the same rule for T (0.104 dB, and the phase-noise case 0.01 dB over its limit in 1K), the 40 Hz case
+  (0.102 dB), and T chosen to maximize the count of seed and size pairs within their limits (0.145 dB). The
+  limits are about as large as the spread of an eight-seed mean, and the few 8K extended kernels that pass
+  fit Doppler ICI that is real in the pilots but does not help the data carriers.
+- At a pilot signal-to-noise ratio above about 30 dB the significance test is decided by the rounding of
+  W and R', and side taps pass at any T (the section Resolution of the test). The side taps are then small.
 - The hold slack at the fast corner into SB1's data inputs is only +0.004 ns in run 15, from
   ``u_symbol_buffer.stage_high[22]`` to ``A_DIN[54]``, and it is the block's worst hold figure. The flow
   repairs hold against its own wire estimate at the nominal capacitance, and sign-off's fast extraction
@@ -1992,8 +2022,9 @@ Known weaknesses
 - The CPE estimator's shared multiplier gives a wrong real part for the second of two continual pilots on
   consecutive cycles, because it is still forming the first pilot's third product. That happens only where
   a symbol breaks off on a continual pilot and the next start carries one at index 0, and it is harmless,
-  because the broken symbol clears the CPS validity and the new symbol makes no phase update. This follows
-  from the RTL, and no test exercises it.
+  because the broken symbol clears the CPS validity and the new symbol makes no phase update. The
+  ``errors`` run of release 1.2 drives it twice and checks that the outputs, ``STATUS`` and ``PHASE`` are
+  as stated.
 - The mutant check on the release 1.1 RTL catches 28 of 30, and 19 of 20 in control logic, against bars of 26
   and 14. The survivors change nothing that an input reaches. The SRAM wrapper's capture after a write reloads
   the word that the register already holds. The solver's masking of negative diagonal sums can never act,
