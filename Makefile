@@ -232,7 +232,7 @@ $(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
 	rm -rf $(ECO_DIR)/patched
 	python3 eco/source_design.py $(ECO_SOURCE) $@
 
-.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler
+.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler eco-unit-size
 eco-source: $(ECO_DESIGN)
 
 # the release 1.1 cases at KERNEL_SIG = 0 differ only at the new address and by
@@ -258,6 +258,9 @@ ECO_MAKE = $(MAKE) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SIM_DIR=
 # fanout rule starts at them as it does at the rings
 ECO_FANOUT_FLAGS := --from 'u_kernel_estimator.g_lane*.re_ring*' 'u_kernel_estimator.g_lane*.im_ring*' \
     'u_cpe_estimator.cpe_ci*' 'u_cpe_estimator.cpe_cq*' 'u_kernel_estimator.energy*' 'u_kernel_estimator.pilots*'
+
+eco-unit-size: eco-source
+	$(ECO_MAKE) unit-size UNIT_SIZE_DIR=$(ECO_DIR)/unit-size
 
 eco-synth: eco-source
 	$(ECO_MAKE) synth

@@ -1819,6 +1819,7 @@ Size
 Each unit was synthesized alone by ``make unit-size`` with the block's synthesis script at the slow corner,
 with ``KERNEL_TAPS`` = 3. The counts are standard cells only, without the SRAM macros. Release 1.0 was
 measured at commit ``5d8e9c3``, whose RTL is that of release 1.0, and release 1.1 at commit ``e00e5c7``.
+Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
 
 .. list-table:: Synthesized cells
    :header-rows: 1
@@ -1827,62 +1828,80 @@ measured at commit ``5d8e9c3``, whose RTL is that of release 1.0, and release 1.
      - Plan's estimate
      - Release 1.0 alone
      - Release 1.1 alone
+     - Release 1.2 alone
    * - Register interface
      - 1,500
      - 1,230
      - 1,230
+     - 1,287
    * - Core control
      - 700, with the input stage
      - 687
      - 687
+     - 699
    * - Input stage
      -
+     - 383
      - 383
      - 383
    * - Pilot classifier
      - 1,500, with the derotator
      - 2,211
      - 2,211
+     - 2,211
    * - Derotator
      -
      - 3,335
+     - 2,599
      - 2,599
    * - CPE estimator
      - 3,000
      - 3,704
      - 2,752
+     - 2,752
    * - Phase tracker
      - 2,500
      - 4,178
+     - 3,483
      - 3,483
    * - Kernel estimator
      - 6,000
      - 7,826
      - 5,743
+     - 6,192
    * - Kernel solver
      - 4,500
      - 18,604
      - 7,762
+     - 15,365
    * - Coefficient rotator
      - 3,500
      - 10,355
      - 2,754
+     - 2,834
    * - Symbol buffer
      - 1,500
      - 1,896
+     - 1,894
      - 1,894
    * - Deconvolution filter
      - 6,500
      - 16,271
      - 8,924
+     - 8,924
    * - Sum of the units
      - 31,300
      - 70,680
      - 40,422
+     - 48,623
    * - Whole block
      -
      - 71,948
      - 41,514
+     - 50,001
+
+In release 1.2 the kernel solver holds the significance test with its three multipliers, which doubles
+it, and the kernel estimator holds the target-energy squarer and accumulators.
 
 The kernel solver stays above its share because four lanes are the fewest that form its 69 products in 20
 cycles. Its four 12 x 13 multipliers take about 2,550 cells, the operand multiplexers about 1,000 and the
