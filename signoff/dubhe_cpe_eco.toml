@@ -64,18 +64,26 @@ reason = "AXI reset from the chip, sampled by the two-flop synchronizer of the A
 start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# the ECO's own size
+# the ECO's own size. The changed units' cells of release 1.1 are all replaced
+# (17,427 in its database) by the new netlist's cones of those units, with
+# their clock leaves, antenna diodes and repair buffers (31,310 in the first
+# signed-off ECO layout). Kept cells move only where legalization makes room
+# beside new ones, and the router rewires the changed nets and their neighbours.
 [[goal]]
 figure = "cells_added"
+max = 32000
 
 [[goal]]
 figure = "cells_removed"
+max = 17500
 
 [[goal]]
 figure = "cells_moved"
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
+max = 56000
 
 # the kit's extra rules take over an hour on this die; a release of over
 # 10,000 cells leaves them out too, and every run prints that they were skipped
