@@ -207,8 +207,9 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_CI_OUT := build/signoff/$(TOP)-eco-ci
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
 
-# the ECO's layout stage provides ECO_LAYOUT_TARGET, which writes 6_final.odb,
-# .def, .gds and .v into ECO_RESULTS from the ECO netlist and the base database
+# the ECO's layout stage writes 6_final.odb, .def, .gds and .v into ECO_RESULTS
+# from the ECO netlist and the base database, and the [frozen] exceptions into
+# eco/dubhe_cpe_eco.frozen.toml
 ECO_LAYOUT_TARGET ?= eco-layout
 ECO_RESULTS ?= $(ECO_DIR)/pnr/results/ihp-sg13g2/$(TOP)/eco
 
@@ -232,7 +233,7 @@ $(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
 	rm -rf $(ECO_DIR)/patched
 	python3 eco/source_design.py $(ECO_SOURCE) $@
 
-.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler eco-unit-size
+.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler eco-unit-size eco-layout
 eco-source: $(ECO_DESIGN)
 
 # the release 1.1 cases at KERNEL_SIG = 0 differ only at the new address and by
@@ -259,6 +260,12 @@ ECO_MAKE = $(MAKE) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SIM_DIR=
 ECO_FANOUT_FLAGS := --from 'u_kernel_estimator.g_lane*.re_ring*' 'u_kernel_estimator.g_lane*.im_ring*' \
     'u_cpe_estimator.cpe_ci*' 'u_cpe_estimator.cpe_cq*' 'u_kernel_estimator.energy*' 'u_kernel_estimator.pilots*'
 
+# the ECO on release 1.1's routed database, which base-layout builds
+eco-layout: eco-source
+	$(ECO_MAKE) synth
+	$(MAKE) -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
+	    ECO_NETLIST=$(abspath $(ECO_DIR)/synth/$(TOP).v) ECO_HOME=$(abspath $(ECO_DIR))
+
 eco-unit-size: eco-source
 	$(ECO_MAKE) unit-size UNIT_SIZE_DIR=$(ECO_DIR)/unit-size
 
@@ -281,7 +288,7 @@ eco-handoff: eco-source
 	$(ECO_MAKE) handoff
 
 # the ECO on release 1.1's routed database; every part runs, and a miss in any fails
-eco-signoff: eco-source
+eco-signoff: eco-source base-layout
 	status=0; \
 	$(ECO_MAKE) synth || status=1; \
 	$(ECO_MAKE) equivalence || status=1; \
@@ -294,11 +301,16 @@ eco-signoff: eco-source
 # every level from the netlist to GDS, then sign-off, the own checks and the hand-off,
 # and all of it again for the ECO; a miss in any fails
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+# (make -j2 signoff runs the base's sign-off and the ECO side by side)
 SIGNOFF_FLAGS ?=
-signoff: $(SYNTH_NETLIST)
+.PHONY: base-layout signoff-base
+signoff: signoff-base eco-signoff
+
+base-layout: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final
 	python3 signoff/power_sources.py $(LAYOUT_RESULTS)/6_final.def signoff/$(TOP).power.toml
+
+signoff-base: base-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) eco-signoff || status=1; exit $$status
+	$(MAKE) handoff || status=1; exit $$status
