@@ -28,7 +28,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_RESULTS := build/pnr/results/ihp-sg13g2/$(TOP)/base
 PLACED_DEF ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST ?= $(LAYOUT_RESULTS)/3_3_place_gp.v
-LAYOUT = $(MAKE) -f flow/flow.mk LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) OPENROAD_EXE=$(PNR_EXE)
+LAYOUT = $(MAKE) -j1 -f flow/flow.mk LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) OPENROAD_EXE=$(PNR_EXE)
 
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -263,7 +263,7 @@ ECO_FANOUT_FLAGS := --from 'u_kernel_estimator.g_lane*.re_ring*' 'u_kernel_estim
 # the ECO on release 1.1's routed database, which base-layout builds
 eco-layout: eco-source
 	$(ECO_MAKE) synth
-	$(MAKE) -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
+	$(MAKE) -j1 -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
 	    ECO_NETLIST=$(abspath $(ECO_DIR)/synth/$(TOP).v) ECO_HOME=$(abspath $(ECO_DIR))
 
 eco-unit-size: eco-source
@@ -301,7 +301,8 @@ eco-signoff: eco-source base-layout
 # every level from the netlist to GDS, then sign-off, the own checks and the hand-off,
 # and all of it again for the ECO; a miss in any fails
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
-# (make -j2 signoff runs the base's sign-off and the ECO side by side)
+# (make -j2 signoff runs the base's sign-off and the ECO side by side; the
+# layout flows run one job at a time, since the stock flow is not parallel-safe)
 SIGNOFF_FLAGS ?=
 .PHONY: base-layout signoff-base
 signoff: signoff-base eco-signoff
