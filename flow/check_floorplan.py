@@ -429,6 +429,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings, NAME: value a line")
     parser.add_argument("--move-macro", nargs=3, metavar=("NAME", "DX", "DY"),
                         help="judge one macro as if it were shifted by DX, DY um")
+    parser.add_argument("--final", action="store_true",
+                        help="a finished layout, whose utilization is reported but not held to the target")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -468,7 +470,12 @@ def main():
     utilization = (cell_area + macro_area) / plan.core_area()
     print(f"utilization {utilization:.4f} on the L core of {plan.core_area():.0f} um2 "
           f"(cells {cell_area:.0f}, macros {macro_area:.0f}), target {target} +- {tolerance}")
-    check.expect(abs(utilization - target) <= tolerance, f"utilization {utilization:.4f} is off {target}")
+
+    # the target sizes the core at first placement; an ECO adds cells to a fixed outline
+    if args.final:
+        print("utilization not held to the target on a finished layout, since the target holds at first placement")
+    else:
+        check.expect(abs(utilization - target) <= tolerance, f"utilization {utilization:.4f} is off {target}")
 
     for message in check.misses:
         print(f"MISS {message}")

@@ -92,7 +92,7 @@ check-floorplan: layout-place layout-settings
 .PHONY: check-floorplan-final
 check-floorplan-final: layout-settings
 	openroad -python -exit $(PROJECT_DIR)/flow/check_floorplan.py \
-		--settings $(LAYOUT_SETTINGS) $(LAYOUT_RESULTS)/6_final.def
+		--settings $(LAYOUT_SETTINGS) --final $(LAYOUT_RESULTS)/6_final.def
 
 # the check must find a macro moved off its planned place, and exit with 1 for it
 check-floorplan-moved: layout-settings
