@@ -24,22 +24,27 @@ class Cell:
         self.footprint = name
 
 
+def group_end(text, start):
+    """Index after the brace that closes the group whose body starts at start."""
+    depth = 1
+    index = start
+    while depth:
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        index += 1
+    return index
+
+
 def read_liberty(path):
     text = open(path).read()
     cells = {}
     for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
         name = match.group(1)
         start = match.end()
-        depth = 1
-        index = start
-        while depth:
-            char = text[index]
-            if char == "{":
-                depth += 1
-            elif char == "}":
-                depth -= 1
-            index += 1
-        body = text[start:index]
+        body = text[start:group_end(text, start)]
         cell = Cell(name)
         footprint = re.search(r"cell_footprint\s*:\s*\"?(\w+)\"?", body)
         if footprint:
@@ -47,17 +52,7 @@ def read_liberty(path):
         if re.search(r"\n\s*(ff|latch|statetable)\s*\(", body) or "clock_gating_integrated_cell" in body:
             cell.kind = "state"
         for pin in re.finditer(r"\n\s{4}pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
-            pin_start = pin.end()
-            depth = 1
-            end = pin_start
-            while depth:
-                char = body[end]
-                if char == "{":
-                    depth += 1
-                elif char == "}":
-                    depth -= 1
-                end += 1
-            pin_body = body[pin_start:end]
+            pin_body = body[pin.end():group_end(body, pin.end())]
             direction = re.search(r"direction\s*:\s*\"?(\w+)\"?", pin_body).group(1)
             function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", pin_body)
             if direction == "input":
