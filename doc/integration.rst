@@ -4,11 +4,12 @@ Dubhe-CPE integration notes
 Dubhe-CPE is delivered as one flat hard macro, ``dubhe_cpe``, for the IHP SG13G2 process. It is placed once on
 the chip, between the FFT engine and the channel estimator, and runs at 100.57 MHz with its register
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
-and the chip's supply straps on it feed the block. Every figure below is read from the routed layout of
-run 15 (``6_final.def``, ``6_final.v`` and the views written from ``6_final.odb``), unless another source is
-named. Run 15 is the preview sign-off of release 1.1, on the layout of commit ``c6a7823``. Release 1.1's
-recorded run (run 17, on a clean checkout of commit ``75da0d2``) rebuilt the same layout, with a DEF equal
-byte for byte and a GDS equal apart from its dates, and the same sign-off figures.
+and the chip's supply straps on it feed the block. Release 1.2 is a functional ECO on release 1.1's routed
+layout, which keeps its outline, pins, pin order, power grid and every cell outside the five changed units,
+so the outline, pins, clocks, resets, scan and power sections below hold for both releases. The delivered
+views of release 1.2 come from the ECO's final layout of run 20 (``build/eco/pnr``, on a clean checkout of
+commit ``8ebf730``). Figures marked as release 1.1's are read from its run 15 (commit ``c6a7823``), whose
+layout release 1.1's recorded run 17 (commit ``75da0d2``) and run 20 rebuilt byte for byte in the DEF.
 
 Outline
 -------
@@ -123,7 +124,9 @@ constraints add that skew to the uncertainty of every path between the clocks, s
 block are timed with it. There is no other clock and no asynchronous crossing.
 
 Each clock has its own tree inside the block, and the timing views give its insertion delay from the pin.
-At the smallest input slew these are:
+At the smallest input slew release 1.1's views of run 15 give the ranges below. Release 1.2's views were
+not read for them; its new clock gates hang on new leaves, and sign-off's core clock arrival at the
+registers rose from 1.70 to 1.86 ns at the slow corner (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +148,11 @@ The range on ``clk`` spans every sink of the core tree, the SRAM clock pins incl
 SRAM clock pins take the clock earlier than any register, but the tree is not built to do so, and SB1's
 clock pin does not. On the block's worst hold path, timed by sign-off at the fast corner, the clock reaches
 SB1's ``A_CLK`` at 0.803 ns and the launching register ``u_symbol_buffer.stage_high[22]`` at 0.724 ns. The
-flow's hold repair covers the SRAM inputs' hold time with delay cells, and the hold slack into the SRAM
-inputs is the block's worst hold figure, +0.004 ns at the fast corner into ``A_DIN[54]`` of SB1. The chip
-balances its tree to the block's clock pins, not to the registers inside.
+flow's hold repair covers the SRAM inputs' hold time with delay cells, and in release 1.1 the hold slack
+into the SRAM inputs is the block's worst hold figure, +0.004 ns at the fast corner into ``A_DIN[54]`` of
+SB1. Release 1.2's ECO stage repairs hold on the parasitics extracted at each corner, and sign-off reads
++0.181 ns on that path and +0.056 ns as the block's worst hold (run 20). The chip balances its tree to the
+block's clock pins, not to the registers inside.
 
 Port budgets
 ------------
@@ -195,7 +200,7 @@ The delays count from the mean clock arrival at the block's own port registers, 
 and not from the clock pin. The chip's paths to and from the block should therefore be timed with the
 Liberty views, which refer every arc to the clock pin with the tree included. Every input is captured in a
 register and every output comes straight from one, so the arcs are short. At the smallest slew and load,
-clock to ``ce_valid`` is 2.28 ns at the slow corner and 0.91 ns at the fast corner, and clock to
+in release 1.1's views, clock to ``ce_valid`` is 2.28 ns at the slow corner and 0.91 ns at the fast corner, and clock to
 ``s_axi_rdata[0]`` is 1.79 ns and 0.70 ns. A port load of 15 fF is assumed.
 
 Resets
@@ -280,8 +285,9 @@ Scan
 ----
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
-domain. The lengths below were traced on ``6_final.v`` of run 15 by ``signoff/scan_chains.py``
-(``make scan-shift``), and no chain inverts.
+domain. The lengths below were traced on release 1.2's ``6_final.v`` of run 20 by ``signoff/scan_chains.py``
+(``make eco-own-checks``), and no chain inverts. The ECO stitched its new registers into the chains beside
+them, so the lengths differ from release 1.1's (645 or 646 on chains 0 to 6, 266 on chain 7).
 
 .. list-table::
    :header-rows: 1
@@ -295,14 +301,14 @@ domain. The lengths below were traced on ``6_final.v`` of run 15 by ``signoff/sc
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 645, and 646 on chains 1 and 5
+     - 723, and 722 on chain 0 and 721 on chain 4
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``axi_aclk``
-     - 266
+     - 279
 
-The chains hold 4,783 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+The chains hold 5,337 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
 at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate and bypasses the reset
 synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
 shifting. The shift constraints give the tester 12 ns each way at every port. In functional mode the chip
@@ -366,10 +372,11 @@ own feed points. The chip's straps must keep
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um.
 
-With that feed, the static analysis of run 15 gave the block's own drop, from the TopMetal2 crossings to the
-cells, at the workload's average power of 27.5 mW:
+With that feed, the static analysis of release 1.1's run 15 gave the block's own drop, from the TopMetal2
+crossings to the cells, at the workload's average power of 27.5 mW. Release 1.2's run 20, at 28.1 mW, gave
+a worst drop of 0.247 mV (0.02%) on ``VDD`` and 0.214 mV on ``VSS``.
 
-.. list-table::
+.. list-table:: Release 1.1, run 15
    :header-rows: 1
 
    * - Rail
@@ -393,6 +400,8 @@ Delivered views
 
 ``make handoff`` writes the views from the final layout into ``build/handoff``. It reads ``6_final.odb``,
 ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout run, and the committed constraints.
+``make eco-handoff`` writes release 1.2's views, from the ECO's final layout, into ``build/eco/handoff``,
+with the same scripts and checks.
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +519,11 @@ Checks of the views
 - The Liberty files read, and in each mode every output's clock-to-output at the slow corner exceeds that
   at the fast corner.
 
-On run 15 the abstract read as 2,488 by 2,488 um with 208 pins, and the largest clock-to-output over the 88
-outputs in functional mode was 5.22 ns slow and 2.10 ns fast (``scan_out[4]``, at the largest slew and load
-of its table). Each SDC gave the same slack as the block's constraints at all 206 signal ports, setup and
-hold.
+On release 1.2's views of run 20 the abstract read as 2,488 by 2,488 um with 208 pins, and the largest
+clock-to-output over the 88 outputs in functional mode was 5.41 ns slow and 2.17 ns fast (``scan_out[4]``,
+at the largest slew and load of its table), against 5.22 ns and 2.10 ns on release 1.1's. Each SDC gave the
+same slack as the block's constraints at all 206 signal ports, setup and hold, and the antenna figures of
+all 206 signal pins equal the routed database's.
 
 The views were not compared with flat timing of the block on its own SPEF, and no chip-level run has read
 them. The GDS is the one that sign-off checks for DRC and LVS, and it is delivered unchanged.

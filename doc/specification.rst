@@ -1652,7 +1652,9 @@ gives 53%, and compares the result with the smallest side at which the macro arr
 The outline was fixed after the RTL of release 1.1 was frozen at commit ``e00e5c7``. The side for the macros
 is smaller than the side for the area, so utilization sets the outline. Release 1.0 had a side of 2,686 um,
 because its 71,948 synthesized cells placed in 1,093,299 um2. Release 1.1 has 41,514 cells, and its die is
-14% smaller in area with the same macro arrangement and pin edges.
+14% smaller in area with the same macro arrangement and pin edges. Release 1.2 keeps this outline, its pins
+and every cell outside the changed units, as an ECO must, and its 50,001 synthesized cells fill 57.5% of the
+L core after the ECO (run 20), against 53.2% at release 1.1's first placement.
 
 ``flow/floorplan.py`` writes the macro places and the pin fields from the side alone, and
 ``flow/floorplan.tcl`` applies them after the die is made. Each macro is found by its master and instance
