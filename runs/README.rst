@@ -180,6 +180,38 @@ of the recorded run, written by ``signoff run --record``.
      - 89 tracks on 83 edges, none short
      - 0 router, 0 kit DRC (main rules)
      - 733,284
+   * - 19, release 1.2 ECO, candidate 4
+     - ECO, sign-off of timing, layout and logic
+     - +0.207
+     - 0
+     - +0.056
+     - not read
+     - 0 router
+     - 895,432
+   * - 20, release 1.1 and the ECO recorded from a clean checkout
+     - sign-off of both
+     - +0.416 and +0.207
+     - 0
+     - +0.004 and +0.056
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 733,284 and 895,432
+   * - 21, the ECO's own checks again on run 20's layout
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 22 and 23, release bars on run 20
+     - sign-off of both
+     - +0.416 and +0.207
+     - 0
+     - +0.004 and +0.056
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 733,284 and 895,432
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -196,3 +228,11 @@ capacitance margin mended in run 15. Both failed the record check only because i
 
 Runs 16 to 18 are recorded in "Runs 16 to 18: release 1.1". Run 17 wrote ``signoff.csv`` and ended with
 SIGNOFF PASS, and run 18 applied the release bars to the same checkout.
+
+Runs 19 to 23 are release 1.2, a functional ECO on the routed database of release 1.1. Run 19 (record
+"Run 19: the release 1.2 ECO") laid the patched netlist into that database in four candidates. Run 20 was
+``make -j2 signoff SIGNOFF_FLAGS=--record`` on a clean checkout, which rebuilt release 1.1's layout byte for
+byte and the ECO's, and signed off both. Run 21 repeated the ECO's own checks after the floorplan check
+stopped holding a finished layout to the first-placement utilization, and runs 22 and 23 applied the release
+bars to each configuration (record "Runs 20 to 23: release 1.2"). The ECO's overflow at global route was not
+read, since its router ran incrementally on the changed nets.
