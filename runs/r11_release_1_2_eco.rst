@@ -67,6 +67,29 @@ The settings of candidate 4 are those committed in ``flow/eco/eco.mk``. Its cell
 targets in ``signoff/dubhe_cpe_eco.toml``. Candidates 1 to 4 were not run through the testbench, DRC or LVS,
 which the recorded run covers.
 
+Equivalence of the final netlist
+--------------------------------
+
+Sign-off's ``equiv`` check proves candidate 4's final netlist against the resynthesized netlist, and passed.
+The project's own equivalence checker was also run on that final netlist against the patched RTL, with the
+recipe of ``make equivalence`` and a budget of up to an hour, and it did not decide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hints
+     - Result
+   * - the patched synthesis's stages
+     - undecided (exit 2), 6,582 points open in the kept units, whose base logic matches none of those
+       stages
+   * - the base synthesis's stages added as a second folder
+     - undecided (exit 2), 32 points open on the rotator's multiplier (``u_coef_rotator.cr_im``)
+   * - the base stages renamed, as a separate chain
+     - undecided (exit 2), 6,582 points open again
+
+A proof by parts, or a reference netlist that joins the base synthesis of the kept units to the new
+synthesis of the changed ones, was not tried.
+
 Mutants
 -------
 
