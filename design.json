@@ -18,6 +18,7 @@
     "rtl/dubhe_sincos.sv",
     "rtl/dubhe_phase_tracker.sv",
     "rtl/dubhe_kernel_estimator.sv",
+    "rtl/dubhe_kernel_test.sv",
     "rtl/dubhe_kernel_solver.sv",
     "rtl/dubhe_coef_rotator.sv",
     "rtl/dubhe_symbol_buffer.sv",

@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from kernel_solver import solve
+from kernel_solver import normalized, side_taps_pass, significance_terms, solve_taps
 
 D_OUT = 45
 MIN_GAP = 56
@@ -33,6 +33,7 @@ ADDR_PHASE = 0x02C
 ADDR_KERNEL = 0x030
 ADDR_IN_FORCE = 0x034
 ADDR_SYMBOLS = 0x038
+ADDR_KERNEL_SIG = 0x03C
 ADDR_CPT = 0x400
 
 OKAY = 0
@@ -45,10 +46,12 @@ ERR_GAP = 1 << 1
 ERR_SHORT = 1 << 2
 LATTICE_MISMATCH = 1 << 3
 KERNEL_HELD = 1 << 4
+KERNEL_DROPPED = 1 << 5
+STICKY_BITS = 0x3F
 
 MODE_FIELDS = ("carrier_mode", "pilot_pattern", "cp_count")
 COPY_FIELDS = ("enable", "carrier_mode", "pilot_pattern", "cp_count", "gain", "cpe_floor",
-               "j0_thresh", "clip", "pivot_floor", "frame_len", "p2_count", "closing")
+               "j0_thresh", "clip", "pivot_floor", "kernel_sig", "frame_len", "p2_count", "closing")
 
 
 def wrap(value, bits):
@@ -135,7 +138,7 @@ def quantize(value):
 def config_reset():
     return {
         "enable": 0, "carrier_mode": 3, "pilot_pattern": 0, "cp_count": 0, "gain": 64,
-        "cpe_floor": 1024, "j0_thresh": 2048, "clip": 4096, "pivot_floor": 16,
+        "cpe_floor": 1024, "j0_thresh": 2048, "clip": 4096, "pivot_floor": 16, "kernel_sig": 0,
         "frame_len": 64, "p2_count": 1, "closing": 0, "frame_pos": 0,
     }
 
@@ -200,6 +203,7 @@ class DubheModel:
         self.j0q = 0
         self.j0q_known = True
         self.kernel = {m: (0, 0) for m in self.taps_m if m != 0}
+        self.taps_dropped = False
         self.cps_valid = False
         self.cs_valid = [False] * 16
         self.sticky = 0
@@ -249,6 +253,9 @@ class DubheModel:
             name = {ADDR_J0_THRESH: "j0_thresh", ADDR_CLIP: "clip", ADDR_PIVOT_FLOOR: "pivot_floor"}[addr]
             config[name] = data & 0xFFFF
             return OKAY
+        if addr == ADDR_KERNEL_SIG:
+            config["kernel_sig"] = data & 0xFFF
+            return OKAY
         if addr == ADDR_FRAME:
             length = data & 0xFF
             if length == 0:
@@ -267,7 +274,7 @@ class DubheModel:
         if addr == ADDR_STATUS:
             if not self.core_active:
                 return SLVERR
-            clear = data & 0x1F
+            clear = data & STICKY_BITS
             self.sticky &= ~clear
             self.sticky_unknown &= ~clear
             return OKAY
@@ -299,6 +306,8 @@ class DubheModel:
             return OKAY, config["clip"], full
         if addr == ADDR_PIVOT_FLOOR:
             return OKAY, config["pivot_floor"], full
+        if addr == ADDR_KERNEL_SIG:
+            return OKAY, config["kernel_sig"], full
         if addr == ADDR_FRAME:
             return OKAY, config["frame_len"] | (config["p2_count"] << 8) | (config["closing"] << 12), full
         if addr == ADDR_FRAME_POS:
@@ -322,7 +331,8 @@ class DubheModel:
         if addr == ADDR_KERNEL:
             in_use = any(value != (0, 0) for value in self.kernel.values())
             mask = 0xFFFF0000 | (0xFFFF if self.j0q_known else 0)
-            return OKAY, (self.j0q & 0xFFFF) | (in_use << 16), mask
+            value = (self.j0q & 0xFFFF) | (in_use << 16) | (self.taps_dropped << 17)
+            return OKAY, value, mask
         if addr == ADDR_IN_FORCE:
             copies = self.copies
             value = copies["carrier_mode"] | (copies["pilot_pattern"] << 4) | (copies["enable"] << 7)
@@ -348,6 +358,7 @@ class DubheModel:
         self.cs_valid = [False] * 16
         for m in self.kernel:
             self.kernel[m] = (0, 0)
+        self.taps_dropped = False
 
     # carrier stream
 
@@ -525,6 +536,8 @@ class DubheModel:
         others = [m for m in self.taps_m if m != 0]
         a_sum = [[(0, 0)] * taps for _ in range(taps)]
         b_sum = [(0, 0)] * taps
+        target_energy = 0
+        pilot_count = 0
         dx = PATTERNS[copies["pilot_pattern"]][0]
         for p in scattered:
             entry = p // dx
@@ -540,6 +553,11 @@ class DubheModel:
                     else:
                         vector.append((0, 0))
                 target = (quantize(yi), quantize(yq))
+                square = target[0] ** 2 + target[1] ** 2
+                assert square < 1 << 22, square
+                target_energy += square
+                assert target_energy < 1 << 32, target_energy
+                pilot_count += 1
                 for row in range(taps):
                     ar, ai = vector[row]
                     for column in range(row, taps):
@@ -574,20 +592,41 @@ class DubheModel:
 
         # kernel solve
         notes["kernel_update"] = False
+        notes["kernel_dropped"] = False
         if kernel_eligible:
             full_a = [[a_sum[row][column] if column >= row else (a_sum[column][row][0], -a_sum[column][row][1])
                        for column in range(taps)] for row in range(taps)]
-            ok, coefficients, j0q = solve(full_a, b_sum, taps, copies["pivot_floor"], copies["j0_thresh"], copies["clip"])
+            ok, coefficients, j0q, side = solve_taps(full_a, b_sum, taps, copies["pivot_floor"], copies["j0_thresh"],
+                                                     copies["clip"])
             self.j0q = j0q & 0xFFFF
             self.j0q_known = True
             notes["ok"] = ok
             notes["j0q"] = j0q
             notes["a"] = a_sum
             notes["b"] = b_sum
-            if ok:
+
+            # significance of the side taps
+            norm = normalized(full_a, b_sum)
+            e_t = target_energy >> norm["s"]
+            passed = side_taps_pass(norm, side, e_t, pilot_count, copies["kernel_sig"])
+            notes["d"], notes["w"] = significance_terms(norm, side, e_t)
+            notes["pass"] = passed
+            notes["n"] = pilot_count
+            notes["e_t"] = e_t
+            notes["j"] = side
+
+            # commit of the kernel in force
+            if ok and passed:
                 for m, value in zip(others, coefficients):
                     self.kernel[m] = (value[0], value[1])
+                self.taps_dropped = False
                 notes["kernel_update"] = True
+            elif ok:
+                for m in others:
+                    self.kernel[m] = (0, 0)
+                self.taps_dropped = True
+                self.sticky |= KERNEL_DROPPED
+                notes["kernel_dropped"] = True
             else:
                 self.sticky |= KERNEL_HELD
         else:

@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import os
 import sys
 import zlib
+from fractions import Fraction
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dubhe_cpe_model import (ADDR_CLIP, ADDR_CPE_FLOOR, ADDR_CPT, ADDR_CTRL, ADDR_FRAME, ADDR_FRAME_POS,
-                             ADDR_GAIN, ADDR_ID, ADDR_IN_FORCE, ADDR_J0_THRESH, ADDR_KERNEL, ADDR_MODE,
-                             ADDR_PHASE, ADDR_PIVOT_FLOOR, ADDR_STATUS, ADDR_SYMBOLS, CARRIERS, D_OUT,
-                             EITHER, K_EXT, MIN_GAP, OKAY, PATTERNS, SLVERR, DubheModel, reference_signs,
-                             round_shift, sincos)
-from kernel_solver import factor, pivot_checks, solve
+                             ADDR_GAIN, ADDR_ID, ADDR_IN_FORCE, ADDR_J0_THRESH, ADDR_KERNEL, ADDR_KERNEL_SIG,
+                             ADDR_MODE, ADDR_PHASE, ADDR_PIVOT_FLOOR, ADDR_STATUS, ADDR_SYMBOLS, CARRIERS, D_OUT,
+                             EITHER, K_EXT, KERNEL_DROPPED, MIN_GAP, OKAY, PATTERNS, SLVERR, DubheModel,
+                             reference_signs, round_shift, sincos)
+from kernel_solver import factor, normalized, pivot_checks, solve
 
 COMMAND = "python3 model/gen_cases.py"
 
@@ -311,12 +313,21 @@ class Case:
         self.reset(core=8, axi=8)
         self.idle(16)
 
-    def finish(self):
+    def drain(self):
         self.settle(D_OUT + 8)
         self.sync()
         if self.model.admitted:
             last = self.model.admitted[-1]
             self.idle(max(0, last.edge + D_OUT + last.size + 8 - self.edge))
+
+    def segment(self, name, title):
+        # a segment appended to a run starts after every output has left, with random draws of its own
+        self.drain()
+        self.note(title)
+        self.rng = np.random.default_rng(zlib.crc32(name.encode()))
+
+    def finish(self):
+        self.drain()
         self.lines.append("E")
         self.lines.insert(2, "T %d" % (self.edge * 5 // 4 + 20000))
         return "\n".join(self.lines) + "\n"
@@ -1297,7 +1308,10 @@ def case_errors():
     for addr in (ADDR_CTRL, ADDR_MODE, ADDR_GAIN, ADDR_CPE_FLOOR, ADDR_J0_THRESH, ADDR_CLIP, ADDR_PIVOT_FLOOR,
                  ADDR_FRAME, ADDR_FRAME_POS, ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS):
         case.read(addr)
-    for addr in (0x03C, 0x100, 0x3FC, 0x800, 0xFFC):
+    # the write to KERNEL_SIG leaves the threshold at 0, since bits 31 to 12 are ignored
+    case.read(ADDR_KERNEL_SIG, expect=0)
+    case.write(ADDR_KERNEL_SIG, 0x5A5A5000, expect=OKAY)
+    for addr in (0x100, 0x3FC, 0x800, 0xFFC):
         case.read(addr, expect=0)
         case.write(addr, 0x5A5A5A5A, expect=SLVERR)
     for addr in (0x00E, 0x025, 0x402, 0x7FF):
@@ -1370,19 +1384,601 @@ def case_errors():
     return case
 
 
+# kernel significance test
+
+SIG_MAX = 4095
+
+# a STATUS write line x idle cycles after a symbol's last carrier clears in the core at edge x + 3 or x + 4
+# for write order 0, and at x + 5 or x + 6 for orders 1 and 2, by the phase of the register clock
+CLEAR_DELAY = {0: 3, 1: 5, 2: 5}
+
+# rows of a Walsh basis of length 8, orthogonal to each other and to a constant
+WALSH = ((1, 1, 1, 1, -1, -1, -1, -1), (1, 1, -1, -1, 1, 1, -1, -1), (1, -1, 1, -1, 1, -1, 1, -1))
+
+
+def set_threshold(case, value, apply=True):
+    case.write(ADDR_KERNEL_SIG, value, expect=OKAY)
+    if apply:
+        case.write(ADDR_CTRL, 3, expect=OKAY)
+
+
+def threshold_of(notes):
+    """K* = 16 (N - 3) D / R', or None where the outcome does not depend on KERNEL_SIG above 0."""
+    residual = (notes["w"] << 14) - notes["d"]
+    if notes["d"] < 0 or residual <= 0:
+        return None
+    return Fraction(16 * (notes["n"] - 3) * notes["d"], residual)
+
+
+def quiet_check(case, *addresses):
+    """Read registers and wait them out, so that the sync cannot stall and the cycle count stays exact."""
+    case.settle()
+    for addr in addresses:
+        case.read(addr)
+    case.idle(AXI_COST * len(addresses))
+    case.sync(may_stall=False)
+
+
+def preview(case, carriers):
+    """The symbol as the model would process it next, without sending it."""
+    model = case.model
+    kept = model.completed, model.admitted
+    model.completed, model.admitted = [], []
+    trial = copy.deepcopy(model)
+    model.completed, model.admitted = kept
+    start = max(case.edge, trial.last_end or 0) + MIN_GAP
+    for index, (i, q) in enumerate(carriers):
+        result = trial.carrier(start + index, index == 0, index, i, q)
+    return result
+
+
+def send_carriers(case, frame, carriers, posts=None):
+    result = case.symbol(carriers, posts=posts)
+    frame.advance()
+    return result
+
+
+def zero_until(case, frame, position):
+    size = CARRIERS[case.model.config["carrier_mode"]]
+    while frame.position != position:
+        send_carriers(case, frame, [(0, 0)] * size)
+
+
+def pilot_symbol(size, values):
+    carriers = [(0, 0)] * size
+    for index, value in values.items():
+        carriers[index] = (int(value.real), int(value.imag))
+    return carriers
+
+
+def active_pilots(mode, pattern, position, count):
+    """count scattered pilots spread evenly over the lattice, away from both band edges."""
+    pilots = [p for p in lattice(mode, pattern, position) if 0 < p < CARRIERS[mode] - 1]
+    step = len(pilots) // count
+    return [pilots[step // 2 + step * k] for k in range(count)]
+
+
+def walsh_symbols(mode, pattern, position, level, side, spread, offset, residual, count=8):
+    """The stored symbol and the test symbol of a solve whose sums follow from the Walsh rows.
+
+    At a running phase of 0 the regressors and targets are half of even inputs. The stored pilots are level,
+    the test symbol's pilots level + offset H + residual W, its carriers p + 1 side H and p - 1 spread G. The
+    exact solution is J(0) = 1, J(-1) = offset / side and J(+1) = 0, so where the solver's J(-1) is exact,
+    D / R' = offset^2 / residual^2 and K* = 16 (N - 3) offset^2 / residual^2. The rows repeat over count pilots.
+    """
+    size = CARRIERS[mode]
+    row_h, row_g, row_w = WALSH
+    stored = {}
+    tested = {}
+    for k, p in enumerate(active_pilots(mode, pattern, position, count)):
+        stored[p] = 2 * level
+        tested[p] = 2 * (level + offset * row_h[k % 8] + residual * row_w[k % 8])
+        tested[p + 1] = 2 * side * row_h[k % 8]
+        tested[p - 1] = 2 * spread * row_g[k % 8]
+    return pilot_symbol(size, stored), pilot_symbol(size, tested)
+
+
+def energy_symbols(mode, pattern, position, design, energy):
+    """The stored and test symbols of a solve with small regressors and E_t above 2^30, so that s = 0.
+
+    design holds c0, p1, c1, p2, c2, t0, t1 and t2. At the k-th of eight pilots, at a running phase of 0, the
+    stored pilot gives x0 = c0, the carrier p + 1 gives x1 = p1 + c1 W, the carrier p - 1 gives x2 = p2 + c2 G
+    and the test pilot t = t0 + t1 W + t2 G. With x1 and x2 close to multiples of x0, u(m) / a00 reaches
+    several times b(m), and the side taps are saturated in the direction of u(m). The other pilots add only
+    to E_t, at the most negative input and then one partial target, until E_t is at least energy.
+    """
+    size = CARRIERS[mode]
+    c0, p1, c1, p2, c2, t0, t1, t2 = design
+    _, row_g, row_w = WALSH
+    active = active_pilots(mode, pattern, position, 8)
+    stored = {}
+    tested = {}
+    total = 0
+    for k, p in enumerate(active):
+        target = t0 + t1 * row_w[k] + t2 * row_g[k]
+        stored[p] = 2 * c0
+        tested[p] = 2 * target
+        tested[p + 1] = 2 * (p1 + c1 * row_w[k])
+        tested[p - 1] = 2 * (p2 + c2 * row_g[k])
+        total += int(target.real) ** 2 + int(target.imag) ** 2
+    for p in lattice(mode, pattern, position):
+        if p in stored or total >= energy:
+            continue
+        rest = energy - total
+        if rest >= 2 * 1024 ** 2:
+            tested[p] = -2048 - 2048j
+            total += 2 * 1024 ** 2
+        else:
+            real = min(1024, math.isqrt(rest - 1) + 1)
+            imag = math.isqrt(max(rest - real ** 2, 0) - 1) + 1 if rest > real ** 2 else 0
+            tested[p] = -2 * complex(real, imag)
+            total += real ** 2 + imag ** 2
+    assert total >= energy, (total, energy)
+    return pilot_symbol(size, stored), pilot_symbol(size, tested)
+
+
+def threshold_chain(case, frame, position, stored, tested, sig):
+    """Stored, tested at sig, stored again and tested at sig + 1, all at one frame position and with the same sums."""
+    results = []
+    for carriers, value in ((stored, None), (tested, sig), (stored, None), (tested, sig + 1)):
+        zero_until(case, frame, position)
+        if value is not None:
+            set_threshold(case, value)
+        results.append(send_carriers(case, frame, carriers))
+        case.check(ADDR_KERNEL, ADDR_STATUS)
+    first, second = results[1].notes, results[3].notes
+    assert all(first[key] == second[key] for key in ("d", "w", "n", "e_t")), (first, second)
+    assert first["d"] * (16 * (first["n"] - 3) + sig) == sig * first["w"] << 14, threshold_of(first)
+    assert first["kernel_update"] and second["kernel_dropped"], (first, second)
+    case.note("D = %d, W = %d, N = %d, J = %s: threshold %d" % (first["d"], first["w"], first["n"], first["j"], sig))
+    return first
+
+
+def threshold_bracket(case, frame, position, stored, tested):
+    """Stored, tested at K*, the floor of the exact threshold, stored again and tested at K* + 1, with the same sums.
+
+    The margin of either outcome is below one step of K, so an error in D, W or M that moves the threshold
+    past K* or K* + 1 turns one of the two.
+    """
+    zero_until(case, frame, position)
+    send_carriers(case, frame, stored)
+    case.check(ADDR_KERNEL, ADDR_STATUS)
+    notes = preview(case, tested).notes
+    exact = threshold_of(notes)
+    sig = math.floor(exact)
+    assert notes["ok"] and 1 <= sig < SIG_MAX, (notes, exact)
+    results = []
+    for carriers, value in ((tested, sig), (stored, None), (tested, sig + 1)):
+        zero_until(case, frame, position)
+        if value is not None:
+            set_threshold(case, value)
+        results.append(send_carriers(case, frame, carriers))
+        case.check(ADDR_KERNEL, ADDR_STATUS)
+    first, second = results[0].notes, results[2].notes
+    assert all(first[key] == second[key] for key in ("d", "w", "n", "e_t")), (first, second)
+    assert first["kernel_update"] and second["kernel_dropped"], (first, second)
+    norm = normalized(full_matrix(first["a"]), first["b"])
+    case.note("s = %d, a00 = %d, e_t = %d, D = %d, W = %d, N = %d: threshold %.6f, K* = %d" % (
+        norm["s"], norm["a00"], first["e_t"], first["d"], first["w"], first["n"], exact, sig))
+    return first, norm
+
+
+def draw_test_symbol(case, stored, rng, wanted, tries=2000):
+    """Draw test symbols against stored pilots until the solve is valid and wanted(notes) holds.
+
+    Each pilot repeats its stored value with a step of at most one unit, and the carrier p - 1 follows 0.9
+    times the carrier p + 1, so the regressors are nearly collinear at a high signal-to-noise ratio.
+    """
+    size = CARRIERS[case.model.config["carrier_mode"]]
+    for attempt in range(1, tries + 1):
+        values = {}
+        for p, pilot in stored.items():
+            after = rng.integers(-40, 41, 2)
+            before = np.round(0.9 * after) + rng.integers(-6, 7, 2)
+            values[p + 1] = 2 * complex(*after)
+            values[p - 1] = 2 * complex(*before)
+            values[p] = pilot + 2 * complex(*rng.integers(-1, 2, 2))
+        carriers = pilot_symbol(size, values)
+        notes = preview(case, carriers).notes
+        if notes.get("ok") and wanted(notes):
+            return carriers, attempt
+    raise AssertionError("no test symbol in %d draws" % tries)
+
+
+def random_pilots(case, position, rng, count=16):
+    config = case.model.config
+    pilots = active_pilots(config["carrier_mode"], config["pilot_pattern"], position, count)
+    return {p: 2 * complex(*rng.integers(-30, 31, 2)) for p in pilots}
+
+
+def noisy_symbol(case, source, frame, rng, passing, posts=None):
+    """A tracked symbol with a strong kernel, or with one well under the pilot noise whose taps fail at SIG_MAX."""
+    walk(source, rng, ici=0.05 if passing else 0.005)
+    return send(case, source, frame, posts=posts)
+
+
+def clear_dropped_at(case, edge):
+    """Write 1 to KERNEL_DROPPED so that the clear acts at edge or at edge + 1 of the last symbol's chain."""
+    delay = CLEAR_DELAY[(case.write_order + 1) % 3]
+    case.idle(case.last_complete + edge - delay - case.edge)
+    case.write(ADDR_STATUS, KERNEL_DROPPED, expect=OKAY)
+    # the drop strobe of edge 41 sets the bit at edge 42, and wins over a clear at that edge
+    if edge + 1 <= 42:
+        case.model.sticky |= KERNEL_DROPPED
+
+
+def case_significance(case):
+    case.segment("significance", "kernel significance test at its edges, KERNEL_SIG writes, core resets in the test")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(200, 1, 0, 1)
+
+    case.note("KERNEL_SIG reset value and unused bits")
+    case.read(ADDR_KERNEL_SIG, expect=0)
+    case.write(ADDR_KERNEL_SIG, 0xFFFFF123, expect=OKAY)
+    case.read(ADDR_KERNEL_SIG, expect=0x123)
+    case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY)
+    case.configure(0, 1, CPT_PREFIX[0], frame=(200, 1, 0), position=frame.position)
+
+    # the floor at its top holds the running phase at 0, so regressors and targets are exactly half the inputs
+    case.note("D < 0 with W > 0 fails at KERNEL_SIG = 1, and a clamped residual with D > 0 passes at 4095")
+    send_carriers(case, frame, [(0, 0)] * CARRIERS[0])
+    negative = random_pilots(case, frame.position + 1, rng)
+    clamped = random_pilots(case, frame.position + 2, rng)
+    send_carriers(case, frame, [(0, 0)] * CARRIERS[0])
+    send_carriers(case, frame, pilot_symbol(CARRIERS[0], negative))
+    send_carriers(case, frame, pilot_symbol(CARRIERS[0], clamped))
+    set_threshold(case, 1)
+    negative_carriers, draws = draw_test_symbol(case, negative, rng, lambda notes: notes["d"] < 0 < notes["w"])
+    result = send_carriers(case, frame, negative_carriers)
+    assert result.notes["kernel_dropped"], result.notes
+    case.note("D = %d, W = %d, N = %d in %d draws" % (result.notes["d"], result.notes["w"], result.notes["n"], draws))
+    case.check(ADDR_KERNEL, ADDR_STATUS)
+    set_threshold(case, SIG_MAX)
+    carriers, draws = draw_test_symbol(case, clamped, rng,
+                                       lambda notes: 0 < notes["w"] and notes["w"] << 14 <= notes["d"])
+    result = send_carriers(case, frame, carriers)
+    assert result.notes["kernel_update"], result.notes
+    case.note("D = %d, W = %d, N = %d in %d draws" % (result.notes["d"], result.notes["w"], result.notes["n"], draws))
+    case.check(ADDR_KERNEL, ADDR_STATUS)
+
+    # here D M >= K W 2^14, so only the sign of D keeps the side taps out
+    case.note("D < 0 and W < 0 fail at 4095")
+
+    def negative_both(notes):
+        weight = 16 * (notes["n"] - 3) + SIG_MAX
+        return notes["d"] < 0 and notes["w"] < 0 and notes["d"] * weight >= SIG_MAX * notes["w"] << 14
+
+    stored = {p: complex(*negative_carriers[p]) for p in negative}
+    carriers, draws = draw_test_symbol(case, stored, rng, negative_both)
+    result = send_carriers(case, frame, carriers)
+    assert result.notes["kernel_dropped"], result.notes
+    case.note("D = %d, W = %d, N = %d in %d draws" % (result.notes["d"], result.notes["w"], result.notes["n"], draws))
+    case.check(ADDR_KERNEL, ADDR_STATUS)
+
+    case.note("tracking at KERNEL_SIG = 0")
+    source = Source(131, 0, 1, noise=0.05)
+    case.write(ADDR_CPE_FLOOR, 1024, expect=OKAY)
+    set_threshold(case, 0)
+    results = [noisy_symbol(case, source, frame, rng, True) for _ in range(4)]
+    assert results[-1].notes["kernel_update"]
+    case.check(ADDR_KERNEL, ADDR_STATUS, ADDR_PHASE)
+
+    case.note("KERNEL_SIG written between symbols without apply, then applied")
+    set_threshold(case, SIG_MAX, apply=False)
+    result = noisy_symbol(case, source, frame, rng, False)
+    assert result.notes["kernel_update"], result.notes
+    case.check(ADDR_KERNEL_SIG, ADDR_KERNEL, ADDR_STATUS)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    result = noisy_symbol(case, source, frame, rng, False)
+    assert result.notes["kernel_dropped"], result.notes
+    case.check(ADDR_KERNEL, ADDR_STATUS)
+
+    case.note("KERNEL_SIG written with apply during a symbol, which keeps the threshold it started with")
+    result = noisy_symbol(case, source, frame, rng, False, posts={30: lambda case: set_threshold(case, 0)})
+    assert result.notes["kernel_dropped"], result.notes
+    result = noisy_symbol(case, source, frame, rng, False)
+    assert result.notes["kernel_update"], result.notes
+    case.check(ADDR_KERNEL, ADDR_STATUS)
+
+    case.note("KERNEL_SIG written during a symbol without apply")
+    result = noisy_symbol(case, source, frame, rng, False,
+                          posts={30: lambda case: set_threshold(case, SIG_MAX, apply=False)})
+    assert result.notes["kernel_update"], result.notes
+    result = noisy_symbol(case, source, frame, rng, False)
+    assert result.notes["kernel_update"], result.notes
+    case.check(ADDR_KERNEL_SIG, ADDR_KERNEL, ADDR_STATUS)
+
+    # the core copies KERNEL_SIG as it stands at the start that takes the apply, not as it stood at the apply
+    case.note("KERNEL_SIG written while an apply is pending")
+    posts = {30: lambda case: case.write(ADDR_CTRL, 3, expect=OKAY),
+             400: lambda case: set_threshold(case, 0, apply=False)}
+    noisy_symbol(case, source, frame, rng, False, posts=posts)
+    result = noisy_symbol(case, source, frame, rng, False)
+    assert result.notes["kernel_update"], result.notes
+    posts = {30: lambda case: case.write(ADDR_CTRL, 3, expect=OKAY),
+             400: lambda case: set_threshold(case, SIG_MAX, apply=False)}
+    noisy_symbol(case, source, frame, rng, False, posts=posts)
+    result = noisy_symbol(case, source, frame, rng, False)
+    assert result.notes["kernel_dropped"], result.notes
+    case.check(ADDR_KERNEL_SIG, ADDR_KERNEL, ADDR_STATUS)
+
+    # the carriers around each scattered pilot are kept, so the sums are those of the unbroken symbol
+    case.note("mismatched symbol whose solve fails the test, with no drop")
+    status_clear(case, 0x3F)
+    walk(source, rng, ici=0.005)
+    carriers = source.symbol(frame.position, frame.kind())
+    kept = {k for p in lattice(0, 1, frame.position) for k in (p - 1, p, p + 1)}
+    mismatched = [value if k in kept else tuple(int(np.clip(2 * part, -2048, 2047)) for part in value)
+                  for k, value in enumerate(carriers)]
+    notes = preview(case, carriers).notes
+    assert notes["ok"] and not notes["pass"], notes
+    result = send_carriers(case, frame, mismatched)
+    assert result.notes["mismatch"] and not result.notes["kernel_dropped"], result.notes
+    case.note("unbroken symbol: D = %d, W = %d, N = %d, K* = %.1f" % (notes["d"], notes["w"], notes["n"],
+                                                                     threshold_of(notes)))
+    case.check(ADDR_STATUS, ADDR_KERNEL)
+
+    case.note("W1C clear of KERNEL_DROPPED one cycle before and in the cycle of the drop, then after it")
+    noisy_symbol(case, source, frame, rng, False)
+    noisy_symbol(case, source, frame, rng, False)
+    status_clear(case, 0x3F)
+    first = None
+    for edge in (41, 41, 43):
+        if first is not None and (case.edge + CARRIERS[0] - first) % 2 == 0:
+            case.idle(1)
+        result = noisy_symbol(case, source, frame, rng, False)
+        assert result.notes["kernel_dropped"], result.notes
+        assert first is None or (case.last_complete - first) % 2 == 1
+        first = case.last_complete
+        clear_dropped_at(case, edge)
+        quiet_check(case, ADDR_STATUS)
+
+    # one frame position, so that every symbol is at one lattice phase and the first after a reset refills it
+    case.note("core reset in each cycle from edge 16 to edge 41 of a dropping symbol")
+    frame = Frame(1, 0, 0, 0)
+    case.write(ADDR_FRAME, 1, expect=OKAY)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    case.write(ADDR_FRAME_POS, 0, expect=OKAY)
+    noisy_symbol(case, source, frame, rng, False)
+    for offset in range(13, 39):
+        result = noisy_symbol(case, source, frame, rng, False)
+        assert result.notes["kernel_dropped"], result.notes
+        case.idle(offset)
+        case.reset(core=8)
+        case.idle(16)
+        case.write(ADDR_FRAME_POS, 0, expect=OKAY)
+        set_threshold(case, 0)
+        noisy_symbol(case, source, frame, rng, True)
+        result = noisy_symbol(case, source, frame, rng, True)
+        assert result.notes["kernel_update"], result.notes
+        case.check(ADDR_KERNEL, ADDR_STATUS)
+        set_threshold(case, SIG_MAX)
+
+    # the two ID reads delay the KERNEL_SIG read until the core is held in reset
+    case.note("KERNEL_SIG answers while the core is held in reset")
+    case.settle()
+    case.sync()
+    case.read(ADDR_ID)
+    case.read(ADDR_ID)
+    case.read(ADDR_KERNEL_SIG)
+    case.reset(core=96)
+    case.idle(24)
+    case.read(ADDR_KERNEL_SIG)
+    case.read(ADDR_STATUS)
+    case.sync()
+
+    # the floor at its top holds the running phase at 0 in the threshold chains
+    case.note("exactly at the threshold and one above it at N = 8, 1K PP8 at l mod 16 = 15")
+    frame = Frame(16, 15, 0, 0)
+    case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY)
+    case.configure(0, 7, CPT_PREFIX[0], frame=(16, 15, 0), position=frame.position)
+    stored, tested = walsh_symbols(0, 7, 15, level=10, side=4, spread=10, offset=2, residual=1)
+    notes = threshold_chain(case, frame, 15, stored, tested, 320)
+    assert notes["n"] == 8
+
+    case.note("exactly at the threshold and one above it at N = 577, 8K extended PP1 at l mod 4 = 0")
+    frame = Frame(1, 0, 0, 0)
+    case.configure(4, 0, CPT_PREFIX[4], frame=(1, 0, 0), position=frame.position)
+    stored, tested = walsh_symbols(4, 0, 0, level=10, side=4, spread=10, offset=2, residual=4)
+    notes = threshold_chain(case, frame, 0, stored, tested, 2296)
+    assert notes["n"] == 577
+
+    case.note("full-scale pilots at 45 degrees of running phase with small regressors, N = 577")
+    size = CARRIERS[4]
+    pilots = list(lattice(4, 0, 0))
+    continual = CPT_TABLE[:CPT_PREFIX[4]]
+    for value, posts in (
+            (1000, {30: lambda case: (case.write(ADDR_CPE_FLOOR, 1024, expect=OKAY),
+                                      case.write(ADDR_GAIN, 128, expect=OKAY),
+                                      case.write(ADDR_CTRL, 3, expect=OKAY))}),
+            (707 + 707j, {30: lambda case: (case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY),
+                                            case.write(ADDR_CTRL, 3, expect=OKAY))})):
+        values = {p: 400 for p in pilots}
+        values.update({p: value for p in continual})
+        send_carriers(case, frame, pilot_symbol(size, values), posts=posts)
+    assert sincos(case.model.phi) == (11585, 11585), case.model.phi
+    stored = pilot_symbol(size, {p: 2 for p in pilots})
+    values = {}
+    for p in pilots:
+        values[p] = -2048 - 2048j
+        if p + 1 < size:
+            values[p + 1] = 2 * int(rng.choice((-1, 1)))
+        if p >= 1:
+            values[p - 1] = 2j * int(rng.choice((-1, 1)))
+    set_threshold(case, SIG_MAX)
+    send_carriers(case, frame, stored)
+    result = send_carriers(case, frame, pilot_symbol(size, values))
+    notes = result.notes
+    assert notes["ok"] and notes["n"] == 577 and notes["e_t"] > 1 << 30, notes
+    case.note("E_t = e_t = %d, D = %d, W = %d, pass %s" % (notes["e_t"], notes["d"], notes["w"], notes["pass"]))
+    case.check(ADDR_KERNEL, ADDR_STATUS, ADDR_PHASE)
+
+    # the floor at its top holds the running phase at 0 from the start
+    case.segment("brackets", "threshold brackets, K* and K* + 1 on the same sums")
+    standard_start(case)
+    frame = Frame(1, 0, 0, 0)
+    case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY)
+
+    case.note("s = 6 at N = 9, 1K PP8 at l mod 16 = 0")
+    case.configure(0, 7, CPT_PREFIX[0], frame=(1, 0, 0), position=frame.position)
+    stored, tested = walsh_symbols(0, 7, 0, level=-59 - 76j, side=-14j, spread=-24 + 8j, offset=2 + 2j,
+                                   residual=2 + 1j)
+    notes, norm = threshold_bracket(case, frame, 0, stored, tested)
+    assert norm["s"] == 6 and notes["n"] == 9, norm
+
+    # e_t has bit 30 set and bit 29 clear and a00's radix-4 digit 3 is +2 or -2, so that bit 29 read as 1 in that
+    # digit's row of a00 e_t moves W by 2^36 and turns one outcome of the bracket
+    case.configure(4, 0, CPT_PREFIX[4], frame=(1, 0, 0), position=frame.position)
+    for title, design, energy, a00 in (
+            ("s = 0 and E_t above 2^30, a00 with digits 5, 4 and 3 at +1, +1 and +2",
+             (13 + 2j, -2 + 13j, 6 - 1j, -13 - 2j, -2 - 1j, -43 + 32j, -189 - 134j, 598 - 202j), 1138400000, 1384),
+            ("s = 0 and E_t just above 2^30, a00 with digits 4 and 3 at +1 and -2",
+             (-4, -15j, -3 + 3j, 13j, -4 - 6j, -125 + 125j, -792, -82 + 409j), (1 << 30) + 16000000, 128)):
+        case.note(title + ", 8K extended PP1")
+        stored, tested = energy_symbols(4, 0, 0, design, energy)
+        notes, norm = threshold_bracket(case, frame, 0, stored, tested)
+        assert norm["s"] == 0 and norm["a00"] == a00 and notes["n"] == 577, norm
+        assert notes["e_t"] >> 29 == 2, notes["e_t"]
+
+    case.note("s = 19 at N = 577, 8K extended PP1")
+    stored, tested = walsh_symbols(4, 0, 0, level=999 + 278j, side=-363 - 395j, spread=-564 + 63j, offset=17 - 4j,
+                                   residual=-1 - 1j, count=568)
+    notes, norm = threshold_bracket(case, frame, 0, stored, tested)
+    assert norm["s"] == 19 and notes["n"] == 577, norm
+    return case
+
+
+# commit of the kernel in force
+
+def kernel_in_use(model):
+    return any(value != (0, 0) for value in model.kernel.values())
+
+
+def case_commit(case):
+    case.segment("commit", "kernel in force after dropped side taps, P2 and frame-closing symbols, J0 and clears")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(10, 1, 1, 1)
+    source = Source(141, 0, 1, noise=0.05)
+    case.configure(0, 1, CPT_PREFIX[0], frame=(10, 1, 1), position=frame.position)
+
+    def step(passing, posts=None):
+        result = noisy_symbol(case, source, frame, rng, passing, posts=posts)
+        case.check(ADDR_KERNEL, ADDR_STATUS)
+        return result
+
+    case.note("kernel committed at KERNEL_SIG = 0")
+    results = [step(True) for _ in range(4)]
+    assert results[-1].notes["kernel_update"] and kernel_in_use(case.model)
+
+    case.note("drop, then a frame-closing symbol and a P2 symbol")
+    while frame.position != 7:
+        step(True)
+    result = step(True, posts={30: lambda case: set_threshold(case, SIG_MAX)})
+    assert result.notes["kernel_update"]
+    result = step(False)
+    assert result.notes["kernel_dropped"] and result.position == 8, result.notes
+    assert step(True).kind == "closing"
+    assert step(True, posts={30: lambda case: set_threshold(case, 0)}).kind == "p2"
+
+    case.note("passing symbol after the drop and the two symbols that follow it")
+    result = step(True, posts={30: lambda case: set_threshold(case, SIG_MAX)})
+    assert result.notes["kernel_update"], result.notes
+
+    case.note("drop, then a symbol under the J0 threshold")
+    result = step(False, posts={30: lambda case: (case.write(ADDR_J0_THRESH, 0x7FFF, expect=OKAY),
+                                                  case.write(ADDR_CTRL, 3, expect=OKAY))})
+    assert result.notes["kernel_dropped"], result.notes
+    result = step(True, posts={30: lambda case: (case.write(ADDR_J0_THRESH, 2048, expect=OKAY),
+                                                 case.write(ADDR_CTRL, 3, expect=OKAY))})
+    assert result.notes["kernel_eligible"] and not result.notes["ok"], result.notes
+
+    case.note("drop after a drop, then a pass")
+    while frame.kind() != "data" or frame.position == 1:
+        step(False)
+    result = step(False)
+    assert result.notes["kernel_dropped"], result.notes
+    result = step(False, posts={30: lambda case: set_threshold(case, 0)})
+    assert result.notes["kernel_dropped"], result.notes
+    result = step(True)
+    assert result.notes["kernel_update"], result.notes
+
+    case.note("drop, then a P2 symbol with no frame-closing symbol between")
+    case.write(ADDR_FRAME, 10 | (1 << 8), expect=OKAY)
+    case.write(ADDR_CTRL, 3, expect=OKAY)
+    frame.closing = 0
+    while frame.position != 8:
+        step(True)
+    step(True, posts={30: lambda case: set_threshold(case, SIG_MAX)})
+    result = step(False)
+    assert result.notes["kernel_dropped"] and result.position == 9, result.notes
+    assert step(True).kind == "p2"
+
+    case.note("drop, then a clear of the kernel by a frame position load")
+    while frame.kind() != "data" or frame.position == 1:
+        step(False)
+    result = step(False, posts={30: lambda case: case.write(ADDR_FRAME_POS, (frame.position + 1) % 10, expect=OKAY)})
+    assert result.notes["kernel_dropped"], result.notes
+    result = step(False)
+    assert not result.notes["kernel_eligible"] and not kernel_in_use(case.model)
+    set_threshold(case, 0)
+    results = [step(True) for _ in range(3)]
+    assert results[-1].notes["kernel_update"]
+    case.check(ADDR_KERNEL, ADDR_STATUS, ADDR_IN_FORCE, ADDR_KERNEL_SIG)
+    return case
+
+
+# second of two continual pilots on consecutive cycles
+
+def case_continual(case):
+    case.segment("continual", "symbol broken off on a continual pilot, then a start with a continual pilot at index 0")
+    table = [0] + CPT_TABLE[1:CPT_PREFIX[0]]
+    standard_start(case, table)
+    rng = case.rng
+    frame = Frame(40, 1, 0, 1)
+    source = Source(151, 0, 1)
+    source.set_mode(0, 1, continual=table)
+    case.configure(0, 1, len(table), frame=(40, 1, 0), position=frame.position)
+    results = track(case, source, frame, 4, rng)
+    assert results[-1].notes["update_phase"]
+    case.check(ADDR_STATUS, ADDR_PHASE)
+
+    # the broken symbol's last carrier and the new start reach the CPE estimator on consecutive cycles
+    for rank in (5, len(table) - 2):
+        case.note("symbol broken off on the continual pilot of rank %d, then a start on the one at index 0" % rank)
+        walk(source, rng)
+        carriers = source.symbol(frame.position, frame.kind())
+        case.idle(MIN_GAP)
+        case.lines.append("S %d broken" % (case.symbol_id + 1))
+        case.symbol_id += 1
+        for index in range(table[rank] + 1):
+            case.raw(index == 0, index, *carriers[index])
+        frame.advance()
+        walk(source, rng)
+        result = send(case, source, frame, gap=0)
+        assert 0 in result.notes["continual"] and not result.notes["update_phase"], result.notes
+        case.check(ADDR_STATUS, ADDR_PHASE)
+        status_clear(case)
+        results = track(case, source, frame, 3, rng)
+        assert results[0].notes["update_phase"], results[0].notes
+        case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL)
+    return case
+
+
 CASES = {
     "workload": case_workload,
-    "frame": case_frame,
+    "frame": lambda: case_commit(case_frame()),
     "startup": case_startup,
     "resets": case_resets,
     "shorten": case_shorten,
     "table": case_table,
-    "quality": case_quality,
+    "quality": lambda: case_significance(case_quality()),
     "latency": case_latency,
     "ramp": case_ramp,
     "review": case_review,
     "rounding": case_rounding,
-    "errors": case_errors,
+    "errors": lambda: case_continual(case_errors()),
 }
 
 

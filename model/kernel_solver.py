@@ -38,7 +38,13 @@ def _normalize(A, b):
         for j in range(i + 1, 3):
             a[(i, j)] = (real(A[i][j][0], 12), real(A[i][j][1], 12))
     bn = [(real(b[i][0], 13), real(b[i][1], 13)) for i in range(3)]
-    return a, bn
+    return a, bn, shift
+
+
+def normalized(A, b):
+    """The solver's normalized a00, a01, a02, b0, b1, b2 and the shift s."""
+    a, bn, shift = _normalize(A, b)
+    return {"a00": a[(0, 0)][0], "a01": a[(0, 1)], "a02": a[(0, 2)], "b": bn, "s": shift}
 
 
 def _cofactor(value):
@@ -47,7 +53,7 @@ def _cofactor(value):
 
 def factor(A, b):
     """Normalized cofactor solve: a00, C22, the determinant and the six numerators."""
-    a, bn = _normalize(A, b)
+    a, bn, _ = _normalize(A, b)
     a00 = a[(0, 0)][0]
     a11 = a[(1, 1)][0]
     a22 = a[(2, 2)][0]
@@ -89,12 +95,13 @@ def pivot_checks(a00, c22, det, pivot_floor):
     return a00 >= pivot_floor, (c22 << CORE_SHIFT) >= floor_c * a00, det >= floor_c * c22
 
 
-def solve(A, b, taps, pivot_floor, j0_thresh, clip):
+def solve_taps(A, b, taps, pivot_floor, j0_thresh, clip):
     """Solve A u = b for u = [J(0), J(-1), J(+1)].
 
     A[i][j] for i <= j and b[i] are (re, im) integer pairs as closed by the
-    kernel estimator. Returns (ok, c, j0q) with c = [(re, im) of c(-1),
-    (re, im) of c(+1)], c(m) = -J(m) clipped, Q1.14.
+    kernel estimator. Returns (ok, c, j0q, j) with c = [(re, im) of c(-1),
+    (re, im) of c(+1)], c(m) = -J(m) clipped, Q1.14, and j the unclipped
+    [(re, im) of J(-1), (re, im) of J(+1)] in units of 2^-14.
     """
     count = taps if isinstance(taps, int) else len(taps)
     if count != 3:
@@ -121,11 +128,84 @@ def solve(A, b, taps, pivot_floor, j0_thresh, clip):
     j0q = quotient(max(abs(scaled[0]), abs(scaled[1])))
     clip_e = min(clip, 32767)
     c = []
+    j = []
     for k in (2, 4):
-        pair = []
-        for n in scaled[k:k + 2]:
-            pair.append(_sat(-quotient(n), -clip_e, clip_e))
-        c.append(tuple(pair))
+        side = tuple(quotient(n) for n in scaled[k:k + 2])
+        j.append(side)
+        c.append(tuple(_sat(-value, -clip_e, clip_e) for value in side))
 
     ok = pivot_ok and regular and j0q >= j0_thresh
+    return ok, c, j0q, j
+
+
+def solve(A, b, taps, pivot_floor, j0_thresh, clip):
+    """As solve_taps, without the unclipped taps: returns (ok, c, j0q)."""
+    ok, c, j0q, _ = solve_taps(A, b, taps, pivot_floor, j0_thresh, clip)
     return ok, c, j0q
+
+
+# significance of the side taps
+
+def _check(name, value, bits, signed):
+    if signed:
+        low, high = -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+    else:
+        low, high = 0, (1 << bits) - 1
+    assert low <= value <= high, "%s = %d outside %d-bit %s" % (name, value, bits, "signed" if signed else "unsigned")
+    return value
+
+
+def significance_terms(norm, j, e_t):
+    """D = a00 (E_full - E_0) 2^14 from the side taps only, and W = a00 e_t - abs(b0)^2."""
+    a00 = _check("a00", norm["a00"], 11, False)
+    b0r, b0i = norm["b"][0]
+    _check("e_t", e_t, 32, False)
+
+    # a00 e_t and abs(b0)^2
+    scaled_energy = _check("a00 e_t", a00 * e_t, 43, False)
+    power = _check("abs(b0)^2", b0r * b0r + b0i * b0i, 26, False)
+    w = _check("W", scaled_energy - power, 44, True)
+
+    # u(m) = a00 b(m) - conj(a(0, m)) b(0), then D = sum of Re(conj(u(m)) J(m))
+    d = 0
+    for index, (amr, ami) in ((1, norm["a01"]), (2, norm["a02"])):
+        bmr, bmi = norm["b"][index]
+        terms_r = (a00 * bmr, -amr * b0r, -ami * b0i)
+        terms_i = (a00 * bmi, -amr * b0i, ami * b0r)
+        for term in terms_r + terms_i:
+            _check("u product", term, 25, True)
+        ur = _check("u(m)r", sum(terms_r), 26, True)
+        ui = _check("u(m)i", sum(terms_i), 26, True)
+        jr, ji = j[index - 1]
+        _check("J(m)r", jr, 17, True)
+        _check("J(m)i", ji, 17, True)
+        d = _check("D partial", d + ur * jr, 44, True)
+        d = _check("D partial", d + ui * ji, 44, True)
+    _check("D", d, 44, True)
+    return d, w
+
+
+def decide(d, w, count, sig):
+    """Pass of the test from D, W, the pilot count N and K = KERNEL_SIG."""
+    _check("N", count, 10, False)
+    _check("K", sig, 12, False)
+
+    # first form
+    residual = max(0, (w << 14) - d)
+    passed = sig == 0 or 16 * (count - 3) * d >= sig * residual
+
+    # rearranged form, as the block evaluates it
+    if count > 3:
+        m = _check("M", 16 * (count - 3) + sig, 14, False)
+        kw = _check("K W", sig * w, 56, True)
+        dm = _check("D M", d * m, 58, True)
+        kw_shifted = _check("K W 2^14", kw << 14, 70, True)
+        rearranged = sig == 0 or (d >= 0 and dm >= kw_shifted)
+        assert rearranged == passed, ("forms disagree", d, w, count, sig)
+    return passed
+
+
+def side_taps_pass(norm, j, e_t, count, sig):
+    """The kernel significance test on the normalized sums, the unclipped side taps and e_t = E_t >> s."""
+    d, w = significance_terms(norm, j, e_t)
+    return decide(d, w, count, sig)

@@ -10,6 +10,7 @@ module dubhe_coef_rotator #(
   input  logic                               upd_kernel_elig,
   input  logic                               kern_reset,
   input  logic                               ks_ok,
+  input  logic                               ks_pass,
   input  logic [KERNEL_TAPS-2:0][15:0]       ks_c_re,
   input  logic [KERNEL_TAPS-2:0][15:0]       ks_c_im,
   input  logic signed [15:0]                 ph_cos,
@@ -17,7 +18,9 @@ module dubhe_coef_rotator #(
   output logic [KERNEL_TAPS-1:0][15:0]       cr_re,
   output logic [KERNEL_TAPS-1:0][15:0]       cr_im,
   output logic                               kernel_in_use,
-  output logic                               kern_held
+  output logic                               kern_held,
+  output logic                               kern_dropped,
+  output logic                               taps_dropped
 );
 
   // the schedule gives one edge to each of the four side-tap results
@@ -50,6 +53,11 @@ module dubhe_coef_rotator #(
   logic [3:0] select_plus;
   logic [3:0] select_real;
   logic [3:0] select_imag;
+  logic       select_clear;
+  logic [7:0] select_drop;
+  logic       select_drop_gate;
+  logic       select_drop_status;
+  logic       drop_next;
   logic       take_solver;
   logic       take_minus;
 
@@ -78,10 +86,10 @@ module dubhe_coef_rotator #(
     sine_negated <= -ph_sin;
   end
 
-  // kernel in force, edge 38, clocked only when it changes
+  // kernel in force, edge 38, clocked only when it changes, and cleared at edge 41 when the side taps fail
   dubhe_clock_gate u_kernel_gate (
     .clk         (clk),
-    .enable      (symbol_end & (eos_timer == 6'd37) & (kern_reset | (upd_kernel_elig & ks_ok))),
+    .enable      (symbol_end & (((eos_timer == 6'd37) & (kern_reset | (upd_kernel_elig & ks_ok))) | select_drop_gate)),
     .test_enable (test_mode),
     .gclk        (kernel_clk)
   );
@@ -94,13 +102,13 @@ module dubhe_coef_rotator #(
       end
     end else begin
       for (int j = 0; j < SIDE_TAPS; j++) begin
-        kernel_re[j] <= kern_reset ? 16'sd0 : $signed(ks_c_re[j]);
-        kernel_im[j] <= kern_reset ? 16'sd0 : $signed(ks_c_im[j]);
+        kernel_re[j] <= (kern_reset | select_clear) ? 16'sd0 : $signed(ks_c_re[j]);
+        kernel_im[j] <= (kern_reset | select_clear) ? 16'sd0 : $signed(ks_c_im[j]);
       end
     end
   end
 
-  // step selects: tap -1 real part at edge 38, imaginary at 39, tap +1 at 40 and 41
+  // step selects: tap -1 real part at edge 38, imaginary at 39, tap +1 at 40 and 41, and the drop at 41
   dubhe_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (symbol_end & (eos_timer >= 6'd36) & (eos_timer <= 6'd40)),
@@ -116,6 +124,10 @@ module dubhe_coef_rotator #(
       select_plus   <= '0;
       select_real   <= '0;
       select_imag   <= '0;
+      select_clear  <= 1'b0;
+      select_drop   <= '0;
+      select_drop_gate   <= 1'b0;
+      select_drop_status <= 1'b0;
     end else begin
       select_update <= (eos_timer == 6'd36) & ~kern_reset & upd_kernel_elig;
       select_keep   <= (eos_timer == 6'd36) & ~kern_reset & ~upd_kernel_elig;
@@ -123,14 +135,23 @@ module dubhe_coef_rotator #(
       select_plus   <= {4{(eos_timer == 6'd38) | (eos_timer == 6'd39)}};
       select_real   <= {4{(eos_timer == 6'd36) | (eos_timer == 6'd38)}};
       select_imag   <= {4{(eos_timer == 6'd37) | (eos_timer == 6'd39)}};
+      select_clear  <= eos_timer == 6'd39;
+      select_drop   <= {8{drop_next}};
+      select_drop_gate   <= drop_next;
+      select_drop_status <= drop_next;
     end
   end
+
+  // a valid solve whose side taps fail commits phase correction alone
+  assign drop_next = (eos_timer == 6'd39) & upd_kernel_elig & ks_ok & ~ks_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kern_held <= 1'b0;
+      kern_dropped <= 1'b0;
     end else begin
       kern_held <= symbol_end & (eos_timer == 6'd39) & upd_kernel_elig & ~ks_ok;
+      kern_dropped <= select_drop_status;
     end
   end
 
@@ -184,20 +205,33 @@ module dubhe_coef_rotator #(
     .gclk        (output_clk)
   );
 
+  // side taps with the drop applied, one drop copy for each byte
+  logic [15:0] side_re [SIDE_TAPS];
+  logic [15:0] side_im [SIDE_TAPS];
+
+  for (genvar half = 0; half < 2; half++) begin : g_drop
+    assign side_re[0][8*half +: 8] = held[0][8*half +: 8] & ~{8{select_drop[half]}};
+    assign side_im[0][8*half +: 8] = held[1][8*half +: 8] & ~{8{select_drop[2 + half]}};
+    assign side_re[1][8*half +: 8] = held[2][8*half +: 8] & ~{8{select_drop[4 + half]}};
+    assign side_im[1][8*half +: 8] = rotated[8*half +: 8] & ~{8{select_drop[6 + half]}};
+  end
+
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       cr_re         <= '0;
       cr_im         <= '0;
       cr_re[CENTER] <= 16'd16384;
       kernel_in_use <= 1'b0;
+      taps_dropped  <= 1'b0;
     end else begin
-      cr_re[CENTER - 1] <= held[0];
-      cr_im[CENTER - 1] <= held[1];
+      cr_re[CENTER - 1] <= side_re[0];
+      cr_im[CENTER - 1] <= side_im[0];
       cr_re[CENTER]     <= cosine;
       cr_im[CENTER]     <= sine_negated;
-      cr_re[CENTER + 1] <= held[2];
-      cr_im[CENTER + 1] <= rotated;
-      kernel_in_use     <= |kernel_nonzero;
+      cr_re[CENTER + 1] <= side_re[1];
+      cr_im[CENTER + 1] <= side_im[1];
+      kernel_in_use     <= |kernel_nonzero & ~select_drop_status;
+      taps_dropped      <= select_drop_status | (taps_dropped & ~kern_reset & ~(upd_kernel_elig & ks_ok));
     end
   end
 

@@ -12,13 +12,14 @@ module dubhe_core_ctrl (
   input  logic [15:0] reg_j0_thresh,
   input  logic [15:0] reg_clip,
   input  logic [15:0] reg_pivot_floor,
+  input  logic [11:0] reg_kernel_sig,
   input  logic [7:0]  reg_frame_len,
   input  logic [3:0]  reg_p2_count,
   input  logic        reg_closing,
   input  logic [7:0]  reg_frame_pos,
   input  logic        apply_pending,
   input  logic        pos_pending,
-  input  logic [4:0]  status_clear,
+  input  logic [5:0]  status_clear,
   output logic        apply_taken,
   output logic        pos_taken,
 
@@ -30,6 +31,7 @@ module dubhe_core_ctrl (
   input  logic        gap_error,
   input  logic        lat_mismatch,
   input  logic        kern_held,
+  input  logic        kern_dropped,
 
   output logic        cfg_enable,
   output logic [2:0]  cfg_carrier_mode,
@@ -42,6 +44,7 @@ module dubhe_core_ctrl (
   output logic [15:0] cfg_j0_thresh,
   output logic [15:0] cfg_clip,
   output logic [15:0] cfg_pivot_floor,
+  output logic [11:0] cfg_kernel_sig,
   output logic [12:0] cfg_last_index,
   output logic [3:0]  sym_phase,
   output logic        sym_data,
@@ -56,7 +59,7 @@ module dubhe_core_ctrl (
   output logic        kern_reset,
   output logic        kern_phase_valid,
 
-  output logic [4:0]  status_sticky,
+  output logic [5:0]  status_sticky,
   output logic        cps_valid,
   output logic        cs_any_valid,
   output logic        pos_unknown,
@@ -91,9 +94,9 @@ module dubhe_core_ctrl (
   logic        kern_reset_pending;
   logic        apply_second;
   logic        pos_second;
-  logic [4:0]  status_clear_seen;
-  logic [4:0]  status_set;
-  logic [4:0]  status_clear_now;
+  logic [5:0]  status_clear_seen;
+  logic [5:0]  status_set;
+  logic [5:0]  status_clear_now;
 
   // config copy decision
   assign copy_now = start_taken & (first_copy | (apply_pending & ~apply_taken));
@@ -159,6 +162,7 @@ module dubhe_core_ctrl (
       cfg_j0_thresh    <= 16'd2048;
       cfg_clip         <= 16'd4096;
       cfg_pivot_floor  <= 16'd16;
+      cfg_kernel_sig   <= 12'd0;
       cfg_frame_len    <= 8'd64;
       cfg_p2_count     <= 4'd1;
       cfg_closing      <= 1'b0;
@@ -175,6 +179,7 @@ module dubhe_core_ctrl (
       cfg_j0_thresh    <= reg_j0_thresh;
       cfg_clip         <= reg_clip;
       cfg_pivot_floor  <= reg_pivot_floor;
+      cfg_kernel_sig   <= reg_kernel_sig;
       cfg_frame_len    <= reg_frame_len;
       cfg_p2_count     <= reg_p2_count;
       cfg_closing      <= reg_closing;
@@ -358,7 +363,8 @@ module dubhe_core_ctrl (
   end
 
   // status, write one to clear, set wins
-  assign status_set = {kern_held,
+  assign status_set = {kern_dropped,
+                       kern_held,
                        end_eval & lat_mismatch,
                        symbol_end & ~end_admitted,
                        gap_error,
@@ -370,8 +376,8 @@ module dubhe_core_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_clear_seen <= 5'd0;
-      status_sticky     <= 5'd0;
+      status_clear_seen <= 6'd0;
+      status_sticky     <= 6'd0;
     end else begin
       status_clear_seen <= status_clear;
       status_sticky     <= (status_sticky & ~status_clear_now) | status_set;

@@ -60,13 +60,14 @@ module dubhe_cpe #(
   logic [15:0] reg_j0_thresh;
   logic [15:0] reg_clip;
   logic [15:0] reg_pivot_floor;
+  logic [11:0] reg_kernel_sig;
   logic [7:0]  reg_frame_len;
   logic [3:0]  reg_p2_count;
   logic        reg_closing;
   logic [7:0]  reg_frame_pos;
   logic        apply_pending;
   logic        pos_pending;
-  logic [4:0]  status_clear;
+  logic [5:0]  status_clear;
   logic        cpt_req;
   logic        cpt_we;
   logic [7:0]  cpt_addr;
@@ -89,6 +90,7 @@ module dubhe_cpe #(
   logic [15:0] cfg_j0_thresh;
   logic [15:0] cfg_clip;
   logic [15:0] cfg_pivot_floor;
+  logic [11:0] cfg_kernel_sig;
   logic [12:0] cfg_last_index;
   logic [3:0]  sym_phase;
   logic        sym_data;
@@ -101,7 +103,7 @@ module dubhe_cpe #(
   logic        upd_kernel_elig;
   logic        kern_reset;
   logic        kern_phase_valid;
-  logic [4:0]  status_sticky;
+  logic [5:0]  status_sticky;
   logic        cps_valid;
   logic        cs_any_valid;
   logic        pos_unknown;
@@ -150,6 +152,8 @@ module dubhe_cpe #(
   logic signed [15:0] ph_sin;
   logic        kernel_in_use;
   logic        kern_held;
+  logic        kern_dropped;
+  logic        taps_dropped;
   logic [KERNEL_TAPS-1:0][15:0] cr_re;
   logic [KERNEL_TAPS-1:0][15:0] cr_im;
 
@@ -164,6 +168,9 @@ module dubhe_cpe #(
   logic [KERNEL_TAPS-2:0][15:0] ks_c_re;
   logic [KERNEL_TAPS-2:0][15:0] ks_c_im;
   logic [15:0]                  ks_j0q;
+  logic                         ks_pass;
+  logic [31:0]                  ke_energy;
+  logic [9:0]                   ke_pilots;
 
   // buffer to filter
   logic        sb_valid;
@@ -221,6 +228,7 @@ module dubhe_cpe #(
     .reg_j0_thresh    (reg_j0_thresh),
     .reg_clip         (reg_clip),
     .reg_pivot_floor  (reg_pivot_floor),
+    .reg_kernel_sig   (reg_kernel_sig),
     .reg_frame_len    (reg_frame_len),
     .reg_p2_count     (reg_p2_count),
     .reg_closing      (reg_closing),
@@ -246,6 +254,7 @@ module dubhe_cpe #(
     .ph_delta         (ph_delta),
     .ks_j0q           (ks_j0q),
     .kernel_in_use    (kernel_in_use),
+    .taps_dropped     (taps_dropped),
     .cfg_enable       (cfg_enable),
     .cfg_carrier_mode (cfg_carrier_mode),
     .cfg_pp           (cfg_pp),
@@ -266,6 +275,7 @@ module dubhe_cpe #(
     .reg_j0_thresh    (reg_j0_thresh),
     .reg_clip         (reg_clip),
     .reg_pivot_floor  (reg_pivot_floor),
+    .reg_kernel_sig   (reg_kernel_sig),
     .reg_frame_len    (reg_frame_len),
     .reg_p2_count     (reg_p2_count),
     .reg_closing      (reg_closing),
@@ -283,6 +293,7 @@ module dubhe_cpe #(
     .gap_error        (gap_error),
     .lat_mismatch     (lat_mismatch),
     .kern_held        (kern_held),
+    .kern_dropped     (kern_dropped),
     .cfg_enable       (cfg_enable),
     .cfg_carrier_mode (cfg_carrier_mode),
     .cfg_pp           (cfg_pp),
@@ -294,6 +305,7 @@ module dubhe_cpe #(
     .cfg_j0_thresh    (cfg_j0_thresh),
     .cfg_clip         (cfg_clip),
     .cfg_pivot_floor  (cfg_pivot_floor),
+    .cfg_kernel_sig   (cfg_kernel_sig),
     .cfg_last_index   (cfg_last_index),
     .sym_phase        (sym_phase),
     .sym_data         (sym_data),
@@ -459,7 +471,9 @@ module dubhe_cpe #(
     .ke_a_re          (ke_a_re),
     .ke_a_im          (ke_a_im),
     .ke_b_re          (ke_b_re),
-    .ke_b_im          (ke_b_im)
+    .ke_b_im          (ke_b_im),
+    .ke_energy        (ke_energy),
+    .ke_pilots        (ke_pilots)
   );
 
   dubhe_kernel_solver #(
@@ -474,16 +488,20 @@ module dubhe_cpe #(
     .cfg_pivot_floor (cfg_pivot_floor),
     .cfg_j0_thresh   (cfg_j0_thresh),
     .cfg_clip        (cfg_clip),
+    .cfg_kernel_sig  (cfg_kernel_sig),
     .ke_a_diag       (ke_a_diag),
     .ke_a_diag_sign  (ke_a_diag_sign),
     .ke_a_re         (ke_a_re),
     .ke_a_im         (ke_a_im),
     .ke_b_re         (ke_b_re),
     .ke_b_im         (ke_b_im),
+    .ke_energy       (ke_energy),
+    .ke_pilots       (ke_pilots),
     .ks_ok           (ks_ok),
     .ks_c_re         (ks_c_re),
     .ks_c_im         (ks_c_im),
-    .ks_j0q          (ks_j0q)
+    .ks_j0q          (ks_j0q),
+    .ks_pass         (ks_pass)
   );
 
   dubhe_coef_rotator #(
@@ -498,6 +516,7 @@ module dubhe_cpe #(
     .upd_kernel_elig (upd_kernel_elig),
     .kern_reset      (kern_reset),
     .ks_ok           (ks_ok),
+    .ks_pass         (ks_pass),
     .ks_c_re         (ks_c_re),
     .ks_c_im         (ks_c_im),
     .ph_cos          (ph_cos),
@@ -505,7 +524,9 @@ module dubhe_cpe #(
     .cr_re           (cr_re),
     .cr_im           (cr_im),
     .kernel_in_use   (kernel_in_use),
-    .kern_held       (kern_held)
+    .kern_held       (kern_held),
+    .kern_dropped    (kern_dropped),
+    .taps_dropped    (taps_dropped)
   );
 
   dubhe_symbol_buffer #(

@@ -21,7 +21,9 @@ module dubhe_kernel_estimator #(
   output logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_re,
   output logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_im,
   output logic [KERNEL_TAPS-1:0][35:0]          ke_b_re,
-  output logic [KERNEL_TAPS-1:0][35:0]          ke_b_im
+  output logic [KERNEL_TAPS-1:0][35:0]          ke_b_im,
+  output logic [31:0]                           ke_energy,
+  output logic [9:0]                            ke_pilots
 );
 
   localparam int T = KERNEL_TAPS;
@@ -337,6 +339,78 @@ module dubhe_kernel_estimator #(
     held_im <= vector_im;
     prefetch_lattice <= pilot_lattice + 12'(cfg_dy);
   end
+
+  // target energy and pilot count, outside the rings
+  // tr^2 is squared in the cycle after the capture and ti^2 in the next, and a start drops squares in flight
+  logic               square_first;
+  logic               square_second;
+  logic               square_valid;
+  logic signed [11:0] square_operand;
+  logic [20:0]        square;
+  logic [31:0]        energy;
+  logic [9:0]         pilots;
+  logic               square_clock;
+  logic               energy_clock;
+  logic               count_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_first <= 1'b0;
+      square_second <= 1'b0;
+      square_valid <= 1'b0;
+    end else begin
+      square_first <= trigger & !start;
+      square_second <= square_first & !start;
+      square_valid <= (square_first | square_second) & !start;
+    end
+  end
+
+  assign square_operand = (held_re[T] & {12{square_first}}) | (held_im[T] & {12{square_second}});
+
+  dubhe_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_first | square_second),
+    .test_enable (test_mode),
+    .gclk        (square_clock)
+  );
+
+  // abs(t) components stay within 1,448, so a square fits 21 bits
+  always_ff @(posedge square_clock) begin
+    square <= 21'(square_operand * square_operand);
+  end
+
+  dubhe_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (start | square_valid),
+    .test_enable (test_mode),
+    .gclk        (energy_clock)
+  );
+
+  always_ff @(posedge energy_clock) begin
+    if (start) begin
+      energy <= '0;
+    end else begin
+      energy <= energy + 32'(square);
+    end
+  end
+
+  dubhe_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (start | trigger),
+    .test_enable (test_mode),
+    .gclk        (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (start) begin
+      pilots <= '0;
+    end else begin
+      pilots <= pilots + 10'd1;
+    end
+  end
+
+  assign ke_energy = energy;
+  assign ke_pilots = pilots;
 
   // job sequencing
   logic       running;

@@ -10,16 +10,20 @@ module dubhe_kernel_solver #(
   input  logic [15:0]                           cfg_pivot_floor,
   input  logic [15:0]                           cfg_j0_thresh,
   input  logic [15:0]                           cfg_clip,
+  input  logic [11:0]                           cfg_kernel_sig,
   input  logic [KERNEL_TAPS-1:0][35:0]          ke_a_diag,
   input  logic [KERNEL_TAPS-1:0][4:0]           ke_a_diag_sign,
   input  logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_re,
   input  logic [KERNEL_TAPS*(KERNEL_TAPS-1)/2-1:0][35:0] ke_a_im,
   input  logic [KERNEL_TAPS-1:0][35:0]          ke_b_re,
   input  logic [KERNEL_TAPS-1:0][35:0]          ke_b_im,
+  input  logic [31:0]                           ke_energy,
+  input  logic [9:0]                            ke_pilots,
   output logic                                  ks_ok,
   output logic signed [KERNEL_TAPS-2:0][15:0]   ks_c_re,
   output logic signed [KERNEL_TAPS-2:0][15:0]   ks_c_im,
-  output logic [15:0]                           ks_j0q
+  output logic [15:0]                           ks_j0q,
+  output logic                                  ks_pass
 );
 
   // the cofactor solve is laid out for three taps only
@@ -699,5 +703,39 @@ module dubhe_kernel_solver #(
       ks_j0q <= j0q;
     end
   end
+
+  // significance of the side taps, which reads -J from the lanes after each tap job
+  logic [LANES-1:0][16:0] lane_tap;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_tap
+    assign lane_tap[lane] = acc[lane][23:7];
+  end
+
+  dubhe_kernel_test u_test (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .active         (active),
+    .test_mode      (test_mode),
+    .eos_timer      (eos_timer),
+    .sym_complete   (sym_complete),
+    .cfg_kernel_sig (cfg_kernel_sig),
+    .target_energy  (ke_energy),
+    .pilot_count    (ke_pilots),
+    .norm_shift     (norm_shift),
+    .norm_a00_low   (normalized[2][1:0]),
+    .a00            (a00),
+    .a01_re         (a01_re),
+    .a01_im         (a01_im),
+    .a02_re         (a02_re),
+    .a02_im         (a02_im),
+    .b0_re          (b0_re),
+    .b0_im          (b0_im),
+    .b1_re          (b1_re),
+    .b1_im          (b1_im),
+    .b2_re          (b2_re),
+    .b2_im          (b2_im),
+    .lane_tap       (lane_tap),
+    .ks_pass        (ks_pass)
+  );
 
 endmodule

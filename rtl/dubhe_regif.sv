@@ -31,13 +31,14 @@ module dubhe_regif (
   output logic [15:0] reg_j0_thresh,
   output logic [15:0] reg_clip,
   output logic [15:0] reg_pivot_floor,
+  output logic [11:0] reg_kernel_sig,
   output logic [7:0]  reg_frame_len,
   output logic [3:0]  reg_p2_count,
   output logic        reg_closing,
   output logic [7:0]  reg_frame_pos,
   output logic        apply_pending,
   output logic        pos_pending,
-  output logic [4:0]  status_clear,
+  output logic [5:0]  status_clear,
   output logic        cpt_req,
   output logic        cpt_we,
   output logic [7:0]  cpt_addr,
@@ -49,7 +50,7 @@ module dubhe_regif (
   input  logic        cpt_ack,
   input  logic        cpt_error,
   input  logic [12:0] cpt_rdata,
-  input  logic [4:0]  status_sticky,
+  input  logic [5:0]  status_sticky,
   input  logic        cps_valid,
   input  logic        cs_any_valid,
   input  logic        pos_unknown,
@@ -57,6 +58,7 @@ module dubhe_regif (
   input  logic [15:0] ph_delta,
   input  logic [15:0] ks_j0q,
   input  logic        kernel_in_use,
+  input  logic        taps_dropped,
   input  logic        cfg_enable,
   input  logic [2:0]  cfg_carrier_mode,
   input  logic [2:0]  cfg_pp,
@@ -82,6 +84,7 @@ module dubhe_regif (
   localparam logic [3:0] INDEX_KERNEL      = 4'd12;
   localparam logic [3:0] INDEX_IN_FORCE    = 4'd13;
   localparam logic [3:0] INDEX_SYMBOLS     = 4'd14;
+  localparam logic [3:0] INDEX_KERNEL_SIG  = 4'd15;
 
   localparam logic [31:0] ID_VALUE = 32'h4450_4345;
 
@@ -151,6 +154,7 @@ module dubhe_regif (
           INDEX_J0_THRESH:   write_error = 1'b0;
           INDEX_CLIP:        write_error = 1'b0;
           INDEX_PIVOT_FLOOR: write_error = 1'b0;
+          INDEX_KERNEL_SIG:  write_error = 1'b0;
           INDEX_FRAME:       write_error = w_data[7:0] == 8'd0;
           INDEX_FRAME_POS:   write_error = w_data[7:0] >= reg_frame_len;
           INDEX_STATUS:      write_error = ~core_active;
@@ -194,14 +198,15 @@ module dubhe_regif (
           INDEX_PIVOT_FLOOR: read_value = {16'd0, reg_pivot_floor};
           INDEX_FRAME:       read_value = {19'd0, reg_closing, reg_p2_count, reg_frame_len};
           INDEX_FRAME_POS:   read_value = {pos_flag, 23'd0, reg_frame_pos};
-          INDEX_STATUS:      read_value = {18'd0, core_active, pos_flag, apply_flag, pos_unknown, cs_any_valid, cps_valid, 3'd0, status_sticky};
+          INDEX_STATUS:      read_value = {18'd0, core_active, pos_flag, apply_flag, pos_unknown, cs_any_valid, cps_valid, 2'd0, status_sticky};
           INDEX_PHASE:       read_value = {ph_delta, ph_phase};
-          INDEX_KERNEL:      read_value = {15'd0, kernel_in_use, ks_j0q};
+          INDEX_KERNEL:      read_value = {14'd0, taps_dropped, kernel_in_use, ks_j0q};
           INDEX_IN_FORCE:    read_value = {15'd0, ~pos_unknown, frame_pos, cfg_enable, cfg_pp, 1'b0, cfg_carrier_mode};
           INDEX_SYMBOLS:     read_value = symbol_count;
+          INDEX_KERNEL_SIG:  read_value = {20'd0, reg_kernel_sig};
           default:           read_error = 1'b1;
         endcase
-        if (read_index >= INDEX_STATUS) begin
+        if ((read_index >= INDEX_STATUS) & (read_index <= INDEX_SYMBOLS)) begin
           read_error = read_error | ~core_active;
         end
         if (read_error) begin
@@ -342,6 +347,7 @@ module dubhe_regif (
       reg_j0_thresh    <= 16'd2048;
       reg_clip         <= 16'd4096;
       reg_pivot_floor  <= 16'd16;
+      reg_kernel_sig   <= 12'd0;
       reg_frame_len    <= 8'd64;
       reg_p2_count     <= 4'd1;
       reg_closing      <= 1'b0;
@@ -371,6 +377,9 @@ module dubhe_regif (
         INDEX_PIVOT_FLOOR: begin
           reg_pivot_floor <= w_data[15:0];
         end
+        INDEX_KERNEL_SIG: begin
+          reg_kernel_sig <= w_data[11:0];
+        end
         INDEX_FRAME: begin
           reg_frame_len <= w_data[7:0];
           reg_p2_count  <= w_data[11:8];
@@ -391,7 +400,7 @@ module dubhe_regif (
   // phase of its edge.
   logic       apply_write;
   logic       pos_write;
-  logic [4:0] clear_bits;
+  logic [5:0] clear_bits;
 
   assign apply_write = write_commit & (write_index == INDEX_CTRL) & w_data[1];
   assign pos_write   = write_commit & (write_index == INDEX_FRAME_POS);
@@ -402,7 +411,7 @@ module dubhe_regif (
       apply_written <= 1'b0;
       pos_flag      <= 1'b0;
       pos_written   <= 1'b0;
-      clear_bits    <= 5'd0;
+      clear_bits    <= 6'd0;
     end else begin
       if (apply_write) begin
         apply_flag <= 1'b1;
@@ -417,15 +426,15 @@ module dubhe_regif (
       end
       pos_written <= pos_write;
       if (write_commit & (write_index == INDEX_STATUS)) begin
-        clear_bits <= w_data[4:0];
+        clear_bits <= w_data[5:0];
       end else begin
-        clear_bits <= 5'd0;
+        clear_bits <= 6'd0;
       end
     end
   end
 
   assign apply_pending = apply_flag & ~apply_written & axi_active;
   assign pos_pending   = pos_flag & ~pos_written & axi_active;
-  assign status_clear  = clear_bits & {5{axi_active}};
+  assign status_clear  = clear_bits & {6{axi_active}};
 
 endmodule

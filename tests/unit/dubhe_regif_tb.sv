@@ -82,13 +82,14 @@ module dubhe_regif_tb;
   logic [15:0] reg_j0_thresh;
   logic [15:0] reg_clip;
   logic [15:0] reg_pivot_floor;
+  logic [11:0] reg_kernel_sig;
   logic [7:0]  reg_frame_len;
   logic [3:0]  reg_p2_count;
   logic        reg_closing;
   logic [7:0]  reg_frame_pos;
   logic        apply_pending;
   logic        pos_pending;
-  logic [4:0]  status_clear;
+  logic [5:0]  status_clear;
   logic        cpt_req;
   logic        cpt_we;
   logic [7:0]  cpt_addr;
@@ -99,7 +100,7 @@ module dubhe_regif_tb;
   logic        cpt_ack = 1'b0;
   logic        cpt_error = 1'b0;
   logic [12:0] cpt_rdata = '0;
-  logic [4:0]  status_sticky = '0;
+  logic [5:0]  status_sticky = '0;
   logic [2:0]  status_live = '0;
   logic        cps_valid;
   logic        cs_any_valid;
@@ -108,6 +109,7 @@ module dubhe_regif_tb;
   logic [15:0] ph_delta = '0;
   logic [15:0] ks_j0q = '0;
   logic        kernel_in_use = 1'b0;
+  logic        taps_dropped = 1'b0;
   logic        cfg_enable = 1'b0;
   logic [2:0]  cfg_carrier_mode = '0;
   logic [2:0]  cfg_pp = '0;
@@ -149,6 +151,7 @@ module dubhe_regif_tb;
     .reg_j0_thresh    (reg_j0_thresh),
     .reg_clip         (reg_clip),
     .reg_pivot_floor  (reg_pivot_floor),
+    .reg_kernel_sig   (reg_kernel_sig),
     .reg_frame_len    (reg_frame_len),
     .reg_p2_count     (reg_p2_count),
     .reg_closing      (reg_closing),
@@ -174,6 +177,7 @@ module dubhe_regif_tb;
     .ph_delta         (ph_delta),
     .ks_j0q           (ks_j0q),
     .kernel_in_use    (kernel_in_use),
+    .taps_dropped     (taps_dropped),
     .cfg_enable       (cfg_enable),
     .cfg_carrier_mode (cfg_carrier_mode),
     .cfg_pp           (cfg_pp),
@@ -198,6 +202,7 @@ module dubhe_regif_tb;
   logic [15:0] sh_j0_thresh;
   logic [15:0] sh_clip;
   logic [15:0] sh_pivot_floor;
+  logic [11:0] sh_kernel_sig;
   logic [7:0]  sh_frame_len;
   logic [3:0]  sh_p2_count;
   logic        sh_closing;
@@ -216,6 +221,7 @@ module dubhe_regif_tb;
     sh_j0_thresh    = 16'd2048;
     sh_clip         = 16'd4096;
     sh_pivot_floor  = 16'd16;
+    sh_kernel_sig   = 12'd0;
     sh_frame_len    = 8'd64;
     sh_p2_count     = 4'd1;
     sh_closing      = 1'b0;
@@ -235,6 +241,7 @@ module dubhe_regif_tb;
   int          pos_count = 0;
   logic [7:0]  in_gain;
   logic [7:0]  in_frame_len;
+  logic [11:0] in_kernel_sig;
   logic [2:0]  in_carrier_mode;
   logic [2:0]  in_pp;
   logic        in_enable;
@@ -282,6 +289,7 @@ module dubhe_regif_tb;
         if (first_copy | apply_pending) begin
           in_gain         <= reg_gain;
           in_frame_len    <= reg_frame_len;
+          in_kernel_sig   <= reg_kernel_sig;
           in_carrier_mode <= reg_carrier_mode;
           in_pp           <= reg_pp;
           in_enable       <= reg_enable;
@@ -366,7 +374,7 @@ module dubhe_regif_tb;
 
   // handshakes and the reset sequence
   int   clear_pulse_cycles = 0;
-  logic [4:0] clear_bits_seen = '0;
+  logic [5:0] clear_bits_seen = '0;
   int   active_low_run = 0;
   int   clear_high_run = 0;
   logic active_before = 1'b0;
@@ -534,7 +542,7 @@ module dubhe_regif_tb;
                          "read only", "carrier_mode", "cp_count", "gain 0", "gain over 128", "frame_len 0",
                          "frame_pos", "status core inactive", "read unmapped", "cpt read core inactive",
                          "cpt read enabled", "read core inactive", "same cycle", "cpt cut by core reset",
-                         "cpt refused by core", "axi reset mid-traffic"};
+                         "cpt refused by core", "axi reset mid-traffic", "kernel_sig in core reset"};
 
   function automatic logic is_core_register(input logic [11:0] addr);
     return (addr >= 12'h028) & (addr <= 12'h038);
@@ -545,7 +553,7 @@ module dubhe_regif_tb;
   endfunction
 
   function automatic logic mapped(input logic [11:0] addr);
-    return (addr[1:0] == 2'b00) & ((addr <= 12'h038) | in_cpt(addr));
+    return (addr[1:0] == 2'b00) & ((addr <= 12'h03c) | in_cpt(addr));
   endfunction
 
   function automatic string write_fault(input logic [11:0] addr, input logic [31:0] data,
@@ -594,6 +602,7 @@ module dubhe_regif_tb;
       12'h014: sh_j0_thresh = data[15:0];
       12'h018: sh_clip = data[15:0];
       12'h01c: sh_pivot_floor = data[15:0];
+      12'h03c: sh_kernel_sig = data[11:0];
       12'h020: begin
         sh_frame_len = data[7:0];
         sh_p2_count  = data[11:8];
@@ -619,11 +628,12 @@ module dubhe_regif_tb;
       12'h01c: return {16'd0, sh_pivot_floor};
       12'h020: return {19'd0, sh_closing, sh_p2_count, sh_frame_len};
       12'h024: return {sh_pos, 23'd0, sh_frame_pos};
-      12'h028: return {18'd0, 1'b1, sh_pos, sh_apply, status_live, 3'd0, status_sticky};
+      12'h028: return {18'd0, 1'b1, sh_pos, sh_apply, status_live, 2'd0, status_sticky};
       12'h02c: return {ph_delta, ph_phase};
-      12'h030: return {15'd0, kernel_in_use, ks_j0q};
+      12'h030: return {14'd0, taps_dropped, kernel_in_use, ks_j0q};
       12'h034: return {15'd0, ~status_live[2], frame_position, cfg_enable, cfg_pp, 1'b0, cfg_carrier_mode};
       12'h038: return symbol_count;
+      12'h03c: return {20'd0, sh_kernel_sig};
       default: return {19'd0, cpt_table[addr[9:2]]};
     endcase
   endfunction
@@ -660,7 +670,7 @@ module dubhe_regif_tb;
       12'h00c: value = {24'd0, 8'(($urandom % 2) ? $urandom % 256 : 126 + $urandom % 5) & {8{$urandom % 8 != 0}}};
       12'h020: value = {19'd0, 13'(($urandom % 4) ? 1 + $urandom % 8191 : $urandom % 4096 & 13'h1f00)};
       12'h024: value = {24'd0, 8'(sh_frame_len - 2 + $urandom % 4)};
-      12'h028: value = 32'($urandom % 32);
+      12'h028: value = 32'($urandom % 64);
       default: value = ($urandom % 2) ? {19'd0, 13'($urandom)} : value;
     endcase
     return value;
@@ -690,10 +700,10 @@ module dubhe_regif_tb;
     end
     @(posedge axi_clk);
     @(posedge axi_clk);
-    if (status_write & (data[4:0] != 0)) begin
-      if ((clear_pulse_cycles != 1) | (clear_bits_seen != data[4:0])) begin
+    if (status_write & (data[5:0] != 0)) begin
+      if ((clear_pulse_cycles != 1) | (clear_bits_seen != data[5:0])) begin
         fail($sformatf("status clear %b lasted %0d cycles, expected %b for one", clear_bits_seen,
-                       clear_pulse_cycles, data[4:0]));
+                       clear_pulse_cycles, data[5:0]));
       end
     end else if (clear_pulse_cycles != 0) begin
       fail("status clear without a status write");
@@ -730,12 +740,13 @@ module dubhe_regif_tb;
   endtask
 
   task automatic randomize_core_values();
-    status_sticky = 5'($urandom);
+    status_sticky = 6'($urandom);
     status_live   = 3'($urandom);
     ph_phase      = 16'($urandom);
     ph_delta      = 16'($urandom);
     ks_j0q        = 16'($urandom);
     kernel_in_use = 1'($urandom);
+    taps_dropped  = 1'($urandom);
     cfg_carrier_mode = 3'($urandom);
     cfg_pp        = 3'($urandom);
     symbol_count  = $urandom;
@@ -777,6 +788,7 @@ module dubhe_regif_tb;
   task automatic axi_pulse_check(input int offset);
     int cleared = 0;
     checked_write(12'h00c, 32'd100, 4'hf);
+    checked_write(12'h03c, 32'hffff_f123, 4'hf);
     checked_write(12'h004, 32'd2, 4'hf);
     @(posedge axi_clk);
     fork
@@ -792,9 +804,10 @@ module dubhe_regif_tb;
       end
     join
     shadow_reset();
-    if ((cleared != 6) | !axi_active | (reg_gain != 8'd64) | reg_enable | apply_pending) begin
-      fail($sformatf("eight-cycle axi reset at offset %0d: cleared %0d active %b gain %0d", offset, cleared,
-                     axi_active, reg_gain));
+    if ((cleared != 6) | !axi_active | (reg_gain != 8'd64) | (reg_kernel_sig != 12'd0) | reg_enable | apply_pending)
+    begin
+      fail($sformatf("eight-cycle axi reset at offset %0d: cleared %0d active %b gain %0d kernel_sig %0d", offset,
+                     cleared, axi_active, reg_gain, reg_kernel_sig));
     end
   endtask
 
@@ -876,7 +889,7 @@ module dubhe_regif_tb;
     wait_core_active();
 
     // reset values
-    for (int a = 0; a <= 12'h038; a += 4) begin
+    for (int a = 0; a <= 12'h03c; a += 4) begin
       checked_read(12'(a));
     end
 
@@ -928,6 +941,9 @@ module dubhe_regif_tb;
         checked_write(12'h404, 32'h0123, 4'hf);
         checked_write(12'h00c, 32'd100, 4'hf);
         checked_read(12'h00c);
+        checked_write(12'h03c, $urandom, 4'hf);
+        checked_read(12'h03c);
+        hits["kernel_sig in core reset"]++;
         wait_core_active();
       end
       addr = random_address();
@@ -944,6 +960,7 @@ module dubhe_regif_tb;
     same_cycle_check(12'h010, 32'h1234_5678);
     same_cycle_check(12'h00c, 32'd7);
     same_cycle_check(12'h024, 32'd3);
+    same_cycle_check(12'h03c, 32'h5a5a_5a5a);
     set_core_enable(1'b0);
     checked_write(12'h004, 32'd0, 4'hf);
     same_cycle_check(12'h404, 32'h0abc);
@@ -1000,6 +1017,9 @@ module dubhe_regif_tb;
         if ($urandom % 2) begin
           checked_write_quiet(12'h024, {24'd0, 8'($urandom % sh_frame_len)});
         end
+        if ($urandom % 3 == 0) begin
+          checked_write_quiet(12'h03c, $urandom);
+        end
         if ($urandom % 2) begin
           checked_write_quiet(12'h004, {30'd0, 1'b1, 1'($urandom)});
         end
@@ -1015,10 +1035,10 @@ module dubhe_regif_tb;
         quiet = (apply_pending | pos_pending) ? 0 : quiet + 1;
       end
       if ((in_gain != sh_gain) | (in_frame_len != sh_frame_len) | (in_carrier_mode != sh_carrier_mode) |
-          (in_pp != sh_pp) | (in_enable != sh_enable)) begin
-        fail($sformatf("episode %0d: copy in force %0d %0d %0d %0d %b, registers %0d %0d %0d %0d %b", e, in_gain,
-                       in_frame_len, in_carrier_mode, in_pp, in_enable, sh_gain, sh_frame_len, sh_carrier_mode,
-                       sh_pp, sh_enable));
+          (in_pp != sh_pp) | (in_enable != sh_enable) | (in_kernel_sig != sh_kernel_sig)) begin
+        fail($sformatf("episode %0d: copy in force %0d %0d %0d %0d %b %0d, registers %0d %0d %0d %0d %b %0d", e,
+                       in_gain, in_frame_len, in_carrier_mode, in_pp, in_enable, in_kernel_sig, sh_gain, sh_frame_len,
+                       sh_carrier_mode, sh_pp, sh_enable, sh_kernel_sig));
       end
       if (frame_position != sh_frame_pos) begin
         fail($sformatf("episode %0d: position %0d loaded, %0d written last", e, frame_position,
