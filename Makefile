@@ -108,11 +108,7 @@ ci:
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_CI_OUT)
-	$(MAKE) eco-model
-	$(ECO_MAKE) unit-regif
-	$(MAKE) eco-synth
+	$(MAKE) model-check
 
 # the register interface and reset synchronizers alone
 UNIT_DIR ?= build/unit/regif
@@ -130,7 +126,7 @@ unit-regif:
 # each unit synthesized alone with the block's script, and the block itself (size table)
 UNIT_SIZE_DIR := build/unit-size
 UNITS := dubhe_regif dubhe_core_ctrl dubhe_input_stage dubhe_pilot_classifier dubhe_derotator \
-    dubhe_cpe_estimator dubhe_phase_tracker dubhe_kernel_estimator dubhe_kernel_solver dubhe_coef_rotator \
+    dubhe_cpe_estimator dubhe_phase_tracker dubhe_kernel_estimator dubhe_kernel_test dubhe_kernel_solver dubhe_coef_rotator \
     dubhe_symbol_buffer dubhe_deconv_filter
 unit_sdc = $(if $(filter dubhe_regif,$(1)),constraints/unit_axi.sdc,constraints/unit_core.sdc)
 
@@ -195,117 +191,31 @@ drc-extra:
 	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP).toml
 	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
 
-# release 1.2: the patch applied to a copy of the frozen sources, and the copy
-# synthesized with the block's script into a database of its own
-ECO_DIR := build/eco
-ECO_PATCH ?= eco/release_1_2.patch
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_BASE_SOURCES := rtl model tests tb design.json
-ECO_PATCHED_FOLDERS := rtl/ model/ tests/cases/ tests/unit/ tb/ design.json
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_CI_OUT := build/signoff/$(TOP)-eco-ci
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
-
-# the ECO's layout stage writes 6_final.odb, .def, .gds and .v into ECO_RESULTS
-# from the ECO netlist and the base database, and the [frozen] exceptions into
-# eco/dubhe_cpe_eco.frozen.toml
-ECO_LAYOUT_TARGET ?= eco-layout
-ECO_RESULTS ?= $(ECO_DIR)/pnr/results/ihp-sg13g2/$(TOP)/eco
-
-# the copy follows the content of the patch and the sources, not their dates
-ECO_STAMP := $(ECO_DIR)/source.sha256
-$(ECO_STAMP): FORCE
-	mkdir -p $(@D)
-	{ sha256sum $(ECO_PATCH) && find $(ECO_BASE_SOURCES) -type f ! -name '*.pyc' | sort | xargs sha256sum; } > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# the patch is confined to the copied folders; the copy is synced by checksum,
-# so that files the patch leaves alone keep their dates
-$(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
-	! grep -E '^(\+\+\+|---) [ab]/' $(ECO_PATCH) | cut -c7- | grep -v -E '^($(subst $() ,|,$(ECO_PATCHED_FOLDERS)))'
-	rm -rf $(ECO_DIR)/patched
-	mkdir -p $(ECO_DIR)/patched $(ECO_SOURCE)
-	cp -r $(ECO_BASE_SOURCES) $(ECO_DIR)/patched
-	find $(ECO_DIR)/patched -name __pycache__ -prune -exec rm -rf {} +
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/patched -i $(abspath $(ECO_PATCH))
-	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SOURCE)/
-	rm -rf $(ECO_DIR)/patched
-	python3 eco/source_design.py $(ECO_SOURCE) $@
-
-.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler eco-unit-size eco-layout
-eco-source: $(ECO_DESIGN)
-
-# the release 1.1 cases at KERNEL_SIG = 0 differ only at the new address and by
-# the segments appended to three of them, and the test's two forms and its
-# pass rates hold over random solves
-eco-model: eco-source
-	python3 $(ECO_SOURCE)/model/compare_cases.py tests/cases $(ECO_SOURCE)/tests/cases --only-address 03c \
-	    --new-segments quality frame errors
-	python3 $(ECO_SOURCE)/model/significance_check.py
+# the model's significance test over random solves, in both its forms
+.PHONY: model-check doppler eco-layout
+model-check:
+	python3 model/significance_check.py
 
 # the Doppler and phase-noise regression of the kernel with its significance test
-eco-doppler: eco-source
-	python3 $(ECO_SOURCE)/model/doppler_check.py
+doppler:
+	python3 model/doppler_check.py
 
-# the block's targets run again on the copy, each into its own folder under build/eco
-ECO_MAKE = $(MAKE) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SIM_DIR=$(ECO_DIR)/sim \
-    EQUIV_DIR=$(BUILD_DIR)/eco/equivalence SCAN_DIR=$(ECO_DIR)/scan \
-    XCHECK_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_xcheck_tb.sv SCAN_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_scan_tb.sv \
-    LAYOUT_HOME=$(abspath $(ECO_DIR))/pnr LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(abspath $(ECO_DIR))/handoff \
-    UNIT_SOURCE=$(ECO_SOURCE) UNIT_DIR=$(ECO_DIR)/unit/regif FANOUT_FLAGS="$(ECO_FANOUT_FLAGS)"
+# a functional ECO on a routed database: ECO_BASE holds its 6_final.odb, ECO_NETLIST
+# is the new synthesis, ECO_PREFIXES names the changed units' instances
+ECO_BASE ?=
+ECO_NETLIST ?=
+ECO_PREFIXES ?=
+ECO_HOME ?= $(BUILD_DIR)/eco
+eco-layout:
+	test -n "$(ECO_BASE)" -a -n "$(ECO_NETLIST)" -a -n "$(ECO_PREFIXES)"
+	$(MAKE) -j1 -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
+	    ECO_PREFIXES="$(ECO_PREFIXES)" ECO_HOME=$(ECO_HOME)
 
-# the target energy and the pilot count are pilot accumulators too, so the
-# fanout rule starts at them as it does at the rings
-ECO_FANOUT_FLAGS := --from 'u_kernel_estimator.g_lane*.re_ring*' 'u_kernel_estimator.g_lane*.im_ring*' \
-    'u_cpe_estimator.cpe_ci*' 'u_cpe_estimator.cpe_cq*' 'u_kernel_estimator.energy*' 'u_kernel_estimator.pilots*'
-
-# the ECO on release 1.1's routed database, which base-layout builds
-eco-layout: eco-source
-	$(ECO_MAKE) synth
-	$(MAKE) -j1 -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
-	    ECO_NETLIST=$(abspath $(ECO_DIR)/synth/$(TOP).v) ECO_HOME=$(abspath $(ECO_DIR))
-
-eco-unit-size: eco-source
-	$(ECO_MAKE) unit-size UNIT_SIZE_DIR=$(ECO_DIR)/unit-size
-
-eco-synth: eco-source
-	$(ECO_MAKE) synth
-	$(ECO_MAKE) equivalence
-
-# The ECO keeps the base's grid, so its feed points must equal the committed ones.
-# It has no placed database of its own, so fanout is checked on the synthesized
-# and final netlists, and the floorplan on the final DEF.
-eco-own-checks: eco-source
-	status=0; \
-	python3 signoff/power_sources.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/power.toml \
-	    && cmp $(ECO_DIR)/power.toml signoff/$(TOP).power.toml || status=1; \
-	$(ECO_MAKE) own-checks OWN_FANOUT_NETLISTS="$(ECO_DIR)/synth/$(TOP).v $(ECO_RESULTS)/6_final.v" \
-	    OWN_FLOORPLAN_CHECK=check-floorplan-final || status=1; \
-	exit $$status
-
-eco-handoff: eco-source
-	$(ECO_MAKE) handoff
-
-# the ECO on release 1.1's routed database; every part runs, and a miss in any fails
-eco-signoff: eco-source base-layout
-	status=0; \
-	$(ECO_MAKE) synth || status=1; \
-	$(ECO_MAKE) equivalence || status=1; \
-	$(MAKE) $(ECO_LAYOUT_TARGET) || status=1; \
-	signoff run $(ECO_CONFIG) -D layout=$(ECO_RESULTS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	exit $$status
-
-# every level from the netlist to GDS, then sign-off, the own checks and the hand-off,
-# and all of it again for the ECO; a miss in any fails
-# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
-# (make -j2 signoff runs the base's sign-off and the ECO side by side; the
-# layout flows run one job at a time, since the stock flow is not parallel-safe)
+# the block from the netlist to GDS, then sign-off, the own checks and the hand-off;
+# a miss in any fails (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 .PHONY: base-layout signoff-base
-signoff: signoff-base eco-signoff
+signoff: signoff-base
 
 base-layout: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final

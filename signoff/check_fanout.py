@@ -11,6 +11,8 @@ ACCUMULATORS = [
     "u_kernel_estimator.g_lane*.im_ring*",
     "u_cpe_estimator.cpe_ci*",
     "u_cpe_estimator.cpe_cq*",
+    "u_kernel_estimator.energy*",
+    "u_kernel_estimator.pilots*",
 ]
 TAP_COEFFICIENTS = ["u_deconv_filter.coef_*"]
 
