@@ -424,3 +424,88 @@ is given as release 1.2 has it.
        pending.
      - ``quality``: ``KERNEL_SIG`` written between and during symbols and with an apply pending;
        the register unit test
+
+Release 2.0: the test rolled in, and the block re-implemented
+-------------------------------------------------------------
+
+The plan for release 2.0 (the test rolled into the RTL with shared arithmetic, the block laid out again in
+the same outline with a rebuilt tree and spare cells) was read in one round for ordinary operation, for
+limits, errors and mode changes, and against the budgets, from the plan, the specification and release
+1.2's records and patch (R41 to R48). The shared test's step table was then reviewed before its RTL, with
+findings from R49 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41
+     - A skew bound of 0.20 ns over every register and macro clock pin cannot hold, because the SRAM clock
+       pins take the clock about 0.8 ns ahead of the registers. Release 1.1's core tree spans 0.80 to
+       1.65 ns at the slow corner over all its sinks, so the bound would read about 0.85 ns there, and
+       removing the lead would need hold delay on about 1,000 SRAM inputs.
+     - serious
+     - Skew is bounded per clock over register clock pins only (0.20 ns at every corner in func mode).
+       Each SRAM clock pin's arrival must lie in a window that the specification states. Release 1.1 is
+       quoted as measured by the same script.
+     - ``make check-clocks`` on the final layout in ``make signoff``, seen to fail once
+   * - R42
+     - A spare flop hung on the nearest leaf can land behind one of the solver's gates (open at edges 16 to
+       37 only), on a core clock leaf in the register interface's region where the spares belong to
+       ``axi_clk``, or as a ninth load on a leaf built for eight. An ECO would then have to rewire the clock
+       or open a new crossing.
+     - serious
+     - Each spare flop is joined, before the tree is built, to the ungated root net of the clock of the
+       unit whose region holds it, so the tree builder counts it, and is stitched into a chain of that
+       clock's domain.
+     - the spare list of the hand-off (type, place, clock); ``make scan-shift``; ``make check-clocks``
+   * - R43
+     - The solver's lanes were offered as having 11 free slots at edges 16 to 37. Three of them hold results
+       that later steps read (N0i until edge 29, j0q until edge 37), so using them changes Ns, j0max and
+       j0q. The 8 usable slots lie mostly at edges 32 to 36, and the test's 26 x 17 unit takes a product at
+       every edge from 20 to 37.
+     - serious
+     - The plan states the 8 usable slots and places the savings in the multipliers used once and twice a
+       symbol, whose operands are known many edges ahead, and in forming D M as the sum of (M u(m)) J(m).
+       A miss of the cell target after three measured attempts is listed.
+     - the specification's step table, reviewed before the RTL; every release 1.2 case bit-exact;
+       ``make unit-size``
+   * - R44
+     - If the output edge moves, release 1.2's case generator still aims the clears of ``KERNEL_DROPPED``
+       at edges 41 to 43, so a clear comes before the drop and the RTL reads 1 where the case expects 0.
+       The allowed differences (output offsets, idle counts, watchdog lines) also forbid the widened core
+       reset sweep, which is the only run that resets the core during a drop.
+     - serious
+     - The generator takes every edge that a segment aims at from the latency ledger, and the sweep's
+       widened lines join the allowed differences, listed in the run record.
+     - the regenerated cases and their recorded difference, if the edge moves
+   * - R45
+     - The pin placer set the bottom field's pins, so a fresh run on a changed netlist can move them and
+       break the chip's routing to the block.
+     - minor
+     - Every pin is placed from release 1.1's pin order file and held to it by the project's check.
+     - ``make check-pins`` on the placed and final layouts, seen to fail once
+   * - R46
+     - The chains are stitched right after global placement, before the spares exist, so spare flops would
+       stay out of the chains. Tie cells feeding spares could exceed the kit's fanout of 8.
+     - minor
+     - Spares are created after global placement and before the chains are stitched, and a tie cell serves
+       at most 8 spare inputs.
+     - ``make scan-shift``; sign-off's fanout limit
+   * - R47
+     - The floorplan check holds first-placement utilization to 53 +- 2%. In the fixed L it fails above
+       about 46,000 to 47,000 synthesized cells, and 41,514 + 3,500 is 45,014, above the 45,000 target.
+     - minor
+     - The test's share is 3,486 cells, and a miss of the cell target is listed with the utilization that it
+       gives.
+     - ``make check-floorplan`` at first placement
+   * - R48
+     - In a shared multiplier the operands differ in sign. a00, K, M and e_t are unsigned, and e_t reaches
+       2,419,596,416, above 2^31.
+     - minor
+     - Every shared operand carries its sign or is stated unsigned in the step table.
+     - the specification's step table; segments at the extremes of each sum
