@@ -200,14 +200,14 @@ model-check:
 doppler:
 	python3 model/doppler_check.py
 
-# a functional ECO on a routed database: ECO_BASE holds its 6_final.odb, ECO_NETLIST
-# is the new synthesis, ECO_PREFIXES names the changed units' instances
+# a functional ECO on a routed database, from the base layout's folder (ECO_BASE, with
+# its 6_final.odb and 1_2_yosys.v), the new synthesis (ECO_NETLIST) and the changed
+# units' instance prefixes (ECO_PREFIXES)
 ECO_BASE ?=
 ECO_NETLIST ?=
 ECO_PREFIXES ?=
 ECO_HOME ?= $(BUILD_DIR)/eco
 eco-layout:
-	test -n "$(ECO_BASE)" -a -n "$(ECO_NETLIST)" -a -n "$(ECO_PREFIXES)"
 	$(MAKE) -j1 -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	    ECO_PREFIXES="$(ECO_PREFIXES)" ECO_HOME=$(ECO_HOME)
 

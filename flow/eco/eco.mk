@@ -5,14 +5,20 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-ECO_BASE ?= $(PROJECT_DIR)/build/pnr/results/ihp-sg13g2/dubhe_cpe/base
-ECO_NETLIST ?= $(PROJECT_DIR)/build/eco/synth/dubhe_cpe.v
-ECO_PREFIXES ?= u_regif. u_core_ctrl. u_kernel_estimator. u_kernel_solver. u_coef_rotator.
+# the base layout's folder, the new synthesis, the changed units' instance
+# prefixes and the work folder belong to each ECO, so none has a default
+ECO_INPUTS = ECO_BASE ECO_NETLIST ECO_PREFIXES ECO_HOME
+$(foreach name,$(ECO_INPUTS),$(if $(strip $($(name))),,$(error eco: $(name) is not set. \
+  An ECO names the folder of the base layout's 6_final.odb and 1_2_yosys.v (ECO_BASE), the new netlist (ECO_NETLIST), \
+  the changed units' instance prefixes (ECO_PREFIXES) and its work folder (ECO_HOME))))
+
 ECO_FORCE ?=
+ECO_BASE_FILES = $(addprefix $(ECO_BASE)/,1_2_yosys.v 6_final.v 6_final.odb 6_final.sdc 6_final.def)
+$(foreach file,$(ECO_BASE_FILES) $(ECO_NETLIST) $(ECO_FORCE),$(if $(wildcard $(file)),,$(error eco: no file $(file))))
+
 # every cone of the changed units comes from the new netlist, down to its
 # leaves, so that those units match the synthesis that the proof is guided by
 ECO_PATCH_FLAGS ?= --full --no-reuse
-ECO_HOME ?= $(PROJECT_DIR)/build/eco
 ECO_THREADS ?= 4
 
 # the final database and GDS come from the stock flow, as its variant eco
@@ -35,6 +41,7 @@ export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 # corners as sign-off reads them, with its spread of capacitance
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEFS = $(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 export ECO_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_slow_1p08V_125C.lib)
 export ECO_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)
 export ECO_SLOW_CAPACITANCE = 1.12
@@ -62,68 +69,110 @@ export ECO_WATCH_PINS = u_symbol_buffer.u_sb1.u_macro/A_DIN[54]
 
 ECO_RUN = $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit
 ECO_LOG = $(ECO_HOME)/logs
+ECO_STAMPS = $(ECO_HOME)/stamps
+ECO_SCRIPTS = $(FLOW_DIR)/eco
+.DELETE_ON_ERROR:
 
-$(ECO_RESULTS)/edits.tcl: $(ECO_NETLIST) $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/6_final.v $(FLOW_DIR)/eco/patch.py $(ECO_FORCE)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOG)
-	python3 $(FLOW_DIR)/eco/patch.py --new $(ECO_NETLIST) --base-synth $(ECO_BASE)/1_2_yosys.v --base $(ECO_BASE)/6_final.v \
-		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--macro-lef $(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef) \
+# stage stamps
+# Each stage depends on a stamp of the settings that it reads and the sha256 of
+# its input files, rewritten only when that text changes, so that a date alone
+# redoes nothing. A stamp takes in the stamp of the stage before in place of
+# that stage's results, and its lines run under make -n too, so that a dry run
+# lists what a real one would redo.
+# $(1) stage, $(2) input files, $(3) names of settings
+define eco_stamp
+$(ECO_STAMPS)/$(1).sha256: $(2) FORCE
+	+@mkdir -p $$(@D) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOG) \
+		&& { $$(foreach name,$(3),echo '$$(name)=$$(strip $$($$(name)))';) sha256sum $(2); } > $$@.new \
+		&& { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
+endef
+
+# runs a script into the log of its stage, and shows the log's end on a failure
+# $(1) script, $(2) stage
+eco_run = $(ECO_RUN) $(ECO_SCRIPTS)/$(1) > $(ECO_LOG)/$(2).log 2>&1 || { tail -20 $(ECO_LOG)/$(2).log; exit 1; }
+
+ECO_ROUTE_FILES = $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/procs.tcl $(FLOW_DIR)/fastroute.tcl
+ECO_ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_TIMING_FILES = $(ECO_SCRIPTS)/timing.tcl $(ECO_SDC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
+ECO_TIMING_SETTINGS = ECO_WATCH_PINS
+ECO_EXTRACT_FILES = $(EXTRACTION_RULES)
+ECO_EXTRACT_SETTINGS = ECO_SLOW_CAPACITANCE ECO_FAST_CAPACITANCE
+
+# patch
+$(eval $(call eco_stamp,1_patch,$(ECO_NETLIST) $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/6_final.v $(ECO_SCRIPTS)/patch.py \
+	$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LEFS) $(ECO_FORCE),ECO_PREFIXES ECO_PATCH_FLAGS))
+$(ECO_RESULTS)/edits.tcl: $(ECO_STAMPS)/1_patch.sha256
+	python3 $(ECO_SCRIPTS)/patch.py --new $(ECO_NETLIST) --base-synth $(ECO_BASE)/1_2_yosys.v --base $(ECO_BASE)/6_final.v \
+		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --macro-lef $(SRAM_LEFS) \
 		--prefixes "$(ECO_PREFIXES)" $(if $(ECO_FORCE),--force $(ECO_FORCE)) $(ECO_PATCH_FLAGS) \
 		--output $@ --summary $(ECO_REPORTS)/patch.txt
 
-$(ECO_RESULTS)/3_grt.odb: $(ECO_RESULTS)/edits.tcl $(ECO_BASE_ODB) $(FLOW_DIR)/eco/edit.tcl $(FLOW_DIR)/eco/procs.tcl
-	$(ECO_RUN) $(FLOW_DIR)/eco/edit.tcl > $(ECO_LOG)/edit.log 2>&1 || { tail -20 $(ECO_LOG)/edit.log; exit 1; }
-	grep '^eco:' $(ECO_LOG)/edit.log
+# edit, place and global route
+$(eval $(call eco_stamp,3_grt,$(ECO_STAMPS)/1_patch.sha256 $(ECO_BASE_ODB) $(ECO_SCRIPTS)/edit.tcl $(ECO_ROUTE_FILES) \
+	$(ECO_TIMING_FILES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_ROUTE_SETTINGS) $(ECO_TIMING_SETTINGS) SCAN_SYNC_FIRST_STAGES \
+	ECO_CLOCK_REACH ECO_CLOCK_LEAF ECO_PLACE_DENSITY ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_PLACED_SETUP_MARGIN))
+$(ECO_RESULTS)/3_grt.odb: $(ECO_STAMPS)/3_grt.sha256 | $(ECO_RESULTS)/edits.tcl
+	$(call eco_run,edit.tcl,3_grt)
+	grep '^eco:' $(ECO_LOG)/3_grt.log
 
-$(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/3_grt.odb $(FLOW_DIR)/eco/route.tcl
-	ECO_ROUTE_FROM=3_grt ECO_ROUTE_TO=4_route $(ECO_RUN) $(FLOW_DIR)/eco/route.tcl > $(ECO_LOG)/route.log 2>&1 \
-		|| { tail -20 $(ECO_LOG)/route.log; exit 1; }
-	grep '^eco:' $(ECO_LOG)/route.log
+# route and repair rounds
+# $(1) stage, $(2) stage before
+define eco_route
+$(call eco_stamp,$(1),$(ECO_STAMPS)/$(2).sha256 $(ECO_ROUTE_FILES),$(ECO_ROUTE_SETTINGS))
+$(ECO_RESULTS)/$(1).odb: $(ECO_STAMPS)/$(1).sha256 | $(ECO_RESULTS)/$(2).odb
+	ECO_ROUTE_FROM=$(2) ECO_ROUTE_TO=$(1) $$(call eco_run,route.tcl,$(1))
+	grep '^eco:' $(ECO_LOG)/$(1).log
+endef
 
-$(ECO_RESULTS)/5_repair.odb: $(ECO_RESULTS)/4_route.odb $(FLOW_DIR)/eco/repair.tcl $(FLOW_DIR)/eco/timing.tcl
-	ECO_REPAIR_FROM=4_route ECO_REPAIR_TO=5_repair $(ECO_RUN) $(FLOW_DIR)/eco/repair.tcl > $(ECO_LOG)/repair.log 2>&1 \
-		|| { tail -20 $(ECO_LOG)/repair.log; exit 1; }
-	grep '^eco:\|^  ' $(ECO_LOG)/repair.log
+define eco_repair
+$(call eco_stamp,$(1),$(ECO_STAMPS)/$(2).sha256 $(ECO_SCRIPTS)/repair.tcl $(ECO_ROUTE_FILES) $(ECO_TIMING_FILES) \
+	$(ECO_EXTRACT_FILES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_ROUTE_SETTINGS) $(ECO_TIMING_SETTINGS) $(ECO_EXTRACT_SETTINGS) \
+	ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
+$(ECO_RESULTS)/$(1).odb: $(ECO_STAMPS)/$(1).sha256 | $(ECO_RESULTS)/$(2).odb
+	ECO_REPAIR_FROM=$(2) ECO_REPAIR_TO=$(1) $$(call eco_run,repair.tcl,$(1))
+	grep '^eco:\|^  ' $(ECO_LOG)/$(1).log
+endef
 
-$(ECO_RESULTS)/6_route.odb: $(ECO_RESULTS)/5_repair.odb $(FLOW_DIR)/eco/route.tcl
-	ECO_ROUTE_FROM=5_repair ECO_ROUTE_TO=6_route $(ECO_RUN) $(FLOW_DIR)/eco/route.tcl > $(ECO_LOG)/route_repair.log 2>&1 \
-		|| { tail -20 $(ECO_LOG)/route_repair.log; exit 1; }
-	grep '^eco:' $(ECO_LOG)/route_repair.log
-
+$(eval $(call eco_route,4_route,3_grt))
+$(eval $(call eco_repair,5_repair,4_route))
+$(eval $(call eco_route,6_route,5_repair))
 # a second round takes the near misses that the first one's wires left
-$(ECO_RESULTS)/7_repair.odb: $(ECO_RESULTS)/6_route.odb $(FLOW_DIR)/eco/repair.tcl $(FLOW_DIR)/eco/timing.tcl
-	ECO_REPAIR_FROM=6_route ECO_REPAIR_TO=7_repair $(ECO_RUN) $(FLOW_DIR)/eco/repair.tcl > $(ECO_LOG)/repair_second.log 2>&1 \
-		|| { tail -20 $(ECO_LOG)/repair_second.log; exit 1; }
-	grep '^eco:\|^  ' $(ECO_LOG)/repair_second.log
-
-$(ECO_RESULTS)/8_route.odb: $(ECO_RESULTS)/7_repair.odb $(FLOW_DIR)/eco/route.tcl
-	ECO_ROUTE_FROM=7_repair ECO_ROUTE_TO=8_route $(ECO_RUN) $(FLOW_DIR)/eco/route.tcl > $(ECO_LOG)/route_second.log 2>&1 \
-		|| { tail -20 $(ECO_LOG)/route_second.log; exit 1; }
-	grep '^eco:' $(ECO_LOG)/route_second.log
+$(eval $(call eco_repair,7_repair,6_route))
+$(eval $(call eco_route,8_route,7_repair))
 
 # the stock flow's final report and GDS merge on the filled database
 ECO_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
 	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco SDC_FILE=$(PROJECT_DIR)/flow/layout.sdc NUM_CORES=$(ECO_THREADS)
 
-$(ECO_FINAL)/6_final.def: $(ECO_RESULTS)/8_route.odb $(FLOW_DIR)/eco/finish.tcl
+$(eval $(call eco_stamp,9_final,$(ECO_STAMPS)/8_route.sha256 $(ECO_SCRIPTS)/finish.tcl $(ECO_SCRIPTS)/procs.tcl $(ECO_SDC) \
+	$(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/config.mk $(FLOW_DIR)/layout.sdc,OPENROAD_EXE FILL_CELLS FLOW_HOME))
+$(ECO_FINAL)/6_final.def: $(ECO_STAMPS)/9_final.sha256 | $(ECO_RESULTS)/8_route.odb
 	mkdir -p $(ECO_FINAL)
-	ECO_FINISH_FROM=8_route ECO_FINAL_ODB=$(ECO_FINAL)/6_1_fill.odb $(ECO_RUN) $(FLOW_DIR)/eco/finish.tcl > $(ECO_LOG)/finish.log 2>&1 \
-		|| { tail -20 $(ECO_LOG)/finish.log; exit 1; }
+	ECO_FINISH_FROM=8_route ECO_FINAL_ODB=$(ECO_FINAL)/6_1_fill.odb $(call eco_run,finish.tcl,9_final)
 	cp $(ECO_SDC) $(ECO_FINAL)/6_1_fill.sdc
 	cp $(ECO_SDC) $(ECO_FINAL)/6_final.sdc
 	$(ECO_LAYOUT) do-6_report do-gds > $(ECO_LOG)/flow_final.log 2>&1 || { tail -20 $(ECO_LOG)/flow_final.log; exit 1; }
 	LAYOUT_ODB=$(ECO_FINAL)/6_final.odb LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit $(FLOW_DIR)/write_def.tcl > $(ECO_LOG)/write_def.log 2>&1
 
 # timing on each corner's extraction, before and after
-$(ECO_REPORTS)/timing_final.rpt: $(ECO_FINAL)/6_final.def $(FLOW_DIR)/eco/check.tcl
-	ECO_CHECK=$(ECO_BASE_ODB) ECO_CHECK_NAME=base $(ECO_RUN) $(FLOW_DIR)/eco/check.tcl > $(ECO_LOG)/check_base.log 2>&1 || { tail -20 $(ECO_LOG)/check_base.log; exit 1; }
-	ECO_CHECK=$(ECO_FINAL)/6_final.odb ECO_CHECK_NAME=final $(ECO_RUN) $(FLOW_DIR)/eco/check.tcl > $(ECO_LOG)/check.log 2>&1 || { tail -20 $(ECO_LOG)/check.log; exit 1; }
+$(eval $(call eco_stamp,check,$(ECO_STAMPS)/9_final.sha256 $(ECO_BASE_ODB) $(ECO_SCRIPTS)/check.tcl $(ECO_SCRIPTS)/procs.tcl \
+	$(ECO_TIMING_FILES) $(ECO_EXTRACT_FILES),OPENROAD_EXE $(ECO_TIMING_SETTINGS) $(ECO_EXTRACT_SETTINGS)))
+$(ECO_REPORTS)/timing_final.rpt: $(ECO_STAMPS)/check.sha256 | $(ECO_FINAL)/6_final.def
+	ECO_CHECK=$(ECO_BASE_ODB) ECO_CHECK_NAME=base $(call eco_run,check.tcl,check_base)
+	ECO_CHECK=$(ECO_FINAL)/6_final.odb ECO_CHECK_NAME=final $(call eco_run,check.tcl,check_final)
 
-$(ECO_REPORTS)/changes.txt: $(ECO_FINAL)/6_final.def $(FLOW_DIR)/eco/report.py
-	python3 $(FLOW_DIR)/eco/report.py $(ECO_BASE)/6_final.def $< --report $@ --except-list $(ECO_REPORTS)/frozen_except.txt \
-		--frozen $(PROJECT_DIR)/eco/dubhe_cpe_eco.frozen.toml
+# changed cells and nets against the base
+# The [frozen] except list is written into the work folder, never into the
+# sources. An ECO's sign-off configuration includes it from there, or commits
+# a copy with the layout that made it.
+ECO_FROZEN = $(ECO_HOME)/dubhe_cpe_eco.frozen.toml
+$(eval $(call eco_stamp,report,$(ECO_STAMPS)/9_final.sha256 $(ECO_BASE)/6_final.def $(ECO_SCRIPTS)/report.py,))
+$(ECO_REPORTS)/changes.txt: $(ECO_STAMPS)/report.sha256 | $(ECO_FINAL)/6_final.def
+	python3 $(ECO_SCRIPTS)/report.py $(ECO_BASE)/6_final.def $(ECO_FINAL)/6_final.def --report $@ \
+		--except-list $(ECO_REPORTS)/frozen_except.txt --frozen $(ECO_FROZEN)
 
-.PHONY: eco eco-patch eco-edit eco-route eco-repair eco-finish eco-report eco-check
+.PHONY: FORCE eco eco-patch eco-edit eco-route eco-repair eco-finish eco-report eco-check
+FORCE:
 eco-patch: $(ECO_RESULTS)/edits.tcl
 eco-edit: $(ECO_RESULTS)/3_grt.odb
 eco-route: $(ECO_RESULTS)/4_route.odb
