@@ -178,10 +178,15 @@ PORTS_DEF ?= $(PLACED_DEF)
 check-ports:
 	$(LAYOUT) check-ports PORTS_DEF=$(abspath $(PORTS_DEF))
 
-# GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff
-.PHONY: handoff drc-extra
+# GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
+# with the integration notes' timing tables held to the views
+.PHONY: handoff handoff-tables drc-extra
 handoff:
 	$(LAYOUT) layout-handoff
+
+# the notes' timing tables written again from the views
+handoff-tables:
+	$(LAYOUT) layout-handoff-tables
 
 # the kit's main and extra DRC rules on the final GDS; the configured run leaves the extra rules out
 EXTRA_DRC_DIR := build/signoff/drc-extra

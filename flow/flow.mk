@@ -181,6 +181,18 @@ layout-handoff: $(HANDOFF_VIEWS)
 		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(PATHS_PLATFORM)/lef/sg13g2_stdcell.lef \
 		$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
 		--def $(basename $(HANDOFF_ODB)).def --odb $(HANDOFF_ODB) --lef $(HANDOFF_DIR)/dubhe_cpe.lef
+	$(HANDOFF_TABLES)
+
+# the integration notes' timing tables, from the functional views
+HANDOFF_NOTES ?= $(PROJECT_DIR)/doc/integration.rst
+HANDOFF_FUNC_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
+HANDOFF_TABLES = python3 $(PROJECT_DIR)/flow/handoff_tables.py \
+	--notes $(HANDOFF_NOTES) --ports $(PROJECT_DIR)/rtl/dubhe_cpe.sv \
+	$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
+
+.PHONY: layout-handoff-tables
+layout-handoff-tables: $(HANDOFF_FUNC_LIBS)
+	$(HANDOFF_TABLES) --write
 
 $(HANDOFF_DIR)/dubhe_cpe.gds: $(LAYOUT_RESULTS)/6_final.gds
 	mkdir -p $(@D)
