@@ -170,6 +170,7 @@ own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) $(OWN_FLOORPLAN_CHECK) || status=1; \
 	$(MAKE) check-ports PORTS_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) check-clocks || status=1; \
 	exit $$status
 
 # every port's cell within PORT_BUFFER_DISTANCE of its pin, on a placed or final DEF
@@ -177,6 +178,12 @@ own-checks:
 PORTS_DEF ?= $(PLACED_DEF)
 check-ports:
 	$(LAYOUT) check-ports PORTS_DEF=$(abspath $(PORTS_DEF))
+
+# register clock skew and SRAM clock lead at every corner, on the final layout
+# or on CLOCKS_ODB (with a CLOCKS_DIR of its own)
+.PHONY: check-clocks
+check-clocks:
+	$(LAYOUT) check-clocks
 
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
 # with the integration notes' timing tables held to the views

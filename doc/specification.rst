@@ -1523,6 +1523,66 @@ Reads of the symbol buffer take even cycles and writes odd cycles of a free-runn
 port never sees both. The next symbol can start 56 cycles after the current one ends, so its word w is written
 no earlier than edge 57 + 2w, well after the current symbol's word w has been read.
 
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Every SRAM clock pin takes ``core_clk`` ahead of the registers. The lead adds to the margin of the read path
+and covers most of the hold time of the macro inputs. The lead of a macro over a register is the arrival of
+the clock's rising edge at the register's clock pin minus its arrival at the macro's ``A_CLK``, both late
+arrivals from the clock port in func mode, with propagated clocks and the constraints' derates. At every
+corner the lead of each macro over every ``core_clk`` register must lie in the window below. The skew of each
+clock, the spread of the same arrivals over its register clock pins alone, must not exceed 0.20 ns at any
+corner.
+
+.. list-table:: SRAM clock lead over every core register
+   :header-rows: 1
+
+   * - Corner
+     - Lead (ns)
+   * - slow
+     - 0.40 to 1.20
+   * - typical
+     - 0.25 to 0.75
+   * - fast
+     - 0.15 to 0.50
+
+The window is centred on a lead of 0.8 ns at the slow corner. There the 1024x64 macro's clock to ``A_DOUT``
+takes 7.76 ns with the late derate, and the capture register needs 0.33 ns of setup and 0.27 ns of
+uncertainty, so without a lead 1.58 ns of the period remain for the output net, the capture register's
+enable multiplexer and the spread of the clock arrivals. Release 1.1's worst read path, from SB2 into
+``u_symbol_buffer.u_sb2.rdata[44]``, spends 1.53 ns there and has 0.40 ns of slack at a lead of 0.45 ns, so
+it fails without the lead. At the lower bound of 0.40 ns such a path keeps about 0.35 ns. The macro inputs
+need 0.5 to 1.4 ns of hold at the slow corner against about 0.3 ns of clock to output, and each input whose
+hold the lead does not cover needs delay cells. A lead is taken one for one from the setup of the macro
+inputs and from the hold of the read data at the capture registers. In release 1.1 these keep at least
+2.81 ns at the slow corner (``A_WEN`` of CPT, at a lead of 0.50 to 0.69 ns) and 1.57 ns at the fast corner
+(CPS, at 0.29 to 0.35 ns), so the upper bound of 1.20 ns, as far above 0.8 ns as the lower bound is below
+it, leaves more than 2 ns and 1.3 ns on them. The lead is made of stages of the tree, whose delay follows
+the corner as the insertion delay does. In release 1.1 the register insertion delay at the typical and fast
+corners is 0.62 and 0.41 times that at the slow corner, and the other two windows are the slow corner's
+scaled by these ratios and rounded.
+
+``make check-clocks`` measures both on the final layout, on parasitics extracted and scaled for each corner
+as for the hand-off views, and fails over either bound. It reads the bounds from ``CLOCK_SKEW_LIMIT`` and
+``SRAM_CLOCK_LEAD_SLOW``, ``_TYP`` and ``_FAST`` in ``flow/config.mk``. Neither earlier release was built
+for the window:
+
+.. list-table:: Register clock skew and macros outside the window, by ``make check-clocks``
+   :header-rows: 1
+
+   * - Release
+     - ``core_clk`` skew, slow, typical, fast (ns)
+     - ``axi_clk`` skew (ns)
+     - Macros outside the window
+   * - 1.1
+     - 0.188, 0.116, 0.065
+     - 0.030, 0.026, 0.020
+     - CS1, SB0, SB1 and SB2 at every corner
+   * - 1.2
+     - 0.817, 0.502, 0.317
+     - 0.152, 0.101, 0.065
+     - all eight at the slow and typical corners, six at the fast corner
+
 Clocks, resets and modes
 ------------------------
 

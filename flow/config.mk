@@ -67,6 +67,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
+# bounds of make check-clocks, in ns: the skew over each clock's register clock
+# pins, and the lead of every SRAM clock pin over every core register, by corner
+export CLOCK_SKEW_LIMIT = 0.20
+export SRAM_CLOCK_LEAD_SLOW = 0.40 1.20
+export SRAM_CLOCK_LEAD_TYP = 0.25 0.75
+export SRAM_CLOCK_LEAD_FAST = 0.15 0.50
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

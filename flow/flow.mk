@@ -75,7 +75,7 @@ layout-clean-final:
 LAYOUT_SETTINGS = $(LAYOUT_HOME)/settings.txt
 LAYOUT_CHECKED = TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_SIDE CORE_MARGIN MACRO_HALO \
 	TARGET_UTILIZATION UTILIZATION_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGES \
-	PORT_BUFFER_DISTANCE
+	PORT_BUFFER_DISTANCE CLOCK_SKEW_LIMIT SRAM_CLOCK_LEAD_SLOW SRAM_CLOCK_LEAD_TYP SRAM_CLOCK_LEAD_FAST
 
 .PHONY: layout-settings
 layout-settings:
@@ -275,3 +275,38 @@ $(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,
 		HANDOFF_SDC=$(HANDOFF_WORK)/views_$*.sdc HANDOFF_LIBRARY=dubhe_cpe_$* HANDOFF_LIB=$@ \
 		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+
+# register clock skew and SRAM clock lead of a final layout, in func mode at each corner,
+# on parasitics extracted and scaled as for the hand-off; CLOCKS_ODB may name another release
+CLOCKS_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+CLOCKS_DIR ?= $(LAYOUT_HOME)/clocks
+CLOCKS_CORNERS = slow typ fast
+CLOCKS_ARRIVALS = $(foreach corner,$(CLOCKS_CORNERS),$(CLOCKS_DIR)/arrivals_$(corner).txt)
+
+# a different layout in the same folder is measured again, whatever its date
+CLOCKS_LAYOUT = $(CLOCKS_DIR)/layout.txt
+$(CLOCKS_LAYOUT): FORCE
+	mkdir -p $(@D)
+	realpath $(CLOCKS_ODB) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CLOCKS_DIR)/extracted.spef: $(CLOCKS_LAYOUT) $(CLOCKS_ODB) $(PROJECT_DIR)/flow/extract.tcl
+	LAYOUT_ODB=$(CLOCKS_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ \
+		$(OPENROAD_EXE) -threads 2 -exit $(PROJECT_DIR)/flow/extract.tcl > $(CLOCKS_DIR)/extract.log 2>&1 \
+		|| { rm -f $@; tail -20 $(CLOCKS_DIR)/extract.log; exit 1; }
+
+$(CLOCKS_DIR)/dubhe_cpe_%.spef: $(CLOCKS_DIR)/extracted.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF$$' $@
+
+$(CLOCKS_DIR)/arrivals_%.txt: $(CLOCKS_DIR)/dubhe_cpe_%.spef $(PROJECT_DIR)/constraints/func.sdc \
+		$(PROJECT_DIR)/flow/clock_arrivals.tcl $(PROJECT_DIR)/flow/read_corner.tcl
+	HANDOFF_LIBERTY="$(call handoff_liberty,$*)" LAYOUT_ODB=$(CLOCKS_ODB) HANDOFF_SPEF=$< HANDOFF_CORNER=$* \
+		MODE_SDC=$(PROJECT_DIR)/constraints/func.sdc CLOCK_ARRIVALS=$@ \
+		$(OPENROAD_EXE) -threads 2 -exit $(PROJECT_DIR)/flow/clock_arrivals.tcl > $(CLOCKS_DIR)/arrivals_$*.log 2>&1 \
+		|| { rm -f $@; tail -20 $(CLOCKS_DIR)/arrivals_$*.log; exit 1; }
+
+.PHONY: check-clocks
+check-clocks: layout-settings $(CLOCKS_ARRIVALS)
+	python3 $(PROJECT_DIR)/flow/check_clocks.py --settings $(LAYOUT_SETTINGS) --corners "$(CLOCKS_CORNERS)" \
+		--report $(CLOCKS_DIR)/clocks.txt $(CLOCKS_ARRIVALS)
