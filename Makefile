@@ -108,6 +108,7 @@ ci:
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-pins
 	$(MAKE) model-check
 
 # the register interface and reset synchronizers alone
@@ -171,6 +172,7 @@ own-checks:
 	$(MAKE) $(OWN_FLOORPLAN_CHECK) || status=1; \
 	$(MAKE) check-ports PORTS_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-pins PINS_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
 
 # every port's cell within PORT_BUFFER_DISTANCE of its pin, on a placed or final DEF
@@ -178,6 +180,13 @@ own-checks:
 PORTS_DEF ?= $(PLACED_DEF)
 check-ports:
 	$(LAYOUT) check-ports PORTS_DEF=$(abspath $(PORTS_DEF))
+
+# every signal pin exactly where release 1.1's pin order file has it
+.PHONY: check-pins
+PINS_DEF ?= $(PLACED_DEF)
+PINS_FILE := flow/pins_release_1_1.csv
+check-pins:
+	python3 flow/check_pins.py $(PINS_DEF) $(PINS_FILE)
 
 # register clock skew and SRAM clock lead at every corner, on the final layout
 # or on CLOCKS_ODB (with a CLOCKS_DIR of its own)

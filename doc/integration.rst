@@ -74,7 +74,10 @@ the FFT engine reaches them from inside the notch, and the inside corner carries
      - 128
 
 The FFT and carrier pins run from the lowest y upward in the order valid, symbol start, index[0] to [12],
-I[0] to [11] and Q[0] to [11]. The pins on the bottom edge were placed by the pin placer and are interleaved.
+I[0] to [11] and Q[0] to [11]. The pins on the bottom edge were placed by the pin placer in release 1.1 and
+are interleaved. Every pin keeps its release 1.1 place: the floorplan places each pin from
+``flow/pins_release_1_1.csv``, which ``flow/pin_order.py`` wrote from release 1.1's final DEF, and
+``make check-pins`` fails a DEF whose pins differ from that file in edge, centre or layer.
 Among them are ``axi_aresetn`` at x = 968.16, ``rst_n`` at 970.08, ``scan_mode`` at 974.88, ``axi_aclk`` at
 976.80, ``scan_en`` at 977.76 and ``clk`` at 1,067.04. Metal3 pins are 0.8 um deep and 0.2 um wide, and
 Metal2 pins are 0.2 um wide and 0.72 um deep.
@@ -618,6 +621,76 @@ the clear pins. The chip must change ``scan_mode`` only while both ``rst_n`` and
 and only after both have been low for their minimum length, so that entry to and exit from test mode happen
 under reset.
 
+Spare cells
+-----------
+
+The block holds spare cells for metal-only ECOs, about 1% of its cells, in clusters of a fixed mix. The
+spares are counted apart from the synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Inputs tied
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 1 each
+     - low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - high
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``sg13g2_buf_2``
+     - 1
+     - low
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``D`` low, ``RESET_B`` high
+
+Each cluster has its own ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells beside it, with at most eight inputs on
+a tie cell. A unit (an instance ``u_*`` of the top) gets clusters in proportion to its cells, spread on a
+square grid over its region. The region is the set of 100 um bins of the first global placement in which
+the unit has more cell area than any other unit. After flat synthesis only registers and macros carry their
+unit in their names, so every other cell is counted in the unit of the nearest such cell over nets of at
+most 16 pins.
+
+The spare flop is clocked by its unit's clock, ``axi_aclk`` in the register interface and ``clk``
+elsewhere. Its clock pin was joined to the ungated root net before the tree was built, so it is a sink of
+the tree behind buffers only. It is stitched into a chain of its own clock's domain with ``scan_en`` on its
+``SCE``. An ECO that uses it as a register rewires only ``D`` and adds loads to ``Q``, which stays on the
+chain, and ``RESET_B`` must be taken off its tie if the register needs a reset. The flow keeps the spare
+gates and ties as they are (dont_touch), and leaves the flops free, because the tree builder stops on a
+dont_touch sink.
+
+``dubhe_cpe_spares.csv`` lists every spare and tie cell, one row a cell, written from the final DEF by
+``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
+``spare_kernel_solver_3_nand2_b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - instance name
+   * - ``cell``
+     - cell type
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the cell in block coordinates, in um
+   * - ``clock``
+     - ``core_clk`` or ``axi_clk`` for a flop, ``-`` for other cells
+
 Power
 -----
 
@@ -732,6 +805,9 @@ with the same scripts and checks.
    * - ``dubhe_cpe_pins.csv``
      - pin order
      - ``flow/pin_order.py``
+   * - ``dubhe_cpe_spares.csv``
+     - spare cells with their place and clock
+     - ``flow/spare_list.py``
 
 Each view serves one mode at one corner:
 

@@ -1716,7 +1716,7 @@ because its 71,948 synthesized cells placed in 1,093,299 um2. Release 1.1 has 41
 and every cell outside the changed units, as an ECO must, and its 50,001 synthesized cells fill 57.5% of the
 L core after the ECO (run 20), against 53.2% at release 1.1's first placement.
 
-``flow/floorplan.py`` writes the macro places and the pin fields from the side alone, and
+``flow/floorplan.py`` writes the macro places from the side and the pins from the pin order file, and
 ``flow/floorplan.tcl`` applies them after the die is made. Each macro is found by its master and instance
 name and fixed in place, every macro gets a keep-out, the rows are cut back at the inner corner, and a
 placement blockage and a routing obstruction on every layer cover the notch. On Metal3, the layer of the
@@ -1814,9 +1814,16 @@ edges after the timing repair. No edge was short of tracks.
      - x from h - 350 to h + 350
      - x 894 to 1,594
 
-The FFT and carrier pins are placed by ``flow/floorplan.py`` in bit order from the lowest y, at the widest
-pitch on a 0.42 um grid that fits the field (10.08 um and 11.34 um at 2,488 um), centred in it. The
-pin placer places the bottom pins within their field.
+Every pin stays where release 1.1's final layout has it, because the chip routes to those pins. In release
+1.1 the FFT and carrier pins were placed in bit order from the lowest y, at the widest pitch on a 0.42 um
+grid that fits the field (10.08 um and 11.34 um at 2,488 um), centred in it, and the pin placer placed the
+bottom pins within their field. ``flow/pin_order.py`` wrote ``flow/pins_release_1_1.csv`` from that
+release's final DEF, and ``flow/floorplan.py`` places every pin at its centre in that file, on its layer,
+with release 1.1's shapes (Metal3 pins 0.8 um deep and 0.2 um wide, Metal2 pins 0.2 um wide and 0.72 um
+deep). ``make check-pins`` compares the pins of a DEF with the file (edge, centre and layer) and fails on
+any difference. Since every pin is fixed, the flow skips its placement without pins, so
+``flow/first_placement.tcl`` runs a first global placement, from which the spare cells and the scan chains
+take their places.
 
 Each input and output port has one buffer between its pin and the logic, except the two clock ports, which
 feed their trees. ``flow/port_buffers.tcl`` inserts these buffers before global placement and puts each on

@@ -34,6 +34,9 @@ export UTILIZATION_TOLERANCE = 0.02
 export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA := $(shell echo $(DIE_SIDE) $(CORE_MARGIN) | awk '{print $$2, $$2, $$1 - $$2, $$1 - $$2}')
 export FLOORPLAN_PLAN = $(RESULTS_DIR)/floorplan_plan.tcl
+# the chip routes to release 1.1's pins, so every pin is fixed where that
+# release's final layout has it (flow/pin_order.py wrote the file from it)
+export FIXED_PINS = $(FLOW_DIR)/pins_release_1_1.csv
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
@@ -55,7 +58,7 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 # farthest that a port's cell may lie from its pin, in um
 export PORT_BUFFER_DISTANCE = 60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 
 # clock tree

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import math
 import sys
 
 TARGET_UTILIZATION = 0.53
 
-ROW_PITCH = 0.42
-PIN_LENGTH = 0.8
-PIN_WIDTH = 0.2
+# pin shape (x, y) on each edge, as release 1.1 has it
+PIN_SIZES = {
+    "bottom": (0.2, 0.72),
+    "left": (0.8, 0.2),
+    "notch": (0.8, 0.2),
+}
 PIN_LAYER_HORIZONTAL = "Metal3"
 
 BANK = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -110,20 +114,18 @@ def side_for_area(area, utilization, m):
     return 2 * math.ceil(half)
 
 
-def snap(value, pitch, offset):
-    return offset + round((value - offset) / pitch) * pitch
+def read_pins(path):
+    with open(path, newline="") as rows:
+        pins = list(csv.DictReader(rows))
+    if not pins:
+        raise ValueError(f"{path}: no pins")
+    for pin in pins:
+        if pin["edge"] not in PIN_SIZES:
+            raise ValueError(f"{path}: pin {pin['port']} on the {pin['edge']} edge, which takes no pins")
+    return pins
 
 
-def spread(names, start, end, track_offset):
-    count = len(names)
-    pitch = math.floor((end - start) / (count - 1) / ROW_PITCH) * ROW_PITCH
-    first = snap(start + (end - start - pitch * (count - 1)) / 2, ROW_PITCH, track_offset)
-    return [(name, first + i * pitch) for i, name in enumerate(names)]
-
-
-def write_tcl(plan, out):
-    # rows and tracks start on the site grid from the die origin
-    track_offset = 0.0
+def write_tcl(plan, pins, out):
     print(f"set die_side {plan.side:.3f}", file=out)
     print(f"set notch_corner {plan.half:.3f}", file=out)
     print(f"set core_margin {plan.margin:.3f}", file=out)
@@ -136,21 +138,11 @@ def write_tcl(plan, out):
         print(f"place_planned_macro {name} {key} {master} {orient} {x:.3f} {y:.3f}", file=out)
     print(file=out)
 
-    for side, ports, fixed, start, end in plan.pin_fields:
-        names = bits(ports)
-        if side == "bottom":
-            print(f"# bottom edge, x {start:.0f} to {end:.0f}", file=out)
-            print(f"set_io_pin_constraint -region bottom:{start:.3f}-{end:.3f} -pin_names {{", file=out)
-            for i in range(0, len(names), 8):
-                print("  " + " ".join(names[i:i + 8]), file=out)
-            print("}", file=out)
-            continue
-        print(f"# {side} edge, y {start:.0f} to {end:.0f}, lowest bit first", file=out)
-        centre = fixed - PIN_LENGTH / 2 if side == "notch" else fixed + PIN_LENGTH / 2
-        for pin, y in spread(names, start, end, track_offset):
-            print(f"place_pin -pin_name {{{pin}}} -layer {PIN_LAYER_HORIZONTAL} "
-                  f"-location {{{centre:.3f} {y:.3f}}} -pin_size {{{PIN_LENGTH} {PIN_WIDTH}}}", file=out)
-        print(file=out)
+    print("# every pin at its centre in the pin order file", file=out)
+    for pin in pins:
+        width, height = PIN_SIZES[pin["edge"]]
+        print(f"place_pin -pin_name {{{pin['port']}}} -layer {pin['layer']} "
+              f"-location {{{pin['x_um']} {pin['y_um']}}} -pin_size {{{width} {height}}}", file=out)
 
 
 def main():
@@ -158,6 +150,7 @@ def main():
     parser.add_argument("--side", type=float, help="die side in um (DIE_SIDE)")
     parser.add_argument("--margin", type=float, default=20.0, help="core inset from every edge of the L in um")
     parser.add_argument("--halo", type=float, default=10.0, help="placement keep-out around each macro in um")
+    parser.add_argument("--pins", help="pin order file that places every pin (port, edge, x_um, y_um, layer)")
     parser.add_argument("--output", help="Tcl file to write")
     parser.add_argument("--area", type=float,
                         help="placed cell and macro area in um2: print the side that gives the target utilization")
@@ -168,14 +161,18 @@ def main():
         print(side_for_area(args.area, args.utilization, args.margin))
         return 0
 
-    if args.side is None:
-        parser.error("--side is needed to write a floorplan")
+    if args.side is None or args.pins is None:
+        parser.error("--side and --pins are needed to write a floorplan")
     plan = Floorplan(args.side, args.margin, args.halo)
+    try:
+        pins = read_pins(args.pins)
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"floorplan: {error}")
     if args.output:
         with open(args.output, "w") as out:
-            write_tcl(plan, out)
+            write_tcl(plan, pins, out)
     else:
-        write_tcl(plan, sys.stdout)
+        write_tcl(plan, pins, sys.stdout)
     return 0
 
 

@@ -22,7 +22,7 @@ proc place_planned_macro {name key master orient x y} {
 }
 
 exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/floorplan.py --side $::env(DIE_SIDE) --margin $::env(CORE_MARGIN) \
-  --halo $::env(MACRO_HALO) --output $::env(FLOORPLAN_PLAN)
+  --halo $::env(MACRO_HALO) --pins $::env(FIXED_PINS) --output $::env(FLOORPLAN_PLAN)
 source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]

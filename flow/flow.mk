@@ -75,7 +75,7 @@ layout-clean-final:
 LAYOUT_SETTINGS = $(LAYOUT_HOME)/settings.txt
 LAYOUT_CHECKED = TECH_LEF SC_LEF ADDITIONAL_LEFS DIE_SIDE CORE_MARGIN MACRO_HALO \
 	TARGET_UTILIZATION UTILIZATION_TOLERANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_SYNC_FIRST_STAGES \
-	PORT_BUFFER_DISTANCE CLOCK_SKEW_LIMIT SRAM_CLOCK_LEAD_SLOW SRAM_CLOCK_LEAD_TYP SRAM_CLOCK_LEAD_FAST
+	PORT_BUFFER_DISTANCE FIXED_PINS CLOCK_SKEW_LIMIT SRAM_CLOCK_LEAD_SLOW SRAM_CLOCK_LEAD_TYP SRAM_CLOCK_LEAD_FAST
 
 .PHONY: layout-settings
 layout-settings:
@@ -163,7 +163,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SHIFT_CORNERS = slow fast
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cpe.v dubhe_cpe_pins.csv) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cpe.v dubhe_cpe_pins.csv dubhe_cpe_spares.csv) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_$(corner).spef \
 		$(HANDOFF_DIR)/func_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/shift_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_shift_$(corner).lib)
@@ -205,6 +205,13 @@ $(HANDOFF_DIR)/dubhe_cpe.v: $(LAYOUT_RESULTS)/6_final.v
 $(HANDOFF_DIR)/dubhe_cpe_pins.csv: $(LAYOUT_RESULTS)/6_final.def $(PROJECT_DIR)/flow/pin_order.py
 	mkdir -p $(@D)
 	python3 $(PROJECT_DIR)/flow/pin_order.py $< $@
+
+$(HANDOFF_DIR)/dubhe_cpe_spares.csv: $(LAYOUT_RESULTS)/6_final.def $(PROJECT_DIR)/flow/spare_list.py \
+		$(PROJECT_DIR)/constraints/func.sdc
+	mkdir -p $(@D)
+	python3 $(PROJECT_DIR)/flow/spare_list.py $< $@ --sdc $(PROJECT_DIR)/constraints/func.sdc \
+		--lef $(PATHS_PLATFORM)/lef/sg13g2_stdcell.lef \
+		$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
 # the abstract blocks each used layer over the whole die, and the notch is cut out after
 $(HANDOFF_DIR)/dubhe_cpe.lef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/handoff_lef.tcl $(PROJECT_DIR)/flow/lef_notch.py

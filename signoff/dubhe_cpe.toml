@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, spare flops are added after global placement, and the chains through both are stitched after it"
 
 # shift mode first, because the synchronizers are bypassed there
 [[crossing]]
