@@ -181,6 +181,11 @@ PORTS_DEF ?= $(PLACED_DEF)
 check-ports:
 	$(LAYOUT) check-ports PORTS_DEF=$(abspath $(PORTS_DEF))
 
+# the flow's worst hold and setup paths on the final layout, and its hold held to sign-off's
+.PHONY: layout-hold-report
+layout-hold-report:
+	$(LAYOUT) layout-hold-report
+
 # every signal pin exactly where release 1.1's pin order file has it
 .PHONY: check-pins
 PINS_DEF ?= $(PLACED_DEF)

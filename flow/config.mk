@@ -23,6 +23,9 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p0
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+# sign-off's spread of capacitance about the extraction rules, which are nominal
+export CORNER_CAPACITANCE = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
 # side for 53 percent of the L core at the measured placed area
@@ -65,8 +68,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/write_placed.tcl
 # the kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
+# without a bound the tree spends skew on timing, and the bound covers the
+# tree's own skew and the builder's reserve for routing
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# the SRAM clock pins lead the registers' mean arrival at the slow corner by this much (ns)
+export SRAM_CLOCK_LEAD = 0.8
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 # hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
@@ -80,6 +92,18 @@ export SRAM_CLOCK_LEAD_FAST = 0.15 0.50
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# repair on the routed layout, on each corner's extraction by the kit's rules
+export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/post_route.tcl
+# the tree is balanced on estimates, which the extraction reads up to 0.1 ns
+# apart between branches, so it is evened out again on the routed wires (ns).
+# A second round on the new wires swung back.
+export CLOCK_BALANCE_ROUNDS = 1
+export CLOCK_BALANCE_TOLERANCE = 0.03
+export CLOCK_BALANCE_SLEW = 0.15
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 0.05
 
 # finishing
 # no decap cells, which break rule M1.b next to some cells

@@ -152,6 +152,35 @@ layout-paths:
 		$(OPENROAD_EXE) -exit $(PROJECT_DIR)/flow/report_paths.tcl \
 		| tee $(LAYOUT_HOME)/paths_$(PATHS_STAGE)_$(PATHS_CORNER).txt
 
+# the final layout's worst hold paths at the fast corner and setup paths at the
+# slow corner, on each corner's extraction, and the hold paths held to sign-off's
+# slack at the same endpoints (its timing folder after a run with slack)
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/dubhe_cpe
+SIGNOFF_HOLD_TABLE ?= $(firstword $(wildcard $(SIGNOFF_OUT)/timing/func/fast_*/sta.tsv))
+HOLD_REPORT_DIR = $(LAYOUT_HOME)/hold_report
+HOLD_TOLERANCE = 0.020
+
+# one check at one corner a session: $(1) check, $(2) corner, $(3) paths
+hold_report_run = REPORT_LIBS="$(call handoff_liberty,$(2))" LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb \
+	REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT_DIR=$(HOLD_REPORT_DIR)/$(2) REPORT_CHECK=$(1) REPORT_COUNT=$(3) \
+	REPORT_PATHS=$(HOLD_REPORT_DIR)/$(1)_$(2).tsv FLOW_DIR=$(PROJECT_DIR)/flow TECH_LEF=$(PATHS_PLATFORM)/lef/sg13g2_tech.lef \
+	EXTRACTION_RULES=$(EXTRACTION_RULES) CORNER_CAPACITANCE="$(2) $(HANDOFF_CAPACITANCE_$(2))" \
+	$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/report_hold.tcl > $(HOLD_REPORT_DIR)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(HOLD_REPORT_DIR)/$(1)_$(2).log; exit 1; }
+
+.PHONY: layout-hold-report
+layout-hold-report:
+	mkdir -p $(HOLD_REPORT_DIR)/slow $(HOLD_REPORT_DIR)/fast
+	$(call hold_report_run,hold,fast,20)
+	$(call hold_report_run,setup,slow,10)
+	printf 'kind\tcorner\tslack_ns\tstartpoint\tendpoint\tlimit\n' | cat - $(HOLD_REPORT_DIR)/hold_fast.tsv \
+		$(HOLD_REPORT_DIR)/setup_slow.tsv > $(HOLD_REPORT_DIR)/paths.tsv
+	column -t -s "$$(printf '\t')" $(HOLD_REPORT_DIR)/paths.tsv
+	test -f "$(SIGNOFF_HOLD_TABLE)" || { echo "no sign-off timing table under $(SIGNOFF_OUT)/timing/func"; exit 1; }
+	python3 $(PROJECT_DIR)/flow/compare_hold.py $(HOLD_REPORT_DIR)/paths.tsv $(SIGNOFF_HOLD_TABLE) \
+		--count 20 --tolerance $(HOLD_TOLERANCE) > $(HOLD_REPORT_DIR)/comparison.txt; \
+		status=$$?; cat $(HOLD_REPORT_DIR)/comparison.txt; exit $$status
+
 .PHONY: layout-global-route
 layout-global-route: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT) $(LAYOUT_RESULTS)/5_1_grt.odb

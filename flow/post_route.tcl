@@ -1,0 +1,122 @@
+# the clock trees are evened out and setup and hold repaired on each corner's
+# own extraction of the routed layout, before the fill; only the nets of
+# changed cells are routed again
+source $::env(FLOW_DIR)/extract_corners.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# the constraints are read between two readings of the parasitics, as sign-off does
+proc read_routed_timing {name} {
+  extract_corners $::env(RESULTS_DIR)/$name
+  source $::env(DESIGN_SDC)
+  set_propagated_clock [all_clocks]
+  read_corner_spefs $::env(RESULTS_DIR)/$name
+  foreach clock [all_clocks] {
+    puts [format "post-route: %s, %s register skew %.3f ns" $name [get_name $clock] [clock_spread $clock]]
+  }
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# new and resized cells are legalized around the others, which stay put, and their nets are routed again
+proc route_changed_cells {masters label} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "post-route: $label, [llength $changed] cells changed, [dict size $touched] nets routed again"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+  set drc_report $::env(REPORTS_DIR)/5_3_${label}_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    error "post-route: the router left violations, listed in $drc_report"
+  }
+}
+
+# clock trees
+read_routed_timing 5_2_route
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  set masters [cell_masters]
+  global_route -start_incremental
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set resized [balance_clock_tree [$block findNet [get_full_name $source]] \
+        $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_SLEW)]
+      puts "post-route: [get_name $clock] tree, [llength $resized] cells resized or put in"
+    }
+  }
+  route_changed_cells $masters clock_balance_$round
+  read_routed_timing 5_3_balance_$round
+}
+
+# setup and hold, by sizing and buffering alone; hold repair would
+# otherwise resize clock buffers and undo the balance
+set held {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach inst [clock_tree_cells [$block findNet [get_full_name $source]]] {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+set masters [cell_masters]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp \
+  -skip_gate_cloning -verbose
+set setup_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves -verbose
+set hold_cells [expr {[llength [$block getInsts]] - [dict size $masters] - $setup_cells}]
+puts "post-route: $setup_cells cells added for setup, $hold_cells for hold"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+route_changed_cells $masters repair
+read_routed_timing 5_3_repair
+
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log] > 0} {
+  error "post-route: antenna violations, listed in $::env(REPORTS_DIR)/5_3_repair_antennas.log"
+}
+write_db $::env(RESULTS_DIR)/5_3_repair.odb
