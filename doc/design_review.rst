@@ -509,3 +509,45 @@ findings from R49 on.
      - minor
      - Every shared operand carries its sign or is stated unsigned in the step table.
      - the specification's step table; segments at the extremes of each sum
+   * - R49
+     - The digit codes of the serial multiplier were held as three copies, each steering 16 bits. Once the
+       chains are stitched the scan input of the next flop counts as a load (the project's fanout check
+       counts it), so a copy reaches 17 loads.
+     - serious
+     - Each code is formed once (digit selection, recoding and the clearing by X bit 43) ahead of four
+       copies that steer 12, 12, 12 and 10 bits, the last also the carry into bit 0, so that a copy has at
+       most 13 loads with the scan input. The step table states every load count with the scan input.
+     - the specification's test registers; ``make check-fanout`` on the synthesized, placed and final
+       netlists
+   * - R50
+     - The start value "accumulator >> 22" at edge 39 copies accumulator bit 57 into 23 places, and the
+       serial start value at edge 22 copies the sign of -abs(b0)^2 the same way, which adds loads to bits
+       that the 16-load rule counts.
+     - minor
+     - Dh M + (B >> 22) fits 37 bits, so accumulator bits 57 to 22 enter start-value bits 35 to 0, bit 57
+       also bit 36, bits 57 to 37 stay zero, and ``ks_pass`` reads bit 36 of the sum. S0 at edge 22 is
+       accumulator bits 45 to 0.
+     - the specification's test steps; ``make model-steps``; every release 1.2 case bit-exact
+   * - R51
+     - Other load counts of the table were too low: S bit 29 drives 4 loads (the serial sum, X at edge 28,
+       the -T' field, the clamp detect), Dh bit 21 drives 5 (sign-extended into x bits 21 to 25), and X bit
+       43 stays within 9 only if the K digits are cleared once for each code, ahead of the copies.
+     - minor
+     - The counts are restated with the scan input: S bit 29 5, Dh bit 21 7 (with the test of Dh >= 0 of
+       R53), X bit 43 7, with the K digits cleared before the copies.
+     - the specification's test registers; ``make check-fanout``
+   * - R52
+     - The table called the digit codes "one-hot or zero", but negative is set together with one or two,
+       and where K's digits are negated it did not say how a zero digit and the carry into bit 0 are
+       handled.
+     - minor
+     - One and two are one-hot or zero and negative is set only with one of them. A negated K digit sets
+       negative where the digit is positive, so a zero digit leaves every code clear and its carry is 0.
+     - the specification's serial multiplier; ``make model-steps``, which checks the codes of every step
+   * - R53
+     - M = 16 (N - 3) + K is held in 14 bits and wraps to 0 for (N, K) = (0, 48), (1, 32) and (2, 16).
+       There the drafted test passes with D < 0, where release 1.2 fails.
+     - minor
+     - ``ks_pass`` = (K = 0) or (Dh >= 0 and the sum's sign bit is 0). D >= 0 exactly when Dh >= 0, so the
+       decision equals release 1.2's for every N.
+     - ``make model-steps``, with every N from 0 to 3 and these three pairs

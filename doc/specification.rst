@@ -888,6 +888,24 @@ neither the rounding of J(0) nor the reciprocal's error can decide the sign of E
    which needs one product after D is known. The two forms agree for every N above 3: for D < 0 both fail,
    since the left side of the first is negative and R' is not; for D >= 0 and W 2^14 >= D they are the same
    inequality; for D >= 0 and W 2^14 < D both pass.
+#. With W+ = max(W, 0) and T = K W+, the block evaluates
+
+   | pass = (K = 0) or (D >= 0 and D M >= T 2^14).
+
+   Where W >= 0 this is the form above, and where W < 0 both forms pass for D >= 0, since K W 2^14 is then
+   not positive. T is replaced by T' = min(T, 2^43) without changing the result, because abs(D M) is below
+   2^57 for every 14-bit M, so both fail whenever T >= 2^43. For M > 0 the inequality already implies
+   D >= 0. The test of D is kept because M is held in 14 bits as in release 1.2, so it wraps to 0 for N = 0
+   with K = 48, N = 1 with K = 32 and N = 2 with K = 16. There the inequality holds for every D, and release
+   1.2 fails the symbols with D < 0.
+#. D is split as D = Dh 2^22 + Dl, with Dl = D mod 2^22 and Dh = D >> 22, so that D >= 0 exactly when
+   Dh >= 0. With B = Dl M - T' 2^14, D M - T' 2^14 = Dh M 2^22 + B. Dh M is an integer, so that difference
+   is not negative exactly when Dh M + (B >> 22) is not negative:
+
+   | pass = (K = 0) or (Dh >= 0 and Dh M + (B >> 22) >= 0).
+
+   The shift is a floor, and it loses nothing that can change the sign. Dh M + (B >> 22) fits 37 bits, so
+   its sign is its bit 36.
 
 The only roundings are those that the solver already makes (the normalization of A and b, the cofactors,
 the reciprocal and J = (Ns RECIP + 64) >> 7) and the floor of e_t = E_t >> s. Everything after them is
@@ -943,17 +961,37 @@ exact.
      - 0 to 4,095
    * - M = 16 (N - 3) + K
      - 14-bit unsigned
-     - 80 to 16 x 574 + 4,095 = 13,279 where the result is used
-   * - K W
-     - 56-bit signed
-     - -137,405,399,040 to 4,095 x 4,952,913,863,552 = 20,282,182,271,245,440
-   * - D M
-     - 58-bit signed
-     - abs at most 6,567,009,714,176 x 13,279 = 87,203,321,994,543,104, below 2^57
-   * - (D M) >> 14
+     - 80 to 16 x 574 + 4,095 = 13,279 where the result is used, and any 14-bit value where N is at most 3
+   * - T = K W+
+     - not registered whole
+     - 0 to 4,095 x 4,952,913,863,552 = 20,282,182,271,245,440, below 2^55
+   * - -T'
      - 44-bit signed
-     - compared with K W, which is the same as comparing D M with K W 2^14, because K W 2^14 has no bits
-       below bit 14
+     - -2^43 to 0
+   * - D M
+     - not formed
+     - abs at most 6,567,009,714,176 x 16,383 = 107,587,320,147,345,408, below 2^57
+   * - Dl
+     - 22-bit unsigned
+     - 0 to 4,194,303
+   * - Dh
+     - 22-bit signed
+     - -1,565,698 to 1,565,697
+   * - Dl M
+     - 36-bit unsigned
+     - 0 to 4,194,303 x 16,383 = 68,715,266,049
+   * - B = Dl M - T' 2^14
+     - 58-bit signed
+     - -2^57 to 68,715,266,049
+   * - B >> 22
+     - 36-bit signed
+     - -2^35 to 16,383
+   * - Dh M
+     - 36-bit signed
+     - abs at most 1,565,698 x 16,383 = 25,650,830,334
+   * - Dh M + (B >> 22)
+     - 37-bit signed
+     - -2^35 - 25,650,830,334 to 25,650,830,334 + 16,383
 
 Schedule
 ^^^^^^^^
@@ -966,63 +1004,353 @@ capture. For the last pilot, captured at edge 5 at the latest, E_t closes at edg
 are at least 11 cycles apart, so the squares of two pilots never overlap. E_t and N are cleared at the
 symbol's start together with the rings.
 
-The test has arithmetic of its own in the solver: one multiply-accumulate unit of 26 x 17 bits with a 44-bit
-accumulator, one 11 x 32-bit multiplier (a00 by e_t, both unsigned) and one multiplier of a 44-bit signed by a
-14-bit unsigned operand (W by K, then D by M). M reaches 13,279, above 2^13, so it must never be read as
-signed. It reads the solver's registers from the edge after they are written and the side taps from the lane
-accumulators in the cycle after each tap job, before lane 0 loads the quality figure.
+The test's own arithmetic in the solver is one multiply-accumulate unit and one serial multiplier. The
+multiply-accumulate unit multiplies a 26-bit signed x operand by a 17-bit signed y operand as nine radix-4
+rows of x, one for each digit of y, and adds the rows and a start value in one sum into its 58-bit
+accumulator. It subtracts a product by negating every digit of y. It takes a product at every edge from 20
+to 38, and at edge 39 its sum is formed only for ``ks_pass``. The serial multiplier forms W and -T one
+radix-4 digit an edge with one 46-bit adder. The test uses no lane of the solver. It reads each side tap at
+the input of the solver's clipper, which carries lane 0, 1, 2 and 3 in the cycles before edges 34, 35, 36
+and 37, the cycles in which the test takes them. The lanes, the normalizers, the scaler and the clipper keep
+the schedule of the kernel solve, and the test writes no register of the solver, so Ns, j0max, j0q,
+``ks_ok`` and ``ks_c`` do not change.
 
-.. list-table:: Test
+The serial multiplier holds a 44-bit multiplicand X, a 46-bit signed partial sum S and a 14-bit register L.
+A step with digit d writes S = (S + d X) >> 2 and shifts L right by two places, with bits 1 and 0 of
+S + d X entering at its top. After n steps from a start value S0, S0 + X (d0 + 4 d1 + ... + 4^(n-1) d(n-1))
+equals S 4^n plus the top 2n bits of L read as an unsigned number, with nothing lost. For an unsigned
+value v with bits v(k), digit i is v(2i - 1) + v(2i) - 2 v(2i + 1) with v(-1) = 0, between -2 and 2. a00
+takes six digits (bits 0 to 11, with bit 11 zero) and K seven (bits 0 to 13, with bits 12 and 13 zero).
+
+A digit is held as three codes: one (magnitude 1), two (magnitude 2) and negative. One and two are never
+set together, and negative is set only with one of them, so a zero digit has every code clear and adds
+nothing. For a digit of a00 negative is v(2i + 1), cleared where the three bits are all 1. K's digits are
+negated, so that S and L end at -T: negative is set where the digit of K is positive, that is where
+v(2i + 1) is 0 and v(2i) or v(2i - 1) is 1. Every code of a K digit is cleared where X bit 43 (the sign of
+W) is 1, so that -T is then 0, as T = K W+ requires. The code of the next step is formed once, by the digit
+selection from a00 or K with the cycle register, the recoding and the clearing by X bit 43, and written at
+the edge before its step into four copies. Copies 0, 1 and 2 steer bits 0 to 11, 12 to 23 and 24 to 35 of
+d X, and copy 3 steers bits 36 to 45 and gives the carry into bit 0, which is its negative code. The rows
+of the multiply-accumulate unit are recoded from y in the same way, but not registered. A row whose digit
+is zero and negated is all ones with a carry of 1, which adds 0.
+
+In the step table an entry at edge n is a product that the accumulator takes at edge n, so its operands are
+registers written at edge n - 1 or earlier. A minus sign marks a subtracted product, and the first operand
+is the x operand. Tap is the clipper's input, bits 23 to 7 of lane accumulator 0, 1, 2 or 3 after its tap
+job. The lanes hold -J, so a subtracted product adds u J. The chain is three 26-bit registers that shift
+together: each write moves chain 0 into chain 1 and chain 1 into chain 2, and chain 0 takes accumulator
+bits 25 to 0.
+
+.. list-table:: Test steps
    :header-rows: 1
 
    * - Edge
-     - Step
+     - Product
+     - Start value
+     - Serial step
+     - Written
    * - 16
-     - e_t = E_t >> s registered, with the shift s that the normalizers use
+     -
+     -
+     -
+     - X = e_t = E_t >> s, with the shift s that the normalizers use
    * - 17
-     - M = 16 (N - 3) + K registered
-   * - 19
-     - a00 e_t registered (a00 is written at edge 18)
-   * - 20, 21
-     - MAC: b0r b0r, then + b0i b0i
+     -
+     -
+     -
+     - M = 16 (N - 3) + K
+   * - 20
+     - -b0r b0r
+     - 0
+     -
+     - accumulator
+   * - 21
+     - -b0i b0i
+     - accumulator
+     -
+     - accumulator = -abs(b0)^2, digit 0 of a00
    * - 22
-     - W = a00 e_t - abs(b0)^2 registered from the accumulator; MAC: a00 b1r
+     - a00 b1i
+     - 0
+     - S0 = -abs(b0)^2 from accumulator bits 45 to 0, digit 0 of a00
+     - digit 1 of a00
    * - 23, 24
-     - MAC: - a01r b0r, - a01i b0i; K W registered at 23 from the 44 x 14 multiplier
-   * - 25 to 27
-     - u(-1)r registered at 25 from the accumulator; MAC: a00 b1i, - a01r b0i, + a01i b0r
-   * - 28 to 30
-     - u(-1)i registered at 28; MAC: a00 b2r, - a02r b0r, - a02i b0i
-   * - 31 to 33
-     - u(+1)r registered at 31; MAC: a00 b2i, - a02r b0i, + a02i b0r
+     - -a01r b0i, a01i b0r
+     - accumulator
+     - digits 1 and 2 of a00
+     - digits 2 and 3 of a00
+   * - 25
+     - a00 b2r
+     - 0
+     - digit 3 of a00
+     - chain 0 = u(-1)i, digit 4 of a00
+   * - 26, 27
+     - -a02r b0r, -a02i b0i
+     - accumulator
+     - digits 4 and 5 of a00, so W = S 2^12 + L[13:2]
+     - digit 5 of a00 at 26
+   * - 28
+     - a00 b2i
+     - 0
+     -
+     - chain 0 = u(+1)r, X = W
+   * - 29
+     - -a02r b0i
+     - accumulator
+     -
+     - digit 0 of K
+   * - 30
+     - a02i b0r
+     - accumulator
+     - S0 = 0, digit 0 of K
+     - digit 1 of K
+   * - 31
+     - a00 b1r
+     - 0
+     - digit 1 of K
+     - chain 0 = u(+1)i, so chain 2 = u(-1)i, digit 2 of K
+   * - 32, 33
+     - -a01r b0r, -a01i b0i
+     - accumulator
+     - digits 2 and 3 of K
+     - digits 3 and 4 of K, accumulator = u(-1)r at 33
    * - 34
-     - u(+1)i registered; MAC: u(-1)r Jr(-1) from lane 0 (tap job at edge 33)
+     - -u(-1)r tap, with u(-1)r from accumulator bits 25 to 0
+     - 0
+     - digit 4 of K
+     - digit 5 of K
    * - 35
-     - MAC: + u(-1)i Ji(-1) from lane 1 (tap job at edge 34)
+     - -u(-1)i tap
+     - accumulator
+     - digit 5 of K
+     - digit 6 of K, chain shifts (chain 2 = u(+1)r)
    * - 36
-     - MAC: + u(+1)r Jr(+1) from lane 2 (tap job at edge 35)
+     - -u(+1)r tap
+     - accumulator
+     - digit 6 of K, so -T = S 2^14 + L
+     - chain shifts (chain 2 = u(+1)i)
    * - 37
-     - MAC: + u(+1)i Ji(+1) from lane 3 (tap job at edge 36), so D closes; ``ks_ok`` and ``ks_c`` as in
-       release 1.1
+     - -u(+1)i tap
+     - accumulator
+     -
+     - accumulator = D
    * - 38
-     - bits 57 to 14 of D M registered from the 44 x 14 multiplier
+     - Dl M
+     - -T' 2^14
+     -
+     - Dh from accumulator bits 43 to 22, accumulator = B
    * - 39
-     - ``ks_pass`` registered
+     - Dh M
+     - accumulator bits 57 to 22 in bits 35 to 0, bit 57 also in bit 36, bits 57 to 37 zero
+     -
+     - ``ks_pass`` = (K = 0) or (Dh >= 0 and bit 36 of the sum is 0); the accumulator is not written
    * - 40
+     -
+     -
+     -
      - rotator: drop selects registered, set when the symbol is eligible for a kernel update, ``ks_ok`` is 1
        and ``ks_pass`` is 0
    * - 41
+     -
+     -
+     -
      - rotator: side taps of ``cr_re`` and ``cr_im`` written as 0 where the drop selects are set, the kernel
        in force cleared, ``kernel_in_use`` written as the kernel after the clear, the live drop bit updated,
        ``kern_dropped`` strobe, drop selects cleared with the step selects
 
-The 11 x 32-bit multiplier recodes a00 in radix-4 digits, as the filter recodes its carriers, so that no
-register bit selects a whole row of e_t. The lowest digit needs no recoding gate, so it is taken from five
-registered copies of a00[1:0], each selecting seven bits of its row, and e_t has two registered copies, each
-serving three rows. Every register of the test then stays within the 16-load rule.
+-T' is -T where S is at least -2^29, and -2^43 otherwise, placed in bits 57 to 14 of the start value. S and
+L hold -T from edge 36, so the clamp has settled before its product. The start values 0, accumulator,
+-T' 2^14 and the shifted accumulator are one AND-OR selection in front of the sum, as the lanes' start
+values are. At edge 39 bits 57 to 37 of the sum are not used, so the start value's bits 57 to 37 are left
+zero rather than copies of the sign, and the 37-bit result is read from bit 36.
 
-The lanes hold -J, since a tap job subtracts Ns RECIP from 63. The MAC subtracts those products, which adds
-u J. Each J is taken from accumulator bits 23 to 7, as the clipper takes it.
+.. list-table:: Test operands
+   :header-rows: 1
+
+   * - Operand
+     - Width and sign
+     - Held in
+     - Ready from edge
+     - Read at edges
+   * - b0r, b0i
+     - 13-bit signed, x and y
+     - solver registers
+     - 19
+     - 20 and 21 (x and y), 23, 24, 26, 27, 29, 30, 32, 33 (y)
+   * - a00
+     - 11-bit unsigned, zero-extended, x
+     - solver register
+     - 18
+     - 22, 25, 28, 31, and its digits at 21 to 26
+   * - a01r, a01i
+     - 12-bit signed, x
+     - solver registers
+     - 17 and 18
+     - 23 and 32, 24 and 33
+   * - a02r, a02i
+     - 12-bit signed, x
+     - solver registers
+     - 16
+     - 26 and 29, 27 and 30
+   * - b1r
+     - 13-bit signed, y
+     - solver register
+     - 19
+     - 31
+   * - b1i, b2r, b2i
+     - 13-bit signed, y
+     - solver registers
+     - 20
+     - 22, 25, 28
+   * - u(-1)r
+     - 26-bit signed, x
+     - accumulator bits 25 to 0
+     - 33
+     - 34
+   * - u(-1)i, u(+1)r, u(+1)i
+     - 26-bit signed, x
+     - chain 2
+     - 31, 35, 36
+     - 35, 36, 37
+   * - -Jr(-1)
+     - 17-bit signed, y
+     - the clipper's input, from lane 0
+     - 33, until lane 0 loads the quality figure at 34
+     - 34
+   * - -Ji(-1), -Jr(+1), -Ji(+1)
+     - 17-bit signed, y
+     - the clipper's input, from lanes 1, 2 and 3
+     - 34, 35, 36
+     - 35, 36, 37
+   * - Dl
+     - 22-bit unsigned, zero-extended, x
+     - accumulator bits 21 to 0
+     - 37
+     - 38
+   * - Dh
+     - 22-bit signed, x
+     - test register
+     - 38
+     - 39
+   * - M
+     - 14-bit unsigned, zero-extended to 17 bits, y
+     - test register
+     - 17
+     - 38, 39
+   * - -abs(b0)^2
+     - 46-bit signed, serial start value
+     - accumulator bits 45 to 0
+     - 21
+     - 22
+   * - X
+     - 44 bits: e_t unsigned, then W signed
+     - test register
+     - 16, then 28
+     - 22 to 27, then 30 to 36
+   * - -T' 2^14
+     - 58-bit signed, start value
+     - S and L, clamped
+     - 36
+     - 38
+   * - B >> 22
+     - 36-bit signed, start value
+     - accumulator bits 57 to 22
+     - 38
+     - 39
+   * - K
+     - 12-bit unsigned
+     - core copy of ``KERNEL_SIG``, constant through the symbol
+     - the symbol's start
+     - 17 (M), 29 to 35 (digits), 39 (``ks_pass``)
+
+M reaches 13,279, above 2^13, so it is never read as signed. a00, K, e_t and M are unsigned, and each is
+zero-extended into its operand. Where N is at most 3, M wraps to 14 bits as in release 1.2 and is 0 for
+N = 0 with K = 48, N = 1 with K = 32 and N = 2 with K = 16. The result of such a symbol is never committed,
+and ``ks_pass`` still equals release 1.2's, because the decision tests Dh >= 0 itself.
+
+One one-hot cycle register, decoded from ``eos_timer`` one cycle ahead and cleared by the core reset, holds
+a bit for each edge from 17 to 39. The bit for edge n is written at edge n - 1 and cleared at edge n. The
+select of each x and y operand, the select of the accumulator as start value and the subtract select are
+registers of their own, decoded at the same edges in the same way, so that no OR of cycle bits lies in
+front of the multiplier. The other start-value selects, the bits 25 to 22 of u(-1)r at edge 34, the digit
+selection and the clock-gate enable of every register written at edge n are the cycle register's bit for
+edge n or OR terms of such bits. X is written at edge 16 from ``eos_timer`` = 15 directly. These registers
+are decoded from ``eos_timer``, so they lie outside the cone that the 16-load rule counts, as the lanes'
+cycle register does. Every register of the test has a clock gate that opens only at the edges that write
+it: the accumulator at 20 to 38, the chain at 25, 28, 31, 35 and 36, S and L at 22 to 27 and 30 to 36, and
+the digit codes at 21 to 26 and 29 to 35.
+
+The loads in the table count every gate input that a register bit drives, and the scan input of the next
+flop in its chain, which stitching adds.
+
+.. list-table:: Test registers
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Range
+     - Written at edges
+     - Loads a bit, with the scan input
+   * - X
+     - 44-bit
+     - e_t 0 to 2,419,596,416, then W
+     - 16, 28
+     - 3; bit 43 (the sign of W) 7: d X bits 43 to 45 for one, 44 and 45 for two, and the clearing of the
+       K codes
+   * - digit codes (one, two, negative)
+     - 3 bits, four copies of each
+     - one and two one-hot or zero, negative only with one of them
+     - 21 to 26, 29 to 35
+     - 13: copies 0 to 2 steer 12 bits each, copy 3 steers 10 bits and the carry into bit 0
+   * - S
+     - 46-bit signed
+     - abs below 2^43, since abs(S) stays below 2 X / 3 plus the start value
+     - 22 to 27, 30 to 36
+     - 4; bit 29 5: the serial sum, X at 28, the -T' field and the clamp detect
+   * - L
+     - 14-bit unsigned
+     - 0 to 16,383
+     - 22 to 27, 30 to 36
+     - 4: the next bit of L, X at 28 and the -T' field
+   * - M
+     - 14-bit unsigned
+     - 80 to 13,279 where the result is used, any 14-bit value where N is at most 3
+     - 17
+     - 2
+   * - chain 0 to 2
+     - 26-bit signed each
+     - u(m) components, abs at most 25,161,728
+     - 25, 28, 31, 35, 36
+     - 2
+   * - Dh
+     - 22-bit signed
+     - -1,565,698 to 1,565,697
+     - 38
+     - 2; bit 21 7: x bits 21 to 25 and ``ks_pass``
+   * - accumulator
+     - 58-bit signed
+     - -abs(b0)^2, u(m), partial sums of D, and B, all within -2^57 to 2^57 - 1
+     - 20 to 38
+     - 7: the start value, chain 0, Dh, S0, the x operand and the start value at 39; bit 57 4
+   * - ``ks_pass``
+     - 1 bit, cleared by the core reset
+     - 0 or 1
+     - 39
+     - 2
+
+No sum of one serial step leaves 46 bits, since abs(S) is below 2^43 and abs(d X) at most 2^44. Each edge
+keeps the depth of release 1.2's multiply-accumulate step: edges 20 to 38 take the operand selection, the
+recoding of y and one 58-bit sum of nine rows and the start value, edge 39 adds one gate after bit 36 of
+that sum, and a serial step is one 46-bit sum after the digit codes.
+
+The decision is the one of release 1.2 in every symbol, including those whose result is never committed.
+Every product and sum above is exact in its width, and the serial multiplier's identity holds with nothing
+shifted away. Items 5 and 6 of the arithmetic turn release 1.2's comparison of D M with K W 2^14, together
+with its test of the sign of D, into the sign of Dh and of Dh M + (B >> 22) by integer identities that hold
+for every 14-bit M. No new rounding enters. ``ks_pass`` is written at edge 39 as in release 1.2, so the drop
+and the commit at edges 40 and 41, the status and ``KERNEL`` edges and the first corrected carrier at edge
+45 do not move. ``make model-steps`` runs these steps bit by bit, with every width of the tables above
+checked, against the solver model over random, extreme and threshold cases and every N from 0 to 3.
 
 Commit of the kernel in force
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2034,7 +2362,8 @@ cycle, and every register response.
        beyond it at N = 8 and N = 577, threshold brackets at s = 0 with E_t above 2^30 and at larger s, the
        extremes of E_t, D < 0, a clamped residual, a mismatched symbol whose solve fails the test,
        ``KERNEL_SIG`` written between and during symbols and with an apply pending, a W1C clear at the drop,
-       and a core reset at each edge from 16 to 41
+       and a core reset at each edge from 16 to 41; in release 2.0 also W < 0 with D >= 0 at
+       ``KERNEL_SIG`` = 4095, drawn so that digits of K left uncleared would turn the outcome
    * - ``latency``
      - every FFT size and pilot pattern with a scattered pilot, a continual pilot and data last
    * - ``ramp``
