@@ -217,10 +217,14 @@ drc-extra:
 	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP).toml
 	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
 
-# the model's significance test over random solves, in both its forms
-.PHONY: model-check doppler eco-layout
-model-check:
+# the model's significance test over random solves, in both its forms, and the block's steps of it
+.PHONY: model-check model-steps doppler eco-layout
+model-check: model-steps
 	python3 model/significance_check.py
+
+# the specification's test steps, bit by bit, against the solver model
+model-steps:
+	python3 model/significance_steps.py
 
 # the Doppler and phase-noise regression of the kernel with its significance test
 doppler:

@@ -1846,6 +1846,31 @@ def case_significance(case):
                                    residual=-1 - 1j, count=568)
     notes, norm = threshold_bracket(case, frame, 0, stored, tested)
     assert norm["s"] == 19 and notes["n"] == 577, norm
+
+    # W < 0 comes only from the floors of a00, e_t and b0, and T = K W+ is then 0. At K = 4095 the digits of K
+    # left uncleared would give T = -4097 W, which the draw makes larger than D M / 2^14.
+    case.segment("negative residual", "W < 0 with D >= 0 passes at KERNEL_SIG = 4095")
+    standard_start(case)
+    rng = case.rng
+    frame = Frame(200, 1, 0, 1)
+    case.write(ADDR_CPE_FLOOR, 0xFFFFFFFF, expect=OKAY)
+    case.configure(0, 1, CPT_PREFIX[0], frame=(200, 1, 0), position=frame.position)
+    send_carriers(case, frame, [(0, 0)] * CARRIERS[0])
+    stored = random_pilots(case, frame.position + 1, rng)
+    send_carriers(case, frame, [(0, 0)] * CARRIERS[0])
+    send_carriers(case, frame, pilot_symbol(CARRIERS[0], stored))
+    send_carriers(case, frame, [(0, 0)] * CARRIERS[0])
+    set_threshold(case, SIG_MAX)
+
+    def negative_residual(notes):
+        weight = 16 * (notes["n"] - 3) + SIG_MAX
+        return notes["w"] < 0 <= notes["d"] and notes["d"] * weight < (-4097 * notes["w"]) << 14
+
+    carriers, draws = draw_test_symbol(case, stored, rng, negative_residual)
+    result = send_carriers(case, frame, carriers)
+    assert result.notes["kernel_update"], result.notes
+    case.note("D = %d, W = %d, N = %d in %d draws" % (result.notes["d"], result.notes["w"], result.notes["n"], draws))
+    case.check(ADDR_KERNEL, ADDR_STATUS)
     return case
 
 

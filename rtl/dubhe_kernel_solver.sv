@@ -704,13 +704,7 @@ module dubhe_kernel_solver #(
     end
   end
 
-  // significance of the side taps, which reads -J from the lanes after each tap job
-  logic [LANES-1:0][16:0] lane_tap;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_tap
-    assign lane_tap[lane] = acc[lane][23:7];
-  end
-
+  // significance of the side taps, which reads each -J at the clipper's input
   dubhe_kernel_test u_test (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -722,7 +716,6 @@ module dubhe_kernel_solver #(
     .target_energy  (ke_energy),
     .pilot_count    (ke_pilots),
     .norm_shift     (norm_shift),
-    .norm_a00_low   (normalized[2][1:0]),
     .a00            (a00),
     .a01_re         (a01_re),
     .a01_im         (a01_im),
@@ -734,7 +727,7 @@ module dubhe_kernel_solver #(
     .b1_im          (b1_im),
     .b2_re          (b2_re),
     .b2_im          (b2_im),
-    .lane_tap       (lane_tap),
+    .tap            (tap),
     .ks_pass        (ks_pass)
   );
 

@@ -9,7 +9,6 @@ module dubhe_kernel_test (
   input  logic [31:0]        target_energy,
   input  logic [9:0]         pilot_count,
   input  logic [4:0]         norm_shift,
-  input  logic [1:0]         norm_a00_low,
   input  logic [10:0]        a00,
   input  logic signed [11:0] a01_re,
   input  logic signed [11:0] a01_im,
@@ -21,68 +20,46 @@ module dubhe_kernel_test (
   input  logic signed [12:0] b1_im,
   input  logic signed [12:0] b2_re,
   input  logic signed [12:0] b2_im,
-  input  logic [3:0][16:0]   lane_tap,
+  input  logic signed [16:0] tap,
   output logic               ks_pass
 );
 
-  localparam int FIRST_STEP = 16;
-  localparam int LAST_STEP = 38;
-  localparam int STEPS = LAST_STEP - FIRST_STEP + 1;
-  localparam int MAC_FIRST = 19;
-  localparam int MAC_STEPS = 18;
+  localparam int FIRST_EDGE = 17;
+  localparam int LAST_EDGE = 39;
+  localparam int COPIES = 4;
+  localparam int COPY_BITS = 12;
+  localparam int ROWS = 9;
 
   // x operands
-  localparam int XB0R = 0;
-  localparam int XB0I = 1;
-  localparam int XA00 = 2;
-  localparam int XA01R = 3;
-  localparam int XA01I = 4;
-  localparam int XA02R = 5;
-  localparam int XA02I = 6;
-  localparam int XUMR = 7;
-  localparam int XUMI = 8;
-  localparam int XUPR = 9;
-  localparam int XUPI = 10;
-  localparam int XCODES = 11;
+  localparam int X_B0_RE = 0;
+  localparam int X_B0_IM = 1;
+  localparam int X_A00 = 2;
+  localparam int X_A01_RE = 3;
+  localparam int X_A01_IM = 4;
+  localparam int X_A02_RE = 5;
+  localparam int X_A02_IM = 6;
+  localparam int X_ACC = 7;
+  localparam int X_CHAIN = 8;
+  localparam int X_HIGH = 9;
+  localparam int X_SOURCES = 10;
 
   // y operands
-  localparam int YB0R = 0;
-  localparam int YB0I = 1;
-  localparam int YB1R = 2;
-  localparam int YB1I = 3;
-  localparam int YB2R = 4;
-  localparam int YB2I = 5;
-  localparam int YLANE0 = 6;
-  localparam int YLANE1 = 7;
-  localparam int YLANE2 = 8;
-  localparam int YLANE3 = 9;
-  localparam int YCODES = 10;
-
-  // product sign, and a load in place of the accumulator
-  localparam int ADD = 0;
-  localparam int SUB = 1;
-  localparam int LOAD = 2;
-
-  // one product a cycle, cycles 19 to 36
-  localparam int PROG_X [MAC_STEPS] = '{
-    XB0R,  XB0I,  XA00,  XA01R, XA01I, XA00,  XA01R, XA01I, XA00,
-    XA02R, XA02I, XA00,  XA02R, XA02I, XUMR,  XUMI,  XUPR,  XUPI
-  };
-  localparam int PROG_Y [MAC_STEPS] = '{
-    YB0R,   YB0I,   YB1R,   YB0R,   YB0I,   YB1I,   YB0I,   YB0R,   YB2R,
-    YB0R,   YB0I,   YB2I,   YB0I,   YB0R,   YLANE0, YLANE1, YLANE2, YLANE3
-  };
-  localparam int PROG_OP [MAC_STEPS] = '{
-    ADD+LOAD, ADD,      ADD+LOAD, SUB,      SUB,      ADD+LOAD, SUB,      ADD,      ADD+LOAD,
-    SUB,      SUB,      ADD+LOAD, SUB,      ADD,      SUB+LOAD, SUB,      SUB,      SUB
-  };
+  localparam int Y_B0_RE = 0;
+  localparam int Y_B0_IM = 1;
+  localparam int Y_B1_RE = 2;
+  localparam int Y_B1_IM = 3;
+  localparam int Y_B2_RE = 4;
+  localparam int Y_B2_IM = 5;
+  localparam int Y_TAP = 6;
+  localparam int Y_WEIGHT = 7;
+  localparam int Y_SOURCES = 8;
 
   logic symbol_end;
-  logic gclk;
   logic run;
+  logic gclk;
 
   assign symbol_end = active & sym_complete;
-  assign run = symbol_end & (eos_timer >= 6'(FIRST_STEP - 1)) & (eos_timer <= 6'(LAST_STEP));
+  assign run = symbol_end & (eos_timer >= 6'(FIRST_EDGE - 2)) & (eos_timer <= 6'(LAST_EDGE - 1));
 
   dubhe_clock_gate u_gate (
     .clk         (clk),
@@ -91,45 +68,78 @@ module dubhe_kernel_test (
     .gclk        (gclk)
   );
 
-  // cycle of the test from 16 to 38, one-hot, decoded a cycle ahead
-  logic [STEPS-1:0] step;
+  // cycle register and operand selects, decoded a cycle ahead
+  logic [LAST_EDGE:FIRST_EDGE] next_edge;
+  logic [LAST_EDGE:FIRST_EDGE] at_edge;
+  logic [X_SOURCES-1:0]        x_select;
+  logic [Y_SOURCES-1:0]        y_select;
+  logic                        keep;
+  logic                        subtract;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= '0;
-    end else begin
-      for (int index = 0; index < STEPS; index++) begin
-        step[index] <= eos_timer == 6'(FIRST_STEP - 1 + index);
-      end
+  always_comb begin
+    for (int index = FIRST_EDGE; index <= LAST_EDGE; index++) begin
+      next_edge[index] = eos_timer == 6'(index - 2);
     end
   end
 
-  // registers written once a symbol, each behind a gate of its own, by the cycle before the edge
-  localparam int WRITES = 12;
-  localparam int WRITE_CYCLE [WRITES] = '{15, 16, 17, 18, 21, 22, 24, 27, 30, 33, 37, 38};
-  localparam int ENERGY = 0;
-  localparam int WEIGHT = 1;
-  localparam int FIRST_DIGIT = 2;
-  localparam int SCALED = 3;
-  localparam int RESIDUAL = 4;
-  localparam int SIG_RESIDUAL = 5;
-  localparam int MINUS_RE = 6;
-  localparam int MINUS_IM = 7;
-  localparam int PLUS_RE = 8;
-  localparam int PLUS_IM = 9;
-  localparam int EXPLAINED = 10;
-  localparam int PASS = 11;
-
-  logic [WRITES-1:0] write_enable;
-  logic [WRITES-1:0] write_clock;
-
-  assign write_enable[ENERGY] = eos_timer == 6'd15;
-
-  for (genvar index = 1; index < WRITES; index++) begin : g_write_enable
-    assign write_enable[index] = step[WRITE_CYCLE[index] - FIRST_STEP];
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_edge <= '0;
+      x_select <= '0;
+      y_select <= '0;
+      keep <= 1'b0;
+      subtract <= 1'b0;
+    end else begin
+      at_edge <= next_edge;
+      x_select[X_B0_RE] <= next_edge[20];
+      x_select[X_B0_IM] <= next_edge[21];
+      x_select[X_A00] <= next_edge[22] | next_edge[25] | next_edge[28] | next_edge[31];
+      x_select[X_A01_RE] <= next_edge[23] | next_edge[32];
+      x_select[X_A01_IM] <= next_edge[24] | next_edge[33];
+      x_select[X_A02_RE] <= next_edge[26] | next_edge[29];
+      x_select[X_A02_IM] <= next_edge[27] | next_edge[30];
+      x_select[X_ACC] <= next_edge[34] | next_edge[38];
+      x_select[X_CHAIN] <= |next_edge[37:35];
+      x_select[X_HIGH] <= next_edge[39];
+      y_select[Y_B0_RE] <= next_edge[20] | next_edge[24] | next_edge[26] | next_edge[30] | next_edge[32];
+      y_select[Y_B0_IM] <= next_edge[21] | next_edge[23] | next_edge[27] | next_edge[29] | next_edge[33];
+      y_select[Y_B1_RE] <= next_edge[31];
+      y_select[Y_B1_IM] <= next_edge[22];
+      y_select[Y_B2_RE] <= next_edge[25];
+      y_select[Y_B2_IM] <= next_edge[28];
+      y_select[Y_TAP] <= |next_edge[37:34];
+      y_select[Y_WEIGHT] <= next_edge[38] | next_edge[39];
+      keep <= next_edge[21] | next_edge[23] | next_edge[24] | next_edge[26] | next_edge[27] | next_edge[29]
+            | next_edge[30] | next_edge[32] | next_edge[33] | next_edge[35] | next_edge[36] | next_edge[37];
+      subtract <= next_edge[20] | next_edge[21] | next_edge[23] | next_edge[26] | next_edge[27] | next_edge[29]
+                | next_edge[32] | next_edge[33] | (|next_edge[37:34]);
+    end
   end
 
-  for (genvar index = 0; index < WRITES; index++) begin : g_write_gate
+  // write clocks
+  localparam int GATES = 8;
+  localparam int MULTIPLICAND = 0;
+  localparam int WEIGHT = 1;
+  localparam int DIGIT = 2;
+  localparam int PARTIAL = 3;
+  localparam int ACCUMULATOR = 4;
+  localparam int CHAIN = 5;
+  localparam int HIGH = 6;
+  localparam int PASS = 7;
+
+  logic [GATES-1:0] write_enable;
+  logic [GATES-1:0] write_clock;
+
+  assign write_enable[MULTIPLICAND] = (eos_timer == 6'd15) | at_edge[28];
+  assign write_enable[WEIGHT] = at_edge[17];
+  assign write_enable[DIGIT] = (|at_edge[26:21]) | (|at_edge[35:29]);
+  assign write_enable[PARTIAL] = (|at_edge[27:22]) | (|at_edge[36:30]);
+  assign write_enable[ACCUMULATOR] = |at_edge[38:20];
+  assign write_enable[CHAIN] = at_edge[25] | at_edge[28] | at_edge[31] | at_edge[35] | at_edge[36];
+  assign write_enable[HIGH] = at_edge[38];
+  assign write_enable[PASS] = at_edge[39];
+
+  for (genvar index = 0; index < GATES; index++) begin : g_write_gate
     dubhe_clock_gate u_gate (
       .clk         (clk),
       .enable      (symbol_end & write_enable[index]),
@@ -138,243 +148,192 @@ module dubhe_kernel_test (
     );
   end
 
-  // e_t = E_t >> s, edge 16
-  // two copies, each feeding half of the multiplier's rows, to keep each within 16 loads
-  logic [31:0] energy_low;
-  logic [31:0] energy_high;
-
-  always_ff @(posedge write_clock[ENERGY]) begin
-    energy_low <= target_energy >> norm_shift;
-    energy_high <= target_energy >> norm_shift;
-  end
-
-  // M = 16 (N - 3) + K, edge 17, never read as signed since it reaches 13,279
+  // M = 16 (N - 3) + K, never read as signed since it reaches 13,279
   logic [13:0] count_weight;
 
   always_ff @(posedge write_clock[WEIGHT]) begin
     count_weight <= {10'(pilot_count - 10'd3), 4'd0} + {2'd0, cfg_kernel_sig};
   end
 
-  // a00 e_t, edge 19, in radix-4 rows of e_t. The digits of a00 are recoded through gates, so that no register
-  // bit selects a whole row. The lowest digit is a0 - 2 a1, which needs no gate, so it is taken from five
-  // copies of a00[1:0], each selecting seven bits of its row, and its sign for the sum from a sixth copy of a1.
-  localparam int DIGITS = 6;
-  localparam int ROW_BITS = 34;
-  localparam int COPIES = 5;
-  localparam int SPAN = (ROW_BITS + COPIES - 1) / COPIES;
+  // serial multiplier: X holds e_t, then W
+  logic signed [43:0] multiplicand;
+  logic signed [45:0] partial_sum;
+  logic [13:0]        partial_low;
 
-  logic [1:0] a00_low [COPIES];
-  logic       a00_sign;
-
-  always_ff @(posedge write_clock[FIRST_DIGIT]) begin
-    for (int copy = 0; copy < COPIES; copy++) begin
-      a00_low[copy] <= norm_a00_low;
+  always_ff @(posedge write_clock[MULTIPLICAND]) begin
+    if (at_edge[28]) begin
+      multiplicand <= {partial_sum[31:0], partial_low[13:2]};
+    end else begin
+      multiplicand <= 44'(target_energy >> norm_shift);
     end
-    a00_sign <= norm_a00_low[1];
   end
 
-  function automatic logic [2:0] booth_code(input logic [2:0] group);
-    logic [2:0] code;
-    code[0] = group[1] ^ group[0];
-    code[1] = (group == 3'b100) | (group == 3'b011);
-    code[2] = group[2] & ~(group[1] & group[0]);
-    return code;
-  endfunction
-
-  logic [12:0]         a00_padded;
-  logic [2:0]          digit_code [DIGITS][ROW_BITS];
-  logic [ROW_BITS-1:0] row [DIGITS];
-  logic [DIGITS-1:0]   negative;
-  logic [42:0]         scaled_energy_next;
-  logic [42:0]         scaled_energy;
+  // digit of the next step, formed once: a00's digits, then K's negated and zeroed where W < 0
+  logic [12:0] a00_padded;
+  logic [14:0] sig_padded;
+  logic [2:0]  group;
+  logic        sig_step;
+  logic        one_next;
+  logic        two_next;
+  logic        negative_next;
 
   assign a00_padded = {1'b0, a00, 1'b0};
+  assign sig_padded = {2'b00, cfg_kernel_sig, 1'b0};
+  assign sig_step = |at_edge[35:29];
 
   always_comb begin
-    logic [ROW_BITS-1:0] once;
-    logic [ROW_BITS-1:0] twice;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      once = (digit < 3) ? {2'b0, energy_low} : {2'b0, energy_high};
-      twice = once << 1;
-      for (int index = 0; index < ROW_BITS; index++) begin
-        if (digit == 0) begin
-          digit_code[digit][index][0] = a00_low[index / SPAN][0];
-          digit_code[digit][index][1] = a00_low[index / SPAN][1] & ~a00_low[index / SPAN][0];
-          digit_code[digit][index][2] = a00_low[index / SPAN][1];
-        end else begin
-          digit_code[digit][index] = booth_code(a00_padded[2*digit +: 3]);
-        end
-        row[digit][index] = ((digit_code[digit][index][0] & once[index])
-                           | (digit_code[digit][index][1] & twice[index]))
-                          ^ digit_code[digit][index][2];
-      end
-      negative[digit] = (digit == 0) ? a00_sign : digit_code[digit][0][2];
+    group = '0;
+    for (int digit = 0; digit < 6; digit++) begin
+      group = group | (a00_padded[2*digit +: 3] & {3{at_edge[21 + digit]}});
+    end
+    for (int digit = 0; digit < 7; digit++) begin
+      group = group | (sig_padded[2*digit +: 3] & {3{at_edge[29 + digit]}});
+    end
+    one_next = (group[1] ^ group[0]) & !(sig_step & multiplicand[43]);
+    two_next = ((group == 3'b100) | (group == 3'b011)) & !(sig_step & multiplicand[43]);
+    if (sig_step) begin
+      negative_next = !group[2] & (group[1] | group[0]) & !multiplicand[43];
+    end else begin
+      negative_next = group[2] & !(group[1] & group[0]);
     end
   end
 
-  // A row is {negative, row} + negative, sign-extended. Its top bit is inverted instead, and the bias takes
-  // that back for every row at once, so that the sign meets no more than two cells a row.
-  function automatic logic [42:0] row_bias();
-    logic [42:0] bias;
-    bias = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      bias = bias - (43'(1) << (ROW_BITS + 2 * digit));
-    end
-    return bias;
-  endfunction
+  // four copies, each steering 12 bits of the step or fewer
+  logic [COPIES-1:0] one;
+  logic [COPIES-1:0] two;
+  logic [COPIES-1:0] negative;
 
-  always_comb begin
-    scaled_energy_next = row_bias();
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      scaled_energy_next = scaled_energy_next
-                         + (43'({~negative[digit], row[digit]}) << (2 * digit))
-                         + (43'(negative[digit]) << (2 * digit));
-    end
+  always_ff @(posedge write_clock[DIGIT]) begin
+    one <= {COPIES{one_next}};
+    two <= {COPIES{two_next}};
+    negative <= {COPIES{negative_next}};
   end
 
-  always_ff @(posedge write_clock[SCALED]) begin
-    scaled_energy <= scaled_energy_next;
-  end
+  // S = (S + d X) >> 2, the two bits shifted out entering L at its top
+  logic signed [57:0] acc;
+  logic signed [45:0] once;
+  logic signed [45:0] twice;
+  logic signed [45:0] term;
+  logic signed [45:0] partial_base;
+  logic signed [45:0] partial_next;
 
-  // multiply-accumulate unit
-  logic signed [43:0] acc;
-  logic signed [25:0] minus_re;
-  logic signed [25:0] minus_im;
-  logic signed [25:0] plus_re;
-  logic signed [25:0] plus_im;
-  logic signed [25:0] x_source [XCODES];
-  logic signed [16:0] y_source [YCODES];
+  assign once = 46'(multiplicand);
+  assign twice = {multiplicand[43], multiplicand, 1'b0};
 
   always_comb begin
-    x_source[XB0R] = 26'(b0_re);
-    x_source[XB0I] = 26'(b0_im);
-    x_source[XA00] = $signed({15'd0, a00});
-    x_source[XA01R] = 26'(a01_re);
-    x_source[XA01I] = 26'(a01_im);
-    x_source[XA02R] = 26'(a02_re);
-    x_source[XA02I] = 26'(a02_im);
-    x_source[XUMR] = minus_re;
-    x_source[XUMI] = minus_im;
-    x_source[XUPR] = plus_re;
-    x_source[XUPI] = plus_im;
-    y_source[YB0R] = 17'(b0_re);
-    y_source[YB0I] = 17'(b0_im);
-    y_source[YB1R] = 17'(b1_re);
-    y_source[YB1I] = 17'(b1_im);
-    y_source[YB2R] = 17'(b2_re);
-    y_source[YB2I] = 17'(b2_im);
-    y_source[YLANE0] = $signed(lane_tap[0]);
-    y_source[YLANE1] = $signed(lane_tap[1]);
-    y_source[YLANE2] = $signed(lane_tap[2]);
-    y_source[YLANE3] = $signed(lane_tap[3]);
-  end
-
-  logic [XCODES-1:0] x_select;
-  logic [YCODES-1:0] y_select;
-  logic              mac_valid;
-  logic              sub;
-  logic              keep;
-
-  always_comb begin
-    x_select = '0;
-    y_select = '0;
-    mac_valid = 1'b0;
-    sub = 1'b0;
-    keep = 1'b0;
-    for (int index = 0; index < MAC_STEPS; index++) begin
-      x_select[PROG_X[index]] = x_select[PROG_X[index]] | step[MAC_FIRST - FIRST_STEP + index];
-      y_select[PROG_Y[index]] = y_select[PROG_Y[index]] | step[MAC_FIRST - FIRST_STEP + index];
-      mac_valid = mac_valid | step[MAC_FIRST - FIRST_STEP + index];
-      if ((PROG_OP[index] & SUB) != 0) begin
-        sub = sub | step[MAC_FIRST - FIRST_STEP + index];
-      end
-      if ((PROG_OP[index] & LOAD) == 0) begin
-        keep = keep | step[MAC_FIRST - FIRST_STEP + index];
-      end
+    for (int index = 0; index < 46; index++) begin
+      term[index] = ((one[index / COPY_BITS] & once[index]) | (two[index / COPY_BITS] & twice[index]))
+                  ^ negative[index / COPY_BITS];
     end
   end
 
+  assign partial_base = at_edge[22] ? acc[45:0] : (at_edge[30] ? 46'd0 : partial_sum);
+  assign partial_next = partial_base + term + 46'(negative[COPIES - 1]);
+
+  always_ff @(posedge write_clock[PARTIAL]) begin
+    partial_sum <= partial_next >>> 2;
+    partial_low <= {partial_next[1:0], partial_low[13:2]};
+  end
+
+  // -T', clamped at -2^43 where S < -2^29
+  logic               clamp;
+  logic signed [43:0] threshold;
+
+  assign clamp = !((&partial_sum[45:29]) | !(|partial_sum[45:29]));
+  assign threshold = clamp ? {1'b1, 43'd0} : {partial_sum[29:0], partial_low};
+
+  // multiply-accumulate operands
+  logic signed [25:0] chain [3];
+  logic signed [21:0] high_part;
   logic signed [25:0] x;
   logic signed [16:0] y;
 
   always_comb begin
-    x = '0;
-    for (int code = 0; code < XCODES; code++) begin
-      x = x | (x_source[code] & {26{x_select[code]}});
-    end
-    y = '0;
-    for (int code = 0; code < YCODES; code++) begin
-      y = y | (y_source[code] & {17{y_select[code]}});
+    x = (26'(b0_re) & {26{x_select[X_B0_RE]}})
+      | (26'(b0_im) & {26{x_select[X_B0_IM]}})
+      | ({15'd0, a00} & {26{x_select[X_A00]}})
+      | (26'(a01_re) & {26{x_select[X_A01_RE]}})
+      | (26'(a01_im) & {26{x_select[X_A01_IM]}})
+      | (26'(a02_re) & {26{x_select[X_A02_RE]}})
+      | (26'(a02_im) & {26{x_select[X_A02_IM]}})
+      | {acc[25:22] & {4{at_edge[34]}}, acc[21:0] & {22{x_select[X_ACC]}}}
+      | (chain[2] & {26{x_select[X_CHAIN]}})
+      | (26'(high_part) & {26{x_select[X_HIGH]}});
+    y = (17'(b0_re) & {17{y_select[Y_B0_RE]}})
+      | (17'(b0_im) & {17{y_select[Y_B0_IM]}})
+      | (17'(b1_re) & {17{y_select[Y_B1_RE]}})
+      | (17'(b1_im) & {17{y_select[Y_B1_IM]}})
+      | (17'(b2_re) & {17{y_select[Y_B2_RE]}})
+      | (17'(b2_im) & {17{y_select[Y_B2_IM]}})
+      | (tap & {17{y_select[Y_TAP]}})
+      | ({3'd0, count_weight} & {17{y_select[Y_WEIGHT]}});
+  end
+
+  // start value; B >> 22 fits 36 bits and the sum at edge 39 fits 37, so only bit 36 takes the sign
+  logic signed [57:0] base;
+
+  assign base = (acc & {58{keep}})
+              | ({threshold, 14'd0} & {58{at_edge[38]}})
+              | ({21'd0, acc[57], acc[57:22]} & {58{at_edge[39]}});
+
+  // radix-4 rows of x, one for each digit of y, with every digit negated to subtract
+  logic [17:0]     y_padded;
+  logic [26:0]     row [ROWS];
+  logic [ROWS-1:0] row_negative;
+
+  assign y_padded = {y, 1'b0};
+
+  always_comb begin
+    logic [2:0]  digit_group;
+    logic        row_one;
+    logic        row_two;
+    logic [26:0] x_once;
+    logic [26:0] x_twice;
+
+    x_once = 27'(x);
+    x_twice = {x, 1'b0};
+    for (int digit = 0; digit < ROWS; digit++) begin
+      digit_group = (digit == ROWS - 1) ? {y_padded[17], y_padded[17:16]} : y_padded[2*digit +: 3];
+      row_one = digit_group[1] ^ digit_group[0];
+      row_two = (digit_group == 3'b100) | (digit_group == 3'b011);
+      row_negative[digit] = (digit_group[2] & !(digit_group[1] & digit_group[0])) ^ subtract;
+      row[digit] = ((x_once & {27{row_one}}) | (x_twice & {27{row_two}})) ^ {27{row_negative[digit]}};
     end
   end
 
-  // a subtraction inverts the accumulator before the sum and the sum after it, as in the lanes
-  logic signed [42:0] product;
-  logic signed [43:0] base;
-  logic signed [43:0] acc_next;
-  logic               mac_clock;
+  // each row's sign bit is inverted and one constant takes every row's sign extension back
+  function automatic logic [57:0] row_bias();
+    logic [57:0] bias;
+    bias = '0;
+    for (int digit = 0; digit < ROWS; digit++) begin
+      bias = bias - (58'(1) << (26 + 2 * digit));
+    end
+    return bias;
+  endfunction
 
-  assign product = x * y;
-  assign base = acc & {44{keep}};
-  assign acc_next = ((base ^ {44{sub}}) + 44'(product)) ^ {44{sub}};
+  logic signed [57:0] acc_next;
 
-  dubhe_clock_gate u_mac_gate (
-    .clk         (clk),
-    .enable      (symbol_end & mac_valid),
-    .test_enable (test_mode),
-    .gclk        (mac_clock)
-  );
+  always_comb begin
+    acc_next = base + row_bias();
+    for (int digit = 0; digit < ROWS; digit++) begin
+      acc_next = acc_next + (58'({!row[digit][26], row[digit][25:0]}) << (2 * digit))
+                          + (58'(row_negative[digit]) << (2 * digit));
+    end
+  end
 
-  always_ff @(posedge mac_clock) begin
+  always_ff @(posedge write_clock[ACCUMULATOR]) begin
     acc <= acc_next;
   end
 
-  // W = a00 e_t - abs(b0)^2, edge 22
-  logic signed [43:0] residual_scaled;
-
-  always_ff @(posedge write_clock[RESIDUAL]) begin
-    residual_scaled <= $signed({1'b0, scaled_energy}) - acc;
+  // u(-1)i, u(+1)r and u(+1)i, read from the end of the chain at edges 35 to 37
+  always_ff @(posedge write_clock[CHAIN]) begin
+    chain[0] <= acc[25:0];
+    chain[1] <= chain[0];
+    chain[2] <= chain[1];
   end
 
-  // u(-1) and u(+1), edges 25, 28, 31 and 34
-  always_ff @(posedge write_clock[MINUS_RE]) begin
-    minus_re <= acc[25:0];
-  end
-
-  always_ff @(posedge write_clock[MINUS_IM]) begin
-    minus_im <= acc[25:0];
-  end
-
-  always_ff @(posedge write_clock[PLUS_RE]) begin
-    plus_re <= acc[25:0];
-  end
-
-  always_ff @(posedge write_clock[PLUS_IM]) begin
-    plus_im <= acc[25:0];
-  end
-
-  // one multiplier for K W at edge 23 and D M at edge 38
-  logic signed [43:0] wide;
-  logic [13:0]        narrow;
-  logic signed [57:0] wide_product;
-
-  assign wide = (residual_scaled & {44{step[22 - FIRST_STEP]}}) | (acc & {44{step[37 - FIRST_STEP]}});
-  assign narrow = ({2'd0, cfg_kernel_sig} & {14{step[22 - FIRST_STEP]}})
-                | (count_weight & {14{step[37 - FIRST_STEP]}});
-  assign wide_product = wide * $signed({1'b0, narrow});
-
-  logic signed [55:0] sig_residual;
-
-  always_ff @(posedge write_clock[SIG_RESIDUAL]) begin
-    sig_residual <= wide_product[55:0];
-  end
-
-  // K W 2^14 has no bits below 14, so D M >= K W 2^14 exactly when (D M) >> 14 >= K W, and the low bits of
-  // D M are not kept
-  logic signed [43:0] explained_high;
-
-  always_ff @(posedge write_clock[EXPLAINED]) begin
-    explained_high <= wide_product[57:14];
+  always_ff @(posedge write_clock[HIGH]) begin
+    high_part <= acc[43:22];
   end
 
   // pass, edge 39
@@ -382,7 +341,7 @@ module dubhe_kernel_test (
     if (!rst_n) begin
       ks_pass <= 1'b0;
     end else begin
-      ks_pass <= (cfg_kernel_sig == 12'd0) | (!acc[43] & ($signed(56'(explained_high)) >= sig_residual));
+      ks_pass <= (cfg_kernel_sig == 12'd0) | (!high_part[21] & !acc_next[36]);
     end
   end
 
