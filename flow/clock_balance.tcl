@@ -126,7 +126,8 @@ proc balance_clock_tree {root tolerance slew_limit} {
     }
     set input [$inst findITerm A]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
-    set net [odb::dbNet_create $block $name]
+    # a net named as its driver breaks netlist readers that keep one namespace
+    set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$input getNet]
     $input disconnect

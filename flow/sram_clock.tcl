@@ -36,7 +36,7 @@ proc sram_clock_arrival {iterm} {
 
 # a chain of buffers from a tree net to the pin, spread evenly from the
 # driver's place to the pin's, in place of the pin's earlier chain
-proc sram_clock_chain {sram net count master} {
+proc sram_clock_detach {sram} {
   set block [ord::get_db_block]
   set base "sram_[string map {. _} [$sram getName]]"
   foreach inst [$block getInsts] {
@@ -49,6 +49,12 @@ proc sram_clock_chain {sram net count master} {
       odb::dbNet_destroy $old
     }
   }
+}
+
+proc sram_clock_chain {sram net count master} {
+  set block [ord::get_db_block]
+  set base "sram_[string map {. _} [$sram getName]]"
+  sram_clock_detach $sram
 
   set pin [$sram findITerm A_CLK]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -132,6 +138,7 @@ proc sram_clock_attach {pins lead buffer_cell} {
   }
 
   set best [dict create]
+  set options [dict create]
   foreach round {0 1 2 3 4 5} {
     set tried {}
     dict for {sram guesses} $ranked {
@@ -154,15 +161,33 @@ proc sram_clock_attach {pins lead buffer_cell} {
     foreach item $tried {
       lassign $item sram net count
       set reached [sram_clock_arrival [$sram findITerm A_CLK]]
+      dict lappend options $sram [list [expr {abs($reached - $target)}] $reached $net $count]
       if {![dict exists $best $sram] || abs($reached - $target) < abs([lindex [dict get $best $sram] 0] - $target)} {
         dict set best $sram [list $reached $net $count]
       }
     }
   }
 
+  # the chains are laid again from scratch, so two pins whose best net was tried
+  # apart can meet on one net: each takes its best net that still has room
   dict for {sram choice} $best {
-    lassign $choice reached net count
-    sram_clock_chain $sram $net $count $master
+    sram_clock_detach $sram
+  }
+  set best [dict create]
+  dict for {sram tried_nets} $options {
+    set placed 0
+    foreach option [lsort -real -index 0 $tried_nets] {
+      lassign $option gap reached net count
+      if {[llength [$net getITerms]] <= $fanout_limit} {
+        sram_clock_chain $sram $net $count $master
+        dict set best $sram [list $reached $net $count]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "sram clock: no tried net of [$sram getName] has room for its chain"
+    }
   }
   estimate_parasitics -placement
   dict for {sram choice} $best {
