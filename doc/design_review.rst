@@ -432,7 +432,14 @@ The plan for release 2.0 (the test rolled into the RTL with shared arithmetic, t
 the same outline with a rebuilt tree and spare cells) was read in one round for ordinary operation, for
 limits, errors and mode changes, and against the budgets, from the plan, the specification and release
 1.2's records and patch (R41 to R48). The shared test's step table was then reviewed before its RTL, with
-findings from R49 on.
+findings R49 to R53. The second and third measured attempts at the cell target changed the table after that
+round (the multiply-accumulate unit's recoding and subtraction, the u registers as a chain, the side taps
+read at the clipper's input, selects registered a cycle ahead). Those changes were reviewed in a further
+round after their RTL had been measured, by reading the table and the RTL edge by edge and by simulating
+the test and the solver against release 1.2's with mid-test core resets. That round found no fault. It
+noted that X bit 43 is also read at edge 29, when K's first digit is cleared, which the operand table now
+lists, and that the model of the steps checks the multiply-accumulate unit by value, so that its recoded
+rows are covered by the testbench only.
 
 .. list-table::
    :header-rows: 1

@@ -1246,7 +1246,7 @@ zero rather than copies of the sign, and the 37-bit result is read from bit 36.
      - 44 bits: e_t unsigned, then W signed
      - test register
      - 16, then 28
-     - 22 to 27, then 30 to 36
+     - 22 to 27, then 29 (bit 43, which clears K's first digit) and 30 to 36
    * - -T' 2^14
      - 58-bit signed, start value
      - S and L, clamped
