@@ -160,12 +160,18 @@ SIGNOFF_HOLD_TABLE ?= $(firstword $(wildcard $(SIGNOFF_OUT)/timing/func/fast_*/s
 HOLD_REPORT_DIR = $(LAYOUT_HOME)/hold_report
 HOLD_TOLERANCE = 0.020
 
-# one check at one corner a session: $(1) check, $(2) corner, $(3) paths
-hold_report_run = REPORT_LIBS="$(call handoff_liberty,$(2))" LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb \
+# one check at one corner a session, extracted by the router and timed in
+# OpenSTA: $(1) check, $(2) corner, $(3) paths
+HOLD_REPORT_LEFS = $(PATHS_PLATFORM)/lef/sg13g2_tech.lef $(PATHS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+hold_report_run = export REPORT_LIBS="$(call handoff_liberty,$(2))" LAYOUT_ODB=$(LAYOUT_RESULTS)/6_final.odb \
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def REPORT_LEFS="$(HOLD_REPORT_LEFS)" \
 	REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT_DIR=$(HOLD_REPORT_DIR)/$(2) REPORT_CHECK=$(1) REPORT_COUNT=$(3) \
 	REPORT_PATHS=$(HOLD_REPORT_DIR)/$(1)_$(2).tsv FLOW_DIR=$(PROJECT_DIR)/flow TECH_LEF=$(PATHS_PLATFORM)/lef/sg13g2_tech.lef \
-	EXTRACTION_RULES=$(EXTRACTION_RULES) CORNER_CAPACITANCE="$(2) $(HANDOFF_CAPACITANCE_$(2))" \
-	$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/report_hold.tcl > $(HOLD_REPORT_DIR)/$(1)_$(2).log 2>&1 \
+	EXTRACTION_RULES=$(EXTRACTION_RULES) CORNER_CAPACITANCE="$(2) $(HANDOFF_CAPACITANCE_$(2))"; \
+	$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/extract_final.tcl > $(HOLD_REPORT_DIR)/extract_$(2).log 2>&1 \
+	|| { tail -20 $(HOLD_REPORT_DIR)/extract_$(2).log; exit 1; }; \
+	openroad -threads 4 -exit $(PROJECT_DIR)/flow/report_hold.tcl > $(HOLD_REPORT_DIR)/$(1)_$(2).log 2>&1 \
 	|| { tail -20 $(HOLD_REPORT_DIR)/$(1)_$(2).log; exit 1; }
 
 .PHONY: layout-hold-report

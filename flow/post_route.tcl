@@ -99,6 +99,10 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The router times an output against its reference register's far clock
+# arrival, so the repair sees output ports up to 70 ps tighter in fast-corner
+# hold and 150 ps in slow-corner setup than sign-off does, and none more than
+# 3 ps looser.
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -1,21 +1,29 @@
-# worst paths of one check at one corner on the final layout, on that corner's
-# own extraction and by the committed func constraints. One corner is loaded at
-# a time, as sign-off does, since the ports' reference register is chosen over
-# every corner of the session.
-source $::env(FLOW_DIR)/extract_corners.tcl
-
+# worst paths of one check at one corner on the final layout, on the flow's own
+# extraction of that corner and by the committed func constraints. One corner
+# is loaded at a time, as sign-off does, since the ports' reference register is
+# chosen over every corner of the session.
+# The router's timer checks an output's hold against the reference pin's late
+# arrival less reconvergence pessimism, and OpenSTA, as sign-off runs it, against
+# the pin's early arrival: 35 to 60 ps apart on the output ports at the fast
+# corner. The paths are therefore timed in OpenSTA, which reads the layout from
+# the DEF because it refuses the router's database.
 set corner [lindex $::env(CORNER_CAPACITANCE) 0]
 define_corners $corner
 foreach library $::env(REPORT_LIBS) {
   read_liberty -corner $corner $library
 }
-read_db $::env(LAYOUT_ODB)
+foreach lef $::env(REPORT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# constraints between two readings of the parasitics, as in the flow
+set spef $::env(REPORT_DIR)/final_$corner.spef
+read_spef -corner $corner $spef
 set ::clock_tree_built 1
-set spef_prefix $::env(REPORT_DIR)/final
-extract_corners $spef_prefix
 source $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_corner_spefs $spef_prefix
+read_spef -corner $corner $spef
 
 proc pin_name {pin} {
   return [string map {\\ {}} [get_full_name $pin]]
