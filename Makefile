@@ -254,4 +254,5 @@ base-layout: $(SYNTH_NETLIST)
 signoff-base: base-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) layout-hold-report || status=1; \
 	$(MAKE) handoff || status=1; exit $$status
