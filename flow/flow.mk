@@ -258,9 +258,9 @@ $(HANDOFF_DIR)/dubhe_cpe.lef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/handoff_lef.tcl
 
 # parasitics from the kit's rules, as sign-off extracts them
 EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-$(HANDOFF_WORK)/dubhe_cpe_extracted.spef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/extract.tcl
+$(HANDOFF_WORK)/dubhe_cpe_extracted.spef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/extract_corners.tcl
 	mkdir -p $(HANDOFF_WORK)
-	LAYOUT_ODB=$(HANDOFF_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ \
+	LAYOUT_ODB=$(HANDOFF_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ TECH_LEF=$(PATHS_PLATFORM)/lef/sg13g2_tech.lef \
 		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
 
@@ -332,8 +332,8 @@ $(CLOCKS_LAYOUT): FORCE
 	realpath $(CLOCKS_ODB) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(CLOCKS_DIR)/extracted.spef: $(CLOCKS_LAYOUT) $(CLOCKS_ODB) $(PROJECT_DIR)/flow/extract.tcl
-	LAYOUT_ODB=$(CLOCKS_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ \
+$(CLOCKS_DIR)/extracted.spef: $(CLOCKS_LAYOUT) $(CLOCKS_ODB) $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/extract_corners.tcl
+	LAYOUT_ODB=$(CLOCKS_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ TECH_LEF=$(PATHS_PLATFORM)/lef/sg13g2_tech.lef \
 		$(OPENROAD_EXE) -threads 2 -exit $(PROJECT_DIR)/flow/extract.tcl > $(CLOCKS_DIR)/extract.log 2>&1 \
 		|| { rm -f $@; tail -20 $(CLOCKS_DIR)/extract.log; exit 1; }
 
