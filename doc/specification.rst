@@ -999,8 +999,8 @@ Schedule
 The kernel estimator squares each target as its regressors are captured and keeps E_t and N in
 accumulators of their own, outside its two rings, so that A and b close at edge 15 and the normalizers read
 them at edge 16 exactly as in release 1.1. One 12-bit squarer forms tr^2 in the cycle after the capture and
-ti^2 in the next, and the E_t accumulator adds them at the two following edges. N counts a pilot at its
-capture. For the last pilot, captured at edge 5 at the latest, E_t closes at edge 8. Consecutive captures
+ti^2 in the next, and the E_t accumulator adds each square at the edge that ends its cycle. N counts a pilot at its
+capture. For the last pilot, captured at edge 5 at the latest, E_t closes at edge 7. Consecutive captures
 are at least 11 cycles apart, so the squares of two pilots never overlap. E_t and N are cleared at the
 symbol's start together with the rings.
 
@@ -1054,11 +1054,6 @@ bits 25 to 0.
      -
      -
      - X = e_t = E_t >> s, with the shift s that the normalizers use
-   * - 17
-     -
-     -
-     -
-     - M = 16 (N - 3) + K
    * - 20
      - -b0r b0r
      - 0
@@ -1138,7 +1133,7 @@ bits 25 to 0.
      - Dl M
      - -T' 2^14
      -
-     - Dh from accumulator bits 43 to 22, accumulator = B
+     - X bits 21 to 0 = Dh from accumulator bits 43 to 22, accumulator = B
    * - 39
      - Dh M
      - accumulator bits 57 to 22 in bits 35 to 0, bit 57 also in bit 36, bits 57 to 37 zero
@@ -1229,13 +1224,13 @@ zero rather than copies of the sign, and the 37-bit result is read from bit 36.
      - 38
    * - Dh
      - 22-bit signed, x
-     - test register
+     - X bits 21 to 0
      - 38
      - 39
    * - M
      - 14-bit unsigned, zero-extended to 17 bits, y
-     - test register
-     - 17
+     - not registered, formed from N and K
+     - 7
      - 38, 39
    * - -abs(b0)^2
      - 46-bit signed, serial start value
@@ -1243,10 +1238,10 @@ zero rather than copies of the sign, and the 37-bit result is read from bit 36.
      - 21
      - 22
    * - X
-     - 44 bits: e_t unsigned, then W signed
+     - 44 bits: e_t unsigned, then W signed, then Dh in bits 21 to 0
      - test register
-     - 16, then 28
-     - 22 to 27, then 29 (bit 43, which clears K's first digit) and 30 to 36
+     - 16, then 28, then 38
+     - 22 to 27, then 29 (bit 43, which clears K's first digit), 30 to 36, then 39
    * - -T' 2^14
      - 58-bit signed, start value
      - S and L, clamped
@@ -1261,7 +1256,7 @@ zero rather than copies of the sign, and the 37-bit result is read from bit 36.
      - 12-bit unsigned
      - core copy of ``KERNEL_SIG``, constant through the symbol
      - the symbol's start
-     - 17 (M), 29 to 35 (digits), 39 (``ks_pass``)
+     - 38 and 39 (M), 29 to 35 (digits), 39 (``ks_pass``)
 
 M reaches 13,279, above 2^13, so it is never read as signed. a00, K, e_t and M are unsigned, and each is
 zero-extended into its operand. Where N is at most 3, M wraps to 14 bits as in release 1.2 and is 0 for
@@ -1269,7 +1264,8 @@ N = 0 with K = 48, N = 1 with K = 32 and N = 2 with K = 16. The result of such a
 and ``ks_pass`` still equals release 1.2's, because the decision tests Dh >= 0 itself.
 
 One one-hot cycle register, decoded from ``eos_timer`` one cycle ahead and cleared by the core reset, holds
-a bit for each edge from 17 to 39. The bit for edge n is written at edge n - 1 and cleared at edge n. The
+a bit for each edge from 17 to 39. The bit for edge n is written at edge n - 1 and cleared at edge n. Since
+M is formed without a register, the bit for edge 17 has no reader, and synthesis removes it. The
 select of each x and y operand, the select of the accumulator as start value and the subtract select are
 registers of their own, decoded at the same edges in the same way, so that no OR of cycle bits lies in
 front of the multiplier. The other start-value selects, the bits 25 to 22 of u(-1)r at edge 34, the digit
@@ -1293,10 +1289,11 @@ flop in its chain, which stitching adds.
      - Loads a bit, with the scan input
    * - X
      - 44-bit
-     - e_t 0 to 2,419,596,416, then W
-     - 16, 28
+     - e_t 0 to 2,419,596,416, then W, then Dh in bits 21 to 0
+     - 16, 28, 38 (bits 21 to 0)
      - 3; bit 43 (the sign of W) 7: d X bits 43 to 45 for one, 44 and 45 for two, and the clearing of the
-       K codes
+       K codes; bits 0 to 21 one more for the x operand, and bit 21 (the sign of Dh) 9: x bits 21 to 25 and
+       ``ks_pass``
    * - digit codes (one, two, negative)
      - 3 bits, four copies of each
      - one and two one-hot or zero, negative only with one of them
@@ -1312,21 +1309,11 @@ flop in its chain, which stitching adds.
      - 0 to 16,383
      - 22 to 27, 30 to 36
      - 4: the next bit of L, X at 28 and the -T' field
-   * - M
-     - 14-bit unsigned
-     - 80 to 13,279 where the result is used, any 14-bit value where N is at most 3
-     - 17
-     - 2
    * - chain 0 to 2
      - 26-bit signed each
      - u(m) components, abs at most 25,161,728
      - 25, 28, 31, 35, 36
      - 2
-   * - Dh
-     - 22-bit signed
-     - -1,565,698 to 1,565,697
-     - 38
-     - 2; bit 21 7: x bits 21 to 25 and ``ks_pass``
    * - accumulator
      - 58-bit signed
      - -abs(b0)^2, u(m), partial sums of D, and B, all within -2^57 to 2^57 - 1

@@ -341,15 +341,13 @@ module dubhe_kernel_estimator #(
   end
 
   // target energy and pilot count, outside the rings
-  // tr^2 is squared in the cycle after the capture and ti^2 in the next, and a start drops squares in flight
+  // tr^2 is added in the cycle after the capture and ti^2 in the next, and a start drops squares in flight
   logic               square_first;
   logic               square_second;
-  logic               square_valid;
   logic signed [11:0] square_operand;
   logic [20:0]        square;
   logic [31:0]        energy;
   logic [9:0]         pilots;
-  logic               square_clock;
   logic               energy_clock;
   logic               count_clock;
 
@@ -357,31 +355,20 @@ module dubhe_kernel_estimator #(
     if (!rst_n) begin
       square_first <= 1'b0;
       square_second <= 1'b0;
-      square_valid <= 1'b0;
     end else begin
       square_first <= trigger & !start;
       square_second <= square_first & !start;
-      square_valid <= (square_first | square_second) & !start;
     end
   end
 
   assign square_operand = (held_re[T] & {12{square_first}}) | (held_im[T] & {12{square_second}});
 
-  dubhe_clock_gate u_square_gate (
-    .clk         (clk),
-    .enable      (square_first | square_second),
-    .test_enable (test_mode),
-    .gclk        (square_clock)
-  );
-
   // abs(t) components stay within 1,448, so a square fits 21 bits
-  always_ff @(posedge square_clock) begin
-    square <= 21'(square_operand * square_operand);
-  end
+  assign square = 21'(square_operand * square_operand);
 
   dubhe_clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (start | square_valid),
+    .enable      (start | square_first | square_second),
     .test_enable (test_mode),
     .gclk        (energy_clock)
   );

@@ -117,26 +117,22 @@ module dubhe_kernel_test (
   end
 
   // write clocks
-  localparam int GATES = 8;
+  localparam int GATES = 6;
   localparam int MULTIPLICAND = 0;
-  localparam int WEIGHT = 1;
-  localparam int DIGIT = 2;
-  localparam int PARTIAL = 3;
-  localparam int ACCUMULATOR = 4;
-  localparam int CHAIN = 5;
-  localparam int HIGH = 6;
-  localparam int PASS = 7;
+  localparam int DIGIT = 1;
+  localparam int PARTIAL = 2;
+  localparam int ACCUMULATOR = 3;
+  localparam int CHAIN = 4;
+  localparam int PASS = 5;
 
   logic [GATES-1:0] write_enable;
   logic [GATES-1:0] write_clock;
 
-  assign write_enable[MULTIPLICAND] = (eos_timer == 6'd15) | at_edge[28];
-  assign write_enable[WEIGHT] = at_edge[17];
+  assign write_enable[MULTIPLICAND] = (eos_timer == 6'd15) | at_edge[28] | at_edge[38];
   assign write_enable[DIGIT] = (|at_edge[26:21]) | (|at_edge[35:29]);
   assign write_enable[PARTIAL] = (|at_edge[27:22]) | (|at_edge[36:30]);
   assign write_enable[ACCUMULATOR] = |at_edge[38:20];
   assign write_enable[CHAIN] = at_edge[25] | at_edge[28] | at_edge[31] | at_edge[35] | at_edge[36];
-  assign write_enable[HIGH] = at_edge[38];
   assign write_enable[PASS] = at_edge[39];
 
   for (genvar index = 0; index < GATES; index++) begin : g_write_gate
@@ -151,20 +147,22 @@ module dubhe_kernel_test (
   // M = 16 (N - 3) + K, never read as signed since it reaches 13,279
   logic [13:0] count_weight;
 
-  always_ff @(posedge write_clock[WEIGHT]) begin
-    count_weight <= {10'(pilot_count - 10'd3), 4'd0} + {2'd0, cfg_kernel_sig};
-  end
+  assign count_weight = {10'(pilot_count - 10'd3), 4'd0} + {2'd0, cfg_kernel_sig};
 
-  // serial multiplier: X holds e_t, then W
+  // serial multiplier: X holds e_t, then W; bits 21 to 0 take Dh at edge 38, after the last step
   logic signed [43:0] multiplicand;
   logic signed [45:0] partial_sum;
   logic [13:0]        partial_low;
+  logic signed [57:0] acc;
 
   always_ff @(posedge write_clock[MULTIPLICAND]) begin
     if (at_edge[28]) begin
       multiplicand <= {partial_sum[31:0], partial_low[13:2]};
     end else begin
       multiplicand <= 44'(target_energy >> norm_shift);
+    end
+    if (at_edge[38]) begin
+      multiplicand[21:0] <= acc[43:22];
     end
   end
 
@@ -210,7 +208,6 @@ module dubhe_kernel_test (
   end
 
   // S = (S + d X) >> 2, the two bits shifted out entering L at its top
-  logic signed [57:0] acc;
   logic signed [45:0] once;
   logic signed [45:0] twice;
   logic signed [45:0] term;
@@ -244,7 +241,6 @@ module dubhe_kernel_test (
 
   // multiply-accumulate operands
   logic signed [25:0] chain [3];
-  logic signed [21:0] high_part;
   logic signed [25:0] x;
   logic signed [16:0] y;
 
@@ -258,7 +254,7 @@ module dubhe_kernel_test (
       | (26'(a02_im) & {26{x_select[X_A02_IM]}})
       | {acc[25:22] & {4{at_edge[34]}}, acc[21:0] & {22{x_select[X_ACC]}}}
       | (chain[2] & {26{x_select[X_CHAIN]}})
-      | (26'(high_part) & {26{x_select[X_HIGH]}});
+      | (26'(multiplicand[21:0]) & {26{x_select[X_HIGH]}});
     y = (17'(b0_re) & {17{y_select[Y_B0_RE]}})
       | (17'(b0_im) & {17{y_select[Y_B0_IM]}})
       | (17'(b1_re) & {17{y_select[Y_B1_RE]}})
@@ -332,16 +328,12 @@ module dubhe_kernel_test (
     chain[2] <= chain[1];
   end
 
-  always_ff @(posedge write_clock[HIGH]) begin
-    high_part <= acc[43:22];
-  end
-
   // pass, edge 39
   always_ff @(posedge write_clock[PASS] or negedge rst_n) begin
     if (!rst_n) begin
       ks_pass <= 1'b0;
     end else begin
-      ks_pass <= (cfg_kernel_sig == 12'd0) | (!high_part[21] & !acc_next[36]);
+      ks_pass <= (cfg_kernel_sig == 12'd0) | (!multiplicand[21] & !acc_next[36]);
     end
   end
 
