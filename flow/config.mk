@@ -78,7 +78,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # the SRAM clock pins lead the registers' mean arrival at the slow corner by this much (ns)
 export SRAM_CLOCK_LEAD = 0.8
-export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_BRANCH_BUFFER = sg13g2_buf_16
+# sizes and longest chain tried from the branch buffer to each SRAM clock pin
+export SRAM_CLOCK_CHAIN_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SRAM_CLOCK_CHAIN_LENGTH = 16
+export SRAM_CLOCK_TRIAL_LAYER = Metal4
 # hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05

@@ -5,13 +5,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clock pins
-# Each SRAM clock pin gets a chain of buffers of its own from the tree net whose
-# arrival best gives it the specification's lead on the registers at the slow
-# corner. Its read access takes most of the period, and its inputs need up to
-# 1.4 ns of hold.
+# Each SRAM clock pin gets a chain of buffers of its own, on a branch that
+# leaves the clock at its port, sized for the specification's lead on the
+# registers at the slow corner. Its read access takes most of the period, and
+# its inputs need up to 1.4 ns of hold.
 source $::env(FLOW_DIR)/sram_clock.tcl
-sram_clock_attach $::sram_clock_pins $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BUFFER)
+sram_clock_attach $::sram_clock_pins $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BRANCH_BUFFER)
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+sram_clock_report $::sram_clock_pins

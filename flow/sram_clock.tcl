@@ -1,68 +1,70 @@
-# nets of a clock tree from its root, through buffers and inverters
-proc sram_clock_tree_nets {root} {
-  set nets {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set cell [[[$iterm getInst] getMaster] getName]
-      if {![$iterm isInputSignal] || !([string match {sg13g2_buf_*} $cell] || [string match {sg13g2_inv_*} $cell])} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc sram_clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc sram_clock_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# a chain of buffers from a tree net to the pin, spread evenly from the
-# driver's place to the pin's, in place of the pin's earlier chain
+proc sram_clock_base {sram} {
+  return "sram_[string map {. _} [$sram getName]]"
+}
+
+# a point outside every macro and its halo, and inside the core
+proc sram_clock_free_point {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round(($::env(MACRO_HALO) + 2) * [$block getDbUnitsPerMicron])}]
+  if {![info exists ::sram_clock_macros]} {
+    set ::sram_clock_macros [lmap inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set inst
+    }]
+  }
+  foreach inst $::sram_clock_macros {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $halo)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $halo)}]
+  return [list $x $y]
+}
+
 proc sram_clock_detach {sram} {
   set block [ord::get_db_block]
-  set base "sram_[string map {. _} [$sram getName]]"
-  foreach inst [$block getInsts] {
-    if {[string match "clkbuf_${base}_*" [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
+  set base [sram_clock_base $sram]
+  for {set index 0} {[set inst [$block findInst "clkbuf_${base}_$index"]] ne "NULL"} {incr index} {
+    odb::dbInst_destroy $inst
   }
-  foreach old [$block getNets] {
-    if {[string match "clknet_${base}_*" [$old getName]]} {
-      odb::dbNet_destroy $old
-    }
+  for {set index 0} {[set net [$block findNet "clknet_${base}_$index"]] ne "NULL"} {incr index} {
+    odb::dbNet_destroy $net
   }
 }
 
+# a chain of buffers from the branch net to the pin, spaced evenly on the line
+# from the branch buffer to the pin, in place of the pin's earlier chain
 proc sram_clock_chain {sram net count master} {
   set block [ord::get_db_block]
-  set base "sram_[string map {. _} [$sram getName]]"
+  set base [sram_clock_base $sram]
   sram_clock_detach $sram
 
   set pin [$sram findITerm A_CLK]
   lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [[[sram_clock_driver $net] getInst] getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master "clkbuf_${base}_$index"]
-    $buffer setLocation [expr {round($x + ($pin_x - $x) * $index / double($count))}] \
-      [expr {round($y + ($pin_y - $y) * $index / double($count))}]
+    set step [expr {($index + 1) / double($count + 1)}]
+    $buffer setLocation {*}[sram_clock_free_point [expr {round($x + ($pin_x - $x) * $step)}] \
+      [expr {round($y + ($pin_y - $y) * $step)}]]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "clknet_${base}_$index"]
@@ -72,133 +74,115 @@ proc sram_clock_chain {sram net count master} {
   $pin connect $net
 }
 
-# Every SRAM clock pin gets a chain of buffers from the tree net that should
-# give it the lead on the registers' mean arrival. The nets are ranked by a
-# rough guess of the chain's delay, and each round tries every pin's next net
-# and keeps the best that the timer reads.
-proc sram_clock_attach {pins lead buffer_cell} {
+# The SRAM clock pins hang on a branch of their own: one buffer on the clock's
+# root net beside its port, and a chain from it to each pin. Every chain's
+# length and buffer size are tried on the timer, all pins at once, until its
+# arrival passes the target, and the one nearest the target is kept.
+proc sram_clock_attach {pins lead branch_cell} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set fanout_limit $::env(CTS_CLUSTER_SIZE)
-  set segment 500.0
+  set sizes $::env(SRAM_CLOCK_CHAIN_BUFFERS)
+  set longest $::env(SRAM_CLOCK_CHAIN_LENGTH)
 
-  # root clock and the mean arrival at its registers, slow corner
-  set root_name [lindex $pins 0 1]
-  set root [$block findNet $root_name]
+  set root [$block findNet [lindex $pins 0 1]]
+
+  # branch buffer beside the clock port
+  set port [lindex [$root getBTerms] 0]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] clkbuf_sram_branch]
+  $branch setLocation {*}[sram_clock_free_point [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect $root
+  set branch_net [odb::dbNet_create $block clknet_sram_branch]
+  $branch_net setSigType CLOCK
+  [$branch findITerm X] connect $branch_net
+  set loads [llength [$root getITerms]]
+  if {$loads > $::env(CTS_CLUSTER_SIZE) || [llength $pins] > $::env(CTS_CLUSTER_SIZE)} {
+    error "sram clock: the root net has $loads loads and the branch [llength $pins], over the limit"
+  }
+
+  # The chains' long nets are routed on Metal4 and Metal5, which the estimate's
+  # wire makes about three times too resistive, so the trials read every wire
+  # on the layer that they are routed on. The estimate takes the chains' nets
+  # as signal nets. The branch buffer loads the port, so the registers' mean
+  # arrival is read after it.
+  foreach {corner factor} $::env(CORNER_CAPACITANCE) {
+    set_wire_rc -signal -layer $::env(SRAM_CLOCK_TRIAL_LAYER) -corner $corner
+    set_wire_rc -clock -layer $::env(SRAM_CLOCK_TRIAL_LAYER) -corner $corner
+  }
+  estimate_parasitics -placement
+  set mean [sram_clock_register_mean $pins]
+  set target [expr {$mean - $lead}]
+  puts [format "sram clock: registers at a mean of %.3f ns at the slow corner, SRAM clock pins aimed at %.3f ns" \
+    $mean $target]
+
+  # trials, every pin at once
+  set srams [lmap entry $pins {$block findInst [lindex $entry 0]}]
+  set best [dict create]
+  foreach size $sizes {
+    set master [[ord::get_db] findMaster $size]
+    set active $srams
+    set previous [dict create]
+    for {set count 1} {$count <= $longest && [llength $active] > 0} {incr count} {
+      foreach sram $active {
+        sram_clock_chain $sram $branch_net $count $master
+      }
+      estimate_parasitics -placement
+      set still {}
+      foreach sram $active {
+        set reached [sram_clock_arrival [$sram findITerm A_CLK]]
+        set gap [expr {abs($reached - $target)}]
+        if {![dict exists $best $sram] || $gap < [lindex [dict get $best $sram] 0]} {
+          dict set best $sram [list $gap $reached $size $count]
+        }
+        # past the target, and later with each added buffer
+        if {$reached < $target || ![dict exists $previous $sram] || $reached <= [dict get $previous $sram]} {
+          lappend still $sram
+        }
+        dict set previous $sram $reached
+      }
+      set active $still
+    }
+  }
+
+  # chosen chains
+  dict for {sram choice} $best {
+    lassign $choice gap reached size count
+    sram_clock_chain $sram $branch_net $count [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  sram_clock_report $pins
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  set_dont_touch [get_cells clkbuf_sram_branch]
+  set_dont_touch [get_nets clknet_sram_branch]
+  dict for {sram choice} $best {
+    lassign $choice gap reached size count
+    set base [sram_clock_base $sram]
+    puts [format "sram clock: %s, %d of %s" [$sram getName] $count $size]
+    set_dont_touch [get_cells "clkbuf_${base}_*"]
+    set_dont_touch [get_nets "clknet_${base}_*"]
+  }
+}
+
+proc sram_clock_register_mean {pins} {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      if {[get_full_name $source] eq $root_name} {
+      if {[get_full_name $source] eq [lindex $pins 0 1]} {
         set root_clock $clock
       }
     }
   }
-  set arrivals {}
-  foreach pin [all_registers -clock $root_clock -edge_triggered -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean - $lead}]
-  puts [format "sram clock: %d registers of %s at a mean of %.3f ns, SRAM clock pins aimed at %.3f ns" \
-    [llength $arrivals] [get_name $root_clock] $mean $target]
+  set arrivals [lmap pin [all_registers -clock $root_clock -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
 
-  # nets that drive buffers alone, so that no register's clock moves
-  set nets {}
-  foreach net [sram_clock_tree_nets $root] {
-    set driver [sram_clock_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set trunk 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
-        set trunk 0
-      }
-    }
-    if {$trunk} {
-      lappend nets [list $net [sram_clock_arrival $driver]]
-    }
-  }
-
-  # ranked nets of each pin
-  set ranked [dict create]
+proc sram_clock_report {pins} {
+  set mean [sram_clock_register_mean $pins]
   foreach entry $pins {
-    set sram [$block findInst [lindex $entry 0]]
-    lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
-    set guesses {}
-    foreach item $nets {
-      lassign $item net arrival
-      lassign [[[sram_clock_driver $net] getInst] getLocation] x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set count [expr {max(1, int(ceil($distance / $segment)))}]
-      set guess [expr {$arrival + 0.25 * $count}]
-      lappend guesses [list [expr {abs($guess - $target)}] $net $count]
-    }
-    dict set ranked $sram [lsort -real -index 0 $guesses]
-  }
-
-  set best [dict create]
-  set options [dict create]
-  foreach round {0 1 2 3 4 5} {
-    set tried {}
-    dict for {sram guesses} $ranked {
-      if {[dict exists $best $sram] && abs([lindex [dict get $best $sram] 0] - $target) < 0.05} {
-        continue
-      }
-      foreach guess [lrange $guesses $round end] {
-        lassign $guess cost net count
-        if {[llength [$net getITerms]] <= $fanout_limit} {
-          sram_clock_chain $sram $net $count $master
-          lappend tried [list $sram $net $count]
-          break
-        }
-      }
-    }
-    if {[llength $tried] == 0} {
-      break
-    }
-    estimate_parasitics -placement
-    foreach item $tried {
-      lassign $item sram net count
-      set reached [sram_clock_arrival [$sram findITerm A_CLK]]
-      dict lappend options $sram [list [expr {abs($reached - $target)}] $reached $net $count]
-      if {![dict exists $best $sram] || abs($reached - $target) < abs([lindex [dict get $best $sram] 0] - $target)} {
-        dict set best $sram [list $reached $net $count]
-      }
-    }
-  }
-
-  # the chains are laid again from scratch, so two pins whose best net was tried
-  # apart can meet on one net: each takes its best net that still has room
-  dict for {sram choice} $best {
-    sram_clock_detach $sram
-  }
-  set best [dict create]
-  dict for {sram tried_nets} $options {
-    set placed 0
-    foreach option [lsort -real -index 0 $tried_nets] {
-      lassign $option gap reached net count
-      if {[llength [$net getITerms]] <= $fanout_limit} {
-        sram_clock_chain $sram $net $count $master
-        dict set best $sram [list $reached $net $count]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      error "sram clock: no tried net of [$sram getName] has room for its chain"
-    }
-  }
-  estimate_parasitics -placement
-  dict for {sram choice} $best {
-    lassign $choice reached net count
-    set reached [sram_clock_arrival [$sram findITerm A_CLK]]
-    puts [format "sram clock: %s at %.3f ns, lead %.3f ns, %d buffers from %s" [$sram getName] $reached \
-      [expr {$mean - $reached}] $count [$net getName]]
-    foreach inst [$block getInsts] {
-      if {[string match "clkbuf_sram_[string map {. _} [$sram getName]]_*" [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-      }
-    }
+    set reached [sram_clock_arrival [[[ord::get_db_block] findInst [lindex $entry 0]] findITerm A_CLK]]
+    puts [format "sram clock: %s at %.3f ns, lead %.3f ns on the mean" [lindex $entry 0] $reached [expr {$mean - $reached}]]
   }
 }
