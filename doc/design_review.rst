@@ -439,7 +439,9 @@ round after their RTL had been measured, by reading the table and the RTL edge b
 the test and the solver against release 1.2's with mid-test core resets. That round found no fault. It
 noted that X bit 43 is also read at edge 29, when K's first digit is cleared, which the operand table now
 lists, and that the model of the steps checks the multiply-accumulate unit by value, so that its recoded
-rows are covered by the testbench only.
+rows are covered by the testbench only. A fourth attempt then removed the Dh and M registers and the
+square register of the target energy, and was reviewed after its RTL in the same way, with a comparison of
+20,000 random symbols against the third attempt (R54).
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +560,14 @@ rows are covered by the testbench only.
      - ``ks_pass`` = (K = 0) or (Dh >= 0 and the sum's sign bit is 0). D >= 0 exactly when Dh >= 0, so the
        decision equals release 1.2's for every N.
      - ``make model-steps``, with every N from 0 to 3 and these three pairs
+   * - R54
+     - After the fourth attempt Dh enters the x operand at edge 39 from X bits 21 to 0 without its sign, where
+       the table and the model of the steps sign-extended it. With Dh = 0x3EAA52 the x operand is 0x03EAA52
+       and the sum differs in 9,978 of 9,984 random symbols with Dh < 0. ``ks_pass`` never differs, since it
+       reads the sum only where Dh >= 0. The table also had X bits 43 to 22 keep W at edge 38, where they take
+       e_t's bits again, and M ready from edge 7, where N's last count is at edge 5.
+     - minor
+     - No change to the RTL. The step table and the model state the zero-extension and that the sum is read
+       only where Dh >= 0, X's contents after edge 38, the loads of X bit 21 (5 with the scan input) and M
+       from edge 5.
+     - ``make model-steps``; every release 1.2 case bit-exact

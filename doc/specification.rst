@@ -1135,7 +1135,7 @@ bits 25 to 0.
      -
      - X bits 21 to 0 = Dh from accumulator bits 43 to 22, accumulator = B
    * - 39
-     - Dh M
+     - Dh M, with Dh zero-extended from X bits 21 to 0
      - accumulator bits 57 to 22 in bits 35 to 0, bit 57 also in bit 36, bits 57 to 37 zero
      -
      - ``ks_pass`` = (K = 0) or (Dh >= 0 and bit 36 of the sum is 0); the accumulator is not written
@@ -1223,14 +1223,14 @@ zero rather than copies of the sign, and the 37-bit result is read from bit 36.
      - 37
      - 38
    * - Dh
-     - 22-bit signed, x
+     - 22-bit signed, taken into x zero-extended, so that x is Dh only where Dh >= 0
      - X bits 21 to 0
      - 38
      - 39
    * - M
      - 14-bit unsigned, zero-extended to 17 bits, y
      - not registered, formed from N and K
-     - 7
+     - 5 (N's last count; K holds from the symbol's start)
      - 38, 39
    * - -abs(b0)^2
      - 46-bit signed, serial start value
@@ -1238,7 +1238,7 @@ zero rather than copies of the sign, and the 37-bit result is read from bit 36.
      - 21
      - 22
    * - X
-     - 44 bits: e_t unsigned, then W signed, then Dh in bits 21 to 0
+     - 44 bits: e_t unsigned, then W signed, then Dh in bits 21 to 0 with e_t's bits 43 to 22 above
      - test register
      - 16, then 28, then 38
      - 22 to 27, then 29 (bit 43, which clears K's first digit), 30 to 36, then 39
@@ -1265,7 +1265,7 @@ and ``ks_pass`` still equals release 1.2's, because the decision tests Dh >= 0 i
 
 One one-hot cycle register, decoded from ``eos_timer`` one cycle ahead and cleared by the core reset, holds
 a bit for each edge from 17 to 39. The bit for edge n is written at edge n - 1 and cleared at edge n. Since
-M is formed without a register, the bit for edge 17 has no reader, and synthesis removes it. The
+M is formed without a register, the bits for edges 17 to 19 have no reader, and synthesis removes them. The
 select of each x and y operand, the select of the accumulator as start value and the subtract select are
 registers of their own, decoded at the same edges in the same way, so that no OR of cycle bits lies in
 front of the multiplier. The other start-value selects, the bits 25 to 22 of u(-1)r at edge 34, the digit
@@ -1290,9 +1290,9 @@ flop in its chain, which stitching adds.
    * - X
      - 44-bit
      - e_t 0 to 2,419,596,416, then W, then Dh in bits 21 to 0
-     - 16, 28, 38 (bits 21 to 0)
+     - 16, 28, 38 (bits 21 to 0 take Dh and bits 43 to 22 take e_t's bits again, which nothing reads)
      - 3; bit 43 (the sign of W) 7: d X bits 43 to 45 for one, 44 and 45 for two, and the clearing of the
-       K codes; bits 0 to 21 one more for the x operand, and bit 21 (the sign of Dh) 9: x bits 21 to 25 and
+       K codes; bits 0 to 21 one more for the x operand, and bit 21 (the sign of Dh) 5: x bit 21 and
        ``ks_pass``
    * - digit codes (one, two, negative)
      - 3 bits, four copies of each

@@ -147,10 +147,14 @@ def steps(a00, a01, a02, b, lanes, e_t, count, sig, d_override=None):
     high = field(acc.value, 43, 22, signed=True)
     acc.take(field(acc.value, 21, 0), weight, False, threshold * (1 << 14))
 
-    # edge 39: only bits 57 to 22 of B, bit 57 into bit 36 alone, and bit 36 of the sum
+    # edge 39: only bits 57 to 22 of B, bit 57 into bit 36 alone, and bit 36 of the sum.
+    # Dh enters the x operand from X bits 21 to 0 without its sign, so the sum
+    # is Dh M + (B >> 22) only where Dh >= 0, the one case in which it is read.
     start = field(acc.value, 57, 22) | (field(acc.value, 57, 57) << 36)
-    fit("sum at edge 39", (acc.value >> 22) + high * weight, 37)
-    total = (start + fit("x", high, 26) * weight) & ((1 << 58) - 1)
+    held = high & ((1 << 22) - 1)
+    if high >= 0:
+        fit("sum at edge 39", (acc.value >> 22) + high * weight, 37)
+    total = (start + fit("x", held, 26) * weight) & ((1 << 58) - 1)
     passed = sig == 0 or (high >= 0 and field(total, 36, 36) == 0)
     return passed, {"D": d, "W": w, "-T'": threshold, "clamped": clamped}
 
