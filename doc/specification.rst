@@ -2203,7 +2203,9 @@ Size
 Each unit was synthesized alone by ``make unit-size`` with the block's synthesis script at the slow corner,
 with ``KERNEL_TAPS`` = 3. The counts are standard cells only, without the SRAM macros. Release 1.0 was
 measured at commit ``5d8e9c3``, whose RTL is that of release 1.0, and release 1.1 at commit ``e00e5c7``.
-Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
+Release 1.2 was measured on its patched copy of release 1.1's sources, and release 2.0 by ``make unit-size``
+at commit ``9490ea9``, whose RTL is that of release 2.0. The test is measured alone too (``dubhe_kernel_test``,
+3,575 cells in release 2.0 and 7,636 in release 1.2) and is counted inside the kernel solver.
 
 .. list-table:: Synthesized cells
    :header-rows: 1
@@ -2213,18 +2215,22 @@ Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
      - Release 1.0 alone
      - Release 1.1 alone
      - Release 1.2 alone
+     - Release 2.0 alone
    * - Register interface
      - 1,500
      - 1,230
      - 1,230
+     - 1,287
      - 1,287
    * - Core control
      - 700, with the input stage
      - 687
      - 687
      - 699
+     - 699
    * - Input stage
      -
+     - 383
      - 383
      - 383
      - 383
@@ -2233,9 +2239,11 @@ Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
      - 2,211
      - 2,211
      - 2,211
+     - 2,211
    * - Derotator
      -
      - 3,335
+     - 2,599
      - 2,599
      - 2,599
    * - CPE estimator
@@ -2243,9 +2251,11 @@ Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
      - 3,704
      - 2,752
      - 2,752
+     - 2,752
    * - Phase tracker
      - 2,500
      - 4,178
+     - 3,483
      - 3,483
      - 3,483
    * - Kernel estimator
@@ -2253,19 +2263,23 @@ Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
      - 7,826
      - 5,743
      - 6,192
+     - 6,173
    * - Kernel solver
      - 4,500
      - 18,604
      - 7,762
      - 15,365
+     - 11,414
    * - Coefficient rotator
      - 3,500
      - 10,355
      - 2,754
      - 2,834
+     - 2,834
    * - Symbol buffer
      - 1,500
      - 1,896
+     - 1,894
      - 1,894
      - 1,894
    * - Deconvolution filter
@@ -2273,19 +2287,33 @@ Release 1.2 was measured by ``make eco-unit-size`` on the patched copy.
      - 16,271
      - 8,924
      - 8,924
+     - 8,924
    * - Sum of the units
      - 31,300
      - 70,680
      - 40,422
      - 48,623
+     - 44,653
    * - Whole block
      -
      - 71,948
      - 41,514
      - 50,001
+     - 45,745
 
 In release 1.2 the kernel solver holds the significance test with its three multipliers, which doubles
-it, and the kernel estimator holds the target-energy squarer and accumulators.
+it, and the kernel estimator holds the target-energy squarer and accumulators. Release 2.0 shares the test's
+arithmetic as the step table gives it, and the block falls to 45,745 cells, 745 over the target of 45,000
+for the block (the test at most 3,486 cells above release 1.1). Four measured attempts were made, each
+bit-exact with release 1.2 in every case: the reviewed table, 46,309 cells; a radix-4 multiply-accumulate
+unit with the u registers as a chain, 45,842; the side taps read at the clipper's input and selects
+registered a cycle ahead, 45,718; and the Dh, M and square registers removed, 45,745 cells but 2,576 um2
+less area, since flops are the largest cells after the scan swap. With the test replaced by a stub that
+keeps its inputs, the rest of the block is about 42,120 cells, which leaves about 2,880 for the test. The
+test's floor is its 26 x 17 product at every edge from 34 to 37, where the side taps arrive (about 1,300 to
+1,600 cells), the serial multiplier (about 500), the shift of E_t (about 220) and its 293 registers.
+Small edits move the block's synthesis by about 100 cells and 2,500 um2 outside the test. The first
+placement of release 2.0 reads 54.95% of the L core, inside the floorplan check's 53 +- 2%.
 
 The kernel solver stays above its share because four lanes are the fewest that form its 69 products in 20
 cycles. Its four 12 x 13 multipliers take about 2,550 cells, the operand multiplexers about 1,000 and the
