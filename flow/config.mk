@@ -101,10 +101,15 @@ export MAX_ROUTING_LAYER = Metal5
 export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/post_route.tcl
 # the tree is balanced on estimates, which the extraction reads up to 0.1 ns
-# apart between branches, so it is evened out again on the routed wires (ns).
-# A second round on the new wires swung back.
-export CLOCK_BALANCE_ROUNDS = 1
-export CLOCK_BALANCE_TOLERANCE = 0.03
+# apart between branches, so the registers outside a band of twice
+# CLOCK_BALANCE_BAND around the middle are brought in on the routed wires (ns),
+# by at most CLOCK_BALANCE_CELLS changed cells a clock in each round
+export CLOCK_BALANCE_ROUNDS = 3
+export CLOCK_BALANCE_BAND = 0.06
+export CLOCK_BALANCE_CELLS = 24
+# cells on longer clock nets (um) are left as built, since routing such a net
+# again moved whole branches by up to 0.04 ns
+export CLOCK_BALANCE_NET = 200
 export CLOCK_BALANCE_SLEW = 0.15
 export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 0.05

@@ -13,9 +13,12 @@ proc read_routed_timing {name} {
   source $::env(DESIGN_SDC)
   set_propagated_clock [all_clocks]
   read_corner_spefs $::env(RESULTS_DIR)/$name
+  set spreads [dict create]
   foreach clock [all_clocks] {
-    puts [format "post-route: %s, %s register skew %.3f ns" $name [get_name $clock] [clock_spread $clock]]
+    dict set spreads [get_name $clock] [clock_spread $clock]
+    puts [format "post-route: %s, %s register skew %.3f ns" $name [get_name $clock] [dict get $spreads [get_name $clock]]]
   }
+  return $spreads
 }
 
 proc cell_masters {} {
@@ -27,13 +30,13 @@ proc cell_masters {} {
 }
 
 # new and resized cells are legalized around the others, which stay put, and their nets are routed again
-proc route_changed_cells {masters label} {
+proc route_changed_cells {masters label {moved {}}} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] || $inst in $moved} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -71,19 +74,51 @@ proc route_changed_cells {masters label} {
 }
 
 # clock trees
-read_routed_timing 5_2_route
+# A round changes a few cells near the extremes and routes their nets again.
+# The new wires can move what the round had balanced, so a round whose
+# extraction reads a wider spread than before is undone, and the rounds end
+# there, since the next would find the same changes.
+set spreads [read_routed_timing 5_2_route]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set masters [cell_masters]
   global_route -start_incremental
+  set changes [dict create]
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set resized [balance_clock_tree [$block findNet [get_full_name $source]] \
-        $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_SLEW)]
-      puts "post-route: [get_name $clock] tree, [llength $resized] cells resized or put in"
+      dict lappend changes [get_name $clock] {*}[balance_clock_tree $clock [$block findNet [get_full_name $source]] \
+        $::env(CLOCK_BALANCE_BAND) $::env(CLOCK_BALANCE_SLEW) $::env(CLOCK_BALANCE_CELLS) $::env(CLOCK_BALANCE_NET)]
     }
+    puts "post-route: round $round, [get_name $clock] tree, [llength [dict_get_or $changes [get_name $clock] {}]] changes"
   }
   route_changed_cells $masters clock_balance_$round
-  read_routed_timing 5_3_balance_$round
+  set balanced [read_routed_timing 5_3_balance_$round]
+  foreach clock [all_clocks] {
+    clock_expectation_report $clock
+  }
+  if {[llength [concat {*}[dict values $changes]]] == 0} {
+    break
+  }
+
+  set undone {}
+  dict for {clock list} $changes {
+    if {[llength $list] > 0 && [dict get $balanced $clock] > [dict get $spreads $clock]} {
+      lappend undone $clock
+    }
+  }
+  if {[llength $undone] == 0} {
+    set spreads $balanced
+    continue
+  }
+  set masters [cell_masters]
+  global_route -start_incremental
+  set moved {}
+  foreach clock $undone {
+    puts "post-route: round $round, $clock tree changes undone"
+    lappend moved {*}[clock_balance_undo [dict get $changes $clock]]
+  }
+  route_changed_cells $masters clock_undo_$round $moved
+  read_routed_timing 5_3_undo_$round
+  break
 }
 
 # setup and hold, by sizing and buffering alone; hold repair would
