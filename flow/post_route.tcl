@@ -155,6 +155,53 @@ foreach inst $held {
 route_changed_cells $masters repair
 read_routed_timing 5_3_repair
 
+# The open reader, which sign-off's extraction follows, reads a via that meets
+# the joint of two segments of one straight run as open, where the router's own
+# extraction joins it. Such nets are routed again around a small obstruction at
+# each such joint.
+proc mend_split_nets {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set ::env(SPLIT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  for {set round 1} {$round <= 3} {incr round} {
+    set ::env(SPLIT_DEF) $::env(RESULTS_DIR)/5_3_split_$round.def
+    set ::env(SPLIT_SPEF) $::env(RESULTS_DIR)/5_3_split_$round.spef
+    write_def $::env(SPLIT_DEF)
+    exec openroad -exit $::env(FLOW_DIR)/split_nets.tcl >& $::env(LOG_DIR)/5_3_split_$round.log
+    set joints [exec -ignorestderr python3 $::env(FLOW_DIR)/split_nets.py $::env(SPLIT_SPEF) $::env(SPLIT_DEF)]
+    set nets [lsort -unique [lmap line [split $joints "\n"] { lindex $line 0 }]]
+    puts "post-route: split nets, round $round: [llength $nets] [join $nets { }]"
+    if {[llength $nets] == 0} {
+      return
+    }
+    global_route -start_incremental
+    set obstructions {}
+    foreach line [split $joints "\n"] {
+      lassign $line name layer x y
+      set half 240
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_split_$round.rpt
+    set drc_report $::env(REPORTS_DIR)/5_3_split_${round}_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    if {[file exists $drc_report] && [file size $drc_report] > 0} {
+      error "post-route: the router left violations, listed in $drc_report"
+    }
+  }
+  error "post-route: nets still read in pieces after three rounds"
+}
+mend_split_nets
+
 if {[check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log] > 0} {
   error "post-route: antenna violations, listed in $::env(REPORTS_DIR)/5_3_repair_antennas.log"
 }
