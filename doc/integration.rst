@@ -213,13 +213,13 @@ clock edge at the pin, because the capturing register's clock comes later throug
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 0.801 to 1.650
-     - 0.507 to 1.032
-     - 0.342 to 0.678
+     - 0.654 to 1.586
+     - 0.461 to 1.016
+     - 0.327 to 0.703
    * - ``axi_aclk``
-     - 0.904 to 0.933
-     - 0.558 to 0.583
-     - 0.367 to 0.386
+     - 0.964 to 1.029
+     - 0.604 to 0.649
+     - 0.404 to 0.433
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
@@ -231,79 +231,79 @@ clock edge at the pin, because the capturing register's clock comes later throug
      - Fast corner (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.290 to 2.335
-     - 1.409 to 1.439
-     - 0.922 to 0.937
+     - 2.220 to 2.246
+     - 1.387 to 1.405
+     - 0.925 to 0.935
    * - ``ce_sym_start``
      - ``clk``
-     - 2.109 to 2.122
-     - 1.313 to 1.323
-     - 0.867 to 0.872
+     - 2.232 to 2.270
+     - 1.390 to 1.415
+     - 0.922 to 0.934
    * - ``ce_index``
      - ``clk``
-     - 2.082 to 2.460
-     - 1.304 to 1.519
-     - 0.867 to 0.989
+     - 2.098 to 2.325
+     - 1.324 to 1.454
+     - 0.892 to 0.967
    * - ``ce_i``
      - ``clk``
-     - 2.131 to 2.634
-     - 1.327 to 1.602
-     - 0.874 to 1.025
+     - 2.096 to 2.262
+     - 1.317 to 1.415
+     - 0.884 to 0.941
    * - ``ce_q``
      - ``clk``
-     - 2.362 to 2.852
-     - 1.449 to 1.731
-     - 0.946 to 1.100
+     - 2.148 to 2.306
+     - 1.344 to 1.434
+     - 0.894 to 0.945
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 1.964 to 2.468
-     - 1.193 to 1.496
-     - 0.770 to 0.953
+     - 1.695 to 1.971
+     - 1.055 to 1.222
+     - 0.696 to 0.805
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 1.934 to 2.495
-     - 1.176 to 1.510
-     - 0.759 to 0.959
+     - 1.639 to 1.916
+     - 1.024 to 1.187
+     - 0.678 to 0.784
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 1.806 to 1.857
-     - 1.101 to 1.134
-     - 0.714 to 0.733
+     - 1.598 to 1.618
+     - 0.994 to 1.007
+     - 0.656 to 0.664
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 1.774 to 1.828
-     - 1.081 to 1.115
-     - 0.699 to 0.720
+     - 1.623 to 1.743
+     - 1.006 to 1.075
+     - 0.661 to 0.706
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 1.873 to 2.507
-     - 1.143 to 1.518
-     - 0.743 to 0.966
+     - 1.726 to 1.960
+     - 1.070 to 1.216
+     - 0.706 to 0.801
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 1.768 to 1.813
-     - 1.081 to 1.107
-     - 0.700 to 0.716
+     - 1.621 to 1.645
+     - 1.005 to 1.022
+     - 0.663 to 0.674
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 1.735 to 1.913
-     - 1.061 to 1.164
-     - 0.689 to 0.748
+     - 1.677 to 1.886
+     - 1.042 to 1.167
+     - 0.686 to 0.770
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 1.750 to 1.834
-     - 1.070 to 1.119
-     - 0.693 to 0.722
+     - 1.583 to 1.634
+     - 0.982 to 1.012
+     - 0.649 to 0.668
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.537 to 3.478
-     - 1.571 to 2.104
-     - 1.029 to 1.331
+     - 2.304 to 3.511
+     - 1.447 to 2.174
+     - 0.968 to 1.423
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 2.120 to 2.238
-     - 1.260 to 1.344
-     - 0.804 to 0.845
+     - 2.493 to 2.498
+     - 1.551 to 1.552
+     - 1.032 to 1.034
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
@@ -315,94 +315,94 @@ clock edge at the pin, because the capturing register's clock comes later throug
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - -0.489
-     - -0.309
-     - -0.217
+     - -0.582
+     - -0.404
+     - -0.287
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.140
-     - 0.070
-     - 0.040
+     - -0.239
+     - -0.159
+     - -0.104
    * - ``fft_valid``
      - ``clk``
-     - -0.280
-     - -0.225
-     - -0.206
+     - -0.370
+     - -0.297
+     - -0.249
    * - ``fft_sym_start``
      - ``clk``
-     - -0.680
-     - -0.467
-     - -0.332
+     - -0.339
+     - -0.278
+     - -0.239
    * - ``fft_index``
      - ``clk``
-     - -0.160
-     - -0.153
-     - -0.164
+     - -0.145
+     - -0.152
+     - -0.168
    * - ``fft_i``
      - ``clk``
-     - -0.407
-     - -0.262
-     - -0.187
+     - -0.212
+     - -0.184
+     - -0.158
    * - ``fft_q``
      - ``clk``
-     - -0.606
-     - -0.387
-     - -0.275
+     - -0.401
+     - -0.291
+     - -0.223
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.595
-     - 0.344
-     - 0.213
+     - 0.170
+     - 0.086
+     - 0.049
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.284
-     - 0.137
-     - 0.062
+     - -0.234
+     - -0.154
+     - -0.119
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.681
-     - 0.422
-     - 0.272
+     - 0.643
+     - 0.391
+     - 0.234
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.516
-     - 0.276
-     - 0.147
+     - -0.203
+     - -0.128
+     - -0.099
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.227
-     - 0.104
-     - 0.043
+     - -0.189
+     - -0.121
+     - -0.095
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.493
-     - 0.269
-     - 0.136
+     - -0.074
+     - -0.058
+     - -0.058
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.685
-     - 0.404
-     - 0.241
+     - 0.158
+     - 0.082
+     - 0.050
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.237
-     - 0.112
-     - 0.046
+     - -0.215
+     - -0.143
+     - -0.114
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.532
-     - 0.291
-     - 0.148
+     - -0.061
+     - -0.047
+     - -0.054
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - -0.289
-     - -0.238
-     - -0.213
+     - 0.404
+     - 0.145
+     - -0.010
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.212
-     - -0.125
-     - -0.088
+     - -0.278
+     - -0.174
+     - -0.126
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
@@ -414,94 +414,94 @@ clock edge at the pin, because the capturing register's clock comes later throug
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - 0.819
-     - 0.510
-     - 0.346
+     - 0.929
+     - 0.606
+     - 0.428
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.144
-     - 0.090
-     - 0.069
+     - 0.493
+     - 0.303
+     - 0.205
    * - ``fft_valid``
      - ``clk``
-     - 0.694
-     - 0.490
-     - 0.366
+     - 0.744
+     - 0.533
+     - 0.395
    * - ``fft_sym_start``
      - ``clk``
-     - 1.015
-     - 0.662
-     - 0.460
+     - 0.720
+     - 0.519
+     - 0.387
    * - ``fft_index``
      - ``clk``
-     - 0.928
-     - 0.619
-     - 0.437
+     - 0.958
+     - 0.645
+     - 0.460
    * - ``fft_i``
      - ``clk``
-     - 1.009
-     - 0.639
-     - 0.428
+     - 0.872
+     - 0.591
+     - 0.432
    * - ``fft_q``
      - ``clk``
-     - 1.019
-     - 0.656
-     - 0.452
+     - 0.980
+     - 0.645
+     - 0.449
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.186
-     - 0.119
-     - 0.081
+     - 0.407
+     - 0.254
+     - 0.178
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.154
-     - 0.115
-     - 0.092
+     - 0.568
+     - 0.363
+     - 0.242
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.053
-     - 0.036
-     - 0.023
+     - 0.346
+     - 0.213
+     - 0.148
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.165
-     - 0.122
-     - 0.094
+     - 0.572
+     - 0.364
+     - 0.241
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.287
-     - 0.184
-     - 0.133
+     - 0.572
+     - 0.363
+     - 0.240
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.040
-     - 0.054
-     - 0.060
+     - 0.506
+     - 0.321
+     - 0.226
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.336
-     - 0.207
-     - 0.131
+     - 0.349
+     - 0.224
+     - 0.151
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.482
-     - 0.301
-     - 0.193
+     - 0.558
+     - 0.356
+     - 0.236
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.037
-     - 0.051
-     - 0.057
+     - 0.497
+     - 0.314
+     - 0.222
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 1.033
-     - 0.670
-     - 0.474
+     - 0.997
+     - 0.655
+     - 0.469
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 0.457
-     - 0.282
-     - 0.179
+     - 0.525
+     - 0.334
+     - 0.220
 
 .. end of generated tables
 
