@@ -2030,9 +2030,10 @@ gives 53%, and compares the result with the smallest side at which the macro arr
 The outline was fixed after the RTL of release 1.1 was frozen at commit ``e00e5c7``. The side for the macros
 is smaller than the side for the area, so utilization sets the outline. Release 1.0 had a side of 2,686 um,
 because its 71,948 synthesized cells placed in 1,093,299 um2. Release 1.1 has 41,514 cells, and its die is
-14% smaller in area with the same macro arrangement and pin edges. Release 1.2 keeps this outline, its pins
-and every cell outside the changed units, as an ECO must, and its 50,001 synthesized cells fill 57.5% of the
-L core after the ECO (run 20), against 53.2% at release 1.1's first placement.
+14% smaller in area with the same macro arrangement and pin edges. Release 1.2, an ECO on release 1.1's
+layout, filled 57.5% of the L core with 50,001 synthesized cells. Release 2.0 is laid out again from
+synthesis in the same outline, with every pin where release 1.1 has it, and its 45,745 cells with the spare
+cells fill 54.95% of the L core at first placement.
 
 ``flow/floorplan.py`` writes the macro places from the side and the pins from the pin order file, and
 ``flow/floorplan.tcl`` applies them after the die is made. Each macro is found by its master and instance
