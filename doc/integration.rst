@@ -4,12 +4,16 @@ Dubhe-CPE integration notes
 Dubhe-CPE is delivered as one flat hard macro, ``dubhe_cpe``, for the IHP SG13G2 process. It is placed once on
 the chip, between the FFT engine and the channel estimator, and runs at 100.57 MHz with its register
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
-and the chip's supply straps on it feed the block. Release 1.2 is a functional ECO on release 1.1's routed
-layout, which keeps its outline, pins, pin order, power grid and every cell outside the five changed units,
-so the outline, pins, clocks, resets, scan and power sections below hold for both releases. The delivered
-views of release 1.2 come from the ECO's final layout of run 20 (``build/eco/pnr``, on a clean checkout of
-commit ``8ebf730``). Figures marked as release 1.1's are read from its run 15 (commit ``c6a7823``), whose
-layout release 1.1's recorded run 17 (commit ``75da0d2``) and run 20 rebuilt byte for byte in the DEF.
+and the chip's supply straps on it feed the block.
+
+The delivered layout is release 2.0. It holds the kernel significance test of release 1.2 in its RTL
+(frozen at commit ``9490ea9``) and was implemented again from synthesis in release 1.1's outline, with
+release 1.1's macro places and orientations and every pin at its release 1.1 place. Its function, register
+map, ports, clocks, modes and numerics equal those of release 1.2. The delivered views come from run 28,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``85a3382``. Release 1.2 was a
+functional ECO on release 1.1's routed layout and is superseded. Releases 1.1 (commit ``75da0d2``) and 1.2
+(commit ``c243f86``) can still be built from their commits. Figures marked as release 1.1's are read from
+its run 15 (commit ``c6a7823``).
 
 Outline
 -------
@@ -77,7 +81,8 @@ The FFT and carrier pins run from the lowest y upward in the order valid, symbol
 I[0] to [11] and Q[0] to [11]. The pins on the bottom edge were placed by the pin placer in release 1.1 and
 are interleaved. Every pin keeps its release 1.1 place: the floorplan places each pin from
 ``flow/pins_release_1_1.csv``, which ``flow/pin_order.py`` wrote from release 1.1's final DEF, and
-``make check-pins`` fails a DEF whose pins differ from that file in edge, centre or layer.
+``make check-pins`` fails a DEF whose pins differ from that file in edge, centre or layer. The
+delivered pin order file therefore equals release 1.1's, row for row.
 Among them are ``axi_aresetn`` at x = 968.16, ``rst_n`` at 970.08, ``scan_mode`` at 974.88, ``axi_aclk`` at
 976.80, ``scan_en`` at 977.76 and ``clk`` at 1,067.04. Metal3 pins are 0.8 um deep and 0.2 um wide, and
 Metal2 pins are 0.2 um wide and 0.72 um deep.
@@ -126,18 +131,64 @@ and the chip must deliver the two to the block's pins within 150 ps of each othe
 constraints add that skew to the uncertainty of every path between the clocks, so the crossings inside the
 block are timed with it. There is no other clock and no asynchronous crossing.
 
-Each clock has its own tree inside the block. The timing views give its insertion delay from the pin, and
-section Timing views lists its range at each corner.
+Each clock has its own tree inside the block, rebuilt whole in release 2.0. The register tree of ``clk``
+reaches every register of the core domain. The eight SRAM clock pins hang on a branch of their own: one
+``sg13g2_buf_16`` beside the ``clk`` pin drives a chain of buffers to each SRAM, and the length and cell
+size of every chain were chosen on the timer for a lead of 0.8 ns over the registers' mean arrival at the
+slow corner. The SRAMs take the clock early so that their read data reach the capture registers in time.
+After routing, the register trees were balanced on their extremes by changing a few cells.
 
-The range on ``clk`` spans every sink of the core tree, the SRAM clock pins included. In release 1.1 seven of
-the eight SRAM clock pins take the clock earlier than any register, but the tree is not built to do so, and
-SB1's clock pin does not. On the block's worst hold path, timed by sign-off at the fast corner, the clock
-reaches SB1's ``A_CLK`` at 0.803 ns and the launching register ``u_symbol_buffer.stage_high[22]`` at 0.724 ns.
-The flow's hold repair covers the SRAM inputs' hold time with delay cells, and in release 1.1 the hold slack
-into the SRAM inputs is the block's worst hold figure, +0.004 ns at the fast corner into ``A_DIN[54]`` of SB1.
-Release 1.2's ECO stage repairs hold on the parasitics extracted at each corner, and sign-off reads +0.181 ns
-on that path and +0.056 ns as the block's worst hold (run 20). The chip balances its tree to the block's clock
-pins, not to the registers inside.
+``make check-clocks`` measures the skew over each clock's register clock pins and the lead of each SRAM
+clock pin over the ``clk`` registers on the final layout, at every corner, and fails over the
+specification's bounds (section Memories, subsection SRAM clock lead). ``make signoff`` runs it. The
+figures below are from the final layout of run 28. They count the spare flops among the registers (4,926
+clock pins on ``clk`` and 280 on ``axi_aclk``).
+
+.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 28)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers (ns)
+     - ``clk`` skew (ns)
+     - ``axi_aclk`` registers (ns)
+     - ``axi_aclk`` skew (ns)
+     - SRAM clock pins (ns)
+     - SRAM lead (ns)
+     - Lead window (ns)
+   * - slow
+     - 1.635 to 1.770
+     - 0.135
+     - 1.084 to 1.152
+     - 0.068
+     - 0.791 to 0.952
+     - 0.683 to 0.979
+     - 0.40 to 1.20
+   * - typical
+     - 1.032 to 1.129
+     - 0.097
+     - 0.674 to 0.722
+     - 0.048
+     - 0.547 to 0.603
+     - 0.429 to 0.582
+     - 0.25 to 0.75
+   * - fast
+     - 0.692 to 0.775
+     - 0.084
+     - 0.447 to 0.477
+     - 0.030
+     - 0.381 to 0.417
+     - 0.275 to 0.395
+     - 0.15 to 0.50
+
+The skew bound is 0.20 ns at every corner. The check reads late arrivals from the clock pins with the
+driving cell and the on-chip variation of the block's constraints, so its figures lie above the insertion
+delays of section Timing views, which are read at a slew of 0 on the clock pin. The chip balances its tree
+to the block's clock pins, not to the registers inside.
+
+Hold is repaired in the layout flow after routing, on parasitics extracted for each corner. Sign-off reads
++0.105 ns as the block's worst hold slack, at the fast corner, into the scan data input of
+``u_coef_rotator.cr_im[1]`` from a spare flop. The flow's 20 worst hold paths at the fast corner agree with
+sign-off's slack at the same endpoints within 2.2 ps.
 
 Port budgets
 ------------
@@ -193,15 +244,17 @@ Timing views
 The tables below are generated by ``flow/handoff_tables.py`` from the functional-mode Liberty views
 (``dubhe_cpe_func_slow.lib``, ``_func_typ.lib`` and ``_func_fast.lib``) that ``make handoff`` writes.
 ``make handoff`` fails where the tables here differ from the views, and ``make handoff-tables`` writes them
-again. They were last generated from release 1.1's views.
+again. The tables are those of release 2.0's views, and the ``make handoff`` of run 28 holds them to the
+views that it writes from the release layout.
 
 Every figure is read from the views' tables at a slew of 0 on the clock and data pins, and every output's at a
 load of 15 fF. The insertion delay is the range of the rising clock's arrival over every sink of the tree,
-SRAM clock pins included. Clock to output spans the early and late arcs of every bit of a group, rising and
-falling. Setup and hold give the largest requirement over a group's bits, and only they include the 5%
-on-chip variation of the block's constraints. A negative setup time means that the data may arrive after the
-clock edge at the pin, because the capturing register's clock comes later through the tree. ``scan_en`` and
-``scan_mode`` are held at 0 in functional mode, so their views carry no arcs.
+SRAM clock pins included, so the SRAM branch sets the lower end of the range on ``clk``. Clock to output spans
+the early and late arcs of every bit of a group, rising and falling. Setup and hold give the largest
+requirement over a group's bits, and only they include the 5% on-chip variation of the block's constraints. A
+negative setup time means that the data may arrive after the clock edge at the pin, because the capturing
+register's clock comes later through the tree. ``scan_en`` and ``scan_mode`` are held at 0 in functional mode,
+so their views carry no arcs.
 
 .. generated by flow/handoff_tables.py from the hand-off views; do not edit
 
@@ -536,12 +589,13 @@ Kernel significance threshold
 
 ``KERNEL_SIG`` (0x03C) sets the threshold T of the kernel's significance test in units of 1/16, and resets
 to 0, which applies every valid kernel as release 1.1 did. The recommended setting is ``KERNEL_SIG`` = 198
-(T = 12.375). It was chosen by ``model/doppler_check.py --choose`` of the release 1.2 model on seeds 1000 to
+(T = 12.375). It was chosen by ``model/doppler_check.py --choose`` of release 1.2's model on seeds 1000 to
 1007, as the geometric middle of the run of values (143 to 275) that met both criteria of the regression on
 those seeds, and it was then measured on seeds 2000 to 2007, which were not used to choose it. Like the other
-thresholds it takes effect at the next symbol start that takes an apply.
+thresholds it takes effect at the next symbol start that takes an apply. Release 2.0 is bit-exact with
+release 1.2 at every ``KERNEL_SIG``, so the recommendation and the figures below hold for it unchanged.
 
-.. list-table:: Mean corrected error vector on seeds 2000 to 2007 at ``KERNEL_SIG`` = 198 (``make eco-doppler``)
+.. list-table:: Mean corrected error vector on seeds 2000 to 2007 at ``KERNEL_SIG`` = 198 (``make doppler``)
    :header-rows: 1
 
    * - FFT size
@@ -587,9 +641,10 @@ Scan
 ----
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
-domain. The lengths below were traced on release 1.2's ``6_final.v`` of run 20 by ``signoff/scan_chains.py``
-(``make eco-own-checks``), and no chain inverts. The ECO stitched its new registers into the chains beside
-them, so the lengths differ from release 1.1's (645 or 646 on chains 0 to 6, 266 on chain 7).
+domain. Each spare flop is stitched into a chain of its own clock's domain beside its neighbours, so the
+chains hold the 5,160 synthesized registers and the 46 spare flops. The lengths below were traced on the
+final netlist of run 28 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
+no chain inverts.
 
 .. list-table::
    :header-rows: 1
@@ -599,18 +654,21 @@ them, so the lengths differ from release 1.1's (645 or 646 on chains 0 to 6, 266
      - Output
      - Clock
      - Flops
+     - Spare flops
    * - 0 to 6
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 723, and 722 on chain 0 and 721 on chain 4
+     - 704, and 703 on chains 1 and 5
+     - 45 in all
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``axi_aclk``
-     - 279
+     - 280
+     - 1
 
-The chains hold 5,337 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+The chains hold 5,206 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
 at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate and bypasses the reset
 synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
 shifting. The shift constraints give the tester 12 ns each way at every port. In functional mode the chip
@@ -658,23 +716,25 @@ spares are counted apart from the synthesized cells.
      - 1
      - ``D`` low, ``RESET_B`` high
 
-Each cluster has its own ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells beside it, with at most eight inputs on
-a tie cell. A unit (an instance ``u_*`` of the top) gets clusters in proportion to its cells, spread on a
-square grid over its region. The region is the set of 100 um bins of the first global placement in which
+Each cluster has one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` cells of its own beside it, with at most eight
+inputs on a tie cell. A unit (an instance ``u_*`` of the top) gets clusters in proportion to its cells, spread
+on a square grid over its region. The region is the set of 100 um bins of the first global placement in which
 the unit has more cell area than any other unit. After flat synthesis only registers and macros carry their
-unit in their names, so every other cell is counted in the unit of the nearest such cell over nets of at
-most 16 pins.
+unit in their names, so every other cell is counted in the unit of the nearest such cell over nets of at most
+16 pins. Release 2.0 holds 46 clusters, with 506 spare cells and 138 tie cells. The kernel solver has nine of
+them, and the input stage and the register interface one each.
 
-The spare flop is clocked by its unit's clock, ``axi_aclk`` in the register interface and ``clk``
-elsewhere. Its clock pin was joined to the ungated root net before the tree was built, so it is a sink of
-the tree behind buffers only. It is stitched into a chain of its own clock's domain with ``scan_en`` on its
-``SCE``. An ECO that uses it as a register rewires only ``D`` and adds loads to ``Q``, which stays on the
-chain, and ``RESET_B`` must be taken off its tie if the register needs a reset. The flow keeps the spare
+The spare flop is clocked by its unit's clock, ``axi_aclk`` in the register interface (one flop) and ``clk``
+elsewhere (45 flops). Its clock pin was joined to the ungated root net before the tree was built, so it is a
+sink of the tree behind buffers only. It is stitched into a chain of its own clock's domain with ``scan_en``
+on its ``SCE``. An ECO that uses it as a register rewires only ``D`` and adds loads to ``Q``, which stays on
+the chain, and ``RESET_B`` must be taken off its tie if the register needs a reset. The flow keeps the spare
 gates and ties as they are (dont_touch), and leaves the flops free, because the tree builder stops on a
-dont_touch sink.
+dont_touch sink. The flops are therefore open to the flow's repair, which sized one of them,
+``spare_kernel_estimator_5_sdfrbpq_a``, up to ``sg13g2_sdfrbpq_2``.
 
-``dubhe_cpe_spares.csv`` lists every spare and tie cell, one row a cell, written from the final DEF by
-``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
+``dubhe_cpe_spares.csv`` lists every spare and tie cell (644 in release 2.0), one row a cell, written from the
+final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
 ``spare_kernel_solver_3_nand2_b``.
 
 .. list-table::
@@ -744,9 +804,10 @@ own feed points. The chip's straps must keep
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um.
 
-With that feed, the static analysis of release 1.1's run 15 gave the block's own drop, from the TopMetal2
-crossings to the cells, at the workload's average power of 27.5 mW. Release 1.2's run 20, at 28.1 mW, gave
-a worst drop of 0.247 mV (0.02%) on ``VDD`` and 0.214 mV on ``VSS``.
+Release 2.0 keeps release 1.1's grid, straps and feed points. With that feed, the static analysis of release
+1.1's run 15 gave the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average
+power of 27.5 mW. Release 2.0's run 28, at 28.1 mW, gives a worst drop of 0.213 mV (0.02%) on ``VDD`` and
+0.247 mV on ``VSS``.
 
 .. list-table:: Release 1.1, run 15
    :header-rows: 1
@@ -770,10 +831,9 @@ drop up to its TopMetal2 straps adds to the block's figure above, and the sum mu
 Delivered views
 ---------------
 
-``make handoff`` writes the views from the final layout into ``build/handoff``. It reads ``6_final.odb``,
-``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout run, and the committed constraints.
-``make eco-handoff`` writes release 1.2's views, from the ECO's final layout, into ``build/eco/handoff``,
-with the same scripts and checks.
+``make handoff`` writes the views from the final layout into ``build/handoff``, and ``make signoff`` runs
+it. It reads ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout run, and the
+committed constraints. The delivered views are those of run 28.
 
 .. list-table::
    :header-rows: 1
@@ -847,8 +907,8 @@ Each view serves one mode at one corner:
 
 The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The typical
 file is that extraction. The slow and fast files scale every capacitance by 1.12 and 0.88, the spread that
-sign-off applies to those rules, and keep the resistance. On run 15 sign-off's own extraction gave 409.0,
-365.2 and 321.4 pF of wire capacitance at the slow, typical and fast corners, the same ratios.
+sign-off applies to those rules, and keep the resistance. On run 28 sign-off's own extraction gives 461.4,
+412.0 and 362.5 pF of wire capacitance at the slow, typical and fast corners, the same ratios.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
 several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
@@ -866,12 +926,12 @@ into the numbers instead missed the port slack by up to 0.1 ns at the slow corne
 kept and one SDC is written for each corner.
 
 The abstract's antenna data are written from the routed design. Every input pin carries the gate area that it
-drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``),
-each with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net.
-The chip's router checks the antenna ratio of its own wires on a pin against these figures. On run 15 the 118
-inputs drive 24.37 um2 of gate in all, 103 of them a single buffer input of 0.18 um2, and the 88 outputs have
-62.36 um2 of diffusion, 0.71 um2 each. No port net carries an antenna diode, so no input pin lists a
-diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
+drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``), each
+with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net. The
+chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 2.0's
+abstract the 118 inputs drive 26.40 um2 of gate in all, 98 of them a single buffer input of 0.18 um2, and the
+88 outputs have 62.34 um2 of diffusion, 0.71 um2 each. No port net carries an antenna diode, so no input pin
+lists a diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
 bounding square. ``flow/lef_notch.py`` cuts every obstruction back to the L and adds the L as two OVERLAP
@@ -896,11 +956,10 @@ Checks of the views
 - The timing tables of section Timing views equal those that ``flow/handoff_tables.py`` generates from the
   functional views. On a difference the check prints it as a diff.
 
-On release 1.2's views of run 20 the abstract read as 2,488 by 2,488 um with 208 pins, and the largest
-clock-to-output over the 88 outputs in functional mode was 5.41 ns slow and 2.17 ns fast (``scan_out[4]``,
-at the largest slew and load of its table), against 5.22 ns and 2.10 ns on release 1.1's. Each SDC gave the
-same slack as the block's constraints at all 206 signal ports, setup and hold, and the antenna figures of
-all 206 signal pins equal the routed database's.
+On release 2.0's views the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
+clock-to-output over the 88 outputs in functional mode is 5.25 ns slow (``scan_out[5]``, at the largest slew
+and load of its table) and 2.20 ns fast. Each SDC gives the same slack as the block's constraints at all 206
+signal ports, setup and hold, and the antenna figures of all 206 signal pins equal the routed database's.
 
 The views were not compared with flat timing of the block on its own SPEF, and no chip-level run has read
 them. The GDS is the one that sign-off checks for DRC and LVS, and it is delivered unchanged.
