@@ -1883,7 +1883,8 @@ scaled by these ratios and rounded.
 ``make check-clocks`` measures both on the final layout, on parasitics extracted and scaled for each corner
 as for the hand-off views, and fails over either bound. It reads the bounds from ``CLOCK_SKEW_LIMIT`` and
 ``SRAM_CLOCK_LEAD_SLOW``, ``_TYP`` and ``_FAST`` in ``flow/config.mk``. Neither earlier release was built
-for the window:
+for the window. Releases 1.1 and 1.2 were measured on the layouts of their recorded runs 17 and 20, and
+release 2.0 in run 28:
 
 .. list-table:: Register clock skew and macros outside the window, by ``make check-clocks``
    :header-rows: 1
@@ -1900,6 +1901,10 @@ for the window:
      - 0.846, 0.536, 0.360
      - 0.152, 0.101, 0.065
      - all eight at every corner
+   * - 2.0
+     - 0.135, 0.097, 0.084
+     - 0.068, 0.048, 0.030
+     - none
 
 Clocks, resets and modes
 ------------------------
