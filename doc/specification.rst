@@ -2036,7 +2036,7 @@ The outline was fixed after the RTL of release 1.1 was frozen at commit ``e00e5c
 is smaller than the side for the area, so utilization sets the outline. Release 1.0 had a side of 2,686 um,
 because its 71,948 synthesized cells placed in 1,093,299 um2. Release 1.1 has 41,514 cells, and its die is
 14% smaller in area with the same macro arrangement and pin edges. Release 1.2, an ECO on release 1.1's
-layout, filled 57.5% of the L core with 50,001 synthesized cells. Release 2.0 is laid out again from
+layout, filled 57.5% of the L core with 50,001 synthesized cells. Release 2.0, whose RTL was frozen at commit ``9490ea9``, is laid out again from
 synthesis in the same outline, with every pin where release 1.1 has it, and its 45,745 cells with the spare
 cells fill 54.95% of the L core at first placement.
 
