@@ -212,6 +212,54 @@ of the recorded run, written by ``signoff run --record``.
      - not read
      - 0 router, 0 kit DRC (main rules)
      - 733,284 and 895,432
+   * - 24, release 1.2's patch rolled into the sources
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 25, release 1.2's RTL laid out again with fixed pins and spares
+     - sign-off
+     - +0.173
+     - 0
+     - +0.049
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 861,340
+   * - 26, shared test, rebuilt tree, repair on each corner's extraction
+     - sign-off, nine checks failed
+     - +0.863
+     - 0
+     - +0.106
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 825,870
+   * - 27, release candidate
+     - sign-off, parasitics failed
+     - +1.052
+     - 0
+     - +0.105
+     - 485 tracks on 368 edges at global route
+     - 0 router, 0 kit DRC (main rules)
+     - 814,898
+   * - 28, release 2.0 recorded from a clean checkout
+     - sign-off
+     - +1.052
+     - 0
+     - +0.105
+     - 485 tracks on 368 edges at global route
+     - 0 router, 0 kit DRC (main rules)
+     - 814,898
+   * - 29, release bars on run 28
+     - sign-off
+     - +1.052
+     - 0
+     - +0.105
+     - as run 28
+     - 0 router, 0 kit DRC (main rules)
+     - 814,898
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -236,3 +284,9 @@ byte and the ECO's, and signed off both. Run 21 repeated the ECO's own checks af
 stopped holding a finished layout to the first-placement utilization, and runs 22 and 23 applied the release
 bars to each configuration (record "Runs 20 to 23: release 1.2"). The ECO's overflow at global route was not
 read, since its router ran incrementally on the changed nets.
+
+Runs 24 to 29 are release 2.0, recorded in "Runs 24 to 29: release 2.0". Run 24 passed every release 1.2
+case on the rolled-in sources. Runs 25 to 27 laid the block out again from synthesis and found what the
+flow had to mend (the SRAM clock chains, the tree's balance after routing, one net that sign-off's
+extraction read in pieces). Run 28 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout and
+signed off release 2.0, and run 29 applied the release bars to it.
