@@ -173,8 +173,14 @@ which holds run 28's recorded figures:
    SIGNOFF PASS dubhe_cpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
    PASS  record       16 of 16 items passed, 0 s
 
-The kit's extra DRC rules were started once on the same GDS with ``make drc-extra`` and had not ended when
-this record was written.
+The kit's extra DRC rules ran once on the same GDS with ``make drc-extra`` in the same checkout, and took
+49 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2933 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
 
 Cases
 -----
