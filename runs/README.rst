@@ -258,7 +258,7 @@ of the recorded run, written by ``signoff run --record``.
      - 0
      - +0.105
      - as run 28
-     - 0 router, 0 kit DRC (main rules)
+     - 0 router, 0 kit DRC (main and extra rules)
      - 814,898
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
