@@ -241,6 +241,58 @@ eco-layout:
 	$(MAKE) -j1 -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	    ECO_PREFIXES="$(ECO_PREFIXES)" ECO_HOME=$(ECO_HOME)
 
+# release 2.1: the patch applied to a copy of the frozen sources, the copy
+# synthesized with the block's script, and the metal-only edit on release 2.0's
+# routed database
+ECO_DIR := build/eco
+ECO_PATCH ?= eco/release_2_1.patch
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_BASE_SOURCES := rtl model tests tb design.json
+ECO_PATCHED_FOLDERS := rtl/ model/ tests/cases/ tests/unit/ tb/ design.json
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CI_OUT := build/signoff/$(TOP)-eco-ci
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
+ECO_RESULTS ?= $(ECO_DIR)/pnr/results/ihp-sg13g2/$(TOP)/eco
+
+# the copy follows the content of the patch and the sources, not their dates
+ECO_STAMP := $(ECO_DIR)/source.sha256
+$(ECO_STAMP): FORCE
+	mkdir -p $(@D)
+	{ sha256sum $(ECO_PATCH) && find $(ECO_BASE_SOURCES) -type f ! -name '*.pyc' | sort | xargs sha256sum; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the patch is confined to the copied folders; the copy is synced by checksum,
+# so that files the patch leaves alone keep their dates
+$(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
+	! grep -E '^(\+\+\+|---) [ab]/' $(ECO_PATCH) | cut -c7- | grep -v -E '^($(subst $() ,|,$(ECO_PATCHED_FOLDERS)))'
+	rm -rf $(ECO_DIR)/patched
+	mkdir -p $(ECO_DIR)/patched $(ECO_SOURCE)
+	cp -r $(ECO_BASE_SOURCES) $(ECO_DIR)/patched
+	find $(ECO_DIR)/patched -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/patched -i $(abspath $(ECO_PATCH))
+	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SOURCE)/
+	rm -rf $(ECO_DIR)/patched
+	python3 eco/source_design.py $(ECO_SOURCE) $@
+
+.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-doppler eco-metal
+eco-source: $(ECO_DESIGN)
+
+# the Doppler and phase-noise regression with KERNEL_SIG left at its reset value
+eco-doppler: eco-source
+	python3 $(ECO_SOURCE)/model/doppler_check.py
+
+# the block's targets run again on the copy, each into its own folder under build/eco
+ECO_MAKE = $(MAKE) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SIM_DIR=$(ECO_DIR)/sim \
+    EQUIV_DIR=$(BUILD_DIR)/eco/equivalence SCAN_DIR=$(ECO_DIR)/scan \
+    XCHECK_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_xcheck_tb.sv SCAN_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_scan_tb.sv \
+    LAYOUT_HOME=$(abspath $(ECO_DIR))/pnr LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(abspath $(ECO_DIR))/handoff \
+    UNIT_SOURCE=$(ECO_SOURCE) UNIT_DIR=$(ECO_DIR)/unit/regif
+
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+	$(ECO_MAKE) equivalence
+
 # the block from the netlist to GDS, then sign-off, the own checks and the hand-off;
 # a miss in any fails (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
