@@ -275,8 +275,13 @@ $(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
 	rm -rf $(ECO_DIR)/patched
 	python3 eco/source_design.py $(ECO_SOURCE) $@
 
-.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-doppler eco-metal
+.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler eco-metal
 eco-source: $(ECO_DESIGN)
+
+# release 2.0's cases, regenerated with KERNEL_SIG written to 0 after each register
+# reset, differ from the frozen ones only in accesses at 0x03C
+eco-model: eco-source
+	python3 $(ECO_SOURCE)/model/compare_cases.py tests/cases $(ECO_SOURCE)/tests/cases --only-address 03c
 
 # the Doppler and phase-noise regression with KERNEL_SIG left at its reset value
 eco-doppler: eco-source
