@@ -110,6 +110,11 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-pins
 	$(MAKE) model-check
+	$(MAKE) eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_CI_OUT)
+	$(MAKE) eco-model
+	$(ECO_MAKE) unit-regif
+	$(MAKE) eco-synth
 
 # the register interface and reset synchronizers alone
 UNIT_DIR ?= build/unit/regif
@@ -298,11 +303,45 @@ eco-synth: eco-source
 	$(ECO_MAKE) synth
 	$(ECO_MAKE) equivalence
 
-# the block from the netlist to GDS, then sign-off, the own checks and the hand-off;
-# a miss in any fails (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+# the metal-only edit on release 2.0's routed layout, which base-layout rebuilds
+# and which must match the committed digest of that release
+ECO_BASE_DIGEST := flow/eco/release_2_0_base.txt
+eco-metal:
+	$(MAKE) -j1 -f flow/eco/metal.mk metal ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
+	    ECO_BASE_DIGEST=$(abspath $(ECO_BASE_DIGEST)) ECO_HOME=$(abspath $(ECO_DIR))
+
+# The edit keeps the base's grid, so its feed points must equal the committed ones.
+# It has no placed database of its own, so fanout is checked on the synthesized
+# and final netlists, and the floorplan on the final DEF.
+eco-own-checks: eco-source
+	status=0; \
+	python3 signoff/power_sources.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/power.toml \
+	    && cmp $(ECO_DIR)/power.toml signoff/$(TOP).power.toml || status=1; \
+	$(ECO_MAKE) own-checks OWN_FANOUT_NETLISTS="$(ECO_DIR)/synth/$(TOP).v $(ECO_RESULTS)/6_final.v" \
+	    OWN_FLOORPLAN_CHECK=check-floorplan-final || status=1; \
+	$(ECO_MAKE) layout-hold-report SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco || status=1; \
+	exit $$status
+
+eco-handoff: eco-source
+	$(ECO_MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco
+
+# release 2.1 on release 2.0's routed layout; every part runs, and a miss in any fails
+eco-signoff: eco-source base-layout
+	status=0; \
+	$(ECO_MAKE) synth || status=1; \
+	$(ECO_MAKE) equivalence || status=1; \
+	$(MAKE) eco-metal || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	exit $$status
+
+# the block from the netlist to GDS, then sign-off, the own checks and the hand-off,
+# and all of it again for release 2.1's edit; a miss in any fails
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 .PHONY: base-layout signoff-base
-signoff: signoff-base
+signoff: signoff-base eco-signoff
 
 base-layout: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final
