@@ -10,6 +10,8 @@ COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+).*?\+\s*(?:FIXED|PLACED)\s+\(\s*(-?\d
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 CLOCK = re.compile(r"create_clock\s.*-name\s+(\S+).*\[get_ports\s+\{?([^\]\}\s]+)\}?\s*\]")
 MAX_DEPTH = 64
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+NOT_FUNCTIONAL = ("SCD", "SCE", "CLK", "RESET_B")
 
 
 def read_lef_pins(paths):
@@ -126,7 +128,15 @@ def main():
             clock = clock_of(name)
             if clock is None:
                 unclocked.append(name)
-        rows.append((name.replace("\\", ""), master, f"{x:.3f}", f"{y:.3f}", clock))
+        # a spare is in use once a functional input leaves its tie
+        used = False
+        for pin in inputs.get(master, ()):
+            if pin in NOT_FUNCTIONAL:
+                continue
+            source = driver.get(net_of.get((name, pin)))
+            if source is None or source[0] == "PIN" or cells[source[0]][0] not in TIES:
+                used = True
+        rows.append((name.replace("\\", ""), master, f"{x:.3f}", f"{y:.3f}", clock, "yes" if used else "no"))
 
     if not rows:
         sys.exit(f"spares: no cell named {args.prefix}* in {args.def_file}")
@@ -135,13 +145,14 @@ def main():
 
     with open(args.output, "w", newline="") as target:
         writer = csv.writer(target, lineterminator="\n")
-        writer.writerow(("instance", "cell", "x_um", "y_um", "clock"))
+        writer.writerow(("instance", "cell", "x_um", "y_um", "clock", "used"))
         writer.writerows(rows)
 
     counts = collections.Counter(row[1] for row in rows)
     flops = collections.Counter(row[4] for row in rows if row[4] != "-")
+    used = [row[0] for row in rows if row[5] == "yes"]
     print(f"{args.output}: {len(rows)} spare cells, " + ", ".join(f"{counts[m]} {m}" for m in sorted(counts)) +
-          "; flops on " + ", ".join(f"{flops[c]} {c}" for c in sorted(flops)))
+          "; flops on " + ", ".join(f"{flops[c]} {c}" for c in sorted(flops)) + f"; {len(used)} in use")
     return 0
 
 
