@@ -203,6 +203,10 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cp
 		$(HANDOFF_DIR)/func_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/shift_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_shift_$(corner).lib)
 
+# the Liberty views, whose port arcs layout-handoff holds to OpenSTA's on sign-off's parasitics
+HANDOFF_LIBERTY_VIEWS = $(addprefix func_,$(HANDOFF_CORNERS)) $(addprefix shift_,$(HANDOFF_SHIFT_CORNERS))
+HANDOFF_ARC_TOLERANCE = 0.020
+
 .PHONY: layout-handoff
 layout-handoff: $(HANDOFF_VIEWS)
 	openroad -python -exit $(PROJECT_DIR)/flow/check_handoff.py \
@@ -216,6 +220,8 @@ layout-handoff: $(HANDOFF_VIEWS)
 		--tech-lef $(PATHS_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(PATHS_PLATFORM)/lef/sg13g2_stdcell.lef \
 		$(foreach size,1024x64 256x32 256x16,$(PATHS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
 		--def $(basename $(HANDOFF_ODB)).def --odb $(HANDOFF_ODB) --lef $(HANDOFF_DIR)/dubhe_cpe.lef
+	python3 $(PROJECT_DIR)/flow/compare_liberty.py --tolerance $(HANDOFF_ARC_TOLERANCE) --listing $(HANDOFF_WORK)/liberty_arcs.tsv \
+		$(foreach view,$(HANDOFF_LIBERTY_VIEWS),--pair $(view) $(HANDOFF_DIR)/dubhe_cpe_$(view).lib $(HANDOFF_WORK)/arcs_$(view).tsv)
 	$(HANDOFF_TABLES)
 
 # the integration notes' timing tables, from the functional views
@@ -310,13 +316,37 @@ $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # one corner a session, or every view takes the slow clock-to-output
-$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,$$*).spef $(HANDOFF_WORK)/views_%.sdc \
+$(HANDOFF_WORK)/router_%.lib: $(HANDOFF_DIR)/dubhe_cpe_$$(call handoff_corner,$$*).spef $(HANDOFF_WORK)/views_%.sdc \
 		$(PROJECT_DIR)/flow/handoff_lib.tcl $(PROJECT_DIR)/flow/read_corner.tcl
 	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" LAYOUT_ODB=$(HANDOFF_ODB) \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$(call handoff_corner,$*).spef \
 		HANDOFF_SDC=$(HANDOFF_WORK)/views_$*.sdc HANDOFF_LIBRARY=dubhe_cpe_$* HANDOFF_LIB=$@ \
 		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/handoff_lib.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/lib_$*.log; exit 1; }
+
+# every port arc of a mode and corner, timed by OpenSTA as sign-off times it, on
+# sign-off's parasitics of that corner (SIGNOFF_OUT), one session each
+HANDOFF_NETLIST = $(LAYOUT_RESULTS)/6_final.v
+handoff_signoff_spef = $(SIGNOFF_OUT)/parasitics/$(HANDOFF_CELLS_$(1)).spef
+$(HANDOFF_WORK)/arcs_%.tsv: $(HANDOFF_NETLIST) $$(wildcard $$(call handoff_signoff_spef,$$(call handoff_corner,$$*))) \
+		$(PROJECT_DIR)/constraints/$$(call handoff_mode,$$*).sdc $(PROJECT_DIR)/flow/liberty_arcs.tcl
+	mkdir -p $(HANDOFF_WORK)
+	test -f $(call handoff_signoff_spef,$(call handoff_corner,$*)) \
+		|| { echo "no sign-off parasitics $(call handoff_signoff_spef,$(call handoff_corner,$*))"; exit 1; }
+	ARCS_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$*))" ARCS_NETLIST=$(HANDOFF_NETLIST) ARCS_TOP=dubhe_cpe \
+		ARCS_SPEF=$(call handoff_signoff_spef,$(call handoff_corner,$*)) \
+		ARCS_SDC=$(PROJECT_DIR)/constraints/$(call handoff_mode,$*).sdc ARCS_TABLE=$@.new \
+		sta -no_splash -exit $(PROJECT_DIR)/flow/liberty_arcs.tcl > $(HANDOFF_WORK)/arcs_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/arcs_$*.log; exit 1; }
+	mv $@.new $@
+
+# kept, so that the check in layout-handoff reads the same arcs on every run
+.PRECIOUS: $(HANDOFF_WORK)/arcs_%.tsv $(HANDOFF_WORK)/router_%.lib
+
+# the router's view with each port arc set to OpenSTA's figure
+$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_WORK)/router_%.lib $(HANDOFF_WORK)/arcs_%.tsv \
+		$(PROJECT_DIR)/flow/set_liberty_arcs.py $(PROJECT_DIR)/flow/compare_liberty.py
+	python3 $(PROJECT_DIR)/flow/set_liberty_arcs.py $(HANDOFF_WORK)/router_$*.lib $(HANDOFF_WORK)/arcs_$*.tsv $@
 
 # register clock skew and SRAM clock lead of a final layout, in func mode at each corner,
 # on parasitics extracted and scaled as for the hand-off; CLOCKS_ODB may name another release
