@@ -10,7 +10,7 @@ END = ".. end of generated tables"
 CORNER_NAMES = {"slow": "Slow", "typ": "Typical", "fast": "Fast"}
 
 # the views' arcs are read at a clock and data slew of 0 and at the port load that
-# the block's constraints assume
+# the block's constraints assume, to which a timer adds the output pin's own capacitance
 CLOCK_SLEW = 0.0
 DATA_SLEW = 0.0
 OUTPUT_LOAD = 0.015
@@ -157,8 +157,12 @@ def read_view(path):
                 tables = arc.children("cell_rise")
                 target = view["insertion"].setdefault(port, [])
             elif kind == "rising_edge":
-                tables = arc.children("cell_rise") + arc.children("cell_fall")
                 target = view["output"].setdefault((port, clock), [])
+                for edge in ("rise", "fall"):
+                    capacitance = float(pin.attributes.get(f"{edge}_capacitance", pin.attributes["capacitance"]))
+                    point = dict(POINT, total_output_net_capacitance=OUTPUT_LOAD + capacitance)
+                    target.extend(Table(table, templates).at(point) for table in arc.children(f"cell_{edge}"))
+                continue
             elif kind in ("setup_rising", "hold_rising"):
                 tables = arc.children("rise_constraint") + arc.children("fall_constraint")
                 target = view[kind.split("_")[0]].setdefault((port, clock), [])
