@@ -115,6 +115,14 @@ $(METAL_WORK)/changed_masks.csv: $(METAL_WORK)/masks.sha256 | $(ECO_FINAL)/6_fin
 	python3 $(METAL_SCRIPTS)/changed_masks.py $(ECO_BASE)/6_final.gds $(ECO_FINAL)/6_final.gds --output $@ \
 		--allowed $(ECO_MASKS)
 
+# a picture of the edit's area with the changed nets' wire
+ECO_IMAGE ?= $(METAL_WORK)/edit.png
+IMAGE_RESOLUTION ?= 0.16
+.PHONY: metal-image
+metal-image: | $(ECO_FINAL)/6_final.gds
+	QT_QPA_PLATFORM=offscreen ECO_FINAL_DEF=$(ECO_FINAL)/6_final.def ECO_NET_REPORT=$(METAL_WORK)/nets.csv \
+		ECO_IMAGE=$(ECO_IMAGE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -exit $(METAL_SCRIPTS)/edit_image.tcl
+
 .PHONY: FORCE metal metal-base metal-plan metal-edit metal-layout metal-masks
 FORCE:
 metal-base: $(METAL_WORK)/base.txt
