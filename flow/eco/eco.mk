@@ -91,7 +91,8 @@ endef
 # $(1) script, $(2) stage
 eco_run = $(ECO_RUN) $(ECO_SCRIPTS)/$(1) > $(ECO_LOG)/$(2).log 2>&1 || { tail -20 $(ECO_LOG)/$(2).log; exit 1; }
 
-ECO_ROUTE_FILES = $(ECO_SCRIPTS)/route.tcl $(ECO_SCRIPTS)/procs.tcl $(FLOW_DIR)/fastroute.tcl
+ECO_PROCS = $(ECO_SCRIPTS)/procs.tcl $(FLOW_DIR)/clock_port.tcl
+ECO_ROUTE_FILES = $(ECO_SCRIPTS)/route.tcl $(ECO_PROCS) $(FLOW_DIR)/fastroute.tcl
 ECO_ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ECO_TIMING_FILES = $(ECO_SCRIPTS)/timing.tcl $(ECO_SDC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
 ECO_TIMING_SETTINGS = ECO_WATCH_PINS
@@ -144,7 +145,7 @@ $(eval $(call eco_route,8_route,7_repair))
 ECO_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
 	WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco SDC_FILE=$(PROJECT_DIR)/flow/layout.sdc NUM_CORES=$(ECO_THREADS)
 
-$(eval $(call eco_stamp,9_final,$(ECO_STAMPS)/8_route.sha256 $(ECO_SCRIPTS)/finish.tcl $(ECO_SCRIPTS)/procs.tcl $(ECO_SDC) \
+$(eval $(call eco_stamp,9_final,$(ECO_STAMPS)/8_route.sha256 $(ECO_SCRIPTS)/finish.tcl $(ECO_PROCS) $(ECO_SDC) \
 	$(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/config.mk $(FLOW_DIR)/layout.sdc,OPENROAD_EXE FILL_CELLS FLOW_HOME))
 $(ECO_FINAL)/6_final.def: $(ECO_STAMPS)/9_final.sha256 | $(ECO_RESULTS)/8_route.odb
 	mkdir -p $(ECO_FINAL)
@@ -155,7 +156,7 @@ $(ECO_FINAL)/6_final.def: $(ECO_STAMPS)/9_final.sha256 | $(ECO_RESULTS)/8_route.
 	LAYOUT_ODB=$(ECO_FINAL)/6_final.odb LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit $(FLOW_DIR)/write_def.tcl > $(ECO_LOG)/write_def.log 2>&1
 
 # timing on each corner's extraction, before and after
-$(eval $(call eco_stamp,check,$(ECO_STAMPS)/9_final.sha256 $(ECO_BASE_ODB) $(ECO_SCRIPTS)/check.tcl $(ECO_SCRIPTS)/procs.tcl \
+$(eval $(call eco_stamp,check,$(ECO_STAMPS)/9_final.sha256 $(ECO_BASE_ODB) $(ECO_SCRIPTS)/check.tcl $(ECO_PROCS) \
 	$(ECO_TIMING_FILES) $(ECO_EXTRACT_FILES),OPENROAD_EXE $(ECO_TIMING_SETTINGS) $(ECO_EXTRACT_SETTINGS)))
 $(ECO_REPORTS)/timing_final.rpt: $(ECO_STAMPS)/check.sha256 | $(ECO_FINAL)/6_final.def
 	ECO_CHECK=$(ECO_BASE_ODB) ECO_CHECK_NAME=base $(call eco_run,check.tcl,check_base)

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/clock_port.tcl
+
 set ::eco_touched [dict create]
 set ::eco_touched_now [dict create]
 set ::eco_new_cells {}
@@ -354,34 +356,6 @@ proc eco_new_clock_leaf {root x y} {
   return $net
 }
 
-proc eco_clock_port {flop} {
-  set iterm [$flop findITerm CLK]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [eco_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # scan inputs that a net reaches through buffers and inverter pairs
 proc eco_scan_loads {net} {
   set found {}
@@ -422,10 +396,10 @@ proc eco_stitch {flops sync_patterns} {
   set chains [eco_chains]
   set domains {}
   foreach chain $chains {
-    lappend domains [eco_clock_port [lindex $chain 0]]
+    lappend domains [clock_port [lindex $chain 0]]
   }
   foreach flop $flops {
-    set domain [eco_clock_port $flop]
+    set domain [clock_port $flop]
     set shortest ""
     foreach chain $chains chain_domain $domains {
       if {$chain_domain eq $domain && ($shortest eq "" || [llength $chain] < $shortest)} {
