@@ -10,12 +10,19 @@ if {[file exists $::env(ECO_CHECK)]} {
 }
 read_sdc $::env(ECO_SDC)
 eco_extract $name
+if {$name eq "base"} {
+  eco_choose_watch_pins
+}
 eco_report_timing $name
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORTS)/limits_$name.rpt
 
 # the flow's own reading, with the fast corner's wires at nominal capacitance
 read_spef -corner fast $::env(ECO_RESULTS)/${name}_nominal.spef
 set path $::env(ECO_REPORTS)/watch_${name}_nominal.rpt
-foreach pin $::env(ECO_WATCH_PINS) {
-  report_checks -path_delay min -corner fast -to [get_pins $pin] -digits 4 > $path
+close [open $path w]
+foreach pin [eco_watch_pins] {
+  set target [eco_watch_target $pin]
+  if {$target ne ""} {
+    report_checks -path_delay min -corner fast -to $target -digits 4 >> $path
+  }
 }

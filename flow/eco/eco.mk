@@ -64,8 +64,12 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_CLOCK_REACH = 60
 export ECO_CLOCK_LEAF = sg13g2_buf_8
 
-# the fast-corner hold of release 1.1 that the flow read too well
-export ECO_WATCH_PINS = u_symbol_buffer.u_sb1.u_macro/A_DIN[54]
+# hold endpoints reported before and after the edit: the caller's pins, or
+# else the base's worst at the fast corner, as its own check reads them
+ECO_WATCH_PINS ?=
+ECO_WATCH_COUNT ?= 5
+export ECO_WATCH_PINS ECO_WATCH_COUNT
+export ECO_WATCH_LIST = $(ECO_RESULTS)/watch_pins.txt
 
 ECO_RUN = $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit
 ECO_LOG = $(ECO_HOME)/logs
@@ -95,9 +99,16 @@ ECO_PROCS = $(ECO_SCRIPTS)/procs.tcl $(FLOW_DIR)/clock_port.tcl
 ECO_ROUTE_FILES = $(ECO_SCRIPTS)/route.tcl $(ECO_PROCS) $(FLOW_DIR)/fastroute.tcl
 ECO_ROUTE_SETTINGS = OPENROAD_EXE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ECO_TIMING_FILES = $(ECO_SCRIPTS)/timing.tcl $(ECO_SDC) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
-ECO_TIMING_SETTINGS = ECO_WATCH_PINS
 ECO_EXTRACT_FILES = $(EXTRACTION_RULES)
 ECO_EXTRACT_SETTINGS = ECO_SLOW_CAPACITANCE ECO_FAST_CAPACITANCE
+ECO_WATCH_STAMP = $(ECO_STAMPS)/0_base.sha256
+
+# base timing and the watched pins, ahead of the edit
+$(eval $(call eco_stamp,0_base,$(ECO_BASE_ODB) $(ECO_SCRIPTS)/check.tcl $(ECO_PROCS) $(ECO_TIMING_FILES) \
+	$(ECO_EXTRACT_FILES),OPENROAD_EXE ECO_WATCH_PINS ECO_WATCH_COUNT $(ECO_EXTRACT_SETTINGS)))
+$(ECO_RESULTS)/watch_pins.txt: $(ECO_WATCH_STAMP)
+	ECO_CHECK=$(ECO_BASE_ODB) ECO_CHECK_NAME=base $(call eco_run,check.tcl,check_base)
+	grep '^eco:\|^  ' $(ECO_LOG)/check_base.log
 
 # patch
 $(eval $(call eco_stamp,1_patch,$(ECO_NETLIST) $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/6_final.v $(ECO_SCRIPTS)/patch.py \
@@ -109,10 +120,10 @@ $(ECO_RESULTS)/edits.tcl: $(ECO_STAMPS)/1_patch.sha256
 		--output $@ --summary $(ECO_REPORTS)/patch.txt
 
 # edit, place and global route
-$(eval $(call eco_stamp,3_grt,$(ECO_STAMPS)/1_patch.sha256 $(ECO_BASE_ODB) $(ECO_SCRIPTS)/edit.tcl $(ECO_ROUTE_FILES) \
-	$(ECO_TIMING_FILES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_ROUTE_SETTINGS) $(ECO_TIMING_SETTINGS) SCAN_SYNC_FIRST_STAGES \
+$(eval $(call eco_stamp,3_grt,$(ECO_STAMPS)/1_patch.sha256 $(ECO_WATCH_STAMP) $(ECO_BASE_ODB) $(ECO_SCRIPTS)/edit.tcl \
+	$(ECO_ROUTE_FILES) $(ECO_TIMING_FILES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_ROUTE_SETTINGS) SCAN_SYNC_FIRST_STAGES \
 	ECO_CLOCK_REACH ECO_CLOCK_LEAF ECO_PLACE_DENSITY ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_PLACED_SETUP_MARGIN))
-$(ECO_RESULTS)/3_grt.odb: $(ECO_STAMPS)/3_grt.sha256 | $(ECO_RESULTS)/edits.tcl
+$(ECO_RESULTS)/3_grt.odb: $(ECO_STAMPS)/3_grt.sha256 | $(ECO_RESULTS)/edits.tcl $(ECO_RESULTS)/watch_pins.txt
 	$(call eco_run,edit.tcl,3_grt)
 	grep '^eco:' $(ECO_LOG)/3_grt.log
 
@@ -126,8 +137,8 @@ $(ECO_RESULTS)/$(1).odb: $(ECO_STAMPS)/$(1).sha256 | $(ECO_RESULTS)/$(2).odb
 endef
 
 define eco_repair
-$(call eco_stamp,$(1),$(ECO_STAMPS)/$(2).sha256 $(ECO_SCRIPTS)/repair.tcl $(ECO_ROUTE_FILES) $(ECO_TIMING_FILES) \
-	$(ECO_EXTRACT_FILES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_ROUTE_SETTINGS) $(ECO_TIMING_SETTINGS) $(ECO_EXTRACT_SETTINGS) \
+$(call eco_stamp,$(1),$(ECO_STAMPS)/$(2).sha256 $(ECO_WATCH_STAMP) $(ECO_SCRIPTS)/repair.tcl $(ECO_ROUTE_FILES) \
+	$(ECO_TIMING_FILES) $(ECO_EXTRACT_FILES) $(PLATFORM_DIR)/setRC.tcl,$(ECO_ROUTE_SETTINGS) $(ECO_EXTRACT_SETTINGS) \
 	ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
 $(ECO_RESULTS)/$(1).odb: $(ECO_STAMPS)/$(1).sha256 | $(ECO_RESULTS)/$(2).odb
 	ECO_REPAIR_FROM=$(2) ECO_REPAIR_TO=$(1) $$(call eco_run,repair.tcl,$(1))
@@ -155,12 +166,12 @@ $(ECO_FINAL)/6_final.def: $(ECO_STAMPS)/9_final.sha256 | $(ECO_RESULTS)/8_route.
 	$(ECO_LAYOUT) do-6_report do-gds > $(ECO_LOG)/flow_final.log 2>&1 || { tail -20 $(ECO_LOG)/flow_final.log; exit 1; }
 	LAYOUT_ODB=$(ECO_FINAL)/6_final.odb LAYOUT_DEF=$@ $(OPENROAD_EXE) -exit $(FLOW_DIR)/write_def.tcl > $(ECO_LOG)/write_def.log 2>&1
 
-# timing on each corner's extraction, before and after
-$(eval $(call eco_stamp,check,$(ECO_STAMPS)/9_final.sha256 $(ECO_BASE_ODB) $(ECO_SCRIPTS)/check.tcl $(ECO_PROCS) \
-	$(ECO_TIMING_FILES) $(ECO_EXTRACT_FILES),OPENROAD_EXE $(ECO_TIMING_SETTINGS) $(ECO_EXTRACT_SETTINGS)))
-$(ECO_REPORTS)/timing_final.rpt: $(ECO_STAMPS)/check.sha256 | $(ECO_FINAL)/6_final.def
-	ECO_CHECK=$(ECO_BASE_ODB) ECO_CHECK_NAME=base $(call eco_run,check.tcl,check_base)
+# timing on each corner's extraction, beside the base's
+$(eval $(call eco_stamp,check,$(ECO_STAMPS)/9_final.sha256 $(ECO_WATCH_STAMP) $(ECO_SCRIPTS)/check.tcl $(ECO_PROCS) \
+	$(ECO_TIMING_FILES) $(ECO_EXTRACT_FILES),OPENROAD_EXE $(ECO_EXTRACT_SETTINGS)))
+$(ECO_REPORTS)/timing_final.rpt: $(ECO_STAMPS)/check.sha256 | $(ECO_FINAL)/6_final.def $(ECO_RESULTS)/watch_pins.txt
 	ECO_CHECK=$(ECO_FINAL)/6_final.odb ECO_CHECK_NAME=final $(call eco_run,check.tcl,check_final)
+	grep '^eco:\|^  ' $(ECO_LOG)/check_final.log
 
 # changed cells and nets against the base
 # The [frozen] except list is written into the work folder, never into the
@@ -172,8 +183,9 @@ $(ECO_REPORTS)/changes.txt: $(ECO_STAMPS)/report.sha256 | $(ECO_FINAL)/6_final.d
 	python3 $(ECO_SCRIPTS)/report.py $(ECO_BASE)/6_final.def $(ECO_FINAL)/6_final.def --report $@ \
 		--except-list $(ECO_REPORTS)/frozen_except.txt --frozen $(ECO_FROZEN)
 
-.PHONY: FORCE eco eco-patch eco-edit eco-route eco-repair eco-finish eco-report eco-check
+.PHONY: FORCE eco eco-base eco-patch eco-edit eco-route eco-repair eco-finish eco-report eco-check
 FORCE:
+eco-base: $(ECO_RESULTS)/watch_pins.txt
 eco-patch: $(ECO_RESULTS)/edits.tcl
 eco-edit: $(ECO_RESULTS)/3_grt.odb
 eco-route: $(ECO_RESULTS)/4_route.odb
