@@ -325,6 +325,13 @@ eco-own-checks: eco-source
 eco-handoff: eco-source
 	$(ECO_MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco
 
+# the worst paths through the edit's spares on sign-off's parasitics, and a picture of the edit
+.PHONY: eco-report
+eco-report:
+	$(MAKE) -j1 -f flow/eco/metal.mk metal-paths metal-image ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
+	    ECO_BASE_DIGEST=$(abspath $(ECO_BASE_DIGEST)) ECO_HOME=$(abspath $(ECO_DIR)) \
+	    SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco
+
 # release 2.1 on release 2.0's routed layout; every part runs, and a miss in any fails
 eco-signoff: eco-source base-layout
 	status=0; \
@@ -334,6 +341,7 @@ eco-signoff: eco-source base-layout
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-report || status=1; \
 	exit $$status
 
 # the block from the netlist to GDS, then sign-off, the own checks and the hand-off,

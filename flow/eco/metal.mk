@@ -115,6 +115,27 @@ $(METAL_WORK)/changed_masks.csv: $(METAL_WORK)/masks.sha256 | $(ECO_FINAL)/6_fin
 	python3 $(METAL_SCRIPTS)/changed_masks.py $(ECO_BASE)/6_final.gds $(ECO_FINAL)/6_final.gds --output $@ \
 		--allowed $(ECO_MASKS)
 
+# the worst setup path at the slow corner and hold path at the fast corner
+# through each spare of the edit, on sign-off's parasitics (SIGNOFF_OUT)
+SIGNOFF_OUT ?=
+LIBERTY_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+SPEF_slow = slow_1p08V_125C.spef
+SPEF_fast = fast_1p32V_m40C.spef
+CHECK_slow = setup
+CHECK_fast = hold
+.PHONY: metal-paths
+metal-paths: | $(ECO_FINAL)/6_final.gds
+	test -n "$(SIGNOFF_OUT)" || { echo "metal: SIGNOFF_OUT names no sign-off folder"; exit 1; }
+	$(foreach corner,slow fast,PATHS_LIBS="$(LIBERTY_$(corner))" ECO_FINAL_DEF=$(ECO_FINAL)/6_final.def \
+		PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$(SPEF_$(corner)) PATHS_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		PATHS_CHECK=$(CHECK_$(corner)) PATHS_CORNER=$(corner) PATHS_TABLE=$(METAL_WORK)/paths_$(corner).tsv \
+		ECO_EDIT_LIST=$(METAL_WORK)/edits.csv openroad -exit $(METAL_SCRIPTS)/edit_paths.tcl \
+		> $(METAL_WORK)/paths_$(corner).log 2>&1 || { tail -5 $(METAL_WORK)/paths_$(corner).log; exit 1; };)
+	{ cat $(METAL_WORK)/paths_slow.tsv; tail -n +2 $(METAL_WORK)/paths_fast.tsv; } | column -t -s "$$(printf '\t')"
+
 # a picture of the edit's area with the changed nets' wire
 ECO_IMAGE ?= $(METAL_WORK)/edit.png
 IMAGE_RESOLUTION ?= 0.16
