@@ -322,8 +322,10 @@ eco-own-checks: eco-source
 	$(ECO_MAKE) layout-hold-report SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco || status=1; \
 	exit $$status
 
+# release 2.1's views, with the list of the masks that changed against release 2.0
 eco-handoff: eco-source
 	$(ECO_MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco
+	cp $(ECO_DIR)/metal/changed_masks.csv $(ECO_DIR)/handoff/$(TOP)_changed_masks.csv
 
 # the worst paths through the edit's spares on sign-off's parasitics, and a picture of the edit
 .PHONY: eco-report

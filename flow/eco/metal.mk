@@ -30,6 +30,11 @@ export ECO_SPARE_PATTERN = spare_*
 export ECO_SPARE_MASTERS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1
 export ECO_TIE_MASTERS = sg13g2_tielo sg13g2_tiehi
 export ECO_SCAN_PINS = SCD
+# the output gate drives the register's net to every load, so it is the first
+# kind in this order with one free this close (um) to the flop; a NAND2 with its
+# inputs joined pulls up as two inverters and down as half of one
+export ECO_OUTPUT_MASTERS = sg13g2_inv_2 sg13g2_inv_1 sg13g2_nand2_1
+export ECO_OUTPUT_REACH = 100
 
 # layers: the edit routes on Metal2 and Metal3 and reaches pins on Metal1;
 # wire of the changed nets on the held layers stays where it is, and those
@@ -74,7 +79,7 @@ $(METAL_WORK)/base.txt: $(METAL_WORK)/base.sha256
 
 # the edit and the route of the changed nets
 EDIT_SETTINGS = OPENROAD_EXE ECO_LEFS ECO_REGISTER ECO_REGISTER_WIDTH ECO_RESET_VALUE ECO_SPARE_PATTERN \
-	ECO_SPARE_MASTERS ECO_TIE_MASTERS ECO_SCAN_PINS ECO_HELD_LAYERS ECO_BLOCKED_LAYERS ECO_HOLE_MARGIN \
+	ECO_SPARE_MASTERS ECO_TIE_MASTERS ECO_SCAN_PINS ECO_OUTPUT_MASTERS ECO_OUTPUT_REACH ECO_HELD_LAYERS ECO_BLOCKED_LAYERS ECO_HOLE_MARGIN \
 	ECO_REGION_MARGIN ECO_ROUTING_LAYERS ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_THREADS
 $(eval $(call metal_stamp,edit,$(METAL_WORK)/base.sha256 $(ECO_BASE)/6_final.def $(METAL_SCRIPTS)/metal_edit.tcl $(ECO_LEFS),$(EDIT_SETTINGS)))
 $(METAL_WORK)/routed.def: $(METAL_WORK)/edit.sha256 | $(METAL_WORK)/base.txt

@@ -116,36 +116,72 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $spares] free inverting spares"
 
-# one spare on each flop's D and one on its output, nearest first
-set used {}
-set edits {}
-foreach entry $flops {
-  lassign $entry bit flop qnet
-  set has_qn [expr {[$flop findITerm Q_N] ne "NULL"}]
-  set roles [expr {$has_qn ? {d qn} : {d q}}]
-  foreach role $roles {
-    if {$role eq "qn"} {
-      lappend edits [list $bit $flop $qnet $role NULL 0 $has_qn]
+# One spare on each flop's output and one on its D. The output gate drives the
+# register's long net, so it is the strongest kind free within reach, in the
+# order given, and the D gate is the nearest free inverting gate of any kind.
+proc nearest {target masters reach} {
+  global spares used
+  set best NULL
+  set best_distance 0
+  foreach spare $spares {
+    if {[lsearch -exact $used $spare] >= 0} {
       continue
     }
-    set target [pin_xy [$flop findITerm [expr {$role eq "d" ? "D" : "Q"}]]]
+    set master [[$spare getMaster] getName]
+    if {[llength $masters] && $master ni $masters} {
+      continue
+    }
+    set d [distance $target [pin_xy [output_iterm $spare]]]
+    if {$reach > 0 && $d > $reach} {
+      continue
+    }
+    if {$best eq "NULL" || $d < $best_distance || ($d == $best_distance && [$spare getName] < [$best getName])} {
+      set best $spare
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set used {}
+set chosen [dict create]
+set reach [expr {int($::env(ECO_OUTPUT_REACH) * [$block getDbUnitsPerMicron])}]
+foreach role {q d} {
+  foreach entry $flops {
+    lassign $entry bit flop qnet
+    if {$role eq "q" && [$flop findITerm Q_N] ne "NULL"} {
+      dict set chosen $bit,qn [list NULL 0]
+      continue
+    }
     set best NULL
-    set best_distance 0
-    foreach spare $spares {
-      if {[lsearch -exact $used $spare] >= 0} {
-        continue
+    if {$role eq "q"} {
+      set target [pin_xy [$flop findITerm Q]]
+      foreach master $::env(ECO_OUTPUT_MASTERS) {
+        lassign [nearest $target [list $master] $reach] best best_distance
+        if {$best ne "NULL"} {
+          break
+        }
       }
-      set d [distance $target [pin_xy [output_iterm $spare]]]
-      if {$best eq "NULL" || $d < $best_distance || ($d == $best_distance && [$spare getName] < [$best getName])} {
-        set best $spare
-        set best_distance $d
-      }
+    } else {
+      set target [pin_xy [$flop findITerm D]]
+    }
+    if {$best eq "NULL"} {
+      lassign [nearest $target {} 0] best best_distance
     }
     if {$best eq "NULL"} {
       fail "no free spare for the $role side of [$flop getName]"
     }
     lappend used $best
-    lappend edits [list $bit $flop $qnet $role $best $best_distance $has_qn]
+    dict set chosen $bit,$role [list $best $best_distance]
+  }
+}
+set edits {}
+foreach entry $flops {
+  lassign $entry bit flop qnet
+  set has_qn [expr {[$flop findITerm Q_N] ne "NULL"}]
+  foreach role [expr {$has_qn ? {d qn} : {d q}}] {
+    lassign [dict get $chosen $bit,$role] spare spare_distance
+    lappend edits [list $bit $flop $qnet $role $spare $spare_distance $has_qn]
   }
 }
 
@@ -201,11 +237,11 @@ foreach edit $edits {
     d {
       set net [[$flop findITerm D] getNet]
       set leave [list "[$net getName]: [pin_name [$flop findITerm D]]"]
-      set join [list "[$net getName]: [join $spare_in " "]" "${register}_next_n\[$bit\]: $spare_out [pin_name [$flop findITerm D]]"]
+      set join [list "[$net getName]: [join $spare_in " "]" "[escaped ${register}_next_n\[$bit\]]: $spare_out [pin_name [$flop findITerm D]]"]
     }
     q {
       set leave [list "[$qnet getName]: [pin_name $q] [join $scan " "]"]
-      set join [list "${register}_n\[$bit\]: [pin_name $q] [join $scan " "] [join $spare_in " "]" "[$qnet getName]: $spare_out"]
+      set join [list "[escaped ${register}_n\[$bit\]]: [pin_name $q] [join $scan " "] [join $spare_in " "]" "[$qnet getName]: $spare_out"]
     }
     qn {
       set leave [list "[$qnet getName]: [pin_name $q] [join $scan " "]"]
@@ -439,6 +475,12 @@ proc kept_shapes {shapes pins} {
       }
     }
     lappend pin_touch $touching
+  }
+  # wire on the held layers stays joined to the kept pins too
+  for {set i 0} {$i < $count} {incr i} {
+    if {[on_held_layers [lindex $shapes $i]]} {
+      lappend pin_touch [list $i]
+    }
   }
   if {![joined $count $neighbours $pin_touch $alive]} {
     return -code error "the wire does not join its kept pins"
