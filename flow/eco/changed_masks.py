@@ -1,4 +1,5 @@
 import argparse
+import csv
 import sys
 import time
 
@@ -94,22 +95,20 @@ def main():
         mask = row[0].split(".")[0]
         if mask not in masks:
             masks.append(mask)
-    width = max(len(row[0]) for row in rows)
-    heading = ("layer", "gds", "group", "added", "removed", "labels added", "labels removed")
-    lines = ["{:<{}}  {:<7}  {:<5}  {:>8}  {:>8}  {:>12}  {:>14}".format(heading[0], width, *heading[1:])]
-    for name, pair, *counts in rows:
-        gds = f"{pair[0]}/{pair[1]}"
-        lines.append("{:<{}}  {:<7}  {:<5}  {:>8}  {:>8}  {:>12}  {:>14}".format(name, width, gds, group_of(name), *counts))
-    lines.append("changed masks: " + (" ".join(masks) if masks else "none"))
-    with open(arguments.out, "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+    summary = "changed masks: " + (" ".join(masks) if masks else "none")
+    with open(arguments.out, "w", newline="") as stream:
+        table = csv.writer(stream)
+        table.writerow(("layer", "gds", "group", "added", "removed", "labels added", "labels removed"))
+        for name, pair, *counts in rows:
+            table.writerow([name, f"{pair[0]}/{pair[1]}", group_of(name)] + counts)
+        table.writerow([summary])
 
     for name, pair, added, removed, labels_added, labels_removed in changed:
         print(
             f"changed masks: {name} {pair[0]}/{pair[1]}, shapes added {added} and removed {removed},"
             f" labels added {labels_added} and removed {labels_removed}"
         )
-    print(lines[-1])
+    print(summary)
     outside = [row for row in changed if arguments.allowed and not allowed_name(row[0], arguments.allowed)]
     for name, pair, *_ in outside:
         print(f"changed masks: {name} {pair[0]}/{pair[1]} changed and is not among {' '.join(arguments.allowed)}")
