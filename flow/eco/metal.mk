@@ -70,10 +70,13 @@ $(METAL_WORK)/$(1).sha256: $(2) FORCE
 		&& { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
 endef
 
+# the digests and the mask comparison read GDS with KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 # the base must be release 2.0's layout, shape for shape, before anything is edited
 $(eval $(call metal_stamp,base,$(METAL_BASE_FILES) $(ECO_BASE_DIGEST) $(METAL_SCRIPTS)/base_digest.py,))
 $(METAL_WORK)/base.txt: $(METAL_WORK)/base.sha256
-	python3 $(METAL_SCRIPTS)/base_digest.py check $(ECO_BASE_DIGEST) --def $(ECO_BASE)/6_final.def \
+	$(KLAYOUT_PYTHON) $(METAL_SCRIPTS)/base_digest.py check --digest $(ECO_BASE_DIGEST) --def $(ECO_BASE)/6_final.def \
 		--gds $(ECO_BASE)/6_final.gds > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
@@ -117,8 +120,8 @@ $(ECO_FINAL)/6_final.gds: $(METAL_WORK)/finish.sha256 | $(ECO_FINAL)/6_final.def
 # the masks that changed, layer by layer, against the base's GDS
 $(eval $(call metal_stamp,masks,$(METAL_WORK)/finish.sha256 $(METAL_SCRIPTS)/changed_masks.py,ECO_MASKS))
 $(METAL_WORK)/changed_masks.csv: $(METAL_WORK)/masks.sha256 | $(ECO_FINAL)/6_final.gds
-	python3 $(METAL_SCRIPTS)/changed_masks.py $(ECO_BASE)/6_final.gds $(ECO_FINAL)/6_final.gds --output $@ \
-		--allowed $(ECO_MASKS)
+	$(KLAYOUT_PYTHON) $(METAL_SCRIPTS)/changed_masks.py --old $(ECO_BASE)/6_final.gds --new $(ECO_FINAL)/6_final.gds --out $@ \
+		--allowed $(ECO_MASKS) --threads $(ECO_THREADS)
 
 # the worst setup path at the slow corner and hold path at the fast corner
 # through each spare of the edit, on sign-off's parasitics (SIGNOFF_OUT)
