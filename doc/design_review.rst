@@ -571,3 +571,92 @@ square register of the target energy, and was reviewed after its RTL in the same
        only where Dh >= 0, X's contents after edge 38, the loads of X bit 21 (5 with the scan input) and M
        from edge 5.
      - ``make model-steps``; every release 1.2 case bit-exact
+
+Release 2.1: the recommended threshold at reset, as a metal-only ECO
+--------------------------------------------------------------------
+
+The plan for release 2.1 (``KERNEL_SIG`` resets to 198, laid as a metal-only change on release 2.0's spare
+cells) was read for its cases, its base and its masks before the patch and the edit were written (R55 to
+R59). The edit list that the edit script writes from the base was then read against the resynthesized
+netlist of the patched RTL by a reviewer with no part in it, who walked the edited netlist pin by pin,
+proved its four registers' cones equal to the resynthesized netlist's with scan held off, simulated the
+reset and 200,000 cycles of the cones with the kit's cell models, and compared the two DEFs. That round
+found no fault in the function (R60 to R62). It also noted that the four flops' hold at the next scan input
+drops from about 0.26 ns to 0.20 ns at the fast corner, since Q now drives a short net, which shift-mode
+sign-off covers, and that the flops keep release 2.0's names while synthesis names them for a reset of 1,
+which sign-off's equiv pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R55
+     - A single write of 0 to ``KERNEL_SIG`` before a case's first apply leaves the register at 198 after
+       each later register-domain reset. ``resets`` holds 36 such resets, after which tracking starts again
+       (a 1K PP2 run of four noisy symbols at T = 198 where release 2.0 ran T = 0), and the first symbol
+       start after a core reset copies the registers without an apply. A write placed before the reads of
+       the reset value in ``errors`` and ``quality`` would defeat them, and one inserted line shifts the
+       positional match of appended segments in the case comparison.
+     - serious
+     - The generator writes 0 after every register-domain reset and before the core's next copy, by an apply
+       or by the first start after a core reset, and after any read of the reset value. The reads of the
+       reset value expect 0x0C6. The comparison allows reads and writes at 0x03C only. The new segments
+       stand in a case file of their own, ``threshold``, played after ``rounding`` in the same run.
+     - ``make eco-model``; every release 2.0 case with these edits bit-exact on the patched RTL
+   * - R56
+     - The ECO's [frozen] start and the mask comparison both take the base rebuilt in the same run. After a
+       change of the router or of synthesis the rebuilt base differs from release 2.0's layout, both checks
+       still pass against it, and the signed-off metal masks fit no base that was made.
+     - serious
+     - The SHA-256 of release 2.0's final DEF and a digest of each layer of its GDS are committed, and the
+       metal-only stage compares the rebuilt base with them before it edits anything.
+     - the metal-only stage's base check, seen to fail on a changed base
+   * - R57
+     - Cont was listed among the masks that could stay while Metal1 changes, but each new Metal1 connection
+       to a pin needs Via1, each Metal3 segment needs Via2, and Cont is a base layer.
+     - minor
+     - The target is five masks, Metal1, Via1, Metal2, Via2 and Metal3. Cont and the layers below are held
+       by base_layers.
+     - [frozen] layers from Via3 up; the changed-mask list, which fails on any other layer
+   * - R58
+     - A flop with Q_N would keep loads on Q_N that then read the inverted value, and eight inverting gates
+       were planned where the cluster nearest the register interface holds six.
+     - minor
+     - Where a flop has Q_N, its loads and Q's swap and no output gate is used. Gates come from the nearest
+       clusters in order of distance, so two clusters serve the four flops.
+     - sign-off's equiv against the resynthesized netlist; the spare list's spares in use
+   * - R59
+     - The functional ECO stage removes and places fill again, runs repair that adds and resizes cells, and
+       routes up to Metal5, each of which breaks base_layers or the held layers.
+     - minor
+     - A metal-only target of its own does the edit, the route on held wiring, the netlist and the GDS, with
+       no fill change and no repair that changes a cell.
+     - sign-off's frozen check with base_layers and the held layers
+   * - R60
+     - The four flops hold the complement of their register bits, so four positions of chain 7 (257, 258,
+       259 and 264 from ``scan_in[7]``, bits 7, 2, 6 and 1) unload 0 after reset where ``KERNEL_SIG`` reads
+       198. Shift, order and length are unchanged, but patterns made for release 2.0 miss at capture on
+       ``s_axi_rdata``, the core's copy and the four flops.
+     - minor
+     - The integration notes state the polarity of the four positions, and test patterns come from release
+       2.1's netlist.
+     - ``make scan-shift`` on the edited netlist; the integration notes' section Scan
+   * - R61
+     - Spares were taken by distance alone, so NOR2 gates with joined inputs drove two of the registers' long
+       nets (340 um, 64 fF), with a rise slew of 0.83 ns at the slow corner against 0.30 ns from the flop in
+       release 2.0.
+     - minor
+     - Each output gate is taken first, as the strongest kind free within 100 um (an inverter, then a NAND2
+       with joined inputs), and the D gates take what is left, nearest first.
+     - sign-off's slack and electrical checks; the worst paths through the spares in the run record
+   * - R62
+     - The edit list wrote the new nets' names without the DEF's escapes and the existing ones with them, so
+       a script that matches names exactly misses the new nets.
+     - minor
+     - Every net name in the edit list is written as the DEF writes it.
+     - the edit list against the net report of the same run
