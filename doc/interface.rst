@@ -214,9 +214,10 @@ read that ends with SLVERR returns 0.
    * - 0x03C
      - ``KERNEL_SIG``
      - RW
-     - 0
+     - 0x0C6
      - [11:0] significance threshold T of the kernel's side taps, in units of 1/16; 0 applies every valid
-       kernel, as release 1.1 does
+       kernel, as release 1.1 does. The reset value is the recommended 198 from release 2.1 on, and 0 in
+       releases 1.2 and 2.0
    * - 0x400 to 0x7FC
      - ``CPT``
      - RW

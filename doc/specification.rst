@@ -1382,8 +1382,11 @@ Register fields
 
 T is the field ``KERNEL_SIG`` at 0x03C, [11:0] in units of 1/16, and the Dubhe-CPE interface specification
 gives it with the status bits. ``KERNEL_SIG`` is a configuration register of the register domain, like
-``J0_THRESH``. It is cleared by ``axi_aresetn`` only, answers during a core reset, ignores bits 31 to 12 on a
-write and reads them as 0. The core copies it with the other thresholds at the symbol start that takes an
+``J0_THRESH``. It is set to its reset value by ``axi_aresetn`` only, answers during a core reset, ignores bits
+31 to 12 on a write and reads them as 0. The reset value is 198 (0x0C6), the recommended threshold, from
+release 2.1 on, and 0 in releases 1.2 and 2.0, so that a driver that never writes the register gets the
+test at 198. The core's copy is cleared by a core reset and takes the register's value at the first symbol
+start after it, with or without an apply. The core copies it with the other thresholds at the symbol start that takes an
 apply, as the value stands at that start: a write that completes before that start is taken even if it came
 after ``CTRL.apply``, and a write that completes in the cycle of the copy is not. A write during a symbol
 therefore never changes the test of a symbol already started.
@@ -2466,8 +2469,13 @@ Known weaknesses
   the RTL can cross the bound without growing.
 - Two mutants of the test, made by hand outside the sign-off command's draw, survive the cases. Dropping
   the test of Dh >= 0 changes the decision only where N is at most 3, whose result is never committed. A
-  clamp of -T' at S < -2^28 in place of -2^29 shows only where D M exceeds 2^56, near the top of D's range
-  at N = 577 with ``KERNEL_SIG`` near 4,095, and no case drives the pilots that far.
+  clamp of -T' at S < -2^28 in place of -2^29 is equivalent. It differs from the design only where S lies
+  in [-2^29, -2^28 - 1], that is T' above 2^42, and the outcomes can differ there only if the design passes,
+  which needs D M at least T' 2^14, above 2^56. The numerics bound D M below that: a00 is at most 2047, each
+  a0m at most 2049.42 in size (the Gram sum is exact, so A0m is at most the root of A00 Amm), b at most
+  5,792.62, so u(m) is below 23,728,966; J is at most 92,274.6 (each component at most 2047 x 4080 / 128), so
+  D is below 4.379 x 10^12, and with M at most 16,383, D M is below 7.1744 x 10^16, 0.44% under 2^56. The
+  largest D in any case is 2.86 x 10^12.
 - The CPE estimator's shared multiplier gives a wrong real part for the second of two continual pilots on
   consecutive cycles, because it is still forming the first pilot's third product. That happens only where
   a symbol breaks off on a continual pilot and the next start carries one at index 0, and it is harmless,
