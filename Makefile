@@ -222,6 +222,15 @@ drc-extra:
 	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP).toml
 	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
 
+# the same on release 2.1's GDS
+ECO_EXTRA_DRC_DIR := build/signoff/drc-extra-eco
+.PHONY: eco-drc-extra
+eco-drc-extra:
+	mkdir -p build/drc-extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > build/drc-extra/$(TOP)_eco.toml
+	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP)_eco.toml
+	signoff run build/drc-extra/$(TOP)_eco.toml --only drc --out $(ECO_EXTRA_DRC_DIR)
+
 # the model's significance test over random solves, in both its forms, and the block's steps of it
 .PHONY: model-check model-steps doppler eco-layout
 model-check: model-steps
