@@ -6,14 +6,19 @@ the chip, between the FFT engine and the channel estimator, and runs at 100.57 M
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
 and the chip's supply straps on it feed the block.
 
-The delivered layout is release 2.0. It holds the kernel significance test of release 1.2 in its RTL
-(frozen at commit ``9490ea9``) and was implemented again from synthesis in release 1.1's outline, with
-release 1.1's macro places and orientations and every pin at its release 1.1 place. Its function, register
-map, ports, clocks, modes and numerics equal those of release 1.2. The delivered views come from run 28,
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``85a3382``. Release 1.2 was a
-functional ECO on release 1.1's routed layout and is superseded. Releases 1.1 (commit ``75da0d2``) and 1.2
-(commit ``c243f86``) can still be built from their commits. Figures marked as release 1.1's are read from
-its run 15 (commit ``c6a7823``).
+The delivered layout is release 2.1. It is release 2.0's layout with one metal-only change: ``KERNEL_SIG``
+resets to the recommended 198 where release 2.0 reset it to 0. Every cell of release 2.0, with its place,
+orientation and fill, its pins, clock tree and power grid, and every wire and via from Via3 up are release
+2.0's, and the change is laid in Metal2, Via1, Via2 and Metal3 on eight spare cells (section Release 2.1's
+change). Its function, register map, ports, clocks, modes and numerics equal release 2.0's but for that reset
+value. Release 2.0 holds the kernel significance test of release 1.2 in its RTL (frozen at commit
+``9490ea9``) and was implemented again from synthesis in release 1.1's outline, with release 1.1's macro
+places and orientations and every pin at its release 1.1 place. The delivered views come from run 31,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout, which rebuilt release 2.0's layout and laid
+release 2.1's change on it. Release 2.0's own figures are from its run 28. Release 1.2 was a functional ECO
+on release 1.1's routed layout and is superseded. Releases 1.1 (commit ``75da0d2``), 1.2 (commit
+``c243f86``) and 2.0 (commit ``0e56de4``) can still be built from their commits. Figures marked as release
+1.1's are read from its run 15 (commit ``c6a7823``).
 
 Outline
 -------
@@ -588,13 +593,15 @@ Both resets together start the block as from power-up. The FFT stream is ignored
 Kernel significance threshold
 -----------------------------
 
-``KERNEL_SIG`` (0x03C) sets the threshold T of the kernel's significance test in units of 1/16, and resets
-to 0, which applies every valid kernel as release 1.1 did. The recommended setting is ``KERNEL_SIG`` = 198
-(T = 12.375). It was chosen by ``model/doppler_check.py --choose`` of release 1.2's model on seeds 1000 to
+``KERNEL_SIG`` (0x03C) sets the threshold T of the kernel's significance test in units of 1/16. In release
+2.1 it resets to the recommended setting, 198 (T = 12.375), so a driver that never writes it gets the test at
+that threshold. Releases 1.2 and 2.0 reset it to 0, which applies every valid kernel as release 1.1 did. It was chosen by ``model/doppler_check.py --choose`` of release 1.2's model on seeds 1000 to
 1007, as the geometric middle of the run of values (143 to 275) that met both criteria of the regression on
 those seeds, and it was then measured on seeds 2000 to 2007, which were not used to choose it. Like the other
-thresholds it takes effect at the next symbol start that takes an apply. Release 2.0 is bit-exact with
-release 1.2 at every ``KERNEL_SIG``, so the recommendation and the figures below hold for it unchanged.
+thresholds it takes effect at the next symbol start that takes an apply. Releases 2.0 and 2.1 are
+bit-exact with release 1.2 at every ``KERNEL_SIG``, so the recommendation and the figures below hold for them
+unchanged. In release 2.1 the regression leaves ``KERNEL_SIG`` at its reset value (``make eco-doppler``)
+and gives the same figures.
 
 .. list-table:: Mean corrected error vector on seeds 2000 to 2007 at ``KERNEL_SIG`` = 198 (``make doppler``)
    :header-rows: 1
@@ -645,7 +652,13 @@ Every register of the block is a scan flop, on eight chains stitched by location
 domain. Each spare flop is stitched into a chain of its own clock's domain beside its neighbours, so the
 chains hold the 5,160 synthesized registers and the 46 spare flops. The lengths below were traced on the
 final netlist of run 28 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
-no chain inverts.
+no chain inverts. Release 2.1 keeps every chain's order and length.
+
+In release 2.1 the flops of ``KERNEL_SIG`` bits 1, 2, 6 and 7 hold the complement of their bits, because
+the kit's scan flops reset to 0 only. They sit on chain 7 at positions 264, 258, 259 and 257 from
+``scan_in[7]`` (counting from 0), for bits 1, 2, 6 and 7, and after a reset an unload reads 0 there while
+the register reads 198. Test patterns for release 2.1 must be made from its own netlist, in which the
+spares that invert those bits are ordinary gates.
 
 .. list-table::
    :header-rows: 1
@@ -751,6 +764,8 @@ final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIN
      - lower-left corner of the cell in block coordinates, in um
    * - ``clock``
      - ``core_clk`` or ``axi_clk`` for a flop, ``-`` for other cells
+   * - ``used``
+     - ``yes`` once a functional input of the cell has left its tie, ``no`` otherwise
 
 Power
 -----

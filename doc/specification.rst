@@ -2399,7 +2399,10 @@ cycle, and every register response.
    * - ``review``
      - an apply of a gain alone in mid-frame, and a mode change whose first data symbol is late in the frame
    * - ``rounding``
-     - rounding ties and saturation at the output
+     - rounding ties and saturation at the output; in release 2.1 followed in the same run by ``threshold``:
+       ``KERNEL_SIG`` read after power-up, after a register reset alone, after one cut into a write in
+       mid-symbol and after a core reset alone, tracking started with the register at its reset value where
+       0 and 198 decide differently, and two solves at N = 9 on either side of K* = 198 that pass and drop
    * - ``errors``
      - index, start and gap errors, and the register map with every SLVERR case; in release 1.2 also a
        symbol broken off on a continual pilot and a start with a continual pilot at index 0, so that the CPE
@@ -2407,6 +2410,13 @@ cycle, and every register response.
 
 The continual pilot positions in the cases are synthetic ascending positions that meet the spacing rule,
 not the standard's tables.
+
+Release 2.1's cases are release 2.0's with two edits by the generator: ``KERNEL_SIG`` is written to 0 after
+every register-domain reset and before the core's next copy, whether an apply or the first symbol start after
+a core reset takes it, and the reads of its reset value expect 0x0C6. Every release 2.0 case then gives the
+same outputs and responses, and ``make eco-model`` holds the difference to accesses at 0x03C. Its new
+segments stand in a case file of their own, ``threshold``, which the testbench of release 2.1 plays after
+``rounding`` (``+then=threshold``), since the sign-off command takes at most twelve runs.
 
 Release 1.2's segments are appended to three of the twelve runs, because the sign-off command takes at most
 twelve. Release 2.0 holds release 1.2's design as its sources, and its cases equal release 1.2's apart from
