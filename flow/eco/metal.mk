@@ -100,20 +100,22 @@ $(METAL_WORK)/plan.csv: $(METAL_WORK)/edit.sha256 | $(METAL_WORK)/base.txt
 
 # the base DEF with the changed nets put in; cells, pins and every other net as they were
 $(eval $(call metal_stamp,splice,$(METAL_WORK)/edit.sha256 $(METAL_SCRIPTS)/splice_def.py,))
-$(ECO_FINAL)/6_final.def: $(METAL_WORK)/splice.sha256 | $(METAL_WORK)/routed.def
-	mkdir -p $(@D)
+$(METAL_WORK)/spliced.def: $(METAL_WORK)/splice.sha256 | $(METAL_WORK)/routed.def
 	python3 $(METAL_SCRIPTS)/splice_def.py $(ECO_BASE)/6_final.def $(METAL_WORK)/routed.def $(METAL_WORK)/nets.csv $@
 
 # database, netlist, constraints and GDS of the edited layout
 ECO_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
 	WORK_HOME=$(ECO_LAYOUT_HOME) FLOW_VARIANT=eco SDC_FILE=$(PROJECT_DIR)/flow/layout.sdc NUM_CORES=$(ECO_THREADS)
 $(eval $(call metal_stamp,finish,$(METAL_WORK)/splice.sha256 $(METAL_SCRIPTS)/metal_finish.tcl $(ECO_BASE)/6_final.sdc \
-	$(PROJECT_DIR)/flow/config.mk,OPENROAD_EXE FLOW_HOME))
-$(ECO_FINAL)/6_final.gds: $(METAL_WORK)/finish.sha256 | $(ECO_FINAL)/6_final.def
-	ECO_FINAL_DEF=$(ECO_FINAL)/6_final.def ECO_FINAL_ODB=$(ECO_FINAL)/6_final.odb ECO_FINAL_NETLIST=$(ECO_FINAL)/6_final.v \
+	$(PROJECT_DIR)/flow/config.mk $(METAL_MAKEFILE),OPENROAD_EXE FLOW_HOME))
+# the DEF is copied last, so that it is newer than the database, as in the base's results
+$(ECO_FINAL)/6_final.gds: $(METAL_WORK)/finish.sha256 | $(METAL_WORK)/spliced.def
+	mkdir -p $(@D)
+	ECO_FINAL_DEF=$(METAL_WORK)/spliced.def ECO_FINAL_ODB=$(ECO_FINAL)/6_final.odb ECO_FINAL_NETLIST=$(ECO_FINAL)/6_final.v \
 		$(METAL_RUN) $(METAL_SCRIPTS)/metal_finish.tcl > $(METAL_WORK)/finish.log 2>&1 \
 		|| { tail -20 $(METAL_WORK)/finish.log; exit 1; }
 	cp $(ECO_BASE)/6_final.sdc $(ECO_FINAL)/6_final.sdc
+	cp $(METAL_WORK)/spliced.def $(ECO_FINAL)/6_final.def
 	mkdir -p $(ECO_LAYOUT_HOME)/logs/ihp-sg13g2/dubhe_cpe/eco $(ECO_LAYOUT_HOME)/reports/ihp-sg13g2/dubhe_cpe/eco
 	$(ECO_LAYOUT) do-gds > $(METAL_WORK)/gds.log 2>&1 || { tail -20 $(METAL_WORK)/gds.log; exit 1; }
 
