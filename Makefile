@@ -207,8 +207,11 @@ check-clocks:
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
 # with the integration notes' timing tables held to the views
 .PHONY: handoff handoff-tables drc-extra
+# the integration notes describe release 2.1, the delivered release, so only
+# eco-handoff holds their timing tables to its views
+HANDOFF_NOTES_CHECK ?= 0
 handoff:
-	$(LAYOUT) layout-handoff
+	$(LAYOUT) layout-handoff HANDOFF_NOTES_CHECK=$(HANDOFF_NOTES_CHECK)
 
 # the notes' timing tables written again from the views
 handoff-tables:
@@ -331,9 +334,14 @@ eco-own-checks: eco-source
 	$(ECO_MAKE) layout-hold-report SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco || status=1; \
 	exit $$status
 
+# the notes' timing tables written again from release 2.1's views
+.PHONY: eco-handoff-tables
+eco-handoff-tables: eco-source
+	$(ECO_MAKE) handoff-tables
+
 # release 2.1's views, with the list of the masks that changed against release 2.0
 eco-handoff: eco-source
-	$(ECO_MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco
+	$(ECO_MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco HANDOFF_NOTES_CHECK=1
 	cp $(ECO_DIR)/metal/changed_masks.csv $(ECO_DIR)/handoff/$(TOP)_changed_masks.csv
 
 # the worst paths through the edit's spares on sign-off's parasitics, and a picture of the edit

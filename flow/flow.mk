@@ -222,10 +222,12 @@ layout-handoff: $(HANDOFF_VIEWS)
 		--def $(basename $(HANDOFF_ODB)).def --odb $(HANDOFF_ODB) --lef $(HANDOFF_DIR)/dubhe_cpe.lef
 	python3 $(PROJECT_DIR)/flow/compare_liberty.py --tolerance $(HANDOFF_ARC_TOLERANCE) --listing $(HANDOFF_WORK)/liberty_arcs.tsv \
 		$(foreach view,$(HANDOFF_LIBERTY_VIEWS),--pair $(view) $(HANDOFF_DIR)/dubhe_cpe_$(view).lib $(HANDOFF_WORK)/arcs_$(view).tsv)
-	$(HANDOFF_TABLES)
+	$(if $(filter 1,$(HANDOFF_NOTES_CHECK)),$(HANDOFF_TABLES),@echo "integration notes' timing tables: not held to these views, which are not the delivered release's")
 
-# the integration notes' timing tables, from the functional views
+# the integration notes' timing tables, from the functional views; they
+# describe the delivered release, and only its views are held to them
 HANDOFF_NOTES ?= $(PROJECT_DIR)/doc/integration.rst
+HANDOFF_NOTES_CHECK ?= 1
 HANDOFF_FUNC_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
 HANDOFF_TABLES = python3 $(PROJECT_DIR)/flow/handoff_tables.py \
 	--notes $(HANDOFF_NOTES) --ports $(PROJECT_DIR)/rtl/dubhe_cpe.sv \
