@@ -260,6 +260,46 @@ of the recorded run, written by ``signoff run --record``.
      - as run 28
      - 0 router, 0 kit DRC (main and extra rules)
      - 814,898
+   * - 30, release 2.1's metal-only edit, six route trials and four partial sign-off runs
+     - sign-off, every check in parts
+     - +1.052
+     - 0
+     - +0.105
+     - not read
+     - 0 router on the changed nets, 0 kit DRC (main rules)
+     - 814,898
+   * - 31, release 2.1 from a clean checkout, first attempt
+     - sign-off, both configurations; release 2.1's hand-off failed
+     - +1.052
+     - 0
+     - +0.105
+     - as run 28
+     - 0 router, 0 kit DRC (main rules)
+     - 814,898
+   * - 32, release 2.1 recorded from a clean checkout
+     - sign-off, both configurations
+     - +1.052
+     - 0
+     - +0.105
+     - as run 28
+     - 0 router, 0 kit DRC (main rules)
+     - 814,898
+   * - 33 and 34, release bars on run 32, each configuration
+     - sign-off
+     - +1.052
+     - 0
+     - +0.105
+     - as run 28
+     - 0 router, 0 kit DRC (main rules)
+     - 814,898
+   * - 35, the kit's extra DRC rules on release 2.1's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -290,3 +330,10 @@ case on the rolled-in sources. Runs 25 to 27 laid the block out again from synth
 flow had to mend (the SRAM clock chains, the tree's balance after routing, one net that sign-off's
 extraction read in pieces). Run 28 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout and
 signed off release 2.0, and run 29 applied the release bars to it.
+
+Runs 30 to 35 are release 2.1, recorded in "Runs 30 to 35: release 2.1". Run 30 wrote the patch and the
+metal-only stage, and found how the router treats held wiring in six trials. Run 31 was ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout and signed off both configurations, but release 2.1's hand-off
+failed its antenna check on the order of the DEF and the database. Run 32 repeated it after the fix and
+passed every check, runs 33 and 34 applied the release bars, and run 35 ran the kit's extra DRC rules on
+release 2.1's GDS.
