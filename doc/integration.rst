@@ -13,7 +13,7 @@ orientation and fill, its pins, clock tree and power grid, and every wire and vi
 change). Its function, register map, ports, clocks, modes and numerics equal release 2.0's but for that reset
 value. Release 2.0 holds the kernel significance test of release 1.2 in its RTL (frozen at commit
 ``9490ea9``) and was implemented again from synthesis in release 1.1's outline, with release 1.1's macro
-places and orientations and every pin at its release 1.1 place. The delivered views come from run 31,
+places and orientations and every pin at its release 1.1 place. The delivered views come from run 32,
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout, which rebuilt release 2.0's layout and laid
 release 2.1's change on it. Release 2.0's own figures are from its run 28. Release 1.2 was a functional ECO
 on release 1.1's routed layout and is superseded. Releases 1.1 (commit ``75da0d2``), 1.2 (commit
@@ -738,7 +738,8 @@ on a square grid over its region. The region is the set of 100 um bins of the fi
 the unit has more cell area than any other unit. After flat synthesis only registers and macros carry their
 unit in their names, so every other cell is counted in the unit of the nearest such cell over nets of at most
 16 pins. Release 2.0 holds 46 clusters, with 506 spare cells and 138 tie cells. The kernel solver has nine of
-them, and the input stage and the register interface one each.
+them, and the input stage and the register interface one each. Release 2.1 uses eight spare gates (section
+Release 2.1's change), and 498 stay free.
 
 The spare flop is clocked by its unit's clock, ``axi_aclk`` in the register interface (one flop) and ``clk``
 elsewhere (45 flops). Its clock pin was joined to the ungated root net before the tree was built, so it is a
@@ -768,6 +769,64 @@ final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIN
      - ``core_clk`` or ``axi_clk`` for a flop, ``-`` for other cells
    * - ``used``
      - ``yes`` once a functional input of the cell has left its tie, ``no`` otherwise
+
+Release 2.1's change
+--------------------
+
+Release 2.1 sets ``KERNEL_SIG``'s reset value to 198 with metal alone. The kit's scan flops reset to 0 only,
+so each flop of a bit that 198 sets (bits 1, 2, 6 and 7, ``u_regif.reg_kernel_sig[N]$_DFFE_PP0P_``,
+``sg13g2_sdfrbpq_1``) stores the bit inverted. A spare inverting gate sits on its ``D``, and another drives
+the register's net, which keeps every functional load of the flop's old output. ``Q`` drives that gate and
+the next flop's ``SCD``, so the chains are unchanged. The cells have no ``Q_N``. NAND2 and NOR2 gates invert
+with their inputs joined, and their ties keep their other loads.
+
+.. list-table:: Spares in use (run 32)
+   :header-rows: 1
+
+   * - Bit
+     - Output gate
+     - ``D`` gate
+   * - 1
+     - ``spare_coef_rotator_1_inv_b`` (``inv_2``), 40.9 um
+     - ``spare_coef_rotator_1_nor2_b``, 52.8 um
+   * - 2
+     - ``spare_coef_rotator_1_inv_a`` (``inv_1``), 38.2 um
+     - ``spare_coef_rotator_1_nor2_a``, 33.9 um
+   * - 6
+     - ``spare_coef_rotator_1_nand2_b``, 67.6 um
+     - ``spare_regif_0_nand2_b``, 189.7 um
+   * - 7
+     - ``spare_coef_rotator_1_nand2_a``, 55.7 um
+     - ``spare_regif_0_nor2_a``, 161.6 um
+
+The distances run from the flop's pin to the gate's output. The 20 changed nets are the four ``D`` nets and
+register nets, eight new nets and four tie nets. Only Metal2, Via1, Via2 and Metal3 changed against release
+2.0, as ``dubhe_cpe_changed_masks.csv`` in the hand-off lists (written by ``flow/eco/changed_masks.py``, an
+XOR of the two GDS files layer by layer):
+
+.. list-table:: Changed masks (run 32)
+   :header-rows: 1
+
+   * - Mask
+     - Shapes added
+     - Shapes removed
+   * - Metal2
+     - 105
+     - 50
+   * - Via1
+     - 24
+     - 16
+   * - Via2
+     - 111
+     - 22
+   * - Metal3
+     - 53
+     - 7
+
+Every other layer, Metal1 and the front-end layers included, and every cell, place and orientation are
+release 2.0's. A chip built on release 2.0's base masks therefore takes release 2.1 with these four masks.
+The register nets keep their Metal4 and Metal5 wire. The four inverted bits' effect on scan is given in
+section Scan.
 
 Power
 -----
@@ -849,9 +908,10 @@ drop up to its TopMetal2 straps adds to the block's figure above, and the sum mu
 Delivered views
 ---------------
 
-``make handoff`` writes the views from the final layout into ``build/handoff``, and ``make signoff`` runs
-it. It reads ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout run, and the
-committed constraints. The delivered views are those of run 28.
+``make handoff`` writes the views from the final layout into ``build/handoff``, ``make eco-handoff`` writes
+release 2.1's into ``build/eco/handoff``, and ``make signoff`` runs both. Each reads ``6_final.odb``,
+``6_final.def``, ``6_final.gds`` and ``6_final.v`` of its layout, and the committed constraints. The
+delivered views are release 2.1's of run 32.
 
 .. list-table::
    :header-rows: 1
@@ -885,8 +945,11 @@ committed constraints. The delivered views are those of run 28.
      - pin order
      - ``flow/pin_order.py``
    * - ``dubhe_cpe_spares.csv``
-     - spare cells with their place and clock
+     - spare cells with their cell as placed, place, clock and use
      - ``flow/spare_list.py``
+   * - ``dubhe_cpe_changed_masks.csv``
+     - release 2.1's changed masks against release 2.0, layer by layer
+     - ``flow/eco/changed_masks.py``
 
 Each view serves one mode at one corner:
 
