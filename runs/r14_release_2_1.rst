@@ -322,6 +322,16 @@ Runs 33 to 35: release bars and the extra DRC rules
 
 Runs 33 and 34 were ``signoff run signoff/dubhe_cpe.toml --release`` and ``signoff run
 signoff/dubhe_cpe_eco.toml --release`` in run 32's checkout at commit ``41cd38b``, which holds the recorded
-figures. Run 35 was ``make eco-drc-extra`` on release 2.1's GDS of run 32, the kit's main and extra rules
+figures. Both passed, with the record check matching all 16 recorded figures of each configuration:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dubhe_cpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dubhe_cpe-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``.ci/run`` passed on a clean checkout of commit ``86a5691`` in 11 minutes while runs 33 and 34 shared the
+machine. Run 35 was ``make eco-drc-extra`` on release 2.1's GDS of run 32, the kit's main and extra rules
 together, started while run 32's sign-off was still running: ``PASS drc 3 of 3 items passed, 3246 s``. The
 SRAM macros are black boxes there, as in every DRC run of the block, and density was not checked.
