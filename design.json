@@ -71,7 +71,7 @@
       "+test=latency",
       "+test=ramp",
       "+test=review",
-      "+test=rounding",
+      "+test=rounding +then=threshold",
       "+test=errors"
     ]
   },

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dubhe_cpe_model import (ADDR_CPT, ADDR_CTRL, ADDR_FRAME, ADDR_FRAME_POS, ADDR_GAIN, ADDR_J0_THRESH,
                              ADDR_KERNEL_SIG, ADDR_MODE, CARRIERS, K_EXT, MIN_GAP, OKAY, PATTERNS, DubheModel,
-                             reference_signs)
+                             config_reset, reference_signs)
 from kernel_solver import decide
 
 SAMPLE_RATE = 64e6 / 7
@@ -41,8 +41,9 @@ SCENARIOS = {
 CHOOSING_SEEDS = range(1000, 1008)
 REPORTING_SEEDS = range(2000, 2008)
 
-# KERNEL_SIG chosen by --choose on the choosing seeds
+# KERNEL_SIG chosen by --choose on the choosing seeds, and the reset value
 RECOMMENDED_SIG = 198
+RESET_SIG = config_reset()["kernel_sig"]
 
 DOPPLER_LIMIT_DB = 0.1
 PHASE_NOISE_LIMIT_DB = 0.2
@@ -141,7 +142,9 @@ def run_model(mode, pattern, continual, symbols, j0_thresh, sig):
               (ADDR_GAIN, GAIN), (ADDR_J0_THRESH, j0_thresh), (ADDR_KERNEL_SIG, sig), (ADDR_CTRL, 3),
               (ADDR_FRAME_POS, 1)]
     for addr, data in writes:
-        assert model.axi_write(addr, data) == OKAY
+        # a threshold of None leaves KERNEL_SIG at its reset value
+        if data is not None:
+            assert model.axi_write(addr, data) == OKAY
     edge = 100
     for carriers in symbols:
         for index, (i, q) in enumerate(carriers):
@@ -203,7 +206,7 @@ def mixture(solves, sig):
 
 
 def run_case(job):
-    scenario, mode, seed, sig = job
+    scenario, mode, seed, sig, written = job
     speed, linewidth, symbols = SCENARIOS[scenario]
     rng = np.random.default_rng([seed, mode])
     pattern = PATTERN_OF_MODE[mode]
@@ -220,7 +223,8 @@ def run_case(job):
 
     phase_only = run_model(mode, pattern, continual, inputs, 0x7FFF, 0)
     kernel = run_model(mode, pattern, continual, inputs, 2048, 0)
-    tested = run_model(mode, pattern, continual, inputs, 2048, sig)
+    tested = run_model(mode, pattern, continual, inputs, 2048, written)
+    assert tested.copies["kernel_sig"] == sig, (tested.copies["kernel_sig"], sig)
 
     solves = []
     for symbol in kernel.admitted:
@@ -270,8 +274,8 @@ def commits_at(result, sig):
     return committed, dropped
 
 
-def run_all(seeds, sig, processes):
-    jobs = [(scenario, mode, seed, sig) for scenario in SCENARIOS for mode in range(5) for seed in seeds]
+def run_all(seeds, sig, processes, written):
+    jobs = [(scenario, mode, seed, sig, written) for scenario in SCENARIOS for mode in range(5) for seed in seeds]
     with multiprocessing.Pool(processes) as pool:
         return pool.map(run_case, jobs, chunksize=1)
 
@@ -366,13 +370,13 @@ def report_gain(table):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--choose", action="store_true", help="sweep KERNEL_SIG on the choosing seeds")
-    parser.add_argument("--sig", type=int, default=RECOMMENDED_SIG, help="KERNEL_SIG to report at")
+    parser.add_argument("--sig", type=int, help="KERNEL_SIG to write and report at; by default it is left at reset")
     parser.add_argument("--processes", type=int, default=4)
     args = parser.parse_args()
     processes = max(1, min(4, args.processes))
 
     if args.choose:
-        results = run_all(CHOOSING_SEEDS, 0, processes)
+        results = run_all(CHOOSING_SEEDS, 0, processes, 0)
         sig, window, curve = choose(results)
         low, high = window if window else (1, 1)
         print("worst margin over the sizes in dB, choosing seeds")
@@ -394,14 +398,15 @@ def main():
             sig, sig / 16, RECOMMENDED_SIG))
         return report_gain(table)
 
-    if not 0 <= args.sig <= 4095:
+    sig = RESET_SIG if args.sig is None else args.sig
+    if not 0 <= sig <= 4095:
         parser.error("KERNEL_SIG is a 12-bit field")
-    results = run_all(REPORTING_SEEDS, args.sig, processes)
-    table = summary(results, args.sig)
+    results = run_all(REPORTING_SEEDS, sig, processes, args.sig)
+    table = summary(results, sig)
     result_margins = margins(table)
     failed = []
     for scenario in SCENARIOS:
-        print_table(table, scenario, args.sig)
+        print_table(table, scenario, sig)
         print()
     for (scenario, mode), margin in sorted(result_margins.items(), key=lambda item: (item[0][0], item[0][1])):
         if margin < 0:
@@ -414,7 +419,7 @@ def main():
     if failed:
         print("FAIL " + "; ".join(failed))
         return 1
-    print("PASS every FFT size in both scenarios at KERNEL_SIG %d" % args.sig)
+    print("PASS every FFT size in both scenarios at KERNEL_SIG %d%s" % (sig, " (reset)" if args.sig is None else ""))
     return 0
 
 

@@ -138,14 +138,18 @@ def quantize(value):
 def config_reset():
     return {
         "enable": 0, "carrier_mode": 3, "pilot_pattern": 0, "cp_count": 0, "gain": 64,
-        "cpe_floor": 1024, "j0_thresh": 2048, "clip": 4096, "pivot_floor": 16, "kernel_sig": 0,
+        "cpe_floor": 1024, "j0_thresh": 2048, "clip": 4096, "pivot_floor": 16, "kernel_sig": 198,
         "frame_len": 64, "p2_count": 1, "closing": 0, "frame_pos": 0,
     }
 
 
 def copies_reset():
     values = config_reset()
-    return {name: values[name] for name in COPY_FIELDS}
+    copies = {name: values[name] for name in COPY_FIELDS}
+
+    # the core's copy of KERNEL_SIG resets to 0, and the first start after a core reset always loads it
+    copies["kernel_sig"] = 0
+    return copies
 
 
 class Symbol:

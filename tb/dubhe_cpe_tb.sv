@@ -108,6 +108,7 @@ module dubhe_cpe_tb;
 
   // run state
   string       test_name = "workload";
+  string       then_name = "";
   string       case_dir = "tests/cases";
   string       label = "";
   real         period_ns = 9.943;
@@ -138,6 +139,7 @@ module dubhe_cpe_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
   end
@@ -551,6 +553,7 @@ module dubhe_cpe_tb;
         end
         "T": begin
           void'($sscanf(line, "T %d", watchdog_limit));
+          watchdog_limit += cycle;
         end
         "I": begin
           void'($sscanf(line, "I %d", number));
@@ -616,7 +619,20 @@ module dubhe_cpe_tb;
           figures = 1'b1;
         end
         "E": begin
-          break;
+          if (then_name == "") begin
+            break;
+          end
+          while (axi_queue.size() > 0 || axi_busy || expected.size() > 0) idle_cycle();
+          $fclose(fd);
+          test_name = then_name;
+          then_name = "";
+          current_line = 0;
+          path = {case_dir, "/", test_name, ".case"};
+          fd = $fopen(path, "r");
+          if (fd == 0) begin
+            fail($sformatf("cannot open %s", path));
+            break;
+          end
         end
         default: begin
           fail($sformatf("unknown line '%s'", line));

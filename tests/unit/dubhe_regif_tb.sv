@@ -221,7 +221,7 @@ module dubhe_regif_tb;
     sh_j0_thresh    = 16'd2048;
     sh_clip         = 16'd4096;
     sh_pivot_floor  = 16'd16;
-    sh_kernel_sig   = 12'd0;
+    sh_kernel_sig   = 12'd198;
     sh_frame_len    = 8'd64;
     sh_p2_count     = 4'd1;
     sh_closing      = 1'b0;
@@ -804,7 +804,7 @@ module dubhe_regif_tb;
       end
     join
     shadow_reset();
-    if ((cleared != 6) | !axi_active | (reg_gain != 8'd64) | (reg_kernel_sig != 12'd0) | reg_enable | apply_pending)
+    if ((cleared != 6) | !axi_active | (reg_gain != 8'd64) | (reg_kernel_sig != 12'd198) | reg_enable | apply_pending)
     begin
       fail($sformatf("eight-cycle axi reset at offset %0d: cleared %0d active %b gain %0d kernel_sig %0d", offset,
                      cleared, axi_active, reg_gain, reg_kernel_sig));
