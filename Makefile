@@ -110,11 +110,6 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-pins
 	$(MAKE) model-check
-	$(MAKE) eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_CI_OUT)
-	$(MAKE) eco-model
-	$(ECO_MAKE) unit-regif
-	$(MAKE) eco-synth
 
 # the register interface and reset synchronizers alone
 UNIT_DIR ?= build/unit/regif
@@ -207,8 +202,8 @@ check-clocks:
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
 # with the integration notes' timing tables held to the views
 .PHONY: handoff handoff-tables drc-extra
-# the integration notes describe release 2.1, the delivered release, so only
-# eco-handoff holds their timing tables to its views
+# the integration notes' timing tables are held to the views (0 builds and reads
+# back the views without that comparison)
 HANDOFF_NOTES_CHECK ?= 0
 handoff:
 	$(LAYOUT) layout-handoff HANDOFF_NOTES_CHECK=$(HANDOFF_NOTES_CHECK)
@@ -224,15 +219,6 @@ drc-extra:
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc-extra/$(TOP).toml
 	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP).toml
 	signoff run build/drc-extra/$(TOP).toml --only drc --out $(EXTRA_DRC_DIR)
-
-# the same on release 2.1's GDS
-ECO_EXTRA_DRC_DIR := build/signoff/drc-extra-eco
-.PHONY: eco-drc-extra
-eco-drc-extra:
-	mkdir -p build/drc-extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > build/drc-extra/$(TOP)_eco.toml
-	grep -q '^extra_rules = true$$' build/drc-extra/$(TOP)_eco.toml
-	signoff run build/drc-extra/$(TOP)_eco.toml --only drc --out $(ECO_EXTRA_DRC_DIR)
 
 # the model's significance test over random solves, in both its forms, and the block's steps of it
 .PHONY: model-check model-steps doppler eco-layout
@@ -258,117 +244,24 @@ eco-layout:
 	$(MAKE) -j1 -f flow/eco/eco.mk eco ECO_BASE=$(abspath $(ECO_BASE)) ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	    ECO_PREFIXES="$(ECO_PREFIXES)" ECO_HOME=$(ECO_HOME)
 
-# release 2.1: the patch applied to a copy of the frozen sources, the copy
-# synthesized with the block's script, and the metal-only edit on release 2.0's
-# routed database
-ECO_DIR := build/eco
-ECO_PATCH ?= eco/release_2_1.patch
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_BASE_SOURCES := rtl model tests tb design.json
-ECO_PATCHED_FOLDERS := rtl/ model/ tests/cases/ tests/unit/ tb/ design.json
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_CI_OUT := build/signoff/$(TOP)-eco-ci
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)-eco
-ECO_RESULTS ?= $(ECO_DIR)/pnr/results/ihp-sg13g2/$(TOP)/eco
-
-# the copy follows the content of the patch and the sources, not their dates
-ECO_STAMP := $(ECO_DIR)/source.sha256
-$(ECO_STAMP): FORCE
-	mkdir -p $(@D)
-	{ sha256sum $(ECO_PATCH) && find $(ECO_BASE_SOURCES) -type f ! -name '*.pyc' | sort | xargs sha256sum; } > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# the patch is confined to the copied folders; the copy is synced by checksum,
-# so that files the patch leaves alone keep their dates
-$(ECO_DESIGN): $(ECO_STAMP) eco/source_design.py
-	! grep -E '^(\+\+\+|---) [ab]/' $(ECO_PATCH) | cut -c7- | grep -v -E '^($(subst $() ,|,$(ECO_PATCHED_FOLDERS)))'
-	rm -rf $(ECO_DIR)/patched
-	mkdir -p $(ECO_DIR)/patched $(ECO_SOURCE)
-	cp -r $(ECO_BASE_SOURCES) $(ECO_DIR)/patched
-	find $(ECO_DIR)/patched -name __pycache__ -prune -exec rm -rf {} +
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/patched -i $(abspath $(ECO_PATCH))
-	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SOURCE)/
-	rm -rf $(ECO_DIR)/patched
-	python3 eco/source_design.py $(ECO_SOURCE) $@
-
-.PHONY: eco-source eco-synth eco-own-checks eco-handoff eco-signoff eco-model eco-doppler eco-metal
-eco-source: $(ECO_DESIGN)
-
-# release 2.0's cases, regenerated with KERNEL_SIG written to 0 after each register
-# reset, differ from the frozen ones only in accesses at 0x03C
-eco-model: eco-source
-	python3 $(ECO_SOURCE)/model/compare_cases.py tests/cases $(ECO_SOURCE)/tests/cases --only-address 03c
-
-# the Doppler and phase-noise regression with KERNEL_SIG left at its reset value
-eco-doppler: eco-source
-	python3 $(ECO_SOURCE)/model/doppler_check.py
-
-# the block's targets run again on the copy, each into its own folder under build/eco
-ECO_MAKE = $(MAKE) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth SIM_DIR=$(ECO_DIR)/sim \
-    EQUIV_DIR=$(BUILD_DIR)/eco/equivalence SCAN_DIR=$(ECO_DIR)/scan \
-    XCHECK_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_xcheck_tb.sv SCAN_BENCH=$(ECO_SOURCE)/tb/dubhe_cpe_scan_tb.sv \
-    LAYOUT_HOME=$(abspath $(ECO_DIR))/pnr LAYOUT_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(abspath $(ECO_DIR))/handoff \
-    UNIT_SOURCE=$(ECO_SOURCE) UNIT_DIR=$(ECO_DIR)/unit/regif
-
-eco-synth: eco-source
-	$(ECO_MAKE) synth
-	$(ECO_MAKE) equivalence
-
-# the metal-only edit on release 2.0's routed layout, which base-layout rebuilds
-# and which must match the committed digest of that release
-ECO_BASE_DIGEST := flow/eco/release_2_0_base.txt
+# a metal-only edit of one register's reset value on a routed layout (ECO_BASE, the
+# folder of its 6_final.def, .gds and .sdc), which must match the committed digest
+# of that layout (ECO_BASE_DIGEST, written by flow/eco/base_digest.py write)
+ECO_REGISTER ?=
+ECO_REGISTER_WIDTH ?=
+ECO_RESET_VALUE ?=
+ECO_BASE_DIGEST ?=
+.PHONY: eco-metal
 eco-metal:
-	$(MAKE) -j1 -f flow/eco/metal.mk metal ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
-	    ECO_BASE_DIGEST=$(abspath $(ECO_BASE_DIGEST)) ECO_HOME=$(abspath $(ECO_DIR))
+	$(MAKE) -j1 -f flow/eco/metal.mk metal ECO_BASE=$(abspath $(ECO_BASE)) \
+	    ECO_BASE_DIGEST=$(abspath $(ECO_BASE_DIGEST)) ECO_HOME=$(ECO_HOME) ECO_REGISTER=$(ECO_REGISTER) \
+	    ECO_REGISTER_WIDTH=$(ECO_REGISTER_WIDTH) ECO_RESET_VALUE=$(ECO_RESET_VALUE)
 
-# The edit keeps the base's grid, so its feed points must equal the committed ones.
-# It has no placed database of its own, so fanout is checked on the synthesized
-# and final netlists, and the floorplan on the final DEF.
-eco-own-checks: eco-source
-	status=0; \
-	python3 signoff/power_sources.py $(ECO_RESULTS)/6_final.def $(ECO_DIR)/power.toml \
-	    && cmp $(ECO_DIR)/power.toml signoff/$(TOP).power.toml || status=1; \
-	$(ECO_MAKE) own-checks OWN_FANOUT_NETLISTS="$(ECO_DIR)/synth/$(TOP).v $(ECO_RESULTS)/6_final.v" \
-	    OWN_FLOORPLAN_CHECK=check-floorplan-final || status=1; \
-	$(ECO_MAKE) layout-hold-report SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco || status=1; \
-	exit $$status
-
-# the notes' timing tables written again from release 2.1's views
-.PHONY: eco-handoff-tables
-eco-handoff-tables: eco-source
-	$(ECO_MAKE) handoff-tables
-
-# release 2.1's views, with the list of the masks that changed against release 2.0
-eco-handoff: eco-source
-	$(ECO_MAKE) handoff SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco HANDOFF_NOTES_CHECK=1
-	cp $(ECO_DIR)/metal/changed_masks.csv $(ECO_DIR)/handoff/$(TOP)_changed_masks.csv
-
-# the worst paths through the edit's spares on sign-off's parasitics, and a picture of the edit
-.PHONY: eco-report
-eco-report:
-	$(MAKE) -j1 -f flow/eco/metal.mk metal-paths metal-image ECO_BASE=$(abspath $(LAYOUT_RESULTS)) \
-	    ECO_BASE_DIGEST=$(abspath $(ECO_BASE_DIGEST)) ECO_HOME=$(abspath $(ECO_DIR)) \
-	    SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(TOP)-eco
-
-# release 2.1 on release 2.0's routed layout; every part runs, and a miss in any fails
-eco-signoff: eco-source base-layout
-	status=0; \
-	$(ECO_MAKE) synth || status=1; \
-	$(ECO_MAKE) equivalence || status=1; \
-	$(MAKE) eco-metal || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) eco-report || status=1; \
-	exit $$status
-
-# the block from the netlist to GDS, then sign-off, the own checks and the hand-off,
-# and all of it again for release 2.1's edit; a miss in any fails
-# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+# the block from the netlist to GDS, then sign-off, the own checks and the hand-off;
+# a miss in any fails (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 .PHONY: base-layout signoff-base
-signoff: signoff-base eco-signoff
+signoff: signoff-base
 
 base-layout: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-final

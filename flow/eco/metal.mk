@@ -5,12 +5,13 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-# the base layout's folder, the digest that it must match and the work folder
-# belong to each edit, so none has a default
-METAL_INPUTS = ECO_BASE ECO_BASE_DIGEST ECO_HOME
+# the base layout's folder, the digest that it must match, the work folder and
+# the register belong to each edit, so none has a default
+METAL_INPUTS = ECO_BASE ECO_BASE_DIGEST ECO_HOME ECO_REGISTER ECO_REGISTER_WIDTH ECO_RESET_VALUE
 $(foreach name,$(METAL_INPUTS),$(if $(strip $($(name))),,$(error metal: $(name) is not set. \
   A metal-only edit names the folder of the base layout's 6_final.def, .gds and .sdc (ECO_BASE), \
-  the committed digest of that layout (ECO_BASE_DIGEST) and its work folder (ECO_HOME))))
+  the committed digest of that layout (ECO_BASE_DIGEST), its work folder (ECO_HOME), and the \
+  register, its width and its new reset value (ECO_REGISTER, ECO_REGISTER_WIDTH, ECO_RESET_VALUE))))
 METAL_BASE_FILES = $(addprefix $(ECO_BASE)/,6_final.def 6_final.gds 6_final.sdc)
 $(foreach file,$(METAL_BASE_FILES) $(ECO_BASE_DIGEST),$(if $(wildcard $(file)),,$(error metal: no file $(file))))
 
@@ -19,11 +20,8 @@ SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPS
 export ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
-# the register whose reset value changes, and the bits that reset to 1 are
-# stored inverted in their flops
-export ECO_REGISTER = u_regif.reg_kernel_sig
-export ECO_REGISTER_WIDTH = 12
-export ECO_RESET_VALUE = 198
+# the bits of the register that reset to 1 are stored inverted in their flops
+export ECO_REGISTER ECO_REGISTER_WIDTH ECO_RESET_VALUE
 
 # spares: inverting gates of the clusters, released from their ties
 export ECO_SPARE_PATTERN = spare_*
@@ -73,7 +71,7 @@ endef
 # the digests and the mask comparison read GDS with KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# the base must be release 2.0's layout, shape for shape, before anything is edited
+# the base must be the committed layout, shape for shape, before anything is edited
 $(eval $(call metal_stamp,base,$(METAL_BASE_FILES) $(ECO_BASE_DIGEST) $(METAL_SCRIPTS)/base_digest.py,))
 $(METAL_WORK)/base.txt: $(METAL_WORK)/base.sha256
 	$(KLAYOUT_PYTHON) $(METAL_SCRIPTS)/base_digest.py check --digest $(ECO_BASE_DIGEST) --def $(ECO_BASE)/6_final.def \
