@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/clock_port.tcl
 source $::env(FLOW_DIR)/free_sites.tcl
+source $::env(FLOW_DIR)/unit_walk.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -27,41 +28,14 @@ set tie_loads 8
 set tie_cells {0 sg13g2_tielo 1 sg13g2_tiehi}
 set tie_pins {0 L_LO 1 L_HI}
 
-# unit of each cell
-# registers and macros carry their unit in their names, and the other cells
-# take the unit of the nearest named cell over nets of few pins
-set unit_of [dict create]
-set queue {}
+# cells that take part, and the unit of each
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isPhysicalOnly]} {
-    continue
-  }
-  lappend cells $inst
-  set head [lindex [split [$inst getName] .] 0]
-  if {[string match u_* $head] && $head ne [$inst getName]} {
-    dict set unit_of $inst $head
-    lappend queue $inst
+  if {![[$inst getMaster] isBlock] && ![$inst isPhysicalOnly]} {
+    lappend cells $inst
   }
 }
-set max_net_pins 16
-for {set next 0} {$next < [llength $queue]} {incr next} {
-  set inst [lindex $queue $next]
-  set unit [dict get $unit_of $inst]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $max_net_pins} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {![dict exists $unit_of $neighbour] && ![[$neighbour getMaster] isBlock]} {
-        dict set unit_of $neighbour $unit
-        lappend queue $neighbour
-      }
-    }
-  }
-}
+set unit_of [unit_walk $block]
 
 # cells, area by bin and clock domains of each unit
 set bin [expr {100 * $dbu}]
