@@ -199,6 +199,45 @@ check-pins:
 check-clocks:
 	$(LAYOUT) check-clocks
 
+# workload power of a signed-off layout by sign-off's groups, unit, clock network, SRAM
+# macro and hold cell, as an RST table and a CSV under build/power. POWER_NEW_OUT adds a
+# second release beside the first. Each release's SRAM accesses are counted in the
+# workload run of its own checkout (POWER_SOURCE, POWER_NEW_SOURCE).
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+POWER_SOURCE ?= .
+POWER_NEW_OUT ?=
+POWER_NEW_SOURCE ?= .
+POWER_LABELS ?= "Release 2.1" "Release 3.0"
+POWER_DIR := build/power
+TYPICAL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# one release: sign-off's folder, the checkout and the work folder
+define power_release
+	rm -rf $(3)
+	mkdir -p $(3)
+	{ printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(SIM_MODELS)); \
+	    python3 -c 'import json; design = json.load(open("$(2)/design.json")); \
+	    print("\n".join("$(2)/" + name for name in design["files"] + design["bench"]["files"]))'; \
+	    echo tests/power/sram_accesses.sv; } > $(3)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+	    --top-module $(BENCH_TOP) -Mdir $(3)/obj -f $(3)/files.f \
+	    > $(3)/build.log 2>&1 || { tail -30 $(3)/build.log; exit 1; }
+	$(3)/obj/V$(BENCH_TOP) +test=workload +case_dir=$(2)/tests/cases +period_ns=$(PERIOD_NS) > $(3)/accesses.log 2>&1
+	FLOW_DIR=$(abspath flow) POWER_SIGNOFF=$(abspath $(1)) POWER_LIBERTY=$(TYPICAL_LIBERTY) \
+	    POWER_CELLS=$(abspath $(3))/cells.tsv POWER_TRACE=$(abspath $(3))/trace.txt \
+	    openroad -no_splash -no_init -threads 4 -exit signoff/power_cells.tcl > $(3)/cells.log 2>&1 \
+	    || { tail -20 $(3)/cells.log; exit 1; }
+	tail -1 $(3)/cells.log
+endef
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(call power_release,$(SIGNOFF_OUT),$(POWER_SOURCE),$(POWER_DIR)/base)
+	$(if $(POWER_NEW_OUT),$(call power_release,$(POWER_NEW_OUT),$(POWER_NEW_SOURCE),$(POWER_DIR)/new))
+	python3 signoff/power_breakdown.py --base $(SIGNOFF_OUT) $(POWER_DIR)/base \
+	    $(if $(POWER_NEW_OUT),--new $(POWER_NEW_OUT) $(POWER_DIR)/new) --labels $(POWER_LABELS) \
+	    --liberty-dir $(KIT_MODELS)/sg13g2_sram/lib --csv $(POWER_DIR)/breakdown.csv --rst $(POWER_DIR)/breakdown.rst
+
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
 # with the integration notes' timing tables held to the views
 .PHONY: handoff handoff-tables drc-extra
