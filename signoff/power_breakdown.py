@@ -5,6 +5,7 @@ import json
 import math
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 UNITS = [
@@ -511,7 +512,7 @@ def write_outputs(releases, labels, csv_path, rst_path):
             rst += [f"     - {cell}" if cell else "     -" for cell in cells[1:]]
         rst.append("")
         if table in NOTES:
-            rst += [NOTES[table], ""]
+            rst += [textwrap.fill(NOTES[table], width=110), ""]
     for table in ("workload", "energies"):
         for line in ordered_lines(table, releases):
             entries = [lines.get((table, line), {}) for lines in releases]
