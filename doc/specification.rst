@@ -2701,6 +2701,12 @@ same outputs and responses, and ``make eco-model`` holds the difference to acces
 segments stand in a case file of their own, ``threshold``, which the testbench of release 2.1 plays after
 ``rounding`` (``+then=threshold``), since the sign-off command takes at most twelve runs.
 
+Two more cases are written for power figures only and are not testbench runs. ``workload_198`` is the
+workload with the same carriers and gaps but without the write of 0 to ``KERNEL_SIG``, so that the reset
+value of 198 is in force (one of its 22 valid solves drops its side taps). ``idle`` powers up, loads the
+position table and programs the registers as the workload does, then runs 100,000 cycles with no carriers.
+``make power-figures`` measures both beside the workload with the sign-off power analysis.
+
 Release 1.2's segments are appended to three of the twelve runs, because the sign-off command takes at most
 twelve. Release 2.0 holds release 1.2's design as its sources, and its cases equal release 1.2's apart from
 one segment appended to ``quality``, a symbol whose W is negative while D is positive, and that run's

@@ -410,9 +410,14 @@ def standard_start(case, table=None):
 
 # sustained workload
 
-def case_workload():
-    case = Case("workload", "sustained workload over every FFT size and pilot pattern")
+def case_workload(name="workload", threshold_zero=True):
+    title = "sustained workload over every FFT size and pilot pattern"
+    if not threshold_zero:
+        title += ", with KERNEL_SIG left at its reset value"
+    case = Case(name, title, threshold_zero=threshold_zero)
     standard_start(case)
+    # every variant draws the workload's own carriers and gaps
+    case.rng = np.random.default_rng(zlib.crc32(b"workload"))
     rng = case.rng
     segments = [(0, 7, 20), (0, 0, 6), (1, 2, 6), (1, 4, 6), (2, 5, 5), (2, 6, 6), (3, 1, 4), (4, 3, 4)]
     frame = Frame(200, 1, 0, 190)
@@ -433,9 +438,26 @@ def case_workload():
             send(case, source, frame, gap=gap, inner=inner, posts=posts)
     updates = [r for r in case.model.completed if r.notes.get("update_phase")]
     kernels = [r for r in case.model.completed if r.notes.get("kernel_update")]
-    assert len(updates) > 30 and len(kernels) > 10, (len(updates), len(kernels))
+    dropped = [r for r in case.model.completed if r.notes.get("kernel_dropped")]
+    assert len(updates) > 30 and len(kernels) + len(dropped) > 10, (len(updates), len(kernels), len(dropped))
+    assert threshold_zero == (not dropped), (name, len(dropped))
     case.check(ADDR_STATUS, ADDR_PHASE, ADDR_KERNEL, ADDR_IN_FORCE, ADDR_SYMBOLS)
     case.lines.append("F")
+    return case
+
+
+# registers programmed as for the workload, then no carriers
+
+IDLE_CYCLES = 100000
+
+
+def case_idle():
+    case = Case("idle", "registers programmed as for the workload, then clocks alone", threshold_zero=False)
+    standard_start(case)
+    case.configure(0, 7, CPT_PREFIX[0], frame=(200, 1, 0), position=190)
+    case.check(ADDR_STATUS, ADDR_IN_FORCE)
+    case.note("no carriers")
+    case.idle(IDLE_CYCLES)
     return case
 
 
@@ -2175,6 +2197,8 @@ CASES = {
     "rounding": case_rounding,
     "errors": lambda: case_continual(case_errors()),
     "threshold": case_threshold,
+    "workload_198": lambda: case_workload("workload_198", threshold_zero=False),
+    "idle": case_idle,
 }
 
 
