@@ -13,6 +13,8 @@ class Cell:
         self.functions = {}
         self.nextstate = {}
         self.next_state = ""
+        self.clock_pins = set()
+        self.enable_pins = set()
         self.state = []
         self.storage = False
         self.clock_gate = False
@@ -106,6 +108,10 @@ def read_liberty(path, cells):
                 cell.functions[pin] = value
             elif key == "nextstate_type":
                 cell.nextstate[pin] = value
+            elif key == "clock" and value == "true":
+                cell.clock_pins.add(pin)
+            elif key == "clock_gate_enable_pin" and value == "true":
+                cell.enable_pins.add(pin)
         elif group in ("ff", "latch") and key in ("next_state", "data_in"):
             cell.next_state = value
 
