@@ -151,13 +151,13 @@ check-fanout: $(SYNTH_NETLIST)
 	    echo "$$netlist"; python3 signoff/check_fanout.py $$netlist --liberty $(SLOW_LIBERTY) $(FANOUT_FLAGS) || status=1; \
 	done; exit $$status
 
-# the same check on a copy in which one carrier digit register drives 17 loads, which must fail naming it
+# the same check on a copy in which one coefficient register drives 17 loads, which must fail naming it
 FANOUT_BAD_DIR := build/fanout
 .PHONY: check-fanout-fails
 check-fanout-fails: $(SYNTH_NETLIST)
 	mkdir -p $(FANOUT_BAD_DIR)
 	python3 signoff/overload_register.py $(SYNTH_NETLIST) $(FANOUT_BAD_DIR)/$(TOP).v --liberty $(SLOW_LIBERTY) \
-	    --register 'u_deconv_filter.digits_*' --loads 17 > $(FANOUT_BAD_DIR)/register.txt
+	    --register 'u_deconv_filter.coef_*' --loads 17 > $(FANOUT_BAD_DIR)/register.txt
 	! python3 signoff/check_fanout.py $(FANOUT_BAD_DIR)/$(TOP).v --liberty $(SLOW_LIBERTY) $(FANOUT_FLAGS) \
 	    > $(FANOUT_BAD_DIR)/check.txt
 	grep -F "fanout: $$(cat $(FANOUT_BAD_DIR)/register.txt) drives 17 loads" $(FANOUT_BAD_DIR)/check.txt

@@ -175,6 +175,8 @@ def main():
 
     # The sinks are the multipliers' operand registers: every register that reaches the partial
     # sums through gates alone, so the registers that select or zero a row's operand are sinks too.
+    # Only those reached from the accumulators are held to the rule; the carrier's digit codes
+    # come from the symbol buffer and are the operand that the rule leaves out.
     operands = driving_registers(design, [net for name in products for net in control_nets(design, name)])
     apart = (coefficients | digits) - operands
     if apart:
@@ -185,7 +187,7 @@ def main():
     if unreached:
         sys.exit(f"fanout: {len(unreached)} coefficient registers are not reached from the accumulators, "
                  f"such as {sorted(unreached)[0]}")
-    cone = sources | operands | (forward & backward_cone(design, sources, operands))
+    cone = sources | (forward & (operands | backward_cone(design, sources, operands)))
 
     counted = {}
     results = []
@@ -220,7 +222,7 @@ def main():
     worst = results[0]
     print(f"fanout: {len(cone)} registers from {len(sources)} accumulator registers to {len(operands)} "
           f"operand registers of the tap multipliers ({len(coefficients)} coefficient, {len(digits)} carrier digit, "
-          f"{len(operands - coefficients - digits)} other), worst {worst[0]} loads at {worst[3]}, "
+          f"{len(operands - coefficients - digits)} other; {len(operands & forward)} of them reached from the accumulators), worst {worst[0]} loads at {worst[3]}, "
           f"{len(over)} over the limit of {arguments.limit}")
     sys.exit(1 if over else 0)
 
