@@ -41,6 +41,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # an always-enabled clock gate would otherwise be swept
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
+# register enables become clock gates; their test enable is tied low here
+# and moved to scan_mode when the scan flops go in
+set_clock_gating -cells sg13g2_slgcp_1
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
