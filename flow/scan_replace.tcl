@@ -51,3 +51,21 @@ foreach inst [$block getInsts] {
 if {[llength $plain] > 0} {
   error "scan: flops without a scan twin: [lrange $plain 0 9]"
 }
+
+# Synthesis ties the test enable of the clock gates it infers low. Every gate
+# must open in scan, so each test enable goes to scan_mode, as the RTL's own
+# gates have it.
+set mode_net [[$block findBTerm scan_mode] getNet]
+set rewired 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] ne $mode_net} {
+    $test_enable disconnect
+    $test_enable connect $mode_net
+    incr rewired
+  }
+}
+puts "scan: test enable of $rewired clock gates moved to scan_mode"

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # one cluster: master, count and the level that each input is tied to
 set cluster_cells {
   sg13g2_sdfrbpq_1 1 {D 0 RESET_B 1}
+  sg13g2_slgcp_1 1 {GATE 0}
   sg13g2_inv_1 1 {A 0}
   sg13g2_inv_2 1 {A 0}
   sg13g2_nand2_1 2 {A 1 B 1}
@@ -19,6 +20,7 @@ set cluster_cells {
   sg13g2_buf_2 1 {A 0}
 }
 set spare_flop sg13g2_sdfrbpq_1
+set spare_gate sg13g2_slgcp_1
 set cluster_size 0
 foreach {master count levels} $cluster_cells {
   incr cluster_size $count
@@ -169,6 +171,7 @@ foreach share [lsort -index 0 $shares] {
   set port [lindex [lsort -integer -decreasing -index 1 $domains] 0 0]
   set clock_net [[$block findBTerm $port] getNet]
   set enable_net [[$block findBTerm scan_en] getNet]
+  set mode_net [[$block findBTerm scan_mode] getNet]
   if {![dict exists $region $unit]} {
     error "spares: $unit owns no part of the placement"
   }
@@ -185,6 +188,12 @@ foreach share [lsort -index 0 $shares] {
     set prefix "spare_${name}_$cluster"
     set tied {0 {} 1 {}}
     set kept {}
+
+    # The flop sits behind a gate of its own on the ungated root, shut in
+    # function and open in scan, so that it draws no clock and stays in its
+    # chain; an ECO that uses the flop rewires the gate's enable.
+    set gated_clock [odb::dbNet_create $block "${prefix}_gated_clock"]
+    $gated_clock setSigType CLOCK
     foreach {master_name number levels} $cluster_cells {
       set master [$db findMaster $master_name]
       set kind [regsub {_[0-9]+$} [string range $master_name 7 end] {}]
@@ -197,8 +206,13 @@ foreach share [lsort -index 0 $shares] {
           dict lappend tied $level [$inst findITerm $pin]
         }
         # the flop goes first, and the cluster gathers round it where the grid point is blocked
-        if {$master_name eq $spare_flop} {
+        if {$master_name eq $spare_gate} {
           [$inst findITerm CLK] connect $clock_net
+          [$inst findITerm SCE] connect $mode_net
+          [$inst findITerm GCLK] connect $gated_clock
+        }
+        if {$master_name eq $spare_flop} {
+          [$inst findITerm CLK] connect $gated_clock
           [$inst findITerm SCE] connect $enable_net
           set box [$inst getBBox]
           set x [expr {([$box xMin] + [$box xMax]) / 2}]

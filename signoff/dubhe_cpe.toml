@@ -28,10 +28,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, spare flops are added after global placement, and the chains through both are stitched after it"
+reason = "scan flops are swapped in after the floorplan, where the clock gates that synthesis infers get their test enable on scan_mode; spare flops and their clock gates are added after global placement, and the chains through both are stitched after it"
 
 # shift mode first, because the synchronizers are bypassed there
 [[crossing]]
