@@ -276,7 +276,7 @@ drc-extra:
 POWER_LAYOUT ?= $(LAYOUT_RESULTS)
 POWER_SYNTH ?= $(SYNTH_NETLIST)
 POWER_CASES ?= workload workload_198 idle
-POWER_DIR := build/power-figures
+POWER_FIGURES_DIR := build/power-figures
 POWER_RUNS := $(addprefix power-run-,$(POWER_CASES))
 
 # idle's window starts after its register programming, which ends near cycle 2,100
@@ -287,18 +287,18 @@ power-figures: $(POWER_RUNS)
 	python3 signoff/power_figures.py $(foreach case,$(POWER_CASES),build/signoff/power-$(case)/report.json)
 
 $(POWER_RUNS): power-run-%: tests/cases/%.case
-	mkdir -p $(POWER_DIR)
+	mkdir -p $(POWER_FIGURES_DIR)
 	! grep -Eq '^(workload|from_ns|to_ns) *=' $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml signoff/$(TOP).power.toml
 	sed -e 's|^layout = .*|layout = "$(POWER_LAYOUT)"|' \
 	    -e 's|^synth = .*|synth = "$(POWER_SYNTH)"|' \
 	    -e 's|^def = .*|def = "$$layout/6_final.def"|' \
-	    -e 's|^gds = .*|gds = "$$layout/6_final.gds"|' $(SIGNOFF_CONFIG) > $(POWER_DIR)/$(TOP)-$*.toml
-	printf '\n[power]\nworkload = "+test=%s"\n' $* >> $(POWER_DIR)/$(TOP)-$*.toml
-	$(if $(POWER_FROM_NS_$*),printf 'from_ns = %s\n' $(POWER_FROM_NS_$*) >> $(POWER_DIR)/$(TOP)-$*.toml)
+	    -e 's|^gds = .*|gds = "$$layout/6_final.gds"|' $(SIGNOFF_CONFIG) > $(POWER_FIGURES_DIR)/$(TOP)-$*.toml
+	printf '\n[power]\nworkload = "+test=%s"\n' $* >> $(POWER_FIGURES_DIR)/$(TOP)-$*.toml
+	$(if $(POWER_FROM_NS_$*),printf 'from_ns = %s\n' $(POWER_FROM_NS_$*) >> $(POWER_FIGURES_DIR)/$(TOP)-$*.toml)
 	test $$(grep -Ec '^(layout = "$(POWER_LAYOUT)"|synth = "$(POWER_SYNTH)"|def = "\$$layout/6_final.def"|gds = "\$$layout/6_final.gds")$$' \
-	    $(POWER_DIR)/$(TOP)-$*.toml) -eq 4
-	signoff validate $(POWER_DIR)/$(TOP)-$*.toml
-	signoff run $(POWER_DIR)/$(TOP)-$*.toml -j 4 --only power --out build/signoff/power-$*
+	    $(POWER_FIGURES_DIR)/$(TOP)-$*.toml) -eq 4
+	signoff validate $(POWER_FIGURES_DIR)/$(TOP)-$*.toml
+	signoff run $(POWER_FIGURES_DIR)/$(TOP)-$*.toml -j 4 --only power --out build/signoff/power-$*
 
 # the model's significance test over random solves, in both its forms, and the block's steps of it
 .PHONY: model-check model-steps doppler eco-layout
