@@ -210,8 +210,7 @@ foreach share [lsort -index 0 $shares] {
           [$inst findITerm CLK] connect $clock_net
           [$inst findITerm SCE] connect $mode_net
           [$inst findITerm GCLK] connect $gated_clock
-        }
-        if {$master_name eq $spare_flop} {
+        } elseif {$master_name eq $spare_flop} {
           [$inst findITerm CLK] connect $gated_clock
           [$inst findITerm SCE] connect $enable_net
           set box [$inst getBBox]
@@ -245,7 +244,8 @@ foreach share [lsort -index 0 $shares] {
       }
     }
 
-    # the gates and ties are kept through repair, and the flop is left free for the tree builder
+    # the gates and ties are kept through repair; the flop and its clock gate
+    # are left free for the tree builder and the scan_mode buffering
     foreach inst $kept {
       $inst setDoNotTouch 1
     }
