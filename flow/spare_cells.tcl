@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # one cluster: master, count and the level that each input is tied to
 set cluster_cells {
   sg13g2_sdfrbpq_1 1 {D 0 RESET_B 1}
-  sg13g2_slgcp_1 1 {GATE 0}
+  sg13g2_slgcp_1 1 {}
   sg13g2_inv_1 1 {A 0}
   sg13g2_inv_2 1 {A 0}
   sg13g2_nand2_1 2 {A 1 B 1}
@@ -189,11 +189,17 @@ foreach share [lsort -index 0 $shares] {
     set tied {0 {} 1 {}}
     set kept {}
 
-    # The flop sits behind a gate of its own on the ungated root, shut in
-    # function and open in scan, so that it draws no clock and stays in its
-    # chain; an ECO that uses the flop rewires the gate's enable.
+    # The flop sits behind a gate of its own on the ungated root, open in
+    # scan, so that it stays in its chain. The gate's enable is the flop's own
+    # output: the flop loads its tied-low input at the first clock after
+    # power-up or a scan test, and the gate stays shut from then on, so it
+    # draws no clock in function. A tie in place of that loop would be read
+    # as a clock stopped in scan too by sign-off's timer, which leaves the
+    # next scan input in the chain untimed in every mode. An ECO that uses
+    # the flop rewires the gate's enable.
     set gated_clock [odb::dbNet_create $block "${prefix}_gated_clock"]
     $gated_clock setSigType CLOCK
+    set held [odb::dbNet_create $block "${prefix}_held"]
     foreach {master_name number levels} $cluster_cells {
       set master [$db findMaster $master_name]
       set kind [regsub {_[0-9]+$} [string range $master_name 7 end] {}]
@@ -210,9 +216,11 @@ foreach share [lsort -index 0 $shares] {
           [$inst findITerm CLK] connect $clock_net
           [$inst findITerm SCE] connect $mode_net
           [$inst findITerm GCLK] connect $gated_clock
+          [$inst findITerm GATE] connect $held
         } elseif {$master_name eq $spare_flop} {
           [$inst findITerm CLK] connect $gated_clock
           [$inst findITerm SCE] connect $enable_net
+          [$inst findITerm Q] connect $held
           set box [$inst getBBox]
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
           set y [expr {([$box yMin] + [$box yMax]) / 2}]

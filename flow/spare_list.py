@@ -12,6 +12,7 @@ CLOCK = re.compile(r"create_clock\s.*-name\s+(\S+).*\[get_ports\s+\{?([^\]\}\s]+
 MAX_DEPTH = 64
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 NOT_FUNCTIONAL = ("SCD", "SCE", "CLK", "RESET_B")
+GATES = ("sg13g2_slgcp_1",)
 
 
 def read_lef_pins(paths):
@@ -128,15 +129,24 @@ def main():
             clock = clock_of(name)
             if clock is None:
                 unclocked.append(name)
-        # a spare is in use once a functional input leaves its tie
+        # a flop's own clock gate, which the flop's output holds shut until an ECO rewires its enable
+        gate = "-"
+        source = driver.get(net_of.get((name, "CLK")))
+        if master not in GATES and source and source[0] != "PIN" and cells[source[0]][0] in GATES:
+            gate = source[0].replace("\\", "")
+
+        # a spare is in use once a functional input leaves its tie, or a gate's enable its flop
         used = False
         for pin in inputs.get(master, ()):
             if pin in NOT_FUNCTIONAL:
                 continue
             source = driver.get(net_of.get((name, pin)))
+            if master in GATES and pin == "GATE" and source and source[0] != "PIN" \
+                    and driver.get(net_of.get((source[0], "CLK"))) == (name, "GCLK"):
+                continue
             if source is None or source[0] == "PIN" or cells[source[0]][0] not in TIES:
                 used = True
-        rows.append((name.replace("\\", ""), master, f"{x:.3f}", f"{y:.3f}", clock, "yes" if used else "no"))
+        rows.append((name.replace("\\", ""), master, f"{x:.3f}", f"{y:.3f}", clock, gate, "yes" if used else "no"))
 
     if not rows:
         sys.exit(f"spares: no cell named {args.prefix}* in {args.def_file}")
@@ -145,14 +155,16 @@ def main():
 
     with open(args.output, "w", newline="") as target:
         writer = csv.writer(target, lineterminator="\n")
-        writer.writerow(("instance", "cell", "x_um", "y_um", "clock", "used"))
+        writer.writerow(("instance", "cell", "x_um", "y_um", "clock", "gate", "used"))
         writer.writerows(rows)
 
     counts = collections.Counter(row[1] for row in rows)
-    flops = collections.Counter(row[4] for row in rows if row[4] != "-")
-    used = [row[0] for row in rows if row[5] == "yes"]
+    flops = collections.Counter(row[4] for row in rows if row[4] != "-" and row[1] not in GATES)
+    gated = [row[0] for row in rows if row[5] != "-"]
+    used = [row[0] for row in rows if row[6] == "yes"]
     print(f"{args.output}: {len(rows)} spare cells, " + ", ".join(f"{counts[m]} {m}" for m in sorted(counts)) +
-          "; flops on " + ", ".join(f"{flops[c]} {c}" for c in sorted(flops)) + f"; {len(used)} in use")
+          "; flops on " + ", ".join(f"{flops[c]} {c}" for c in sorted(flops)) +
+          f", {len(gated)} of them behind a gate of their own; {len(used)} in use")
     return 0
 
 
