@@ -75,6 +75,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max
 	-max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# after the repair, cells are made smaller for power wherever the setup
+# slack stays above this margin (ns)
+export POWER_RECOVERY_MARGIN = 0.2
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # the SRAM clock pins lead the registers' mean arrival at the slow corner by this much (ns)
 export SRAM_CLOCK_LEAD = 0.8
@@ -82,6 +85,9 @@ export SRAM_CLOCK_BRANCH_BUFFER = sg13g2_buf_16
 # sizes and longest chain tried from the branch buffer to each SRAM clock pin
 export SRAM_CLOCK_CHAIN_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SRAM_CLOCK_CHAIN_LENGTH = 16
+# a chain within this much of the aimed lead (ns) is good enough, and the
+# one with the least drive is taken
+export SRAM_CLOCK_LEAD_TOLERANCE = 0.1
 export SRAM_CLOCK_TRIAL_LAYER = Metal4
 # hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1

@@ -13,6 +13,7 @@ source $::env(FLOW_DIR)/sram_clock.tcl
 sram_clock_attach $::sram_clock_pins $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BRANCH_BUFFER)
 
 repair_timing_helper
+repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

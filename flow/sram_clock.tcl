@@ -77,7 +77,8 @@ proc sram_clock_chain {sram net count master} {
 # The SRAM clock pins hang on a branch of their own: one buffer on the clock's
 # root net beside its port, and a chain from it to each pin. Every chain's
 # length and buffer size are tried on the timer, all pins at once, until its
-# arrival passes the target, and the one nearest the target is kept.
+# arrival passes the target; the one with the least drive within the
+# tolerance of the target is kept, else the nearest.
 proc sram_clock_attach {pins lead branch_cell} {
   set block [ord::get_db_block]
   set sizes $::env(SRAM_CLOCK_CHAIN_BUFFERS)
@@ -119,6 +120,7 @@ proc sram_clock_attach {pins lead branch_cell} {
   # trials, every pin at once
   set srams [lmap entry $pins {$block findInst [lindex $entry 0]}]
   set best [dict create]
+  set trials [dict create]
   foreach size $sizes {
     set master [[ord::get_db] findMaster $size]
     set active $srams
@@ -132,6 +134,8 @@ proc sram_clock_attach {pins lead branch_cell} {
       foreach sram $active {
         set reached [sram_clock_arrival [$sram findITerm A_CLK]]
         set gap [expr {abs($reached - $target)}]
+        set drive [expr {$count * [regsub {.*_} $size {}]}]
+        dict lappend trials $sram [list $gap $reached $size $count $drive]
         if {![dict exists $best $sram] || $gap < [lindex [dict get $best $sram] 0]} {
           dict set best $sram [list $gap $reached $size $count]
         }
@@ -142,6 +146,23 @@ proc sram_clock_attach {pins lead branch_cell} {
         dict set previous $sram $reached
       }
       set active $still
+    }
+  }
+
+  # Of the chains that land within the tolerance of the aim, the one with the
+  # least drive in all is taken, since the chain toggles every cycle; the
+  # closest is taken where none does.
+  dict for {sram choice} $best {
+    set cheapest ""
+    foreach trial [dict get $trials $sram] {
+      lassign $trial gap reached size count drive
+      if {$gap <= $::env(SRAM_CLOCK_LEAD_TOLERANCE)
+          && ($cheapest eq "" || $drive < [lindex $cheapest 4])} {
+        set cheapest $trial
+      }
+    }
+    if {$cheapest ne ""} {
+      dict set best $sram [lrange $cheapest 0 3]
     }
   }
 
