@@ -266,20 +266,18 @@ $(HANDOFF_DIR)/dubhe_cpe.lef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/handoff_lef.tcl
 
 # parasitics from the kit's rules, as sign-off extracts them
 EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-$(HANDOFF_WORK)/dubhe_cpe_extracted.spef: $(HANDOFF_ODB) $(PROJECT_DIR)/flow/extract.tcl $(PROJECT_DIR)/flow/extract_corners.tcl
-	mkdir -p $(HANDOFF_WORK)
-	LAYOUT_ODB=$(HANDOFF_ODB) EXTRACTION_RULES=$(EXTRACTION_RULES) HANDOFF_SPEF=$@ TECH_LEF=$(PATHS_PLATFORM)/lef/sg13g2_tech.lef \
-		$(OPENROAD_EXE) -threads 4 -exit $(PROJECT_DIR)/flow/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
 
-# the rules hold one corner, so the slow and fast views scale every
+# the rules hold one corner, so the flow's slow and fast estimates scale every
 # capacitance by 12 percent up and down, which is sign-off's spread
 HANDOFF_CAPACITANCE_slow = 1.12
 HANDOFF_CAPACITANCE_typ = 1
 HANDOFF_CAPACITANCE_fast = 0.88
-$(HANDOFF_DIR)/dubhe_cpe_%.spef: $(HANDOFF_WORK)/dubhe_cpe_extracted.spef
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF/' $< > $@
-	grep -q '^\*C_UNIT $(HANDOFF_CAPACITANCE_$*) PF$$' $@
+
+# each corner's hand-off parasitics are sign-off's own extraction of the final layout
+$(HANDOFF_DIR)/dubhe_cpe_%.spef: $$(wildcard $$(call handoff_signoff_spef,$$*))
+	mkdir -p $(@D)
+	test -f $(call handoff_signoff_spef,$*) || { echo "no sign-off parasitics $(call handoff_signoff_spef,$*)"; exit 1; }
+	cp $(call handoff_signoff_spef,$*) $@
 
 HANDOFF_CELLS_slow = slow_1p08V_125C
 HANDOFF_CELLS_typ = typ_1p20V_25C
