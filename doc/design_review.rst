@@ -660,3 +660,107 @@ which sign-off's equiv pairs.
      - minor
      - Every net name in the edit list is written as the DEF writes it.
      - the edit list against the net report of the same run
+
+Release 3.0: power recovery
+---------------------------
+
+The plan for release 3.0 (the same function, clock, outline, pins and memories, with the workload power
+brought to 85% of release 2.1's 28.07 mW from measured causes) was read for its power figures, its area
+headroom and the rules that a power change can break before any change was made (R63 to R70). R71 to R73
+were found as the work went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R63
+     - Each SRAM macro's access energy sits on its clock pin under enable conditions, which sign-off's
+       timer weights by pin duties taken as independent, while the wrapper makes them correlated. For the
+       four symbol banks that gives about 3.1 mW where the counted accesses give about 9.0 mW, and gating
+       the SRAM clock branches would lower sign-off's figure with no access removed.
+     - serious
+     - Each SRAM clock pin stays ungated, its chain resized only within the lead window. Each macro's
+       counted access power is reported beside sign-off's. No SRAM access falls in release 3.0, so no SRAM
+       change is made.
+     - the specification's power section, both macro figures for both releases; ``make check-clocks``
+   * - R64
+     - The floorplan check fails above 55% at first placement, and release 2.0 reads 54.95%, so a change
+       can add about 2,270 um2 of synthesized area. Tree and repair buffers that a change removes come after
+       first placement and offset nothing there.
+     - serious
+     - Each trial synthesis is placed and checked before it is judged. The clock gates replace the enable
+       multiplexers of the registers that they gate, so the area falls.
+     - ``make check-floorplan`` at each trial's first placement and in ``make signoff``
+   * - R65
+     - A register that holds the side-tap multipliers' operands from the kernel in force could drive a
+       hundred gate inputs unseen, since the fanout check counted only the registers ahead of the
+       coefficient registers.
+     - serious
+     - The check takes every register whose output reaches the tap products through gates alone as a sink,
+       follows register loads through clock-gate enables, and holds the sinks reached from the
+       accumulators to the rule. Release 3.0 adds no such control.
+     - ``make check-fanout``; ``make check-fanout-fails`` (a coefficient register given 17 loads)
+   * - R66
+     - Only registers and macros carry their unit in their names, so about 40,000 cells would fall in no
+       unit, and a register's clock-pin energy is no line of sign-off's per-instance report.
+     - serious
+     - Cells without a unit name take the unit that the spare placement's walk gives them, from one shared
+       procedure, and what the walk does not reach stands on an unattributed line. The register clock pins
+       are summed from the timer's trace of the same analysis, since OpenSTA has no per-pin report.
+     - ``make power-breakdown`` in the specification's power section, before and after
+   * - R67
+     - Once a unit is gated at its root, its spare flops would be the only sinks of always-on buffers in
+       that region, and moving them behind the unit's gate would bring back R42's fault.
+     - serious
+     - Each cluster's spare flop has a spare clock gate of its own on the ungated root, with its test enable
+       on ``scan_mode``. Its enable is held shut as R71 gives.
+     - the spare list (cell, place, clock, gate); ``make scan-shift``; ``make check-clocks``
+   * - R68
+     - The workload case writes ``KERNEL_SIG`` = 0 before its first apply, so the target is measured with
+       every valid kernel applied, while the block resets to 198.
+     - minor
+     - The target stays on the workload as it is. The same analysis is run on the workload with
+       ``KERNEL_SIG`` left at 198, and on an idle case (registers programmed, no carriers).
+     - ``make power-figures``; the integration notes' section Power
+   * - R69
+     - The plan gave the workload as about 209,500 cycles, which is its watchdog line. The workload is
+       about 151,600 cycles.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - R70
+     - The plan said that no release had broken the power down, but run 15 split release 1.1's 27.5 mW into
+       3.9 mW for the macros and 5.9 mW for the clock network.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - R71
+     - A spare clock gate with its enable tied low is read by sign-off's timer as stopped in scan mode too,
+       although its test enable is high there, so the spare flop launches nothing and the next scan input in
+       its chain is untimed in every mode (38 endpoints on the first trial layout).
+     - serious
+     - The gate's enable is the spare flop's own output. The flop loads its tied-low input at the first
+       clock after power-up or a scan test, and the gate stays shut from then on. An ECO that uses the flop
+       rewires the enable.
+     - sign-off's constrained check; ``make scan-shift``
+   * - R72
+     - Synthesis ties the test enable of the clock gates that it infers low, so the registers behind them
+       would not shift in scan.
+     - serious
+     - The scan step of the layout moves every clock gate's test enable to ``scan_mode``. Sign-off compares
+       the layout with the synthesized netlist with ``scan_mode`` held at 0, and the equivalence job holds
+       it too.
+     - ``make scan-shift`` through every chain; sign-off's equiv and rtl checks
+   * - R73
+     - The first widening of the fanout check held every operand register of the tap multipliers to the
+       rule, the carrier's digit codes and window flags included (96 registers over 16 loads), which the
+       plan leaves out, since they come from the symbol buffer and not from the accumulators.
+     - minor
+     - Only the operand registers that the accumulators reach are held to the rule, and the check prints
+       how many those are.
+     - ``make check-fanout``; ``make check-fanout-fails``

@@ -56,3 +56,8 @@ reason = "AXI reset from the chip, sampled by the two-flop synchronizer of the A
 # 10,000 cells leaves them out too, and every run prints that they were skipped
 [decks]
 extra_rules = false
+
+# release 3.0's power target: 85% of release 2.1's 28.07 mW at the workload
+[[goal]]
+figure = "power_mw"
+max = 23.86
