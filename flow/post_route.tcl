@@ -134,10 +134,14 @@ foreach clock [all_clocks] {
     }
   }
 }
-# The router times an output against its reference register's far clock
-# arrival, so the repair sees output ports up to 70 ps tighter in fast-corner
-# hold and 150 ps in slow-corner setup than sign-off does, and none more than
-# 3 ps looser.
+# The router times an output against a reference register of its own choice
+# and credits less of the clock path that it shares with the launch, so the
+# repair reads output ports tighter than sign-off does (up to 150 ps in
+# slow-corner setup and 70 ps in fast-corner hold on release 2.0). Output
+# ports are therefore left out of the hold repair, and their hold is judged by
+# sign-off's timer: on release 3.0's first layout the repair had put 12 buffers
+# at output ports where sign-off then read 0.18 to 0.20 ns of hold slack, and
+# 0.17 ns at the worst port that had none.
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -146,7 +150,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp \
   -skip_gate_cloning -verbose
 set setup_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves -verbose
+unset_path_exceptions -hold -to [all_outputs]
 set hold_cells [expr {[llength [$block getInsts]] - [dict size $masters] - $setup_cells}]
 puts "post-route: $setup_cells cells added for setup, $hold_cells for hold"
 foreach inst $held {
