@@ -254,7 +254,7 @@ power-breakdown:
 .PHONY: handoff handoff-tables drc-extra
 # the integration notes' timing tables are held to the views (0 builds and reads
 # back the views without that comparison)
-HANDOFF_NOTES_CHECK ?= 0
+HANDOFF_NOTES_CHECK ?= 1
 handoff:
 	$(LAYOUT) layout-handoff HANDOFF_NOTES_CHECK=$(HANDOFF_NOTES_CHECK)
 
