@@ -6,19 +6,16 @@ the chip, between the FFT engine and the channel estimator, and runs at 100.57 M
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
 and the chip's supply straps on it feed the block.
 
-The delivered layout is release 2.1. It is release 2.0's layout with one metal-only change: ``KERNEL_SIG``
-resets to the recommended 198 where release 2.0 reset it to 0. Every cell of release 2.0, with its place,
-orientation and fill, its pins, clock tree and power grid, and every wire and via from Via3 up are release
-2.0's, and the change is laid in Metal2, Via1, Via2 and Metal3 on eight spare cells (section Release 2.1's
-change). Its function, register map, ports, clocks, modes and numerics equal release 2.0's but for that reset
-value. Release 2.0 holds the kernel significance test of release 1.2 in its RTL (frozen at commit
-``9490ea9``) and was implemented again from synthesis in release 1.1's outline, with release 1.1's macro
-places and orientations and every pin at its release 1.1 place. The delivered views come from run 32,
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout, which rebuilt release 2.0's layout and laid
-release 2.1's change on it. Release 2.0's own figures are from its run 28. Release 1.2 was a functional ECO
-on release 1.1's routed layout and is superseded. Releases 1.1 (commit ``75da0d2``), 1.2 (commit
-``c243f86``) and 2.0 (commit ``0e56de4``) can still be built from their commits. Figures marked as release
-1.1's are read from its run 15 (commit ``c6a7823``).
+The delivered layout is release 3.0, a power recovery of release 2.1 implemented again from synthesis. Its
+function, register map, reset values (``KERNEL_SIG`` resets to the recommended 198), ports, clocks, modes and
+numerics are release 2.1's, cycle for cycle, and it keeps release 1.1's outline, macro places and orientations
+and every pin at its release 1.1 place. Synthesis turns register enables into clock gates, the layout flow
+sizes cells and the SRAM clock chains for power, and each spare flop has a clock gate of its own (sections
+Clocks, Spare cells and Power). The delivered views come from run 39, ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout, and the README names its commit. Release 2.1 was a metal-only change of release 2.0's
+layout and is superseded. Releases 1.1 (commit ``75da0d2``), 1.2 (commit ``c243f86``), 2.0 (commit
+``0e56de4``) and 2.1 (commit ``f716990``) can still be built from their commits. Figures marked as release
+1.1's are read from its run 15 (commit ``c6a7823``), and those marked as release 2.1's from its run 32.
 
 Outline
 -------
@@ -136,20 +133,24 @@ and the chip must deliver the two to the block's pins within 150 ps of each othe
 constraints add that skew to the uncertainty of every path between the clocks, so the crossings inside the
 block are timed with it. There is no other clock and no asynchronous crossing.
 
-Each clock has its own tree inside the block, rebuilt whole in release 2.0. The register tree of ``clk``
-reaches every register of the core domain. The eight SRAM clock pins hang on a branch of their own: one
-``sg13g2_buf_16`` beside the ``clk`` pin drives a chain of buffers to each SRAM, and the length and cell
-size of every chain were chosen on the timer for a lead of 0.8 ns over the registers' mean arrival at the
-slow corner. The SRAMs take the clock early so that their read data reach the capture registers in time.
-After routing, the register trees were balanced on their extremes by changing a few cells.
+Each clock has its own tree inside the block, rebuilt whole in release 3.0. Clock gates stop the clock of
+every register group whose enable is timed: 58 gates that the RTL instantiates and 96 that synthesis infers
+from register enables, each with its own subtree, and 41 spare gates. Of the 5,201 registers, 888 on ``clk``
+and 142 on ``axi_aclk`` are clocked every cycle. The register tree of ``clk`` reaches every register and gate
+of the core domain. The eight SRAM clock pins hang on a branch of their own: one ``sg13g2_buf_16`` beside the
+``clk`` pin drives a chain of buffers to each SRAM. Each chain's length and cell size were tried on the timer
+for a lead of 0.8 ns over the registers' mean arrival at the slow corner, and of the chains within 0.1 ns of
+that lead the one with the least drive was taken (one or two ``sg13g2_buf_4`` to ``sg13g2_buf_16``). The SRAMs
+take the clock early so that their read data reach the capture registers in time, and their clock pins are
+never gated. After routing, the register trees were balanced on their extremes by changing a few cells.
 
 ``make check-clocks`` measures the skew over each clock's register clock pins and the lead of each SRAM
 clock pin over the ``clk`` registers on the final layout, at every corner, and fails over the
 specification's bounds (section Memories, subsection SRAM clock lead). ``make signoff`` runs it. The
-figures below are from the final layout of run 28. They count the spare flops among the registers (4,926
+figures below are from the final layout of run 39. They count the spare flops among the registers (4,921
 clock pins on ``clk`` and 280 on ``axi_aclk``).
 
-.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 28)
+.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 39)
    :header-rows: 1
 
    * - Corner
@@ -161,28 +162,28 @@ clock pins on ``clk`` and 280 on ``axi_aclk``).
      - SRAM lead (ns)
      - Lead window (ns)
    * - slow
-     - 1.635 to 1.770
-     - 0.135
-     - 1.084 to 1.152
-     - 0.068
-     - 0.791 to 0.952
-     - 0.683 to 0.979
+     - 1.696 to 1.868
+     - 0.172
+     - 0.989 to 1.054
+     - 0.064
+     - 0.761 to 1.039
+     - 0.657 to 1.107
      - 0.40 to 1.20
    * - typical
-     - 1.032 to 1.129
-     - 0.097
-     - 0.674 to 0.722
-     - 0.048
-     - 0.547 to 0.603
-     - 0.429 to 0.582
+     - 1.091 to 1.206
+     - 0.115
+     - 0.630 to 0.675
+     - 0.045
+     - 0.495 to 0.637
+     - 0.454 to 0.711
      - 0.25 to 0.75
    * - fast
-     - 0.692 to 0.775
+     - 0.735 to 0.819
      - 0.084
-     - 0.447 to 0.477
-     - 0.030
-     - 0.381 to 0.417
-     - 0.275 to 0.395
+     - 0.424 to 0.456
+     - 0.032
+     - 0.343 to 0.440
+     - 0.294 to 0.475
      - 0.15 to 0.50
 
 The skew bound is 0.20 ns at every corner. The check reads late arrivals from the clock pins with the
@@ -190,10 +191,10 @@ driving cell and the on-chip variation of the block's constraints, so its figure
 delays of section Timing views, which are read at a slew of 0 on the clock pin. The chip balances its tree
 to the block's clock pins, not to the registers inside.
 
-Hold is repaired in the layout flow after routing, on parasitics extracted for each corner. Sign-off reads
-+0.105 ns as the block's worst hold slack, at the fast corner, into the scan data input of
-``u_coef_rotator.cr_im[1]`` from a spare flop. The flow's 20 worst hold paths at the fast corner agree with
-sign-off's slack at the same endpoints within 2.2 ps.
+Hold is repaired in the layout flow after routing, on parasitics extracted for each corner, with the output
+ports left to sign-off's timer (the router reads them tighter). Sign-off reads +0.099 ns as the block's worst
+hold slack, at the fast corner, into ``u_input_stage.port_i[9]`` from ``fft_i[9]``. The flow's 20 worst hold
+paths at the fast corner agree with sign-off's slack at the same endpoints within 3 ps.
 
 Port budgets
 ------------
@@ -249,10 +250,8 @@ Timing views
 The tables below are generated by ``flow/handoff_tables.py`` from the functional-mode Liberty views
 (``dubhe_cpe_func_slow.lib``, ``_func_typ.lib`` and ``_func_fast.lib``) that ``make handoff`` writes.
 ``make handoff`` fails where the tables here differ from the views, and ``make handoff-tables`` writes them
-again. The tables are those of the views written from release 2.1's layout, with the port arcs set from its
-sign-off parasitics as section Delivered views describes. Release 2.0's views differ from them by at most
-5 ps (``scan_out[7]``, 4 ps, and ``axi_aclk``'s insertion delay, 2 ps), and ``make handoff`` builds and reads
-them back without holding them to these tables.
+again. The tables are those of the views written from release 3.0's layout, with the port arcs set from its
+sign-off parasitics as section Delivered views describes.
 
 Every figure is read from the views' tables at a slew of 0 on the clock and data pins, and every output's at a
 load of 15 fF, to which the output pin's own capacitance in the view is added as a timer adds it. The
@@ -274,13 +273,13 @@ no arcs.
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 0.650 to 1.581
-     - 0.459 to 1.014
-     - 0.325 to 0.702
+     - 0.597 to 1.646
+     - 0.398 to 1.072
+     - 0.285 to 0.736
    * - ``axi_aclk``
-     - 0.960 to 1.024
-     - 0.601 to 0.647
-     - 0.403 to 0.430
+     - 0.867 to 0.927
+     - 0.557 to 0.599
+     - 0.380 to 0.409
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
@@ -292,79 +291,79 @@ no arcs.
      - Fast corner (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.216 to 2.242
-     - 1.385 to 1.402
-     - 0.923 to 0.933
+     - 2.328 to 2.372
+     - 1.464 to 1.493
+     - 0.980 to 0.993
    * - ``ce_sym_start``
      - ``clk``
-     - 2.228 to 2.267
-     - 1.388 to 1.413
-     - 0.920 to 0.933
+     - 2.263 to 2.302
+     - 1.426 to 1.451
+     - 0.954 to 0.966
    * - ``ce_index``
      - ``clk``
-     - 2.093 to 2.325
-     - 1.321 to 1.454
-     - 0.890 to 0.967
+     - 2.075 to 2.437
+     - 1.329 to 1.537
+     - 0.901 to 1.023
    * - ``ce_i``
      - ``clk``
-     - 2.094 to 2.259
-     - 1.316 to 1.413
-     - 0.883 to 0.940
+     - 2.126 to 2.750
+     - 1.353 to 1.710
+     - 0.911 to 1.114
    * - ``ce_q``
      - ``clk``
-     - 2.143 to 2.304
-     - 1.341 to 1.433
-     - 0.892 to 0.945
+     - 2.306 to 2.640
+     - 1.446 to 1.646
+     - 0.963 to 1.081
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 1.697 to 1.974
-     - 1.056 to 1.223
-     - 0.697 to 0.805
+     - 1.885 to 2.563
+     - 1.167 to 1.565
+     - 0.774 to 1.016
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 1.632 to 1.909
-     - 1.020 to 1.181
-     - 0.676 to 0.781
+     - 1.884 to 2.437
+     - 1.167 to 1.496
+     - 0.773 to 0.977
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 1.611 to 1.632
-     - 1.001 to 1.016
-     - 0.661 to 0.669
+     - 1.961 to 2.053
+     - 1.195 to 1.260
+     - 0.785 to 0.818
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 1.631 to 1.762
-     - 1.010 to 1.086
-     - 0.664 to 0.712
+     - 1.889 to 2.081
+     - 1.154 to 1.274
+     - 0.760 to 0.824
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 1.719 to 1.958
-     - 1.067 to 1.214
-     - 0.704 to 0.799
+     - 1.937 to 2.523
+     - 1.197 to 1.544
+     - 0.791 to 1.004
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 1.638 to 1.665
-     - 1.015 to 1.033
-     - 0.669 to 0.680
+     - 1.919 to 2.009
+     - 1.172 to 1.235
+     - 0.771 to 0.803
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 1.690 to 1.907
-     - 1.050 to 1.174
-     - 0.690 to 0.773
+     - 1.793 to 2.218
+     - 1.116 to 1.360
+     - 0.742 to 0.878
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 1.592 to 1.644
-     - 0.987 to 1.018
-     - 0.652 to 0.671
+     - 1.903 to 2.029
+     - 1.163 to 1.246
+     - 0.766 to 0.808
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.303 to 3.545
-     - 1.447 to 2.194
-     - 0.968 to 1.436
+     - 2.437 to 3.765
+     - 1.535 to 2.309
+     - 1.029 to 1.479
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 2.512 to 2.520
-     - 1.562 to 1.565
-     - 1.040 to 1.040
+     - 2.641 to 2.715
+     - 1.626 to 1.681
+     - 1.080 to 1.109
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
@@ -376,94 +375,94 @@ no arcs.
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - -0.583
-     - -0.405
-     - -0.287
+     - 0.116
+     - 0.005
+     - -0.030
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - -0.237
-     - -0.157
-     - -0.103
+     - 0.149
+     - 0.075
+     - 0.037
    * - ``fft_valid``
      - ``clk``
-     - -0.369
-     - -0.297
-     - -0.248
+     - -0.419
+     - -0.349
+     - -0.296
    * - ``fft_sym_start``
      - ``clk``
-     - -0.344
-     - -0.281
-     - -0.240
+     - -0.160
+     - -0.190
+     - -0.209
    * - ``fft_index``
      - ``clk``
-     - -0.106
-     - -0.130
-     - -0.153
+     - -0.214
+     - -0.217
+     - -0.229
    * - ``fft_i``
      - ``clk``
-     - -0.181
-     - -0.175
-     - -0.152
+     - -0.656
+     - -0.442
+     - -0.326
    * - ``fft_q``
      - ``clk``
-     - -0.393
-     - -0.287
-     - -0.221
+     - -0.708
+     - -0.477
+     - -0.349
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.164
-     - 0.084
-     - 0.048
+     - 1.194
+     - 0.677
+     - 0.389
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - -0.231
-     - -0.152
-     - -0.118
+     - -0.134
+     - -0.098
+     - -0.088
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.631
-     - 0.384
-     - 0.230
+     - 1.266
+     - 0.715
+     - 0.414
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - -0.206
-     - -0.128
-     - -0.098
+     - 0.507
+     - 0.247
+     - 0.109
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - -0.189
-     - -0.120
-     - -0.094
+     - -0.197
+     - -0.132
+     - -0.109
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - -0.074
-     - -0.058
-     - -0.058
+     - 0.621
+     - 0.330
+     - 0.157
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.151
-     - 0.079
-     - 0.048
+     - 0.982
+     - 0.535
+     - 0.295
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - -0.212
-     - -0.141
-     - -0.113
+     - 0.478
+     - 0.216
+     - 0.087
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - -0.055
-     - -0.044
-     - -0.052
+     - 0.576
+     - 0.303
+     - 0.141
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.421
-     - 0.155
-     - -0.005
+     - 0.260
+     - 0.061
+     - -0.037
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.275
-     - -0.172
-     - -0.125
+     - -0.203
+     - -0.131
+     - -0.102
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
@@ -475,94 +474,94 @@ no arcs.
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - 0.929
-     - 0.604
-     - 0.427
+     - 0.353
+     - 0.272
+     - 0.219
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.489
-     - 0.300
-     - 0.204
+     - 0.118
+     - 0.081
+     - 0.071
    * - ``fft_valid``
      - ``clk``
-     - 0.740
-     - 0.531
-     - 0.393
+     - 0.802
+     - 0.592
+     - 0.450
    * - ``fft_sym_start``
      - ``clk``
-     - 0.720
-     - 0.519
-     - 0.387
+     - 0.597
+     - 0.471
+     - 0.383
    * - ``fft_index``
      - ``clk``
-     - 0.958
-     - 0.645
-     - 0.459
+     - 0.980
+     - 0.669
+     - 0.485
    * - ``fft_i``
      - ``clk``
-     - 0.882
-     - 0.596
-     - 0.435
+     - 1.107
+     - 0.733
+     - 0.511
    * - ``fft_q``
      - ``clk``
-     - 0.975
-     - 0.642
-     - 0.448
+     - 1.095
+     - 0.725
+     - 0.506
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.368
-     - 0.229
-     - 0.162
+     - 0.200
+     - 0.136
+     - 0.101
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.568
-     - 0.360
-     - 0.240
+     - 0.459
+     - 0.300
+     - 0.205
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.310
-     - 0.190
-     - 0.133
+     - -0.072
+     - -0.004
+     - 0.023
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.571
-     - 0.363
-     - 0.240
+     - 0.369
+     - 0.248
+     - 0.181
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.570
-     - 0.362
-     - 0.238
+     - 0.484
+     - 0.314
+     - 0.212
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.504
-     - 0.319
-     - 0.225
+     - -0.072
+     - 0.010
+     - 0.040
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.322
-     - 0.207
-     - 0.138
+     - 0.221
+     - 0.149
+     - 0.120
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.556
-     - 0.354
-     - 0.234
+     - 0.479
+     - 0.311
+     - 0.210
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.492
-     - 0.311
-     - 0.220
+     - -0.003
+     - 0.044
+     - 0.069
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.993
-     - 0.656
-     - 0.469
+     - 1.015
+     - 0.665
+     - 0.467
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 0.522
-     - 0.331
-     - 0.219
+     - 0.442
+     - 0.286
+     - 0.193
 
 .. end of generated tables
 
@@ -595,15 +594,15 @@ Both resets together start the block as from power-up. The FFT stream is ignored
 Kernel significance threshold
 -----------------------------
 
-``KERNEL_SIG`` (0x03C) sets the threshold T of the kernel's significance test in units of 1/16. In release
-2.1 it resets to the recommended setting, 198 (T = 12.375), so a driver that never writes it gets the test at
+``KERNEL_SIG`` (0x03C) sets the threshold T of the kernel's significance test in units of 1/16. From release
+2.1 on it resets to the recommended setting, 198 (T = 12.375), so a driver that never writes it gets the test at
 that threshold. Releases 1.2 and 2.0 reset it to 0, which applies every valid kernel as release 1.1 did. It was chosen by ``model/doppler_check.py --choose`` of release 1.2's model on seeds 1000 to
 1007, as the geometric middle of the run of values (143 to 275) that met both criteria of the regression on
 those seeds, and it was then measured on seeds 2000 to 2007, which were not used to choose it. Like the other
-thresholds it takes effect at the next symbol start that takes an apply. Releases 2.0 and 2.1 are
+thresholds it takes effect at the next symbol start that takes an apply. Releases 2.0, 2.1 and 3.0 are
 bit-exact with release 1.2 at every ``KERNEL_SIG``, so the recommendation and the figures below hold for them
-unchanged. In release 2.1 the regression leaves ``KERNEL_SIG`` at its reset value (``make eco-doppler``)
-and gives the same figures.
+unchanged. The regression leaves ``KERNEL_SIG`` at its reset value, and ``make doppler`` on release 3.0's
+sources gives the same figures as release 2.1's.
 
 .. list-table:: Mean corrected error vector on seeds 2000 to 2007 at ``KERNEL_SIG`` = 198 (``make doppler``)
    :header-rows: 1
@@ -652,15 +651,9 @@ Scan
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
 domain. Each spare flop is stitched into a chain of its own clock's domain beside its neighbours, so the
-chains hold the 5,160 synthesized registers and the 46 spare flops. The lengths below were traced on the
-final netlist of run 28 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
-no chain inverts. Release 2.1 keeps every chain's order and length.
-
-In release 2.1 the flops of ``KERNEL_SIG`` bits 1, 2, 6 and 7 hold the complement of their bits, because
-the kit's scan flops reset to 0 only. They sit on chain 7 at positions 264, 258, 259 and 257 from
-``scan_in[7]`` (counting from 0), for bits 1, 2, 6 and 7, and after a reset an unload reads 0 there while
-the register reads 198. Test patterns for release 2.1 must be made from its own netlist, in which the
-spares that invert those bits are ordinary gates.
+chains hold the 5,160 synthesized registers and the 41 spare flops. The lengths below were traced on the
+final netlist of run 39 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
+no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +668,8 @@ spares that invert those bits are ordinary gates.
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 704, and 703 on chains 1 and 5
-     - 45 in all
+     - 703
+     - 40 in all
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
@@ -684,8 +677,9 @@ spares that invert those bits are ordinary gates.
      - 280
      - 1
 
-The chains hold 5,206 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
-at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate and bypasses the reset
+The chains hold 5,201 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate, those that synthesis
+infers and the spare flops' gates included, and bypasses the reset
 synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
 shifting. The shift constraints give the tester 12 ns each way at every port. In functional mode the chip
 must hold ``scan_en`` and ``scan_mode`` at 0.
@@ -731,26 +725,33 @@ spares are counted apart from the synthesized cells.
    * - ``sg13g2_sdfrbpq_1``
      - 1
      - ``D`` low, ``RESET_B`` high
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - none: ``GATE`` on the flop's ``Q``, ``SCE`` on ``scan_mode``
 
 Each cluster has one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` cells of its own beside it, with at most eight
 inputs on a tie cell. A unit (an instance ``u_*`` of the top) gets clusters in proportion to its cells, spread
 on a square grid over its region. The region is the set of 100 um bins of the first global placement in which
 the unit has more cell area than any other unit. After flat synthesis only registers and macros carry their
 unit in their names, so every other cell is counted in the unit of the nearest such cell over nets of at most
-16 pins. Release 2.0 holds 46 clusters, with 506 spare cells and 138 tie cells. The kernel solver has nine of
-them, and the input stage and the register interface one each. Release 2.1 uses eight spare gates (section
-Release 2.1's change), and 498 stay free.
+16 pins. Release 3.0 holds 41 clusters, with 492 spare cells and 123 tie cells. The kernel solver has nine of
+them, the kernel estimator and the filter seven each, and the input stage and the register interface one
+each. None is in use.
 
 The spare flop is clocked by its unit's clock, ``axi_aclk`` in the register interface (one flop) and ``clk``
-elsewhere (45 flops). Its clock pin was joined to the ungated root net before the tree was built, so it is a
-sink of the tree behind buffers only. It is stitched into a chain of its own clock's domain with ``scan_en``
-on its ``SCE``. An ECO that uses it as a register rewires only ``D`` and adds loads to ``Q``, which stays on
-the chain, and ``RESET_B`` must be taken off its tie if the register needs a reset. The flow keeps the spare
-gates and ties as they are (dont_touch), and leaves the flops free, because the tree builder stops on a
-dont_touch sink. The flops are therefore open to the flow's repair, which sized one of them,
-``spare_kernel_estimator_5_sdfrbpq_a``, up to ``sg13g2_sdfrbpq_2``.
+elsewhere (40 flops), through a spare clock gate of its own. The gate's clock pin was joined to the ungated
+root net before the tree was built, so it is a sink of the tree behind buffers only, and its test enable is on
+``scan_mode`` like every clock gate of the block. Its enable is the flop's own output: the flop loads its
+tied-low ``D`` at the first clock after power-up or after a scan test, and the gate stays shut from then on,
+so the flop draws no clock in function and stays in its chain in scan. An enable tied low would read as a
+clock stopped in scan too to the timer that sign-off uses. An ECO that uses the flop as a register rewires
+``D`` and the gate's ``GATE`` (to 1, or to an enable), and adds loads to ``Q``, which stays on the chain;
+``RESET_B`` must be taken off its tie if the register needs a reset. The flow keeps the spare logic gates and
+ties as they are (dont_touch), and leaves the flops and their clock gates free, because the tree builder stops
+on a dont_touch sink. The flops are therefore open to the flow's repair, which sized one of them,
+``spare_kernel_estimator_4_sdfrbpq_a``, up to ``sg13g2_sdfrbpq_2``.
 
-``dubhe_cpe_spares.csv`` lists every spare and tie cell (644 in release 2.0), one row a cell, written from the
+``dubhe_cpe_spares.csv`` lists every spare and tie cell (615 in release 3.0), one row a cell, written from the
 final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
 ``spare_kernel_solver_3_nand2_b``.
 
@@ -766,67 +767,12 @@ final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIN
    * - ``x_um``, ``y_um``
      - lower-left corner of the cell in block coordinates, in um
    * - ``clock``
-     - ``core_clk`` or ``axi_clk`` for a flop, ``-`` for other cells
+     - ``core_clk`` or ``axi_clk`` for a flop or a clock gate, ``-`` for other cells
+   * - ``gate``
+     - the flop's own clock gate, ``-`` for other cells
    * - ``used``
-     - ``yes`` once a functional input of the cell has left its tie, ``no`` otherwise
-
-Release 2.1's change
---------------------
-
-Release 2.1 sets ``KERNEL_SIG``'s reset value to 198 with metal alone. The kit's scan flops reset to 0 only,
-so each flop of a bit that 198 sets (bits 1, 2, 6 and 7, ``u_regif.reg_kernel_sig[N]$_DFFE_PP0P_``,
-``sg13g2_sdfrbpq_1``) stores the bit inverted. A spare inverting gate sits on its ``D``, and another drives
-the register's net, which keeps every functional load of the flop's old output. ``Q`` drives that gate and
-the next flop's ``SCD``, so the chains are unchanged. The cells have no ``Q_N``. NAND2 and NOR2 gates invert
-with their inputs joined, and their ties keep their other loads.
-
-.. list-table:: Spares in use (run 32)
-   :header-rows: 1
-
-   * - Bit
-     - Output gate
-     - ``D`` gate
-   * - 1
-     - ``spare_coef_rotator_1_inv_b`` (``inv_2``), 40.9 um
-     - ``spare_coef_rotator_1_nor2_b``, 52.8 um
-   * - 2
-     - ``spare_coef_rotator_1_inv_a`` (``inv_1``), 38.2 um
-     - ``spare_coef_rotator_1_nor2_a``, 33.9 um
-   * - 6
-     - ``spare_coef_rotator_1_nand2_b``, 67.6 um
-     - ``spare_regif_0_nand2_b``, 189.7 um
-   * - 7
-     - ``spare_coef_rotator_1_nand2_a``, 55.7 um
-     - ``spare_regif_0_nor2_a``, 161.6 um
-
-The distances run from the flop's pin to the gate's output. The 20 changed nets are the four ``D`` nets and
-register nets, eight new nets and four tie nets. Only Metal2, Via1, Via2 and Metal3 changed against release
-2.0, as ``dubhe_cpe_changed_masks.csv`` in the hand-off lists (written by ``flow/eco/changed_masks.py``, an
-XOR of the two GDS files layer by layer):
-
-.. list-table:: Changed masks (run 32)
-   :header-rows: 1
-
-   * - Mask
-     - Shapes added
-     - Shapes removed
-   * - Metal2
-     - 105
-     - 50
-   * - Via1
-     - 24
-     - 16
-   * - Via2
-     - 111
-     - 22
-   * - Metal3
-     - 53
-     - 7
-
-Every other layer, Metal1 and the front-end layers included, and every cell, place and orientation are
-release 2.0's. A chip built on release 2.0's base masks therefore takes release 2.1 with these four masks.
-The register nets keep their Metal4 and Metal5 wire. The four inverted bits' effect on scan is given in
-section Scan.
+     - ``yes`` once a functional input of the cell has left its tie (for a gate, once its enable has left its
+       flop), ``no`` otherwise
 
 Power
 -----
@@ -881,10 +827,9 @@ own feed points. The chip's straps must keep
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um.
 
-Release 2.0 keeps release 1.1's grid, straps and feed points. With that feed, the static analysis of release
-1.1's run 15 gave the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average
-power of 27.5 mW. Release 2.0's run 28, at 28.1 mW, gives a worst drop of 0.213 mV (0.02%) on ``VDD`` and
-0.247 mV on ``VSS``.
+Release 3.0 keeps release 1.1's grid, straps and feed points. With that feed, sign-off's static analysis in
+run 39 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
+of 24.68 mW: a worst drop of 0.324 mV (0.027%) over both rails. Release 1.1's run 15, at 27.5 mW, gave:
 
 .. list-table:: Release 1.1, run 15
    :header-rows: 1
@@ -905,13 +850,116 @@ power of 27.5 mW. Release 2.0's run 28, at 28.1 mW, gives a worst drop of 0.213 
 The requirements allow 3% of static drop per rail from the chip's supply to the block's cells. The chip's own
 drop up to its TopMetal2 straps adds to the block's figure above, and the sum must stay within that 3%.
 
+The block's power is sign-off's analysis of the final layout: func mode, the typical corner (1.20 V, 25 C)
+and the activity of every pin from a simulation of the final netlist. The specification's section Power breaks
+it down by group, unit, clock network, SRAM macro and hold cell for releases 2.1 and 3.0.
+
+.. list-table:: Power at the typical corner (run 39, ``make power-figures``)
+   :header-rows: 1
+
+   * - Activity
+     - Total (mW)
+     - Clock (mW)
+     - Sequential (mW)
+     - Combinational (mW)
+     - Macro (mW)
+     - Release 2.1 (mW)
+   * - Workload, ``KERNEL_SIG`` written to 0 (the target's)
+     - 24.68
+     - 5.04
+     - 8.51
+     - 7.20
+     - 3.93
+     - 28.07
+   * - Workload, ``KERNEL_SIG`` left at 198
+     - 24.68
+     - 5.04
+     - 8.51
+     - 7.20
+     - 3.93
+     - 28.07
+   * - Idle: registers programmed, clocks running, no carrier
+     - 8.47
+     - 4.23
+     - 4.23
+     - 0.02
+     - 0.00
+     - 12.23
+
+The workload streams 26 1K, 12 2K, 11 4K and 8 8K symbols in about 151,600 cycles, with ``KERNEL_SIG`` written
+to 0 before its first apply, and the power target is measured on it. With ``KERNEL_SIG`` left at 198 the same
+carriers give nearly the same figure, because the workload's channel makes the side taps significant in all but
+one of its solves. The idle case programs the registers as the workload does and then runs the clocks for
+100,000 cycles with no carrier, measured from 50 us on. In idle, the clock network and the registers that the
+clock gates leave running draw nearly all of it.
+
+The SRAM macros draw their access energy on their clock pins. Sign-off weights each access condition by the
+duties of the enable pins taken as independent, while the wrapper asserts the write and read enables only with
+the memory enable, so sign-off's macro figure lies below the energy of the counted accesses:
+
+.. list-table:: SRAM macro power at the workload (run 39, ``make power-breakdown``)
+   :header-rows: 1
+
+   * - Macro
+     - Writes
+     - Reads
+     - Counted accesses (mW)
+     - Sign-off (mW)
+   * - ``u_symbol_buffer.u_sb0``
+     - 40,794
+     - 40,794
+     - 5.412
+     - 2.762
+   * - ``u_symbol_buffer.u_sb1``
+     - 15,683
+     - 15,683
+     - 2.081
+     - 0.600
+   * - ``u_symbol_buffer.u_sb2``
+     - 8,192
+     - 8,192
+     - 1.087
+     - 0.302
+   * - ``u_symbol_buffer.u_sb3``
+     - 2,888
+     - 2,888
+     - 0.383
+     - 0.199
+   * - ``u_kernel_estimator.u_cs0``
+     - 2,586
+     - 1,179
+     - 0.259
+     - 0.026
+   * - ``u_kernel_estimator.u_cs1``
+     - 2,654
+     - 1,256
+     - 0.268
+     - 0.026
+   * - ``u_cpe_estimator.u_cps``
+     - 3,016
+     - 3,154
+     - 0.120
+     - 0.010
+   * - ``u_classifier.u_cpt``
+     - 152
+     - 2,924
+     - 0.029
+     - 0.002
+   * - Total
+     - 75,965
+     - 76,070
+     - 9.638
+     - 3.926
+
+Sign-off's figure is the one in the block's total above. With the counted figure, 9.64 mW, in its place the
+block draws about 30.4 mW at the workload, which is the figure to budget the chip's supply with.
+
 Delivered views
 ---------------
 
-``make handoff`` writes the views from the final layout into ``build/handoff``, ``make eco-handoff`` writes
-release 2.1's into ``build/eco/handoff``, and ``make signoff`` runs both. Each reads ``6_final.odb``,
-``6_final.def``, ``6_final.gds`` and ``6_final.v`` of its layout, and the committed constraints. The
-delivered views are release 2.1's of run 32.
+``make handoff`` writes the views from the final layout into ``build/handoff``, and ``make signoff`` runs it.
+It reads ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout, the committed
+constraints and sign-off's parasitics of each corner. The delivered views are release 3.0's of run 39.
 
 .. list-table::
    :header-rows: 1
@@ -934,7 +982,7 @@ delivered views are release 2.1's of run 32.
      - as the functional views
    * - ``dubhe_cpe_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics of every net
-     - ``flow/extract.tcl``, then scaled by corner
+     - copies of sign-off's own extraction of each corner
    * - ``func_slow.sdc``, ``func_typ.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``, ``shift_fast.sdc``
      - block constraints by mode and corner, plain SDC
      - ``flow/handoff_sdc.tcl``, one session a corner
@@ -945,11 +993,8 @@ delivered views are release 2.1's of run 32.
      - pin order
      - ``flow/pin_order.py``
    * - ``dubhe_cpe_spares.csv``
-     - spare cells with their cell as placed, place, clock and use
+     - spare cells with their cell as placed, place, clock, gate and use
      - ``flow/spare_list.py``
-   * - ``dubhe_cpe_changed_masks.csv``
-     - release 2.1's changed masks against release 2.0, layer by layer
-     - ``flow/eco/changed_masks.py``
 
 Each view serves one mode at one corner:
 
@@ -987,10 +1032,9 @@ Each view serves one mode at one corner:
      - ``shift_fast.sdc``
      - ``dubhe_cpe_fast.spef``
 
-The parasitics are extracted once with the kit's extraction rules, which hold a single corner. The typical
-file is that extraction. The slow and fast files scale every capacitance by 1.12 and 0.88, the spread that
-sign-off applies to those rules, and keep the resistance. On run 28 sign-off's own extraction gives 461.4,
-412.0 and 362.5 pF of wire capacitance at the slow, typical and fast corners, the same ratios.
+The parasitics are sign-off's own extraction of the final layout at each corner, copied from its output
+folder, so the views, the chip's timing and sign-off read the same wires. In run 39 they hold 460.5, 411.2
+and 361.8 pF of wire capacitance at the slow, typical and fast corners.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
 several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
@@ -998,13 +1042,10 @@ chip level. The views are timed with the hand-off SDC of their mode and corner, 
 ``set_driving_cell`` line, which would otherwise count the port driver into every arc. The functional views
 hold ``scan_en`` and ``scan_mode`` at 0, and the shift views hold both at 1 with both clocks at 40 ns.
 
-The router writes each view on its own extraction, and its port arcs then differ from sign-off's timing by
-up to 46 ps in the slow functional view and 106 ps in the slow shift view. Two causes were measured on run 28.
-The router's extraction and sign-off's differ on some nets, which moves setup and hold at ``fft_index[0]`` by
-46 ps and the recovery of ``rst_n`` through the reset tree in shift mode by 106 ps. The router's model writer
-also gives the AXI inputs up to 38 ps more hold than OpenSTA gives on the same parasitics, although the two
-agree within 2.2 ps there on every other port arc. Every port arc of a view is therefore set
-to OpenSTA's figure, timed as sign-off times it, on sign-off's parasitics of the view's corner.
+The router writes each view, and its model writer gives the AXI inputs more hold than OpenSTA gives on the
+same parasitics (39.4 ps at ``s_axi_arvalid`` in the slow views of run 39), while the other port arcs agree
+within 5.3 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
+sign-off's parasitics of the view's corner.
 ``flow/liberty_arcs.tcl`` runs in OpenSTA, one session for each mode and corner, and reads the routed netlist,
 the cell views of the corner, sign-off's SPEF of the corner from its output folder (``SIGNOFF_OUT``, by
 default ``build/signoff/dubhe_cpe``) and the mode's constraints in ``constraints/``. Its figures are taken at
@@ -1029,8 +1070,9 @@ the following operating point and conventions.
 
 ``flow/set_liberty_arcs.py`` shifts every table of a port arc by the difference between OpenSTA's figure and
 the table's value at that point, so the view keeps the router's pins, pulse-width and period checks and the
-slew and load dependence of its tables. On run 28 the shifts reach 46 ps in the slow functional view, 28 ps
-in the typical, 17 ps in the fast, and 106 ps in the slow shift view (recovery of ``rst_n``).
+slew and load dependence of its tables. In run 39 the shifts reach 39.4 ps in the slow views, 24.7 ps in the
+typical and 15.9 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
+reached 106 ps.
 
 The block's constraints in ``constraints/`` take their port budgets from a procedure of the sign-off
 command, which places each budget at the clock's mean arrival at the block's registers. The hand-off SDC is
@@ -1044,9 +1086,8 @@ kept and one SDC is written for each corner.
 The abstract's antenna data are written from the routed design. Every input pin carries the gate area that it
 drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``), each
 with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net. The
-chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 2.0's
-abstract the 118 inputs drive 26.40 um2 of gate in all, 98 of them a single buffer input of 0.18 um2, and the
-88 outputs have 62.34 um2 of diffusion, 0.71 um2 each. No port net carries an antenna diode, so no input pin
+chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 3.0's
+abstract the 118 inputs drive 26.09 um2 of gate in all, and the 88 outputs have 62.36 um2 of diffusion. No port net carries an antenna diode, so no input pin
 lists a diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
@@ -1076,13 +1117,12 @@ Checks of the views
 - The timing tables of section Timing views equal those that ``flow/handoff_tables.py`` generates from the
   functional views. On a difference the check prints it as a diff.
 
-On release 2.0's views the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
-clock-to-output over the 88 outputs in functional mode is 5.26 ns slow (``scan_out[5]``, at the largest slew
-and load of its table) and 2.20 ns fast. Each SDC gives the same slack as the block's constraints at all 206
+On release 3.0's views the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
+clock-to-output over the 88 outputs in functional mode is 5.47 ns slow (``scan_out[4]``, at the largest slew
+and load of its table) and 2.24 ns fast. Each SDC gives the same slack as the block's constraints at all 206
 signal ports, setup and hold, and the antenna figures of all 206 signal pins equal the routed database's.
 The 816 port arcs of each functional view and the 836 of each shift view lie within 0.01 ps of OpenSTA's
-figures. The views that the router writes unchanged fail the same check, in four of the five views, with 75
-arcs of the slow functional view beyond 20 ps.
+figures.
 
 The same OpenSTA session, with the port budgets' reference pins kept, gives sign-off's slack at all 88 output
 ports within 1.3 ps, early and late, at the slow and fast corners. In a run outside ``make handoff``, OpenSTA
