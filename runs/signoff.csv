@@ -1,18 +1,18 @@
 name,figure,value
 dubhe_cpe,bench_carriers_per_cycle,1
 dubhe_cpe,bench_latency_cycles,45
-dubhe_cpe,cell_area_um2,814898
+dubhe_cpe,cell_area_um2,803425
 dubhe_cpe,core_area_um2,5.97655e+06
 dubhe_cpe,die_area_um2,6.19014e+06
 dubhe_cpe,excepted_endpoints,0
 dubhe_cpe,exceptions,4
-dubhe_cpe,hold_slack_ns,0.104811
+dubhe_cpe,hold_slack_ns,0.099298
 dubhe_cpe,period_ns,9.943
-dubhe_cpe,power_mw,28.0713
-dubhe_cpe,setup_slack_ns,1.05161
-dubhe_cpe,synth_cells,45745
-dubhe_cpe,timed_endpoints,24946
-dubhe_cpe,wire_length_um,2.9198e+06
+dubhe_cpe,power_mw,24.6836
+dubhe_cpe,setup_slack_ns,0.803055
+dubhe_cpe,synth_cells,44574
+dubhe_cpe,timed_endpoints,25210
+dubhe_cpe,wire_length_um,2.8652e+06
 dubhe_cpe-eco,bench_carriers_per_cycle,1
 dubhe_cpe-eco,bench_latency_cycles,45
 dubhe_cpe-eco,cell_area_um2,814898
