@@ -42,10 +42,8 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 # register enables become clock gates; their test enable is tied low here
-# and moved to scan_mode when the scan flops go in. Up to 64 registers share
-# a gate, with a tree of their own behind it, so that fewer gates hang on the
-# free-running tree.
-set_clock_gating -cells sg13g2_slgcp_1 -max_bits 64
+# and moved to scan_mode when the scan flops go in
+set_clock_gating -cells sg13g2_slgcp_1
 
 synthesize -stages $out_dir/stages
 
