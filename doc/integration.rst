@@ -273,13 +273,13 @@ no arcs.
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 0.597 to 1.646
-     - 0.398 to 1.072
-     - 0.285 to 0.736
+     - 0.623 to 1.673
+     - 0.419 to 1.050
+     - 0.305 to 0.705
    * - ``axi_aclk``
-     - 0.867 to 0.927
-     - 0.557 to 0.599
-     - 0.380 to 0.409
+     - 0.853 to 0.883
+     - 0.538 to 0.570
+     - 0.364 to 0.392
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
@@ -291,79 +291,79 @@ no arcs.
      - Fast corner (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.328 to 2.372
-     - 1.464 to 1.493
-     - 0.980 to 0.993
+     - 2.539 to 2.612
+     - 1.562 to 1.613
+     - 1.028 to 1.053
    * - ``ce_sym_start``
      - ``clk``
-     - 2.263 to 2.302
-     - 1.426 to 1.451
-     - 0.954 to 0.966
+     - 2.671 to 2.763
+     - 1.634 to 1.698
+     - 1.069 to 1.101
    * - ``ce_index``
      - ``clk``
-     - 2.075 to 2.437
-     - 1.329 to 1.537
-     - 0.901 to 1.023
+     - 2.127 to 2.607
+     - 1.338 to 1.613
+     - 0.896 to 1.055
    * - ``ce_i``
      - ``clk``
-     - 2.126 to 2.750
-     - 1.353 to 1.710
-     - 0.911 to 1.114
+     - 2.195 to 2.964
+     - 1.374 to 1.813
+     - 0.914 to 1.166
    * - ``ce_q``
      - ``clk``
-     - 2.306 to 2.640
-     - 1.446 to 1.646
-     - 0.963 to 1.081
+     - 2.442 to 2.650
+     - 1.505 to 1.643
+     - 0.994 to 1.080
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 1.885 to 2.563
-     - 1.167 to 1.565
-     - 0.774 to 1.016
+     - 2.108 to 2.945
+     - 1.278 to 1.774
+     - 0.832 to 1.138
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 1.884 to 2.437
-     - 1.167 to 1.496
-     - 0.773 to 0.977
+     - 2.157 to 2.967
+     - 1.313 to 1.785
+     - 0.857 to 1.143
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 1.961 to 2.053
-     - 1.195 to 1.260
-     - 0.785 to 0.818
+     - 1.986 to 2.087
+     - 1.198 to 1.272
+     - 0.779 to 0.816
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 1.889 to 2.081
-     - 1.154 to 1.274
-     - 0.760 to 0.824
+     - 1.899 to 2.114
+     - 1.148 to 1.284
+     - 0.744 to 0.820
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 1.937 to 2.523
-     - 1.197 to 1.544
-     - 0.791 to 1.004
+     - 2.176 to 2.917
+     - 1.318 to 1.759
+     - 0.855 to 1.129
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 1.919 to 2.009
-     - 1.172 to 1.235
-     - 0.771 to 0.803
+     - 1.977 to 2.075
+     - 1.193 to 1.265
+     - 0.776 to 0.812
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 1.793 to 2.218
-     - 1.116 to 1.360
-     - 0.742 to 0.878
+     - 1.748 to 2.229
+     - 1.069 to 1.358
+     - 0.704 to 0.868
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 1.903 to 2.029
-     - 1.163 to 1.246
-     - 0.766 to 0.808
+     - 1.892 to 2.004
+     - 1.147 to 1.221
+     - 0.748 to 0.785
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.437 to 3.765
-     - 1.535 to 2.309
-     - 1.029 to 1.479
+     - 2.558 to 4.120
+     - 1.585 to 2.477
+     - 1.045 to 1.570
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 2.641 to 2.715
-     - 1.626 to 1.681
-     - 1.080 to 1.109
+     - 2.817 to 2.892
+     - 1.728 to 1.782
+     - 1.141 to 1.170
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
@@ -375,94 +375,94 @@ no arcs.
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - 0.116
-     - 0.005
-     - -0.030
+     - -0.557
+     - -0.360
+     - -0.246
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.149
-     - 0.075
-     - 0.037
+     - 0.167
+     - 0.097
+     - 0.058
    * - ``fft_valid``
      - ``clk``
-     - -0.419
-     - -0.349
-     - -0.296
+     - -0.371
+     - -0.295
+     - -0.252
    * - ``fft_sym_start``
      - ``clk``
-     - -0.160
-     - -0.190
-     - -0.209
+     - -0.171
+     - -0.170
+     - -0.181
    * - ``fft_index``
      - ``clk``
-     - -0.214
+     - -0.280
+     - -0.233
      - -0.217
-     - -0.229
    * - ``fft_i``
      - ``clk``
-     - -0.656
-     - -0.442
-     - -0.326
+     - -0.487
+     - -0.319
+     - -0.229
    * - ``fft_q``
      - ``clk``
-     - -0.708
-     - -0.477
-     - -0.349
+     - -0.448
+     - -0.298
+     - -0.217
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 1.194
-     - 0.677
-     - 0.389
+     - 1.315
+     - 0.753
+     - 0.450
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - -0.134
-     - -0.098
-     - -0.088
+     - -0.094
+     - -0.083
+     - -0.083
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 1.266
-     - 0.715
-     - 0.414
+     - 1.761
+     - 1.006
+     - 0.592
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.507
-     - 0.247
-     - 0.109
+     - 0.443
+     - 0.217
+     - 0.098
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - -0.197
-     - -0.132
-     - -0.109
+     - -0.160
+     - -0.119
+     - -0.103
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.621
-     - 0.330
-     - 0.157
+     - 0.608
+     - 0.329
+     - 0.164
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.982
-     - 0.535
-     - 0.295
+     - 0.750
+     - 0.419
+     - 0.256
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.478
-     - 0.216
-     - 0.087
+     - -0.114
+     - -0.092
+     - -0.089
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.576
-     - 0.303
-     - 0.141
+     - 0.361
+     - 0.182
+     - 0.074
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.260
-     - 0.061
-     - -0.037
+     - 0.183
+     - 0.024
+     - -0.052
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.203
-     - -0.131
-     - -0.102
+     - -0.162
+     - -0.113
+     - -0.092
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
@@ -474,94 +474,94 @@ no arcs.
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - 0.353
-     - 0.272
-     - 0.219
+     - 0.901
+     - 0.564
+     - 0.384
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.118
-     - 0.081
-     - 0.071
+     - 0.097
+     - 0.059
+     - 0.048
    * - ``fft_valid``
      - ``clk``
-     - 0.802
-     - 0.592
-     - 0.450
+     - 0.761
+     - 0.543
+     - 0.405
    * - ``fft_sym_start``
      - ``clk``
-     - 0.597
-     - 0.471
-     - 0.383
+     - 0.621
+     - 0.454
+     - 0.356
    * - ``fft_index``
      - ``clk``
-     - 0.980
-     - 0.669
-     - 0.485
+     - 0.991
+     - 0.660
+     - 0.466
    * - ``fft_i``
      - ``clk``
-     - 1.107
-     - 0.733
-     - 0.511
+     - 1.050
+     - 0.669
+     - 0.451
    * - ``fft_q``
      - ``clk``
-     - 1.095
-     - 0.725
-     - 0.506
+     - 1.049
+     - 0.677
+     - 0.462
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.200
-     - 0.136
-     - 0.101
+     - 0.211
+     - 0.150
+     - 0.112
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.459
-     - 0.300
-     - 0.205
+     - 0.456
+     - 0.303
+     - 0.207
    * - ``s_axi_wvalid``
      - ``axi_aclk``
+     - -0.176
      - -0.072
-     - -0.004
-     - 0.023
+     - -0.026
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.369
-     - 0.248
-     - 0.181
+     - 0.414
+     - 0.283
+     - 0.198
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.484
-     - 0.314
-     - 0.212
+     - 0.446
+     - 0.300
+     - 0.207
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - -0.072
-     - 0.010
-     - 0.040
+     - -0.079
+     - -0.005
+     - 0.032
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.221
-     - 0.149
-     - 0.120
+     - 0.199
+     - 0.145
+     - 0.109
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.479
-     - 0.311
-     - 0.210
+     - 0.447
+     - 0.301
+     - 0.208
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - -0.003
-     - 0.044
-     - 0.069
+     - 0.012
+     - 0.058
+     - 0.063
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 1.015
-     - 0.665
-     - 0.467
+     - 1.057
+     - 0.682
+     - 0.479
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 0.442
-     - 0.286
-     - 0.193
+     - 0.400
+     - 0.268
+     - 0.183
 
 .. end of generated tables
 
