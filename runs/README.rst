@@ -300,6 +300,62 @@ of the recorded run, written by ``signoff run --record``.
      -
      - 0 kit DRC (main and extra rules)
      -
+   * - 36, release 3.0's first layout, clock gates from register enables
+     - sign-off of timing and power
+     - +1.059
+     - 0
+     - +0.103
+     - not read
+     - 0 router
+     - not read
+   * - 37, release 3.0's trials A to J, each to GDS with sign-off's power
+     - layout and power
+     -
+     -
+     -
+     - not read
+     -
+     -
+   * - 38, release 3.0, make signoff on main
+     - sign-off
+     - +0.803
+     - 0
+     - +0.099
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 803,512
+   * - 39, the 64-register sets recorded from a clean checkout, withdrawn
+     - sign-off
+     - +0.803
+     - 0
+     - +0.099
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 803,425
+   * - 40, release 3.0 recorded from a clean checkout
+     - sign-off
+     - +0.379
+     - 0
+     - +0.108
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 807,178
+   * - 41, release bars on run 40
+     - sign-off
+     - +0.379
+     - 0
+     - +0.108
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 807,178
+   * - 42, the kit's extra DRC rules on release 3.0's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -337,3 +393,13 @@ SIGNOFF_FLAGS=--record`` on a clean checkout and signed off both configurations,
 failed its antenna check on the order of the DEF and the database. Run 32 repeated it after the fix and
 passed every check, runs 33 and 34 applied the release bars, and run 35 ran the kit's extra DRC rules on
 release 2.1's GDS.
+
+Runs 36 to 42 are release 3.0, recorded in "Runs 36 to 42: release 3.0". Run 36 laid out the block with
+clock gates inferred from register enables and failed sign-off's constrained check on the spare flops'
+gates. Run 37 is the trials of the power changes, each laid out to GDS and measured by sign-off's power
+check. Run 38 was ``make signoff`` on main, which failed only the power goal and the record of release 2.1's
+figures, and led to the change in the post-route hold repair. Run 39 recorded the 64-register clock gate sets
+from a clean checkout, which CI's equivalence proof could not decide, so they were withdrawn. Run 40 was
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of the release, run 41 applied the release bars,
+and run 42 ran the kit's extra DRC rules on release 3.0's GDS. Global-route overflow was not read in release
+3.0's runs.
