@@ -11,7 +11,7 @@ function, register map, reset values (``KERNEL_SIG`` resets to the recommended 1
 numerics are release 2.1's, cycle for cycle, and it keeps release 1.1's outline, macro places and orientations
 and every pin at its release 1.1 place. Synthesis turns register enables into clock gates, the layout flow
 sizes cells and the SRAM clock chains for power, and each spare flop has a clock gate of its own (sections
-Clocks, Spare cells and Power). The delivered views come from run 39, ``make signoff SIGNOFF_FLAGS=--record``
+Clocks, Spare cells and Power). The delivered views come from run 40, ``make signoff SIGNOFF_FLAGS=--record``
 on a clean checkout, and the README names its commit. Release 2.1 was a metal-only change of release 2.0's
 layout and is superseded. Releases 1.1 (commit ``75da0d2``), 1.2 (commit ``c243f86``), 2.0 (commit
 ``0e56de4``) and 2.1 (commit ``f716990``) can still be built from their commits. Figures marked as release
@@ -134,23 +134,24 @@ constraints add that skew to the uncertainty of every path between the clocks, s
 block are timed with it. There is no other clock and no asynchronous crossing.
 
 Each clock has its own tree inside the block, rebuilt whole in release 3.0. Clock gates stop the clock of
-every register group whose enable is timed: 58 gates that the RTL instantiates and 96 that synthesis infers
-from register enables, each with its own subtree, and 41 spare gates. Of the 5,201 registers, 888 on ``clk``
-and 142 on ``axi_aclk`` are clocked every cycle. The register tree of ``clk`` reaches every register and gate
-of the core domain. The eight SRAM clock pins hang on a branch of their own: one ``sg13g2_buf_16`` beside the
-``clk`` pin drives a chain of buffers to each SRAM. Each chain's length and cell size were tried on the timer
-for a lead of 0.8 ns over the registers' mean arrival at the slow corner, and of the chains within 0.1 ns of
-that lead the one with the least drive was taken (one or two ``sg13g2_buf_4`` to ``sg13g2_buf_16``). The SRAMs
-take the clock early so that their read data reach the capture registers in time, and their clock pins are
-never gated. After routing, the register trees were balanced on their extremes by changing a few cells.
+every register group whose enable is timed: 58 gates that the RTL instantiates, 147 that synthesis infers from
+register enables, each driving up to eight registers, and 41 spare gates. Of the 5,201 registers, 894 on
+``clk`` and 142 on ``axi_aclk`` are clocked every cycle. The register tree of ``clk`` reaches every register
+and gate of the core domain. The eight SRAM clock pins hang on a branch of their own: one ``sg13g2_buf_16``
+beside the ``clk`` pin drives a chain of buffers to each SRAM. Each chain's length and cell size were tried on
+the timer for a lead of 0.8 ns over the registers' mean arrival at the slow corner, and of the chains within
+0.1 ns of that lead the one with the least drive was taken (one to three ``sg13g2_buf_4``, or one
+``sg13g2_buf_8``). The SRAMs take the clock early so that their read data reach the capture registers in time,
+and their clock pins are never gated. After routing, the register trees were balanced on their extremes by
+changing a few cells.
 
 ``make check-clocks`` measures the skew over each clock's register clock pins and the lead of each SRAM
 clock pin over the ``clk`` registers on the final layout, at every corner, and fails over the
 specification's bounds (section Memories, subsection SRAM clock lead). ``make signoff`` runs it. The
-figures below are from the final layout of run 39. They count the spare flops among the registers (4,921
+figures below are from the final layout of run 40. They count the spare flops among the registers (4,921
 clock pins on ``clk`` and 280 on ``axi_aclk``).
 
-.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 39)
+.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 40)
    :header-rows: 1
 
    * - Corner
@@ -162,28 +163,28 @@ clock pins on ``clk`` and 280 on ``axi_aclk``).
      - SRAM lead (ns)
      - Lead window (ns)
    * - slow
-     - 1.696 to 1.868
-     - 0.172
-     - 0.989 to 1.054
-     - 0.064
-     - 0.761 to 1.039
-     - 0.657 to 1.107
+     - 1.804 to 1.950
+     - 0.146
+     - 0.958 to 0.991
+     - 0.032
+     - 0.850 to 1.098
+     - 0.706 to 1.099
      - 0.40 to 1.20
    * - typical
-     - 1.091 to 1.206
-     - 0.115
-     - 0.630 to 0.675
-     - 0.045
-     - 0.495 to 0.637
-     - 0.454 to 0.711
+     - 1.129 to 1.219
+     - 0.090
+     - 0.603 to 0.636
+     - 0.034
+     - 0.553 to 0.671
+     - 0.457 to 0.667
      - 0.25 to 0.75
    * - fast
-     - 0.735 to 0.819
-     - 0.084
-     - 0.424 to 0.456
-     - 0.032
-     - 0.343 to 0.440
-     - 0.294 to 0.475
+     - 0.741 to 0.805
+     - 0.064
+     - 0.404 to 0.434
+     - 0.030
+     - 0.381 to 0.461
+     - 0.280 to 0.424
      - 0.15 to 0.50
 
 The skew bound is 0.20 ns at every corner. The check reads late arrivals from the clock pins with the
@@ -192,9 +193,9 @@ delays of section Timing views, which are read at a slew of 0 on the clock pin. 
 to the block's clock pins, not to the registers inside.
 
 Hold is repaired in the layout flow after routing, on parasitics extracted for each corner, with the output
-ports left to sign-off's timer (the router reads them tighter). Sign-off reads +0.099 ns as the block's worst
-hold slack, at the fast corner, into ``u_input_stage.port_i[9]`` from ``fft_i[9]``. The flow's 20 worst hold
-paths at the fast corner agree with sign-off's slack at the same endpoints within 3 ps.
+ports left to sign-off's timer (the router reads them tighter). Sign-off reads +0.108 ns as the block's worst
+hold slack, at the fast corner, into ``u_regif.ar_addr[11]`` from ``s_axi_araddr[11]``. The flow's 20 worst
+hold paths at the fast corner agree with sign-off's slack at the same endpoints within 1.7 ps.
 
 Port budgets
 ------------
@@ -652,7 +653,7 @@ Scan
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
 domain. Each spare flop is stitched into a chain of its own clock's domain beside its neighbours, so the
 chains hold the 5,160 synthesized registers and the 41 spare flops. The lengths below were traced on the
-final netlist of run 39 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
+final netlist of run 40 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
 no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
 
 .. list-table::
@@ -828,8 +829,8 @@ the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um
 for more than 50 um.
 
 Release 3.0 keeps release 1.1's grid, straps and feed points. With that feed, sign-off's static analysis in
-run 39 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
-of 24.68 mW: a worst drop of 0.324 mV (0.027%) over both rails. Release 1.1's run 15, at 27.5 mW, gave:
+run 40 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
+of 24.98 mW: a worst drop of 0.331 mV (0.028%) over both rails. Release 1.1's run 15, at 27.5 mW, gave:
 
 .. list-table:: Release 1.1, run 15
    :header-rows: 1
@@ -854,7 +855,7 @@ The block's power is sign-off's analysis of the final layout: func mode, the typ
 and the activity of every pin from a simulation of the final netlist. The specification's section Power breaks
 it down by group, unit, clock network, SRAM macro and hold cell for releases 2.1 and 3.0.
 
-.. list-table:: Power at the typical corner (run 39, ``make power-figures``)
+.. list-table:: Power at the typical corner (run 40, ``make power-figures``)
    :header-rows: 1
 
    * - Activity
@@ -865,23 +866,23 @@ it down by group, unit, clock network, SRAM macro and hold cell for releases 2.1
      - Macro (mW)
      - Release 2.1 (mW)
    * - Workload, ``KERNEL_SIG`` written to 0 (the target's)
-     - 24.68
-     - 5.04
-     - 8.51
-     - 7.20
+     - 24.98
+     - 5.23
+     - 8.53
+     - 7.29
      - 3.93
      - 28.07
    * - Workload, ``KERNEL_SIG`` left at 198
-     - 24.68
-     - 5.04
-     - 8.51
-     - 7.20
+     - 24.97
+     - 5.23
+     - 8.53
+     - 7.28
      - 3.93
      - 28.07
    * - Idle: registers programmed, clocks running, no carrier
-     - 8.47
-     - 4.23
-     - 4.23
+     - 8.67
+     - 4.40
+     - 4.25
      - 0.02
      - 0.00
      - 12.23
@@ -897,7 +898,7 @@ The SRAM macros draw their access energy on their clock pins. Sign-off weights e
 duties of the enable pins taken as independent, while the wrapper asserts the write and read enables only with
 the memory enable, so sign-off's macro figure lies below the energy of the counted accesses:
 
-.. list-table:: SRAM macro power at the workload (run 39, ``make power-breakdown``)
+.. list-table:: SRAM macro power at the workload (run 40, ``make power-breakdown``)
    :header-rows: 1
 
    * - Macro
@@ -909,7 +910,7 @@ the memory enable, so sign-off's macro figure lies below the energy of the count
      - 40,794
      - 40,794
      - 5.412
-     - 2.762
+     - 2.761
    * - ``u_symbol_buffer.u_sb1``
      - 15,683
      - 15,683
@@ -949,17 +950,17 @@ the memory enable, so sign-off's macro figure lies below the energy of the count
      - 75,965
      - 76,070
      - 9.638
-     - 3.926
+     - 3.925
 
 Sign-off's figure is the one in the block's total above. With the counted figure, 9.64 mW, in its place the
-block draws about 30.4 mW at the workload, which is the figure to budget the chip's supply with.
+block draws about 30.7 mW at the workload, which is the figure to budget the chip's supply with.
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the views from the final layout into ``build/handoff``, and ``make signoff`` runs it.
 It reads ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout, the committed
-constraints and sign-off's parasitics of each corner. The delivered views are release 3.0's of run 39.
+constraints and sign-off's parasitics of each corner. The delivered views are release 3.0's of run 40.
 
 .. list-table::
    :header-rows: 1
@@ -1033,8 +1034,8 @@ Each view serves one mode at one corner:
      - ``dubhe_cpe_fast.spef``
 
 The parasitics are sign-off's own extraction of the final layout at each corner, copied from its output
-folder, so the views, the chip's timing and sign-off read the same wires. In run 39 they hold 460.5, 411.2
-and 361.8 pF of wire capacitance at the slow, typical and fast corners.
+folder, so the views, the chip's timing and sign-off read the same wires. In run 40 they hold 460.6, 411.2
+and 361.9 pF of wire capacitance at the slow, typical and fast corners.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
 several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
@@ -1043,8 +1044,8 @@ chip level. The views are timed with the hand-off SDC of their mode and corner, 
 hold ``scan_en`` and ``scan_mode`` at 0, and the shift views hold both at 1 with both clocks at 40 ns.
 
 The router writes each view, and its model writer gives the AXI inputs more hold than OpenSTA gives on the
-same parasitics (39.4 ps at ``s_axi_arvalid`` in the slow views of run 39), while the other port arcs agree
-within 5.3 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
+same parasitics (39.7 ps at ``s_axi_wvalid`` in the slow views of run 40), while the other port arcs agree
+within 4.4 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
 sign-off's parasitics of the view's corner.
 ``flow/liberty_arcs.tcl`` runs in OpenSTA, one session for each mode and corner, and reads the routed netlist,
 the cell views of the corner, sign-off's SPEF of the corner from its output folder (``SIGNOFF_OUT``, by
@@ -1070,8 +1071,8 @@ the following operating point and conventions.
 
 ``flow/set_liberty_arcs.py`` shifts every table of a port arc by the difference between OpenSTA's figure and
 the table's value at that point, so the view keeps the router's pins, pulse-width and period checks and the
-slew and load dependence of its tables. In run 39 the shifts reach 39.4 ps in the slow views, 24.7 ps in the
-typical and 15.9 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
+slew and load dependence of its tables. In run 40 the shifts reach 39.7 ps in the slow views, 20.7 ps in the
+typical and 15.5 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
 reached 106 ps.
 
 The block's constraints in ``constraints/`` take their port budgets from a procedure of the sign-off
@@ -1087,7 +1088,7 @@ The abstract's antenna data are written from the routed design. Every input pin 
 drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``), each
 with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net. The
 chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 3.0's
-abstract the 118 inputs drive 26.09 um2 of gate in all, and the 88 outputs have 62.36 um2 of diffusion. No port net carries an antenna diode, so no input pin
+abstract the 118 inputs drive 25.36 um2 of gate in all, and the 88 outputs have 62.36 um2 of diffusion. No port net carries an antenna diode, so no input pin
 lists a diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
@@ -1118,8 +1119,8 @@ Checks of the views
   functional views. On a difference the check prints it as a diff.
 
 On release 3.0's views the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
-clock-to-output over the 88 outputs in functional mode is 5.47 ns slow (``scan_out[4]``, at the largest slew
-and load of its table) and 2.24 ns fast. Each SDC gives the same slack as the block's constraints at all 206
+clock-to-output over the 88 outputs in functional mode is 5.82 ns slow (``scan_out[6]``, at the largest slew
+and load of its table) and 2.33 ns fast. Each SDC gives the same slack as the block's constraints at all 206
 signal ports, setup and hold, and the antenna figures of all 206 signal pins equal the routed database's.
 The 816 port arcs of each functional view and the 836 of each shift view lie within 0.01 ps of OpenSTA's
 figures.
