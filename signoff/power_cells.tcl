@@ -55,6 +55,7 @@ foreach root {clk axi_aclk} {
         error "power cells: [$inst getName] is reached twice from the clock ports"
       }
       set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_slgcp_* $master]} {
         set role gate
         set below 1
@@ -62,10 +63,10 @@ foreach root {clk axi_aclk} {
         set role buffer
         set below $gated
       } else {
-        dict set tree $inst [list sink $root $gated [[$iterm getMTerm] getName]]
+        dict set tree $inst [list sink $root $gated $pin]
         continue
       }
-      dict set tree $inst [list $role $root $gated ""]
+      dict set tree $inst [list $role $root $gated $pin]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [list [$output getNet] $below]
