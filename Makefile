@@ -211,9 +211,10 @@ check-clocks:
 	$(LAYOUT) check-clocks
 
 # workload power of a signed-off layout by sign-off's groups, unit, clock network, SRAM
-# macro and hold cell, as an RST table and a CSV under build/power. POWER_NEW_OUT adds a
-# second release beside the first. Each release's SRAM accesses are counted in the
-# workload run of its own checkout (POWER_SOURCE, POWER_NEW_SOURCE).
+# macro and hold cell, as an RST table and a CSV under build/power, and each register's and
+# clock gate's activity in registers.csv. POWER_NEW_OUT adds a second release beside the
+# first. Each release's SRAM accesses are counted in the workload run of its own checkout
+# (POWER_SOURCE, POWER_NEW_SOURCE).
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 POWER_SOURCE ?= .
 POWER_NEW_OUT ?=
@@ -247,7 +248,8 @@ power-breakdown:
 	$(if $(POWER_NEW_OUT),$(call power_release,$(POWER_NEW_OUT),$(POWER_NEW_SOURCE),$(POWER_DIR)/new))
 	python3 signoff/power_breakdown.py --base $(SIGNOFF_OUT) $(POWER_DIR)/base \
 	    $(if $(POWER_NEW_OUT),--new $(POWER_NEW_OUT) $(POWER_DIR)/new) --labels $(POWER_LABELS) \
-	    --liberty-dir $(KIT_MODELS)/sg13g2_sram/lib --csv $(POWER_DIR)/breakdown.csv --rst $(POWER_DIR)/breakdown.rst
+	    --liberty-dir $(KIT_MODELS)/sg13g2_sram/lib --csv $(POWER_DIR)/breakdown.csv --rst $(POWER_DIR)/breakdown.rst \
+	    --registers $(POWER_DIR)/registers.csv
 
 # GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
 # with the integration notes' timing tables held to the views

@@ -38,6 +38,10 @@ INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w"
 CELL_COLUMNS = ["instance", "master", "unit", "kind", "tree", "root", "gated", "clock_pin", "to_port",
                 "internal_w", "switching_w", "leakage_w"]
 MACRO_PINS = ("A_MEN", "A_WEN", "A_REN")
+REGISTER_COLUMNS = ["instance", "master", "unit", "kind", "root", "gated", "clock_pin", "clock_pin_uw", "power_uw",
+                    "change_share", "enable_duty", "gate_pin_duty"]
+RATES = [(0.001, "rate_under_0.1", "under 0.1 %"), (0.01, "rate_0.1_to_1", "0.1 to 1 %"),
+         (0.1, "rate_1_to_10", "1 to 10 %"), (math.inf, "rate_10_up", "10 % or more")]
 
 
 class BreakdownError(Exception):
@@ -302,6 +306,60 @@ def read_macro_energy(liberty_dir, master):
     return energy
 
 
+# every register and clock gate with its changes per cycle of its root clock, from sign-off's activity
+def register_activity(cells, pins, activity, power):
+    rows = []
+    for name, entry in sorted(cells.items()):
+        if entry["tree"] not in ("sink", "gate") or entry["kind"] == "macro":
+            continue
+        root, gated, clock_pin = entry["root"], entry["gated"], entry["clock_pin"]
+        if root not in ROOTS:
+            raise BreakdownError(f"{name} is in the clock network of an unknown root '{root}'")
+        if gated not in ("0", "1"):
+            raise BreakdownError(f"{name} has gated flag '{gated}', expected 0 or 1")
+        if (name, clock_pin, "input") not in pins:
+            raise BreakdownError(f"the trace has no internal power on {name}/{clock_pin}")
+        root_density = activity[root][0]
+        clock = activity.get(f"{name}.{clock_pin}")
+        if clock is None:
+            raise BreakdownError(f"sign-off's activity has no line for the clock pin {name}.{clock_pin}")
+        if gated == "0" and not close(clock[0], root_density, 1e-3):
+            raise BreakdownError(f"{name}.{clock_pin} toggles {clock[0]:.6g} times a second, its free-running "
+                                 f"root {root} {root_density:.6g}")
+        if clock[0] > root_density * 1.001:
+            raise BreakdownError(f"{name}.{clock_pin} toggles faster than its root {root}")
+        row = {"instance": name, "master": entry["master"], "unit": entry["unit"], "root": root,
+               "gated": int(gated), "clock_pin": clock_pin, "clock_pin_uw": 1e6 * pins[(name, clock_pin, "input")],
+               "power_uw": 1e3 * power[name], "change_share": None, "enable_duty": None, "gate_pin_duty": None}
+        if entry["tree"] == "sink":
+            row["kind"] = "register"
+            output = activity.get(f"{name}.Q")
+            if output is None:
+                alone = " (it has Q_N only)" if f"{name}.Q_N" in activity else ""
+                raise BreakdownError(f"sign-off's activity has no line for {name}.Q{alone}, so the changes of "
+                                     f"this register cannot be counted")
+            share = row["change_share"] = output[0] / (root_density / 2)
+        else:
+            row["kind"] = "gate"
+            if not entry["master"].startswith("sg13g2_slgcp_") or clock_pin != "CLK":
+                raise BreakdownError(f"the clock gate {name} is a {entry['master']} reached on {clock_pin}")
+            for pin in ("GCLK", "GATE"):
+                if f"{name}.{pin}" not in activity:
+                    raise BreakdownError(f"sign-off's activity has no line for the clock gate pin {name}.{pin}")
+            share = row["enable_duty"] = activity[f"{name}.GCLK"][0] / root_density
+            row["gate_pin_duty"] = activity[f"{name}.GATE"][1]
+        if not 0 <= share <= 1.01:
+            raise BreakdownError(f"{name} changes in {share:.4f} of the cycles of {root}, outside 0 to 1.01")
+        rows.append(row)
+    if not any(row["kind"] == "register" for row in rows):
+        raise BreakdownError("no register in the clock network")
+    return rows
+
+
+def rate_bin(share):
+    return next((key, label) for limit, key, label in RATES if share < limit)
+
+
 def release(signoff, work, liberty_dir):
     report = read_report(signoff)
     instances = read_instances(signoff, report["power_mw"])
@@ -417,12 +475,36 @@ def release(signoff, work, liberty_dir):
             if entry["to_port"] == "1":
                 add("hold", "of which leading to an output port", cells=1, mw=power[name])
 
+    # registers by unit and change rate, clock gates by enable duty
+    registers = register_activity(cells, pins, activity, power)
+    for row in registers:
+        clock_mw = 1e-3 * row["clock_pin_uw"]
+        mw = 1e-3 * row["power_uw"]
+        spare = row["instance"].startswith("spare_")
+        if row["kind"] == "gate":
+            group = row["root"] + (", behind other gates" if row["gated"] else "")
+            key, label = rate_bin(row["enable_duty"])
+            for line in [f"{group}, {label}", f"{group}, total"] + [f"{group}, of which spares"] * spare:
+                add("enables", line, cells=1, clock_mw=clock_mw, mw=mw)
+            continue
+        table = "gated_units" if row["gated"] else "free_units"
+        group = f"{row['root']}, " + ("behind gates" if row["gated"] else "free-running")
+        key, label = rate_bin(row["change_share"])
+        counts = {other: int(other == key) for _, other, _ in RATES}
+        unit = "Spares" if spare else labels[row["unit"]] if row["unit"] else "Unattributed"
+        for line in (unit, f"Total, {row['root']}"):
+            add(table, line, cells=1, clock_mw=clock_mw, **counts)
+        for line in [f"{group}, {label}", f"{group}, total"] + [f"{group}, of which spares"] * spare:
+            add("rates", line, cells=1, clock_mw=clock_mw, mw=mw)
+
     add("workload", "Workload", ns=report["workload_ns"], cycles=cycles, period_ns=period_ns)
     for master, energy in sorted(energies.items()):
         add("energies", master, write_pj=energy[6], read_pj=energy[5])
-    return lines
+    return lines, registers
 
 
+UNIT_METRICS = [("cells", "Registers", 0), ("clock_mw", "Clock pins (mW)", 3)] + [
+    (key, label[0].upper() + label[1:], 0) for _, key, label in RATES]
 TABLES = [
     ("groups", "Power by sign-off's groups", "Group", [("mw", "Power (mW)", 3)], ["mw"]),
     ("units", "Power by unit", "Unit", [("cells", "Cells", 0), ("mw", "Power (mW)", 3)], ["mw"]),
@@ -433,13 +515,30 @@ TABLES = [
                                          ("instance_mw", "Sign-off's macro (mW)", 3)],
      ["counted_mw", "instance_mw"]),
     ("hold", "Hold cells", "Cell", [("cells", "Cells", 0), ("mw", "Power (mW)", 3)], ["mw"]),
+    ("free_units", "Registers on the free-running clocks by unit", "Unit", UNIT_METRICS, ["clock_mw"]),
+    ("gated_units", "Registers behind clock gates by unit", "Unit", UNIT_METRICS, ["clock_mw"]),
+    ("rates", "Registers by change rate", "Clock and change rate",
+     [("cells", "Registers", 0), ("clock_mw", "Clock pins (mW)", 3), ("mw", "Register power (mW)", 3)],
+     ["clock_mw", "mw"]),
+    ("enables", "Clock gates by enable duty", "Clock and enable duty",
+     [("cells", "Gates", 0), ("clock_mw", "Clock pins (mW)", 3), ("mw", "Gate power (mW)", 3)], ["mw"]),
 ]
 # OpenSTA reports power by design and by instance only, so the pins' figures come from its trace
 PIN_NOTE = ("OpenSTA has no per-pin power report: ``report_power`` gives the design and its instances. "
             "The register and macro clock pins are summed from the timer's power trace "
             "(``sta::set_debug power 2``) of sign-off's analysis run again on the same layout, parasitics and "
             "activity, which prints each pin's internal power to three significant digits.")
-NOTES = {"clock": PIN_NOTE}
+REGISTER_NOTE = ("A register's Q changes only at an active edge of its clock, so the transition density of Q in "
+                 "sign-off's activity over the frequency of the register's root clock (half the density of the "
+                 "port) is the share of that clock's cycles in which D differed from Q at the edge. The shares of "
+                 "registers behind clock gates are taken over every cycle of the free-running root as well. Each "
+                 "register is counted in one bin of its share, and a change made by an asynchronous reset counts "
+                 "too.")
+GATE_NOTE = ("A clock gate's enable duty is the transition density of its GCLK over that of its root port, the "
+             "share of the root clock's cycles in which it passes a pulse, and includes the gates ahead of it. "
+             "The CSV list of registers and gates gives each gate's GATE pin duty (the static probability of its "
+             "enable) beside it.")
+NOTES = {"clock": PIN_NOTE, "free_units": REGISTER_NOTE, "enables": GATE_NOTE}
 
 
 def clock_order():
@@ -455,11 +554,21 @@ def clock_order():
     return order + ["Register clock pins"]
 
 
+def rate_order(groups):
+    return [f"{group}, {label}" for group in groups
+            for label in [label for _, _, label in RATES] + ["total", "of which spares"]]
+
+
+REGISTER_UNITS = [label for _, label in UNITS] + ["Spares", "Unattributed"] + [f"Total, {root}" for root in ROOTS]
 ORDER = {
     "groups": ["Internal", "Switching", "Leakage", "Total", "Clock", "Sequential", "Combinational", "Macro", "Pad"],
     "units": [label for _, label in UNITS] + ["Spares", "Physical cells", "Unattributed",
                                               "of which clock tree buffers", "Total"],
     "clock": clock_order(),
+    "free_units": REGISTER_UNITS,
+    "gated_units": REGISTER_UNITS,
+    "rates": rate_order(f"{root}, {where}" for where in ("free-running", "behind gates") for root in ROOTS),
+    "enables": rate_order(root + where for where in ("", ", behind other gates") for root in ROOTS),
 }
 TAIL = ["Total", "of which leading to an output port"]
 
@@ -528,6 +637,17 @@ def write_outputs(releases, labels, csv_path, rst_path):
     Path(rst_path).write_text("\n".join(rst))
 
 
+def write_registers(registers, labels, path):
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["release"] + REGISTER_COLUMNS)
+        for label, rows in zip(labels, registers):
+            for row in rows:
+                writer.writerow([label] + ["" if row[key] is None else
+                                           f"{row[key]:.6g}" if isinstance(row[key], float) else row[key]
+                                           for key in REGISTER_COLUMNS])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", nargs=2, required=True, metavar=("SIGNOFF_OUT", "WORK"), type=Path)
@@ -536,6 +656,7 @@ def main():
     parser.add_argument("--liberty-dir", required=True, type=Path, help="the SRAM macros' Liberty folder")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
+    parser.add_argument("--registers", required=True, help="CSV of every register and clock gate")
     args = parser.parse_args()
 
     pairs = [args.base] + ([args.new] if args.new else [])
@@ -543,12 +664,21 @@ def main():
     if len(labels) != len(pairs):
         parser.error("one label for each release")
     try:
-        releases = [release(signoff, work, args.liberty_dir) for signoff, work in pairs]
+        results = [release(signoff, work, args.liberty_dir) for signoff, work in pairs]
+        releases = [lines for lines, _ in results]
         write_outputs(releases, labels, args.csv, args.rst)
+        write_registers([registers for _, registers in results], labels, args.registers)
     except BreakdownError as error:
         sys.exit(f"power breakdown: {error}")
     print(f"power breakdown: {PIN_NOTE}")
     for label, lines in zip(labels, releases):
+        free = lines.get(("rates", "clk, free-running, total"), {"cells": 0, "clock_mw": 0.0})
+        rare = lines.get(("rates", f"clk, free-running, {RATES[0][2]}"), {}).get("cells", 0)
+        gates = sum(entry["cells"] for (table, line), entry in lines.items()
+                    if table == "enables" and line.endswith(", total"))
+        print(f"power breakdown: {label}, {free['cells']} registers on the free-running clk with "
+              f"{free['clock_mw']:.3f} mW of clock pins, {rare} of them changing in {RATES[0][2]} of the cycles; "
+              f"{gates} clock gates")
         print(f"power breakdown: {label}, {lines[('groups', 'Total')]['mw']:.3f} mW; units "
               f"{lines[('units', 'Total')]['mw']:.3f} mW, {lines[('units', 'Unattributed')]['mw']:.3f} of it "
               f"unattributed; register clock pins {lines[('clock', 'Register clock pins')]['mw']:.3f} mW; "
