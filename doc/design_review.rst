@@ -764,3 +764,74 @@ were found as the work went.
      - Only the operand registers that the accumulators reach are held to the rule, and the check prints
        how many those are.
      - ``make check-fanout``; ``make check-fanout-fails``
+
+Release 3.1: activity recovery in the RTL
+-----------------------------------------
+
+The plan for release 3.1 (release 3.0's function at every port in every cycle, with the activity cut in the
+RTL from the causes that release 3.0's power breakdown names) was read against the RTL, the workload case and
+release 3.0's figures before any RTL change was made (R74 to R79).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R74
+     - The symbol buffer loads ``sb_xi`` and ``sb_xq`` with 0 in the cycle after a symbol's last carrier,
+       and the filter's window entry 0 reads that zero for the last carrier's later side tap (``keep[0]``
+       clears it only when the next symbol follows at once). Holding these registers or window entry 0 by
+       their valid would leave the last carrier there, and the last carrier of every symbol would gain the
+       side tap times that carrier once a kernel is committed.
+     - serious
+     - Registers whose value is read while their valid is low are named. They load their zero once and
+       then hold, or the window entry is masked by its valid bit.
+     - ``make compare-release`` (every case, every port, every cycle); the held-register assertions of
+       ``make sim-assert``
+   * - R75
+     - The derotator's 48 sine and cosine copies have no reset and load every cycle, while their source
+       resets asynchronously and changes only on the far step. An enable of "the phase updates" alone would
+       keep the copies' power-up value through the first tracked symbol, so wrong scattered pilots would
+       reach the channel store and the first solve would differ. The same holds after a core reset at a
+       non-zero phase.
+     - serious
+     - The copies' enable covers every edge at which their source changes, including the first edge after
+       the core reset ends, or the copies take the source's reset.
+     - ``make equivalence-release-reset`` (derotator and phase tracker against release 3.0 after reset);
+       ``make gate-random-start``; the workload and resets cases in ``make compare-release``
+   * - R76
+     - Counted the way sign-off counts it (about 3.55 uW for a free-running register clock pin, about 2 uW
+       for a gate, with the tree ahead of a new gate still running), the plan's named lines add up to about
+       1.0 to 1.3 mW against the 1.12 mW needed, which is inside the tree's run-to-run spread of 0.2 mW.
+       The kernel estimator's operands are already on a gated clock, and the CPE estimator's multipliers
+       take the input stage's carrier, which no existing register can hold.
+     - serious
+     - Each change's expected net saving is worked out before it is made. AND isolation of ``cl_xi`` and
+       ``cl_xq`` into the CPE estimator's products by the registered pilot qualifier is the added-gate
+       change. The run record gives the expected and measured savings, and the limiting line if the
+       target is missed.
+     - the run record's table of expected against measured savings
+   * - R77
+     - Gating the input ports' capture registers by ``fft_valid`` would put a raw input on a clock gate's
+       enable, against the interface's rule that every input is captured in a register first, and the
+       3.6 ns input budget would end at a gate with an early clock.
+     - minor
+     - The capture registers stay on the free-running clock, and gating starts at stage 1.
+     - sign-off's port budgets; the interface notes
+   * - R78
+     - A proof of one unit alone fails where an enable computed a stage earlier comes from another unit
+       (the symbol buffer's ``carrier_in`` from the input stage), because the unit gains an input with no
+       stated relation to its other inputs.
+     - minor
+     - Such changes are proved at the top level, which takes about a minute.
+     - ``make equivalence-release``
+   * - R79
+     - Assertions bound to the RTL in the design's bench would reach sign-off's runs of the same bench on
+       the flat netlists, where the bound modules do not exist.
+     - minor
+     - Assertions live in a separate simulation target.
+     - ``make sim-assert``; ``make sim``; sign-off's bench on the netlists
