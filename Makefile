@@ -74,6 +74,76 @@ sim: $(SIM_DIR)/obj/V$(BENCH_TOP) $(SIM_DIR)/runs.txt
 sim-four-state: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	$(simulate_four_state)
 
+# the bench on the rtl of a checkout (1) with more files (2) and options (3), built in (4) with top (5)
+define build_bench
+	rm -rf $(4)/obj
+	mkdir -p $(4)
+	{ printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(SIM_MODELS)); \
+	    python3 -c 'import json; print("\n".join("$(1)/" + name for name in json.load(open("$(1)/design.json"))["files"]))'; \
+	    printf '%s\n' $(BENCH_FILES) $(2); } > $(4)/files.f
+	verilator --binary --timing $(3) -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+	    --top-module $(5) -Mdir $(4)/obj -f $(4)/files.f \
+	    > $(4)/build.log 2>&1 || { tail -30 $(4)/build.log; exit 1; }
+endef
+
+bench_runs = python3 tests/bench_runs.py $(1) --design $(DESIGN_JSON) --cases tests/cases --period-ns $(PERIOD_NS)
+
+# release comparison: every port in every clk cycle and every register read, traced on the
+# rtl of COMPARE_SOURCE and on release 3.0's from git, over every run of design.json and
+# every case alone
+RELEASE_BASE ?= 106d524
+COMPARE_DIR := build/compare
+COMPARE_SOURCE ?= .
+COMPARE_NEW ?= $(COMPARE_DIR)/new
+COMPARE_RUNS ?=
+COMPARE_JOBS ?= 4
+TRACE_TOP := dubhe_cpe_trace_tb
+TRACE_FILES := tests/compare/dubhe_port_trace.sv tests/compare/dubhe_cpe_trace_tb.sv
+TRACE_BINARY := obj/V$(TRACE_TOP)
+
+.PHONY: compare-release compare-release-fails
+
+# rewritten only when the release base names another commit
+$(COMPARE_DIR)/base/commit.txt: FORCE
+	mkdir -p $(@D)
+	git rev-parse --verify --quiet '$(RELEASE_BASE)^{commit}' > $@.new \
+	    || { rm -f $@.new; echo "release base $(RELEASE_BASE) is not in this checkout's history: fetch it or set RELEASE_BASE" >&2; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(COMPARE_DIR)/base/source/design.json: $(COMPARE_DIR)/base/commit.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $$(cat $<) design.json rtl | tar -x -m -C $(@D)
+	test -s $@
+
+$(COMPARE_DIR)/base/$(TRACE_BINARY): $(COMPARE_DIR)/base/source/design.json $(BENCH_FILES) $(TRACE_FILES)
+	$(call build_bench,$(COMPARE_DIR)/base/source,$(TRACE_FILES),,$(COMPARE_DIR)/base,$(TRACE_TOP))
+
+# after the base, so that no more than four build jobs run
+$(COMPARE_NEW)/$(TRACE_BINARY): $(COMPARE_SOURCE)/design.json $(wildcard $(COMPARE_SOURCE)/rtl/*.sv) \
+    $(BENCH_FILES) $(TRACE_FILES) | $(COMPARE_DIR)/base/$(TRACE_BINARY)
+	$(call build_bench,$(COMPARE_SOURCE),$(TRACE_FILES),,$(COMPARE_NEW),$(TRACE_TOP))
+
+compare-release: $(COMPARE_DIR)/base/$(TRACE_BINARY) $(COMPARE_NEW)/$(TRACE_BINARY)
+	$(call bench_runs,compare) --base $< --new $(COMPARE_NEW)/$(TRACE_BINARY) --out $(COMPARE_NEW)/runs \
+	    --jobs $(COMPARE_JOBS) $(if $(COMPARE_RUNS),--only $(COMPARE_RUNS))
+
+# each patch of tests/compare/faults applied to a copy of rtl/ must make the comparison fail
+COMPARE_FAULTS := $(wildcard tests/compare/faults/*.patch)
+COMPARE_FAULT_DIR := build/compare-faults
+compare-release-fails:
+	test -n "$(COMPARE_FAULTS)"
+	status=0; for fault in $(COMPARE_FAULTS); do \
+	    name=$$(basename $$fault .patch); folder=$(COMPARE_FAULT_DIR)/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder/source; cp -r rtl $(DESIGN_JSON) $$folder/source; \
+	    patch -s -p1 -d $$folder/source < $$fault || { echo "FAIL $$name: patch does not apply"; status=1; continue; }; \
+	    if $(MAKE) --no-print-directory compare-release COMPARE_SOURCE=$$folder/source COMPARE_NEW=$$folder \
+	        > $$folder/compare.log 2>&1; then echo "FAIL $$name: traces equal"; status=1; \
+	    elif grep -q '^  DIFFER' $$folder/compare.log; then \
+	        echo "pass $$name: $$(grep '^compare:' $$folder/compare.log)"; grep -m1 -A2 '^  DIFFER' $$folder/compare.log; \
+	    else echo "FAIL $$name: no comparison (see $$folder/compare.log)"; status=1; fi; \
+	done; exit $$status
+
 # synthesis at the slow corner
 $(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
