@@ -101,7 +101,7 @@ TRACE_TOP := dubhe_cpe_trace_tb
 TRACE_FILES := tests/compare/dubhe_port_trace.sv tests/compare/dubhe_cpe_trace_tb.sv
 TRACE_BINARY := obj/V$(TRACE_TOP)
 
-.PHONY: compare-release compare-release-fails
+.PHONY: compare-release compare-release-fails sim-assert sim-assert-fails
 
 # rewritten only when the release base names another commit
 $(COMPARE_DIR)/base/commit.txt: FORCE
@@ -142,6 +142,45 @@ compare-release-fails:
 	    elif grep -q '^  DIFFER' $$folder/compare.log; then \
 	        echo "pass $$name: $$(grep '^compare:' $$folder/compare.log)"; grep -m1 -A2 '^  DIFFER' $$folder/compare.log; \
 	    else echo "FAIL $$name: no comparison (see $$folder/compare.log)"; status=1; fi; \
+	done; exit $$status
+
+# Assertions are bound to the rtl in a build of their own and never into design.json's
+# bench, which sign-off also runs on the netlists, where the bound units do not exist.
+# Each file under tests/assert binds a checker into one unit, with a labelled assertion
+# and no action block for each rule, so that a failure names its label. A register held
+# while its valid is low gets the rule that it is read only where its valid or qualifier
+# is set. Each tests/assert/faults/LABEL.patch is a unified diff against rtl/, as git diff
+# writes it, that makes the assertion LABEL fire.
+ASSERT_DIR := build/assert
+ASSERT_SOURCE ?= .
+ASSERT_OUT ?= $(ASSERT_DIR)/rtl
+ASSERT_FILES := $(wildcard tests/assert/*.sv)
+ASSERT_RUNS ?=
+ASSERT_JOBS ?= 4
+ASSERT_FAULTS := $(wildcard tests/assert/faults/*.patch)
+
+$(ASSERT_OUT)/obj/V$(BENCH_TOP): $(ASSERT_SOURCE)/design.json $(wildcard $(ASSERT_SOURCE)/rtl/*.sv) $(BENCH_FILES) \
+    $(ASSERT_FILES)
+	test -n "$(ASSERT_FILES)"
+	$(call build_bench,$(ASSERT_SOURCE),$(ASSERT_FILES),--assert,$(ASSERT_OUT),$(BENCH_TOP))
+
+sim-assert: $(ASSERT_OUT)/obj/V$(BENCH_TOP)
+	$(call bench_runs,assert) --binary $< --out $(ASSERT_OUT)/runs --jobs $(ASSERT_JOBS) \
+	    $(if $(ASSERT_RUNS),--only $(ASSERT_RUNS))
+
+sim-assert-fails:
+	test -n "$(ASSERT_FAULTS)"
+	status=0; for fault in $(ASSERT_FAULTS); do \
+	    label=$$(basename $$fault .patch); folder=$(ASSERT_DIR)/faults/$$label; \
+	    rm -rf $$folder; mkdir -p $$folder/source; cp -r rtl $(DESIGN_JSON) $$folder/source; \
+	    patch -s -p1 -d $$folder/source < $$fault || { echo "FAIL $$label: patch does not apply"; status=1; continue; }; \
+	    $(MAKE) --no-print-directory $$folder/obj/V$(BENCH_TOP) ASSERT_SOURCE=$$folder/source ASSERT_OUT=$$folder \
+	        || { echo "FAIL $$label: no build"; status=1; continue; }; \
+	    if $(call bench_runs,assert) --binary $$folder/obj/V$(BENCH_TOP) --out $$folder/runs --jobs $(ASSERT_JOBS) \
+	        $(if $(ASSERT_RUNS),--only $(ASSERT_RUNS)) --expect $$label > $$folder/runs.log 2>&1; then \
+	        echo "pass $$label: $$(tail -1 $$folder/runs.log)"; \
+	        grep -m1 "Assertion failed in .*\.$$label:" $$folder/runs/*.log | head -1; \
+	    else echo "FAIL $$label: $$(tail -1 $$folder/runs.log)"; status=1; fi; \
 	done; exit $$status
 
 # synthesis at the slow corner
