@@ -240,7 +240,20 @@ module dubhe_regif (
   assign cpt_failed = cpt_error | ~core_active;
   assign cpt_done   = cpt_busy & (cpt_ack | ~core_active);
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  // table port request
+  logic table_load;
+  logic table_clk;
+
+  assign table_load = cpt_done | read_takes_cpt | write_takes_cpt;
+
+  dubhe_clock_gate u_table_gate (
+    .clk         (axi_clk),
+    .enable      (table_load),
+    .test_enable (test_mode),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       cpt_busy      <= 1'b0;
       cpt_for_write <= 1'b0;
