@@ -309,30 +309,50 @@ module dubhe_regif (
   end
 
   // read response
+  logic read_done_cpt;
+  logic read_load;
+  logic read_clk;
+
+  assign read_done_cpt = cpt_done & ~cpt_for_write;
+  assign read_load     = read_finish | read_done_cpt;
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       ar_full      <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp  <= RESP_OKAY;
-      s_axi_rdata  <= 32'd0;
     end else begin
       if (s_axi_arvalid & s_axi_arready) begin
         ar_full <= 1'b1;
       end
-      if (read_finish) begin
+      if (read_load) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
-        s_axi_rdata  <= read_value;
-      end else if (cpt_done & ~cpt_for_write) begin
-        s_axi_rvalid <= 1'b1;
-        s_axi_rresp  <= cpt_failed ? RESP_SLVERR : RESP_OKAY;
-        s_axi_rdata  <= cpt_failed ? 32'd0 : {19'd0, cpt_rdata};
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
         if (s_axi_rvalid) begin
           ar_full <= 1'b0;
         end
       end
+    end
+  end
+
+  dubhe_clock_gate u_read_gate (
+    .clk         (axi_clk),
+    .enable      (read_load),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  // the read clock runs only on read_load, so the data needs no hold term
+  always_ff @(posedge read_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= 32'd0;
+    end else if (read_finish) begin
+      s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      s_axi_rdata <= read_value;
+    end else begin
+      s_axi_rresp <= cpt_failed ? RESP_SLVERR : RESP_OKAY;
+      s_axi_rdata <= cpt_failed ? 32'd0 : {19'd0, cpt_rdata};
     end
   end
 
