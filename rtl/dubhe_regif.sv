@@ -105,6 +105,7 @@ module dubhe_regif (
   logic        apply_written;
   logic        pos_flag;
   logic        pos_written;
+  logic [5:0]  clear_bits;
 
   // channel capture
   // the readies also fall with axi_active, which drops two cycles before the
@@ -279,12 +280,17 @@ module dubhe_regif (
   assign cpt_req = cpt_busy & axi_active;
 
   // write response
+  logic write_done_cpt;
+  logic write_update;
+  logic write_clk;
+
+  assign write_done_cpt = cpt_done & cpt_for_write;
+
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       aw_full      <= 1'b0;
       w_full       <= 1'b0;
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp  <= RESP_OKAY;
     end else begin
       if (s_axi_awvalid & s_axi_awready) begin
         aw_full <= 1'b1;
@@ -292,12 +298,8 @@ module dubhe_regif (
       if (s_axi_wvalid & s_axi_wready) begin
         w_full <= 1'b1;
       end
-      if (write_finish) begin
+      if (write_finish | write_done_cpt) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp  <= write_error ? RESP_SLVERR : RESP_OKAY;
-      end else if (cpt_done & cpt_for_write) begin
-        s_axi_bvalid <= 1'b1;
-        s_axi_bresp  <= cpt_failed ? RESP_SLVERR : RESP_OKAY;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
         if (s_axi_bvalid) begin
@@ -305,6 +307,28 @@ module dubhe_regif (
           w_full  <= 1'b0;
         end
       end
+    end
+  end
+
+  // the write clock also serves the pending flags and the status clear
+  // below, which load only on a write, a taken pulse, or the cycle after
+  assign write_update = write_finish | write_done_cpt | apply_taken | pos_taken | apply_written | pos_written
+                      | (|clear_bits);
+
+  dubhe_clock_gate u_write_gate (
+    .clk         (axi_clk),
+    .enable      (write_update),
+    .test_enable (test_mode),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axi_bresp <= RESP_OKAY;
+    end else if (write_finish) begin
+      s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+    end else if (write_done_cpt) begin
+      s_axi_bresp <= cpt_failed ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
@@ -433,12 +457,11 @@ module dubhe_regif (
   // phase of its edge.
   logic       apply_write;
   logic       pos_write;
-  logic [5:0] clear_bits;
 
   assign apply_write = write_commit & (write_index == INDEX_CTRL) & w_data[1];
   assign pos_write   = write_commit & (write_index == INDEX_FRAME_POS);
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge write_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       apply_flag    <= 1'b0;
       apply_written <= 1'b0;
