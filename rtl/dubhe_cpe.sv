@@ -331,6 +331,7 @@ module dubhe_cpe #(
     .rst_n          (core_rst_n),
     .active         (core_active),
     .table_ready    (table_ready),
+    .test_mode      (scan_mode),
     .fft_valid      (fft_valid),
     .fft_sym_start  (fft_sym_start),
     .fft_index      (fft_index),

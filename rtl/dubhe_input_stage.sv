@@ -3,6 +3,7 @@ module dubhe_input_stage (
   input  logic              rst_n,
   input  logic              active,
   input  logic              table_ready,
+  input  logic              test_mode,
 
   input  logic              fft_valid,
   input  logic              fft_sym_start,
@@ -55,6 +56,8 @@ module dubhe_input_stage (
   logic [12:0] admitted_len;
   logic        stage1_last;
   logic        stage1_accept;
+  logic        stage1_clk;
+  logic        carrier_clk;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,7 +145,15 @@ module dubhe_input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 1 data holds while no carrier is at the port
+  dubhe_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (port_valid),
+    .test_enable (test_mode),
+    .gclk        (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_index <= port_index;
     stage1_i     <= port_i;
     stage1_q     <= port_q;
@@ -163,7 +174,14 @@ module dubhe_input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  dubhe_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_mode),
+    .gclk        (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
     cl_index <= stage1_index;
     cl_xi    <= stage1_i;
     cl_xq    <= stage1_q;
