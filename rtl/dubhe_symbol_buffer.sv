@@ -330,11 +330,28 @@ module dubhe_symbol_buffer #(
     if (!rst_n) begin
       sb_valid <= 1'b0;
       sb_first <= 1'b0;
-      sb_xi <= '0;
-      sb_xq <= '0;
     end else begin
       sb_valid <= stream_busy;
       sb_first <= stream_busy & stream_first;
+    end
+  end
+
+  // The carrier output loads its zero once after a symbol's last carrier and
+  // then holds, because the filter pads that carrier's later side tap with it.
+  logic output_clk;
+
+  dubhe_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stream_busy | sb_valid),
+    .test_enable (test_mode),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_xi <= '0;
+      sb_xq <= '0;
+    end else begin
       sb_xi <= stream_busy ? head_carrier[11:0] : 12'd0;
       sb_xq <= stream_busy ? head_carrier[23:12] : 12'd0;
     end
