@@ -91,6 +91,9 @@ module dubhe_deconv_filter #(
   // 1, so its 2 bit is not stored.
   logic [KERNEL_TAPS-1:0]        window_valid;
   logic [KERNEL_TAPS-1:0]        window_first;
+  logic [1:0]                    stage_valid;
+  logic [1:0]                    stage_first;
+  logic                          datapath_clk;
   logic [3*CARRIER_DIGITS-1:0]   digits_i [KERNEL_TAPS];
   logic [3*CARRIER_DIGITS-1:0]   digits_q [KERNEL_TAPS];
   logic [3*SUM_DIGITS-2:0]       digits_sum [KERNEL_TAPS];
@@ -112,7 +115,17 @@ module dubhe_deconv_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The window, sums, result and output run on one clock that stops while no
+  // stage holds a carrier. The symbol buffer holds the zero that pads the last
+  // carrier's later taps, and the output registers hold their zeros.
+  dubhe_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (sb_valid | (|window_valid) | (|stage_valid) | ce_valid),
+    .test_enable (test_mode),
+    .gclk        (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     digits_i[0] <= entry_i[3*CARRIER_DIGITS-1:0];
     digits_q[0] <= entry_q[3*CARRIER_DIGITS-1:0];
     digits_sum[0] <= {entry_sum[3*SUM_DIGITS-1], entry_sum[3*SUM_DIGITS-3:0]};
@@ -244,7 +257,7 @@ module dubhe_deconv_filter #(
   logic [SUM_WIDTH-1:0] pair_re;
   logic [SUM_WIDTH-1:0] pair_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     common <= common_next;
     pair_re <= pair_re_next;
     pair_im <= pair_im_next;
@@ -268,15 +281,12 @@ module dubhe_deconv_filter #(
   logic [11:0] result_i;
   logic [11:0] result_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     result_i <= round_saturate(pair_re + common);
     result_q <= round_saturate(pair_im + common);
   end
 
   // valid and start flags along the pipeline
-  logic [1:0] stage_valid;
-  logic [1:0] stage_first;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -296,12 +306,18 @@ module dubhe_deconv_filter #(
     if (!rst_n) begin
       ce_valid <= 1'b0;
       ce_sym_start <= 1'b0;
+    end else begin
+      ce_valid <= output_valid;
+      ce_sym_start <= output_valid & stage_first[1];
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ce_index <= '0;
       ce_i <= '0;
       ce_q <= '0;
     end else begin
-      ce_valid <= output_valid;
-      ce_sym_start <= output_valid & stage_first[1];
       if (!output_valid || stage_first[1]) begin
         ce_index <= '0;
       end else begin
