@@ -120,7 +120,7 @@ module dubhe_deconv_filter #(
   // carrier's later taps, and the output registers hold their zeros.
   dubhe_clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (sb_valid | (|window_valid) | (|stage_valid) | ce_valid),
+    .enable      (sb_valid | (|window_valid[NEGATIVE_TAPS:0]) | (|stage_valid) | ce_valid),
     .test_enable (test_mode),
     .gclk        (datapath_clk)
   );
