@@ -125,14 +125,24 @@ module dubhe_deconv_filter #(
     .gclk        (datapath_clk)
   );
 
-  always_ff @(posedge datapath_clk) begin
-    digits_i[0] <= entry_i[3*CARRIER_DIGITS-1:0];
-    digits_q[0] <= entry_q[3*CARRIER_DIGITS-1:0];
-    digits_sum[0] <= {entry_sum[3*SUM_DIGITS-1], entry_sum[3*SUM_DIGITS-3:0]};
-    for (int tap = 1; tap < KERNEL_TAPS; tap++) begin
-      digits_i[tap] <= digits_i[tap-1];
-      digits_q[tap] <= digits_q[tap-1];
-      digits_sum[tap] <= digits_sum[tap-1];
+  // The window clears in reset. The first carrier after it reads the earlier
+  // entries, masked but for their sign, before the gated clock has loaded them.
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tap = 0; tap < KERNEL_TAPS; tap++) begin
+        digits_i[tap] <= '0;
+        digits_q[tap] <= '0;
+        digits_sum[tap] <= '0;
+      end
+    end else begin
+      digits_i[0] <= entry_i[3*CARRIER_DIGITS-1:0];
+      digits_q[0] <= entry_q[3*CARRIER_DIGITS-1:0];
+      digits_sum[0] <= {entry_sum[3*SUM_DIGITS-1], entry_sum[3*SUM_DIGITS-3:0]};
+      for (int tap = 1; tap < KERNEL_TAPS; tap++) begin
+        digits_i[tap] <= digits_i[tap-1];
+        digits_q[tap] <= digits_q[tap-1];
+        digits_sum[tap] <= digits_sum[tap-1];
+      end
     end
   end
 
