@@ -47,6 +47,8 @@ module dubhe_cpe_estimator (
   logic               operand_first;
   logic               product_valid;
   logic               product_first;
+  logic signed [11:0] pilot_xi;
+  logic signed [11:0] pilot_xq;
   logic signed [11:0] pilot_pi;
   logic signed [11:0] pilot_pq;
   logic signed [12:0] sum_x;
@@ -67,6 +69,11 @@ module dubhe_cpe_estimator (
   logic signed [32:0] cq_next;
 
   assign pilot = cl_valid & cl_continual;
+
+  // The carrier is zeroed outside a pilot's cycle, so that the multipliers and the write data stay
+  // still between pilots. Only a pilot's products are ever loaded.
+  assign pilot_xi = cl_xi & {12{pilot}};
+  assign pilot_xq = cl_xq & {12{pilot}};
 
   // Writes take the port first and reads fill the other cycles. Three entries are enough for continual
   // pilots two carriers apart, the closest that the port can serve.
@@ -98,7 +105,7 @@ module dubhe_cpe_estimator (
   );
 
   always_ff @(posedge write_clk) begin
-    port_wdata <= {cl_xq, cl_xi};
+    port_wdata <= {pilot_xq, pilot_xi};
   end
 
   dubhe_sram_256x32 u_cps (
@@ -153,12 +160,12 @@ module dubhe_cpe_estimator (
   // which the table's spacing of at least two carriers between continual pilots leaves free.
   assign pilot_pi = queue[0][11:0];
   assign pilot_pq = queue[0][23:12];
-  assign sum_x = cl_xi + cl_xq;
+  assign sum_x = pilot_xi + pilot_xq;
   assign difference_p = pilot_pi - pilot_pq;
   assign sum_p = pilot_pi + pilot_pq;
   assign common_product = pilot_pi * sum_x;
 
-  assign shared_x = second_step[0] ? operand_xi : cl_xq;
+  assign shared_x = second_step[0] ? operand_xi : pilot_xq;
   assign shared_y = second_step[1] ? operand_sum_p : difference_p;
   assign shared_product = shared_x * shared_y;
 
@@ -173,7 +180,7 @@ module dubhe_cpe_estimator (
   always_ff @(posedge operand_clk) begin
     partial_re    <= common_product - shared_product;
     common_held   <= common_product;
-    operand_xi    <= cl_xi;
+    operand_xi    <= pilot_xi;
     operand_sum_p <= sum_p;
   end
 
