@@ -433,6 +433,7 @@ module dubhe_kernel_estimator #(
     localparam int IM_LENGTH = lane_complex_jobs(lane);
 
     logic               operand_clock;
+    logic               product_clock;
     logic [T-1:0]       select_i;
     logic [T:0]         select_j;
     logic signed [11:0] held_a;
@@ -540,7 +541,15 @@ module dubhe_kernel_estimator #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // the rings read a product only with product_valid, so it loads only after a job's operands
+    dubhe_clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (op_valid),
+      .test_enable (test_mode),
+      .gclk        (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
       product_re <= operand_c * difference_ab + operand_b * sum_cd;
       product_im <= operand_c * difference_ab + operand_a * difference_dc;
     end
