@@ -116,6 +116,7 @@ module dubhe_kernel_estimator #(
 
   logic carrier_clock;
   logic pilot_clock;
+  logic control_clock;
 
   dubhe_clock_gate u_carrier_gate (
     .clk         (clk),
@@ -184,7 +185,7 @@ module dubhe_kernel_estimator #(
   assign slow_read = pilot_now & kern_phase_valid & !(prefetch_valid & (prefetch_lattice == lattice));
   assign trigger = pending & ((distance == 2'(HL)) | ended) & !read_wait;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       distance <= '0;
@@ -230,7 +231,7 @@ module dubhe_kernel_estimator #(
   logic [11:0]       write_lattice;
   logic [31:0]       write_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
     end else begin
@@ -351,7 +352,7 @@ module dubhe_kernel_estimator #(
   logic               energy_clock;
   logic               count_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       square_first <= 1'b0;
       square_second <= 1'b0;
@@ -406,7 +407,7 @@ module dubhe_kernel_estimator #(
 
   assign slot_now = trigger ? 4'd0 : slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       slot <= '0;
@@ -421,6 +422,7 @@ module dubhe_kernel_estimator #(
     end
   end
 
+  logic [LANES-1:0] lane_busy;
   logic [35:0] diag_sum [T];
   logic [4:0]  diag_sign [T];
   logic [35:0] offdiag_re [T * (T - 1) / 2];
@@ -465,7 +467,7 @@ module dubhe_kernel_estimator #(
     logic               im_clock;
 
     // operands of conj(x_i) x_j, with x_i = a + jb and x_j = c + jd
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
       if (!rst_n) begin
         op_valid <= 1'b0;
         op_diag <= 1'b0;
@@ -530,8 +532,10 @@ module dubhe_kernel_estimator #(
       end
     end
 
+    assign lane_busy[lane] = op_valid | op_diag | product_valid | product_diag;
+
     // three products
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
       if (!rst_n) begin
         product_valid <= 1'b0;
         product_diag <= 1'b0;
@@ -633,6 +637,20 @@ module dubhe_kernel_estimator #(
       end
     end
   end
+
+  // The flags of pilot tracking, the squares and the job sequence change only on a pilot, a symbol's
+  // first or last carrier, or while one of them is set, so one gate holds them all in between.
+  logic control_busy;
+
+  assign control_busy = pilot_now | start | (cl_valid & cl_last) | pending | read_wait | prefetch_issue |
+                        write_pending | square_first | square_second | running | (|lane_busy);
+
+  dubhe_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_busy),
+    .test_enable (test_mode),
+    .gclk        (control_clock)
+  );
 
   for (genvar i = 0; i < T; i++) begin : g_out
     assign ke_a_diag[i] = diag_sum[i];
