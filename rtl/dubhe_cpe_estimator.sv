@@ -39,6 +39,8 @@ module dubhe_cpe_estimator (
   logic [7:0]         port_addr;
   logic [23:0]        port_wdata;
   logic               write_clk;
+  logic               control_busy;
+  logic               control_clk;
 
   logic               operand_clk;
   logic               product_clk;
@@ -83,7 +85,20 @@ module dubhe_cpe_estimator (
   assign write_request = pilot & cl_store;
   assign read_request  = ~write_request & ~restart & (owned - 3'(pop) < 3'(QUEUE_DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The port, queue and pipeline flags change only on a pilot, a symbol's first or last carrier, a
+  // fetch, or while one of them is set. The port address is read only with port_en and holds otherwise.
+  assign control_busy = pilot | read_request | restart | (cl_valid & (cl_first | cl_last)) | port_en | port_we |
+                        (|read_pending) | operand_valid | operand_first | (|second_step) | product_valid |
+                        product_first;
+
+  dubhe_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_busy),
+    .test_enable (test_mode),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_en <= 1'b0;
       port_we <= 1'b0;
@@ -93,7 +108,7 @@ module dubhe_cpe_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     port_addr <= write_request ? cl_cp_rank : fetch_rank;
   end
 
@@ -120,7 +135,7 @@ module dubhe_cpe_estimator (
 
   // The queue restarts at rank 0 after every last carrier. A symbol that breaks off before its last carrier
   // leaves the next symbol's sums misaligned, which is harmless because that symbol makes no phase update.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart      <= 1'b0;
       read_pending <= 2'b00;
@@ -184,7 +199,7 @@ module dubhe_cpe_estimator (
     operand_sum_p <= sum_p;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_first <= 1'b0;
