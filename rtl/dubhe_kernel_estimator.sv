@@ -230,6 +230,8 @@ module dubhe_kernel_estimator #(
   logic              write_pending;
   logic [11:0]       write_lattice;
   logic [31:0]       write_value;
+  logic signed [15:0] pilot_yi;
+  logic signed [15:0] pilot_yq;
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,9 +241,13 @@ module dubhe_kernel_estimator #(
     end
   end
 
+  // carriers between scattered pilots are zeroed ahead of the negation, which only a pilot's value needs
+  assign pilot_yi = cl_yi & {16{pilot_now}};
+  assign pilot_yq = cl_yq & {16{pilot_now}};
+
   always_ff @(posedge pilot_clock) begin
     write_lattice <= lattice;
-    write_value <= cl_neg ? {-cl_yq, -cl_yi} : {cl_yq, cl_yi};
+    write_value <= cl_neg ? {-pilot_yq, -pilot_yi} : {pilot_yq, pilot_yi};
   end
 
   always_comb begin
