@@ -290,7 +290,8 @@ module dubhe_kernel_estimator #(
     .rdata (bank_rdata[1])
   );
 
-  // regressors at the trigger
+  // regressors at the trigger. The window's taps pass only while a pilot is pending, so that the selects
+  // stay still on the carriers in between.
   logic signed [11:0] vector_re [T + 1];
   logic signed [11:0] vector_im [T + 1];
   logic signed [11:0] held_re [T + 1];
@@ -314,7 +315,7 @@ module dubhe_kernel_estimator #(
         vector_re[tap] = 12'sd0;
         vector_im[tap] = 12'sd0;
         for (int d = 0; d <= HL; d++) begin
-          if (int'(distance) == d && d + m >= 0) begin
+          if (pending && int'(distance) == d && d + m >= 0) begin
             vector_re[tap] = window_re[d + m];
             vector_im[tap] = window_im[d + m];
           end
@@ -322,10 +323,10 @@ module dubhe_kernel_estimator #(
         tap++;
       end
     end
-    vector_re[T] = window_re[0];
-    vector_im[T] = window_im[0];
+    vector_re[T] = pending ? window_re[0] : 12'sd0;
+    vector_im[T] = pending ? window_im[0] : 12'sd0;
     for (int d = 1; d <= HL; d++) begin
-      if (int'(distance) == d) begin
+      if (pending && int'(distance) == d) begin
         vector_re[T] = window_re[d];
         vector_im[T] = window_im[d];
       end
