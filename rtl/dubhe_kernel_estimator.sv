@@ -137,22 +137,34 @@ module dubhe_kernel_estimator #(
   logic [4:0]  next_remainder;
   logic [11:0] lattice;
   logic [4:0]  remainder;
+  logic        lattice_step;
+  logic        quotient_clock;
 
   assign lattice = cl_first ? 12'd0 : next_quotient;
   assign remainder = cl_first ? 5'd0 : next_remainder;
+  assign lattice_step = remainder + 5'd1 == cfg_dx;
 
   always_ff @(posedge carrier_clock or negedge rst_n) begin
     if (!rst_n) begin
-      next_quotient <= '0;
       next_remainder <= '0;
     end else begin
-      if (remainder + 5'd1 == cfg_dx) begin
-        next_quotient <= lattice + 12'd1;
-        next_remainder <= '0;
-      end else begin
-        next_quotient <= lattice;
-        next_remainder <= remainder + 5'd1;
-      end
+      next_remainder <= lattice_step ? 5'd0 : remainder + 5'd1;
+    end
+  end
+
+  // the quotient moves only at the end of a lattice step or on a first carrier
+  dubhe_clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (cl_valid & (cl_first | lattice_step)),
+    .test_enable (test_mode),
+    .gclk        (quotient_clock)
+  );
+
+  always_ff @(posedge quotient_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      next_quotient <= '0;
+    end else begin
+      next_quotient <= lattice_step ? lattice + 12'd1 : lattice;
     end
   end
 
