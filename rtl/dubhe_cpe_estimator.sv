@@ -51,6 +51,7 @@ module dubhe_cpe_estimator (
   logic               product_first;
   logic signed [11:0] pilot_xi;
   logic signed [11:0] pilot_xq;
+  logic signed [11:0] shared_xq;
   logic signed [11:0] pilot_pi;
   logic signed [11:0] pilot_pq;
   logic signed [12:0] sum_x;
@@ -76,6 +77,10 @@ module dubhe_cpe_estimator (
   // still between pilots. Only a pilot's products are ever loaded.
   assign pilot_xi = cl_xi & {12{pilot}};
   assign pilot_xq = cl_xq & {12{pilot}};
+
+  // operand_valid also opens the shared multiplier's Xq, so that product_im's next state does not rest
+  // on second_step and operand_valid agreeing. In that cycle second_step picks the held Xi anyway.
+  assign shared_xq = cl_xq & {12{pilot | operand_valid}};
 
   // Writes take the port first and reads fill the other cycles. Three entries are enough for continual
   // pilots two carriers apart, the closest that the port can serve.
@@ -180,7 +185,7 @@ module dubhe_cpe_estimator (
   assign sum_p = pilot_pi + pilot_pq;
   assign common_product = pilot_pi * sum_x;
 
-  assign shared_x = second_step[0] ? operand_xi : pilot_xq;
+  assign shared_x = second_step[0] ? operand_xi : shared_xq;
   assign shared_y = second_step[1] ? operand_sum_p : difference_p;
   assign shared_product = shared_x * shared_y;
 
