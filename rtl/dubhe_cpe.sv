@@ -150,6 +150,7 @@ module dubhe_cpe #(
   logic [15:0] ph_delta;
   logic signed [15:0] ph_cos;
   logic signed [15:0] ph_sin;
+  logic        ph_changed;
   logic        kernel_in_use;
   logic        kern_held;
   logic        kern_dropped;
@@ -400,10 +401,12 @@ module dubhe_cpe #(
 
   dubhe_derotator u_derotator (
     .clk        (clk),
+    .test_mode  (scan_mode),
     .stage1_i   (stage1_i),
     .stage1_q   (stage1_q),
     .ph_cos     (ph_cos),
     .ph_sin     (ph_sin),
+    .ph_changed (ph_changed),
     .cfg_enable (cfg_enable),
     .cl_yi      (cl_yi),
     .cl_yq      (cl_yq)
@@ -446,7 +449,8 @@ module dubhe_cpe #(
     .ph_phase      (ph_phase),
     .ph_delta      (ph_delta),
     .ph_cos        (ph_cos),
-    .ph_sin        (ph_sin)
+    .ph_sin        (ph_sin),
+    .ph_changed    (ph_changed)
   );
 
   dubhe_kernel_estimator #(

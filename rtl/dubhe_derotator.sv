@@ -1,14 +1,17 @@
 module dubhe_derotator (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic signed [11:0] stage1_i,
   input  logic signed [11:0] stage1_q,
   input  logic signed [15:0] ph_cos,
   input  logic signed [15:0] ph_sin,
+  input  logic               ph_changed,
   input  logic               cfg_enable,
   output logic signed [15:0] cl_yi,
   output logic signed [15:0] cl_yq
 );
 
+  logic               copy_clk;
   logic signed [15:0] cos_copy;
   logic signed [15:0] cos_minus_sin;
   logic signed [15:0] cos_plus_sin;
@@ -16,8 +19,17 @@ module dubhe_derotator (
   logic signed [26:0] sum_i;
   logic signed [26:0] sum_q;
 
+  // The copies have no reset. They load on the edge after each change of ph_cos and ph_sin, which
+  // ph_changed marks from reset on, so that they take the reset phase too.
+  dubhe_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (ph_changed),
+    .test_enable (test_mode),
+    .gclk        (copy_clk)
+  );
+
   // abs(C) + abs(S) is at most 23,170 over the table, so C + S and C - S fit 16 bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     cos_copy <= ph_cos;
     cos_minus_sin <= ph_cos - ph_sin;
     cos_plus_sin <= ph_cos + ph_sin;
