@@ -70,6 +70,10 @@ module dubhe_core_ctrl (
   logic        first_copy;
   logic        copy_now;
   logic        config_clk;
+  logic        event_clk;
+  logic        timer_clk;
+  logic        status_clk;
+  logic        control_event;
   logic [7:0]  cfg_frame_len;
   logic [3:0]  cfg_p2_count;
   logic        cfg_closing;
@@ -97,6 +101,21 @@ module dubhe_core_ctrl (
   logic [5:0]  status_clear_seen;
   logic [5:0]  status_set;
   logic [5:0]  status_clear_now;
+
+  // Every register on event_clk changes only in a cycle that raises one of these terms, so the gate
+  // leaves each next state as it was. cl_store has no such cause of its own and is compared instead.
+  // The status bits keep a gate of their own, because their causes come from the kernel path.
+  assign control_event = start_taken | start_seen | start_clear
+                       | symbol_end | symbol_dropped | end_eval
+                       | apply_taken | apply_second | pos_taken | pos_second
+                       | (cl_store ^ (sym_data & cfg_enable));
+
+  dubhe_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (control_event),
+    .test_enable (test_mode),
+    .gclk        (event_clk)
+  );
 
   // config copy decision
   assign copy_now = start_taken & (first_copy | (apply_pending & ~apply_taken));
@@ -187,7 +206,7 @@ module dubhe_core_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_copy <= 1'b1;
     end else if (start_taken) begin
@@ -196,7 +215,7 @@ module dubhe_core_ctrl (
   end
 
   // taken pulses, two core cycles so that one axi edge sees each
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_taken  <= 1'b0;
       apply_second <= 1'b0;
@@ -214,7 +233,7 @@ module dubhe_core_ctrl (
   assign next_frame_len = copy_now ? reg_frame_len : cfg_frame_len;
   assign pos_succ = {1'b0, frame_pos} + 9'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_pos <= 8'd0;
       pos_known <= 1'b0;
@@ -238,7 +257,7 @@ module dubhe_core_ctrl (
                   & ~(cfg_closing & (frame_pos == cfg_frame_len - 8'd1));
   assign sym_phase = frame_pos[3:0] & (cfg_dy[3:0] - 4'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       cl_store <= 1'b0;
     end else begin
@@ -247,7 +266,7 @@ module dubhe_core_ctrl (
   end
 
   // start of symbol bookkeeping
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen  <= 1'b0;
       start_clear <= 1'b0;
@@ -279,7 +298,7 @@ module dubhe_core_ctrl (
   end
 
   // store validity
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       cps_valid <= 1'b0;
     end else if (symbol_dropped) begin
@@ -291,7 +310,7 @@ module dubhe_core_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       cs_valid <= 16'd0;
     end else if (symbol_dropped) begin
@@ -307,7 +326,7 @@ module dubhe_core_ctrl (
 
   assign cs_any_valid = |cs_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       kern_phase_valid <= 1'b0;
     end else if (symbol_dropped) begin
@@ -319,7 +338,7 @@ module dubhe_core_ctrl (
 
   // the reset event stays pending until an admitted symbol carries it,
   // because only admitted symbols switch coefficients
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       kern_reset_pending <= 1'b0;
     end else if (symbol_dropped) begin
@@ -332,7 +351,14 @@ module dubhe_core_ctrl (
   end
 
   // end of symbol timing
-  always_ff @(posedge clk or negedge rst_n) begin
+  dubhe_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (symbol_end | (eos_timer != 6'd63)),
+    .test_enable (test_mode),
+    .gclk        (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       eos_timer <= 6'd63;
     end else if (symbol_end) begin
@@ -342,19 +368,25 @@ module dubhe_core_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_complete <= 1'b0;
+    end else if (symbol_end) begin
+      sym_complete <= 1'b1;
+    end else if (start_taken) begin
+      sym_complete <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sym_admitted <= 1'b0;
       sym_len      <= 13'd0;
       symbol_count <= 32'd0;
     end else begin
       if (symbol_end) begin
-        sym_complete <= 1'b1;
         sym_admitted <= end_admitted;
         sym_len      <= cfg_last_index + 13'd1;
-      end else if (start_taken) begin
-        sym_complete <= 1'b0;
       end
       if (symbol_end & end_admitted) begin
         symbol_count <= symbol_count + 32'd1;
@@ -374,7 +406,14 @@ module dubhe_core_ctrl (
   // that is set in its second cycle
   assign status_clear_now = status_clear & ~status_clear_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dubhe_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      ((|status_set) | (|status_clear) | (|status_clear_seen)),
+    .test_enable (test_mode),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_clear_seen <= 6'd0;
       status_sticky     <= 6'd0;
