@@ -38,6 +38,9 @@ module dubhe_pilot_classifier (
   output logic               lat_mismatch
 );
 
+  logic        table_clk;
+  logic        table_event;
+  logic        rank_clk;
   logic        table_en;
   logic        table_we;
   logic [7:0]  table_addr;
@@ -111,7 +114,20 @@ module dubhe_pilot_classifier (
   // write, because a start right after a dropped symbol needs them at once
   assign init_read = active & ~init_step[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table's start-up reads, its register accesses and the lattice check change the registers on
+  // table_clk only in cycles that raise one of these terms.
+  assign table_event = init_read | init_step[0] | (|init_pipe) | (|init_addr_pipe)
+                     | access_start | (|access_pipe) | ack_pulse | ack_second
+                     | lattice_eval;
+
+  dubhe_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_event),
+    .test_enable (test_mode),
+    .gclk        (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_step      <= 2'd0;
       init_pipe      <= 2'd0;
@@ -129,7 +145,7 @@ module dubhe_pilot_classifier (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (init_pipe[1] & ~init_addr_pipe[1]) begin
       first_position <= table_rdata[12:0];
     end else if (access_serve & cpt_we & (cpt_addr == 8'd0)) begin
@@ -202,15 +218,13 @@ module dubhe_pilot_classifier (
   assign access_refused = cfg_enable | reg_enable;
   assign access_serve   = access_start & ~access_refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_pipe  <= 2'd0;
       access_error <= 1'b0;
       access_read  <= 1'b0;
       ack_pulse    <= 1'b0;
       ack_second   <= 1'b0;
-      cpt_error    <= 1'b0;
-      cpt_rdata    <= 13'd0;
     end else begin
       access_pipe <= {access_pipe[0], access_start};
       if (access_start) begin
@@ -219,10 +233,16 @@ module dubhe_pilot_classifier (
       end
       ack_pulse  <= access_pipe[1] | (ack_pulse & ~ack_second);
       ack_second <= ack_pulse & ~ack_second;
-      if (access_pipe[1]) begin
-        cpt_error <= access_error;
-        cpt_rdata <= access_read ? table_rdata[12:0] : 13'd0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpt_error <= 1'b0;
+      cpt_rdata <= 13'd0;
+    end else if (access_pipe[1]) begin
+      cpt_error <= access_error;
+      cpt_rdata <= access_read ? table_rdata[12:0] : 13'd0;
     end
   end
 
@@ -288,7 +308,18 @@ module dubhe_pilot_classifier (
   end
 
   always_ff @(posedge clk) begin
-    cl_neg     <= prbs_now[0];
+    cl_neg <= prbs_now[0];
+  end
+
+  // the rank moves at few pilots, so its copy is clocked only when the two differ
+  dubhe_clock_gate u_rank_gate (
+    .clk         (clk),
+    .enable      (rank[7:0] != cl_cp_rank),
+    .test_enable (test_mode),
+    .gclk        (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
     cl_cp_rank <= rank[7:0];
   end
 
@@ -324,7 +355,7 @@ module dubhe_pilot_classifier (
   assign pilot_power_weighted = {3'd0, pilot_power_x3, 4'd0} << cfg_pp[2:1];
   assign lattice_eval         = sym_complete & (eos_timer == 6'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       lat_mismatch <= 1'b0;
     end else if (lattice_eval) begin
