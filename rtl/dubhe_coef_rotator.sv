@@ -37,6 +37,7 @@ module dubhe_coef_rotator #(
   logic select_clk;
   logic held_clk;
   logic output_clk;
+  logic status_clk;
 
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
@@ -145,7 +146,15 @@ module dubhe_coef_rotator #(
   // a valid solve whose side taps fail commits phase correction alone
   assign drop_next = (eos_timer == 6'd39) & upd_kernel_elig & ks_ok & ~ks_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status pulses
+  dubhe_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      ((symbol_end & (eos_timer == 6'd39)) | select_drop_status | kern_held | kern_dropped),
+    .test_enable (test_mode),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       kern_held <= 1'b0;
       kern_dropped <= 1'b0;
