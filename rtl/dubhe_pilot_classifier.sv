@@ -93,6 +93,20 @@ module dubhe_pilot_classifier (
   logic [23:0] power_sum;
   logic [25:0] power_x5;
   logic [24:0] power_x3;
+  logic [22:0] square_i_next;
+  logic [22:0] square_q_next;
+  logic [25:0] power_x5_next;
+  logic [24:0] power_x3_next;
+  logic [19:0] square_i_low;
+  logic [19:0] square_q_low;
+  logic [21:0] power_x5_low;
+  logic [21:0] power_x3_low;
+  logic [2:0]  square_i_high;
+  logic [2:0]  square_q_high;
+  logic [3:0]  power_x5_high;
+  logic [2:0]  power_x3_high;
+  logic        wide_input;
+  logic        high_clk;
   logic        power_clk;
   logic [38:0] all_power_x5;
   logic [34:0] pilot_power_x3;
@@ -327,12 +341,42 @@ module dubhe_pilot_classifier (
   // weighted in advance so that each accumulator adds one term
   assign power_sum = {1'b0, square_i} + {1'b0, square_q};
 
+  assign square_i_next = port_i * port_i;
+  assign square_q_next = port_q * port_q;
+  assign power_x5_next = {2'd0, square_i} + {2'd0, square_q} + {square_i, 2'd0} + {square_q, 2'd0};
+  assign power_x3_next = {1'd0, power_sum} + {power_sum, 1'd0};
+
   always_ff @(posedge clk) begin
-    square_i <= port_i * port_i;
-    square_q <= port_q * port_q;
-    power_x5 <= {2'd0, square_i} + {2'd0, square_q} + {square_i, 2'd0} + {square_q, 2'd0};
-    power_x3 <= {1'd0, power_sum} + {power_sum, 1'd0};
+    square_i_low <= square_i_next[19:0];
+    square_q_low <= square_q_next[19:0];
+    power_x5_low <= power_x5_next[21:0];
+    power_x3_low <= power_x3_next[21:0];
   end
+
+  // Only carriers of 1024 and more in magnitude reach the squares' top bits, and only large sums
+  // the weighted powers' top bits, so these bits are clocked only when they change.
+  assign wide_input = (port_i >= 12'sd1024) | (port_i <= -12'sd1024)
+                    | (port_q >= 12'sd1024) | (port_q <= -12'sd1024);
+
+  dubhe_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (wide_input | (|square_i_high) | (|square_q_high)
+                | (power_x5_next[25:22] != power_x5_high) | (power_x3_next[24:22] != power_x3_high)),
+    .test_enable (test_mode),
+    .gclk        (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    square_i_high <= square_i_next[22:20];
+    square_q_high <= square_q_next[22:20];
+    power_x5_high <= power_x5_next[25:22];
+    power_x3_high <= power_x3_next[24:22];
+  end
+
+  assign square_i = {square_i_high, square_i_low};
+  assign square_q = {square_q_high, square_q_low};
+  assign power_x5 = {power_x5_high, power_x5_low};
+  assign power_x3 = {power_x3_high, power_x3_low};
 
   dubhe_clock_gate u_power_gate (
     .clk         (clk),
