@@ -400,16 +400,17 @@ module dubhe_cpe #(
   );
 
   dubhe_derotator u_derotator (
-    .clk        (clk),
-    .test_mode  (scan_mode),
-    .stage1_i   (stage1_i),
-    .stage1_q   (stage1_q),
-    .ph_cos     (ph_cos),
-    .ph_sin     (ph_sin),
-    .ph_changed (ph_changed),
-    .cfg_enable (cfg_enable),
-    .cl_yi      (cl_yi),
-    .cl_yq      (cl_yq)
+    .clk          (clk),
+    .test_mode    (scan_mode),
+    .stage1_valid (stage1_valid),
+    .stage1_i     (stage1_i),
+    .stage1_q     (stage1_q),
+    .ph_cos       (ph_cos),
+    .ph_sin       (ph_sin),
+    .ph_changed   (ph_changed),
+    .cfg_enable   (cfg_enable),
+    .cl_yi        (cl_yi),
+    .cl_yq        (cl_yq)
   );
 
   dubhe_cpe_estimator u_cpe_estimator (

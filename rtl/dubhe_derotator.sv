@@ -1,6 +1,7 @@
 module dubhe_derotator (
   input  logic               clk,
   input  logic               test_mode,
+  input  logic               stage1_valid,
   input  logic signed [11:0] stage1_i,
   input  logic signed [11:0] stage1_q,
   input  logic signed [15:0] ph_cos,
@@ -12,6 +13,7 @@ module dubhe_derotator (
 );
 
   logic               copy_clk;
+  logic               carrier_clk;
   logic signed [15:0] cos_copy;
   logic signed [15:0] cos_minus_sin;
   logic signed [15:0] cos_plus_sin;
@@ -41,9 +43,17 @@ module dubhe_derotator (
   assign sum_i = sum_iq * cos_copy - stage1_q * cos_minus_sin + 27'sd1024;
   assign sum_q = sum_iq * cos_copy - stage1_i * cos_plus_sin + 27'sd1024;
 
+  // The result is read only with cl_valid, so it holds while stage 1 has no carrier.
+  dubhe_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_mode),
+    .gclk        (carrier_clk)
+  );
+
   // a disabled symbol passes 8 X, the result for phase 0, without waiting
   // for the phase tracker to clear its phase
-  always_ff @(posedge clk) begin
+  always_ff @(posedge carrier_clk) begin
     if (cfg_enable) begin
       cl_yi <= sum_i[26:11];
       cl_yq <= sum_q[26:11];
