@@ -150,7 +150,6 @@ module dubhe_cpe #(
   logic [15:0] ph_delta;
   logic signed [15:0] ph_cos;
   logic signed [15:0] ph_sin;
-  logic        ph_changed;
   logic        kernel_in_use;
   logic        kern_held;
   logic        kern_dropped;
@@ -407,7 +406,6 @@ module dubhe_cpe #(
     .stage1_q     (stage1_q),
     .ph_cos       (ph_cos),
     .ph_sin       (ph_sin),
-    .ph_changed   (ph_changed),
     .cfg_enable   (cfg_enable),
     .cl_yi        (cl_yi),
     .cl_yq        (cl_yq)
@@ -450,8 +448,7 @@ module dubhe_cpe #(
     .ph_phase      (ph_phase),
     .ph_delta      (ph_delta),
     .ph_cos        (ph_cos),
-    .ph_sin        (ph_sin),
-    .ph_changed    (ph_changed)
+    .ph_sin        (ph_sin)
   );
 
   dubhe_kernel_estimator #(

@@ -6,7 +6,6 @@ module dubhe_derotator (
   input  logic signed [11:0] stage1_q,
   input  logic signed [15:0] ph_cos,
   input  logic signed [15:0] ph_sin,
-  input  logic               ph_changed,
   input  logic               cfg_enable,
   output logic signed [15:0] cl_yi,
   output logic signed [15:0] cl_yq
@@ -14,6 +13,8 @@ module dubhe_derotator (
 
   logic               copy_clk;
   logic               carrier_clk;
+  logic signed [15:0] minus_next;
+  logic signed [15:0] plus_next;
   logic signed [15:0] cos_copy;
   logic signed [15:0] cos_minus_sin;
   logic signed [15:0] cos_plus_sin;
@@ -21,20 +22,23 @@ module dubhe_derotator (
   logic signed [26:0] sum_i;
   logic signed [26:0] sum_q;
 
-  // The copies have no reset. They load on the edge after each change of ph_cos and ph_sin, which
-  // ph_changed marks from reset on, so that they take the reset phase too.
+  // abs(C) + abs(S) is at most 23,170 over the table, so C + S and C - S fit 16 bits
+  assign minus_next = ph_cos - ph_sin;
+  assign plus_next  = ph_cos + ph_sin;
+
+  // The copies have no reset and are read in every cycle. They are clocked whenever one differs from
+  // its source, which is the edge after each far step and, from any start, the first edge.
   dubhe_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (ph_changed),
+    .enable      ((cos_copy != ph_cos) | (cos_minus_sin != minus_next) | (cos_plus_sin != plus_next)),
     .test_enable (test_mode),
     .gclk        (copy_clk)
   );
 
-  // abs(C) + abs(S) is at most 23,170 over the table, so C + S and C - S fit 16 bits
   always_ff @(posedge copy_clk) begin
-    cos_copy <= ph_cos;
-    cos_minus_sin <= ph_cos - ph_sin;
-    cos_plus_sin <= ph_cos + ph_sin;
+    cos_copy      <= ph_cos;
+    cos_minus_sin <= minus_next;
+    cos_plus_sin  <= plus_next;
   end
 
   // I C + Q S and Q C - I S from three products, C (I + Q) - Q (C - S) and

@@ -16,8 +16,7 @@ module dubhe_phase_tracker (
   output logic [15:0]        ph_phase,
   output logic [15:0]        ph_delta,
   output logic signed [15:0] ph_cos,
-  output logic signed [15:0] ph_sin,
-  output logic               ph_changed
+  output logic signed [15:0] ph_sin
 );
 
   logic               symbol_end;
@@ -25,8 +24,6 @@ module dubhe_phase_tracker (
   logic               disable_clear;
   logic               disable_clear_late;
   logic               control_clk;
-  logic               near_step;
-  logic               far_step;
   logic               cordic_clk;
   logic               loop_clk;
   logic               phase_clk;
@@ -53,26 +50,23 @@ module dubhe_phase_tracker (
 
   assign symbol_end = active & sym_complete;
 
-  // disable in force, and the edge after each sine and cosine step
+  // disable in force
   dubhe_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      ((cfg_enable ^ enable_seen) | disable_clear | disable_clear_late | far_step | ph_changed),
+    .enable      ((cfg_enable ^ enable_seen) | disable_clear | disable_clear_late),
     .test_enable (test_mode),
     .gclk        (control_clk)
   );
 
-  // ph_changed is set in reset, so that readers copying the sine and cosine on it load the reset value
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_seen        <= 1'b0;
       disable_clear      <= 1'b0;
       disable_clear_late <= 1'b0;
-      ph_changed         <= 1'b1;
     end else begin
       enable_seen        <= cfg_enable;
       disable_clear      <= enable_seen & ~cfg_enable;
       disable_clear_late <= disable_clear;
-      ph_changed         <= far_step;
     end
   end
 
@@ -176,15 +170,12 @@ module dubhe_phase_tracker (
   end
 
   // sine and cosine, edges 26 to 27
-  assign near_step = (symbol_end & (eos_timer == 6'd25)) | disable_clear;
-  assign far_step  = (symbol_end & (eos_timer == 6'd26)) | disable_clear_late;
-
   dubhe_sincos u_sincos (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .near_step (near_step),
-    .far_step  (far_step),
+    .near_step ((symbol_end & (eos_timer == 6'd25)) | disable_clear),
+    .far_step  ((symbol_end & (eos_timer == 6'd26)) | disable_clear_late),
     .phase     (phase_next),
     .cos_out   (ph_cos),
     .sin_out   (ph_sin)
