@@ -274,13 +274,13 @@ no arcs.
      - Typical corner (ns)
      - Fast corner (ns)
    * - ``clk``
-     - 0.623 to 1.673
-     - 0.419 to 1.050
-     - 0.305 to 0.705
+     - 0.624 to 1.721
+     - 0.437 to 1.092
+     - 0.314 to 0.738
    * - ``axi_aclk``
-     - 0.853 to 0.883
-     - 0.538 to 0.570
-     - 0.364 to 0.392
+     - 0.939 to 1.044
+     - 0.598 to 0.661
+     - 0.413 to 0.445
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
@@ -292,79 +292,79 @@ no arcs.
      - Fast corner (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.539 to 2.612
-     - 1.562 to 1.613
-     - 1.028 to 1.053
+     - 2.754 to 2.829
+     - 1.706 to 1.759
+     - 1.128 to 1.152
    * - ``ce_sym_start``
      - ``clk``
-     - 2.671 to 2.763
-     - 1.634 to 1.698
-     - 1.069 to 1.101
+     - 2.570 to 2.621
+     - 1.602 to 1.634
+     - 1.061 to 1.079
    * - ``ce_index``
      - ``clk``
-     - 2.127 to 2.607
-     - 1.338 to 1.613
-     - 0.896 to 1.055
+     - 2.196 to 2.451
+     - 1.374 to 1.517
+     - 0.907 to 0.988
    * - ``ce_i``
      - ``clk``
-     - 2.195 to 2.964
-     - 1.374 to 1.813
-     - 0.914 to 1.166
+     - 2.335 to 3.038
+     - 1.449 to 1.852
+     - 0.947 to 1.180
    * - ``ce_q``
      - ``clk``
-     - 2.442 to 2.650
-     - 1.505 to 1.643
-     - 0.994 to 1.080
+     - 2.481 to 3.297
+     - 1.532 to 2.009
+     - 0.999 to 1.277
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 2.108 to 2.945
-     - 1.278 to 1.774
-     - 0.832 to 1.138
+     - 1.652 to 2.926
+     - 1.046 to 1.814
+     - 0.709 to 1.191
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 2.157 to 2.967
-     - 1.313 to 1.785
-     - 0.857 to 1.143
+     - 1.711 to 2.970
+     - 1.080 to 1.839
+     - 0.728 to 1.206
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 1.986 to 2.087
-     - 1.198 to 1.272
-     - 0.779 to 0.816
+     - 1.633 to 1.666
+     - 1.019 to 1.041
+     - 0.684 to 0.697
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 1.899 to 2.114
-     - 1.148 to 1.284
-     - 0.744 to 0.820
+     - 1.686 to 2.043
+     - 1.056 to 1.270
+     - 0.704 to 0.837
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 2.176 to 2.917
-     - 1.318 to 1.759
-     - 0.855 to 1.129
+     - 2.301 to 2.938
+     - 1.383 to 1.822
+     - 0.898 to 1.194
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 1.977 to 2.075
-     - 1.193 to 1.265
-     - 0.776 to 0.812
+     - 1.575 to 1.597
+     - 0.987 to 1.001
+     - 0.663 to 0.671
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 1.748 to 2.229
-     - 1.069 to 1.358
-     - 0.704 to 0.868
+     - 1.600 to 1.998
+     - 1.012 to 1.247
+     - 0.679 to 0.827
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 1.892 to 2.004
-     - 1.147 to 1.221
-     - 0.748 to 0.785
+     - 1.564 to 1.638
+     - 0.992 to 1.033
+     - 0.668 to 0.692
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.558 to 4.120
-     - 1.585 to 2.477
-     - 1.045 to 1.570
+     - 2.506 to 3.824
+     - 1.569 to 2.318
+     - 1.048 to 1.488
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 2.817 to 2.892
-     - 1.728 to 1.782
-     - 1.141 to 1.170
+     - 3.284 to 3.379
+     - 1.991 to 2.062
+     - 1.294 to 1.325
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
@@ -376,94 +376,94 @@ no arcs.
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - -0.557
-     - -0.360
-     - -0.246
+     - -0.382
+     - -0.273
+     - -0.199
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.167
      - 0.097
-     - 0.058
+     - 0.040
+     - -0.001
    * - ``fft_valid``
      - ``clk``
-     - -0.371
-     - -0.295
-     - -0.252
+     - -0.302
+     - -0.250
+     - -0.233
    * - ``fft_sym_start``
      - ``clk``
-     - -0.171
-     - -0.170
-     - -0.181
+     - -0.283
+     - -0.245
+     - -0.231
    * - ``fft_index``
      - ``clk``
-     - -0.280
-     - -0.233
-     - -0.217
+     - -0.316
+     - -0.275
+     - -0.257
    * - ``fft_i``
      - ``clk``
-     - -0.487
-     - -0.319
-     - -0.229
+     - -0.694
+     - -0.448
+     - -0.315
    * - ``fft_q``
      - ``clk``
-     - -0.448
-     - -0.298
-     - -0.217
+     - -0.719
+     - -0.457
+     - -0.316
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 1.315
-     - 0.753
-     - 0.450
+     - 0.257
+     - 0.143
+     - 0.068
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - -0.094
-     - -0.083
-     - -0.083
+     - -0.131
+     - -0.104
+     - -0.102
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 1.761
-     - 1.006
-     - 0.592
+     - 0.410
+     - 0.226
+     - 0.110
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.443
-     - 0.217
-     - 0.098
+     - -0.032
+     - -0.051
+     - -0.075
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - -0.160
-     - -0.119
-     - -0.103
+     - -0.159
+     - -0.117
+     - -0.109
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.608
-     - 0.329
-     - 0.164
+     - -0.051
+     - -0.053
+     - -0.066
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.750
-     - 0.419
-     - 0.256
+     - 0.513
+     - 0.286
+     - 0.159
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - -0.114
-     - -0.092
-     - -0.089
+     - -0.140
+     - -0.107
+     - -0.102
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.361
-     - 0.182
-     - 0.074
+     - -0.208
+     - -0.159
+     - -0.124
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.183
-     - 0.024
-     - -0.052
+     - 0.523
+     - 0.234
+     - 0.073
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.162
-     - -0.113
-     - -0.092
+     - -0.232
+     - -0.163
+     - -0.137
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
@@ -475,94 +475,94 @@ no arcs.
      - Fast corner (ns)
    * - ``rst_n``
      - ``clk``
-     - 0.901
-     - 0.564
-     - 0.384
+     - 0.736
+     - 0.483
+     - 0.344
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.097
-     - 0.059
-     - 0.048
+     - 0.170
+     - 0.121
+     - 0.106
    * - ``fft_valid``
      - ``clk``
-     - 0.761
-     - 0.543
-     - 0.405
+     - 0.730
+     - 0.528
+     - 0.402
    * - ``fft_sym_start``
      - ``clk``
-     - 0.621
-     - 0.454
-     - 0.356
+     - 0.707
+     - 0.519
+     - 0.398
    * - ``fft_index``
      - ``clk``
-     - 0.991
-     - 0.660
-     - 0.466
+     - 0.927
+     - 0.658
+     - 0.487
    * - ``fft_i``
      - ``clk``
-     - 1.050
-     - 0.669
-     - 0.451
+     - 1.087
+     - 0.690
+     - 0.460
    * - ``fft_q``
      - ``clk``
-     - 1.049
-     - 0.677
-     - 0.462
+     - 1.103
+     - 0.699
+     - 0.463
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.211
-     - 0.150
-     - 0.112
+     - 0.317
+     - 0.223
+     - 0.167
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.456
-     - 0.303
-     - 0.207
+     - 0.507
+     - 0.340
+     - 0.245
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - -0.176
-     - -0.072
-     - -0.026
+     - 0.199
+     - 0.146
+     - 0.119
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.414
-     - 0.283
-     - 0.198
+     - 0.514
+     - 0.346
+     - 0.247
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.446
-     - 0.300
-     - 0.207
+     - 0.450
+     - 0.304
+     - 0.217
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - -0.079
-     - -0.005
-     - 0.032
+     - 0.486
+     - 0.318
+     - 0.237
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.199
-     - 0.145
-     - 0.109
+     - 0.255
+     - 0.178
+     - 0.147
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.447
-     - 0.301
-     - 0.208
+     - 0.502
+     - 0.338
+     - 0.242
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.012
-     - 0.058
-     - 0.063
+     - 0.481
+     - 0.317
+     - 0.234
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 1.057
-     - 0.682
-     - 0.479
+     - 1.096
+     - 0.703
+     - 0.484
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 0.400
-     - 0.268
-     - 0.183
+     - 0.483
+     - 0.325
+     - 0.235
 
 .. end of generated tables
 
