@@ -39,6 +39,8 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 include tools/tools.mk
 include tools/fourstate.mk
 include tools/scan.mk
+include tools/release.mk
+include tools/randomstart.mk
 
 # no control output unknown after reset, in four states
 .PHONY: four-state
@@ -248,6 +250,62 @@ $(UNIT_SIZE_DIR)/%/results.txt: $(RTL_FILES) $(SYNTH_DIR)/rtl.f tools/synth.tcl 
 unit-size: $(foreach unit,$(UNITS),$(UNIT_SIZE_DIR)/$(unit)/results.txt) $(SYNTH_NETLIST)
 	python3 flow/unit_size.py --block $(SYNTH_DIR) $(addprefix $(UNIT_SIZE_DIR)/,$(UNITS)) \
 	    | tee $(UNIT_SIZE_DIR)/size.txt
+
+# the RTL against release 3.0's, whose sources come from git at RELEASE_BASE. RELEASE_SOURCE is the
+# checkout under test. RELEASE_UNITS keeps only these units of the top and cuts the others out as black
+# boxes, compared at their pins; empty keeps them all, which takes about a minute.
+RELEASE_BASE ?= 106d524
+RELEASE_SOURCE ?= .
+RELEASE_UNITS ?=
+RELEASE_RESET_UNITS ?= dubhe_derotator dubhe_phase_tracker
+RELEASE_DIR := $(BUILD_DIR)/release
+TOP_UNITS := $(filter-out dubhe_kernel_test,$(UNITS))
+release_boxes = $(if $(strip $(1)),$(filter-out $(1),$(TOP_UNITS)))
+
+# the rtl files that a checkout's design.json lists, with its folder
+define list_rtl
+	python3 -c 'import json, sys; folder = sys.argv[1]; \
+	    print("\n".join(folder + "/" + name for name in json.load(open(folder + "/design.json"))["files"]))' \
+	    $(1) > $(2)
+endef
+
+# $(1) work folder, $(2) units kept
+define release_sources
+	test -z "$(filter-out $(TOP_UNITS),$(2))" || { echo "not a unit of $(TOP): $(filter-out $(TOP_UNITS),$(2))"; exit 1; }
+	git rev-parse --quiet --verify '$(RELEASE_BASE)^{commit}' > /dev/null || \
+	    { echo "release base $(RELEASE_BASE) is not a commit of this checkout (a shallow clone needs its history)"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/base $(1)/in
+	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(1)/base
+	$(call list_rtl,$(1)/base,$(1)/base.f)
+	$(call list_rtl,$(abspath $(RELEASE_SOURCE)),$(1)/candidate.f)
+endef
+
+# register by register, every register paired with its namesake
+.PHONY: equivalence-release equivalence-release-reset
+equivalence-release:
+	$(call release_sources,$(RELEASE_DIR)/paired,$(RELEASE_UNITS))
+	$(call prove_release,$(RELEASE_DIR)/paired,$(call release_boxes,$(RELEASE_UNITS)),release)
+
+# from the resets held for their minimum length, registers free, for changes of registers without reset
+equivalence-release-reset:
+	$(call release_sources,$(RELEASE_DIR)/reset,$(RELEASE_RESET_UNITS))
+	$(call prove_release,$(RELEASE_DIR)/reset,$(call release_boxes,$(RELEASE_RESET_UNITS)),release_reset)
+
+# the bench on a gate netlist from random two-state starts of the block, one run a case and seed
+# (make -j runs them side by side). startup and resets cover power-up and the core reset in about
+# 13 and 25 minutes a run; the workload takes about 27.
+RANDOM_START_NETLIST ?= $(SYNTH_NETLIST)
+RANDOM_START_SEEDS ?= 1 2
+RANDOM_START_CASES ?= startup resets
+RANDOM_START_DIR := build/random-start
+RANDOM_START_RUNS := $(foreach case,$(RANDOM_START_CASES),$(addprefix random-start-$(case)-,$(RANDOM_START_SEEDS)))
+
+.PHONY: gate-random-start $(RANDOM_START_RUNS)
+gate-random-start: $(RANDOM_START_RUNS)
+
+$(RANDOM_START_RUNS): random-start-%: $(RANDOM_START_NETLIST)
+	$(call simulate_random_start,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(RANDOM_START_DIR)/$*)
 
 # the customer's fanout rule, on the synthesized and the placed netlist
 SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
