@@ -9,6 +9,7 @@ define simulate_random_start
 	    --two-state=random:$(2) --two-state-module $(TOP) +test=$(1) +period_ns=$(PERIOD_NS) \
 	    > $(3)/run.log 2>&1; status=$$?; \
 	    grep -m 5 '^ERROR' $(3)/run.log; last=$$(tail -n 1 $(3)/run.log); \
+	    summary=$$(grep -E '^test ' $(3)/run.log | tail -n 1); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(3)/run.log; then \
-	        echo "pass $(1) seed $(2)"; else echo "FAIL $(1) seed $(2): $$last"; exit 1; fi
+	        echo "pass $(1) seed $(2): $$summary"; else echo "FAIL $(1) seed $(2): $${summary:-$$last}"; exit 1; fi
 endef
