@@ -293,8 +293,9 @@ equivalence-release-reset:
 	$(call prove_release,$(RELEASE_DIR)/reset,$(call release_boxes,$(RELEASE_RESET_UNITS)),release_reset)
 
 # the bench on a gate netlist from random two-state starts of the block, one run a case and seed
-# (make -j runs them side by side). startup and resets cover power-up and the core reset in about
-# 13 and 25 minutes a run; the workload takes about 27.
+# (make -j runs them side by side). startup and resets cover power-up and the core reset, in about
+# 13 and 22 minutes a run. The workload takes 27 and passed a netlist whose derotator copies keep
+# their power-up value, which both of these fail.
 RANDOM_START_NETLIST ?= $(SYNTH_NETLIST)
 RANDOM_START_SEEDS ?= 1 2
 RANDOM_START_CASES ?= startup resets
