@@ -294,7 +294,7 @@ equivalence-release-reset:
 
 # the bench on a gate netlist from random two-state starts of the block, one run a case and seed
 # (make -j runs them side by side). startup and resets cover power-up and the core reset, in about
-# 13 and 22 minutes a run. The workload takes 27 and passed a netlist whose derotator copies keep
+# 13 and 22 minutes a run. The workload takes 21 to 27 and passed a netlist whose derotator copies keep
 # their power-up value, which both of these fail.
 RANDOM_START_NETLIST ?= $(SYNTH_NETLIST)
 RANDOM_START_SEEDS ?= 1 2
