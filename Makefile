@@ -287,6 +287,43 @@ equivalence-release:
 	$(call release_sources,$(RELEASE_DIR)/paired,$(RELEASE_UNITS))
 	$(call prove_release,$(RELEASE_DIR)/paired,$(call release_boxes,$(RELEASE_UNITS)),release)
 
+# The held registers of release 3.1 hold where release 3.0 loaded a value that nothing reads, which no
+# register-by-register proof can pass; sim-assert covers them. UNHELD_PATCH returns them alone to release
+# 3.0's loading in a copy of rtl/, so that the release proof on that copy covers every other change.
+UNHELD_PATCH := tests/equivalence/unhold.patch
+UNHELD_FAULTS := $(wildcard tests/equivalence/faults/*.patch)
+UNHELD_DIR := $(BUILD_DIR)/release-unheld
+
+# $(1) work folder, $(2) patches applied in turn to its copy of rtl/
+define unheld_source
+	rm -rf $(1)
+	mkdir -p $(1)/source
+	cp -r rtl $(DESIGN_JSON) $(1)/source
+	$(foreach patch,$(2),test -s $(patch) && patch -s -N -p1 -F 0 -d $(1)/source < $(patch) \
+	    || { echo "$(patch) does not apply cleanly to rtl/"; exit 1; };)
+endef
+
+.PHONY: equivalence-release-unheld equivalence-release-unheld-fails
+equivalence-release-unheld:
+	$(call unheld_source,$(UNHELD_DIR),$(UNHELD_PATCH))
+	$(MAKE) --no-print-directory equivalence-release RELEASE_SOURCE=$(UNHELD_DIR)/source RELEASE_DIR=$(UNHELD_DIR) \
+	    RELEASE_GOLDEN=gates
+
+# each patch of tests/equivalence/faults breaks one next-state preserving change on top of the unheld
+# copy, and the proof must name the points that differ. At the top it calls such a run undecided rather
+# than different, because the classifier's split power registers pair by behaviour and not by name.
+equivalence-release-unheld-fails:
+	test -n "$(UNHELD_FAULTS)"
+	mkdir -p $(UNHELD_DIR)-faults
+	status=0; for fault in $(UNHELD_FAULTS); do \
+	    name=$$(basename $$fault .patch); folder=$(UNHELD_DIR)-faults/$$name; \
+	    $(MAKE) --no-print-directory equivalence-release-unheld UNHELD_DIR=$$folder \
+	        UNHELD_PATCH="$(UNHELD_PATCH) $$fault" > $$folder.log 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] && $(call release_difference,$$folder/paired) > $$folder.found; then \
+	        echo "pass $$name"; cat $$folder.found; \
+	    else echo "FAIL $$name: exit $$code, no difference named (see $$folder.log)"; status=1; fi; \
+	done; exit $$status
+
 # from the resets held for their minimum length, registers free, for changes of registers without reset
 equivalence-release-reset:
 	$(call release_sources,$(RELEASE_DIR)/reset,$(RELEASE_RESET_UNITS))
