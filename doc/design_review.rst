@@ -770,7 +770,7 @@ Release 3.1: activity recovery in the RTL
 
 The plan for release 3.1 (release 3.0's function at every port in every cycle, with the activity cut in the
 RTL from the causes that release 3.0's power breakdown names) was read against the RTL, the workload case and
-release 3.0's figures before any RTL change was made (R74 to R79).
+release 3.0's figures before any RTL change was made (R74 to R79). R80 to R85 were found as the work went.
 
 .. list-table::
    :header-rows: 1
@@ -801,8 +801,8 @@ release 3.0's figures before any RTL change was made (R74 to R79).
      - serious
      - The copies' enable covers every edge at which their source changes, including the first edge after
        the core reset ends, or the copies take the source's reset.
-     - ``make equivalence-release-reset`` (derotator and phase tracker against release 3.0 after reset);
-       ``make gate-random-start``; the workload and resets cases in ``make compare-release``
+     - ``make equivalence-release-unheld`` (every register's next state against release 3.0's from any
+       state, R80); ``make gate-random-start``; the workload and resets cases in ``make compare-release``
    * - R76
      - Counted the way sign-off counts it (about 3.55 uW for a free-running register clock pin, about 2 uW
        for a gate, with the tree ahead of a new gate still running), the plan's named lines add up to about
@@ -828,10 +828,57 @@ release 3.0's figures before any RTL change was made (R74 to R79).
        stated relation to its other inputs.
      - minor
      - Such changes are proved at the top level, which takes about a minute.
-     - ``make equivalence-release``
+     - ``make equivalence-release-unheld``
    * - R79
      - Assertions bound to the RTL in the design's bench would reach sign-off's runs of the same bench on
        the flat netlists, where the bound modules do not exist.
      - minor
      - Assertions live in a separate simulation target.
      - ``make sim-assert``; ``make sim``; sign-off's bench on the netlists
+   * - R80
+     - The reset-mode proof keeps the derotator and the phase tracker and cuts the other units out at
+       release 3.0's ports, so it refuses release 3.1, whose input stage and derotator gained ports. An
+       enable for the copies loaded in reset and one edge after each far step was also left undecided by the
+       tool (no relation between the registers found in 2,400 s).
+     - minor
+     - The copies' gate opens whenever a copy differs from its source, so each copy's next state equals
+       release 3.0's in every state, power-up included, and the paired proof of every register from any
+       state covers R75.
+     - ``make equivalence-release-unheld``; ``make gate-random-start``
+   * - R81
+     - The paired proof against release 3.0's word-level reference left 34 points of the CPE estimator's
+       ``partial_re`` undecided after 10 minutes, with the shared multiplier's operand isolated. Each side
+       alone, and the two written as generic gates, were proved.
+     - minor
+     - The proof of the changes writes release 3.0's side as generic gates too (``RELEASE_GOLDEN=gates``),
+       and still names the differing points of each fault.
+     - ``make equivalence-release-unheld-fails``
+   * - R82
+     - With the filter's window on a gated clock, its entries that ``keep`` masks are never loaded before
+       the first carrier, and the four-state run of ``startup`` read them as unknown.
+     - minor
+     - The window takes the core reset. Its flops are reset flops already.
+     - ``make sim-four-state``
+   * - R83
+     - The breakdown gives each cell between units to one of them by the order of the unit walk, which moves
+       with every synthesis. With only the register interface changed, the derotator read +0.152 mW and core
+       control -0.129 mW.
+     - minor
+     - Changes are judged on sign-off's groups and the clock network's lines, whose cells are named, and
+       on the total, not on the unit lines.
+     - the run record's table of trials
+   * - R84
+     - A gate's enable counts as an input of every register behind it in the 16-load check. One gate for
+       core control's symbol events and status bits brought the kernel path's status signals into the
+       check's cone (64 registers over the limit, ``cl_first`` at 189 loads).
+     - minor
+     - The status bits have a gate of their own.
+     - ``make check-fanout``
+   * - R85
+     - From a random start, before the register interface's reset synchronizer has cleared its domain,
+       ``s_axi_rdata`` and ``s_axi_rresp`` held their power-up values for 10 cycles in a release 3.1 trace,
+       where the release 3.0 trace of the same seed showed 0. No state is defined before the clear in either
+       release, and every cycle after it matched.
+     - minor
+     - None needed. The testbench's runs from a zero start and the gate-level runs from random starts pass.
+     - ``make compare-release``; ``make gate-random-start``
