@@ -6,16 +6,17 @@ the chip, between the FFT engine and the channel estimator, and runs at 100.57 M
 interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
 and the chip's supply straps on it feed the block.
 
-The delivered layout is release 3.0, a power recovery of release 2.1 implemented again from synthesis. Its
-function, register map, reset values (``KERNEL_SIG`` resets to the recommended 198), ports, clocks, modes and
-numerics are release 2.1's, cycle for cycle, and it keeps release 1.1's outline, macro places and orientations
-and every pin at its release 1.1 place. Synthesis turns register enables into clock gates, the layout flow
-sizes cells and the SRAM clock chains for power, and each spare flop has a clock gate of its own (sections
-Clocks, Spare cells and Power). The delivered views come from run 40, ``make signoff SIGNOFF_FLAGS=--record``
-on a clean checkout, and the README names its commit. Release 2.1 was a metal-only change of release 2.0's
-layout and is superseded. Releases 1.1 (commit ``75da0d2``), 1.2 (commit ``c243f86``), 2.0 (commit
-``0e56de4``) and 2.1 (commit ``f716990``) can still be built from their commits. Figures marked as release
-1.1's are read from its run 15 (commit ``c6a7823``), and those marked as release 2.1's from its run 32.
+The delivered layout is release 3.1, which cuts release 3.0's power in the RTL and is implemented again
+from synthesis. Its function, register map, reset values (``KERNEL_SIG`` resets to the recommended 198),
+ports, clocks, modes, latency and numerics are release 3.0's, cycle for cycle at every port, and it keeps
+release 1.1's outline, macro places and orientations and every pin at its release 1.1 place. Registers that
+change rarely sit behind clock gates of the RTL, the carrier path's registers hold while their stage has no
+carrier, and the estimators' multipliers stand still between pilots (sections Clocks and Power). The
+delivered views come from run 45, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout, and the README
+names its commit. Release 3.0 (commit ``106d524``) is superseded. Releases 1.1 (commit ``75da0d2``), 1.2
+(commit ``c243f86``), 2.0 (commit ``0e56de4``), 2.1 (commit ``f716990``) and 3.0 can still be built from
+their commits. Figures marked as release 1.1's are read from its run 15 (commit ``c6a7823``), and those
+marked as release 3.0's from its run 40.
 
 Outline
 -------
