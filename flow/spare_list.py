@@ -13,6 +13,7 @@ MAX_DEPTH = 64
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 NOT_FUNCTIONAL = ("SCD", "SCE", "CLK", "RESET_B")
 GATES = ("sg13g2_slgcp_1",)
+CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 
 
 def read_lef_pins(paths):
@@ -118,6 +119,22 @@ def main():
                 return None
         return None
 
+    # the gate ahead of a clock pin, through the buffers that clock balancing may put after it
+    def gate_ahead(inst):
+        pin = "CLK"
+        for _ in range(MAX_DEPTH):
+            source = driver.get(net_of.get((inst, pin)))
+            if source is None or source[0] == "PIN":
+                return None
+            master = cells[source[0]][0]
+            if master in GATES:
+                return source[0]
+            pins = inputs.get(master, [])
+            if not CLOCK_BUFFER.match(master) or len(pins) != 1:
+                return None
+            inst, pin = source[0], pins[0]
+        return None
+
     rows = []
     unclocked = []
     for name in sorted(cells):
@@ -131,9 +148,9 @@ def main():
                 unclocked.append(name)
         # a flop's own clock gate, which the flop's output holds shut until an ECO rewires its enable
         gate = "-"
-        source = driver.get(net_of.get((name, "CLK")))
-        if master not in GATES and source and source[0] != "PIN" and cells[source[0]][0] in GATES:
-            gate = source[0].replace("\\", "")
+        ahead = gate_ahead(name) if master not in GATES and "CLK" in inputs.get(master, ()) else None
+        if ahead is not None:
+            gate = ahead.replace("\\", "")
 
         # a spare is in use once a functional input leaves its tie, or a gate's enable its flop
         used = False
@@ -142,7 +159,7 @@ def main():
                 continue
             source = driver.get(net_of.get((name, pin)))
             if master in GATES and pin == "GATE" and source and source[0] != "PIN" \
-                    and driver.get(net_of.get((source[0], "CLK"))) == (name, "GCLK"):
+                    and gate_ahead(source[0]) == name:
                 continue
             if source is None or source[0] == "PIN" or cells[source[0]][0] not in TIES:
                 used = True
