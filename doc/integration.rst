@@ -762,9 +762,10 @@ Each gate's enable is still its own flop's output.
 
 ``dubhe_cpe_spares.csv`` lists every spare and tie cell (630 in release 3.1), one row a cell, written from the
 final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
-``spare_kernel_solver_3_nand2_b``. The list takes a gate as the flop's own only where it drives the flop's
-clock pin directly, so in run 45's list the three flops behind a buffer have ``-`` as their gate, and their
-three gates read ``yes`` as used although none of them is.
+``spare_kernel_solver_3_nand2_b``. The list follows a flop's clock back through such buffers to its own
+gate, so all 42 flops stand behind their own gates and none is in use. The list that run 45 wrote took a gate
+as the flop's own only where it drove the clock pin directly and showed the three gates as used. It was
+written again from run 45's final DEF after the script was mended.
 
 .. list-table::
    :header-rows: 1
