@@ -1887,7 +1887,7 @@ scaled by these ratios and rounded.
 as for the hand-off views, and fails over either bound. It reads the bounds from ``CLOCK_SKEW_LIMIT`` and
 ``SRAM_CLOCK_LEAD_SLOW``, ``_TYP`` and ``_FAST`` in ``flow/config.mk``. Neither earlier release was built
 for the window. Releases 1.1 and 1.2 were measured on the layouts of their recorded runs 17 and 20,
-release 2.0 in run 28 and release 3.0 in run 40:
+release 2.0 in run 28, release 3.0 in run 40 and release 3.1 in run 45:
 
 .. list-table:: Register clock skew and macros outside the window, by ``make check-clocks``
    :header-rows: 1
@@ -1911,6 +1911,10 @@ release 2.0 in run 28 and release 3.0 in run 40:
    * - 3.0
      - 0.146, 0.090, 0.064
      - 0.032, 0.034, 0.030
+     - none
+   * - 3.1
+     - 0.182, 0.116, 0.086
+     - 0.114, 0.067, 0.034
      - none
 
 Clocks, resets and modes
@@ -2046,7 +2050,8 @@ because its 71,948 synthesized cells placed in 1,093,299 um2. Release 1.1 has 41
 layout, filled 57.5% of the L core with 50,001 synthesized cells. Release 2.0, whose RTL was frozen at commit ``9490ea9``, is laid out again from
 synthesis in the same outline, with every pin where release 1.1 has it, and its 45,745 cells with the spare
 cells fill 54.95% of the L core at first placement. Release 3.0, laid out again from synthesis of release 2.1's
-RTL with clock gates in place of enable multiplexers, fills 54.82% with 44,593 cells.
+RTL with clock gates in place of enable multiplexers, fills 54.82% with 44,593 cells. Release 3.1, with the
+RTL clock gates and enables of its power changes, fills 54.95% with 45,025 cells.
 
 ``flow/floorplan.py`` writes the macro places from the side and the pins from the pin order file, and
 ``flow/floorplan.tcl`` applies them after the die is made. Each macro is found by its master and instance
@@ -2361,24 +2366,49 @@ The block's power is sign-off's analysis of the final layout at the workload: fu
 simulation of the testbench's ``workload`` run. That run streams 26 1K, 12 2K, 11 4K and 8 8K symbols in
 about 151,600 cycles, with ``KERNEL_SIG`` written to 0 before the first apply, so every valid kernel is
 applied. The activity window, which is the time base of every figure below, is the whole run: 153,687 cycles
-of ``clk``, 1,528,265 ns. Release 2.1 draws 28.07 mW (run 32) and release 3.0 24.98 mW (run 40).
+of ``clk``, 1,528,265 ns. Release 2.1 draws 28.07 mW (run 32), release 3.0 24.98 mW (run 40) and release
+3.1 22.50 mW (run 45).
 
-Release 3.0 keeps release 2.1's RTL and recovers power in synthesis and layout. Synthesis turns every timed
-register enable into a clock gate of the kit's scan clock gate, in sets of up to eight registers, so that 894
-registers stay on the free-running ``clk`` where release 2.1 had 1,595. The layout flow makes cells with more
-than 0.2 ns of setup slack smaller after the tree is built, and takes for each SRAM clock chain the one of
-least drive within 0.1 ns of its aimed lead. The SRAM clock pins stay ungated and no SRAM access changes, so
-both macro figures are release 2.1's. The target of 23.86 mW (85% of release 2.1) is missed. The registers
-that stay on the free-running clock are mostly the carrier path's, which load a new carrier in 88% of the
-workload's cycles, and with the tree ahead of the gates they draw 6.6 mW. The deconvolution filter's
-products are most of its 5.67 mW. Sets of up to 64 registers a gate gave 24.68 mW, but the equivalence proof
-of that netlist against the RTL did not end, so release 3.0 keeps the sets of eight.
+Release 3.0 kept release 2.1's RTL and recovered power in synthesis and layout. Synthesis turns every timed
+register enable into a clock gate of the kit's scan clock gate, in sets of up to eight registers, and the
+layout flow makes cells with more than 0.2 ns of setup slack smaller after the tree is built and takes for
+each SRAM clock chain the one of least drive within 0.1 ns of its aimed lead. That left 894 registers on the
+free-running ``clk`` and missed the target of 23.86 mW (85% of release 2.1).
+
+Release 3.1 cuts the activity in the RTL, from the causes that release 3.0's register activity list names
+(below), and keeps release 3.0's function at every port in every cycle:
+
+- Rarely changing registers sit behind RTL clock gates opened by the causes of their change: the derotator's
+  48 sine and cosine copies (opened when a copy differs from its source), core control's symbol-event,
+  status and timer registers, the pilot classifier's table, access and lattice-check registers, its rank
+  copy and the top bits of its power check, the coefficient rotator's status pulses, and the register
+  interface's table request, read response and write response.
+- The carrier path's data registers hold while their stage has no carrier: stage 1 and the classified
+  carrier in the input stage, the derotator's result, the symbol buffer's output and the filter's data
+  path, each behind one gate of its stage's valid. The symbol buffer's output loads its zero once after a
+  symbol's last carrier and then holds, since the filter's window reads that zero for the side tap.
+- The CPE estimator's products take ``cl_xi`` and ``cl_xq`` ANDed with the registered pilot qualifier, and
+  the kernel estimator's store value and window taps reach its regressors only for a scattered pilot, so
+  those multipliers and their registers' inputs stand still between pilots. The kernel estimator's products
+  load only after a job's operands, and the control flags of both estimators sit behind one gate each.
+
+The SRAM clock pins stay ungated and no SRAM access changes, so both macro figures are release 3.0's. The
+run record "Runs 43 to 47: release 3.1" gives each change's expected and measured saving.
+
+Release 3.1 draws 22.50 mW at the workload, 2.47 mW below release 3.0 and inside the target of 23.86 mW. The
+registers on the free-running ``clk`` fell from 894 to 182 and their clock pins from 3.17 to 0.66 mW, and the
+tree ahead of the gates from 3.45 to 2.14 mW, while the registers and buffers behind the gates rose by 2.3 mW,
+since the carrier path's gates are open in 88% of the cycles. The CPE estimator fell from 1.21 to 0.28 mW,
+most of it in the multipliers that the isolated carrier no longer drives. The symbol buffer (6.04 mW, with
+the four symbol banks' clock pins) and the deconvolution filter (5.48 mW), which handle every carrier, are
+now the largest lines.
 
 ``make power-breakdown SIGNOFF_OUT=<folder>`` breaks the figure down from a release's sign-off output folder
 and writes the tables of this section to ``build/power/breakdown.rst``, with the same lines in
-``build/power/breakdown.csv``. The tables are generated by that target from run 32's folder for release 2.1
-and run 40's for release 3.0 (``POWER_NEW_OUT``, which gives every table both releases and their difference),
-and are not edited. The target runs the analysis again in OpenROAD on the same layout, parasitics and
+``build/power/breakdown.csv``. The tables are generated by that target from run 41's folder for release 3.0
+(the release bars run on run 40's layout) and run 45's for release 3.1 (``POWER_NEW_OUT``, which gives every
+table both releases and their difference), and are not edited. The tables of release 2.1 against release 3.0
+are those of this section at commit ``d3f50e7``. The target runs the analysis again in OpenROAD on the same layout, parasitics and
 activity, and fails unless that run gives sign-off's power for every instance. It also fails on a missing file
 or figure and on a line that it cannot read.
 
@@ -2386,166 +2416,168 @@ or figure and on a line that it cannot read.
    :header-rows: 1
 
    * - Group
-     - Power (mW), Release 2.1
      - Power (mW), Release 3.0
+     - Power (mW), Release 3.1
      - Difference, power (mW)
    * - Internal
-     - 19.537
      - 17.123
-     - -2.414
+     - 15.126
+     - -1.997
    * - Switching
-     - 8.518
      - 7.837
-     - -0.681
+     - 7.362
+     - -0.474
    * - Leakage
      - 0.015
      - 0.015
-     - -0.000
+     - +0.000
    * - Total
-     - 28.070
      - 24.975
-     - -3.095
+     - 22.504
+     - -2.471
    * - Clock
-     - 5.679
      - 5.232
-     - -0.447
+     - 4.856
+     - -0.376
    * - Sequential
-     - 10.818
      - 8.532
-     - -2.285
+     - 6.911
+     - -1.621
    * - Combinational
-     - 7.650
      - 7.286
-     - -0.364
+     - 6.811
+     - -0.475
    * - Macro
-     - 3.924
      - 3.925
-     - +0.002
+     - 3.926
+     - +0.001
 
 Sign-off lists the power of every instance. The netlist is flat, and only registers, clock gates, macros and
 the tie cells beside them carry their unit in their names. Every other cell takes the unit of the nearest named
 cell by the net walk that places the spare cells (``flow/unit_walk.tcl``), breadth first from the named cells
 over nets of at most 16 pins, never through a supply or clock net. The tree buffers sit on clock nets alone,
 so the walk reaches none of them, and they make up the unattributed line. The spares line holds the spare
-cells and their tie cells by name, the eight that release 2.1 uses included, and release 3.0 uses none.
+cells and their tie cells by name, and neither release uses any. The walk's choice between units moves with
+each synthesis, so a unit line that no change touched can move by up to about 0.15 mW between releases
+(design review, R83).
 
 .. list-table:: Power by unit
    :header-rows: 1
 
    * - Unit
-     - Cells, Release 2.1
      - Cells, Release 3.0
-     - Power (mW), Release 2.1
+     - Cells, Release 3.1
      - Power (mW), Release 3.0
+     - Power (mW), Release 3.1
      - Difference, power (mW)
    * - Register interface
-     - 1,578
      - 1,709
-     - 0.292
+     - 1,625
      - 0.293
-     - +0.001
+     - 0.144
+     - -0.149
    * - Input stage
-     - 1,016
      - 804
-     - 1.337
+     - 861
      - 1.161
-     - -0.176
+     - 1.219
+     - +0.058
    * - Core control
-     - 2,825
      - 3,119
-     - 0.430
+     - 2,354
      - 0.420
-     - -0.010
+     - 0.063
+     - -0.357
    * - Pilot classifier
-     - 2,980
      - 2,833
-     - 1.844
+     - 2,726
      - 1.725
-     - -0.118
+     - 1.423
+     - -0.303
    * - Derotator
-     - 2,975
      - 2,431
-     - 1.570
+     - 2,636
      - 1.089
-     - -0.482
+     - 1.054
+     - -0.035
    * - CPE estimator
-     - 3,909
      - 3,718
-     - 1.419
+     - 3,830
      - 1.207
-     - -0.211
+     - 0.279
+     - -0.928
    * - Phase tracker
-     - 2,638
      - 2,555
-     - 0.065
+     - 2,839
      - 0.068
-     - +0.003
+     - 0.214
+     - +0.146
    * - Kernel estimator
-     - 8,890
      - 8,361
-     - 2.548
+     - 8,891
      - 2.069
-     - -0.479
+     - 1.761
+     - -0.308
    * - Kernel solver
-     - 9,390
      - 9,732
-     - 0.085
+     - 10,286
      - 0.091
-     - +0.006
+     - 0.098
+     - +0.007
    * - Coefficient rotator
-     - 4,038
      - 3,877
-     - 0.178
+     - 4,101
      - 0.186
-     - +0.008
+     - 0.280
+     - +0.094
    * - Symbol buffer
-     - 3,366
      - 2,944
-     - 6.851
+     - 2,835
      - 6.128
-     - -0.723
+     - 6.036
+     - -0.092
    * - Deconvolution filter
-     - 8,931
      - 8,917
-     - 5.612
+     - 8,812
      - 5.665
-     - +0.053
+     - 5.478
+     - -0.188
    * - Core reset synchronizer
-     - 63
      - 21
-     - 0.047
+     - 21
      - 0.031
-     - -0.017
-   * - AXI reset synchronizer
-     - 68
-     - 58
-     - 0.015
-     - 0.015
+     - 0.031
      - +0.000
+   * - AXI reset synchronizer
+     - 58
+     - 38
+     - 0.015
+     - 0.015
+     - -0.000
    * - Spares
-     - 644
      - 615
-     - 0.207
+     - 630
      - 0.069
-     - -0.137
+     - 0.073
+     - +0.004
    * - Unattributed
-     - 2,025
      - 2,204
-     - 5.570
+     - 2,114
      - 4.758
-     - -0.812
+     - 4.337
+     - -0.421
    * - of which clock tree buffers
-     - 2,025
      - 2,057
-     - 5.570
+     - 1,967
      - 4.758
-     - -0.812
+     - 4.337
+     - -0.421
    * - Total
-     - 55,336
      - 53,898
-     - 28.070
+     - 54,599
      - 24.975
-     - -3.095
+     - 22.504
+     - -2.471
 
 A tree buffer's switching power holds its output wire and the pins that it drives, and a clock gate's holds
 its gated net. A buffer is ahead of the gates when no clock gate lies between it and its clock port. The SRAM
@@ -2558,101 +2590,101 @@ and adds the unconditional table at full weight.
    :header-rows: 1
 
    * - Part
-     - Cells, Release 2.1
      - Cells, Release 3.0
-     - Power (mW), Release 2.1
+     - Cells, Release 3.1
      - Power (mW), Release 3.0
+     - Power (mW), Release 3.1
      - Difference, power (mW)
    * - Tree buffers with their wire, clk, ahead of gates
-     - 691
      - 472
-     - 4.190
+     - 177
      - 3.448
-     - -0.742
+     - 2.141
+     - -1.307
    * - Tree buffers with their wire, clk, SRAM branches
-     - 27
      - 15
-     - 0.511
+     - 17
      - 0.276
-     - -0.234
+     - 0.279
+     - +0.003
    * - Tree buffers with their wire, clk, behind gates
-     - 1,220
      - 1,480
-     - 0.669
+     - 1,673
      - 0.745
-     - +0.076
+     - 1.732
+     - +0.987
    * - Clock gates, clk
-     - 57
      - 238
-     - 0.108
+     - 256
      - 0.472
-     - +0.364
+     - 0.514
+     - +0.042
    * - Clock gates, clk, behind other gates
-     -
      - 6
-     -
+     - 7
      - 0.000
-     -
+     - 0.001
+     - +0.001
    * - Tree buffers with their wire, axi_aclk, ahead of gates
-     - 48
      - 50
-     - 0.201
+     - 29
      - 0.289
-     - +0.088
+     - 0.184
+     - -0.105
    * - Tree buffers with their wire, axi_aclk, behind gates
-     - 39
      - 40
+     - 71
      - 0.000
      - 0.000
      - +0.000
    * - Clock gates, axi_aclk
-     - 1
      - 2
-     - 0.001
+     - 5
      - 0.002
-     - +0.001
+     - 0.004
+     - +0.002
    * - Clock network
-     - 2,083
      - 2,303
-     - 5.679
+     - 2,235
      - 5.232
-     - -0.447
+     - 4.856
+     - -0.376
    * - Sign-off's clock group
      -
      -
-     - 5.679
      - 5.232
-     - -0.447
+     - 4.856
+     - -0.376
    * - Register clock pins, clk, ahead of gates
-     - 1,595
      - 894
-     - 5.671
+     - 182
      - 3.173
-     - -2.497
+     - 0.658
+     - -2.515
    * - Register clock pins, clk, behind gates
-     - 3,331
      - 4,027
-     - 1.036
+     - 4,740
      - 1.336
-     - +0.301
+     - 2.682
+     - +1.346
    * - Register clock pins, axi_aclk, ahead of gates
-     - 143
      - 142
-     - 0.307
+     - 72
      - 0.306
-     - -0.001
+     - 0.155
+     - -0.152
    * - Register clock pins, axi_aclk, behind gates
-     - 137
      - 138
+     - 208
      - 0.000
      - 0.000
      - +0.000
    * - Register clock pins
-     - 5,206
      - 5,201
-     - 7.013
+     - 5,202
      - 4.816
-     - -2.197
+     - 3.495
+     - -1.321
 
 OpenSTA has no per-pin power report: ``report_power`` gives the design and its instances. The register and
 macro clock pins are summed from the timer's power trace (``sta::set_debug power 2``) of sign-off's analysis
@@ -2679,16 +2711,16 @@ sign-off's figure without removing an access.
    :header-rows: 1
 
    * - Macro
-     - Writes, Release 2.1
      - Writes, Release 3.0
-     - Reads, Release 2.1
+     - Writes, Release 3.1
      - Reads, Release 3.0
-     - Counted (mW), Release 2.1
+     - Reads, Release 3.1
      - Counted (mW), Release 3.0
-     - Sign-off's clock pin (mW), Release 2.1
+     - Counted (mW), Release 3.1
      - Sign-off's clock pin (mW), Release 3.0
-     - Sign-off's macro (mW), Release 2.1
+     - Sign-off's clock pin (mW), Release 3.1
      - Sign-off's macro (mW), Release 3.0
+     - Sign-off's macro (mW), Release 3.1
      - Difference, counted (mW)
      - Difference, sign-off's macro (mW)
    * - u_classifier.u_cpt
@@ -2716,7 +2748,7 @@ sign-off's figure without removing an access.
      - 0.010
      - 0.010
      - +0.000
-     - +0.000
+     - -0.000
    * - u_kernel_estimator.u_cs0
      - 2,586
      - 2,586
@@ -2729,7 +2761,7 @@ sign-off's figure without removing an access.
      - 0.026
      - 0.026
      - +0.000
-     - +0.000
+     - -0.000
    * - u_kernel_estimator.u_cs1
      - 2,654
      - 2,654
@@ -2742,7 +2774,7 @@ sign-off's figure without removing an access.
      - 0.026
      - 0.026
      - +0.000
-     - -0.000
+     - +0.000
    * - u_symbol_buffer.u_sb0
      - 40,794
      - 40,794
@@ -2752,10 +2784,10 @@ sign-off's figure without removing an access.
      - 5.412
      - 2.566
      - 2.566
-     - 2.759
      - 2.761
+     - 2.762
      - +0.000
-     - +0.002
+     - +0.001
    * - u_symbol_buffer.u_sb1
      - 15,683
      - 15,683
@@ -2768,7 +2800,7 @@ sign-off's figure without removing an access.
      - 0.600
      - 0.600
      - +0.000
-     - -0.000
+     - +0.000
    * - u_symbol_buffer.u_sb2
      - 8,192
      - 8,192
@@ -2794,7 +2826,7 @@ sign-off's figure without removing an access.
      - 0.199
      - 0.199
      - +0.000
-     - +0.000
+     - -0.000
    * - Total
      - 75,965
      - 75,965
@@ -2804,10 +2836,10 @@ sign-off's figure without removing an access.
      - 9.638
      - 3.138
      - 3.138
-     - 3.924
      - 3.925
+     - 3.926
      - +0.000
-     - +0.002
+     - +0.001
 
 The hold repair names its cells ``hold`` with a number. A cell leads to an output port when its output, alone
 or through other hold cells, reaches one.
@@ -2816,59 +2848,603 @@ or through other hold cells, reaches one.
    :header-rows: 1
 
    * - Cell
-     - Cells, Release 2.1
      - Cells, Release 3.0
-     - Power (mW), Release 2.1
+     - Cells, Release 3.1
      - Power (mW), Release 3.0
+     - Power (mW), Release 3.1
      - Difference, power (mW)
    * - sg13g2_buf_1
-     - 195
      - 307
-     - 0.017
+     - 222
      - 0.003
-     - -0.015
+     - 0.006
+     - +0.003
    * - sg13g2_buf_2
-     - 3
      - 1
-     - 0.000
-     - 0.000
-     - -0.000
-   * - sg13g2_buf_4
-     - 2
-     - 2
+     - 3
      - 0.000
      - 0.000
      - +0.000
+   * - sg13g2_buf_4
+     - 2
+     -
+     - 0.000
+     -
+     -
    * - sg13g2_dlygate4sd1_1
-     - 12
      - 23
+     - 12
+     - 0.001
+     - 0.000
+     - -0.001
+   * - sg13g2_dlygate4sd2_1
+     - 37
+     - 54
+     - 0.011
+     - 0.019
+     - +0.009
+   * - sg13g2_dlygate4sd3_1
+     - 474
+     - 447
+     - 0.016
+     - 0.004
+     - -0.012
+   * - Total
+     - 844
+     - 738
+     - 0.030
+     - 0.030
+     - -0.001
+   * - of which leading to an output port
+     - 0
+     - 0
+     - 0.000
+     - 0.000
+     - +0.000
+
+The same target lists every register in the clock network and every clock gate, with its unit, its root
+clock, its clock-pin power from the timer's trace, the share of the workload's cycles in which its Q changes
+and, for a gate, its enable duty, all from the activity of sign-off's own run, in
+``build/power/registers.csv`` (10,917 rows for the two releases). Release 3.0's list is the one that release
+3.1's changes were chosen from. The tables below sum it up by unit and by change rate, and the list of the
+registers behind gates by unit stands in ``build/power/breakdown.rst``.
+
+.. list-table:: Registers on the free-running clocks by unit
+   :header-rows: 1
+
+   * - Unit
+     - Registers, Release 3.0
+     - Registers, Release 3.1
+     - Clock pins (mW), Release 3.0
+     - Clock pins (mW), Release 3.1
+     - Under 0.1 %, Release 3.0
+     - Under 0.1 %, Release 3.1
+     - 0.1 to 1 %, Release 3.0
+     - 0.1 to 1 %, Release 3.1
+     - 1 to 10 %, Release 3.0
+     - 1 to 10 %, Release 3.1
+     - 10 % or more, Release 3.0
+     - 10 % or more, Release 3.1
+     - Difference, clock pins (mW)
+   * - Register interface
+     - 135
+     - 65
+     - 0.291
+     - 0.140
+     - 120
+     - 54
+     - 15
+     - 11
+     - 0
+     - 0
+     - 0
+     - 0
+     - -0.152
+   * - Input stage
+     - 123
+     - 49
+     - 0.417
+     - 0.172
+     - 9
+     - 9
+     - 9
+     - 3
+     - 21
+     - 9
+     - 84
+     - 28
+     - -0.245
+   * - Core control
+     - 55
+     -
+     - 0.223
+     -
+     - 50
+     -
+     - 3
+     -
+     - 2
+     -
+     - 0
+     -
+     -
+   * - Pilot classifier
+     - 152
+     - 91
+     - 0.574
+     - 0.317
+     - 54
+     - 2
+     - 11
+     - 3
+     - 8
+     - 7
+     - 79
+     - 79
+     - -0.257
+   * - Derotator
+     - 80
+     -
+     - 0.273
+     -
+     - 48
+     -
+     - 0
+     -
+     - 0
+     -
+     - 32
+     -
+     -
+   * - CPE estimator
+     - 30
+     - 1
+     - 0.115
+     - 0.004
+     - 7
+     - 0
+     - 7
+     - 0
+     - 16
+     - 1
+     - 0
+     - 0
+     - -0.110
+   * - Phase tracker
+     - 3
+     -
+     - 0.013
+     -
+     - 3
+     -
+     - 0
+     -
+     - 0
+     -
+     - 0
+     -
+     -
+   * - Kernel estimator
+     - 67
+     - 2
+     - 0.234
+     - 0.009
+     - 4
+     - 0
+     - 0
+     - 0
+     - 63
+     - 2
+     - 0
+     - 0
+     - -0.225
+   * - Coefficient rotator
+     - 2
+     -
+     - 0.009
+     -
+     - 2
+     -
+     - 0
+     -
+     - 0
+     -
+     - 0
+     -
+     -
+   * - Symbol buffer
+     - 45
+     - 21
+     - 0.158
+     - 0.080
+     - 11
+     - 11
+     - 0
+     - 0
+     - 1
+     - 1
+     - 33
+     - 9
+     - -0.079
+   * - Deconvolution filter
+     - 330
+     - 11
+     - 1.127
+     - 0.046
+     - 26
+     - 11
+     - 3
+     - 0
+     - 3
+     - 0
+     - 298
+     - 0
+     - -1.081
+   * - Core reset synchronizer
+     - 7
+     - 7
+     - 0.031
+     - 0.031
+     - 7
+     - 7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +0.000
+   * - AXI reset synchronizer
+     - 7
+     - 7
+     - 0.015
+     - 0.015
+     - 7
+     - 7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - -0.000
+   * - Total, clk
+     - 894
+     - 182
+     - 3.173
+     - 0.658
+     - 221
+     - 40
+     - 33
+     - 6
+     - 114
+     - 20
+     - 526
+     - 116
+     - -2.515
+   * - Total, axi_aclk
+     - 142
+     - 72
+     - 0.306
+     - 0.155
+     - 127
+     - 61
+     - 15
+     - 11
+     - 0
+     - 0
+     - 0
+     - 0
+     - -0.152
+
+A register's Q changes only at an active edge of its clock, so the transition density of Q in sign-off's
+activity over the frequency of the register's root clock (half the density of the port) is the share of that
+clock's cycles in which D differed from Q at the edge. The shares of registers behind clock gates are taken
+over every cycle of the free-running root as well. Each register is counted in one bin of its share, and a
+change made by an asynchronous reset counts too.
+
+.. list-table:: Registers by change rate
+   :header-rows: 1
+
+   * - Clock and change rate
+     - Registers, Release 3.0
+     - Registers, Release 3.1
+     - Clock pins (mW), Release 3.0
+     - Clock pins (mW), Release 3.1
+     - Register power (mW), Release 3.0
+     - Register power (mW), Release 3.1
+     - Difference, clock pins (mW)
+     - Difference, register power (mW)
+   * - clk, free-running, under 0.1 %
+     - 221
+     - 40
+     - 0.888
+     - 0.166
+     - 0.908
+     - 0.175
+     - -0.722
+     - -0.732
+   * - clk, free-running, 0.1 to 1 %
+     - 33
+     - 6
+     - 0.123
+     - 0.024
+     - 0.126
+     - 0.028
+     - -0.099
+     - -0.099
+   * - clk, free-running, 1 to 10 %
+     - 114
+     - 20
+     - 0.406
+     - 0.078
+     - 0.457
+     - 0.085
+     - -0.328
+     - -0.372
+   * - clk, free-running, 10 % or more
+     - 526
+     - 116
+     - 1.757
+     - 0.390
+     - 3.523
+     - 0.761
+     - -1.366
+     - -2.762
+   * - clk, free-running, total
+     - 894
+     - 182
+     - 3.173
+     - 0.658
+     - 5.014
+     - 1.049
+     - -2.515
+     - -3.965
+   * - axi_aclk, free-running, under 0.1 %
+     - 127
+     - 61
+     - 0.275
+     - 0.132
+     - 0.275
+     - 0.132
+     - -0.143
+     - -0.143
+   * - axi_aclk, free-running, 0.1 to 1 %
+     - 15
+     - 11
+     - 0.032
+     - 0.023
+     - 0.032
+     - 0.023
+     - -0.009
+     - -0.009
+   * - axi_aclk, free-running, total
+     - 142
+     - 72
+     - 0.306
+     - 0.155
+     - 0.306
+     - 0.155
+     - -0.152
+     - -0.152
+   * - clk, behind gates, under 0.1 %
+     - 1,820
+     - 2,008
+     - 0.152
+     - 0.218
+     - 0.232
+     - 0.320
+     - +0.066
+     - +0.088
+   * - clk, behind gates, 0.1 to 1 %
+     - 790
+     - 817
+     - 0.115
+     - 0.136
+     - 0.464
+     - 0.218
+     - +0.022
+     - -0.246
+   * - clk, behind gates, 1 to 10 %
+     - 1,154
+     - 1,242
+     - 0.536
+     - 0.594
+     - 1.319
+     - 1.356
+     - +0.058
+     - +0.037
+   * - clk, behind gates, 10 % or more
+     - 263
+     - 673
+     - 0.534
+     - 1.734
+     - 1.197
+     - 3.813
+     - +1.200
+     - +2.615
+   * - clk, behind gates, total
+     - 4,027
+     - 4,740
+     - 1.336
+     - 2.682
+     - 3.212
+     - 5.707
+     - +1.346
+     - +2.495
+   * - clk, behind gates, of which spares
+     - 40
+     - 41
+     - 0.000
+     - 0.000
+     - 0.008
+     - 0.011
+     - +0.000
+     - +0.003
+   * - axi_aclk, behind gates, under 0.1 %
+     - 138
+     - 204
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.001
+     - +0.000
+     - +0.000
+   * - axi_aclk, behind gates, 0.1 to 1 %
+     -
+     - 4
+     -
+     - 0.000
+     -
+     - 0.000
+     -
+     -
+   * - axi_aclk, behind gates, total
+     - 138
+     - 208
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.001
+     - +0.000
+     - +0.000
+   * - axi_aclk, behind gates, of which spares
+     - 1
+     - 1
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - +0.000
+     - -0.000
+
+.. list-table:: Clock gates by enable duty
+   :header-rows: 1
+
+   * - Clock and enable duty
+     - Gates, Release 3.0
+     - Gates, Release 3.1
+     - Clock pins (mW), Release 3.0
+     - Clock pins (mW), Release 3.1
+     - Gate power (mW), Release 3.0
+     - Gate power (mW), Release 3.1
+     - Difference, gate power (mW)
+   * - clk, under 0.1 %
+     - 83
+     - 89
+     - 0.125
+     - 0.134
+     - 0.125
+     - 0.134
+     - +0.009
+   * - clk, 0.1 to 1 %
+     - 41
+     - 43
+     - 0.061
+     - 0.065
+     - 0.064
+     - 0.067
+     - +0.003
+   * - clk, 1 to 10 %
+     - 65
+     - 68
+     - 0.098
+     - 0.102
+     - 0.116
+     - 0.121
+     - +0.005
+   * - clk, 10 % or more
+     - 49
+     - 56
+     - 0.074
+     - 0.084
+     - 0.167
+     - 0.193
+     - +0.025
+   * - clk, total
+     - 238
+     - 256
+     - 0.357
+     - 0.384
+     - 0.472
+     - 0.514
+     - +0.042
+   * - clk, of which spares
+     - 40
+     - 41
+     - 0.060
+     - 0.061
+     - 0.060
+     - 0.061
+     - +0.001
+   * - axi_aclk, under 0.1 %
+     - 2
+     - 3
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+     - +0.001
+   * - axi_aclk, 0.1 to 1 %
+     -
+     - 2
+     -
+     - 0.002
+     -
+     - 0.002
+     -
+   * - axi_aclk, total
+     - 2
+     - 5
+     - 0.002
+     - 0.004
+     - 0.002
+     - 0.004
+     - +0.002
+   * - axi_aclk, of which spares
+     - 1
+     - 1
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - -0.000
+   * - clk, behind other gates, under 0.1 %
+     - 3
+     - 3
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - -0.000
+   * - clk, behind other gates, 0.1 to 1 %
+     - 3
+     - 3
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - -0.000
+   * - clk, behind other gates, 10 % or more
+     -
+     - 1
+     -
+     - 0.000
+     -
+     - 0.001
+     -
+   * - clk, behind other gates, total
+     - 6
+     - 7
+     - 0.000
+     - 0.000
      - 0.000
      - 0.001
      - +0.001
-   * - sg13g2_dlygate4sd2_1
-     - 29
-     - 37
-     - 0.005
-     - 0.011
-     - +0.006
-   * - sg13g2_dlygate4sd3_1
-     - 265
-     - 474
-     - 0.003
-     - 0.016
-     - +0.013
-   * - Total
-     - 506
-     - 844
-     - 0.026
-     - 0.030
-     - +0.005
-   * - of which leading to an output port
-     - 7
-     - 0
-     - 0.006
-     - 0.000
-     - -0.006
+
+A clock gate's enable duty is the transition density of its GCLK over that of its root port, the share of the
+root clock's cycles in which it passes a pulse, and includes the gates ahead of it. The CSV list of registers
+and gates gives each gate's GATE pin duty (the static probability of its enable) beside it.
 
 Verification
 ------------
@@ -2975,6 +3551,20 @@ final layout. Each was seen to fail on a deliberately broken input. ``make signo
 layout of release 1.1 and again on that of the ECO, where the fanout rule also starts at the kernel
 estimator's target energy and pilot count, which are pilot accumulators too.
 
+Release 3.1 changes the RTL for power and keeps release 3.0's function at every port in every cycle. Four
+targets check that. ``make compare-release`` builds the testbench with a port trace on the RTL and on release
+3.0's RTL taken from git (``RELEASE_BASE``, commit ``106d524``), runs every testbench run and every case alone,
+and compares every output port in every ``clk`` cycle, the carrier output's zeros while ``ce_valid`` is low
+included, and every register read, line for line. A register that release 3.1 holds where release 3.0 loaded
+a value that nothing reads has a check in ``tests/assert``, bound into its unit by ``make sim-assert`` in a
+build of its own that the testbench and sign-off never read. Each check states that the register is read
+only while its valid or qualifier is set, and ``make sim-assert-fails`` applies each fault of
+``tests/assert/faults`` to a copy of the RTL and passes only where the check that the fault names fires.
+``make equivalence-release-unheld`` proves the RTL against release 3.0's at the top, register by register,
+after ``tests/equivalence/unhold.patch`` has returned the held registers to release 3.0's loading, which
+leaves every change that keeps each register's next state to the proof. ``make gate-random-start`` runs the
+``startup`` and ``resets`` cases on the synthesized netlist from random two-state starts of every register.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -3000,11 +3590,14 @@ Known weaknesses
   differently from sign-off's. It reads the output ports tighter than sign-off (up to 70 ps in fast-corner
   hold and 150 ps in slow-corner setup in release 2.0), and never more than 3 ps looser. Its hold repair
   therefore leaves the output ports to sign-off, and the flow's report of its worst paths times in OpenSTA.
-- Release 3.0 misses its power target of 23.86 mW with 24.98 mW at the workload after three measured
-  attempts (section Power). The carrier path's registers and the deconvolution filter's products limit it.
 - Release 2.0 missed its target of 45,000 synthesized cells with 45,745 after four measured attempts (the
   section Size). Release 3.0's clock gates replace the enable multiplexers, and it synthesizes to 44,593
-  cells at 54.82% of the L core at first placement, 0.18 points inside the floorplan check's bound.
+  cells at 54.82% of the L core at first placement. Release 3.1's gates and enables bring it to 45,025 cells,
+  25 over that target, at 54.95%, 0.05 points inside the floorplan check's bound.
+- The release proofs of release 3.1 against release 3.0 compare the classifier's split power registers by
+  behaviour, so a broken copy ends without a proof (exit 2, with the differing registers named) rather than
+  with ``NOT-EQUIVALENT``. The reset-mode proof cannot run on release 3.1, whose input stage gained a port
+  (design review, R80).
 - Two mutants of the test, made by hand outside the sign-off command's draw, survive the cases. Dropping
   the test of Dh >= 0 changes the decision only where N is at most 3, whose result is never committed. A
   clamp of -T' at S < -2^28 in place of -2^29 is equivalent. It differs from the design only where S lies
