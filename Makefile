@@ -329,6 +329,14 @@ equivalence-release-reset:
 	$(call release_sources,$(RELEASE_DIR)/reset,$(RELEASE_RESET_UNITS))
 	$(call prove_release,$(RELEASE_DIR)/reset,$(call release_boxes,$(RELEASE_RESET_UNITS)),release_reset)
 
+# the derotator and phase tracker after the resets on the unheld copy, with the input stage kept too,
+# since its ports and the derotator's differ from release 3.0's and a cut unit takes the base's ports
+.PHONY: equivalence-release-unheld-reset
+equivalence-release-unheld-reset:
+	$(call unheld_source,$(UNHELD_DIR)-reset,$(UNHELD_PATCH))
+	$(MAKE) --no-print-directory equivalence-release-reset RELEASE_SOURCE=$(UNHELD_DIR)-reset/source \
+	    RELEASE_DIR=$(UNHELD_DIR)-reset RELEASE_RESET_UNITS="dubhe_input_stage dubhe_derotator dubhe_phase_tracker"
+
 # the bench on a gate netlist from random two-state starts of the block, one run a case and seed
 # (make -j runs them side by side). startup and resets cover power-up and the core reset, in about
 # 13 and 22 minutes a run. The workload takes 21 to 27 and passed a netlist whose derotator copies keep
