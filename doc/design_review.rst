@@ -801,8 +801,9 @@ release 3.0's figures before any RTL change was made (R74 to R79). R80 to R85 we
      - serious
      - The copies' enable covers every edge at which their source changes, including the first edge after
        the core reset ends, or the copies take the source's reset.
-     - ``make equivalence-release-unheld`` (every register's next state against release 3.0's from any
-       state, R80); ``make gate-random-start``; the workload and resets cases in ``make compare-release``
+     - ``make equivalence-release-unheld-reset`` (derotator and phase tracker against release 3.0 after
+       reset, R80); ``make equivalence-release-unheld`` (from any state); ``make gate-random-start``; the
+       workload and resets cases in ``make compare-release``
    * - R76
      - Counted the way sign-off counts it (about 3.55 uW for a free-running register clock pin, about 2 uW
        for a gate, with the tree ahead of a new gate still running), the plan's named lines add up to about
@@ -842,9 +843,11 @@ release 3.0's figures before any RTL change was made (R74 to R79). R80 to R85 we
        tool (no relation between the registers found in 2,400 s).
      - minor
      - The copies' gate opens whenever a copy differs from its source, so each copy's next state equals
-       release 3.0's in every state, power-up included, and the paired proof of every register from any
-       state covers R75.
-     - ``make equivalence-release-unheld``; ``make gate-random-start``
+       release 3.0's in every state, power-up included. The reset-mode proof runs on the copy whose held
+       registers are returned to release 3.0's loading, with the input stage kept beside the derotator and
+       the phase tracker, so that no unit with changed ports is cut out.
+     - ``make equivalence-release-unheld-reset``; ``make equivalence-release-unheld``;
+       ``make gate-random-start``
    * - R81
      - The paired proof against release 3.0's word-level reference left 34 points of the CPE estimator's
        ``partial_re`` undecided after 10 minutes, with the shared multiplier's operand isolated. Each side

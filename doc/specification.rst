@@ -3562,7 +3562,9 @@ only while its valid or qualifier is set, and ``make sim-assert-fails`` applies 
 ``tests/assert/faults`` to a copy of the RTL and passes only where the check that the fault names fires.
 ``make equivalence-release-unheld`` proves the RTL against release 3.0's at the top, register by register,
 after ``tests/equivalence/unhold.patch`` has returned the held registers to release 3.0's loading, which
-leaves every change that keeps each register's next state to the proof. ``make gate-random-start`` runs the
+leaves every change that keeps each register's next state to the proof, and
+``make equivalence-release-unheld-reset`` proves the derotator and the phase tracker, with the input stage,
+after the resets on the same copy. ``make gate-random-start`` runs the
 ``startup`` and ``resets`` cases on the synthesized netlist from random two-state starts of every register.
 
 Known weaknesses
@@ -3596,8 +3598,8 @@ Known weaknesses
   25 over that target, at 54.95%, 0.05 points inside the floorplan check's bound.
 - The release proofs of release 3.1 against release 3.0 compare the classifier's split power registers by
   behaviour, so a broken copy ends without a proof (exit 2, with the differing registers named) rather than
-  with ``NOT-EQUIVALENT``. The reset-mode proof cannot run on release 3.1, whose input stage gained a port
-  (design review, R80).
+  with ``NOT-EQUIVALENT``. The reset-mode proof runs on the copy with the held registers returned, with
+  the input stage kept, since a unit cut out takes release 3.0's ports (design review, R80).
 - Two mutants of the test, made by hand outside the sign-off command's draw, survive the cases. Dropping
   the test of Dh >= 0 changes the decision only where N is at most 3, whose result is never committed. A
   clamp of -T' at S < -2^28 in place of -2^29 is equivalent. It differs from the design only where S lies
