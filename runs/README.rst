@@ -356,6 +356,46 @@ of the recorded run, written by ``signoff run --record``.
      -
      - 0 kit DRC (main and extra rules)
      -
+   * - 43, release 3.0's register activity list
+     - power analysis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 44, release 3.1's trials m01 to m07, each to GDS with sign-off's power
+     - layout and power
+     -
+     -
+     -
+     - not read
+     -
+     -
+   * - 45, release 3.1 recorded from a clean checkout
+     - sign-off
+     - +0.387
+     - 0
+     - +0.105
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 814,299
+   * - 46, release bars on run 45
+     - sign-off
+     - +0.387
+     - 0
+     - +0.105
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 814,299
+   * - 47, the kit's extra DRC rules on release 3.1's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -403,3 +443,10 @@ from a clean checkout, which CI's equivalence proof could not decide, so they we
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of the release, run 41 applied the release bars,
 and run 42 ran the kit's extra DRC rules on release 3.0's GDS. Global-route overflow was not read in release
 3.0's runs.
+
+Runs 43 to 47 are release 3.1, recorded in "Runs 43 to 47: release 3.1". Run 43 listed release 3.0's
+registers and clock gates with their activity from sign-off's own run. Run 44 is the trials of the RTL
+changes, each laid out to GDS and measured by sign-off's power check. Run 45 was ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of the release, which signed it off, run 46 applied the release
+bars, and run 47 ran the kit's extra DRC rules on release 3.1's GDS. Global-route overflow was not read in
+release 3.1's runs.
