@@ -91,9 +91,9 @@ endef
 bench_runs = python3 tests/bench_runs.py $(1) --design $(DESIGN_JSON) --cases tests/cases --period-ns $(PERIOD_NS)
 
 # release comparison: every port in every clk cycle and every register read, traced on the
-# rtl of COMPARE_SOURCE and on release 3.0's from git, over every run of design.json and
+# rtl of COMPARE_SOURCE and on release 3.1's from git, over every run of design.json and
 # every case alone
-RELEASE_BASE ?= 106d524
+RELEASE_BASE ?= 98ecc4b
 COMPARE_DIR := build/compare
 COMPARE_SOURCE ?= .
 COMPARE_NEW ?= $(COMPARE_DIR)/new
@@ -251,10 +251,9 @@ unit-size: $(foreach unit,$(UNITS),$(UNIT_SIZE_DIR)/$(unit)/results.txt) $(SYNTH
 	python3 flow/unit_size.py --block $(SYNTH_DIR) $(addprefix $(UNIT_SIZE_DIR)/,$(UNITS)) \
 	    | tee $(UNIT_SIZE_DIR)/size.txt
 
-# the RTL against release 3.0's, whose sources come from git at RELEASE_BASE. RELEASE_SOURCE is the
+# the RTL against release 3.1's, whose sources come from git at RELEASE_BASE. RELEASE_SOURCE is the
 # checkout under test. RELEASE_UNITS keeps only these units of the top and cuts the others out as black
 # boxes, compared at their pins; empty keeps them all, which takes about a minute.
-RELEASE_BASE ?= 106d524
 RELEASE_SOURCE ?= .
 RELEASE_UNITS ?=
 RELEASE_RESET_UNITS ?= dubhe_derotator dubhe_phase_tracker
@@ -287,10 +286,12 @@ equivalence-release:
 	$(call release_sources,$(RELEASE_DIR)/paired,$(RELEASE_UNITS))
 	$(call prove_release,$(RELEASE_DIR)/paired,$(call release_boxes,$(RELEASE_UNITS)),release)
 
-# The held registers of release 3.1 hold where release 3.0 loaded a value that nothing reads, which no
+# Release 3.1's proofs against release 3.0 (UNHELD_BASE). The held registers of release 3.1 hold where
+# release 3.0 loaded a value that nothing reads, which no
 # register-by-register proof can pass; sim-assert covers them. UNHELD_PATCH returns them alone to release
 # 3.0's loading in a copy of rtl/, so that the release proof on that copy covers every other change.
 UNHELD_PATCH := tests/equivalence/unhold.patch
+UNHELD_BASE := 106d524
 UNHELD_FAULTS := $(wildcard tests/equivalence/faults/*.patch)
 UNHELD_DIR := $(BUILD_DIR)/release-unheld
 
@@ -307,7 +308,7 @@ endef
 equivalence-release-unheld:
 	$(call unheld_source,$(UNHELD_DIR),$(UNHELD_PATCH))
 	$(MAKE) --no-print-directory equivalence-release RELEASE_SOURCE=$(UNHELD_DIR)/source RELEASE_DIR=$(UNHELD_DIR) \
-	    RELEASE_GOLDEN=gates
+	    RELEASE_GOLDEN=gates RELEASE_BASE=$(UNHELD_BASE)
 
 # each patch of tests/equivalence/faults breaks one next-state preserving change on top of the unheld
 # copy, and the proof must name the points that differ. At the top it calls such a run undecided rather
@@ -335,7 +336,8 @@ equivalence-release-reset:
 equivalence-release-unheld-reset:
 	$(call unheld_source,$(UNHELD_DIR)-reset,$(UNHELD_PATCH))
 	$(MAKE) --no-print-directory equivalence-release-reset RELEASE_SOURCE=$(UNHELD_DIR)-reset/source \
-	    RELEASE_DIR=$(UNHELD_DIR)-reset RELEASE_RESET_UNITS="dubhe_input_stage dubhe_derotator dubhe_phase_tracker"
+	    RELEASE_DIR=$(UNHELD_DIR)-reset RELEASE_RESET_UNITS="dubhe_input_stage dubhe_derotator dubhe_phase_tracker" \
+	    RELEASE_BASE=$(UNHELD_BASE)
 
 # the bench on a gate netlist from random two-state starts of the block, one run a case and seed
 # (make -j runs them side by side). startup and resets cover power-up and the core reset, in about

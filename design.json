@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.943,
-      "target_ns": 9.943
+      "period_ns": 7.954,
+      "target_ns": 7.954
     },
     {
       "port": "axi_aclk",
-      "period_ns": 19.886,
-      "target_ns": 19.886
+      "period_ns": 15.908,
+      "target_ns": 15.908
     }
   ],
   "reset": {

@@ -1,7 +1,7 @@
 # clocks
-create_clock -name core_clk -period 9.943 -waveform {0 4.9715} [get_ports clk]
+create_clock -name core_clk -period 7.954 -waveform {0 3.977} [get_ports clk]
 # axi_aclk is clk divided by two outside the block, rising on every other clk edge
-create_clock -name axi_clk -period 19.886 -waveform {0 9.943} [get_ports axi_aclk]
+create_clock -name axi_clk -period 15.908 -waveform {0 7.954} [get_ports axi_aclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

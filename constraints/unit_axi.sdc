@@ -1,3 +1,3 @@
 # The register interface synthesized alone, for the size table: the AXI clock
 # on its axi_clk port. Ports carry no budget here.
-create_clock -name axi_clk -period 19.886 [get_ports axi_clk]
+create_clock -name axi_clk -period 15.908 [get_ports axi_clk]

@@ -16,7 +16,7 @@ def read_settings(path):
 
 def read_arrivals(path, corner, misses):
     periods = {}
-    macros = []
+    macros = {}
     registers = {}
     srams = {}
     found = None
@@ -31,8 +31,8 @@ def read_arrivals(path, corner, misses):
                 found = words[1]
             elif len(words) == 3 and words[0] == "clock":
                 periods[words[1]] = float(words[2])
-            elif len(words) == 2 and words[0] == "macro":
-                macros.append(words[1])
+            elif len(words) == 3 and words[0] == "macro":
+                macros[words[1]] = words[2]
             elif match:
                 kind, clocks, pin, early, late = match.groups()
                 table = registers if kind == "register" else srams
@@ -48,6 +48,13 @@ def read_arrivals(path, corner, misses):
     return periods, macros, registers, srams
 
 
+def lead_windows(setting):
+    words = setting.split()
+    if not words or len(words) % 3:
+        raise ValueError(f"lead windows not given as size, low, high: {setting!r}")
+    return {words[index]: (float(words[index + 1]), float(words[index + 2])) for index in range(0, len(words), 3)}
+
+
 def spread(arrivals, column):
     values = [arrival[column] for arrival in arrivals]
     return min(values), max(values)
@@ -56,7 +63,7 @@ def spread(arrivals, column):
 def check_corner(path, corner, settings, output, misses):
     periods, macros, registers, srams = read_arrivals(path, corner, misses)
     skew_limit = float(settings["CLOCK_SKEW_LIMIT"])
-    lead_low, lead_high = (float(value) for value in settings[f"SRAM_CLOCK_LEAD_{corner.upper()}"].split())
+    windows = lead_windows(settings[f"SRAM_CLOCK_LEAD_{corner.upper()}"])
     results = {}
 
     # every register on exactly one clock, on its rising edge
@@ -93,9 +100,13 @@ def check_corner(path, corner, settings, output, misses):
                  for pin, early, late in arrivals}
     if not macros:
         misses.append(f"{corner}: no SRAM macro found")
-    print(f"  {'SRAM clock pin':44} {'arrival':>8} {'lead from':>10} {'to':>6}   window {lead_low:.2f} to {lead_high:.2f} ns",
-          file=output)
+    print(f"  {'SRAM clock pin':44} {'arrival':>8} {'lead from':>10} {'to':>6} {'window (ns)':>13}", file=output)
     for macro in sorted(macros):
+        sizes = [size for size in windows if f"_{size}_" in macros[macro]]
+        if len(sizes) != 1:
+            misses.append(f"{corner}: no single lead window for {macro} ({macros[macro]})")
+            continue
+        lead_low, lead_high = windows[sizes[0]]
         if macro not in sram_pins:
             misses.append(f"{corner}: no clocked pin found on SRAM {macro}")
             continue
@@ -109,7 +120,8 @@ def check_corner(path, corner, settings, output, misses):
         if verdict == "MISS":
             misses.append(f"{corner}: {pin} leads the {clocks} registers by {lead_from:.3f} to {lead_to:.3f} ns, "
                           f"outside {lead_low:.2f} to {lead_high:.2f} ns")
-        print(f"  {pin:44} {arrival:8.3f} {lead_from:10.3f} {lead_to:6.3f}   {verdict}", file=output)
+        print(f"  {pin:44} {arrival:8.3f} {lead_from:10.3f} {lead_to:6.3f} {lead_low:6.2f} {lead_high:6.2f}  {verdict}",
+              file=output)
     if len(sram_pins) != len(macros):
         misses.append(f"{corner}: {len(sram_pins)} SRAM clock pins on {len(macros)} macros")
 

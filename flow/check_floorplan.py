@@ -467,15 +467,17 @@ def main():
 
     target = float(settings["TARGET_UTILIZATION"])
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
+    limit = float(settings["UTILIZATION_LIMIT"])
     utilization = (cell_area + macro_area) / plan.core_area()
     print(f"utilization {utilization:.4f} on the L core of {plan.core_area():.0f} um2 "
-          f"(cells {cell_area:.0f}, macros {macro_area:.0f}), target {target} +- {tolerance}")
+          f"(cells {cell_area:.0f}, macros {macro_area:.0f}), from {target - tolerance:.2f} to {limit}")
 
     # the target sizes the core at first placement; an ECO adds cells to a fixed outline
     if args.final:
         print("utilization not held to the target on a finished layout, since the target holds at first placement")
     else:
-        check.expect(abs(utilization - target) <= tolerance, f"utilization {utilization:.4f} is off {target}")
+        check.expect(target - tolerance <= utilization <= limit,
+                     f"utilization {utilization:.4f} is outside {target - tolerance:.2f} to {limit}")
 
     for message in check.misses:
         print(f"MISS {message}")

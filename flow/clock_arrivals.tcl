@@ -7,7 +7,7 @@ read_sdc $::env(MODE_SDC)
 set macros [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict set macros [$inst getName] 1
+    dict set macros [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -18,8 +18,8 @@ puts $report "corner $::env(HANDOFF_CORNER)"
 foreach clock [all_clocks] {
   puts $report [format "clock %s %.4f" [get_name $clock] [get_property $clock period]]
 }
-foreach inst [dict keys $macros] {
-  puts $report "macro $inst"
+dict for {inst master} $macros {
+  puts $report "macro $inst $master"
 }
 foreach pin [all_registers -clock_pins] {
   set inst [get_full_name [get_cells -of_objects $pin]]

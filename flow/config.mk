@@ -34,6 +34,9 @@ export CORE_MARGIN = 20
 export MACRO_HALO = 10
 export TARGET_UTILIZATION = 0.53
 export UTILIZATION_TOLERANCE = 0.02
+# The 125.71 MHz grade keeps the outline and pays its stages and sizes from
+# the room above 53%, so first placement may reach 57% of the L core.
+export UTILIZATION_LIMIT = 0.57
 export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA := $(shell echo $(DIE_SIDE) $(CORE_MARGIN) | awk '{print $$2, $$2, $$1 - $$2, $$1 - $$2}')
 export FLOORPLAN_PLAN = $(RESULTS_DIR)/floorplan_plan.tcl
@@ -58,7 +61,9 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 # the port buffers are put in beside their pins ahead of global placement
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
+# rows searched from an SRAM output pin for its capture register, in um
+export CAPTURE_REGISTER_WINDOW = 30
 # farthest that a port's cell may lie from its pin, in um
 export PORT_BUFFER_DISTANCE = 60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
@@ -79,8 +84,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # slack stays above this margin (ns)
 export POWER_RECOVERY_MARGIN = 0.2
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# the SRAM clock pins lead the registers' mean arrival at the slow corner by this much (ns)
-export SRAM_CLOCK_LEAD = 0.8
+# the SRAM clock pins lead the registers' mean arrival at the slow corner by
+# this much (ns), by macro size
+export SRAM_CLOCK_LEAD = 1024x64 1.1 256x32 0.6 256x16 0.6
 export SRAM_CLOCK_BRANCH_BUFFER = sg13g2_buf_16
 # sizes and longest chain tried from the branch buffer to each SRAM clock pin
 export SRAM_CLOCK_CHAIN_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -95,9 +101,9 @@ export SETUP_SLACK_MARGIN = 0.05
 # bounds of make check-clocks, in ns: the skew over each clock's register clock
 # pins, and the lead of every SRAM clock pin over every core register, by corner
 export CLOCK_SKEW_LIMIT = 0.20
-export SRAM_CLOCK_LEAD_SLOW = 0.40 1.20
-export SRAM_CLOCK_LEAD_TYP = 0.25 0.75
-export SRAM_CLOCK_LEAD_FAST = 0.15 0.50
+export SRAM_CLOCK_LEAD_SLOW = 1024x64 0.70 1.60 256x32 0.00 1.20 256x16 0.00 1.20
+export SRAM_CLOCK_LEAD_TYP = 1024x64 0.40 1.00 256x32 0.00 0.75 256x16 0.00 0.75
+export SRAM_CLOCK_LEAD_FAST = 1024x64 0.25 0.70 256x32 0.00 0.50 256x16 0.00 0.50
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

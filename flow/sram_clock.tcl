@@ -79,7 +79,7 @@ proc sram_clock_chain {sram net count master} {
 # length and buffer size are tried on the timer, all pins at once, until its
 # arrival passes the target; the one with the least drive within the
 # tolerance of the target is kept, else the nearest.
-proc sram_clock_attach {pins lead branch_cell} {
+proc sram_clock_attach {pins leads branch_cell} {
   set block [ord::get_db_block]
   set sizes $::env(SRAM_CLOCK_CHAIN_BUFFERS)
   set longest $::env(SRAM_CLOCK_CHAIN_LENGTH)
@@ -113,12 +113,26 @@ proc sram_clock_attach {pins lead branch_cell} {
   }
   estimate_parasitics -placement
   set mean [sram_clock_register_mean $pins]
-  set target [expr {$mean - $lead}]
-  puts [format "sram clock: registers at a mean of %.3f ns at the slow corner, SRAM clock pins aimed at %.3f ns" \
-    $mean $target]
+  puts [format "sram clock: registers at a mean of %.3f ns at the slow corner" $mean]
+
+  # each macro's pin aimed at the lead of its size
+  set srams [lmap entry $pins {$block findInst [lindex $entry 0]}]
+  set targets [dict create]
+  foreach sram $srams {
+    set lead ""
+    foreach {size value} $leads {
+      if {[string match "*_${size}_*" [[$sram getMaster] getName]]} {
+        set lead $value
+      }
+    }
+    if {$lead eq ""} {
+      error "sram clock: no lead given for [[$sram getMaster] getName]"
+    }
+    dict set targets $sram [expr {$mean - $lead}]
+    puts [format "sram clock: %s aimed at %.3f ns" [$sram getName] [dict get $targets $sram]]
+  }
 
   # trials, every pin at once
-  set srams [lmap entry $pins {$block findInst [lindex $entry 0]}]
   set best [dict create]
   set trials [dict create]
   foreach size $sizes {
@@ -133,6 +147,7 @@ proc sram_clock_attach {pins lead branch_cell} {
       set still {}
       foreach sram $active {
         set reached [sram_clock_arrival [$sram findITerm A_CLK]]
+        set target [dict get $targets $sram]
         set gap [expr {abs($reached - $target)}]
         set drive [expr {$count * [regsub {.*_} $size {}]}]
         dict lappend trials $sram [list $gap $reached $size $count $drive]

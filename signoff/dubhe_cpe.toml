@@ -57,7 +57,17 @@ reason = "AXI reset from the chip, sampled by the two-flop synchronizer of the A
 [decks]
 extra_rules = false
 
-# release 3.0's power target: 85% of release 2.1's 28.07 mW at the workload
+# the 10 MHz channel grade: core clock 11 x 80/7 MHz, rounded down, and the
+# AXI clock exactly twice it
+[[goal]]
+figure = "period_ns"
+max = 7.954
+
+[[goal]]
+figure = "period_axi_aclk_ns"
+max = 15.908
+
+# release 3.0's 23.86 mW at the same energy per cycle, at 125.71 MHz
 [[goal]]
 figure = "power_mw"
-max = 23.86
+max = 29.82
