@@ -13,7 +13,9 @@ set window [expr {round($::env(CAPTURE_REGISTER_WINDOW) * $dbu)}]
 set placed 0
 set total 0
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
+  set master [[$macro getMaster] getName]
+  if {![[$macro getMaster] isBlock]
+      || ![llength [lmap size $::env(CAPTURE_REGISTER_MACROS) {if {[string match "*_${size}_*" $master]} {set size} else continue}]]} {
     continue
   }
   set box [$macro getBBox]

@@ -62,8 +62,10 @@ export GPL_TIMING_DRIVEN = 0
 # the port buffers are put in beside their pins ahead of global placement
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
-# rows searched from an SRAM output pin for its capture register, in um
+# rows searched from an SRAM output pin for its capture register, in um, and
+# the macro sizes whose reads need it; the small macros' reads keep about 2 ns
 export CAPTURE_REGISTER_WINDOW = 30
+export CAPTURE_REGISTER_MACROS = 1024x64
 # farthest that a port's cell may lie from its pin, in um
 export PORT_BUFFER_DISTANCE = 60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
