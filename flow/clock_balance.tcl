@@ -1,4 +1,6 @@
 set ::clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the tree builder also uses inverters, which are resized among their own sizes
+set ::clock_inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 proc clock_output_pin {inst} {
   foreach iterm [$inst getITerms] {
@@ -255,10 +257,12 @@ proc balance_clock_tree {clock root half_band slew_limit cell_limit net_limit} {
       set cell [[$inst getMaster] getName]
       set name "clkdelay_[$inst getName]"
       set trials {}
-      if {$input_short && $output_short && $cell in $::clock_buffer_sizes} {
-        foreach size $::clock_buffer_sizes {
-          if {$size ne $cell} {
-            lappend trials [list resize $size]
+      foreach family [list $::clock_buffer_sizes $::clock_inverter_sizes] {
+        if {$input_short && $output_short && $cell in $family} {
+          foreach size $family {
+            if {$size ne $cell} {
+              lappend trials [list resize $size]
+            }
           }
         }
       }
