@@ -466,7 +466,7 @@ power-breakdown:
 	    --liberty-dir $(KIT_MODELS)/sg13g2_sram/lib --csv $(POWER_DIR)/breakdown.csv --rst $(POWER_DIR)/breakdown.rst \
 	    --registers $(POWER_DIR)/registers.csv
 
-# GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the pin order file, under build/handoff,
+# GDS, LEF, Liberty by corner, netlist, SPEF, SDC, the pin order and the clock offsets, under build/handoff,
 # with the integration notes' timing tables held to the views
 .PHONY: handoff handoff-tables drc-extra
 # the integration notes' timing tables are held to the views (0 builds and reads

@@ -198,7 +198,9 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SHIFT_CORNERS = slow fast
+HANDOFF_OFFSETS = $(HANDOFF_DIR)/dubhe_cpe_clock_offsets.csv
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cpe.v dubhe_cpe_pins.csv dubhe_cpe_spares.csv) \
+	$(HANDOFF_OFFSETS) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_$(corner).spef \
 		$(HANDOFF_DIR)/func_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/shift_$(corner).sdc $(HANDOFF_DIR)/dubhe_cpe_shift_$(corner).lib)
@@ -222,6 +224,8 @@ layout-handoff: $(HANDOFF_VIEWS)
 		--def $(basename $(HANDOFF_ODB)).def --odb $(HANDOFF_ODB) --lef $(HANDOFF_DIR)/dubhe_cpe.lef
 	python3 $(PROJECT_DIR)/flow/compare_liberty.py --tolerance $(HANDOFF_ARC_TOLERANCE) --listing $(HANDOFF_WORK)/liberty_arcs.tsv \
 		$(foreach view,$(HANDOFF_LIBERTY_VIEWS),--pair $(view) $(HANDOFF_DIR)/dubhe_cpe_$(view).lib $(HANDOFF_WORK)/arcs_$(view).tsv)
+	python3 $(PROJECT_DIR)/flow/clock_offsets.py check --offsets $(HANDOFF_OFFSETS) --tolerance $(HANDOFF_ARC_TOLERANCE) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
 	$(if $(filter 1,$(HANDOFF_NOTES_CHECK)),$(HANDOFF_TABLES),@echo "integration notes' timing tables: not held to these views, which are not the delivered release's")
 
 # the integration notes' timing tables, from the functional views; they
@@ -230,11 +234,11 @@ HANDOFF_NOTES ?= $(PROJECT_DIR)/doc/integration.rst
 HANDOFF_NOTES_CHECK ?= 1
 HANDOFF_FUNC_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
 HANDOFF_TABLES = python3 $(PROJECT_DIR)/flow/handoff_tables.py \
-	--notes $(HANDOFF_NOTES) --ports $(PROJECT_DIR)/rtl/dubhe_cpe.sv \
+	--notes $(HANDOFF_NOTES) --ports $(PROJECT_DIR)/rtl/dubhe_cpe.sv --offsets $(HANDOFF_OFFSETS) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
 
 .PHONY: layout-handoff-tables
-layout-handoff-tables: $(HANDOFF_FUNC_LIBS)
+layout-handoff-tables: $(HANDOFF_FUNC_LIBS) $(HANDOFF_OFFSETS)
 	$(HANDOFF_TABLES) --write
 
 $(HANDOFF_DIR)/dubhe_cpe.gds: $(LAYOUT_RESULTS)/6_final.gds
@@ -342,6 +346,23 @@ $(HANDOFF_WORK)/arcs_%.tsv: $(HANDOFF_NETLIST) $$(wildcard $$(call handoff_signo
 
 # kept, so that the check in layout-handoff reads the same arcs on every run
 .PRECIOUS: $(HANDOFF_WORK)/arcs_%.tsv $(HANDOFF_WORK)/router_%.lib
+
+# the register insertion delay of each clock, which the chip's tree must lead
+# the block's clock pins by, one corner a session on the hand-off parasitics
+$(HANDOFF_WORK)/registers_%.tsv: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/dubhe_cpe_%.spef $(PROJECT_DIR)/constraints/func.sdc \
+		$(PROJECT_DIR)/flow/register_insertion.tcl
+	mkdir -p $(HANDOFF_WORK)
+	INSERTION_LIBERTY="$(call handoff_liberty,$*)" INSERTION_NETLIST=$(HANDOFF_NETLIST) INSERTION_TOP=dubhe_cpe \
+		INSERTION_SPEF=$(HANDOFF_DIR)/dubhe_cpe_$*.spef INSERTION_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+		INSERTION_CORNER=$* INSERTION_TABLE=$@.new \
+		sta -no_splash -exit $(PROJECT_DIR)/flow/register_insertion.tcl > $(HANDOFF_WORK)/registers_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/registers_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_OFFSETS): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/registers_$(corner).tsv) \
+		$(PROJECT_DIR)/flow/clock_offsets.py
+	python3 $(PROJECT_DIR)/flow/clock_offsets.py write $@ \
+		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/registers_$(corner).tsv)
 
 # the router's view with each port arc set to OpenSTA's figure
 $(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_WORK)/router_%.lib $(HANDOFF_WORK)/arcs_%.tsv \
