@@ -118,96 +118,92 @@ Clocks
 
    * - Clock
      - Port
-     - Period
+     - Period, 10 MHz channel
+     - Period, 8 MHz channel
      - Source
    * - ``core_clk``
      - ``clk``
+     - 7.954 ns (125.71 MHz)
      - 9.943 ns (100.57 MHz)
      - chip clock
    * - ``axi_clk``
      - ``axi_aclk``
+     - 15.908 ns (62.86 MHz)
      - 19.886 ns (50.29 MHz)
      - ``clk`` divided by two on the chip
+
+The block is closed at 125.71 MHz, eleven times the 11.428571 MHz sample rate of the 10 MHz DVB-T2 channel,
+and the same macro serves the 8 MHz channel at 100.57 MHz. The core period of the constraints is the exact
+7.95454 ns rounded down, and the AXI period is exactly twice it, so that the two clocks keep their 2:1
+relation in the timer. At 100.57 MHz every setup, recovery and clock gating check gains 1.989 ns, while hold,
+removal, the SRAM clock lead and the hold arcs of the ports do not change with the period.
 
 The two clocks are synchronous. ``axi_aclk`` must rise together with every other rising edge of ``clk``,
 and the chip must deliver the two to the block's pins within 150 ps of each other, either way. The block's
 constraints add that skew to the uncertainty of every path between the clocks, so the crossings inside the
 block are timed with it. There is no other clock and no asynchronous crossing.
 
-Each clock has its own tree inside the block, rebuilt whole in release 3.1. Clock gates stop the clock of
-every register group whose enable is timed: 79 gates that the RTL instantiates, 147 that synthesis infers from
-register enables, each driving up to eight registers, and 42 spare gates. Release 3.0's RTL instantiated 58.
-Release 3.1's adds gates for registers that change rarely, each opened by the causes of its registers' change,
-and one for each stage of the carrier path, opened by the stage's valid, so that the stage's data registers
-hold while it has no carrier. Of the 5,202 registers, 182 on ``clk`` and 72 on ``axi_aclk`` are clocked every
-cycle (894 and 142 in release 3.0). The register tree of ``clk`` reaches every register and gate of the core
-domain. The eight SRAM clock pins hang on a branch of their own: one ``sg13g2_buf_16``
-beside the ``clk`` pin drives a chain of buffers to each SRAM. Each chain's length and cell size were tried on
-the timer for a lead of 0.8 ns over the registers' mean arrival at the slow corner, and of the chains within
-0.1 ns of that lead the one with the least drive was taken (one to three ``sg13g2_buf_4``, or one
-``sg13g2_buf_8``). The SRAMs take the clock early so that their read data reach the capture registers in time,
-and their clock pins are never gated. After routing, the register trees were balanced on their extremes by
-changing a few cells.
+The chip must balance its clock tree to the registers inside the block, not to the block's clock pins. Each
+clock pin is a sink of the chip's tree with an insertion delay of its own, the block's register insertion
+delay, which is the mean arrival of the rising clock at the block's registers from the pin. The chip's tree
+must therefore reach ``clk`` and ``axi_aclk`` earlier than the chip's own registers by that balance offset,
+which section Timing views gives at each corner and ``dubhe_cpe_clock_offsets.csv`` holds. The port budgets
+of section Port budgets count from the same mean arrival, so they hold at the chip only with the offset. A
+tree balanced to the pins would add the whole register insertion delay to every output path. Release 3.1's
+slow clock-to-output of ``ce_q`` (3.297 ns from the pin), the 4.6 ns budget and 0.27 ns of uncertainty would
+already come to 8.17 ns, past the 7.954 ns period.
+
+Note that the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs span every sink of the block's
+tree, the SRAM clock pins included, which sit well ahead of the registers. A tree builder that takes its
+sink delay from those arcs balances to the wrong point, so the balance offset must be given to it directly.
+
+Each clock has its own tree inside the block. Clock gates stop the clock of every register group whose
+enable is timed, both those that the RTL instantiates and those that synthesis infers from register enables,
+and every spare flop has a gate of its own. The register tree of ``clk`` reaches every register and gate of
+the core domain. The eight SRAM clock pins hang on a branch of their own: one ``sg13g2_buf_16`` beside the
+``clk`` pin drives a chain of buffers to each SRAM. Each chain's length and cell size are tried on the timer
+for a lead over the registers' mean arrival at the slow corner of 1.1 ns at the 1024x64 macros and 0.6 ns at
+the 256x32 and 256x16, and of the chains within 0.1 ns of that lead the one with the least drive is taken.
+The SRAMs take the clock early so that their read data reach the capture registers in time, and their clock
+pins are never gated. After routing, the register trees are balanced on their extremes by changing a few
+cells. The register insertion delay is kept as short as the SRAM lead allows, since the chip pays for it.
 
 ``make check-clocks`` measures the skew over each clock's register clock pins and the lead of each SRAM
 clock pin over the ``clk`` registers on the final layout, at every corner, and fails over the
-specification's bounds (section Memories, subsection SRAM clock lead). ``make signoff`` runs it. The
-figures below are from the final layout of run 45. They count the spare flops among the registers (4,922
-clock pins on ``clk`` and 280 on ``axi_aclk``).
+specification's bounds (section Memories, subsection SRAM clock lead). ``make signoff`` runs it. The skew
+bound is 0.20 ns at every corner, and the lead must lie in the following windows.
 
-.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 45)
+.. list-table:: SRAM clock lead over every ``clk`` register
    :header-rows: 1
 
    * - Corner
-     - ``clk`` registers (ns)
-     - ``clk`` skew (ns)
-     - ``axi_aclk`` registers (ns)
-     - ``axi_aclk`` skew (ns)
-     - SRAM clock pins (ns)
-     - SRAM lead (ns)
-     - Lead window (ns)
+     - 1024x64 (ns)
+     - 256x32 and 256x16 (ns)
    * - slow
-     - 1.808 to 1.990
-     - 0.182
-     - 1.051 to 1.165
-     - 0.114
-     - 0.845 to 1.158
-     - 0.650 to 1.145
-     - 0.40 to 1.20
+     - 0.70 to 1.60
+     - 0.00 to 1.20
    * - typical
-     - 1.138 to 1.254
-     - 0.116
-     - 0.666 to 0.734
-     - 0.067
-     - 0.570 to 0.708
-     - 0.429 to 0.684
-     - 0.25 to 0.75
+     - 0.40 to 1.00
+     - 0.00 to 0.75
    * - fast
-     - 0.747 to 0.832
-     - 0.086
-     - 0.456 to 0.490
-     - 0.034
-     - 0.388 to 0.451
-     - 0.295 to 0.444
-     - 0.15 to 0.50
+     - 0.25 to 0.70
+     - 0.00 to 0.50
 
-The skew bound is 0.20 ns at every corner. The check reads late arrivals from the clock pins with the
-driving cell and the on-chip variation of the block's constraints, so its figures lie above the insertion
-delays of section Timing views, which are read at a slew of 0 on the clock pin. The chip balances its tree
-to the block's clock pins, not to the registers inside.
+The check reads late arrivals from the clock pins with the driving cell and the on-chip variation of the
+block's constraints, so its figures lie above the register insertion delay of section Timing views, which
+is read at a slew of 0 on the clock pin and without the variation.
 
 Hold is repaired in the layout flow after routing, on parasitics extracted for each corner, with the output
-ports left to sign-off's timer (the router reads them tighter). In run 45 sign-off reads +0.105 ns as the
-block's worst hold slack, at the fast corner, into the scan data pin of ``u_kernel_estimator.u_cs0.rdata[58]``
-from ``u_kernel_estimator.u_cs0.rdata[31]``. The flow's 20 worst hold paths at the fast corner agree with
-sign-off's slack at the same endpoints within 2.7 ps.
+ports left to sign-off's timer (the router reads them tighter). ``make layout-hold-report`` holds the flow's
+20 worst hold paths at the fast corner to sign-off's slack at the same endpoints, within 20 ps.
 
 Port budgets
 ------------
 
-The channel estimator sees the first corrected carrier of a symbol on the ``ce_*`` ports 45 cycles of ``clk``
-after the edge that captured the symbol's last carrier from the ``fft_*`` ports (44 in release 1.0). The
-other carriers follow one every cycle, as the interface specification states in its section Carrier streams.
+The channel estimator sees the first corrected carrier of a symbol on the ``ce_*`` ports a fixed number of
+``clk`` cycles after the edge that captured the symbol's last carrier from the ``fft_*`` ports, at most 52
+and the same in every case. The other carriers follow one every cycle. The interface specification gives
+the number in its section Carrier streams.
 
 The block's constraints reserve the following external delay at each port in functional mode. Each input
 may change from 0 ns after the clock edge, and the minimum output delay is 0 ns.
@@ -244,330 +240,709 @@ may change from 0 ns after the clock edge, and the minimum output delay is 0 ns.
      - in or out
      - 3.0
 
-The delays count from the mean clock arrival at the block's own port registers, as sign-off measures them,
-and not from the clock pin. The chip's paths to and from the block should therefore be timed with the
-Liberty views, which refer every arc to the clock pin with the tree included. Every input is captured in a
-register and every output comes straight from one, so the arcs are short. Section Timing views gives them by
-port group. A port load of 15 fF is assumed.
+The budgets are the same in nanoseconds at both channel clocks, because they stand for the FFT engine's
+flops and wires across the notch and the channel estimator's input, which do not shrink with the clock. The
+delays count from the mean clock arrival at the block's own registers, as sign-off measures them, and not
+from the clock pin. After 0.27 ns of setup uncertainty the block keeps the rest of each period.
+
+.. list-table:: The block's share of each period, from its registers' mean clock arrival
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ns)
+     - At 125.71 MHz (ns)
+     - At 100.57 MHz (ns)
+   * - ``fft_*``, from the pin to the capture register
+     - 3.6
+     - 4.084
+     - 6.073
+   * - ``ce_*``, from the output register to the pin
+     - 4.6
+     - 3.084
+     - 5.073
+   * - ``s_axi_*``, each way
+     - 9.1
+     - 6.538
+     - 10.516
+
+The chip's paths to and from the block should be timed with the Liberty views, which refer every arc to the
+clock pin with the tree included, and with the chip's tree balanced to the block's registers as section
+Clocks requires. Every input is captured in a register and every output comes straight from one, so the
+arcs are short. Section Timing views gives them by port group, from the pin and from the registers' mean
+arrival, with the time that each group leaves to the chip at both channel clocks. A port load of 15 fF is
+assumed.
 
 Timing views
 ------------
 
 The tables below are generated by ``flow/handoff_tables.py`` from the functional-mode Liberty views
-(``dubhe_cpe_func_slow.lib``, ``_func_typ.lib`` and ``_func_fast.lib``) that ``make handoff`` writes.
-``make handoff`` fails where the tables here differ from the views, and ``make handoff-tables`` writes them
-again. The tables are those of the views written from release 3.1's layout (run 45), with the port arcs set
-from its sign-off parasitics as section Delivered views describes.
+(``dubhe_cpe_func_slow.lib``, ``_func_typ.lib`` and ``_func_fast.lib``) and the register insertion delays
+(``dubhe_cpe_clock_offsets.csv``) that ``make handoff`` writes. ``make handoff`` fails where the tables here
+differ from the views, or where either is missing, and ``make handoff-tables`` writes them again. The tables
+are those of the views written from the layout of run NN, with the port arcs set from its sign-off
+parasitics as section Delivered views describes.
 
-Every figure is read from the views' tables at a slew of 0 on the clock and data pins, and every output's at a
-load of 15 fF, to which the output pin's own capacitance in the view is added as a timer adds it. The
-insertion delay is the range of the rising clock's arrival over every sink of the tree, SRAM clock pins
-included, so the SRAM branch sets the lower end of the range on ``clk``. Clock to output spans the early and
-late arcs of every bit of a group, rising and falling. Setup and hold give the largest requirement over a
-group's bits, and only they include the 5% on-chip variation of the block's constraints. A negative setup time
-means that the data may arrive after the clock edge at the pin, because the capturing register's clock comes
-later through the tree. ``scan_en`` and ``scan_mode`` are held at 0 in functional mode, so their views carry
-no arcs.
+The register insertion delay is measured by ``flow/register_insertion.tcl`` in OpenSTA, one corner a
+session, on the routed netlist with sign-off's parasitics of the corner. It counts the registers as sign-off
+does: every flop clocked on the rising edge, without the SRAMs and the clock gates. Each register's arrival is
+the middle of its early and late arrival, and the balance offset is their mean. The arrivals are read at the
+same point as the views, at a slew of 0 on the clock pin and without the on-chip variation, and ``make
+handoff`` holds the registers' range inside the views' insertion delay over every sink, within 20 ps.
+
+Every other figure is read from the views' tables at a slew of 0 on the clock and data pins, and every
+output's at a load of 15 fF, to which the output pin's own capacitance in the view is added as a timer adds
+it. Clock to output spans the early and late arcs of every bit of a group, rising and falling. Setup and
+hold give the largest requirement over a group's bits, and only they include the 5% on-chip variation of the
+block's constraints. The figures from the registers are those from the pin with the clock's balance offset
+at the same corner taken off the clock to output and the hold, and added to the setup. A negative setup
+time at the pin means that the data may arrive after the clock edge at the pin, because the capturing
+register's clock comes later through the tree. ``scan_en`` and ``scan_mode`` are held at 0 in functional
+mode, so their views carry no arcs.
+
+The time left to the chip is the period, less the 0.27 ns of setup uncertainty and less the late clock to
+output or the setup from the registers' mean arrival, at the slow corner. ``clk`` is at 7.954 and 9.943 ns
+and ``axi_aclk`` at 15.908 and 19.886 ns. Each figure must be at least the group's external delay in
+section Port budgets for the budgets to hold at the chip.
+
+The FFT inputs' hold at the pin grows one for one with the register insertion delay. The chip's balance
+offset applies to it too. With the tree balanced to the block's registers, the chip's clock reaches the
+block's pin early by the offset, so the chip's paths into the block must meet the hold from the registers.
 
 .. generated by flow/handoff_tables.py from the hand-off views; do not edit
 
-.. list-table:: Clock insertion delay from the clock pin to the clock tree's sinks
+.. list-table:: Register insertion delay, and the balance offset by which the chip's tree must reach each clock pin ahead of its own registers
    :header-rows: 1
 
    * - Clock pin
-     - Slow corner (ns)
-     - Typical corner (ns)
-     - Fast corner (ns)
+     - Corner
+     - Registers
+     - Register arrival (ns)
+     - Balance offset (ns)
+     - Every sink in the view (ns)
    * - ``clk``
-     - 0.624 to 1.721
-     - 0.437 to 1.092
-     - 0.314 to 0.738
+     - Slow
+     - 4,923
+     - 1.703 to 1.949
+     - 1.822
+     - 0.538 to 1.950
+   * - ``clk``
+     - Typical
+     - 4,923
+     - 1.088 to 1.243
+     - 1.166
+     - 0.370 to 1.243
+   * - ``clk``
+     - Fast
+     - 4,923
+     - 0.739 to 0.842
+     - 0.794
+     - 0.272 to 0.843
    * - ``axi_aclk``
-     - 0.939 to 1.044
-     - 0.598 to 0.661
-     - 0.413 to 0.445
+     - Slow
+     - 280
+     - 0.883 to 0.922
+     - 0.905
+     - 0.883 to 0.922
+   * - ``axi_aclk``
+     - Typical
+     - 280
+     - 0.564 to 0.589
+     - 0.581
+     - 0.564 to 0.589
+   * - ``axi_aclk``
+     - Fast
+     - 280
+     - 0.384 to 0.404
+     - 0.398
+     - 0.384 to 0.404
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
 
    * - Ports
      - Clock pin
-     - Slow corner (ns)
-     - Typical corner (ns)
-     - Fast corner (ns)
+     - Slow, from the pin (ns)
+     - Slow, from the registers (ns)
+     - Typical, from the pin (ns)
+     - Typical, from the registers (ns)
+     - Fast, from the pin (ns)
+     - Fast, from the registers (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.754 to 2.829
-     - 1.706 to 1.759
-     - 1.128 to 1.152
+     - 2.758 to 2.812
+     - 0.936 to 0.990
+     - 1.718 to 1.756
+     - 0.552 to 0.590
+     - 1.148 to 1.166
+     - 0.354 to 0.372
    * - ``ce_sym_start``
      - ``clk``
-     - 2.570 to 2.621
-     - 1.602 to 1.634
-     - 1.061 to 1.079
+     - 2.787 to 2.868
+     - 0.965 to 1.046
+     - 1.724 to 1.780
+     - 0.558 to 0.614
+     - 1.147 to 1.173
+     - 0.353 to 0.379
    * - ``ce_index``
      - ``clk``
-     - 2.196 to 2.451
-     - 1.374 to 1.517
-     - 0.907 to 0.988
+     - 2.368 to 2.726
+     - 0.546 to 0.904
+     - 1.522 to 1.724
+     - 0.356 to 0.558
+     - 1.035 to 1.150
+     - 0.241 to 0.356
    * - ``ce_i``
      - ``clk``
-     - 2.335 to 3.038
-     - 1.449 to 1.852
-     - 0.947 to 1.180
+     - 2.470 to 3.139
+     - 0.648 to 1.317
+     - 1.575 to 1.952
+     - 0.409 to 0.786
+     - 1.062 to 1.274
+     - 0.268 to 0.480
    * - ``ce_q``
      - ``clk``
-     - 2.481 to 3.297
-     - 1.532 to 2.009
-     - 0.999 to 1.277
+     - 2.686 to 2.904
+     - 0.864 to 1.082
+     - 1.699 to 1.827
+     - 0.533 to 0.661
+     - 1.138 to 1.213
+     - 0.344 to 0.419
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 1.652 to 2.926
-     - 1.046 to 1.814
-     - 0.709 to 1.191
+     - 1.877 to 2.191
+     - 0.972 to 1.286
+     - 1.180 to 1.370
+     - 0.599 to 0.789
+     - 0.789 to 0.919
+     - 0.391 to 0.521
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 1.711 to 2.970
-     - 1.080 to 1.839
-     - 0.728 to 1.206
+     - 1.858 to 2.315
+     - 0.953 to 1.410
+     - 1.151 to 1.427
+     - 0.570 to 0.846
+     - 0.763 to 0.936
+     - 0.365 to 0.538
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 1.633 to 1.666
-     - 1.019 to 1.041
-     - 0.684 to 0.697
+     - 1.748 to 1.793
+     - 0.843 to 0.888
+     - 1.093 to 1.119
+     - 0.512 to 0.538
+     - 0.730 to 0.746
+     - 0.332 to 0.348
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 1.686 to 2.043
-     - 1.056 to 1.270
-     - 0.704 to 0.837
+     - 1.745 to 1.817
+     - 0.840 to 0.912
+     - 1.085 to 1.128
+     - 0.504 to 0.547
+     - 0.718 to 0.744
+     - 0.320 to 0.346
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 2.301 to 2.938
-     - 1.383 to 1.822
-     - 0.898 to 1.194
+     - 1.887 to 2.211
+     - 0.982 to 1.306
+     - 1.181 to 1.379
+     - 0.600 to 0.798
+     - 0.787 to 0.919
+     - 0.389 to 0.521
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 1.575 to 1.597
-     - 0.987 to 1.001
-     - 0.663 to 0.671
+     - 1.719 to 1.762
+     - 0.814 to 0.857
+     - 1.074 to 1.098
+     - 0.493 to 0.517
+     - 0.717 to 0.731
+     - 0.319 to 0.333
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 1.600 to 1.998
-     - 1.012 to 1.247
-     - 0.679 to 0.827
+     - 1.695 to 1.867
+     - 0.790 to 0.962
+     - 1.062 to 1.163
+     - 0.481 to 0.582
+     - 0.707 to 0.771
+     - 0.309 to 0.373
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 1.564 to 1.638
-     - 0.992 to 1.033
-     - 0.668 to 0.692
+     - 1.804 to 1.866
+     - 0.899 to 0.961
+     - 1.125 to 1.163
+     - 0.544 to 0.582
+     - 0.748 to 0.771
+     - 0.350 to 0.373
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.506 to 3.824
-     - 1.569 to 2.318
-     - 1.048 to 1.488
+     - 2.777 to 4.118
+     - 0.955 to 2.296
+     - 1.733 to 2.505
+     - 0.567 to 1.339
+     - 1.151 to 1.626
+     - 0.357 to 0.832
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 3.284 to 3.379
-     - 1.991 to 2.062
-     - 1.294 to 1.325
+     - 1.967 to 2.078
+     - 1.062 to 1.173
+     - 1.203 to 1.276
+     - 0.622 to 0.695
+     - 0.789 to 0.826
+     - 0.391 to 0.428
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
 
    * - Ports
      - Clock pin
-     - Slow corner (ns)
-     - Typical corner (ns)
-     - Fast corner (ns)
+     - Slow, from the pin (ns)
+     - Slow, from the registers (ns)
+     - Typical, from the pin (ns)
+     - Typical, from the registers (ns)
+     - Fast, from the pin (ns)
+     - Fast, from the registers (ns)
    * - ``rst_n``
      - ``clk``
-     - -0.382
-     - -0.273
-     - -0.199
+     - -0.863
+     - 0.959
+     - -0.572
+     - 0.594
+     - -0.413
+     - 0.381
    * - ``axi_aresetn``
      - ``axi_aclk``
+     - 0.191
+     - 1.096
      - 0.097
-     - 0.040
-     - -0.001
+     - 0.678
+     - 0.036
+     - 0.434
    * - ``fft_valid``
      - ``clk``
-     - -0.302
-     - -0.250
-     - -0.233
+     - -0.668
+     - 1.154
+     - -0.485
+     - 0.681
+     - -0.369
+     - 0.425
    * - ``fft_sym_start``
      - ``clk``
-     - -0.283
-     - -0.245
-     - -0.231
+     - -0.673
+     - 1.149
+     - -0.493
+     - 0.673
+     - -0.377
+     - 0.417
    * - ``fft_index``
      - ``clk``
-     - -0.316
-     - -0.275
-     - -0.257
+     - -0.351
+     - 1.471
+     - -0.298
+     - 0.868
+     - -0.278
+     - 0.516
    * - ``fft_i``
      - ``clk``
-     - -0.694
-     - -0.448
-     - -0.315
+     - -0.906
+     - 0.916
+     - -0.586
+     - 0.580
+     - -0.417
+     - 0.377
    * - ``fft_q``
      - ``clk``
-     - -0.719
-     - -0.457
-     - -0.316
+     - -0.886
+     - 0.936
+     - -0.573
+     - 0.593
+     - -0.410
+     - 0.384
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.257
-     - 0.143
-     - 0.068
+     - 0.372
+     - 1.277
+     - 0.200
+     - 0.781
+     - 0.109
+     - 0.507
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - -0.131
-     - -0.104
-     - -0.102
+     - 0.117
+     - 1.022
+     - 0.035
+     - 0.616
+     - -0.018
+     - 0.380
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.410
-     - 0.226
-     - 0.110
+     - 0.746
+     - 1.651
+     - 0.453
+     - 1.034
+     - 0.277
+     - 0.675
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - -0.032
-     - -0.051
-     - -0.075
+     - 0.261
+     - 1.166
+     - 0.109
+     - 0.690
+     - 0.028
+     - 0.426
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - -0.159
-     - -0.117
-     - -0.109
+     - 0.168
+     - 1.073
+     - 0.057
+     - 0.638
+     - -0.004
+     - 0.394
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - -0.051
-     - -0.053
-     - -0.066
+     - 0.549
+     - 1.454
+     - 0.287
+     - 0.868
+     - 0.131
+     - 0.529
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.513
-     - 0.286
-     - 0.159
+     - 0.890
+     - 1.795
+     - 0.495
+     - 1.076
+     - 0.280
+     - 0.678
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - -0.140
-     - -0.107
-     - -0.102
+     - -0.120
+     - 0.785
+     - -0.088
+     - 0.493
+     - -0.082
+     - 0.316
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - -0.208
-     - -0.159
-     - -0.124
+     - 0.608
+     - 1.513
+     - 0.319
+     - 0.900
+     - 0.147
+     - 0.545
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.523
-     - 0.234
-     - 0.073
+     - 0.047
+     - 1.869
+     - -0.048
+     - 1.118
+     - -0.101
+     - 0.693
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.232
-     - -0.163
-     - -0.137
+     - -0.186
+     - 0.719
+     - -0.128
+     - 0.453
+     - -0.106
+     - 0.292
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
 
    * - Ports
      - Clock pin
-     - Slow corner (ns)
-     - Typical corner (ns)
-     - Fast corner (ns)
+     - Slow, from the pin (ns)
+     - Slow, from the registers (ns)
+     - Typical, from the pin (ns)
+     - Typical, from the registers (ns)
+     - Fast, from the pin (ns)
+     - Fast, from the registers (ns)
    * - ``rst_n``
      - ``clk``
-     - 0.736
-     - 0.483
-     - 0.344
+     - 1.198
+     - -0.624
+     - 0.780
+     - -0.386
+     - 0.550
+     - -0.244
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.170
-     - 0.121
-     - 0.106
+     - 0.075
+     - -0.830
+     - 0.065
+     - -0.516
+     - 0.067
+     - -0.331
    * - ``fft_valid``
      - ``clk``
-     - 0.730
-     - 0.528
-     - 0.402
+     - 1.047
+     - -0.775
+     - 0.712
+     - -0.454
+     - 0.515
+     - -0.279
    * - ``fft_sym_start``
      - ``clk``
-     - 0.707
-     - 0.519
-     - 0.398
+     - 1.057
+     - -0.765
+     - 0.723
+     - -0.443
+     - 0.526
+     - -0.268
    * - ``fft_index``
      - ``clk``
-     - 0.927
-     - 0.658
-     - 0.487
+     - 1.298
+     - -0.524
+     - 0.840
+     - -0.326
+     - 0.589
+     - -0.205
    * - ``fft_i``
      - ``clk``
-     - 1.087
-     - 0.690
-     - 0.460
+     - 1.282
+     - -0.540
+     - 0.824
+     - -0.342
+     - 0.562
+     - -0.232
    * - ``fft_q``
      - ``clk``
-     - 1.103
-     - 0.699
-     - 0.463
+     - 1.319
+     - -0.503
+     - 0.853
+     - -0.313
+     - 0.586
+     - -0.208
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.317
-     - 0.223
-     - 0.167
+     - 0.168
+     - -0.737
+     - 0.122
+     - -0.459
+     - 0.101
+     - -0.297
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.507
-     - 0.340
-     - 0.245
+     - 0.284
+     - -0.621
+     - 0.206
+     - -0.375
+     - 0.163
+     - -0.235
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.199
-     - 0.146
-     - 0.119
+     - 0.103
+     - -0.802
+     - 0.074
+     - -0.507
+     - 0.065
+     - -0.333
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.514
-     - 0.346
-     - 0.247
+     - 0.261
+     - -0.644
+     - 0.194
+     - -0.387
+     - 0.150
+     - -0.248
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.450
-     - 0.304
-     - 0.217
+     - 0.254
+     - -0.651
+     - 0.183
+     - -0.398
+     - 0.140
+     - -0.258
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.486
-     - 0.318
-     - 0.237
+     - -0.032
+     - -0.937
+     - 0.027
+     - -0.554
+     - 0.064
+     - -0.334
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.255
-     - 0.178
-     - 0.147
+     - 0.342
+     - -0.563
+     - 0.224
+     - -0.357
+     - 0.166
+     - -0.232
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.502
-     - 0.338
-     - 0.242
+     - 0.497
+     - -0.408
+     - 0.328
+     - -0.253
+     - 0.227
+     - -0.171
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.481
-     - 0.317
-     - 0.234
+     - -0.060
+     - -0.965
+     - 0.018
+     - -0.563
+     - 0.056
+     - -0.342
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 1.096
-     - 0.703
-     - 0.484
+     - 1.207
+     - -0.615
+     - 0.794
+     - -0.372
+     - 0.549
+     - -0.245
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 0.483
-     - 0.325
-     - 0.235
+     - 0.431
+     - -0.474
+     - 0.287
+     - -0.294
+     - 0.200
+     - -0.198
+
+.. list-table:: Time left to the chip at the slow corner, with the block's share counted from its registers' mean clock arrival
+   :header-rows: 1
+
+   * - Ports
+     - Clock pin
+     - Direction
+     - At 125.71 MHz (ns)
+     - At 100.57 MHz (ns)
+   * - ``fft_valid``
+     - ``clk``
+     - in
+     - 6.530
+     - 8.519
+   * - ``fft_sym_start``
+     - ``clk``
+     - in
+     - 6.535
+     - 8.524
+   * - ``fft_index``
+     - ``clk``
+     - in
+     - 6.213
+     - 8.202
+   * - ``fft_i``
+     - ``clk``
+     - in
+     - 6.768
+     - 8.757
+   * - ``fft_q``
+     - ``clk``
+     - in
+     - 6.748
+     - 8.737
+   * - ``s_axi_awvalid``
+     - ``axi_aclk``
+     - in
+     - 14.361
+     - 18.339
+   * - ``s_axi_awaddr``
+     - ``axi_aclk``
+     - in
+     - 14.616
+     - 18.594
+   * - ``s_axi_wvalid``
+     - ``axi_aclk``
+     - in
+     - 13.987
+     - 17.965
+   * - ``s_axi_wdata``
+     - ``axi_aclk``
+     - in
+     - 14.472
+     - 18.450
+   * - ``s_axi_wstrb``
+     - ``axi_aclk``
+     - in
+     - 14.565
+     - 18.543
+   * - ``s_axi_bready``
+     - ``axi_aclk``
+     - in
+     - 14.184
+     - 18.162
+   * - ``s_axi_arvalid``
+     - ``axi_aclk``
+     - in
+     - 13.843
+     - 17.821
+   * - ``s_axi_araddr``
+     - ``axi_aclk``
+     - in
+     - 14.853
+     - 18.831
+   * - ``s_axi_rready``
+     - ``axi_aclk``
+     - in
+     - 14.125
+     - 18.103
+   * - ``ce_valid``
+     - ``clk``
+     - out
+     - 6.694
+     - 8.683
+   * - ``ce_sym_start``
+     - ``clk``
+     - out
+     - 6.638
+     - 8.627
+   * - ``ce_index``
+     - ``clk``
+     - out
+     - 6.780
+     - 8.769
+   * - ``ce_i``
+     - ``clk``
+     - out
+     - 6.367
+     - 8.356
+   * - ``ce_q``
+     - ``clk``
+     - out
+     - 6.602
+     - 8.591
+   * - ``s_axi_awready``
+     - ``axi_aclk``
+     - out
+     - 14.352
+     - 18.330
+   * - ``s_axi_wready``
+     - ``axi_aclk``
+     - out
+     - 14.228
+     - 18.206
+   * - ``s_axi_bvalid``
+     - ``axi_aclk``
+     - out
+     - 14.750
+     - 18.728
+   * - ``s_axi_bresp``
+     - ``axi_aclk``
+     - out
+     - 14.726
+     - 18.704
+   * - ``s_axi_arready``
+     - ``axi_aclk``
+     - out
+     - 14.332
+     - 18.310
+   * - ``s_axi_rvalid``
+     - ``axi_aclk``
+     - out
+     - 14.781
+     - 18.759
+   * - ``s_axi_rdata``
+     - ``axi_aclk``
+     - out
+     - 14.676
+     - 18.654
+   * - ``s_axi_rresp``
+     - ``axi_aclk``
+     - out
+     - 14.677
+     - 18.655
 
 .. end of generated tables
 
@@ -1015,6 +1390,9 @@ constraints and sign-off's parasitics of each corner. The delivered views are re
    * - ``dubhe_cpe_pins.csv``
      - pin order
      - ``flow/pin_order.py``
+   * - ``dubhe_cpe_clock_offsets.csv``
+     - register insertion delay of each clock at each corner, the clock pins' balance offset
+     - ``flow/register_insertion.tcl``, one session a corner, then ``flow/clock_offsets.py``
    * - ``dubhe_cpe_spares.csv``
      - spare cells with their cell as placed, place, clock, gate and use
      - ``flow/spare_list.py``
@@ -1137,6 +1515,8 @@ Checks of the views
   early and late, rising and falling) lies within 20 ps of OpenSTA's figure on sign-off's parasitics, at
   the operating point above (``flow/compare_liberty.py``). A missing view, SPEF, port or arc, an arc that
   OpenSTA does not find, or a line that the check cannot read fails it.
+- At every corner, each clock's register arrivals in ``dubhe_cpe_clock_offsets.csv`` lie within the
+  insertion delay of the functional view, within 20 ps (``flow/clock_offsets.py``).
 - The timing tables of section Timing views equal those that ``flow/handoff_tables.py`` generates from the
   functional views. On a difference the check prints it as a diff.
 
