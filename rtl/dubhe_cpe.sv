@@ -47,6 +47,7 @@ module dubhe_cpe #(
   // resets
   logic core_rst_n;
   logic core_active;
+  logic core_active_next;
   logic axi_rst_n;
   logic axi_active;
 
@@ -182,19 +183,21 @@ module dubhe_cpe #(
   assign scan_out = '0;
 
   dubhe_reset_sync u_core_reset (
-    .clk       (clk),
-    .test_mode (scan_mode),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n),
-    .active    (core_active)
+    .clk         (clk),
+    .test_mode   (scan_mode),
+    .rst_n_in    (rst_n),
+    .rst_n_out   (core_rst_n),
+    .active      (core_active),
+    .active_next (core_active_next)
   );
 
   dubhe_reset_sync u_axi_reset (
-    .clk       (axi_aclk),
-    .test_mode (scan_mode),
-    .rst_n_in  (axi_aresetn),
-    .rst_n_out (axi_rst_n),
-    .active    (axi_active)
+    .clk         (axi_aclk),
+    .test_mode   (scan_mode),
+    .rst_n_in    (axi_aresetn),
+    .rst_n_out   (axi_rst_n),
+    .active      (axi_active),
+    .active_next ()
   );
 
   dubhe_regif u_regif (
@@ -415,6 +418,7 @@ module dubhe_cpe #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .active       (core_active),
+    .active_next  (core_active_next),
     .test_mode    (scan_mode),
     .cl_valid     (cl_valid),
     .cl_first     (cl_first),

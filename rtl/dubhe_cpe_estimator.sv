@@ -2,6 +2,7 @@ module dubhe_cpe_estimator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               active,
+  input  logic               active_next,
   input  logic               test_mode,
   input  logic               cl_valid,
   input  logic               cl_first,
@@ -36,6 +37,9 @@ module dubhe_cpe_estimator (
 
   logic               port_en;
   logic               port_we;
+  logic               macro_enable;
+  logic               macro_write;
+  logic               macro_read;
   logic [7:0]         port_addr;
   logic [23:0]        port_wdata;
   logic               write_clk;
@@ -113,6 +117,20 @@ module dubhe_cpe_estimator (
     end
   end
 
+  // The macro's enables are port_en and port_we gated by active, loaded one edge early. They can share
+  // the control clock, because port_en and port_we are both low whenever that clock stops.
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_enable <= 1'b0;
+      macro_write  <= 1'b0;
+      macro_read   <= 1'b0;
+    end else begin
+      macro_enable <= active_next & active & (write_request | read_request);
+      macro_write  <= active_next & active & write_request;
+      macro_read   <= active_next & active & read_request;
+    end
+  end
+
   always_ff @(posedge control_clk) begin
     port_addr <= write_request ? cl_cp_rank : fetch_rank;
   end
@@ -129,13 +147,14 @@ module dubhe_cpe_estimator (
   end
 
   dubhe_sram_256x32 u_cps (
-    .clk   (clk),
-    .en    (port_en & active),
-    .we    (port_we),
-    .addr  (port_addr),
-    .wdata ({{4{port_wdata[23]}}, port_wdata[23:12], {4{port_wdata[11]}}, port_wdata[11:0]}),
-    .wmask ('1),
-    .rdata (cps_rdata)
+    .clk           (clk),
+    .memory_enable (macro_enable),
+    .write_enable  (macro_write),
+    .read_enable   (macro_read),
+    .addr          (port_addr),
+    .wdata         ({{4{port_wdata[23]}}, port_wdata[23:12], {4{port_wdata[11]}}, port_wdata[11:0]}),
+    .wmask         ('1),
+    .rdata         (cps_rdata)
   );
 
   // The queue restarts at rank 0 after every last carrier. A symbol that breaks off before its last carrier

@@ -283,23 +283,25 @@ module dubhe_kernel_estimator #(
   end
 
   dubhe_sram_1024x64 u_cs0 (
-    .clk   (clk),
-    .en    (bank_en[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata ({write_value, write_value}),
-    .wmask (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
-    .rdata (bank_rdata[0])
+    .clk           (clk),
+    .memory_enable (bank_en[0]),
+    .write_enable  (bank_en[0] & bank_we[0]),
+    .read_enable   (bank_en[0] & ~bank_we[0]),
+    .addr          (bank_addr[0]),
+    .wdata         ({write_value, write_value}),
+    .wmask         (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
+    .rdata         (bank_rdata[0])
   );
 
   dubhe_sram_1024x64 u_cs1 (
-    .clk   (clk),
-    .en    (bank_en[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata ({write_value, write_value}),
-    .wmask (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
-    .rdata (bank_rdata[1])
+    .clk           (clk),
+    .memory_enable (bank_en[1]),
+    .write_enable  (bank_en[1] & bank_we[1]),
+    .read_enable   (bank_en[1] & ~bank_we[1]),
+    .addr          (bank_addr[1]),
+    .wdata         ({write_value, write_value}),
+    .wmask         (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
+    .rdata         (bank_rdata[1])
   );
 
   // regressors at the trigger. The window's taps pass only while a pilot is pending, so that the selects

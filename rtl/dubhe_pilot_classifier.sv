@@ -115,13 +115,14 @@ module dubhe_pilot_classifier (
 
   // position table
   dubhe_sram_256x16 u_cpt (
-    .clk   (clk),
-    .en    (table_en),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata ({3'd0, cpt_wdata}),
-    .wmask (16'hffff),
-    .rdata (table_rdata)
+    .clk           (clk),
+    .memory_enable (table_en),
+    .write_enable  (table_en & table_we),
+    .read_enable   (table_en & ~table_we),
+    .addr          (table_addr),
+    .wdata         ({3'd0, cpt_wdata}),
+    .wmask         (16'hffff),
+    .rdata         (table_rdata)
   );
 
   // entries 0 and 1 are fetched once after reset and then follow every table

@@ -3,11 +3,13 @@ module dubhe_reset_sync (
   input  logic test_mode,
   input  logic rst_n_in,
   output logic rst_n_out,
-  output logic active
+  output logic active,
+  output logic active_next
 );
 
   logic run_request;
   logic active_q;
+  logic active_d;
   logic active_delayed;
   logic clearing;
   logic clearing_delayed1;
@@ -25,8 +27,10 @@ module dubhe_reset_sync (
   // but uncleared. a request held low drives every register here to a known
   // value from any start. the clear is stored high-active so that a register
   // file starting at zero still sees a falling edge on rst_n_out.
+  assign active_d = run_request & ~clearing & ~clearing_delayed1 & (active_q | clearing_delayed2);
+
   always_ff @(posedge clk) begin
-    active_q          <= run_request & ~clearing & ~clearing_delayed1 & (active_q | clearing_delayed2);
+    active_q          <= active_d;
     active_delayed    <= active_q;
     clearing          <= ~(active_q | active_delayed) & ~(run_request & (clearing | clearing_delayed2));
     clearing_delayed1 <= clearing;
@@ -36,5 +40,9 @@ module dubhe_reset_sync (
   // scan bypass
   assign active    = test_mode ? rst_n_in : active_q;
   assign rst_n_out = test_mode ? rst_n_in : ~clearing;
+
+  // Scan mode holds active_next high. The registers that take it are then reset straight from
+  // rst_n_in, so they differ from active only in the first cycle after that reset ends.
+  assign active_next = test_mode | active_d;
 
 endmodule

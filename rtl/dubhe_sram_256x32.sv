@@ -1,7 +1,8 @@
 module dubhe_sram_256x32 (
   input  logic          clk,
-  input  logic          en,
-  input  logic          we,
+  input  logic          memory_enable,
+  input  logic          write_enable,
+  input  logic          read_enable,
   input  logic [7:0]   addr,
   input  logic [31:0]  wdata,
   input  logic [31:0]  wmask,
@@ -13,9 +14,9 @@ module dubhe_sram_256x32 (
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK      (clk),
-    .A_MEN      (en),
-    .A_WEN      (en & we),
-    .A_REN      (en & ~we),
+    .A_MEN      (memory_enable),
+    .A_WEN      (write_enable),
+    .A_REN      (read_enable),
     .A_ADDR     (addr),
     .A_DIN      (wdata),
     .A_DLY      (1'b1),
@@ -33,7 +34,7 @@ module dubhe_sram_256x32 (
 
   // capture beside the pin edge, no logic in between
   always_ff @(posedge clk) begin
-    read_issued <= en & ~we;
+    read_issued <= read_enable;
   end
 
   always_ff @(posedge clk) begin

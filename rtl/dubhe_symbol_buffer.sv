@@ -187,43 +187,47 @@ module dubhe_symbol_buffer #(
   assign port_wmask = {{32{stage_full}}, 32'hffff_ffff};
 
   dubhe_sram_1024x64 u_sb0 (
-    .clk   (clk),
-    .en    (bank_en[0]),
-    .we    (write_slot),
-    .addr  (port_addr),
-    .wdata (port_wdata),
-    .wmask (port_wmask),
-    .rdata (bank_rdata[0])
+    .clk           (clk),
+    .memory_enable (bank_en[0]),
+    .write_enable  (bank_en[0] & write_slot),
+    .read_enable   (bank_en[0] & ~write_slot),
+    .addr          (port_addr),
+    .wdata         (port_wdata),
+    .wmask         (port_wmask),
+    .rdata         (bank_rdata[0])
   );
 
   dubhe_sram_1024x64 u_sb1 (
-    .clk   (clk),
-    .en    (bank_en[1]),
-    .we    (write_slot),
-    .addr  (port_addr),
-    .wdata (port_wdata),
-    .wmask (port_wmask),
-    .rdata (bank_rdata[1])
+    .clk           (clk),
+    .memory_enable (bank_en[1]),
+    .write_enable  (bank_en[1] & write_slot),
+    .read_enable   (bank_en[1] & ~write_slot),
+    .addr          (port_addr),
+    .wdata         (port_wdata),
+    .wmask         (port_wmask),
+    .rdata         (bank_rdata[1])
   );
 
   dubhe_sram_1024x64 u_sb2 (
-    .clk   (clk),
-    .en    (bank_en[2]),
-    .we    (write_slot),
-    .addr  (port_addr),
-    .wdata (port_wdata),
-    .wmask (port_wmask),
-    .rdata (bank_rdata[2])
+    .clk           (clk),
+    .memory_enable (bank_en[2]),
+    .write_enable  (bank_en[2] & write_slot),
+    .read_enable   (bank_en[2] & ~write_slot),
+    .addr          (port_addr),
+    .wdata         (port_wdata),
+    .wmask         (port_wmask),
+    .rdata         (bank_rdata[2])
   );
 
   dubhe_sram_1024x64 u_sb3 (
-    .clk   (clk),
-    .en    (bank_en[3]),
-    .we    (write_slot),
-    .addr  (port_addr),
-    .wdata (port_wdata),
-    .wmask (port_wmask),
-    .rdata (bank_rdata[3])
+    .clk           (clk),
+    .memory_enable (bank_en[3]),
+    .write_enable  (bank_en[3] & write_slot),
+    .read_enable   (bank_en[3] & ~write_slot),
+    .addr          (port_addr),
+    .wdata         (port_wdata),
+    .wmask         (port_wmask),
+    .rdata         (bank_rdata[3])
   );
 
   // read return and bank select

@@ -20,7 +20,7 @@ endmodule
 bind dubhe_cpe_estimator dubhe_cpe_address_checks u_address_checks (
   .clk          (clk),
   .rst_n        (rst_n),
-  .macro_enable (u_cps.en),
+  .macro_enable (u_cps.memory_enable),
   .address_load (u_control_gate.enable),
   .address      (port_addr),
   .address_next (write_request ? cl_cp_rank : fetch_rank)
