@@ -542,6 +542,7 @@ module dubhe_cpe #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .active       (core_active),
+    .active_next  (core_active_next),
     .test_mode    (scan_mode),
     .cl_valid     (cl_valid),
     .cl_accept    (cl_accept),

@@ -4,6 +4,7 @@ module dubhe_symbol_buffer #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        active,
+  input  logic        active_next,
   input  logic        test_mode,
 
   input  logic        cl_valid,
@@ -75,15 +76,23 @@ module dubhe_symbol_buffer #(
   logic        flush_load;
   logic        stage_load;
   logic        stage_clk;
+  logic        stage_pending_next;
   logic        stage_full;
+  logic        stage_full_next;
   logic [11:0] stage_pair;
+  logic [11:0] stage_pair_load;
+  logic [11:0] stage_pair_next;
   logic [25:0] stage_low;
+  logic [25:0] stage_low_next;
   logic [25:0] stage_high;
+  logic [25:0] stage_high_next;
 
   assign write_issue = stage_pending & write_slot & active;
   assign stage_free = ~stage_pending | write_issue;
   assign flush_load = flush_pending & stage_free & ~pair_load;
   assign stage_load = pair_load | flush_load;
+  assign stage_pending_next = stage_load | (stage_pending & ~write_issue);
+  assign stage_pair_load = pair_load ? cl_index[12:1] : even_pair;
 
   // a symbol of odd length ends on an even carrier, which waits in even_half
   // until the stage is free and is then written alone under a half-word mask.
@@ -100,10 +109,8 @@ module dubhe_symbol_buffer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_pending <= 1'b0;
-    end else if (stage_load) begin
-      stage_pending <= 1'b1;
-    end else if (write_issue) begin
-      stage_pending <= 1'b0;
+    end else begin
+      stage_pending <= stage_pending_next;
     end
   end
 
@@ -116,10 +123,15 @@ module dubhe_symbol_buffer #(
 
   always_ff @(posedge stage_clk) begin
     stage_full <= pair_load;
-    stage_pair <= pair_load ? cl_index[12:1] : even_pair;
+    stage_pair <= stage_pair_load;
     stage_low <= even_half;
     stage_high <= {cl_class, cl_xq, cl_xi};
   end
+
+  assign stage_full_next = stage_load ? pair_load : stage_full;
+  assign stage_pair_next = stage_load ? stage_pair_load : stage_pair;
+  assign stage_low_next = stage_load ? even_half : stage_low;
+  assign stage_high_next = stage_load ? {cl_class, cl_xq, cl_xi} : stage_high;
 
   // read jobs
   logic        job_request;
@@ -127,12 +139,15 @@ module dubhe_symbol_buffer #(
   logic [11:0] job_last;
   logic [12:0] last_carrier;
   logic        read_busy;
+  logic        read_busy_next;
   logic [11:0] read_pair;
+  logic [11:0] read_pair_next;
   logic [11:0] read_last;
   logic        read_issue;
   logic        read_done;
   logic        job_start;
   logic [POINTER_BITS:0] fifo_used;
+  logic [POINTER_BITS:0] fifo_used_next;
 
   assign job_request = sym_complete & sym_admitted & (eos_timer == JOB_TIME);
   assign last_carrier = sym_len - 13'd1;
@@ -152,81 +167,157 @@ module dubhe_symbol_buffer #(
     end
   end
 
+  always_comb begin
+    read_busy_next = read_busy;
+    read_pair_next = read_pair;
+    if (job_start) begin
+      read_busy_next = 1'b1;
+      read_pair_next = '0;
+    end else if (read_done) begin
+      read_busy_next = 1'b0;
+    end else if (read_issue) begin
+      read_pair_next = read_pair + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_busy <= 1'b0;
       read_pair <= '0;
-      read_last <= '0;
-    end else if (job_start) begin
-      read_busy <= 1'b1;
-      read_pair <= '0;
-      read_last <= job_last;
-    end else if (read_done) begin
-      read_busy <= 1'b0;
-    end else if (read_issue) begin
-      read_pair <= read_pair + 12'd1;
+    end else begin
+      read_busy <= read_busy_next;
+      read_pair <= read_pair_next;
     end
   end
 
-  // memory ports
-  logic [3:0]  bank_en;
-  logic [9:0]  port_addr;
-  logic [63:0] port_wdata;
-  logic [63:0] port_wmask;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last <= '0;
+    end else if (job_start) begin
+      read_last <= job_last;
+    end
+  end
+
+  // The macro pins come straight from registers, loaded one edge early from the next state of the stage
+  // and the read job. Address, data and mask load only for an access, since the macro ignores them otherwise.
+  logic        write_issue_next;
+  logic        read_issue_next;
+  logic [9:0]  address_next;
+  logic [3:0]  bank_write_next;
+  logic [3:0]  bank_read_next;
+  logic [3:0]  bank_memory_enable;
+  logic [3:0]  bank_write_enable;
+  logic [3:0]  bank_read_enable;
+  logic        bank_enable_clk;
   logic [63:0] bank_rdata [4];
+
+  assign write_issue_next = stage_pending_next & ~write_slot & active_next;
+  assign read_issue_next = read_busy_next & write_slot & active_next
+                         & (fifo_used_next < (POINTER_BITS+1)'(FIFO_DEPTH));
+  assign address_next = write_slot ? read_pair_next[9:0] : stage_pair_next[9:0];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_en[bank] = (write_issue & (stage_pair[11:10] == 2'(bank)))
-                    | (read_issue & (read_pair[11:10] == 2'(bank)));
+      bank_write_next[bank] = write_issue_next & (stage_pair_next[11:10] == 2'(bank));
+      bank_read_next[bank] = read_issue_next & (read_pair_next[11:10] == 2'(bank));
     end
   end
 
-  assign port_addr = write_slot ? stage_pair[9:0] : read_pair[9:0];
-  assign port_wdata = {6'd0, stage_high, 6'd0, stage_low};
-  assign port_wmask = {{32{stage_full}}, 32'hffff_ffff};
+  // enables of all four banks
+  dubhe_clock_gate u_bank_enable_gate (
+    .clk         (clk),
+    .enable      (write_issue_next | read_issue_next | (|bank_memory_enable)),
+    .test_enable (test_mode),
+    .gclk        (bank_enable_clk)
+  );
+
+  always_ff @(posedge bank_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_memory_enable <= '0;
+      bank_write_enable <= '0;
+      bank_read_enable <= '0;
+    end else begin
+      bank_memory_enable <= bank_write_next | bank_read_next;
+      bank_write_enable <= bank_write_next;
+      bank_read_enable <= bank_read_next;
+    end
+  end
+
+  logic [3:0][9:0]  bank_address;
+  logic [3:0][25:0] bank_data_high;
+  logic [3:0][25:0] bank_data_low;
+  logic [3:0]       bank_mask_high;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic address_clk;
+    logic data_clk;
+
+    dubhe_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (bank_write_next[bank] | bank_read_next[bank]),
+      .test_enable (test_mode),
+      .gclk        (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      bank_address[bank] <= address_next;
+    end
+
+    dubhe_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (bank_write_next[bank]),
+      .test_enable (test_mode),
+      .gclk        (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      bank_data_high[bank] <= stage_high_next;
+      bank_data_low[bank] <= stage_low_next;
+      bank_mask_high[bank] <= stage_full_next;
+    end
+  end
 
   dubhe_sram_1024x64 u_sb0 (
     .clk           (clk),
-    .memory_enable (bank_en[0]),
-    .write_enable  (bank_en[0] & write_slot),
-    .read_enable   (bank_en[0] & ~write_slot),
-    .addr          (port_addr),
-    .wdata         (port_wdata),
-    .wmask         (port_wmask),
+    .memory_enable (bank_memory_enable[0]),
+    .write_enable  (bank_write_enable[0]),
+    .read_enable   (bank_read_enable[0]),
+    .addr          (bank_address[0]),
+    .wdata         ({6'd0, bank_data_high[0], 6'd0, bank_data_low[0]}),
+    .wmask         ({{32{bank_mask_high[0]}}, 32'hffff_ffff}),
     .rdata         (bank_rdata[0])
   );
 
   dubhe_sram_1024x64 u_sb1 (
     .clk           (clk),
-    .memory_enable (bank_en[1]),
-    .write_enable  (bank_en[1] & write_slot),
-    .read_enable   (bank_en[1] & ~write_slot),
-    .addr          (port_addr),
-    .wdata         (port_wdata),
-    .wmask         (port_wmask),
+    .memory_enable (bank_memory_enable[1]),
+    .write_enable  (bank_write_enable[1]),
+    .read_enable   (bank_read_enable[1]),
+    .addr          (bank_address[1]),
+    .wdata         ({6'd0, bank_data_high[1], 6'd0, bank_data_low[1]}),
+    .wmask         ({{32{bank_mask_high[1]}}, 32'hffff_ffff}),
     .rdata         (bank_rdata[1])
   );
 
   dubhe_sram_1024x64 u_sb2 (
     .clk           (clk),
-    .memory_enable (bank_en[2]),
-    .write_enable  (bank_en[2] & write_slot),
-    .read_enable   (bank_en[2] & ~write_slot),
-    .addr          (port_addr),
-    .wdata         (port_wdata),
-    .wmask         (port_wmask),
+    .memory_enable (bank_memory_enable[2]),
+    .write_enable  (bank_write_enable[2]),
+    .read_enable   (bank_read_enable[2]),
+    .addr          (bank_address[2]),
+    .wdata         ({6'd0, bank_data_high[2], 6'd0, bank_data_low[2]}),
+    .wmask         ({{32{bank_mask_high[2]}}, 32'hffff_ffff}),
     .rdata         (bank_rdata[2])
   );
 
   dubhe_sram_1024x64 u_sb3 (
     .clk           (clk),
-    .memory_enable (bank_en[3]),
-    .write_enable  (bank_en[3] & write_slot),
-    .read_enable   (bank_en[3] & ~write_slot),
-    .addr          (port_addr),
-    .wdata         (port_wdata),
-    .wmask         (port_wmask),
+    .memory_enable (bank_memory_enable[3]),
+    .write_enable  (bank_write_enable[3]),
+    .read_enable   (bank_read_enable[3]),
+    .addr          (bank_address[3]),
+    .wdata         ({6'd0, bank_data_high[3], 6'd0, bank_data_low[3]}),
+    .wmask         ({{32{bank_mask_high[3]}}, 32'hffff_ffff}),
     .rdata         (bank_rdata[3])
   );
 
@@ -281,6 +372,8 @@ module dubhe_symbol_buffer #(
     assign fifo_word[entry] = entry_word;
   end
 
+  assign fifo_used_next = fifo_used + (POINTER_BITS+1)'(read_issue) - (POINTER_BITS+1)'(fifo_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write_ptr <= '0;
@@ -293,7 +386,7 @@ module dubhe_symbol_buffer #(
       if (fifo_pop) begin
         fifo_read_ptr <= (fifo_read_ptr == FIFO_LAST) ? '0 : fifo_read_ptr + 1'b1;
       end
-      fifo_used <= fifo_used + (POINTER_BITS+1)'(read_issue) - (POINTER_BITS+1)'(fifo_pop);
+      fifo_used <= fifo_used_next;
     end
   end
 
