@@ -58,6 +58,7 @@ module dubhe_core_ctrl (
   output logic        upd_kernel_elig,
   output logic        kern_reset,
   output logic        kern_phase_valid,
+  output logic        kern_phase_valid_next,
 
   output logic [5:0]  status_sticky,
   output logic        cps_valid,
@@ -326,13 +327,20 @@ module dubhe_core_ctrl (
 
   assign cs_any_valid = |cs_valid;
 
+  always_comb begin
+    kern_phase_valid_next = kern_phase_valid;
+    if (symbol_dropped) begin
+      kern_phase_valid_next = 1'b0;
+    end else if (start_seen) begin
+      kern_phase_valid_next = sym_data & cfg_enable & ~start_clear & cs_phase_valid;
+    end
+  end
+
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       kern_phase_valid <= 1'b0;
-    end else if (symbol_dropped) begin
-      kern_phase_valid <= 1'b0;
-    end else if (start_seen) begin
-      kern_phase_valid <= sym_data & cfg_enable & ~start_clear & cs_phase_valid;
+    end else begin
+      kern_phase_valid <= kern_phase_valid_next;
     end
   end
 

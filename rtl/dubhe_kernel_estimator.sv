@@ -4,6 +4,7 @@ module dubhe_kernel_estimator #(
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  active,
+  input  logic                                  active_next,
   input  logic                                  test_mode,
   input  logic                                  cl_valid,
   input  logic                                  cl_first,
@@ -14,6 +15,10 @@ module dubhe_kernel_estimator #(
   input  logic signed [15:0]                    cl_yq,
   input  logic                                  cl_store,
   input  logic                                  kern_phase_valid,
+  input  logic                                  kern_phase_valid_next,
+  input  logic                                  stage1_valid,
+  input  logic                                  stage1_first,
+  input  logic                                  cl_scattered_next,
   input  logic [4:0]                            cfg_dx,
   input  logic [4:0]                            cfg_dy,
   output logic [KERNEL_TAPS-1:0][35:0]          ke_a_diag,
@@ -110,6 +115,7 @@ module dubhe_kernel_estimator #(
 
   logic start;
   logic pilot_now;
+  logic control_busy;
 
   assign start = cl_valid & cl_first;
   assign pilot_now = cl_valid & cl_class[1];
@@ -138,11 +144,17 @@ module dubhe_kernel_estimator #(
   logic [11:0] lattice;
   logic [4:0]  remainder;
   logic        lattice_step;
+  logic        quotient_load;
+  logic [11:0] quotient_step;
+  logic [11:0] lattice_next;
   logic        quotient_clock;
 
   assign lattice = cl_first ? 12'd0 : next_quotient;
   assign remainder = cl_first ? 5'd0 : next_remainder;
   assign lattice_step = remainder + 5'd1 == cfg_dx;
+  assign quotient_load = cl_valid & (cl_first | lattice_step);
+  assign quotient_step = lattice_step ? lattice + 12'd1 : lattice;
+  assign lattice_next = stage1_first ? 12'd0 : (quotient_load ? quotient_step : next_quotient);
 
   always_ff @(posedge carrier_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,7 +167,7 @@ module dubhe_kernel_estimator #(
   // the quotient moves only at the end of a lattice step or on a first carrier
   dubhe_clock_gate u_quotient_gate (
     .clk         (clk),
-    .enable      (cl_valid & (cl_first | lattice_step)),
+    .enable      (quotient_load),
     .test_enable (test_mode),
     .gclk        (quotient_clock)
   );
@@ -164,7 +176,7 @@ module dubhe_kernel_estimator #(
     if (!rst_n) begin
       next_quotient <= '0;
     end else begin
-      next_quotient <= lattice_step ? lattice + 12'd1 : lattice;
+      next_quotient <= quotient_step;
     end
   end
 
@@ -235,13 +247,11 @@ module dubhe_kernel_estimator #(
   end
 
   // stored channel banks
-  logic [1:0]        bank_en;
-  logic [1:0]        bank_we;
-  logic [1:0][9:0]   bank_addr;
   logic [1:0][63:0]  bank_rdata;
   logic              write_pending;
   logic [11:0]       write_lattice;
   logic [31:0]       write_value;
+  logic [31:0]       pilot_value;
   logic signed [15:0] pilot_yi;
   logic signed [15:0] pilot_yq;
 
@@ -256,10 +266,53 @@ module dubhe_kernel_estimator #(
   // carriers between scattered pilots are zeroed ahead of the negation, which only a pilot's value needs
   assign pilot_yi = cl_yi & {16{pilot_now}};
   assign pilot_yq = cl_yq & {16{pilot_now}};
+  assign pilot_value = cl_neg ? {-pilot_yq, -pilot_yi} : {pilot_yq, pilot_yi};
 
   always_ff @(posedge pilot_clock) begin
     write_lattice <= lattice;
-    write_value <= cl_neg ? {-pilot_yq, -pilot_yi} : {pilot_yq, pilot_yi};
+    write_value <= pilot_value;
+  end
+
+  // The macro pins come straight from registers, loaded one edge early from the next state of the pilot
+  // tracking and of the carrier bus. Address, data and mask load only for an access, since the macro
+  // ignores them otherwise.
+  logic              pilot_next;
+  logic              slow_read_next;
+  logic              write_pending_next;
+  logic [11:0]       write_lattice_next;
+  logic [31:0]       write_value_next;
+  logic              prefetch_issue_next;
+  logic              prefetch_valid_next;
+  logic [11:0]       prefetch_lattice_next;
+  logic [1:0]        bank_memory_next;
+  logic [1:0]        bank_write_next;
+  logic [1:0]        bank_read_next;
+  logic [1:0][9:0]   bank_address_next;
+  logic [1:0]        bank_memory_enable;
+  logic [1:0]        bank_write_enable;
+  logic [1:0]        bank_read_enable;
+  logic [1:0][9:0]   bank_address;
+  logic [1:0][31:0]  bank_data;
+  logic [1:0]        bank_mask_high;
+  logic [1:0]        bank_mask_low;
+  logic              bank_enable_clock;
+
+  assign pilot_next = stage1_valid & cl_scattered_next;
+  assign write_pending_next = control_busy ? pilot_now & cl_store : write_pending;
+  assign write_lattice_next = pilot_now ? lattice : write_lattice;
+  assign write_value_next = pilot_now ? pilot_value : write_value;
+  assign prefetch_issue_next = control_busy ? trigger & !ended : prefetch_issue;
+  assign prefetch_lattice_next = trigger ? pilot_lattice + 12'(cfg_dy) : prefetch_lattice;
+  assign slow_read_next = pilot_next & kern_phase_valid_next
+                        & !(prefetch_valid_next & (prefetch_lattice_next == lattice_next));
+
+  always_comb begin
+    prefetch_valid_next = prefetch_valid;
+    if (control_busy & start) begin
+      prefetch_valid_next = 1'b0;
+    end else if (control_busy & trigger & !ended) begin
+      prefetch_valid_next = 1'b1;
+    end
   end
 
   always_comb begin
@@ -267,40 +320,90 @@ module dubhe_kernel_estimator #(
       logic write_here;
       logic slow_here;
       logic prefetch_here;
-      write_here = write_pending & (write_lattice[1] == 1'(bank));
-      slow_here = slow_read & (lattice[1] == 1'(bank));
-      prefetch_here = prefetch_issue & (prefetch_lattice[1] == 1'(bank));
-      bank_en[bank] = active & (write_here | slow_here | prefetch_here);
-      bank_we[bank] = write_here;
+      write_here = write_pending_next & (write_lattice_next[1] == 1'(bank));
+      slow_here = slow_read_next & (lattice_next[1] == 1'(bank));
+      prefetch_here = prefetch_issue_next & (prefetch_lattice_next[1] == 1'(bank));
+      bank_memory_next[bank] = active_next & (write_here | slow_here | prefetch_here);
+      bank_write_next[bank] = active_next & write_here;
+      bank_read_next[bank] = active_next & !write_here & (slow_here | prefetch_here);
       if (write_here) begin
-        bank_addr[bank] = write_lattice[11:2];
+        bank_address_next[bank] = write_lattice_next[11:2];
       end else if (slow_here) begin
-        bank_addr[bank] = lattice[11:2];
+        bank_address_next[bank] = lattice_next[11:2];
       end else begin
-        bank_addr[bank] = prefetch_lattice[11:2];
+        bank_address_next[bank] = prefetch_lattice_next[11:2];
       end
+    end
+  end
+
+  // enables of both banks
+  dubhe_clock_gate u_bank_enable_gate (
+    .clk         (clk),
+    .enable      ((|bank_memory_next) | (|bank_memory_enable)),
+    .test_enable (test_mode),
+    .gclk        (bank_enable_clock)
+  );
+
+  always_ff @(posedge bank_enable_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_memory_enable <= '0;
+      bank_write_enable <= '0;
+      bank_read_enable <= '0;
+    end else begin
+      bank_memory_enable <= bank_memory_next;
+      bank_write_enable <= bank_write_next;
+      bank_read_enable <= bank_read_next;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic address_clock;
+    logic data_clock;
+
+    dubhe_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (bank_memory_next[bank]),
+      .test_enable (test_mode),
+      .gclk        (address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+      bank_address[bank] <= bank_address_next[bank];
+    end
+
+    dubhe_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (bank_write_next[bank]),
+      .test_enable (test_mode),
+      .gclk        (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      bank_data[bank] <= write_value_next;
+      bank_mask_high[bank] <= write_lattice_next[0];
+      bank_mask_low[bank] <= !write_lattice_next[0];
     end
   end
 
   dubhe_sram_1024x64 u_cs0 (
     .clk           (clk),
-    .memory_enable (bank_en[0]),
-    .write_enable  (bank_en[0] & bank_we[0]),
-    .read_enable   (bank_en[0] & ~bank_we[0]),
-    .addr          (bank_addr[0]),
-    .wdata         ({write_value, write_value}),
-    .wmask         (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
+    .memory_enable (bank_memory_enable[0]),
+    .write_enable  (bank_write_enable[0]),
+    .read_enable   (bank_read_enable[0]),
+    .addr          (bank_address[0]),
+    .wdata         ({bank_data[0], bank_data[0]}),
+    .wmask         ({{32{bank_mask_high[0]}}, {32{bank_mask_low[0]}}}),
     .rdata         (bank_rdata[0])
   );
 
   dubhe_sram_1024x64 u_cs1 (
     .clk           (clk),
-    .memory_enable (bank_en[1]),
-    .write_enable  (bank_en[1] & bank_we[1]),
-    .read_enable   (bank_en[1] & ~bank_we[1]),
-    .addr          (bank_addr[1]),
-    .wdata         ({write_value, write_value}),
-    .wmask         (write_lattice[0] ? {32'hffff_ffff, 32'h0} : {32'h0, 32'hffff_ffff}),
+    .memory_enable (bank_memory_enable[1]),
+    .write_enable  (bank_write_enable[1]),
+    .read_enable   (bank_read_enable[1]),
+    .addr          (bank_address[1]),
+    .wdata         ({bank_data[1], bank_data[1]}),
+    .wmask         ({{32{bank_mask_high[1]}}, {32{bank_mask_low[1]}}}),
     .rdata         (bank_rdata[1])
   );
 
@@ -661,8 +764,6 @@ module dubhe_kernel_estimator #(
 
   // The flags of pilot tracking, the squares and the job sequence change only on a pilot, a symbol's
   // first or last carrier, or while one of them is set, so one gate holds them all in between.
-  logic control_busy;
-
   assign control_busy = pilot_now | start | (cl_valid & cl_last) | pending | read_wait | prefetch_issue |
                         write_pending | square_first | square_second | running | (|lane_busy);
 

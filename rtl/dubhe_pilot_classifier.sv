@@ -33,6 +33,7 @@ module dubhe_pilot_classifier (
   output logic               table_ready,
 
   output logic [1:0]         cl_class,
+  output logic [1:0]         cl_class_next,
   output logic               cl_neg,
   output logic [7:0]         cl_cp_rank,
   output logic               lat_mismatch
@@ -314,11 +315,13 @@ module dubhe_pilot_classifier (
   end
 
   // class outputs
+  assign cl_class_next = {scattered, continual};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cl_class <= 2'd0;
     end else begin
-      cl_class <= {scattered, continual};
+      cl_class <= cl_class_next;
     end
   end
 
