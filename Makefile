@@ -146,6 +146,58 @@ compare-release-fails:
 	    else echo "FAIL $$name: no comparison (see $$folder/compare.log)"; status=1; fi; \
 	done; exit $$status
 
+# macro pins: every SRAM macro's enables in every clk cycle, its address while enabled and its
+# data and mask while it writes, traced on the rtl of MACRO_SOURCE and on release 3.1's from git,
+# over every run of design.json and every case alone
+MACRO_BASE ?= 98ecc4b
+MACRO_DIR := build/compare-macro
+MACRO_SOURCE ?= .
+MACRO_NEW ?= $(MACRO_DIR)/new
+MACRO_TRACE_TOP := dubhe_macro_trace_tb
+MACRO_TRACE_FILES := tests/compare/dubhe_macro_trace.sv tests/compare/dubhe_macro_trace_tb.sv
+MACRO_TRACE_BINARY := obj/V$(MACRO_TRACE_TOP)
+
+.PHONY: compare-macro-pins compare-macro-pins-fails
+
+$(MACRO_DIR)/base/commit.txt: FORCE
+	mkdir -p $(@D)
+	git rev-parse --verify --quiet '$(MACRO_BASE)^{commit}' > $@.new \
+	    || { rm -f $@.new; echo "macro base $(MACRO_BASE) is not in this checkout's history: fetch it or set MACRO_BASE" >&2; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(MACRO_DIR)/base/source/design.json: $(MACRO_DIR)/base/commit.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $$(cat $<) design.json rtl | tar -x -m -C $(@D)
+	test -s $@
+
+$(MACRO_DIR)/base/$(MACRO_TRACE_BINARY): $(MACRO_DIR)/base/source/design.json $(BENCH_FILES) $(MACRO_TRACE_FILES)
+	$(call build_bench,$(MACRO_DIR)/base/source,$(MACRO_TRACE_FILES),,$(MACRO_DIR)/base,$(MACRO_TRACE_TOP))
+
+$(MACRO_NEW)/$(MACRO_TRACE_BINARY): $(MACRO_SOURCE)/design.json $(wildcard $(MACRO_SOURCE)/rtl/*.sv) \
+    $(BENCH_FILES) $(MACRO_TRACE_FILES) | $(MACRO_DIR)/base/$(MACRO_TRACE_BINARY)
+	$(call build_bench,$(MACRO_SOURCE),$(MACRO_TRACE_FILES),,$(MACRO_NEW),$(MACRO_TRACE_TOP))
+
+compare-macro-pins: $(MACRO_DIR)/base/$(MACRO_TRACE_BINARY) $(MACRO_NEW)/$(MACRO_TRACE_BINARY)
+	$(call bench_runs,compare) --base $< --new $(MACRO_NEW)/$(MACRO_TRACE_BINARY) --out $(MACRO_NEW)/runs \
+	    --jobs $(COMPARE_JOBS) $(if $(COMPARE_RUNS),--only $(COMPARE_RUNS))
+
+# each patch of tests/compare/macro_faults applied to a copy of rtl/ must make the macro pins differ
+MACRO_FAULTS := $(wildcard tests/compare/macro_faults/*.patch)
+MACRO_FAULT_DIR := $(MACRO_DIR)/faults
+compare-macro-pins-fails:
+	test -n "$(MACRO_FAULTS)"
+	status=0; for fault in $(MACRO_FAULTS); do \
+	    name=$$(basename $$fault .patch); folder=$(MACRO_FAULT_DIR)/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder/source; cp -r rtl $(DESIGN_JSON) $$folder/source; \
+	    patch -s -p1 -d $$folder/source < $$fault || { echo "FAIL $$name: patch does not apply"; status=1; continue; }; \
+	    if $(MAKE) --no-print-directory compare-macro-pins MACRO_SOURCE=$$folder/source MACRO_NEW=$$folder \
+	        > $$folder/compare.log 2>&1; then echo "FAIL $$name: traces equal"; status=1; \
+	    elif grep -q '^  DIFFER' $$folder/compare.log; then \
+	        echo "pass $$name: $$(grep '^compare:' $$folder/compare.log)"; grep -m1 -A2 '^  DIFFER' $$folder/compare.log; \
+	    else echo "FAIL $$name: no comparison (see $$folder/compare.log)"; status=1; fi; \
+	done; exit $$status
+
 # Assertions are bound to the rtl in a build of their own and never into design.json's
 # bench, which sign-off also runs on the netlists, where the bound units do not exist.
 # Each file under tests/assert binds a checker into one unit, with a labelled assertion
