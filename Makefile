@@ -247,6 +247,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_DIR)/rtl.f constraints/func.sdc tools/syn
 
 synth: $(SYNTH_NETLIST)
 
+# every SRAM macro's enable, address, data and mask bit straight from a flop output or a constant
+.PHONY: check-macro-inputs
+check-macro-inputs: $(SYNTH_NETLIST)
+	python3 flow/check_macro_inputs.py $(SYNTH_NETLIST) $(CELL_LIB) $(MACRO_LIBS)
+
 # floorplan, power grid, scan and global placement
 place: $(SYNTH_NETLIST)
 	$(LAYOUT) layout-global-place
