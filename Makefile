@@ -482,6 +482,13 @@ check-pins:
 check-clocks:
 	$(LAYOUT) check-clocks
 
+# the SRAM clock lead bounds that the final layout's reads and inputs allow, from its
+# make check-clocks report and sign-off's timing (after a run with slack)
+.PHONY: lead-window
+lead-window:
+	python3 flow/lead_window.py --clocks build/pnr/clocks/clocks.txt \
+	    --arrivals build/pnr/clocks/arrivals_slow.txt --timing $(SIGNOFF_OUT)/timing
+
 # workload power of a signed-off layout by sign-off's groups, unit, clock network, SRAM
 # macro and hold cell, as an RST table and a CSV under build/power, and each register's and
 # clock gate's activity in registers.csv. POWER_NEW_OUT adds a second release beside the
