@@ -556,25 +556,39 @@ drc-extra:
 # (-j2 at most, since each run rebuilds and simulates the whole final netlist)
 POWER_LAYOUT ?= $(LAYOUT_RESULTS)
 POWER_SYNTH ?= $(SYNTH_NETLIST)
-POWER_CASES ?= workload workload_198 idle
+POWER_CASES ?= workload workload_198 idle workload_100
 POWER_FIGURES_DIR := build/power-figures
 POWER_RUNS := $(addprefix power-run-,$(POWER_CASES))
 
 # idle's window starts after its register programming, which ends near cycle 2,100
 POWER_FROM_NS_idle := 50000
 
+# the workload at the 8 MHz channel's 100.57 MHz, with the bench and the constraints at that period
+POWER_TEST_workload_100 := workload
+POWER_PERIOD_workload_100 := 9.943
+power_test = $(or $(POWER_TEST_$(1)),$(1))
+
 .PHONY: power-figures $(POWER_RUNS)
 power-figures: $(POWER_RUNS)
 	python3 signoff/power_figures.py $(foreach case,$(POWER_CASES),build/signoff/power-$(case)/report.json)
 
-$(POWER_RUNS): power-run-%: tests/cases/%.case
+$(POWER_RUNS): power-run-%:
+	test -f tests/cases/$(call power_test,$*).case
 	mkdir -p $(POWER_FIGURES_DIR)
 	! grep -Eq '^(workload|from_ns|to_ns) *=' $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml signoff/$(TOP).power.toml
 	sed -e 's|^layout = .*|layout = "$(POWER_LAYOUT)"|' \
 	    -e 's|^synth = .*|synth = "$(POWER_SYNTH)"|' \
 	    -e 's|^def = .*|def = "$$layout/6_final.def"|' \
 	    -e 's|^gds = .*|gds = "$$layout/6_final.gds"|' $(SIGNOFF_CONFIG) > $(POWER_FIGURES_DIR)/$(TOP)-$*.toml
-	printf '\n[power]\nworkload = "+test=%s"\n' $* >> $(POWER_FIGURES_DIR)/$(TOP)-$*.toml
+	$(if $(POWER_PERIOD_$*),python3 signoff/power_clock.py --design $(DESIGN_JSON) --sdc constraints/func.sdc \
+	    --period $(POWER_PERIOD_$*) --out-design $(POWER_FIGURES_DIR)/design-$*.json \
+	    --out-sdc $(POWER_FIGURES_DIR)/func-$*.sdc && \
+	    sed -i -e 's|^design = .*|design = "$(POWER_FIGURES_DIR)/design-$*.json"|' \
+	    -e 's|^sdc = \["constraints/func.sdc"\]|sdc = ["$(POWER_FIGURES_DIR)/func-$*.sdc"]|' \
+	    $(POWER_FIGURES_DIR)/$(TOP)-$*.toml && \
+	    test $$(grep -Ec '^(design = "$(POWER_FIGURES_DIR)/design-$*.json"|sdc = \["$(POWER_FIGURES_DIR)/func-$*.sdc"\])$$' \
+	    $(POWER_FIGURES_DIR)/$(TOP)-$*.toml) -eq 2)
+	printf '\n[power]\nworkload = "+test=%s"\n' $(call power_test,$*) >> $(POWER_FIGURES_DIR)/$(TOP)-$*.toml
 	$(if $(POWER_FROM_NS_$*),printf 'from_ns = %s\n' $(POWER_FROM_NS_$*) >> $(POWER_FIGURES_DIR)/$(TOP)-$*.toml)
 	test $$(grep -Ec '^(layout = "$(POWER_LAYOUT)"|synth = "$(POWER_SYNTH)"|def = "\$$layout/6_final.def"|gds = "\$$layout/6_final.gds")$$' \
 	    $(POWER_FIGURES_DIR)/$(TOP)-$*.toml) -eq 4
