@@ -1806,6 +1806,11 @@ multipliers drives more than 16 loads, counted through buffers and inverters.
 
 The symbol buffer streams the symbol so that carrier 0 reaches the centre of the filter's window at edge 42.
 
+The ledger is the same at both core clocks. Release 4.0 closes the chain at 7.954 ns without an added edge,
+because release 3.1's RTL met that period in every logic class after the flow's repair. The first corrected
+carrier therefore stays at edge 45, 7 of the 52 edges remain in reserve, and no event that follows a
+symbol's end moves.
+
 Memories
 --------
 
@@ -1841,21 +1846,116 @@ Reads of the symbol buffer take even cycles and writes odd cycles of a free-runn
 port never sees both. The next symbol can start 56 cycles after the current one ends, so its word w is written
 no earlier than edge 57 + 2w, well after the current symbol's word w has been read.
 
+Macro pins and capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each wrapper takes a memory enable, a write enable and a read enable and passes them unchanged to
+``A_MEN``, ``A_WEN`` and ``A_REN``, beside the address, data and mask. Its capture register loads ``A_DOUT``
+at the edge after one at which the read enable was set.
+
+From release 4.0 every input pin of SB0 to SB3, CS0, CS1 and CPS (``A_MEN``, ``A_WEN``, ``A_REN``,
+``A_ADDR``, ``A_DIN`` and ``A_BM``) is driven straight from a register. Each of these registers loads one
+edge early from the next state of the signals that formed its pin in release 3.1, so the pin carries release
+3.1's value in every cycle. The address registers load only for an access and the data and mask registers
+only for a write, each macro's behind its own clock gate. The address is compared with release 3.1's only
+while ``A_MEN`` is high, and the data and mask only while the macro writes, because the macro ignores them at
+other times.
+
+CPT's inputs are still formed by logic, as in release 3.1. Its enables and address depend on the register
+interface's table access, whose registers are clocked by ``axi_clk``. Loading them one ``core_clk`` edge early
+would need the phase of ``axi_clk`` in the core domain, which is a new crossing between the domains. CPT's
+inputs keep 0.94 ns of setup at the slow corner, and they set the upper bound of the 256x16 lead window
+there. This stands open (design review, R94).
+
+.. list-table:: Checks of the macro pins
+   :header-rows: 1
+
+   * - Check
+     - Holds
+     - Seen to fail on
+   * - ``make compare-macro-pins``
+     - every macro pin in every cycle of every case against release 3.1's RTL, the address only while
+       ``A_MEN`` is high, the data and mask only while the macro writes
+     - a copy whose bank address comes one cycle late (``make compare-macro-pins-fails``)
+   * - ``make check-macro-inputs``
+     - every macro input bit of the synthesized netlist driven by a flop output or a constant
+     - 156 bits of release 3.1's netlist, and CPT's 11 bits in release 4.0
+
+``make check-macro-inputs`` therefore fails on release 4.0 until CPT's inputs are registered.
+
+The capture register of each used ``A_DOUT`` bit of the six 1024x64 macros is placed by the flow on the free
+site nearest its pin, outside the halo, before global placement (``flow/capture_registers.tcl``, with
+``CAPTURE_REGISTER_MACROS`` set to 1024x64). The read net is then a stub without a buffer. The 256x32 and
+256x16 reads keep 1.3 and 1.8 ns of setup, and placing their capture registers at their pins deepened the
+register tree by 0.35 ns in a trial layout, because CPT sits in the top-left corner. Those registers are
+left to the placer. Every capture register stays behind the clock gate of its read enable and never loads in
+every cycle (design review, R88).
+
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-Every SRAM clock pin takes ``core_clk`` ahead of the registers. The register tree is built without the
-SRAM clock pins, and they are then clocked from a branch of their own: one buffer beside the ``clk`` pin
-drives eight chains of buffers, one to each macro, and the flow chooses each chain's length and buffer size
-on the timer for a lead of 0.8 ns over the registers' mean arrival at the slow corner. The lead adds to the margin of the read path
-and covers most of the hold time of the macro inputs. The lead of a macro over a register is the arrival of
-the clock's rising edge at the register's clock pin minus its arrival at the macro's ``A_CLK``, both late
-arrivals from the clock port in func mode, with propagated clocks and the constraints' derates. At every
-corner the lead of each macro over every ``core_clk`` register must lie in the window below. The skew of each
-clock, the spread of the same arrivals over its register clock pins alone, must not exceed 0.20 ns at any
-corner.
+Every SRAM clock pin takes ``core_clk`` ahead of the registers. The register tree is built without the SRAM
+clock pins, and they are then clocked from a branch of their own: one buffer beside the ``clk`` pin drives
+eight chains of buffers, one to each macro. The flow chooses each chain's length and buffer size on the timer
+for a lead over the registers' mean arrival at the slow corner of 1.1 ns at the 1024x64 macros and 0.6 ns at
+the 256x32 and 256x16 (``SRAM_CLOCK_LEAD``), and each chain lands where its buffers allow. The lead adds to
+the margin of the read paths and covers most of the hold time of the macro inputs. The lead of a macro over a
+register is the arrival of the clock's rising edge at the register's clock pin minus its arrival at the
+macro's ``A_CLK``, both late arrivals from the clock port in func mode, with propagated clocks and the
+constraints' derates. At every corner the lead of each macro over every ``core_clk`` register must lie in the
+window of the macro's size below. A negative bound means that the macro may take the clock after the
+registers. The skew of each clock, the spread of the same arrivals over its register clock pins alone, must
+not exceed 0.20 ns at any corner.
 
-.. list-table:: SRAM clock lead over every core register
+.. list-table:: SRAM clock lead over every core register, by macro size
+   :header-rows: 1
+
+   * - Corner
+     - 1024x64 (ns)
+     - 256x32 (ns)
+     - 256x16 (ns)
+   * - slow
+     - 0.75 to 5.20
+     - -0.65 to 5.15
+     - -0.90 to 1.65
+   * - typical
+     - -2.60 to 4.00
+     - -3.50 to 3.00
+     - -3.65 to 2.85
+   * - fast
+     - -4.50 to 2.45
+     - -5.10 to 1.80
+     - -5.20 to 1.80
+
+The windows are derived by ``make lead-window`` (``flow/lead_window.py``) from a layout and sign-off's timing
+of it. At each corner the lower bound of a size is the largest, over its macros, of the lead to the latest
+register minus the worst setup slack of the macro's reads. That is the lead that the reads need, with the
+early derate on the capture clock included, since sign-off's slack includes it. The upper bound is the
+smallest, over the same macros, of the lead to the earliest register plus the smaller of two slacks: the
+worst hold slack of the reads and the worst setup slack into the macro's inputs. Both bounds are rounded
+inward to 0.05 ns. The windows above come from a trial layout of release 4.0.
+
+Three bounds bind. At the slow corner the 1024x64 reads need 0.72 ns (CS1). At the fast corner the hold of
+the 1024x64 reads allows up to 2.47 ns. At the slow corner CPT's inputs, which are formed by logic from the
+AXI domain, allow up to 1.69 ns. The 1024x64 clock to ``A_DOUT`` is 7.27 to 7.58 ns at the slow corner over
+the Liberty's load range, and with about 0.55 ns of setup at the capture register (a scan flop) and 0.27 ns of
+uncertainty a read needs 8.09 to 8.40 ns before its net, more than the 7.954 ns period. At the fast corner the
+same arc is 2.67 to 2.80 ns, and the lead is taken one for one from the hold of the read data at the
+capture registers. The 256x32 and 256x16 macros take 5.13 and 4.99 ns at the slow corner and 1.88 and
+1.83 ns at the fast corner, so their reads need no lead and their windows reach below zero.
+
+``make check-clocks`` measures both on the final layout, on parasitics extracted and scaled for each corner
+as for the hand-off views, and fails over either bound. It reads the bounds from ``CLOCK_SKEW_LIMIT`` and
+``SRAM_CLOCK_LEAD_SLOW``, ``_TYP`` and ``_FAST`` in ``flow/config.mk``, which give each size with its lower
+and upper bound. Release 4.0's skews and leads on its final layout are given in the README and in the
+record of that layout's run.
+
+Window of releases 1.1 to 3.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Up to release 3.1, at 9.943 ns, one window held every macro.
+
+.. list-table:: SRAM clock lead over every core register, releases 1.1 to 3.1
    :header-rows: 1
 
    * - Corner
@@ -1867,7 +1967,7 @@ corner.
    * - fast
      - 0.15 to 0.50
 
-The window is centred on a lead of 0.8 ns at the slow corner. There the 1024x64 macro's clock to ``A_DOUT``
+The window was centred on a lead of 0.8 ns at the slow corner. There the 1024x64 macro's clock to ``A_DOUT``
 takes 7.76 ns with the late derate, and the capture register needs 0.33 ns of setup and 0.27 ns of
 uncertainty, so without a lead 1.58 ns of the period remain for the output net, the capture register's
 enable multiplexer and the spread of the clock arrivals. Release 1.1's worst read path, from SB2 into
@@ -1883,11 +1983,8 @@ the corner as the insertion delay does. In release 1.1 the register insertion de
 corners is 0.62 and 0.41 times that at the slow corner, and the other two windows are the slow corner's
 scaled by these ratios and rounded.
 
-``make check-clocks`` measures both on the final layout, on parasitics extracted and scaled for each corner
-as for the hand-off views, and fails over either bound. It reads the bounds from ``CLOCK_SKEW_LIMIT`` and
-``SRAM_CLOCK_LEAD_SLOW``, ``_TYP`` and ``_FAST`` in ``flow/config.mk``. Neither earlier release was built
-for the window. Releases 1.1 and 1.2 were measured on the layouts of their recorded runs 17 and 20,
-release 2.0 in run 28, release 3.0 in run 40 and release 3.1 in run 45:
+Neither earlier release was built for the window. Releases 1.1 and 1.2 were measured on the layouts of
+their recorded runs 17 and 20, release 2.0 in run 28, release 3.0 in run 40 and release 3.1 in run 45:
 
 .. list-table:: Register clock skew and macros outside the window, by ``make check-clocks``
    :header-rows: 1
@@ -1925,16 +2022,28 @@ Clocks, resets and modes
 
    * - Clock
      - Port
-     - Period
+     - Period, 10 MHz channel
+     - Period, 8 MHz channel
      - Domain
    * - ``core_clk``
      - ``clk``
-     - 9.943 ns
+     - 7.954 ns (125.71 MHz)
+     - 9.943 ns (100.57 MHz)
      - everything but the register interface
    * - ``axi_clk``
      - ``axi_aclk``
+     - 15.908 ns
      - 19.886 ns
      - AXI4-Lite slave and its registers
+
+The block is closed at 125.71 MHz for the 10 MHz DVB-T2 channel, and the same macro serves the 8 MHz channel
+at 100.57 MHz. The constraints give the core period as the exact 7.95454 ns rounded down and the AXI period
+as exactly twice it, so that the timer keeps the rising edges of the two clocks aligned. The setup
+uncertainty is 0.27 ns and the hold uncertainty 0.05 ns. At 100.57 MHz every setup, recovery and clock
+gating check has 1.99 ns more slack. Hold, removal, the SRAM clock lead window and the hold arcs of the
+ports do not depend on the period, so the timing at 7.954 ns covers both clocks. The port budgets are the
+same in nanoseconds at both clocks (integration notes, section Port budgets). Releases 1.0 to 3.1 were closed
+at 100.57 MHz alone.
 
 ``axi_aclk`` is ``clk`` divided by two outside the block, with rising edges on alternate ``clk`` edges. The two
 clocks are related, and every path between them begins or ends on a register beside the register interface.
@@ -1959,11 +2068,11 @@ between the domains).
      - Held by case analysis
    * - func
      - ``constraints/func.sdc``
-     - 9.943 ns and 19.886 ns
+     - 7.954 ns and 15.908 ns
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - shift
      - ``constraints/shift.sdc``
-     - both 40 ns, in phase
+     - both 40 ns (25 MHz), in phase
      - ``scan_en`` = 1, ``scan_mode`` = 1
 
 Every register is a scan flop. Chains never cross a clock domain: seven balanced core chains and one AXI
@@ -2007,7 +2116,8 @@ read-ahead of a symbol restarts after its last carrier and needs 8 cycles, which
 
 The next symbol's carrier 2w + 1 is written no earlier than cycle 60 + 2w after the current symbol's edge 0,
 while the current symbol's word w is read no later than cycle 37 - hl + 2w. The read is therefore ahead of
-the overwrite by at least 23 + hl cycles.
+the overwrite by at least 23 + hl cycles. Release 4.0 adds no edge to the ledger, so this margin is release
+3.1's, in cycles of either core clock.
 
 Floorplan
 ---------
