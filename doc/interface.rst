@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 100.57 MHz
+     - core clock, 125.71 MHz for the 10 MHz channel or 100.57 MHz for the 8 MHz channel
    * - ``rst_n``
      - in
      - 1
@@ -114,6 +114,10 @@ the edge that captured the current symbol's last carrier. The corrected symbol l
 after its last carrier was captured, one carrier every cycle from index 0 to K with ``ce_sym_start`` on
 index 0. Symbols that break these rules are handled as the specification's section on symbol control
 states: they raise a status bit and are not output.
+
+The block runs at either core clock, and every count of cycles in this specification holds at both. Release
+4.0, the first closed at 125.71 MHz, keeps release 3.1's latency of 45 cycles, and every status bit, counter
+and other event that follows a symbol's end comes at the same edge as in release 3.1.
 
 Registers
 ---------
