@@ -885,3 +885,107 @@ release 3.0's figures before any RTL change was made (R74 to R79). R80 to R85 we
      - minor
      - None needed. The testbench's runs from a zero start and the gate-level runs from random starts pass.
      - ``make compare-release``; ``make gate-random-start``
+
+Release 4.0: the 10 MHz channel grade
+-------------------------------------
+
+The plan for release 4.0 (release 3.1's function, ports, pins, outline and macros, closed at 125.71 MHz so
+that one macro serves the 10 MHz and the 8 MHz channels) was read before any design work for ordinary
+operation at the new clock, for limits, errors and mode changes, and against the budgets (R86 to R91). R92 to
+R95 were found as the work went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R86
+     - The plan's lead window of 1.0 to 1.6 ns at the slow corner is too low for the 1024x64 reads. Release
+       2.0's reads kept 1.04 to 1.19 ns of slack at leads of 0.68 to 0.98 ns at 9.943 ns, so they spent 1.22
+       to 1.52 ns after ``A_DOUT``, and at 7.954 ns they would need 1.6 to 1.9 ns of lead, plus about 5% of the
+       register insertion delay for the early capture clock. The upper bound came from the setup of
+       ``A_WEN`` and ``A_MEN`` (0.85 ns), while the Liberty gives up to 0.97 ns, and with the capture
+       registers at the pins their hold at the fast corner binds first (the 256x16's ``A_DOUT`` comes after
+       1.8 ns there).
+     - serious
+     - The windows are derived again for each macro size from a layout's reads and inputs. The capture
+       registers of the 1024x64 macros are placed at their pins, and the SRAM clock chains are aimed by size.
+     - ``make check-clocks`` with the new windows at every corner; ``make lead-window``; sign-off's setup on
+       the reads and hold on the capture registers
+   * - R87
+     - The slow view of release 3.1 gives ``ce_q`` a clock to output of 3.297 ns from the ``clk`` pin. With
+       the chip's tree balanced to that pin, as the integration notes said, 3.297 + 4.6 + 0.27 ns comes to
+       8.17 ns, past 7.954 ns, so the channel estimator's path fails at the chip while sign-off, which counts
+       the budget from the registers' mean clock arrival, passes. A lead built by delaying the register tree
+       adds one for one to that path and to the FFT inputs' hold at the pin.
+     - serious
+     - The chip balances its tree to the registers inside the block. The views and the hand-off's clock
+       offsets file carry the register insertion delay at each corner.
+     - the integration notes' generated tables, held to the views by ``make handoff``
+   * - R88
+     - At release 3.1's energy per cycle the workload takes 28.13 mW at 125.71 MHz, which leaves 1.69 mW
+       under the 29.82 mW target. Capture registers that load in every cycle would put 432 capture bits on
+       the free-running clock, about 1.6 mW at 4.44 uW a clock pin.
+     - serious
+     - The capture registers stay behind the clock gates of their read enables. What the release adds is
+       counted on the breakdown's lines against release 3.1.
+     - sign-off's power at 125.71 MHz; ``make power-breakdown``
+   * - R89
+     - The plan allows 57% of the L core at first placement, but the floorplan check held 53 +- 2% and would
+       fail between 55% and 57%. First placement also comes before repair and the tree, so it does not see
+       the sizing that the room is meant to pay for.
+     - minor
+     - The check holds first placement between 51% and 57% of the L core (``UTILIZATION_LIMIT``), and the
+       routed utilization is reported beside it.
+     - ``make check-floorplan``; the README's table
+   * - R90
+     - The plan said that the block keeps 1.99 ns more slack everywhere at 100.57 MHz. That holds for setup,
+       recovery and clock gating only. Hold, removal, the lead window and the hold arcs of the ports do not
+       change with the period.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - R91
+     - Rounding each exact period down gives 15.909 ns for ``axi_clk``, which is not twice 7.954 ns. The
+       edges of the two clocks would drift apart by 1 ps every AXI cycle, and the timer's relation between
+       them would break.
+     - minor
+     - ``axi_clk`` is 15.908 ns, exactly twice the core period.
+     - sign-off's sdc and timing checks, and its goal on the AXI period
+   * - R92
+     - In a trial layout with the capture registers of all eight macros at their pins (357 registers), the
+       register tree's insertion delay (the tree builder's estimate) grew from between 1.69 and 1.81 ns to
+       between 2.04 and 2.16 ns, the core-clock skew rose to 0.257 ns at the slow corner, and the workload
+       power to 30.42 mW. The 256x32 and 256x16 reads keep 1.3 to 1.8 ns of setup without them.
+     - serious
+     - Only the capture registers of the 1024x64 macros are placed at the pins (``CAPTURE_REGISTER_MACROS``).
+       The placer places the others.
+     - ``make check-clocks``; sign-off's power
+   * - R93
+     - The clock balance after routing resized buffers only. In a tree that the builder had built of
+       inverters, the gated branches of SB2's capture registers stayed 0.08 ns late, and the skew stayed at
+       0.225 ns.
+     - minor
+     - The balance also resizes inverters among the inverter sizes, which gave 0.190 ns in the same layout.
+     - ``make check-clocks``
+   * - R94
+     - CPT's enables and address depend on the register interface's table access, whose registers are
+       clocked by ``axi_clk``, so they are still formed by logic at the macro's pins. Loading them one core
+       edge early would need the phase of ``axi_clk`` in the core domain, a new crossing between the domains.
+       The inputs keep 0.94 ns of setup at the slow corner.
+     - minor
+     - None in this release. The item stays open and is listed in the specification's section Memories,
+       subsection Macro pins and capture registers.
+     - ``make check-macro-inputs``, which fails on CPT's 11 input bits
+   * - R95
+     - In trial layouts of nearly the same netlist, the register tree's insertion delay (the tree builder's
+       estimate) was 1.45 to 1.56 ns in one and 1.84 to 1.96 ns in another, and the chains' leads and the
+       clock power followed it (29.12 against 29.74 mW).
+     - minor
+     - The chip pays the insertion delay, so the release states it from the final layout, and the views
+       carry it.
+     - the integration notes' generated table of clock offsets
