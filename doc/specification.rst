@@ -6,7 +6,8 @@ phase noise leaves on DVB-T2 carriers. It sits between the FFT engine and the ch
 demodulator that stops at the 8K FFT. It takes one OFDM symbol of carriers, estimates that symbol's phase
 step and a short ICI kernel from the symbol's own pilots, and streams the same symbol out corrected, in the
 input format, one carrier per cycle. The block is hardened as one flat IHP SG13G2 macro, ``dubhe_cpe``,
-clocked at 100.57 MHz. Ports and registers are specified in the Dubhe-CPE interface specification.
+closed at 125.71 MHz for the 10 MHz channel, and it serves the 8 MHz channel at 100.57 MHz. Ports and
+registers are specified in the Dubhe-CPE interface specification.
 
 The pilot structure follows ETSI EN 302 755 (Frame structure channel coding and modulation for a second
 generation digital terrestrial television broadcasting system, DVB-T2), clause 9.2 (Pilot insertion).
