@@ -456,6 +456,7 @@ own-checks:
 	$(MAKE) check-ports PORTS_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-pins PINS_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) check-macro-inputs || status=1; \
 	exit $$status
 
 # every port's cell within PORT_BUFFER_DISTANCE of its pin, on a placed or final DEF
