@@ -321,40 +321,40 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Every sink in the view (ns)
    * - ``clk``
      - Slow
-     - 4,923
-     - 1.703 to 1.949
-     - 1.822
-     - 0.538 to 1.950
+     - 5,274
+     - 1.562 to 1.727
+     - 1.638
+     - 0.476 to 1.728
    * - ``clk``
      - Typical
-     - 4,923
-     - 1.088 to 1.243
-     - 1.166
-     - 0.370 to 1.243
+     - 5,274
+     - 1.014 to 1.125
+     - 1.067
+     - 0.315 to 1.125
    * - ``clk``
      - Fast
-     - 4,923
-     - 0.739 to 0.842
-     - 0.794
-     - 0.272 to 0.843
+     - 5,274
+     - 0.701 to 0.785
+     - 0.739
+     - 0.225 to 0.786
    * - ``axi_aclk``
      - Slow
      - 280
-     - 0.883 to 0.922
-     - 0.905
-     - 0.883 to 0.922
+     - 0.730 to 0.797
+     - 0.772
+     - 0.730 to 0.797
    * - ``axi_aclk``
      - Typical
      - 280
-     - 0.564 to 0.589
-     - 0.581
-     - 0.564 to 0.589
+     - 0.459 to 0.502
+     - 0.486
+     - 0.460 to 0.503
    * - ``axi_aclk``
      - Fast
      - 280
-     - 0.384 to 0.404
-     - 0.398
-     - 0.384 to 0.404
+     - 0.308 to 0.336
+     - 0.326
+     - 0.308 to 0.336
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
@@ -369,124 +369,124 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Fast, from the registers (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.758 to 2.812
-     - 0.936 to 0.990
-     - 1.718 to 1.756
-     - 0.552 to 0.590
-     - 1.148 to 1.166
-     - 0.354 to 0.372
+     - 2.569 to 2.631
+     - 0.931 to 0.993
+     - 1.613 to 1.655
+     - 0.546 to 0.588
+     - 1.086 to 1.107
+     - 0.347 to 0.368
    * - ``ce_sym_start``
      - ``clk``
-     - 2.787 to 2.868
-     - 0.965 to 1.046
-     - 1.724 to 1.780
-     - 0.558 to 0.614
-     - 1.147 to 1.173
-     - 0.353 to 0.379
+     - 2.312 to 2.348
+     - 0.674 to 0.710
+     - 1.469 to 1.494
+     - 0.402 to 0.427
+     - 1.000 to 1.012
+     - 0.261 to 0.273
    * - ``ce_index``
      - ``clk``
-     - 2.368 to 2.726
-     - 0.546 to 0.904
-     - 1.522 to 1.724
-     - 0.356 to 0.558
-     - 1.035 to 1.150
-     - 0.241 to 0.356
+     - 2.191 to 2.448
+     - 0.553 to 0.810
+     - 1.410 to 1.558
+     - 0.343 to 0.491
+     - 0.964 to 1.052
+     - 0.225 to 0.313
    * - ``ce_i``
      - ``clk``
-     - 2.470 to 3.139
-     - 0.648 to 1.317
-     - 1.575 to 1.952
-     - 0.409 to 0.786
-     - 1.062 to 1.274
-     - 0.268 to 0.480
+     - 2.202 to 2.404
+     - 0.564 to 0.766
+     - 1.412 to 1.530
+     - 0.345 to 0.463
+     - 0.962 to 1.031
+     - 0.223 to 0.292
    * - ``ce_q``
      - ``clk``
-     - 2.686 to 2.904
-     - 0.864 to 1.082
-     - 1.699 to 1.827
-     - 0.533 to 0.661
-     - 1.138 to 1.213
-     - 0.344 to 0.419
+     - 2.271 to 2.419
+     - 0.633 to 0.781
+     - 1.452 to 1.537
+     - 0.385 to 0.470
+     - 0.986 to 1.034
+     - 0.247 to 0.295
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 1.877 to 2.191
-     - 0.972 to 1.286
-     - 1.180 to 1.370
-     - 0.599 to 0.789
-     - 0.789 to 0.919
-     - 0.391 to 0.521
+     - 1.519 to 2.922
+     - 0.747 to 2.150
+     - 0.946 to 1.762
+     - 0.460 to 1.276
+     - 0.626 to 1.125
+     - 0.300 to 0.799
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 1.858 to 2.315
-     - 0.953 to 1.410
-     - 1.151 to 1.427
-     - 0.570 to 0.846
-     - 0.763 to 0.936
-     - 0.365 to 0.538
+     - 1.518 to 2.940
+     - 0.746 to 2.168
+     - 0.943 to 1.771
+     - 0.457 to 1.285
+     - 0.622 to 1.130
+     - 0.296 to 0.804
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 1.748 to 1.793
-     - 0.843 to 0.888
-     - 1.093 to 1.119
-     - 0.512 to 0.538
-     - 0.730 to 0.746
-     - 0.332 to 0.348
+     - 1.459 to 1.491
+     - 0.687 to 0.719
+     - 0.899 to 0.921
+     - 0.413 to 0.435
+     - 0.588 to 0.601
+     - 0.262 to 0.275
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 1.745 to 1.817
-     - 0.840 to 0.912
-     - 1.085 to 1.128
-     - 0.504 to 0.547
-     - 0.718 to 0.744
-     - 0.320 to 0.346
+     - 1.476 to 1.647
+     - 0.704 to 0.875
+     - 0.911 to 1.011
+     - 0.425 to 0.525
+     - 0.597 to 0.653
+     - 0.271 to 0.327
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 1.887 to 2.211
-     - 0.982 to 1.306
-     - 1.181 to 1.379
-     - 0.600 to 0.798
-     - 0.787 to 0.919
-     - 0.389 to 0.521
+     - 1.806 to 2.929
+     - 1.034 to 2.157
+     - 1.098 to 1.765
+     - 0.612 to 1.279
+     - 0.713 to 1.127
+     - 0.387 to 0.801
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 1.719 to 1.762
-     - 0.814 to 0.857
-     - 1.074 to 1.098
-     - 0.493 to 0.517
-     - 0.717 to 0.731
-     - 0.319 to 0.333
+     - 1.621 to 1.681
+     - 0.849 to 0.909
+     - 0.985 to 1.028
+     - 0.499 to 0.542
+     - 0.640 to 0.662
+     - 0.314 to 0.336
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 1.695 to 1.867
-     - 0.790 to 0.962
-     - 1.062 to 1.163
-     - 0.481 to 0.582
-     - 0.707 to 0.771
-     - 0.309 to 0.373
+     - 1.352 to 1.536
+     - 0.580 to 0.764
+     - 0.843 to 0.949
+     - 0.357 to 0.463
+     - 0.557 to 0.618
+     - 0.231 to 0.292
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 1.804 to 1.866
-     - 0.899 to 0.961
-     - 1.125 to 1.163
-     - 0.544 to 0.582
-     - 0.748 to 0.771
-     - 0.350 to 0.373
+     - 1.396 to 1.475
+     - 0.624 to 0.703
+     - 0.869 to 0.915
+     - 0.383 to 0.429
+     - 0.572 to 0.597
+     - 0.246 to 0.271
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.777 to 4.118
-     - 0.955 to 2.296
-     - 1.733 to 2.505
-     - 0.567 to 1.339
-     - 1.151 to 1.626
-     - 0.357 to 0.832
+     - 2.517 to 4.100
+     - 0.879 to 2.462
+     - 1.600 to 2.490
+     - 0.533 to 1.423
+     - 1.087 to 1.596
+     - 0.348 to 0.857
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 1.967 to 2.078
-     - 1.062 to 1.173
-     - 1.203 to 1.276
-     - 0.622 to 0.695
-     - 0.789 to 0.826
-     - 0.391 to 0.428
+     - 3.036 to 3.081
+     - 2.264 to 2.309
+     - 1.851 to 1.890
+     - 1.365 to 1.404
+     - 1.214 to 1.237
+     - 0.888 to 0.911
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
@@ -501,148 +501,156 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Fast, from the registers (ns)
    * - ``rst_n``
      - ``clk``
-     - -0.863
-     - 0.959
-     - -0.572
-     - 0.594
-     - -0.413
-     - 0.381
+     - -0.678
+     - 0.960
+     - -0.491
+     - 0.576
+     - -0.373
+     - 0.366
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.191
-     - 1.096
-     - 0.097
-     - 0.678
-     - 0.036
-     - 0.434
+     - 3.556
+     - 4.328
+     - 2.094
+     - 2.580
+     - 1.294
+     - 1.620
+   * - ``axi_aresetn``
+     - ``clk``
+     - 3.238
+     - 4.876
+     - 1.903
+     - 2.970
+     - 1.212
+     - 1.951
    * - ``fft_valid``
      - ``clk``
-     - -0.668
-     - 1.154
-     - -0.485
-     - 0.681
-     - -0.369
-     - 0.425
+     - -0.511
+     - 1.127
+     - -0.413
+     - 0.654
+     - -0.342
+     - 0.397
    * - ``fft_sym_start``
      - ``clk``
-     - -0.673
-     - 1.149
-     - -0.493
-     - 0.673
-     - -0.377
-     - 0.417
+     - -0.508
+     - 1.130
+     - -0.413
+     - 0.654
+     - -0.342
+     - 0.397
    * - ``fft_index``
      - ``clk``
-     - -0.351
-     - 1.471
-     - -0.298
-     - 0.868
-     - -0.278
-     - 0.516
+     - -0.161
+     - 1.477
+     - -0.194
+     - 0.873
+     - -0.215
+     - 0.524
    * - ``fft_i``
      - ``clk``
-     - -0.906
-     - 0.916
-     - -0.586
-     - 0.580
-     - -0.417
-     - 0.377
+     - -0.411
+     - 1.227
+     - -0.346
+     - 0.721
+     - -0.294
+     - 0.445
    * - ``fft_q``
      - ``clk``
-     - -0.886
-     - 0.936
-     - -0.573
-     - 0.593
-     - -0.410
-     - 0.384
+     - -0.488
+     - 1.150
+     - -0.384
+     - 0.683
+     - -0.315
+     - 0.424
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.372
-     - 1.277
-     - 0.200
-     - 0.781
-     - 0.109
-     - 0.507
+     - 0.924
+     - 1.696
+     - 0.540
+     - 1.026
+     - 0.347
+     - 0.673
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - 0.117
-     - 1.022
-     - 0.035
-     - 0.616
-     - -0.018
-     - 0.380
+     - 0.171
+     - 0.943
+     - 0.088
+     - 0.574
+     - 0.031
+     - 0.357
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.746
-     - 1.651
-     - 0.453
-     - 1.034
-     - 0.277
-     - 0.675
+     - 0.919
+     - 1.691
+     - 0.540
+     - 1.026
+     - 0.336
+     - 0.662
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.261
-     - 1.166
-     - 0.109
-     - 0.690
-     - 0.028
-     - 0.426
+     - 0.218
+     - 0.990
+     - 0.108
+     - 0.594
+     - 0.040
+     - 0.366
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.168
-     - 1.073
-     - 0.057
-     - 0.638
-     - -0.004
-     - 0.394
+     - -0.063
+     - 0.709
+     - -0.042
+     - 0.444
+     - -0.040
+     - 0.286
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - 0.549
-     - 1.454
-     - 0.287
-     - 0.868
-     - 0.131
-     - 0.529
+     - 0.254
+     - 1.026
+     - 0.139
+     - 0.625
+     - 0.067
+     - 0.393
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.890
-     - 1.795
-     - 0.495
-     - 1.076
-     - 0.280
-     - 0.678
+     - 1.084
+     - 1.856
+     - 0.653
+     - 1.139
+     - 0.430
+     - 0.756
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - -0.120
-     - 0.785
-     - -0.088
-     - 0.493
-     - -0.082
-     - 0.316
+     - 0.001
+     - 0.773
+     - -0.008
+     - 0.478
+     - -0.023
+     - 0.303
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 0.608
-     - 1.513
-     - 0.319
-     - 0.900
-     - 0.147
-     - 0.545
+     - 0.211
+     - 0.983
+     - 0.116
+     - 0.602
+     - 0.051
+     - 0.377
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.047
-     - 1.869
-     - -0.048
-     - 1.118
-     - -0.101
-     - 0.693
+     - 0.367
+     - 2.005
+     - 0.124
+     - 1.191
+     - -0.021
+     - 0.718
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.186
-     - 0.719
-     - -0.128
-     - 0.453
-     - -0.106
-     - 0.292
+     - -0.068
+     - 0.704
+     - -0.044
+     - 0.442
+     - -0.038
+     - 0.288
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
@@ -657,148 +665,156 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Fast, from the registers (ns)
    * - ``rst_n``
      - ``clk``
-     - 1.198
-     - -0.624
-     - 0.780
-     - -0.386
-     - 0.550
-     - -0.244
+     - 1.012
+     - -0.626
+     - 0.694
+     - -0.373
+     - 0.513
+     - -0.226
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 0.075
-     - -0.830
-     - 0.065
-     - -0.516
-     - 0.067
-     - -0.331
+     - 0.356
+     - -0.416
+     - 0.223
+     - -0.263
+     - 0.143
+     - -0.183
+   * - ``axi_aresetn``
+     - ``clk``
+     - -0.608
+     - -2.246
+     - -0.293
+     - -1.360
+     - -0.138
+     - -0.877
    * - ``fft_valid``
      - ``clk``
-     - 1.047
-     - -0.775
-     - 0.712
-     - -0.454
-     - 0.515
-     - -0.279
+     - 0.880
+     - -0.758
+     - 0.641
+     - -0.426
+     - 0.489
+     - -0.250
    * - ``fft_sym_start``
      - ``clk``
-     - 1.057
-     - -0.765
-     - 0.723
-     - -0.443
-     - 0.526
-     - -0.268
+     - 0.875
+     - -0.763
+     - 0.638
+     - -0.429
+     - 0.488
+     - -0.251
    * - ``fft_index``
      - ``clk``
-     - 1.298
-     - -0.524
-     - 0.840
-     - -0.326
-     - 0.589
-     - -0.205
+     - 0.961
+     - -0.677
+     - 0.687
+     - -0.380
+     - 0.514
+     - -0.225
    * - ``fft_i``
      - ``clk``
-     - 1.282
-     - -0.540
-     - 0.824
-     - -0.342
-     - 0.562
-     - -0.232
+     - 1.173
+     - -0.465
+     - 0.773
+     - -0.294
+     - 0.536
+     - -0.203
    * - ``fft_q``
      - ``clk``
-     - 1.319
-     - -0.503
-     - 0.853
-     - -0.313
-     - 0.586
-     - -0.208
+     - 1.153
+     - -0.485
+     - 0.782
+     - -0.285
+     - 0.567
+     - -0.172
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - 0.168
-     - -0.737
-     - 0.122
-     - -0.459
-     - 0.101
-     - -0.297
+     - 0.068
+     - -0.704
+     - 0.050
+     - -0.436
+     - 0.038
+     - -0.288
    * - ``s_axi_awaddr``
      - ``axi_aclk``
      - 0.284
-     - -0.621
-     - 0.206
-     - -0.375
-     - 0.163
-     - -0.235
+     - -0.488
+     - 0.187
+     - -0.299
+     - 0.125
+     - -0.201
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - 0.103
-     - -0.802
-     - 0.074
-     - -0.507
-     - 0.065
-     - -0.333
+     - -0.002
+     - -0.774
+     - 0.003
+     - -0.483
+     - 0.002
+     - -0.324
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - 0.261
-     - -0.644
-     - 0.194
-     - -0.387
-     - 0.150
-     - -0.248
+     - 0.334
+     - -0.438
+     - 0.216
+     - -0.270
+     - 0.140
+     - -0.186
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - 0.254
-     - -0.651
-     - 0.183
-     - -0.398
-     - 0.140
-     - -0.258
+     - 0.337
+     - -0.435
+     - 0.215
+     - -0.271
+     - 0.137
+     - -0.189
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - -0.032
-     - -0.937
-     - 0.027
-     - -0.554
-     - 0.064
-     - -0.334
+     - 0.173
+     - -0.599
+     - 0.118
+     - -0.368
+     - 0.095
+     - -0.231
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - 0.342
-     - -0.563
-     - 0.224
-     - -0.357
-     - 0.166
-     - -0.232
+     - 0.064
+     - -0.708
+     - 0.045
+     - -0.441
+     - 0.032
+     - -0.294
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 0.497
-     - -0.408
-     - 0.328
-     - -0.253
-     - 0.227
-     - -0.171
+     - 0.341
+     - -0.431
+     - 0.220
+     - -0.266
+     - 0.143
+     - -0.183
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - -0.060
-     - -0.965
-     - 0.018
-     - -0.563
-     - 0.056
-     - -0.342
+     - 0.249
+     - -0.523
+     - 0.160
+     - -0.326
+     - 0.119
+     - -0.207
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 1.207
-     - -0.615
-     - 0.794
-     - -0.372
-     - 0.549
-     - -0.245
+     - 1.087
+     - -0.551
+     - 0.746
+     - -0.321
+     - 0.543
+     - -0.196
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 0.431
-     - -0.474
-     - 0.287
-     - -0.294
-     - 0.200
-     - -0.198
+     - 0.296
+     - -0.476
+     - 0.191
+     - -0.295
+     - 0.124
+     - -0.202
 
 .. list-table:: Time left to the chip at the slow corner, with the block's share counted from its registers' mean clock arrival
    :header-rows: 1
@@ -811,138 +827,138 @@ block's pin early by the offset, so the chip's paths into the block must meet th
    * - ``fft_valid``
      - ``clk``
      - in
-     - 6.530
-     - 8.519
+     - 6.557
+     - 8.546
    * - ``fft_sym_start``
      - ``clk``
      - in
-     - 6.535
-     - 8.524
+     - 6.554
+     - 8.543
    * - ``fft_index``
      - ``clk``
      - in
-     - 6.213
-     - 8.202
+     - 6.207
+     - 8.196
    * - ``fft_i``
      - ``clk``
      - in
-     - 6.768
-     - 8.757
+     - 6.457
+     - 8.446
    * - ``fft_q``
      - ``clk``
      - in
-     - 6.748
-     - 8.737
+     - 6.534
+     - 8.523
    * - ``s_axi_awvalid``
      - ``axi_aclk``
      - in
-     - 14.361
-     - 18.339
+     - 13.942
+     - 17.920
    * - ``s_axi_awaddr``
      - ``axi_aclk``
      - in
-     - 14.616
-     - 18.594
+     - 14.695
+     - 18.673
    * - ``s_axi_wvalid``
      - ``axi_aclk``
      - in
-     - 13.987
-     - 17.965
+     - 13.947
+     - 17.925
    * - ``s_axi_wdata``
      - ``axi_aclk``
      - in
-     - 14.472
-     - 18.450
+     - 14.648
+     - 18.626
    * - ``s_axi_wstrb``
      - ``axi_aclk``
      - in
-     - 14.565
-     - 18.543
+     - 14.929
+     - 18.907
    * - ``s_axi_bready``
      - ``axi_aclk``
      - in
-     - 14.184
-     - 18.162
+     - 14.612
+     - 18.590
    * - ``s_axi_arvalid``
      - ``axi_aclk``
      - in
-     - 13.843
-     - 17.821
+     - 13.782
+     - 17.760
    * - ``s_axi_araddr``
      - ``axi_aclk``
      - in
-     - 14.853
-     - 18.831
+     - 14.865
+     - 18.843
    * - ``s_axi_rready``
      - ``axi_aclk``
      - in
-     - 14.125
-     - 18.103
+     - 14.655
+     - 18.633
    * - ``ce_valid``
      - ``clk``
      - out
-     - 6.694
-     - 8.683
+     - 6.691
+     - 8.680
    * - ``ce_sym_start``
      - ``clk``
      - out
-     - 6.638
-     - 8.627
+     - 6.974
+     - 8.963
    * - ``ce_index``
      - ``clk``
      - out
-     - 6.780
-     - 8.769
+     - 6.874
+     - 8.863
    * - ``ce_i``
      - ``clk``
      - out
-     - 6.367
-     - 8.356
+     - 6.918
+     - 8.907
    * - ``ce_q``
      - ``clk``
      - out
-     - 6.602
-     - 8.591
+     - 6.903
+     - 8.892
    * - ``s_axi_awready``
      - ``axi_aclk``
      - out
-     - 14.352
-     - 18.330
+     - 13.488
+     - 17.466
    * - ``s_axi_wready``
      - ``axi_aclk``
      - out
-     - 14.228
-     - 18.206
+     - 13.470
+     - 17.448
    * - ``s_axi_bvalid``
      - ``axi_aclk``
      - out
-     - 14.750
-     - 18.728
+     - 14.919
+     - 18.897
    * - ``s_axi_bresp``
      - ``axi_aclk``
      - out
-     - 14.726
-     - 18.704
+     - 14.763
+     - 18.741
    * - ``s_axi_arready``
      - ``axi_aclk``
      - out
-     - 14.332
-     - 18.310
+     - 13.481
+     - 17.459
    * - ``s_axi_rvalid``
      - ``axi_aclk``
      - out
-     - 14.781
-     - 18.759
+     - 14.729
+     - 18.707
    * - ``s_axi_rdata``
      - ``axi_aclk``
      - out
-     - 14.676
-     - 18.654
+     - 14.874
+     - 18.852
    * - ``s_axi_rresp``
      - ``axi_aclk``
      - out
-     - 14.677
-     - 18.655
+     - 14.935
+     - 18.913
 
 .. end of generated tables
 
