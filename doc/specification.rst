@@ -2120,6 +2120,119 @@ while the current symbol's word w is read no later than cycle 37 - hl + 2w. The 
 the overwrite by at least 23 + hl cycles. Release 4.0 adds no edge to the ledger, so this margin is release
 3.1's, in cycles of either core clock.
 
+Timing at 125.71 MHz
+--------------------
+
+Release 3.1's RTL was first synthesized and laid out unchanged with the constraints at 7.954 ns (run 48).
+Synthesis gave 46,178 cells and estimated the clock missed by 0.02 ns, at CS0's read. The setup endpoints
+of the slow corner are counted below by path class, at first placement (placement parasitics, ideal clocks,
+before timing repair, ``make -f flow/flow.mk layout-path-classes``), after the tree and the flow's repair
+(the same script at stage ``4_cts``) and on the routed layout by sign-off (``flow/slack_classes.py`` on its
+timing table). A class takes a path by its endpoint, or by its startpoint for reads and ports. The reads
+start at ``A_DOUT``, and the solver, derotator, sine and cosine and tap classes end in the kernel solver,
+derotator, phase tracker and deconvolution filter.
+
+.. list-table:: Release 3.1's RTL at 7.954 ns, worst setup slack (ns) and failing endpoints, slow corner
+   :header-rows: 1
+
+   * - Class
+     - First placement
+     - After the tree
+     - Routed, sign-off
+   * - SRAM reads into the capture registers
+     - -1.307, 320
+     - -0.399, 227
+     - -0.193, 85
+   * - SRAM inputs
+     - +2.130
+     - +0.411
+     - +1.397
+   * - Solver lanes
+     - -2.387, 278
+     - +0.179
+     - +0.121
+   * - Derotator multiplier
+     - -1.155, 24
+     - +0.165
+     - +0.615
+   * - Sine and cosine, phase tracker
+     - -0.540, 21
+     - +0.282
+     - +0.545
+   * - Tap products and sum
+     - -1.728, 57
+     - +0.159
+     - +0.546
+   * - Ports
+     - +1.385
+     - +1.407
+     - +2.402
+   * - Others
+     - -0.966, 71
+     - +0.185
+     - +0.670
+
+At first placement the logic classes miss by up to 2.4 ns, because their select and operand nets are not
+yet buffered and no cell is sized for speed. The flow's repair after the tree meets every logic class, and
+sign-off passes all of them on the routed layout, the solver's lanes with the least margin (+0.121 ns from
+``step_now`` into the significance test's accumulator). The reads alone fail. After the tree they spent
+0.14 to 0.51 ns after ``A_DOUT``, through a buffer that the output's capacitance limit called for and a net
+across the filter or estimator area (SB0 and SB2 0.51 ns, SB1 0.31, SB3 0.27, CS0 0.21, CS1 0.14), and the
+load of that net lengthened the clock to ``A_DOUT`` to 7.73 to 7.98 ns with the late derate. The leads were
+0.52 to 0.85 ns. CPS and CPT kept 2.5 and 0.8 ns.
+
+No edge was therefore added. The changes act on the read class alone. The capture registers of the 1024x64
+macros stand at their pins (section Macro pins and capture registers), which takes the time after
+``A_DOUT`` to under 0.01 ns and brings the clock to ``A_DOUT`` back towards its light-load value, expected to
+gain 0.5 to 0.7 ns on SB0 and SB2 and about 0.4 ns on CS0 and CS1. The SRAM clock chains are aimed by macro
+size. Every other macro input comes from a register, which the input class did not need (+1.4 ns) but which
+sets the lead window's upper bound at the inputs' setup. Release 4.0's layout (run 50) reads as follows.
+
+.. list-table:: Release 4.0 at 7.954 ns, worst setup slack (ns) and failing endpoints, slow corner
+   :header-rows: 1
+
+   * - Class
+     - First placement
+     - After the tree
+     - Routed, sign-off
+   * - SRAM reads into the capture registers
+     - -0.314, 320
+     - +0.005
+     - +0.344
+   * - SRAM inputs
+     - -0.591, 3
+     - +0.213
+     - +0.939
+   * - Solver lanes
+     - -1.370, 252
+     - +0.249
+     - +0.511
+   * - Derotator multiplier
+     - -0.634, 21
+     - +0.554
+     - +0.766
+   * - Sine and cosine, phase tracker
+     - -0.182, 9
+     - +0.580
+     - +0.812
+   * - Tap products and sum
+     - -2.072, 30
+     - +0.275
+     - +0.678
+   * - Ports
+     - -0.529, 1
+     - +0.391
+     - +0.501
+   * - Others
+     - -1.314, 99
+     - +0.434
+     - +0.804
+
+At first placement, with ideal clocks and the registers at the pins, every 1024x64 read misses by 0.31 ns
+with no time after ``A_DOUT`` and a clock to ``A_DOUT`` of 7.66 ns, which the lead then covers. The worst
+inputs and ports of the table are CPT's, whose enables come from the register interface's table access.
+After the tree every class of both layouts is within 0.4 ns (5% of the period) of meeting it.
+
 Floorplan
 ---------
 
