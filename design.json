@@ -4,6 +4,7 @@
     "rtl/dubhe_sync.sv",
     "rtl/dubhe_reset_sync.sv",
     "rtl/dubhe_clock_gate.sv",
+    "rtl/dubhe_scan_mux.sv",
     "rtl/dubhe_sram_1024x64.sv",
     "rtl/dubhe_sram_256x32.sv",
     "rtl/dubhe_sram_256x16.sv",

@@ -38,7 +38,13 @@ module dubhe_reset_sync (
   end
 
   // scan bypass
-  assign active    = test_mode ? rst_n_in : active_q;
+  dubhe_scan_mux u_active_mux (
+    .test_mode  (test_mode),
+    .test_value (rst_n_in),
+    .value      (active_q),
+    .out        (active)
+  );
+
   assign rst_n_out = test_mode ? rst_n_in : ~clearing;
 
   // Scan mode holds active_next high. The registers that take it are then reset straight from
