@@ -38,8 +38,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# an always-enabled clock gate would otherwise be swept
+# an always-enabled clock gate would otherwise be swept, and the scan bypass
+# multiplexer would be rebuilt of gates (MAP-008)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
 
 # register enables become clock gates; their test enable is tied low here
 # and moved to scan_mode when the scan flops go in
