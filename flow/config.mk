@@ -103,12 +103,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # bounds of make check-clocks, in ns: the skew over each clock's register clock
 # pins, and the lead of every SRAM clock pin over every core register by corner
 # and macro size. flow/lead_window.py derives the leads from the reads' setup,
-# the reads' hold and the inputs' setup of a layout; these came from the
-# release 4.0 trial layout, rounded inward to 0.05 ns.
+# the reads' hold and the inputs' setup of a layout; these came from release
+# 4.0's layout, rounded inward to 0.05 ns.
 export CLOCK_SKEW_LIMIT = 0.20
-export SRAM_CLOCK_LEAD_SLOW = 1024x64 0.75 5.20 256x32 -0.65 5.15 256x16 -0.90 1.65
-export SRAM_CLOCK_LEAD_TYP = 1024x64 -2.60 4.00 256x32 -3.50 3.00 256x16 -3.65 2.85
-export SRAM_CLOCK_LEAD_FAST = 1024x64 -4.50 2.45 256x32 -5.10 1.80 256x16 -5.20 1.80
+export SRAM_CLOCK_LEAD_SLOW = 1024x64 0.75 5.40 256x32 -0.55 5.30 256x16 -0.60 1.60
+export SRAM_CLOCK_LEAD_TYP = 1024x64 -2.65 4.00 256x32 -3.45 3.10 256x16 -3.45 3.15
+export SRAM_CLOCK_LEAD_FAST = 1024x64 -4.55 2.45 256x32 -5.05 1.85 256x16 -5.05 1.90
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
