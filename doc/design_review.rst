@@ -892,7 +892,7 @@ Release 4.0: the 10 MHz channel grade
 The plan for release 4.0 (release 3.1's function, ports, pins, outline and macros, closed at 125.71 MHz so
 that one macro serves the 10 MHz and the 8 MHz channels) was read before any design work for ordinary
 operation at the new clock, for limits, errors and mode changes, and against the budgets (R86 to R91). R92 to
-R95 were found as the work went.
+R96 were found as the work went.
 
 .. list-table::
    :header-rows: 1
@@ -989,3 +989,12 @@ R95 were found as the work went.
      - The chip pays the insertion delay, so the release states it from the final layout, and the views
        carry it.
      - the integration notes' generated table of clock offsets
+   * - R96
+     - Synthesis built the scan bypass of the AXI reset synchronizer's ``active`` of gates with a consensus
+       term (``active_q`` and ``axi_aresetn``), which case analysis on ``scan_mode`` does not cut. In
+       functional mode ``axi_aresetn`` then reached 321 core-domain pins (CPT's enables among them) through
+       the register interface's table request, and sign-off's crossing check failed on it in run 50. Release
+       3.1's netlist had a multiplexer cell there.
+     - serious
+     - The bypass of ``active`` is a multiplexer cell (``dubhe_scan_mux``), which synthesis keeps.
+     - sign-off's crossings and slack
