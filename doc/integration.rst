@@ -2,21 +2,22 @@ Dubhe-CPE integration notes
 ===========================
 
 Dubhe-CPE is delivered as one flat hard macro, ``dubhe_cpe``, for the IHP SG13G2 process. It is placed once on
-the chip, between the FFT engine and the channel estimator, and runs at 100.57 MHz with its register
-interface at half that rate. The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere,
-and the chip's supply straps on it feed the block.
+the chip, between the FFT engine and the channel estimator, and runs at 125.71 MHz for the 10 MHz DVB-T2
+channel or at 100.57 MHz for the 8 MHz channel, with its register interface at half that rate. The block
+uses Metal1 to TopMetal1. TopMetal2 is left to the chip everywhere, and the chip's supply straps on it feed
+the block.
 
-The delivered layout is release 3.1, which cuts release 3.0's power in the RTL and is implemented again
-from synthesis. Its function, register map, reset values (``KERNEL_SIG`` resets to the recommended 198),
-ports, clocks, modes, latency and numerics are release 3.0's, cycle for cycle at every port, and it keeps
-release 1.1's outline, macro places and orientations and every pin at its release 1.1 place. Registers that
-change rarely sit behind clock gates of the RTL, the carrier path's registers hold while their stage has no
-carrier, and the estimators' multipliers stand still between pilots (sections Clocks and Power). The
-delivered views come from run 45, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout, and the README
-names its commit. Release 3.0 (commit ``106d524``) is superseded. Releases 1.1 (commit ``75da0d2``), 1.2
-(commit ``c243f86``), 2.0 (commit ``0e56de4``), 2.1 (commit ``f716990``) and 3.0 can still be built from
-their commits. Figures marked as release 1.1's are read from its run 15 (commit ``c6a7823``), and those
-marked as release 3.0's from its run 40.
+The delivered layout is release 4.0, the block's 125.71 MHz grade. Its function, register map, reset values
+(``KERNEL_SIG`` resets to the recommended 198), ports, modes, latency of 45 cycles and numerics are release
+3.1's, cycle for cycle at every port, and it keeps release 1.1's outline, macro places and orientations and
+every pin at its release 1.1 place. The SRAM inputs now come from registers beside the macros, the 1024x64
+macros' capture registers stand at their pins, and the chip balances its clock tree to the registers inside
+the block (section Clocks). The delivered views come from run 51, ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean checkout, and the README names its commit. Release 3.1 (commit ``59acfe9``) is superseded and can
+still be built from its commit, as can releases 1.1 (commit ``75da0d2``), 1.2 (commit ``c243f86``), 2.0
+(commit ``0e56de4``), 2.1 (commit ``f716990``) and 3.0 (commit ``106d524``). Figures marked as release 1.1's
+are read from its run 15 (commit ``c6a7823``), and those marked as release 3.1's from its run 45.
+
 
 Outline
 -------
@@ -178,16 +179,50 @@ bound is 0.20 ns at every corner, and the lead must lie in the following windows
 
    * - Corner
      - 1024x64 (ns)
-     - 256x32 and 256x16 (ns)
+     - 256x32 (ns)
+     - 256x16 (ns)
    * - slow
-     - 0.70 to 1.60
-     - 0.00 to 1.20
+     - 0.75 to 5.40
+     - -0.55 to 5.30
+     - -0.60 to 1.60
    * - typical
-     - 0.40 to 1.00
-     - 0.00 to 0.75
+     - -2.65 to 4.00
+     - -3.45 to 3.10
+     - -3.45 to 3.15
    * - fast
-     - 0.25 to 0.70
-     - 0.00 to 0.50
+     - -4.55 to 2.45
+     - -5.05 to 1.85
+     - -5.05 to 1.90
+
+A negative bound means that the macro may take the clock after the registers. In run 51 the check reads:
+
+.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 51)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers, first to last (ns)
+     - ``clk`` skew (ns)
+     - ``axi_aclk`` skew (ns)
+     - Lead of the 1024x64 macros (ns)
+     - Lead of CPS and CPT (ns)
+   * - slow
+     - 1.791 to 1.982
+     - 0.191
+     - 0.036
+     - 0.848 to 1.282
+     - 0.542 to 0.915
+   * - typical
+     - 1.118 to 1.247
+     - 0.129
+     - 0.030
+     - 0.497 to 0.804
+     - 0.343 to 0.544
+   * - fast
+     - 0.737 to 0.839
+     - 0.101
+     - 0.025
+     - 0.305 to 0.544
+     - 0.235 to 0.352
 
 The check reads late arrivals from the clock pins with the driving cell and the on-chip variation of the
 block's constraints, so its figures lie above the register insertion delay of section Timing views, which
@@ -981,10 +1016,10 @@ that threshold. Releases 1.2 and 2.0 reset it to 0, which applies every valid ke
 1007, as the geometric middle of the run of values (143 to 275) that met both criteria of the regression on
 those seeds, and it was then measured on seeds 2000 to 2007, which were not used to choose it. Like the other
 thresholds it takes effect at the next symbol start that takes an apply. Releases 2.0, 2.1 and 3.0 are
-bit-exact with release 1.2 at every ``KERNEL_SIG``, and release 3.1 keeps release 3.0's function at every port
-in every cycle, so the recommendation and the figures below hold for them unchanged. The regression leaves
-``KERNEL_SIG`` at its reset value. ``make doppler`` runs the model, not the RTL, and on release 3.1's checkout
-it prints release 3.0's figures line for line.
+bit-exact with release 1.2 at every ``KERNEL_SIG``, and releases 3.1 and 4.0 keep release 3.0's function at
+every port in every cycle, so the recommendation and the figures below hold for them unchanged. The
+regression leaves ``KERNEL_SIG`` at its reset value. ``make doppler`` runs the model, not the RTL, and on
+release 4.0's checkout it prints release 3.1's figures line for line.
 
 .. list-table:: Mean corrected error vector on seeds 2000 to 2007 at ``KERNEL_SIG`` = 198 (``make doppler``)
    :header-rows: 1
@@ -1033,8 +1068,8 @@ Scan
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
 domain. Each spare flop is stitched into a chain of its own clock's domain beside its neighbours, so the
-chains hold the 5,160 synthesized registers and the 42 spare flops. The lengths below were traced on the
-final netlist of run 45 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
+chains hold the 5,510 synthesized registers and the 44 spare flops. The lengths below were traced on the
+final netlist of run 51 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
 no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
 
 .. list-table::
@@ -1050,8 +1085,8 @@ no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 703, and 704 in chain 3
-     - 41 in all
+     - 753, and 754 in chains 1, 3 and 5
+     - 43 in all
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
@@ -1059,7 +1094,7 @@ no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
      - 280
      - 1
 
-The chains hold 5,202 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+The chains hold 5,554 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
 at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate, those that synthesis
 infers and the spare flops' gates included, and bypasses the reset
 synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
@@ -1116,12 +1151,12 @@ inputs on a tie cell. A unit (an instance ``u_*`` of the top) gets clusters in p
 on a square grid over its region. The region is the set of 100 um bins of the first global placement in which
 the unit has more cell area than any other unit. After flat synthesis only registers and macros carry their
 unit in their names, so every other cell is counted in the unit of the nearest such cell over nets of at most
-16 pins. Release 3.1 holds 42 clusters, with 504 spare cells and 126 tie cells. The kernel solver has nine of
+16 pins. Release 4.0 holds 44 clusters, with 528 spare cells and 132 tie cells. The kernel solver has nine of
 them, the filter eight, the kernel estimator seven, and the input stage and the register interface one each.
 None is in use.
 
 The spare flop is clocked by its unit's clock, ``axi_aclk`` in the register interface (one flop) and ``clk``
-elsewhere (41 flops), through a spare clock gate of its own. The gate's clock pin was joined to the ungated
+elsewhere (43 flops), through a spare clock gate of its own. The gate's clock pin was joined to the ungated
 root net before the tree was built, so it is a sink of the tree behind buffers only, and its test enable is on
 ``scan_mode`` like every clock gate of the block. Its enable is the flop's own output: the flop loads its
 tied-low ``D`` at the first clock after power-up or after a scan test, and the gate stays shut from then on,
@@ -1131,16 +1166,14 @@ clock stopped in scan too to the timer that sign-off uses. An ECO that uses the 
 ``RESET_B`` must be taken off its tie if the register needs a reset. The flow keeps the spare logic gates and
 ties as they are (dont_touch), and leaves the flops and their clock gates free, because the tree builder stops
 on a dont_touch sink. The flops and gates are therefore open to the flow's repair and to the balancing of the
-tree after routing, which in run 45 put an ``sg13g2_buf_1`` (``clkdelay_*``) between three spare gates and
-their flops: those of ``spare_kernel_estimator_1``, ``spare_kernel_estimator_2`` and ``spare_kernel_solver_8``.
-Each gate's enable is still its own flop's output.
+tree after routing, which can put an ``sg13g2_buf_1`` (``clkdelay_*``) between a spare gate and its flop, as
+it did at three clusters in release 3.1's run 45. Each gate's enable is still its own flop's output. In run 51
+the repair sized two spare flops up to ``sg13g2_sdfrbpq_2``, which the list shows.
 
-``dubhe_cpe_spares.csv`` lists every spare and tie cell (630 in release 3.1), one row a cell, written from the
+``dubhe_cpe_spares.csv`` lists every spare and tie cell (660 in release 4.0), one row a cell, written from the
 final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
 ``spare_kernel_solver_3_nand2_b``. The list follows a flop's clock back through such buffers to its own
-gate, so all 42 flops stand behind their own gates and none is in use. The list that run 45 wrote took a gate
-as the flop's own only where it drove the clock pin directly and showed the three gates as used. It was
-written again from run 45's final DEF after the script was mended.
+gate, so all 44 flops stand behind their own gates and none is in use.
 
 .. list-table::
    :header-rows: 1
@@ -1214,10 +1247,10 @@ own feed points. The chip's straps must keep
 the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um.
 
-Release 3.1 keeps release 1.1's grid, straps and feed points. With that feed, sign-off's static analysis in
-run 45 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
-of 22.50 mW: a worst drop of 0.294 mV (0.0245%) over both rails, on ``VSS`` at the SRAM branch's clock buffer
-beside the ``clk`` pin. Release 1.1's run 15, at 27.5 mW, gave:
+Release 4.0 keeps release 1.1's grid, straps and feed points. With that feed, sign-off's static analysis in
+run 51 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
+of 29.34 mW at 125.71 MHz: a worst drop of 0.475 mV (0.040%) on ``VSS`` and 0.338 mV (0.028%) on ``VDD``,
+both at the SRAM branch's clock buffer beside the ``clk`` pin. Release 1.1's run 15, at 27.5 mW, gave:
 
 .. list-table:: Release 1.1, run 15
    :header-rows: 1
@@ -1240,9 +1273,9 @@ drop up to its TopMetal2 straps adds to the block's figure above, and the sum mu
 
 The block's power is sign-off's analysis of the final layout: func mode, the typical corner (1.20 V, 25 C)
 and the activity of every pin from a simulation of the final netlist. The specification's section Power breaks
-it down by group, unit, clock network, SRAM macro and hold cell for releases 3.0 and 3.1.
+it down by group, unit, clock network, SRAM macro and hold cell for releases 3.1 and 4.0.
 
-.. list-table:: Power at the typical corner (run 45, ``make power-figures``)
+.. list-table:: Power at the typical corner (run 51's layout, ``make power-figures``)
    :header-rows: 1
 
    * - Activity
@@ -1251,28 +1284,35 @@ it down by group, unit, clock network, SRAM macro and hold cell for releases 3.0
      - Sequential (mW)
      - Combinational (mW)
      - Macro (mW)
-     - Release 3.0 (mW)
-   * - Workload, ``KERNEL_SIG`` written to 0 (the target's)
+     - Release 3.1 at 100.57 MHz (mW)
+   * - Workload at 125.71 MHz, ``KERNEL_SIG`` written to 0 (the target's)
+     - 29.34
+     - 6.31
+     - 9.32
+     - 9.50
+     - 4.20
      - 22.50
-     - 4.86
-     - 6.91
-     - 6.81
-     - 3.93
-     - 24.98
-   * - Workload, ``KERNEL_SIG`` left at 198
+   * - Workload at 125.71 MHz, ``KERNEL_SIG`` left at 198
+     - 29.33
+     - 6.31
+     - 9.32
+     - 9.50
+     - 4.20
      - 22.50
-     - 4.86
-     - 6.91
-     - 6.81
-     - 3.93
-     - 24.97
-   * - Idle: registers programmed, clocks running, no carrier
-     - 4.06
-     - 3.02
-     - 1.02
+   * - Idle at 125.71 MHz: registers programmed, clocks running, no carrier
+     - 5.18
+     - 3.95
+     - 1.21
      - 0.02
      - 0.00
-     - 8.67
+     - 4.06
+   * - Workload at 100.57 MHz, ``KERNEL_SIG`` written to 0
+     - 23.47
+     - 5.05
+     - 7.46
+     - 7.60
+     - 3.36
+     - 22.50
 
 The workload streams 26 1K, 12 2K, 11 4K and 8 8K symbols in about 151,600 cycles, with ``KERNEL_SIG`` written
 to 0 before its first apply, and the power target is measured on it. With ``KERNEL_SIG`` left at 198 the same
@@ -1281,21 +1321,18 @@ one of its solves. The idle case programs the registers as the workload does and
 100,000 cycles with no carrier, measured from 50 us on. In idle, the clock network and the registers that the
 clock gates leave running draw nearly all of it.
 
-Release 3.1 draws 2.47 mW less than release 3.0 at the workload, with the same SRAM accesses. Its RTL clock
-gates leave 182 registers on the free-running ``clk`` in place of 894, whose clock pins draw 0.66 mW in place
-of 3.17 mW, and the tree ahead of the gates draws 2.14 mW in place of 3.45 mW. About 2.3 mW of that returns
-behind the gates, most of it on the carrier path's registers, which still load a carrier in 88% of the
-workload's cycles. The CPE estimator's products take ``cl_xi`` and ``cl_xq`` ANDed with the registered pilot
-qualifier, and the kernel estimator's store value and window taps reach its regressors only for a scattered
-pilot, so those multipliers stand still between pilots. The CPE estimator draws 0.28 mW (1.21 mW in release
-3.0) and the kernel estimator 1.76 mW (2.07 mW). With no carrier the carrier path's registers hold as well,
-and the idle power falls from 8.67 to 4.06 mW. The SRAM clock pins stay ungated.
+The block's power follows its clock, so the 8 MHz channel's 100.57 MHz draws 0.8 times the 10 MHz
+channel's figure but for leakage. At 100.57 MHz release 4.0 draws 0.97 mW more than release 3.1 with the same
+SRAM accesses: sizing for the shorter period adds 0.79 mW of combinational power, the registers in front of
+the macros and the registers' clock pins 0.55 mW of sequential power and the tree 0.19 mW, while the macros
+draw 0.57 mW less, because their address, data and mask pins stand still between accesses. The clock gates
+leave 194 registers on the free-running ``clk`` (182 in release 3.1), and the SRAM clock pins stay ungated.
 
 The SRAM macros draw their access energy on their clock pins. Sign-off weights each access condition by the
 duties of the enable pins taken as independent, while the wrapper asserts the write and read enables only with
 the memory enable, so sign-off's macro figure lies below the energy of the counted accesses:
 
-.. list-table:: SRAM macro power at the workload (run 45, ``make power-breakdown``)
+.. list-table:: SRAM macro power at the workload at 125.71 MHz (run 51, ``make power-breakdown``)
    :header-rows: 1
 
    * - Macro
@@ -1306,58 +1343,59 @@ the memory enable, so sign-off's macro figure lies below the energy of the count
    * - ``u_symbol_buffer.u_sb0``
      - 40,794
      - 40,794
-     - 5.412
-     - 2.762
+     - 6.766
+     - 3.356
    * - ``u_symbol_buffer.u_sb1``
      - 15,683
      - 15,683
-     - 2.081
-     - 0.600
+     - 2.601
+     - 0.575
    * - ``u_symbol_buffer.u_sb2``
      - 8,192
      - 8,192
-     - 1.087
-     - 0.302
+     - 1.359
+     - 0.177
    * - ``u_symbol_buffer.u_sb3``
      - 2,888
      - 2,888
-     - 0.383
-     - 0.199
+     - 0.479
+     - 0.031
    * - ``u_kernel_estimator.u_cs0``
      - 2,586
      - 1,179
-     - 0.259
-     - 0.026
+     - 0.323
+     - 0.022
    * - ``u_kernel_estimator.u_cs1``
      - 2,654
      - 1,256
-     - 0.268
-     - 0.026
+     - 0.335
+     - 0.023
    * - ``u_cpe_estimator.u_cps``
      - 3,016
      - 3,154
-     - 0.120
-     - 0.010
+     - 0.150
+     - 0.012
    * - ``u_classifier.u_cpt``
      - 152
      - 2,924
-     - 0.029
+     - 0.036
      - 0.002
    * - Total
      - 75,965
      - 76,070
-     - 9.638
-     - 3.926
+     - 12.049
+     - 4.198
 
-Sign-off's figure is the one in the block's total above. With the counted figure, 9.64 mW, in its place the
-block draws about 28.2 mW at the workload, which is the figure to budget the chip's supply with.
+Sign-off's figure is the one in the block's total above. With the counted figure, 12.05 mW, in its place the
+block draws about 37.2 mW at the workload at 125.71 MHz, which is the figure to budget the chip's supply
+with.
 
 Delivered views
 ---------------
 
 ``make handoff`` writes the views from the final layout into ``build/handoff``, and ``make signoff`` runs it.
 It reads ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout, the committed
-constraints and sign-off's parasitics of each corner. The delivered views are release 3.1's of run 45.
+constraints and sign-off's parasitics of each corner. The delivered views are release 4.0's of run 51.
 
 .. list-table::
    :header-rows: 1
@@ -1434,8 +1472,8 @@ Each view serves one mode at one corner:
      - ``dubhe_cpe_fast.spef``
 
 The parasitics are sign-off's own extraction of the final layout at each corner, copied from its output
-folder, so the views, the chip's timing and sign-off read the same wires. In run 45 they hold 477.4, 426.3
-and 375.1 pF of wire capacitance at the slow, typical and fast corners.
+folder, so the views, the chip's timing and sign-off read the same wires. In run 51 they hold 520.7, 464.9
+and 409.1 pF of wire capacitance at the slow, typical and fast corners.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
 several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
@@ -1444,8 +1482,8 @@ chip level. The views are timed with the hand-off SDC of their mode and corner, 
 hold ``scan_en`` and ``scan_mode`` at 0, and the shift views hold both at 1 with both clocks at 40 ns.
 
 The router writes each view, and its model writer gives the AXI inputs more hold than OpenSTA gives on the
-same parasitics (38.3 ps at ``s_axi_wvalid`` in the slow views of run 45), while the other port arcs agree
-within 3.4 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
+same parasitics (84.7 ps of hold and 59.7 ps of setup at ``s_axi_wdata[6]`` in the slow views of run 51),
+while the other port arcs agree within 5.3 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
 sign-off's parasitics of the view's corner.
 ``flow/liberty_arcs.tcl`` runs in OpenSTA, one session for each mode and corner, and reads the routed netlist,
 the cell views of the corner, sign-off's SPEF of the corner from its output folder (``SIGNOFF_OUT``, by
@@ -1471,8 +1509,8 @@ the following operating point and conventions.
 
 ``flow/set_liberty_arcs.py`` shifts every table of a port arc by the difference between OpenSTA's figure and
 the table's value at that point, so the view keeps the router's pins, pulse-width and period checks and the
-slew and load dependence of its tables. In run 45 the shifts reach 38.3 ps in the slow views, 24.5 ps in the
-typical and 15.9 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
+slew and load dependence of its tables. In run 51 the shifts reach 84.7 ps in the slow views, 48.9 ps in the
+typical and 30.4 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
 reached 106 ps.
 
 The block's constraints in ``constraints/`` take their port budgets from a procedure of the sign-off
@@ -1487,8 +1525,8 @@ kept and one SDC is written for each corner.
 The abstract's antenna data are written from the routed design. Every input pin carries the gate area that it
 drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``), each
 with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net. The
-chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 3.1's
-abstract the 118 inputs drive 25.53 um2 of gate in all, and the 88 outputs have 68.71 um2 of diffusion. No port net carries an antenna diode, so no input pin
+chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 4.0's
+abstract the 118 inputs drive 26.62 um2 of gate in all, and the 88 outputs have 62.35 um2 of diffusion. No port net carries an antenna diode, so no input pin
 lists a diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
@@ -1520,9 +1558,9 @@ Checks of the views
 - The timing tables of section Timing views equal those that ``flow/handoff_tables.py`` generates from the
   functional views. On a difference the check prints it as a diff.
 
-On release 3.1's views of run 45 the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
-clock-to-output over the 88 outputs in functional mode is 5.55 ns slow (``scan_out[6]``, at the largest slew
-and load of its table) and 2.26 ns fast. Each SDC gives the same slack as the block's constraints at all 206
+On release 4.0's views of run 51 the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
+clock-to-output over the 88 outputs in functional mode is 5.81 ns slow (``scan_out[6]``, at the largest slew
+and load of its table) and 2.41 ns fast. Each SDC gives the same slack as the block's constraints at all 206
 signal ports, setup and hold, and the antenna figures of all 206 signal pins equal the routed database's.
 The 816 port arcs of each functional view and the 836 of each shift view lie within 0.01 ps of OpenSTA's
 figures, but for the falling clock-to-output of ``ce_q[1]`` in the fast views, whose early and late arcs are
