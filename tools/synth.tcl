@@ -47,7 +47,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
 # and moved to scan_mode when the scan flops go in
 set_clock_gating -cells sg13g2_slgcp_1
 
-synthesize -stages $out_dir/stages
+# without the rewrites that eqcheck finds hardest: the netlist of the default
+# build left 174 compare points of squares and sums undecided after an hour
+synthesize -provable -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
