@@ -892,7 +892,7 @@ Release 4.0: the 10 MHz channel grade
 The plan for release 4.0 (release 3.1's function, ports, pins, outline and macros, closed at 125.71 MHz so
 that one macro serves the 10 MHz and the 8 MHz channels) was read before any design work for ordinary
 operation at the new clock, for limits, errors and mode changes, and against the budgets (R86 to R91). R92 to
-R96 were found as the work went.
+R97 were found as the work went.
 
 .. list-table::
    :header-rows: 1
@@ -998,3 +998,13 @@ R96 were found as the work went.
      - serious
      - The bypass of ``active`` is a multiplexer cell (``dubhe_scan_mux``), which synthesis keeps.
      - sign-off's crossings and slack
+   * - R97
+     - The netlist that synthesis builds for 7.954 ns could not be proved equal to the RTL by the equivalence
+       tool: CI's run of 10 minutes left 540 compare points undecided, and a run of an hour on six threads
+       174, in the pilot classifier's squares and the register interface's read data, where release 3.1's
+       proof took under a minute. Sign-off's own rtl check passed it with 499 points on random cycles.
+     - serious
+     - Synthesis leaves out the rewrites that the tool finds hardest (``-provable`` in the synthesis
+       script), and that netlist is proved in about two minutes. Its layout drew 29.57 mW and its tree
+       missed the skew bound by 0.009 ns, which stands on the pending list.
+     - ``make equivalence`` in CI; ``make check-clocks``

@@ -1916,17 +1916,17 @@ not exceed 0.20 ns at any corner.
      - 256x32 (ns)
      - 256x16 (ns)
    * - slow
-     - 0.75 to 5.40
-     - -0.55 to 5.30
-     - -0.60 to 1.60
+     - 0.80 to 5.30
+     - -0.65 to 5.00
+     - -0.85 to 2.10
    * - typical
-     - -2.65 to 4.00
-     - -3.45 to 3.10
-     - -3.45 to 3.15
+     - -2.60 to 3.95
+     - -3.50 to 2.90
+     - -3.60 to 3.00
    * - fast
-     - -4.55 to 2.45
-     - -5.05 to 1.85
-     - -5.05 to 1.90
+     - -4.50 to 2.40
+     - -5.10 to 1.70
+     - -5.15 to 1.75
 
 The windows are derived by ``make lead-window`` (``flow/lead_window.py``) from a layout and sign-off's timing
 of it. At each corner the lower bound of a size is the largest, over its macros, of the lead to the latest
@@ -1934,11 +1934,11 @@ register minus the worst setup slack of the macro's reads. That is the lead that
 early derate on the capture clock included, since sign-off's slack includes it. The upper bound is the
 smallest, over the same macros, of the lead to the earliest register plus the smaller of two slacks: the
 worst hold slack of the reads and the worst setup slack into the macro's inputs. Both bounds are rounded
-inward to 0.05 ns. The windows above come from release 4.0's layout (run 51).
+inward to 0.05 ns. The windows above come from release 4.0's layout (run 54).
 
-Three bounds bind. At the slow corner the 1024x64 reads need 0.72 ns (SB2). At the fast corner the hold of
-the 1024x64 reads allows up to 2.45 ns (CS0). At the slow corner CPT's inputs, which are formed by logic from
-the AXI domain, allow up to 1.64 ns. The 1024x64 clock to ``A_DOUT`` is 7.27 to 7.58 ns at the slow corner over
+Three bounds bind. At the slow corner the 1024x64 reads need 0.76 ns. At the fast corner the hold of the
+1024x64 reads allows up to 2.40 ns and the hold of CPS's reads up to 1.75 ns. At the slow corner CPT's inputs,
+which are formed by logic from the AXI domain, allow up to 2.13 ns. The 1024x64 clock to ``A_DOUT`` is 7.27 to 7.58 ns at the slow corner over
 the Liberty's load range, and with about 0.55 ns of setup at the capture register (a scan flop) and 0.27 ns of
 uncertainty a read needs 8.09 to 8.40 ns before its net, more than the 7.954 ns period. At the fast corner the
 same arc is 2.67 to 2.80 ns, and the lead is taken one for one from the hold of the read data at the
@@ -2186,7 +2186,7 @@ macros stand at their pins (section Macro pins and capture registers), which tak
 ``A_DOUT`` to under 0.01 ns and brings the clock to ``A_DOUT`` back towards its light-load value, expected to
 gain 0.5 to 0.7 ns on SB0 and SB2 and about 0.4 ns on CS0 and CS1. The SRAM clock chains are aimed by macro
 size. Every other macro input comes from a register, which the input class did not need (+1.4 ns) but which
-sets the lead window's upper bound at the inputs' setup. Release 4.0's layout (run 51) reads as follows.
+sets the lead window's upper bound at the inputs' setup. Release 4.0's layout (run 54) reads as follows.
 
 .. list-table:: Release 4.0 at 7.954 ns, worst setup slack (ns) and failing endpoints, slow corner
    :header-rows: 1
@@ -2196,42 +2196,46 @@ sets the lead window's upper bound at the inputs' setup. Release 4.0's layout (r
      - After the tree
      - Routed, sign-off
    * - SRAM reads into the capture registers
-     - -0.312, 320
-     - -0.011, 2
-     - +0.335
+     - -0.315, 320
+     - +0.057
+     - +0.508
    * - SRAM inputs
-     - +0.982
-     - +1.056
-     - +0.920
+     - +2.658
+     - +1.126
+     - +1.450
    * - Solver lanes
-     - -1.863, 257
-     - +0.422
-     - +0.643
+     - -1.254, 274
+     - +0.526
+     - +0.690
    * - Derotator multiplier
-     - -1.187, 25
-     - +0.370
-     - +0.730
+     - -1.550, 16
+     - +0.494
+     - +0.833
    * - Sine and cosine, phase tracker
-     - +0.092
-     - +0.399
-     - +0.647
+     - -0.452, 22
+     - +0.639
+     - +0.744
    * - Tap products and sum
-     - -1.946, 55
-     - +0.292
-     - +0.571
+     - -2.314, 59
+     - +0.193
+     - +0.600
    * - Ports
-     - +1.744
-     - +1.543
-     - +2.513
+     - +1.550
+     - +1.588
+     - +2.433
    * - Others
-     - -1.572, 69
-     - +0.399
-     - +0.608
+     - -1.342, 116
+     - +0.313
+     - +0.828
 
-At first placement, with ideal clocks and the registers at the pins, every 1024x64 read misses by 0.31 ns
-with no time after ``A_DOUT`` and a clock to ``A_DOUT`` of 7.66 ns, which the lead then covers. After the tree
-every class of both layouts is within 0.4 ns (5% of the period) of meeting it, and the routed layout meets
-every class with at least 0.33 ns. The worst input is CPT's address from the classifier's fetch register.
+At first placement, with ideal clocks and the registers at the pins, every 1024x64 read misses by 0.32 ns
+with no time after ``A_DOUT``, which the lead then covers. After the tree every class of both layouts is
+within 0.4 ns (5% of the period) of meeting it, and the routed layout meets every class with at least
+0.50 ns. The worst input is CPT's write enable from the classifier's fetch register.
+
+Release 4.0 is synthesized without the rewrites that the equivalence tool finds hardest (R97). The netlist
+of the default build, laid out as the same RTL (run 51), met every class with +0.335 ns and a skew of
+0.191 ns, but the tool left 174 of its compare points undecided after an hour.
 
 Floorplan
 ---------

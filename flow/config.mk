@@ -106,9 +106,9 @@ export SETUP_SLACK_MARGIN = 0.05
 # the reads' hold and the inputs' setup of a layout; these came from release
 # 4.0's layout, rounded inward to 0.05 ns.
 export CLOCK_SKEW_LIMIT = 0.20
-export SRAM_CLOCK_LEAD_SLOW = 1024x64 0.75 5.40 256x32 -0.55 5.30 256x16 -0.60 1.60
-export SRAM_CLOCK_LEAD_TYP = 1024x64 -2.65 4.00 256x32 -3.45 3.10 256x16 -3.45 3.15
-export SRAM_CLOCK_LEAD_FAST = 1024x64 -4.55 2.45 256x32 -5.05 1.85 256x16 -5.05 1.90
+export SRAM_CLOCK_LEAD_SLOW = 1024x64 0.80 5.30 256x32 -0.65 5.00 256x16 -0.85 2.10
+export SRAM_CLOCK_LEAD_TYP = 1024x64 -2.60 3.95 256x32 -3.50 2.90 256x16 -3.60 3.00
+export SRAM_CLOCK_LEAD_FAST = 1024x64 -4.50 2.40 256x32 -5.10 1.70 256x16 -5.15 1.75
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
