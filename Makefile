@@ -287,7 +287,8 @@ unit-regif:
 	mkdir -p $(UNIT_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dubhe_regif_tb -Mdir $(UNIT_DIR) \
 	    $(addprefix $(UNIT_SOURCE)/,tests/unit/dubhe_regif_tb.sv tb/sg13g2_slgcp_1.sv rtl/dubhe_regif.sv \
-	    rtl/dubhe_reset_sync.sv rtl/dubhe_sync.sv rtl/dubhe_clock_gate.sv) \
+	    rtl/dubhe_reset_sync.sv rtl/dubhe_sync.sv rtl/dubhe_clock_gate.sv rtl/dubhe_scan_mux.sv) \
+	    +define+FUNCTIONAL $(addprefix -v ,$(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(SIM_MODELS))) \
 	    > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
 	$(UNIT_DIR)/Vdubhe_regif_tb > $(UNIT_DIR)/run.log 2>&1; \
 	    last=$$(grep -v '^- ' $(UNIT_DIR)/run.log | tail -1); echo "$$last"; test "$$last" = "BENCH PASS"
