@@ -12,7 +12,7 @@ The delivered layout is release 4.0, the block's 125.71 MHz grade. Its function,
 3.1's, cycle for cycle at every port, and it keeps release 1.1's outline, macro places and orientations and
 every pin at its release 1.1 place. The SRAM inputs now come from registers beside the macros, the 1024x64
 macros' capture registers stand at their pins, and the chip balances its clock tree to the registers inside
-the block (section Clocks). The delivered views come from run 51, ``make signoff SIGNOFF_FLAGS=--record`` on
+the block (section Clocks). The delivered views come from run 54, ``make signoff SIGNOFF_FLAGS=--record`` on
 a clean checkout, and the README names its commit. Release 3.1 (commit ``59acfe9``) is superseded and can
 still be built from its commit, as can releases 1.1 (commit ``75da0d2``), 1.2 (commit ``c243f86``), 2.0
 (commit ``0e56de4``), 2.1 (commit ``f716990``) and 3.0 (commit ``106d524``). Figures marked as release 1.1's
@@ -1068,8 +1068,8 @@ Scan
 
 Every register of the block is a scan flop, on eight chains stitched by location. No chain crosses a clock
 domain. Each spare flop is stitched into a chain of its own clock's domain beside its neighbours, so the
-chains hold the 5,510 synthesized registers and the 44 spare flops. The lengths below were traced on the
-final netlist of run 51 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
+chains hold the 5,516 synthesized registers and the 44 spare flops. The lengths below were traced on the
+final netlist of run 54 by ``signoff/scan_chains.py`` (``make scan-shift``, which ``make signoff`` runs), and
 no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
 
 .. list-table::
@@ -1085,7 +1085,7 @@ no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 753, and 754 in chains 1, 3 and 5
+     - 754, and 755 in chains 1 and 5
      - 43 in all
    * - 7
      - ``scan_in[7]``
@@ -1094,7 +1094,7 @@ no chain inverts. Every register holds its own value, ``KERNEL_SIG``'s included.
      - 280
      - 1
 
-The chains hold 5,554 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
+The chains hold 5,560 flops in all. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run
 at 40 ns (25 MHz) in phase, driven by the tester. ``scan_mode`` opens every clock gate, those that synthesis
 infers and the spare flops' gates included, and bypasses the reset
 synchronizers, so ``rst_n`` and ``axi_aresetn`` drive the clear pins directly and must be held high while
@@ -1167,8 +1167,8 @@ clock stopped in scan too to the timer that sign-off uses. An ECO that uses the 
 ties as they are (dont_touch), and leaves the flops and their clock gates free, because the tree builder stops
 on a dont_touch sink. The flops and gates are therefore open to the flow's repair and to the balancing of the
 tree after routing, which can put an ``sg13g2_buf_1`` (``clkdelay_*``) between a spare gate and its flop, as
-it did at three clusters in release 3.1's run 45. Each gate's enable is still its own flop's output. In run 51
-the repair sized two spare flops up to ``sg13g2_sdfrbpq_2``, which the list shows.
+it did at three clusters in release 3.1's run 45. Each gate's enable is still its own flop's output. In run 54
+the repair sized one spare flop up to ``sg13g2_sdfrbpq_2``, which the list shows.
 
 ``dubhe_cpe_spares.csv`` lists every spare and tie cell (660 in release 4.0), one row a cell, written from the
 final DEF by ``flow/spare_list.py``. Instance names are ``spare_UNIT_CLUSTER_KIND_LETTER``, for example
@@ -1248,9 +1248,9 @@ the kit's TM2.bR rule: 5 um between TopMetal2 lines where one is wider than 5 um
 for more than 50 um.
 
 Release 4.0 keeps release 1.1's grid, straps and feed points. With that feed, sign-off's static analysis in
-run 51 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
-of 29.34 mW at 125.71 MHz: a worst drop of 0.475 mV (0.040%) on ``VSS`` and 0.338 mV (0.028%) on ``VDD``,
-both at the SRAM branch's clock buffer beside the ``clk`` pin. Release 1.1's run 15, at 27.5 mW, gave:
+run 54 gives the block's own drop, from the TopMetal2 crossings to the cells, at the workload's average power
+of 29.57 mW at 125.71 MHz: a worst drop of 0.335 mV (0.028%) on ``VSS`` at a cell near x = 855, y = 1,021 um
+and 0.320 mV (0.027%) on ``VDD`` at a clock buffer near x = 1,432, y = 896 um. Release 1.1's run 15, at 27.5 mW, gave:
 
 .. list-table:: Release 1.1, run 15
    :header-rows: 1
@@ -1275,7 +1275,7 @@ The block's power is sign-off's analysis of the final layout: func mode, the typ
 and the activity of every pin from a simulation of the final netlist. The specification's section Power breaks
 it down by group, unit, clock network, SRAM macro and hold cell for releases 3.1 and 4.0.
 
-.. list-table:: Power at the typical corner (run 51's layout, ``make power-figures``)
+.. list-table:: Power at the typical corner (run 54's layout, ``make power-figures``)
    :header-rows: 1
 
    * - Activity
@@ -1286,31 +1286,31 @@ it down by group, unit, clock network, SRAM macro and hold cell for releases 3.1
      - Macro (mW)
      - Release 3.1 at 100.57 MHz (mW)
    * - Workload at 125.71 MHz, ``KERNEL_SIG`` written to 0 (the target's)
-     - 29.34
-     - 6.31
-     - 9.32
-     - 9.50
+     - 29.57
+     - 6.68
+     - 9.31
+     - 9.38
      - 4.20
      - 22.50
    * - Workload at 125.71 MHz, ``KERNEL_SIG`` left at 198
-     - 29.33
-     - 6.31
-     - 9.32
-     - 9.50
+     - 29.57
+     - 6.68
+     - 9.31
+     - 9.38
      - 4.20
      - 22.50
    * - Idle at 125.71 MHz: registers programmed, clocks running, no carrier
-     - 5.18
-     - 3.95
+     - 5.51
+     - 4.28
      - 1.21
      - 0.02
      - 0.00
      - 4.06
    * - Workload at 100.57 MHz, ``KERNEL_SIG`` written to 0
-     - 23.47
-     - 5.05
-     - 7.46
-     - 7.60
+     - 23.66
+     - 5.34
+     - 7.45
+     - 7.51
      - 3.36
      - 22.50
 
@@ -1322,9 +1322,9 @@ one of its solves. The idle case programs the registers as the workload does and
 clock gates leave running draw nearly all of it.
 
 The block's power follows its clock, so the 8 MHz channel's 100.57 MHz draws 0.8 times the 10 MHz
-channel's figure but for leakage. At 100.57 MHz release 4.0 draws 0.97 mW more than release 3.1 with the same
-SRAM accesses: sizing for the shorter period adds 0.79 mW of combinational power, the registers in front of
-the macros and the registers' clock pins 0.55 mW of sequential power and the tree 0.19 mW, while the macros
+channel's figure but for leakage. At 100.57 MHz release 4.0 draws 1.15 mW more than release 3.1 with the same
+SRAM accesses: sizing for the shorter period adds 0.70 mW of combinational power, the registers in front of
+the macros and the registers' clock pins 0.54 mW of sequential power and the tree 0.49 mW, while the macros
 draw 0.57 mW less, because their address, data and mask pins stand still between accesses. The clock gates
 leave 194 registers on the free-running ``clk`` (182 in release 3.1), and the SRAM clock pins stay ungated.
 
@@ -1332,7 +1332,7 @@ The SRAM macros draw their access energy on their clock pins. Sign-off weights e
 duties of the enable pins taken as independent, while the wrapper asserts the write and read enables only with
 the memory enable, so sign-off's macro figure lies below the energy of the counted accesses:
 
-.. list-table:: SRAM macro power at the workload at 125.71 MHz (run 51, ``make power-breakdown``)
+.. list-table:: SRAM macro power at the workload at 125.71 MHz (run 54, ``make power-breakdown``)
    :header-rows: 1
 
    * - Macro
@@ -1387,7 +1387,7 @@ the memory enable, so sign-off's macro figure lies below the energy of the count
      - 4.198
 
 Sign-off's figure is the one in the block's total above. With the counted figure, 12.05 mW, in its place the
-block draws about 37.2 mW at the workload at 125.71 MHz, which is the figure to budget the chip's supply
+block draws about 37.4 mW at the workload at 125.71 MHz, which is the figure to budget the chip's supply
 with.
 
 Delivered views
@@ -1395,7 +1395,7 @@ Delivered views
 
 ``make handoff`` writes the views from the final layout into ``build/handoff``, and ``make signoff`` runs it.
 It reads ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and ``6_final.v`` of the layout, the committed
-constraints and sign-off's parasitics of each corner. The delivered views are release 4.0's of run 51.
+constraints and sign-off's parasitics of each corner. The delivered views are release 4.0's of run 54.
 
 .. list-table::
    :header-rows: 1
@@ -1472,8 +1472,8 @@ Each view serves one mode at one corner:
      - ``dubhe_cpe_fast.spef``
 
 The parasitics are sign-off's own extraction of the final layout at each corner, copied from its output
-folder, so the views, the chip's timing and sign-off read the same wires. In run 51 they hold 520.7, 464.9
-and 409.1 pF of wire capacitance at the slow, typical and fast corners.
+folder, so the views, the chip's timing and sign-off read the same wires. In run 54 they hold 510.9, 456.2
+and 401.4 pF of wire capacitance at the slow, typical and fast corners.
 
 Each Liberty view and each SDC is written in a session that has only its own corner loaded, because with
 several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the
@@ -1482,8 +1482,8 @@ chip level. The views are timed with the hand-off SDC of their mode and corner, 
 hold ``scan_en`` and ``scan_mode`` at 0, and the shift views hold both at 1 with both clocks at 40 ns.
 
 The router writes each view, and its model writer gives the AXI inputs more hold than OpenSTA gives on the
-same parasitics (84.7 ps of hold and 59.7 ps of setup at ``s_axi_wdata[6]`` in the slow views of run 51),
-while the other port arcs agree within 5.3 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
+same parasitics (51.7 ps of hold at ``s_axi_wdata[30]`` and 23.1 ps of setup at ``s_axi_wdata[4]`` in the
+slow views of run 54), while the other port arcs agree within 7.6 ps. Every port arc of a view is therefore set to OpenSTA's figure, timed as sign-off times it, on
 sign-off's parasitics of the view's corner.
 ``flow/liberty_arcs.tcl`` runs in OpenSTA, one session for each mode and corner, and reads the routed netlist,
 the cell views of the corner, sign-off's SPEF of the corner from its output folder (``SIGNOFF_OUT``, by
@@ -1509,8 +1509,8 @@ the following operating point and conventions.
 
 ``flow/set_liberty_arcs.py`` shifts every table of a port arc by the difference between OpenSTA's figure and
 the table's value at that point, so the view keeps the router's pins, pulse-width and period checks and the
-slew and load dependence of its tables. In run 51 the shifts reach 84.7 ps in the slow views, 48.9 ps in the
-typical and 30.4 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
+slew and load dependence of its tables. In run 54 the shifts reach 51.7 ps in the slow views, 30.0 ps in the
+typical and 19.7 ps in the fast. In release 2.0, whose views were written on the flow's own extraction, they
 reached 106 ps.
 
 The block's constraints in ``constraints/`` take their port budgets from a procedure of the sign-off
@@ -1526,7 +1526,7 @@ The abstract's antenna data are written from the routed design. Every input pin 
 drives (``ANTENNAGATEAREA``) and every output pin the diffusion area of its driver (``ANTENNADIFFAREA``), each
 with the partial metal and cut areas and the antenna ratios of the block's own wiring on the pin's net. The
 chip's router checks the antenna ratio of its own wires on a pin against these figures. In release 4.0's
-abstract the 118 inputs drive 26.62 um2 of gate in all, and the 88 outputs have 62.35 um2 of diffusion. No port net carries an antenna diode, so no input pin
+abstract the 118 inputs drive 25.22 um2 of gate in all, and the 88 outputs have 62.35 um2 of diffusion. No port net carries an antenna diode, so no input pin
 lists a diffusion area, and the chip's router checks its own wires to each input against the gate area alone.
 
 The abstract writer can only block a whole rectangle on each layer it finds in use, so its output covers the
@@ -1558,9 +1558,9 @@ Checks of the views
 - The timing tables of section Timing views equal those that ``flow/handoff_tables.py`` generates from the
   functional views. On a difference the check prints it as a diff.
 
-On release 4.0's views of run 51 the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
-clock-to-output over the 88 outputs in functional mode is 5.81 ns slow (``scan_out[6]``, at the largest slew
-and load of its table) and 2.41 ns fast. Each SDC gives the same slack as the block's constraints at all 206
+On release 4.0's views of run 54 the abstract reads as 2,488 by 2,488 um with 208 pins, and the largest
+clock-to-output over the 88 outputs in functional mode is 5.64 ns slow (``scan_out[6]``, at the largest slew
+and load of its table) and 2.38 ns fast. Each SDC gives the same slack as the block's constraints at all 206
 signal ports, setup and hold, and the antenna figures of all 206 signal pins equal the routed database's.
 The 816 port arcs of each functional view and the 836 of each shift view lie within 0.01 ps of OpenSTA's
 figures, but for the falling clock-to-output of ``ce_q[1]`` in the fast views, whose early and late arcs are
