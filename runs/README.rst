@@ -396,6 +396,78 @@ of the recorded run, written by ``signoff run --record``.
      -
      - 0 kit DRC (main and extra rules)
      -
+   * - 48, release 3.1's RTL at 7.954 ns
+     - sign-off slack
+     - -0.193
+     - -3.663
+     - +0.103
+     - not read
+     -
+     -
+   * - 49, release 4.0's trials A to G, each to GDS with sign-off's slack and power
+     - layout, slack and power
+     -
+     -
+     -
+     - not read
+     -
+     -
+   * - 50, release 4.0 from a clean checkout, first attempt
+     - sign-off, stopped in DRC
+     - +0.344
+     - 0
+     - +0.087
+     - not read
+     - 0 router
+     -
+   * - 51, trial G recorded from a clean checkout
+     - sign-off
+     - +0.335
+     - 0
+     - +0.100
+     - 1,074 tracks over the adjusted capacity, none short of tracks
+     - 0 router, 0 kit DRC (main rules)
+     - 884,769
+   * - 52, release bars on run 51
+     - sign-off
+     - +0.335
+     - 0
+     - +0.100
+     - as run 51
+     - 0 router, 0 kit DRC (main rules)
+     - 884,769
+   * - 53, the kit's extra DRC rules on run 51's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
+   * - 54, release 4.0 recorded from a clean checkout
+     - sign-off
+     - +0.508
+     - 0
+     - +0.099
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 882,860
+   * - 55, release bars on run 54
+     - sign-off
+     - +0.508
+     - 0
+     - +0.099
+     - as run 54
+     - 0 router, 0 kit DRC (main rules)
+     - 882,860
+   * - 56, the kit's extra DRC rules on release 4.0's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -450,3 +522,15 @@ changes, each laid out to GDS and measured by sign-off's power check. Run 45 was
 SIGNOFF_FLAGS=--record`` on a clean checkout of the release, which signed it off, run 46 applied the release
 bars, and run 47 ran the kit's extra DRC rules on release 3.1's GDS. Global-route overflow was not read in
 release 3.1's runs.
+
+Runs 48 to 56 are release 4.0, recorded in "Runs 48 to 56: release 4.0". Run 48 laid out release 3.1's RTL
+with the constraints at 7.954 ns and counted its paths by class: only the 1024x64 reads failed. Run 49 is the
+trials of the capture registers, the SRAM chains, the registers in front of the macros, the tree's balance and
+the synthesis, each laid out to GDS with sign-off's slack and power. Run 50 was ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout and failed sign-off's crossing check on the scan bypass that
+synthesis had built of gates. Run 51 repeated it after the fix and passed sign-off, and runs 52 and 53 applied
+the release bars and the kit's extra DRC rules to it, but CI could not prove its netlist equal to the RTL.
+Run 54 recorded release 4.0, synthesized without the rewrites that the equivalence tool cannot decide, run 55
+applied the release bars and run 56 ran the kit's extra DRC rules on its GDS. The overflow of run 51 is the
+global router's count against the capacity that the layer adjustments leave, and no gcell edge was short of
+its real tracks.
