@@ -19,6 +19,8 @@ module dubhe_core_ctrl (
   input  logic [7:0]  reg_frame_pos,
   input  logic        apply_pending,
   input  logic        pos_pending,
+  input  logic        apply_fresh,
+  input  logic        pos_fresh,
   input  logic [5:0]  status_clear,
   output logic        apply_taken,
   output logic        pos_taken,
@@ -99,6 +101,11 @@ module dubhe_core_ctrl (
   logic        kern_reset_pending;
   logic        apply_second;
   logic        pos_second;
+  logic        apply_take;
+  logic        apply_late;
+  logic        apply_later;
+  logic        pos_late;
+  logic        pos_later;
   logic [5:0]  status_clear_seen;
   logic [5:0]  status_set;
   logic [5:0]  status_clear_now;
@@ -109,6 +116,7 @@ module dubhe_core_ctrl (
   assign control_event = start_taken | start_seen | start_clear
                        | symbol_end | symbol_dropped | end_eval
                        | apply_taken | apply_second | pos_taken | pos_second
+                       | apply_late | apply_later | pos_late | pos_later
                        | (cl_store ^ (sym_data & cfg_enable));
 
   dubhe_clock_gate u_event_gate (
@@ -119,8 +127,9 @@ module dubhe_core_ctrl (
   );
 
   // config copy decision
-  assign copy_now = start_taken & (first_copy | (apply_pending & ~apply_taken));
-  assign pos_load = start_taken & pos_pending & ~pos_taken;
+  assign copy_now   = start_taken & (first_copy | (apply_pending & ~apply_taken));
+  assign apply_take = copy_now & (apply_pending | apply_fresh);
+  assign pos_load   = start_taken & pos_pending & ~pos_taken;
 
   assign mode_change = ~first_copy
                      & ((reg_carrier_mode != cfg_carrier_mode)
@@ -215,17 +224,28 @@ module dubhe_core_ctrl (
     end
   end
 
-  // taken pulses, two core cycles so that one axi edge sees each
+  // taken pulses, two core cycles so that one axi edge sees each. a copy or
+  // load that holds a request written in the last axi cycle answers two
+  // cycles later, once the register side no longer reads the pulse as the
+  // old request's.
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_taken  <= 1'b0;
       apply_second <= 1'b0;
+      apply_late   <= 1'b0;
+      apply_later  <= 1'b0;
       pos_taken    <= 1'b0;
       pos_second   <= 1'b0;
+      pos_late     <= 1'b0;
+      pos_later    <= 1'b0;
     end else begin
-      apply_taken  <= (copy_now & apply_pending) | (apply_taken & ~apply_second);
+      apply_late   <= apply_take & apply_fresh;
+      apply_later  <= apply_late;
+      apply_taken  <= (apply_take & ~apply_fresh) | apply_later | (apply_taken & ~apply_second);
       apply_second <= apply_taken & ~apply_second;
-      pos_taken    <= pos_load | (pos_taken & ~pos_second);
+      pos_late     <= pos_load & pos_fresh;
+      pos_later    <= pos_late;
+      pos_taken    <= (pos_load & ~pos_fresh) | pos_later | (pos_taken & ~pos_second);
       pos_second   <= pos_taken & ~pos_second;
     end
   end

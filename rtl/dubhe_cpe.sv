@@ -68,6 +68,8 @@ module dubhe_cpe #(
   logic [7:0]  reg_frame_pos;
   logic        apply_pending;
   logic        pos_pending;
+  logic        apply_fresh;
+  logic        pos_fresh;
   logic [5:0]  status_clear;
   logic        cpt_req;
   logic        cpt_we;
@@ -240,6 +242,8 @@ module dubhe_cpe #(
     .reg_frame_pos    (reg_frame_pos),
     .apply_pending    (apply_pending),
     .pos_pending      (pos_pending),
+    .apply_fresh      (apply_fresh),
+    .pos_fresh        (pos_fresh),
     .status_clear     (status_clear),
     .cpt_req          (cpt_req),
     .cpt_we           (cpt_we),
@@ -287,6 +291,8 @@ module dubhe_cpe #(
     .reg_frame_pos         (reg_frame_pos),
     .apply_pending         (apply_pending),
     .pos_pending           (pos_pending),
+    .apply_fresh           (apply_fresh),
+    .pos_fresh             (pos_fresh),
     .status_clear          (status_clear),
     .apply_taken           (apply_taken),
     .pos_taken             (pos_taken),

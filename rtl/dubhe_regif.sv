@@ -38,6 +38,8 @@ module dubhe_regif (
   output logic [7:0]  reg_frame_pos,
   output logic        apply_pending,
   output logic        pos_pending,
+  output logic        apply_fresh,
+  output logic        pos_fresh,
   output logic [5:0]  status_clear,
   output logic        cpt_req,
   output logic        cpt_we,
@@ -103,8 +105,10 @@ module dubhe_regif (
 
   logic        apply_flag;
   logic        apply_written;
+  logic        apply_held;
   logic        pos_flag;
   logic        pos_written;
+  logic        pos_held;
   logic [5:0]  clear_bits;
 
   // channel capture
@@ -450,11 +454,14 @@ module dubhe_regif (
   end
 
   // pending flags and status clear
-  // a new request wins over a taken pulse in the same cycle. a request
-  // written in the previous cycle also survives the pulse, and is hidden from
-  // the core for one cycle, because the core may have copied either the old
-  // or the new CTRL.enable or FRAME_POS in that window, depending on the
-  // phase of its edge.
+  // a new request wins over a taken pulse in the same cycle. for one cycle
+  // after a request is written the core may copy either the old or the new
+  // CTRL.enable or FRAME_POS, depending on the phase of its edge, and a taken
+  // pulse seen then is read as the old request's. a request that was already
+  // pending (held) stays visible to the core in that cycle; a new one is
+  // hidden until the next. the fresh outputs tell the core that what it copies
+  // holds the new write, and it then answers late enough that the pulse falls
+  // after the written cycle and clears the flag.
   logic       apply_write;
   logic       pos_write;
 
@@ -465,8 +472,10 @@ module dubhe_regif (
     if (!axi_rst_n) begin
       apply_flag    <= 1'b0;
       apply_written <= 1'b0;
+      apply_held    <= 1'b0;
       pos_flag      <= 1'b0;
       pos_written   <= 1'b0;
+      pos_held      <= 1'b0;
       clear_bits    <= 6'd0;
     end else begin
       if (apply_write) begin
@@ -475,12 +484,14 @@ module dubhe_regif (
         apply_flag <= 1'b0;
       end
       apply_written <= apply_write;
+      apply_held    <= apply_write & apply_flag & ~(apply_taken & ~apply_written);
       if (pos_write) begin
         pos_flag <= 1'b1;
       end else if (pos_taken & ~pos_written) begin
         pos_flag <= 1'b0;
       end
       pos_written <= pos_write;
+      pos_held    <= pos_write & pos_flag & ~(pos_taken & ~pos_written);
       if (write_commit & (write_index == INDEX_STATUS)) begin
         clear_bits <= w_data[5:0];
       end else begin
@@ -489,8 +500,10 @@ module dubhe_regif (
     end
   end
 
-  assign apply_pending = apply_flag & ~apply_written & axi_active;
-  assign pos_pending   = pos_flag & ~pos_written & axi_active;
+  assign apply_pending = apply_flag & (~apply_written | apply_held) & axi_active;
+  assign pos_pending   = pos_flag & (~pos_written | pos_held) & axi_active;
+  assign apply_fresh   = apply_written & axi_active;
+  assign pos_fresh     = pos_written & axi_active;
   assign status_clear  = clear_bits & {6{axi_active}};
 
 endmodule
