@@ -178,12 +178,12 @@ of under 90 degrees per symbol is assumed.
 Lattice check
 ~~~~~~~~~~~~~
 
-Scattered pilots carry at least 1.78 times the data power. In every data symbol the classifier sums
-P_sp = sum of I^2 + Q^2 over the expected scattered pilots and P_all = the same over all carriers, on the raw
-12-bit input. The lattice is declared wrong when 4 Dx Dy P_sp < 5 P_all, which compares the mean scattered
-pilot power with 1.25 times the mean carrier power, using Dx Dy as the ratio of carriers to scattered pilots.
-A mismatch sets the status bit ``LATTICE_MISMATCH``, holds the estimates of that symbol and clears the store
-validity.
+Scattered pilots carry at least 1.78 times the data power. In every complete data symbol of known position,
+admitted or dropped, the classifier sums P_sp = sum of I^2 + Q^2 over the expected scattered pilots and
+P_all = the same over all carriers, on the raw 12-bit input. The lattice is declared wrong when
+4 Dx Dy P_sp < 5 P_all, which compares the mean scattered pilot power with 1.25 times the mean carrier power,
+using Dx Dy as the ratio of carriers to scattered pilots. A mismatch sets the status bit ``LATTICE_MISMATCH``,
+holds the estimates of that symbol and clears the store validity.
 
 Estimator model
 ---------------
@@ -551,8 +551,8 @@ the roundings listed here. ``model/kernel_solver.py`` is its bit-exact reference
 #. The result is valid when the three pivots pass, the solve is regular and j0q >= ``J0_THRESH``.
 
 After normalization the largest diagonal element lies between 1,024 and 2,047, which sets the scale of
-``PIVOT_FLOOR``. The clamp of Ns holds abs(J) below about 2, so j0q never exceeds 65,248. A symbol that is
-not eligible for a kernel update accumulates nothing, so its sums are zero and the solve is not valid.
+``PIVOT_FLOOR``. The clamp of Ns holds abs(Re J) and abs(Im J) below 4, so j0q never exceeds 65,248. A symbol
+that is not eligible for a kernel update accumulates nothing, so its sums are zero and the solve is not valid.
 
 The solve takes 69 real products, which four multiply-accumulate lanes form at edges 17 to 36. In each cycle
 a lane multiplies a 12-bit x operand by a 13-bit y operand and adds the product to its 27-bit accumulator,
@@ -1383,8 +1383,8 @@ Register fields
 
 T is the field ``KERNEL_SIG`` at 0x03C, [11:0] in units of 1/16, and the Dubhe-CPE interface specification
 gives it with the status bits. ``KERNEL_SIG`` is a configuration register of the register domain, like
-``J0_THRESH``. It is set to its reset value by ``axi_aresetn`` only, answers during a core reset, ignores bits
-31 to 12 on a write and reads them as 0. The reset value is 198 (0x0C6), the recommended threshold, from
+``J0_THRESH``. It is set to its reset value by ``axi_aresetn`` only and answers during a core reset. The
+reset value is 198 (0x0C6), the recommended threshold, from
 release 2.1 on, and 0 in releases 1.2 and 2.0, so that a driver that never writes the register gets the
 test at 198. The core's copy is cleared by a core reset and takes the register's value at the first symbol
 start after it, with or without an apply. The core copies it with the other thresholds at the symbol start that takes an
@@ -1402,7 +1402,7 @@ that it describes the kernel in force. ``KERNEL`` bit 16 reads the kernel in for
 Resolution of the test
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The statistic 16 (N - 3) D / R' follows 16 times an F distribution with 4 and 2 (N - 3) degrees of freedom
+The statistic 16 (N - 3) D / R' follows 32 times an F distribution with 4 and 2 (N - 3) degrees of freedom
 when the side taps are absent and the pilot noise is white, so T sets the rate of false passes. The
 normalization floors a00, b and e_t, and the solver rounds J, so W and R' carry an error of a few units of
 a00 + e_t + 2 abs(b0) in normalized units. Where the residual a00 R is not well above that, which is roughly
@@ -1677,7 +1677,8 @@ symbol is the clock edge at which its last carrier is captured.
      - Outcome
    * - index other than the previous one plus 1, start with an index other than 0, a carrier after K, or a new
        start before K
-     - ``ERR_INPUT``, the broken symbol is dropped, and a new start begins a new symbol
+     - ``ERR_INPUT``, the broken symbol is dropped with its carriers up to the next start, which raise nothing
+       more, and a new start begins a new symbol
    * - a start captured less than 56 cycles after the previous symbol's edge 0
      - ``ERR_GAP``, the whole symbol is ignored: nothing is written, estimated or counted
    * - complete, and E - E_a >= N_a, where E_a and N_a are edge 0 and length of the last admitted symbol
@@ -1689,25 +1690,25 @@ Dropped symbols never change E_a and N_a, so two short symbols after a long one 
 long one's output. A dropped symbol has already written its pilots into the stores, so it clears their
 validity.
 
-A carrier with ``fft_sym_start`` set always begins a new symbol, which takes the register copies and moves
-the frame position, even when its index is not 0. Such a symbol is then dropped at once. A valid carrier
-after a complete symbol's last carrier and before the next start sets ``ERR_INPUT`` and is discarded, but the
-completed symbol is still output, since its output is already scheduled. After a core reset the input is
-also ignored for the 4 cycles after ``active`` rises, while the classifier fetches the first two table
-entries, so the first symbol start that can be taken is captured 4 cycles after the core becomes active.
-The gap rule measures from the last complete symbol, and a refused start is ignored with everything up to
-the next start.
+A carrier with ``fft_sym_start`` set that the gap rule does not refuse always begins a new symbol, which takes
+the register copies and moves the frame position, even when its index is not 0. Such a symbol is then dropped
+at once. A valid carrier after a complete symbol's last carrier and before the next start sets ``ERR_INPUT``
+and is discarded, but the completed symbol is still output, since its output is already scheduled. After a
+core reset the input is also ignored for the 4 cycles after ``active`` rises, while the classifier fetches the
+first two table entries, so the first symbol start that can be taken is captured 4 cycles after the core
+becomes active. The gap rule measures from the last complete symbol, and a refused start is ignored with
+everything up to the next start.
 
 Frame position and symbol type
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ports carry no frame marker. The frame position l is loaded from ``FRAME_POS`` at a symbol start only
 when software has written ``FRAME_POS`` since the last load, and otherwise advances by one per symbol,
-wrapping at ``frame_len`` of the copy in force (a loaded position at or above it wraps to 0 at the next
-symbol). After a core reset the position is unknown until it is loaded, the status shows
-``POS_UNKNOWN``, and no store is written and no estimate is updated. In that state ``IN_FORCE`` bit 16
-reads 0 and bits [15:8] hold no frame position. They count the symbol starts taken since the core reset from
-0, wrapping at ``frame_len``, and the testbench does not check them. A symbol is a P2 symbol when
+wrapping at ``frame_len`` of the copy in force, including a copy taken at that start (a loaded position at or
+above it wraps to 0 at the next symbol). After a core reset the position is unknown until it is loaded, the
+status shows ``POS_UNKNOWN``, and no store is written and no estimate is updated. In that state ``IN_FORCE``
+bit 16 reads 0 and bits [15:8] hold no frame position. They count the symbol starts taken since the core reset
+from 0, wrapping at ``frame_len``, and the testbench does not check them. A symbol is a P2 symbol when
 l < ``p2_count``, a frame-closing symbol when ``closing`` is set and l = ``frame_len`` - 1, and a data symbol
 otherwise.
 
@@ -1745,10 +1746,10 @@ run of Dy data symbols that spans a frame boundary and misses a phase leaves tha
 
 A data symbol updates the running phase when it is admitted, tracking is enabled, the position is known, the
 lattice matches and CPS was valid at its start. The first data symbol after P2 and frame-closing symbols
-therefore refreshes CPS and leaves the running phase as it was. It updates the kernel when in addition the
-valid bit of its own lattice phase was set at its start and the solver's result is valid. Such an update
-commits the solver's kernel when its side taps pass the significance test, and phase correction alone when
-they fail it. When all CS valid
+therefore refreshes CPS and leaves the running phase as it was. It updates the kernel, whether or not CPS was
+valid, when it meets the other conditions above, the valid bit of its own lattice phase was set at its start
+and the solver's result is valid. Such an update commits the solver's kernel when its side taps pass the
+significance test, and phase correction alone when they fail it. When all CS valid
 bits are cleared, the kernel in force returns to identity, c = (1, 0, 0). The running phase is not changed by
 a mode change. While tracking is disabled, the running phase and residual are 0, nothing is written to CPS
 or CS, and the output equals the input.
