@@ -123,9 +123,10 @@ Registers
 ---------
 
 Addresses are byte addresses within the 4 KB window. Every access is a full 32-bit word, and a write with
-``s_axi_wstrb`` other than 4'hF ends with SLVERR and changes nothing. A write of an illegal value ends with
-SLVERR and changes nothing. Unmapped addresses and writes to read-only registers end with SLVERR, and every
-read that ends with SLVERR returns 0.
+``s_axi_wstrb`` other than 4'hF ends with SLVERR and changes nothing. An address with bits 1:0 other than 0
+ends with SLVERR, changes nothing and reads 0. Bits outside the listed fields are ignored on a write and read
+as 0. A write of an illegal value ends with SLVERR and changes nothing. Unmapped addresses and writes to
+read-only registers end with SLVERR, and every read that ends with SLVERR returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +186,8 @@ read that ends with SLVERR returns 0.
      - ``FRAME_POS``
      - RW
      - 0
-     - [7:0] position that the next symbol start takes (below ``frame_len``), [31] load pending (read only)
+     - [7:0] position that the next symbol start takes (below ``FRAME.frame_len`` as it stands at the write,
+       else SLVERR), [31] load pending (read only)
    * - 0x028
      - ``STATUS``
      - RO, W1C
@@ -202,8 +204,9 @@ read that ends with SLVERR returns 0.
      - ``KERNEL``
      - RO
      - 0
-     - [15:0] quality figure of the last solve, [16] kernel in use (not identity), [17] side taps dropped:
-       the kernel in force was committed by a valid solve whose side taps failed the significance test
+     - [15:0] quality figure j0q of the last complete symbol's solve, admitted or dropped, [16] kernel in use
+       (not identity), [17] side taps dropped: the kernel in force was committed by a valid solve whose side
+       taps failed the significance test
    * - 0x034
      - ``IN_FORCE``
      - RO
@@ -225,7 +228,7 @@ read that ends with SLVERR returns 0.
    * - 0x400 to 0x7FC
      - ``CPT``
      - RW
-     - undefined
+     - undefined at power-up, kept by either reset alone
      - entry (address - 0x400) / 4, [12:0] continual pilot position
 
 ``STATUS`` bits 0 to 5 are cleared by writing 1. ``PHASE``, ``KERNEL``, ``IN_FORCE``, ``SYMBOLS``,
@@ -255,9 +258,10 @@ Outcomes where requests meet
    * - a ``CPT`` read or write while ``CTRL.enable`` or the enable in force is 1
      - SLVERR, the table is unchanged; the classifier owns the table while tracking is enabled
    * - any access to a core-domain register or ``CPT`` while the core is in reset or not yet active
-     - SLVERR, nothing changes
+     - SLVERR, nothing changes. An access meets the core one ``clk`` edge after the ``axi_aclk`` edge that
+       completes its handshake (for a write, the edge that holds both address and data).
    * - a ``CPT`` access waiting for the core when the core reset is asserted
-     - SLVERR
+     - SLVERR, and a write leaves the entry with its old or its new value
    * - any access while the register domain is in reset
      - not accepted: no ready is asserted until the domain is active again
    * - an access in the first cycle after ``axi_aresetn`` ends
@@ -290,7 +294,8 @@ Resets
      - clears the core: the symbol in flight and any output in progress end at once, the stores become
        invalid, the running phase and kernel return to 0 and identity, the frame position becomes unknown.
        Core-domain registers and ``CPT`` answer SLVERR until the core is active. The configuration registers
-       keep their values. The first symbol start after the reset takes a full copy.
+       keep their values. The first symbol start after the reset takes a full copy. A pending apply is taken
+       by the full copy, and a pending position load at the same start.
    * - ``axi_aresetn`` alone
      - 8 cycles of ``axi_aclk``
      - clears the register interface and the configuration registers. No AXI transfer is accepted during the
