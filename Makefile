@@ -272,6 +272,8 @@ early:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) unit-regif
+	$(MAKE) sim-requests
+	$(MAKE) sim-requests-fails
 	$(MAKE) place
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -292,6 +294,52 @@ unit-regif:
 	    > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
 	$(UNIT_DIR)/Vdubhe_regif_tb > $(UNIT_DIR)/run.log 2>&1; \
 	    last=$$(grep -v '^- ' $(UNIT_DIR)/run.log | tail -1); echo "$$last"; test "$$last" = "BENCH PASS"
+
+# the second CTRL.apply or FRAME_POS write placed at each edge around a symbol start, on the working
+# tree's rtl
+REQUESTS_DIR := build/requests
+REQUESTS_TOP := dubhe_requests_tb
+REQUESTS_FILES := tests/requests/dubhe_requests_tb.sv
+REQUESTS_BINARY := obj/V$(REQUESTS_TOP)
+REQUESTS_LINES := ^(apply|gain|position|reset) (offset|reference)
+
+.PHONY: sim-requests sim-requests-fails
+$(REQUESTS_DIR)/new/$(REQUESTS_BINARY): $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(REQUESTS_FILES)
+	$(call build_bench,.,$(REQUESTS_FILES),,$(REQUESTS_DIR)/new,$(REQUESTS_TOP))
+
+sim-requests: $(REQUESTS_DIR)/new/$(REQUESTS_BINARY)
+	$< +period_ns=$(PERIOD_NS) > $(REQUESTS_DIR)/new/run.log 2>&1; code=$$?; \
+	    grep -E '$(REQUESTS_LINES)|^ERROR' $(REQUESTS_DIR)/new/run.log; \
+	    last=$$(grep -v '^- ' $(REQUESTS_DIR)/new/run.log | tail -1); echo "$$last"; \
+	    test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(REQUESTS_DIR)/new/run.log
+
+# the same bench on the rtl of release 4.0 from git (commit 70a3e14), which must fail it, with the
+# offsets that fail
+REQUESTS_FAULT_BASE ?= 70a3e14
+REQUESTS_FAULT_DIR := $(REQUESTS_DIR)/release
+
+$(REQUESTS_FAULT_DIR)/commit.txt: FORCE
+	mkdir -p $(@D)
+	git rev-parse --verify --quiet '$(REQUESTS_FAULT_BASE)^{commit}' > $@.new \
+	    || { rm -f $@.new; echo "$(REQUESTS_FAULT_BASE) is not in this checkout's history: fetch it or set REQUESTS_FAULT_BASE" >&2; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(REQUESTS_FAULT_DIR)/source/design.json: $(REQUESTS_FAULT_DIR)/commit.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $$(cat $<) design.json rtl | tar -x -m -C $(@D)
+	test -s $@
+
+$(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY): $(REQUESTS_FAULT_DIR)/source/design.json $(BENCH_FILES) $(REQUESTS_FILES)
+	$(call build_bench,$(REQUESTS_FAULT_DIR)/source,$(REQUESTS_FILES),,$(REQUESTS_FAULT_DIR),$(REQUESTS_TOP))
+
+sim-requests-fails: $(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY)
+	$< +period_ns=$(PERIOD_NS) > $(REQUESTS_FAULT_DIR)/run.log 2>&1; code=$$?; \
+	    grep -E '$(REQUESTS_LINES).*FAIL$$' $(REQUESTS_FAULT_DIR)/run.log > $(REQUESTS_FAULT_DIR)/failed.txt; \
+	    if [ $$code -ne 0 ] && grep -q '^BENCH FAIL$$' $(REQUESTS_FAULT_DIR)/run.log \
+	        && [ -s $(REQUESTS_FAULT_DIR)/failed.txt ]; then \
+	        echo "pass: the bench fails on $(REQUESTS_FAULT_BASE) at"; cat $(REQUESTS_FAULT_DIR)/failed.txt; \
+	    else echo "FAIL: no failing offset on $(REQUESTS_FAULT_BASE) (see $(REQUESTS_FAULT_DIR)/run.log)"; exit 1; fi
 
 # each unit synthesized alone with the block's script, and the block itself (size table)
 UNIT_SIZE_DIR := build/unit-size
