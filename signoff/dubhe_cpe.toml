@@ -71,3 +71,8 @@ max = 15.908
 [[goal]]
 figure = "power_mw"
 max = 29.82
+
+# a second CTRL.apply or FRAME_POS write at each edge around a symbol start
+[[extra_bench]]
+top = "dubhe_requests_tb"
+files = ["tests/requests/dubhe_requests_tb.sv"]
