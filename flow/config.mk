@@ -97,6 +97,15 @@ export SRAM_CLOCK_CHAIN_LENGTH = 16
 # one with the least drive is taken
 export SRAM_CLOCK_LEAD_TOLERANCE = 0.1
 export SRAM_CLOCK_TRIAL_LAYER = Metal4
+# The constraints time the crossings with clk and axi_aclk reaching their pins
+# within 0.15 ns of each other, and the chip reaches each pin ahead of its own
+# registers by that pin's register insertion delay. A chain of buffers at the
+# axi_aclk port brings its registers to the clk registers' mean arrival at the
+# slow corner, so that both hold at once: port, its clock, the reference clock.
+export CLOCK_MATCH = axi_aclk axi_clk core_clk
+export CLOCK_MATCH_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_MATCH_LENGTH = 16
+export CLOCK_MATCH_TOLERANCE = 0.03
 # hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05

@@ -12,6 +12,11 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/sram_clock.tcl
 sram_clock_attach $::sram_clock_pins $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BRANCH_BUFFER)
 
+# the axi_aclk registers are brought to the clk registers' mean arrival, so
+# that the two clock pins keep the relation that the crossings are timed with
+source $::env(FLOW_DIR)/clock_match.tcl
+clock_match {*}$::env(CLOCK_MATCH)
+
 repair_timing_helper
 repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN)
 detailed_placement

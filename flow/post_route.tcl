@@ -79,6 +79,16 @@ proc route_changed_cells {masters label {moved {}}} {
 # extraction reads a wider spread than before is undone, and the rounds end
 # there, since the next would find the same changes.
 set spreads [read_routed_timing 5_2_route]
+
+# the chain at the axi_aclk port set to the routed wires, ahead of the balance
+source $::env(FLOW_DIR)/clock_match.tcl
+set masters [cell_masters]
+global_route -start_incremental
+route_changed_cells $masters clock_match \
+  [clock_match_trim 5_2_route {*}$::env(CLOCK_MATCH) $::env(CORNERS)]
+set spreads [read_routed_timing 5_3_match]
+clock_match_report 5_3_match {*}[lrange $::env(CLOCK_MATCH) 1 2]
+
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set masters [cell_masters]
   global_route -start_incremental
@@ -160,6 +170,7 @@ foreach inst $held {
 }
 route_changed_cells $masters repair
 read_routed_timing 5_3_repair
+clock_match_report 5_3_repair {*}[lrange $::env(CLOCK_MATCH) 1 2]
 
 # The open reader, which sign-off's extraction follows, reads a via that meets
 # the joint of two segments of one straight run as open, where the router's own
