@@ -589,6 +589,11 @@ HANDOFF_NOTES_CHECK ?= 1
 handoff:
 	$(LAYOUT) layout-handoff HANDOFF_NOTES_CHECK=$(HANDOFF_NOTES_CHECK)
 
+# the offsets check seen to fail on a clock-pin relation beyond its limit
+.PHONY: handoff-relation-fails
+handoff-relation-fails:
+	$(LAYOUT) layout-handoff-relation-fails
+
 # the notes' timing tables written again from the views
 handoff-tables:
 	$(LAYOUT) layout-handoff-tables

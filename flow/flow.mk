@@ -208,6 +208,10 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,dubhe_cpe.gds dubhe_cpe.lef dubhe_cp
 # the Liberty views, whose port arcs layout-handoff holds to OpenSTA's on sign-off's parasitics
 HANDOFF_LIBERTY_VIEWS = $(addprefix func_,$(HANDOFF_CORNERS)) $(addprefix shift_,$(HANDOFF_SHIFT_CORNERS))
 HANDOFF_ARC_TOLERANCE = 0.020
+# largest difference between the balance offsets of clk and axi_aclk at any
+# corner (ns); the constraints' pin window of 0.15 ns less this is the chip's
+# own skew between the two clocks
+CLOCK_RELATION_LIMIT = 0.05
 
 .PHONY: layout-handoff
 layout-handoff: $(HANDOFF_VIEWS)
@@ -225,8 +229,23 @@ layout-handoff: $(HANDOFF_VIEWS)
 	python3 $(PROJECT_DIR)/flow/compare_liberty.py --tolerance $(HANDOFF_ARC_TOLERANCE) --listing $(HANDOFF_WORK)/liberty_arcs.tsv \
 		$(foreach view,$(HANDOFF_LIBERTY_VIEWS),--pair $(view) $(HANDOFF_DIR)/dubhe_cpe_$(view).lib $(HANDOFF_WORK)/arcs_$(view).tsv)
 	python3 $(PROJECT_DIR)/flow/clock_offsets.py check --offsets $(HANDOFF_OFFSETS) --tolerance $(HANDOFF_ARC_TOLERANCE) \
+		--sdc $(PROJECT_DIR)/constraints/func.sdc --relation-limit $(CLOCK_RELATION_LIMIT) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib)
 	$(if $(filter 1,$(HANDOFF_NOTES_CHECK)),$(HANDOFF_TABLES),@echo "integration notes' timing tables: not held to these views, which are not the delivered release's")
+
+# the clock-pin relation seen to fail: axi_aclk's registers moved 0.2 ns later
+# than the hand-off's, which must end the offsets check with that failure
+.PHONY: layout-handoff-relation-fails
+layout-handoff-relation-fails: $(HANDOFF_OFFSETS) $(HANDOFF_FUNC_LIBS)
+	python3 $(PROJECT_DIR)/flow/clock_offsets.py shift $(HANDOFF_OFFSETS) $(HANDOFF_WORK)/offsets_moved.csv \
+		--pin axi_aclk --by 0.2
+	if python3 $(PROJECT_DIR)/flow/clock_offsets.py check --offsets $(HANDOFF_WORK)/offsets_moved.csv \
+		--tolerance $(HANDOFF_ARC_TOLERANCE) --sdc $(PROJECT_DIR)/constraints/func.sdc \
+		--relation-limit $(CLOCK_RELATION_LIMIT) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/dubhe_cpe_func_$(corner).lib) \
+		> $(HANDOFF_WORK)/offsets_moved.txt; then \
+		echo "the offsets check passed a relation 0.2 ns out"; exit 1; fi
+	grep '^FAIL .* axi_aclk: reached' $(HANDOFF_WORK)/offsets_moved.txt
 
 # the integration notes' timing tables, from the functional views; they
 # describe the delivered release, and only its views are held to them
@@ -360,14 +379,15 @@ $(HANDOFF_WORK)/registers_%.tsv: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/dubhe_cpe_%.s
 	mv $@.new $@
 
 $(HANDOFF_OFFSETS): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/registers_$(corner).tsv) \
-		$(PROJECT_DIR)/flow/clock_offsets.py
-	python3 $(PROJECT_DIR)/flow/clock_offsets.py write $@ \
+		$(PROJECT_DIR)/flow/clock_offsets.py $(PROJECT_DIR)/constraints/func.sdc
+	python3 $(PROJECT_DIR)/flow/clock_offsets.py write $@ --sdc $(PROJECT_DIR)/constraints/func.sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/registers_$(corner).tsv)
 
 # the router's view with each port arc set to OpenSTA's figure
-$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_WORK)/router_%.lib $(HANDOFF_WORK)/arcs_%.tsv \
+$(HANDOFF_DIR)/dubhe_cpe_%.lib: $(HANDOFF_WORK)/router_%.lib $(HANDOFF_WORK)/arcs_%.tsv $(HANDOFF_OFFSETS) \
 		$(PROJECT_DIR)/flow/set_liberty_arcs.py $(PROJECT_DIR)/flow/compare_liberty.py
-	python3 $(PROJECT_DIR)/flow/set_liberty_arcs.py $(HANDOFF_WORK)/router_$*.lib $(HANDOFF_WORK)/arcs_$*.tsv $@
+	python3 $(PROJECT_DIR)/flow/set_liberty_arcs.py $(HANDOFF_WORK)/router_$*.lib $(HANDOFF_WORK)/arcs_$*.tsv $@ \
+		--offsets $(HANDOFF_OFFSETS) --corner $(call handoff_corner,$*) --mode $(call handoff_mode,$*)
 
 # register clock skew and SRAM clock lead of a final layout, in func mode at each corner,
 # on parasitics extracted and scaled as for the hand-off; CLOCKS_ODB may name another release

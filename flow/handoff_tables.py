@@ -271,11 +271,12 @@ def tables(views, offsets, order):
             entry = offsets[corner][clock]
             rows.append([f"``{clock}``", names[corner], f"{entry['registers']:,}",
                          f"{entry['first_ns']:.3f} to {entry['last_ns']:.3f}", f"{entry['mean_ns']:.3f}",
-                         span(insertion[corner][clock])])
-    lines = list_table("Register insertion delay, and the balance offset by which the chip's tree must reach "
-                       "each clock pin ahead of its own registers",
+                         f"{entry['after_clk_ns']:+.3f}", span(insertion[corner][clock])])
+    lines = list_table("Register insertion delay, the balance offset by which the chip's tree must reach "
+                       "each clock pin ahead of its own registers, and when the pin is then reached against "
+                       "``clk``",
                        ["Clock pin", "Corner", "Registers", "Register arrival (ns)", "Balance offset (ns)",
-                        "Every sink in the view (ns)"], rows)
+                        "Reached after ``clk`` (ns)", "Every sink in the view (ns)"], rows)
 
     def ports(entries):
         return grouped(entries, order, widths)

@@ -1,7 +1,9 @@
 """Writes a hand-off Liberty view whose port arcs give OpenSTA's figures on sign-off's parasitics."""
 
 import argparse
+import csv
 import pathlib
+import re
 import sys
 
 from compare_liberty import View, compare, missing, read_arcs, worst_by_kind
@@ -56,11 +58,53 @@ def rewrite(view, moved):
     return text
 
 
+# The clock-pin relation that sign-off timed the crossings with, stated in the view as a comment after the
+# library line, with the balance offsets of the corner in functional mode.
+def relation_note(offsets, corner, mode):
+    with open(offsets, newline="") as source:
+        rows = {row["clock_pin"]: row for row in csv.DictReader(source) if row["corner"] == corner}
+    if "clk" not in rows or "axi_aclk" not in rows:
+        raise ValueError(f"{offsets}: no clk and axi_aclk rows at the {corner} corner")
+    window, clk, axi = float(rows["clk"]["pin_window_ns"]), rows["clk"], rows["axi_aclk"]
+    text = (f"Clock pins: sign-off timed every path between the two clocks with clk and axi_aclk reaching their "
+            f"pins within {window:.3f} ns of each other, either way.")
+    if mode == "func":
+        text += (f" At this corner the chip reaches each pin ahead of its own registers by the pin's balance "
+                 f"offset, clk {float(clk['mean_ns']):.3f} ns and axi_aclk {float(axi['mean_ns']):.3f} ns, so "
+                 f"axi_aclk is reached {float(axi['after_clk_ns']):+.3f} ns after clk "
+                 f"(dubhe_cpe_clock_offsets.csv).")
+    else:
+        text += " The tester drives both pins in phase."
+    return text
+
+
+def add_note(text, note):
+    match = re.search(r"^\s*library\s*\([^)]*\)\s*\{[^\n]*\n", text, flags=re.M)
+    if not match:
+        raise ValueError("no library line")
+    lines = ["  /*"] + [f"   * {line}" for line in wrap(note)] + ["   */"]
+    return text[:match.end()] + "\n".join(lines) + "\n" + text[match.end():]
+
+
+def wrap(text, width=100):
+    lines, line = [], ""
+    for word in text.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    return lines + [line]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("view", help="the router's view")
     parser.add_argument("arcs", help="OpenSTA's arcs of the same mode and corner")
     parser.add_argument("output")
+    parser.add_argument("--offsets", required=True, help="balance offsets, with the clock pins' relation")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--mode", required=True, choices=["func", "shift"])
     args = parser.parse_args()
 
     try:
@@ -71,10 +115,11 @@ def main():
             raise ValueError("; ".join(unmatched[:5]))
         rows, _ = compare(view, reference, 0.0)
         moved = list(shifts(view, reference))
+        written = add_note(rewrite(view, moved), relation_note(args.offsets, args.corner, args.mode))
     except (OSError, ValueError) as error:
         print(f"FAIL {args.view}: {error}")
         return 1
-    pathlib.Path(args.output).write_text(rewrite(view, moved))
+    pathlib.Path(args.output).write_text(written)
     print(f"{args.output}: {len(moved)} tables of {len(rows)} port arcs set from {args.arcs}")
     for (kind, side), (key, found, expected, difference) in sorted(worst_by_kind(rows).items()):
         print(f"  {kind} {side}: the router's view was {difference * 1000:+.1f} ps off at {key[1]} "
