@@ -307,13 +307,13 @@ unit-regif:
 	$(UNIT_DIR)/Vdubhe_regif_tb > $(UNIT_DIR)/run.log 2>&1; \
 	    last=$$(grep -v '^- ' $(UNIT_DIR)/run.log | tail -1); echo "$$last"; test "$$last" = "BENCH PASS"
 
-# the second CTRL.apply or FRAME_POS write placed at each edge around a symbol start, on the working
-# tree's rtl
+# a second CTRL.apply or FRAME_POS write, and a lone one, placed at each edge around a symbol start,
+# on the working tree's rtl
 REQUESTS_DIR := build/requests
 REQUESTS_TOP := dubhe_requests_tb
 REQUESTS_FILES := tests/requests/dubhe_requests_tb.sv
 REQUESTS_BINARY := obj/V$(REQUESTS_TOP)
-REQUESTS_LINES := ^(apply|gain|position|reset) (offset|reference)
+REQUESTS_LINES := ^(apply|gain|position|reset|lone apply|lone position) (offset|reference)
 
 .PHONY: sim-requests sim-requests-fails
 $(REQUESTS_DIR)/new/$(REQUESTS_BINARY): $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(REQUESTS_FILES)

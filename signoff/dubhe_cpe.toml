@@ -72,7 +72,7 @@ max = 15.908
 figure = "power_mw"
 max = 29.82
 
-# a second CTRL.apply or FRAME_POS write at each edge around a symbol start
+# a second or a lone CTRL.apply or FRAME_POS write at each edge around a symbol start
 [[extra_bench]]
 top = "dubhe_requests_tb"
 files = ["tests/requests/dubhe_requests_tb.sv"]

@@ -18,7 +18,8 @@ module dubhe_requests_tb;
   localparam int AXI_TIMEOUT = 64;
   localparam longint WATCHDOG = 64'd600_000;
 
-  // frame positions: loaded at the first start, first request, second request.
+  // frame positions: loaded at the first start, first request, second or lone
+  // request.
   // 6 (advanced), 9 and 3 at S and 4 after it have lattice phases of their own in
   // PP1, so a wrong position shows as a lattice mismatch.
   localparam int POS_FIRST = 5;
@@ -38,7 +39,7 @@ module dubhe_requests_tb;
   localparam int MODE_2K = 1;
   localparam int GAIN_NEW = 128;
 
-  typedef enum int {APPLY, GAIN, POSITION, RESET_POSITION} scenario_t;
+  typedef enum int {APPLY, GAIN, POSITION, RESET_POSITION, LONE_APPLY, LONE_POSITION} scenario_t;
   typedef logic [38:0] trace_t[$];
 
   // clocks and ports
@@ -391,7 +392,8 @@ module dubhe_requests_tb;
   endfunction
 
   // one run from full reset: second_at and gain_at are the handshake edges of the
-  // second request and of the gain relative to S, and phase 1 puts S on an axi edge
+  // second (or lone) request and of the gain relative to S, and phase 1 puts S on
+  // an axi edge
   task automatic run_trial(scenario_t scenario, int second_at, bit has_gain, int gain_at, int phase,
                            output trace_t trace, output bit taken, output bit gain_taken,
                            output int second_relative);
@@ -406,14 +408,18 @@ module dubhe_requests_tb;
     longint gain_response;
     longint response_edge;
     longint read_edge;
+    longint take_by;
     int     carriers;
     int     symbol;
     int     position_at_start;
     int     position_next;
     bit     position_scenario;
+    bit     lone;
     bit     second_late;
     bit     pending_read;
     logic [31:0] request_bit;
+    logic [31:0] status_mask;
+    logic [31:0] end_status;
     logic [11:0] request_address;
     logic [31:0] request_value;
 
@@ -427,16 +433,22 @@ module dubhe_requests_tb;
     if (scenario == RESET_POSITION) begin
       start = reset_edge + 12 + 160;
     end
-    carriers = scenario == APPLY || scenario == GAIN ? 1705 : 853;
+    position_scenario = scenario == POSITION || scenario == RESET_POSITION || scenario == LONE_POSITION;
+    lone = scenario == LONE_APPLY || scenario == LONE_POSITION;
+    carriers = position_scenario ? 853 : 1705;
     start_next = start + carriers - 1 + GAP;
     symbol = scenario == RESET_POSITION ? 2 : 1;
-    position_scenario = scenario == POSITION || scenario == RESET_POSITION;
     second_edge = start + second_at;
     second_late = second_at > READ_DELAY;
     gain_edge = start + gain_at;
     request_bit = position_scenario ? 32'h1000 : 32'h0800;
     request_address = position_scenario ? ADDR_FRAME_POS : ADDR_CTRL;
     request_value = position_scenario ? 32'(POS_P2) : 32'h3;
+    status_mask = lone ? 32'h1800 : request_bit;
+
+    // the core sees a lone request two edges after its response, and a second one
+    // at its response
+    take_by = lone ? start - 2 : start;
 
     burst_first.delete();
     burst_length.delete();
@@ -483,6 +495,13 @@ module dubhe_requests_tb;
           axi_write(ADDR_FRAME_POS, 32'(POS_P1), axi_edge_from(start - 84), response_edge);
           expect_read(ADDR_STATUS, cycle + 1, request_bit, request_bit, "load pending");
           expect_read(ADDR_FRAME_POS, cycle + 1, 32'h800000ff, 32'h80000000 | 32'(POS_P1), "load pending");
+        end else if (scenario == LONE_POSITION) begin
+          expect_read(ADDR_STATUS, start - 84, status_mask, 32'h0, "nothing pending");
+          expect_read(ADDR_FRAME_POS, cycle + 1, 32'h800000ff, 32'(POS_FIRST), "nothing pending");
+        end else if (scenario == LONE_APPLY) begin
+          axi_write(ADDR_MODE, mode_value(MODE_2K), axi_edge_from(start - 90), response_edge);
+          expect_read(ADDR_STATUS, cycle + 1, status_mask, 32'h0, "nothing pending");
+          expect_read(ADDR_CTRL, cycle + 1, 32'h3, 32'h1, "nothing pending");
         end else begin
           axi_write(ADDR_MODE, mode_value(MODE_2K), axi_edge_from(start - 90), response_edge);
           write_next(ADDR_CTRL, 32'h3);
@@ -490,7 +509,7 @@ module dubhe_requests_tb;
           expect_read(ADDR_CTRL, cycle + 1, 32'h3, 32'h3, "apply pending");
         end
 
-        // second request and the gain, before the reads after S
+        // second or lone request and the gain, before the reads after S
         if (!second_late) begin
           axi_write(request_address, request_value, second_edge, second_response);
           if (has_gain) begin
@@ -502,17 +521,21 @@ module dubhe_requests_tb;
         // after edge S, so they hold a request whose response came by then
         read_edge = start + READ_DELAY;
         if (position_scenario) begin
-          taken = !second_late && second_response <= start;
+          taken = !second_late && second_response <= take_by;
           position_at_start = taken ? POS_P2 : POS_P1;
+          if (lone && !taken) begin
+            position_at_start = POS_FIRST + 1;
+          end
           expect_read(ADDR_IN_FORCE, read_edge, 32'h1ff00, 32'h10000 | 32'(position_at_start << 8),
                       "position after S");
         end else begin
-          taken = second_response <= start;
+          taken = !second_late && second_response <= take_by;
           expect_read(ADDR_IN_FORCE, read_edge, 32'h1ffff,
-                      32'h10000 | 32'((POS_FIRST + 1) << 8) | 32'h80 | 32'(MODE_2K), "mode after S");
+                      32'h10000 | 32'((POS_FIRST + 1) << 8) | 32'h80 | 32'(lone && !taken ? MODE_1K : MODE_2K),
+                      "mode after S");
         end
         pending_read = !second_late && !taken;
-        expect_read(ADDR_STATUS, cycle + 1, request_bit, pending_read ? request_bit : 32'h0, "request after S");
+        expect_read(ADDR_STATUS, cycle + 1, status_mask, pending_read ? request_bit : 32'h0, "request after S");
         if (position_scenario) begin
           expect_read(ADDR_FRAME_POS, cycle + 1, 32'h80000000, pending_read ? 32'h80000000 : 32'h0,
                       "load after S");
@@ -520,7 +543,7 @@ module dubhe_requests_tb;
           expect_read(ADDR_CTRL, cycle + 1, 32'h2, pending_read ? 32'h2 : 32'h0, "apply after S");
         end
 
-        // second request well after S
+        // second or lone request well after S
         if (second_late) begin
           axi_write(request_address, request_value, second_edge, second_response);
           taken = 1'b0;
@@ -536,7 +559,7 @@ module dubhe_requests_tb;
           expect_read(ADDR_IN_FORCE, read_edge, 32'h1ffff,
                       32'h10000 | 32'((POS_FIRST + 2) << 8) | 32'h80 | 32'(MODE_2K), "mode after the next start");
         end
-        expect_read(ADDR_STATUS, cycle + 1, request_bit, 32'h0, "request after the next start");
+        expect_read(ADDR_STATUS, cycle + 1, status_mask, 32'h0, "request after the next start");
         if (position_scenario) begin
           expect_read(ADDR_FRAME_POS, cycle + 1, 32'h800000ff, 32'(POS_P2), "load after the next start");
         end else begin
@@ -544,13 +567,23 @@ module dubhe_requests_tb;
         end
 
         // input and lattice status once both symbols are out; a symbol at a wrong
-        // position finds no pilots on its lattice
-        expect_read(ADDR_STATUS, record_to, 32'h000f,
-                    position_scenario && !taken ? 32'h0008 : 32'h0000, "status at the end");
+        // position finds no pilots on its lattice, and a 2K symbol in 1K ends at
+        // carrier 852 and flags the rest
+        end_status = 32'h0;
+        if (position_scenario && !taken) begin
+          end_status = 32'h0008;
+        end else if (scenario == LONE_APPLY && !taken) begin
+          end_status = 32'h0001;
+        end
+        expect_read(ADDR_STATUS, record_to, 32'h000f, end_status, "status at the end");
       end
     join
 
     recording = 1'b0;
+    if (scenario == LONE_APPLY && !taken) begin
+      burst_first[1] = start + 853 - 1 + LATENCY;
+      burst_length[1] = 853;
+    end
     gain_taken = has_gain && (gain_response <= start || !taken);
     second_relative = int'(second_response - start);
     check_structure();
@@ -612,7 +645,7 @@ module dubhe_requests_tb;
         fail("a request written well before S is not taken at S");
       end
       report(name, $sformatf("reference at %s", relative(early)), second_relative, phase, taken, "");
-      if (scenario == POSITION || scenario == RESET_POSITION) begin
+      if (scenario != APPLY && scenario != GAIN) begin
         trial_errors = 0;
         trial_name = $sformatf("%s reference after, phase %0d", name, phase);
         run_trial(scenario, late, 1'b0, 0, phase, trace, taken, gain_taken, second_relative);
@@ -671,6 +704,10 @@ module dubhe_requests_tb;
     run_offsets(POSITION, "position");
     run_references(RESET_POSITION, "reset");
     run_offsets(RESET_POSITION, "reset");
+    run_references(LONE_APPLY, "lone apply");
+    run_offsets(LONE_APPLY, "lone apply");
+    run_references(LONE_POSITION, "lone position");
+    run_offsets(LONE_POSITION, "lone position");
     $display("requests: %0d cycles, %0d errors", cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
