@@ -246,13 +246,23 @@ Outcomes where requests meet
      - the write is taken once both are held, one write at a time
    * - read and write of the same register in one cycle
      - the read returns the old value
+   * - ``CTRL.apply`` or ``FRAME_POS`` written while no apply or no position load is pending
+     - taken at the first symbol start whose first carrier is sampled two or more ``clk`` edges after the edge
+       at which the write's response rises; a start sampled at that edge or the next leaves it to the
+       following start
    * - ``CTRL.apply`` written while an apply is pending
-     - stays pending, and the core takes one copy
+     - stays pending, and the core takes one copy, at the next symbol start. The copy holds the registers as
+       they stand after the ``clk`` edge that samples that start's first carrier, so a second apply whose
+       response rises at or before that edge is taken in it, and a later one stays pending and is taken once,
+       at the following start
    * - a gain, threshold or ``KERNEL_SIG`` written while an apply is pending
-     - the core copies the register as it stands at the symbol start that takes the apply, so a write that
-       completes before that start is taken, and one that completes in the cycle of the copy is not
+     - the core copies the register as it stands at the symbol start that takes the apply: a write whose
+       response rises at or before the ``clk`` edge that samples that start's first carrier is taken, and a
+       later one is not
    * - ``FRAME_POS`` written twice before the core loads it
-     - the later value is loaded, once
+     - the later value is loaded, once: at the next symbol start if the later write's response rises at or
+       before the ``clk`` edge that samples that start's first carrier, else that start loads the earlier
+       value and the following start the later one
    * - a W1C clear of a status bit in the same core cycle as a new event of that bit
      - the event wins and the bit stays set
    * - a ``CPT`` read or write while ``CTRL.enable`` or the enable in force is 1
@@ -276,7 +286,8 @@ Software sequence
 
 To start tracking, software loads the position table while ``enable`` is 0, writes ``MODE``, ``FRAME``, the
 gains and thresholds, sets ``CTRL`` to enable with apply, and writes ``FRAME_POS`` with the position of the
-next symbol. The core takes the copy and the position at the next symbol start. To change mode, software
+next symbol. The core takes the copy and the position at the next symbol start, as section Outcomes where
+requests meet gives it to the edge. To change mode, software
 clears ``enable`` with apply, waits until ``STATUS`` shows no apply pending, reloads the table, and enables
 again with apply.
 

@@ -1717,8 +1717,9 @@ Register copies
 
 The core works from its own copies of the mode, gain, threshold and frame registers. It takes a full copy at
 the first symbol start after its own reset, and later ones only at a symbol start after software has set the
-apply bit. A reset of the register interface alone leaves the copies, the frame position and the tracking as
-they were, and the status registers show the copies in force.
+apply bit. The interface specification, section Outcomes where requests meet, gives the edge at which a
+start takes an apply or a position written near it. A reset of the register interface alone leaves the
+copies, the frame position and the tracking as they were, and the status registers show the copies in force.
 
 Store validity and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
