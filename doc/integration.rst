@@ -141,8 +141,9 @@ removal, the SRAM clock lead and the hold arcs of the ports do not change with t
 
 The two clocks are synchronous. ``axi_aclk`` must rise together with every other rising edge of ``clk``,
 and the chip must deliver the two to the block's pins within 150 ps of each other, either way. The block's
-constraints add that skew to the uncertainty of every path between the clocks, so the crossings inside the
-block are timed with it. There is no other clock and no asynchronous crossing.
+constraints add that skew to the uncertainty of every path between the clocks, in both modes and at every
+corner, so the crossings inside the block are timed with it. There is no other clock and no asynchronous
+crossing.
 
 The chip must balance its clock tree to the registers inside the block, not to the block's clock pins. Each
 clock pin is a sink of the chip's tree with an insertion delay of its own, the block's register insertion
@@ -153,6 +154,18 @@ of section Port budgets count from the same mean arrival, so they hold at the ch
 tree balanced to the pins would add the whole register insertion delay to every output path. Release 3.1's
 slow clock-to-output of ``ce_q`` (3.297 ns from the pin), the 4.6 ns budget and 0.27 ns of uncertainty would
 already come to 8.17 ns, past the 7.954 ns period.
+
+The two instructions hold together because the block builds its ``axi_aclk`` tree to the insertion delay of
+the ``clk`` registers: a chain of buffers at the ``axi_aclk`` pin, set on the routed layout against the
+hand-off's own measurement, brings the AXI registers to the core registers' mean arrival. The two balance
+offsets differ by at most 0.05 ns at every corner, so a chip tree that reaches each pin at its own offset
+reaches the two pins at most 0.05 ns apart, and 0.10 ns of the 150 ps window is left to the chip's own skew
+between the two clocks. This is the one relation that sign-off used. The offsets file gives it in its
+columns ``after_clk_ns`` (when the pin is reached after ``clk``) and ``pin_window_ns``, each functional view
+states it with the corner's offsets in a comment after its library line, and the table of section Timing
+views shows it. ``make handoff`` fails where the two offsets differ by more than 0.05 ns at any corner, and
+``make handoff-relation-fails`` shows that check failing on a copy of the offsets with ``axi_aclk`` moved
+0.2 ns later.
 
 Note that the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs span every sink of the block's
 tree, the SRAM clock pins included, which sit well ahead of the registers. A tree builder that takes its
