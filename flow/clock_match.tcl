@@ -141,81 +141,102 @@ proc clock_match_chain_insts {port} {
 }
 
 # On the routed wires the chain is shortened or lengthened by whole buffers of
-# its own size, so that the larger of the gaps between the two clocks' mean
-# register arrival at the corners loaded is least. The buffers sit beside one
-# another, so each adds about the same delay; it is read off the chain at each
-# corner. Returns the instances whose nets must be routed again.
+# its own size, and its last buffer, which drives the tree's root, may take
+# another size, so that the larger of the gaps between the two clocks' mean
+# register arrival at the corners loaded is least. The inner buffers sit beside
+# one another and each adds about the same delay, read off the chain at each
+# corner; the registers' arrival with the last buffer at each size is read on
+# the timer with the routed parasitics, which a change of size leaves valid.
+# Returns the instances whose nets must be routed again.
 proc clock_match_trim {prefix port clock reference corners} {
   set block [ord::get_db_block]
   set chain [clock_match_chain_insts $port]
   set count [llength $chain]
-  if {$count == 0} {
-    puts "clock match: no chain at $port"
+  if {$count < 2} {
+    puts "clock match: chain of $count at $port, left as it is"
     return {}
   }
-  set first [get_pins "[[lindex $chain 0] getName]/A"]
-  set last [get_pins "[[lindex $chain end] getName]/X"]
-  set offsets [clock_match_offsets $prefix]
-  set gaps {}
-  set steps {}
-  foreach corner $corners {
-    set gap [clock_match_gap $offsets $clock $reference $corner]
-    set step [expr {([clock_match_arrival $last $clock $corner] - [clock_match_arrival $first $clock $corner]) / $count}]
-    if {$step <= 0} {
-      error "clock match: chain of $port reads [format %.4f $step] ns a buffer at the $corner corner"
-    }
-    lappend gaps $gap
-    lappend steps $step
-    puts [format "clock match: routed, %s registers %+.3f ns after %s at the %s corner, %.3f ns a chain buffer" \
-      $clock $gap $reference $corner $step]
-  }
-  set best 0
-  set best_worst ""
-  for {set removed [expr {-$count}]} {$removed < $count} {incr removed} {
-    set worst [tcl::mathfunc::max {*}[lmap gap $gaps step $steps {expr {abs($gap - $removed * $step)}}]]
-    if {$best_worst eq "" || $worst < $best_worst - 1e-6} {
-      set best $removed
-      set best_worst $worst
-    }
-  }
-  puts [format "clock match: %s chain of %d, %d buffers taken off, largest gap %.3f ns expected" \
-    $port $count $best $best_worst]
-  if {$best == 0} {
-    return {}
-  }
-
   foreach inst $chain {
     $inst setDoNotTouch 0
     [[$inst findITerm X] getNet] setDoNotTouch 0
   }
   set tail [lindex $chain end]
+  set first [get_pins "[[lindex $chain 0] getName]/A"]
+  set last_in [get_pins "[$tail getName]/A"]
+  set offsets [clock_match_offsets $prefix]
+  set gaps {}
+  set steps {}
+  foreach corner $corners {
+    set gap [clock_match_gap $offsets $clock $reference $corner]
+    set step [expr {([clock_match_arrival $last_in $clock $corner] - [clock_match_arrival $first $clock $corner]) \
+      / ($count - 1)}]
+    if {$step <= 0} {
+      error "clock match: chain of $port reads [format %.4f $step] ns a buffer at the $corner corner"
+    }
+    lappend gaps $gap
+    lappend steps $step
+    puts [format "clock match: routed, %s registers %+.3f ns after %s at the %s corner, %.3f ns an inner chain buffer" \
+      $clock $gap $reference $corner $step]
+  }
+
+  # the registers' mean arrival with the last buffer at each size, which also
+  # moves the stage before it and the root's slew
+  set size [[$tail getMaster] getName]
+  set lasts [dict create]
+  foreach candidate [lsort -unique [concat $::env(CLOCK_MATCH_BUFFERS) $size]] {
+    replace_cell [$tail getName] $candidate
+    dict set lasts $candidate [lmap corner $corners {mean_clock_arrival $clock $corner}]
+  }
+  replace_cell [$tail getName] $size
+  set own [dict get $lasts $size]
+
+  set best {0 ""}
+  set best_worst ""
+  dict for {candidate delays} $lasts {
+    for {set removed [expr {-$count}]} {$removed < $count - 1} {incr removed} {
+      set worst [tcl::mathfunc::max {*}[lmap gap $gaps step $steps delay $delays mine $own {
+        expr {abs($gap - $removed * $step + $delay - $mine)}
+      }]]
+      if {$best_worst eq "" || $worst < $best_worst - 1e-6} {
+        set best [list $removed $candidate]
+        set best_worst $worst
+      }
+    }
+  }
+  lassign $best removed last_size
+  if {$last_size eq ""} {
+    set last_size $size
+  }
+  puts [format "clock match: %s chain of %d, %d buffers taken off, the last one %s, largest gap %.3f ns expected" \
+    $port $count $removed $last_size $best_worst]
+
   set root_loads [lmap iterm [[[$tail findITerm X] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     set iterm
   }]
-  if {$best > 0} {
+  set moved {}
+  if {$removed > 0} {
     # the loads move to the output of the last buffer kept
-    set keep [lindex $chain [expr {$count - $best - 1}]]
+    set keep [lindex $chain [expr {$count - $removed - 1}]]
     set net [[$keep findITerm X] getNet]
-    foreach inst [lrange $chain end-[expr {$best - 1}] end] {
+    foreach inst [lrange $chain end-[expr {$removed - 1}] end] {
       set out [[$inst findITerm X] getNet]
-      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
     }
     foreach iterm $root_loads {
       $iterm connect $net
     }
-    set moved [list $keep]
-  } else {
+    lappend moved $keep
+  } elseif {$removed < 0} {
     set master [$tail getMaster]
     lassign [$tail getLocation] x y
     set net [[$tail findITerm X] getNet]
     foreach iterm $root_loads {
       $iterm disconnect
     }
-    set moved [list $tail]
-    for {set index $count} {$index < $count - $best} {incr index} {
+    lappend moved $tail
+    for {set index $count} {$index < $count - $removed} {incr index} {
       set buffer [odb::dbInst_create $block $master "clkbuf_match_${port}_$index"]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -223,15 +244,23 @@ proc clock_match_trim {prefix port clock reference corners} {
       set net [odb::dbNet_create $block "clknet_match_${port}_$index"]
       $net setSigType CLOCK
       [$buffer findITerm X] connect $net
-      $buffer setDoNotTouch 1
     }
     foreach iterm $root_loads {
       $iterm connect $net
     }
   }
-  foreach inst [clock_match_chain_insts $port] {
+  set chain [clock_match_chain_insts $port]
+  set end_inst [lindex $chain end]
+  if {[[$end_inst getMaster] getName] ne $last_size} {
+    replace_cell [$end_inst getName] $last_size
+    lappend moved $end_inst
+  }
+  foreach inst $chain {
     $inst setDoNotTouch 1
     [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
+  if {[llength $moved] == 0} {
+    return {}
   }
   return [concat $moved [lmap iterm $root_loads {$iterm getInst}]]
 }

@@ -78,8 +78,15 @@ export CTS_CLUSTER_DIAMETER = 50
 # without a bound the tree spends skew on timing, and the bound covers the
 # tree's own skew and the builder's reserve for routing
 export CTS_MAX_SKEW = 0.15
+# The leaves aim at this clock slew at the registers (ns). The builder's own
+# aim from the libraries' pace was 84 ps, well inside the 150 ps at the
+# typical corner that sign-off allows, and its cells were sized for it: on
+# release 4.1's netlist that tree drew 0.65 mW more, at a skew of 0.151 ns
+# against 0.134 ns. With 100 ps the largest clock-pin slew at the typical
+# corner is about 95 ps; 120 and 150 ps gave skews of 0.191 and 0.311 ns.
+export CTS_MAX_SLEW = 0.10
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-	-max_skew $(CTS_MAX_SKEW)
+	-max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # after the repair, cells are made smaller for power wherever the setup
