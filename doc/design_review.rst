@@ -1008,3 +1008,74 @@ R97 were found as the work went.
        script), and that netlist is proved in about two minutes. Its layout drew 29.57 mW and its tree
        missed the skew bound by 0.009 ns, which stands on the pending list.
      - ``make equivalence`` in CI; ``make check-clocks``
+
+Release 4.1: requests near a symbol start, and the clock-pin relation
+---------------------------------------------------------------------
+
+Release 4.1 mends two faults of release 4.0 (R98 and R100) in one new layout of the same outline, pins and
+macros. R99 and R101 to R103 were found as the work went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R98
+     - 1K in force, ``MODE`` = 2K and ``CTRL.apply`` written about 80 cycles before a symbol start, then a
+       second ``CTRL.apply`` whose address and data are taken three or two ``clk`` edges before the edge that
+       samples the start's first carrier. The register interface hid the whole apply flag from the core for
+       the AXI cycle after every apply write, so the start took no copy and the 2K symbol ran in 1K. The same
+       with ``FRAME_POS``: the start advanced the old position instead of loading the pending one, and every
+       later symbol was one position off.
+     - serious
+     - Only a request that the write itself raises is hidden for that cycle. A request pending before it
+       stays visible, and when the values that the core copies hold a write of the last AXI cycle, the
+       core's taken pulse comes two cycles later, so that the flag is cleared once. The interface
+       specification's outcomes where requests meet give the edges.
+     - ``make sim-requests`` (every edge from S-8 to S+3 in both phases, for a second apply, a gain written
+       with it, a second position, a position load over a core reset, and a lone apply or position);
+       ``make sim-requests-fails``, which fails release 4.0's RTL at S-3 and S-2
+   * - R99
+     - The locked unit bench of the register interface models the core with a taken pulse from the start's
+       own edge. With the mend, a start that copies values holding a write of the last AXI cycle answers two
+       cycles later; the bench's model answers at once, the flag stays, and its next start copies again:
+       22 episodes end with "copied again" or "loaded again". On the AXI side a pulse after a start that
+       took the old values and one after a start that took the new values look the same, so the register
+       interface alone cannot serve both that model and the mend.
+     - minor
+     - None: the bench is locked. It runs in CI, where its failure is printed as a listed miss while its row
+       stands in ``tb/pending``.
+     - ``make unit-regif`` (fails, listed); ``make sim-requests`` on the block
+   * - R100
+     - The integration notes asked for ``clk`` and ``axi_aclk`` within 150 ps of each other at the pins, and
+       for each pin to be reached ahead of the chip's registers by its own balance offset, 1.820 and 0.949 ns
+       at the slow corner. Both could not hold: with the offsets the pins were 0.87 ns apart, and the
+       crossings would have had up to 0.72 ns less setup (AXI to core, slow) and 0.26 ns less hold (core to
+       AXI, fast) than sign-off timed.
+     - serious
+     - The ``axi_aclk`` tree is built to the ``clk`` registers' insertion delay by a chain of buffers at its
+       pin, so that the two offsets differ by at most 0.05 ns at every corner and one relation holds: the
+       pins within 0.15 ns of each other, which sign-off times every crossing with. The offsets file, the
+       functional views and the notes state it.
+     - ``make handoff``, which fails over 0.05 ns at any corner; ``make handoff-relation-fails``; sign-off's
+       slack on the crossings
+   * - R101
+     - The tree step's placement estimate read the ``clk`` registers about 0.3 ns later than the routed
+       layout does, while the chain's short wires were read right, so a chain set on the estimate left the
+       AXI registers 0.30, 0.17 and 0.11 ns after the core registers at the slow, typical and fast corners.
+     - minor
+     - After routing, the chain is shortened or lengthened by whole buffers against the hand-off's own
+       measurement of the offsets on the flow's extraction; then the balance and repair run.
+     - the flow's log (clock match); ``make handoff``
+   * - R102
+     - A core reset asserted within five ``clk`` edges after a start that loaded ``FRAME_POS`` cuts the
+       taken pulse, so the load stays pending over the reset, and the first start after it loads the same
+       position again although the frame has moved on. The window was three edges in release 4.0.
+     - minor
+     - None in this release. ``STATUS[12]`` shows the load still pending after the reset, and a
+       ``FRAME_POS`` write before the first start replaces it. The case is not covered by a test.
+     - not covered
