@@ -91,9 +91,9 @@ endef
 bench_runs = python3 tests/bench_runs.py $(1) --design $(DESIGN_JSON) --cases tests/cases --period-ns $(PERIOD_NS)
 
 # release comparison: every port in every clk cycle and every register read, traced on the
-# rtl of COMPARE_SOURCE and on release 3.1's from git, over every run of design.json and
+# rtl of COMPARE_SOURCE and on release 4.0's from git, over every run of design.json and
 # every case alone
-RELEASE_BASE ?= 98ecc4b
+RELEASE_BASE ?= 70a3e14
 COMPARE_DIR := build/compare
 COMPARE_SOURCE ?= .
 COMPARE_NEW ?= $(COMPARE_DIR)/new
@@ -147,9 +147,9 @@ compare-release-fails:
 	done; exit $$status
 
 # macro pins: every SRAM macro's enables in every clk cycle, its address while enabled and its
-# data and mask while it writes, traced on the rtl of MACRO_SOURCE and on release 3.1's from git,
+# data and mask while it writes, traced on the rtl of MACRO_SOURCE and on release 4.0's from git,
 # over every run of design.json and every case alone
-MACRO_BASE ?= 98ecc4b
+MACRO_BASE ?= 70a3e14
 MACRO_DIR := build/compare-macro
 MACRO_SOURCE ?= .
 MACRO_NEW ?= $(MACRO_DIR)/new
@@ -369,7 +369,7 @@ unit-size: $(foreach unit,$(UNITS),$(UNIT_SIZE_DIR)/$(unit)/results.txt) $(SYNTH
 	python3 flow/unit_size.py --block $(SYNTH_DIR) $(addprefix $(UNIT_SIZE_DIR)/,$(UNITS)) \
 	    | tee $(UNIT_SIZE_DIR)/size.txt
 
-# the RTL against release 3.1's, whose sources come from git at RELEASE_BASE. RELEASE_SOURCE is the
+# the RTL against the release whose sources come from git at RELEASE_BASE. RELEASE_SOURCE is the
 # checkout under test. RELEASE_UNITS keeps only these units of the top and cuts the others out as black
 # boxes, compared at their pins; empty keeps them all, which takes about a minute.
 RELEASE_SOURCE ?= .

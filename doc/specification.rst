@@ -2051,7 +2051,12 @@ at 100.57 MHz alone.
 ``axi_aclk`` is ``clk`` divided by two outside the block, with rising edges on alternate ``clk`` edges. The two
 clocks are related, and every path between them begins or ends on a register beside the register interface.
 Skew between the two clock pins must stay within 150 ps either way, and that skew is added to the uncertainty
-between the clocks in both directions.
+between the clocks in both directions, in both modes and at every corner. The chip balances each clock pin to
+the registers behind it (integration notes, section Clocks), so the ``axi_aclk`` tree is built to the insertion
+delay of the ``clk`` registers: a chain of buffers at the ``axi_aclk`` pin, set after routing, brings the AXI
+registers to the core registers' mean arrival, and the two pins' balance offsets differ by at most 0.05 ns at
+every corner. A chip tree that reaches each pin at its own offset then keeps the pins within the 150 ps that
+the crossings are timed with.
 
 Each domain has its own reset. The raw reset is sampled by a two-flop synchronizer of its own clock, so
 assertion is synchronous as well as release. The domain first drops its ``active`` signal, which blocks every
