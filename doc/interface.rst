@@ -117,7 +117,9 @@ states: they raise a status bit and are not output.
 
 The block runs at either core clock, and every count of cycles in this specification holds at both. Release
 4.0, the first closed at 125.71 MHz, keeps release 3.1's latency of 45 cycles, and every status bit, counter
-and other event that follows a symbol's end comes at the same edge as in release 3.1.
+and other event that follows a symbol's end comes at the same edge as in release 3.1. Release 4.1 keeps them
+too, and differs from release 4.0 only where an apply or a position write meets a symbol start (section
+Outcomes where requests meet).
 
 Registers
 ---------
