@@ -1739,7 +1739,7 @@ run of Dy data symbols that spans a frame boundary and misses a phase leaves tha
      - cleared
      - all cleared
    * - P2 or frame-closing symbol
-     - cleared
+     - cleared at its start
      - kept
    * - admitted data symbol stored without mismatch
      - set
