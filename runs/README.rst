@@ -468,6 +468,46 @@ of the recorded run, written by ``signoff run --record``.
      -
      - 0 kit DRC (main and extra rules)
      -
+   * - 57, release 4.1's trials A to H, each to GDS with sign-off's slack, and release 4.0 rebuilt
+     - layout, slack and power
+     -
+     -
+     -
+     - not read
+     -
+     -
+   * - 58, release 4.1 recorded from a clean checkout
+     - sign-off
+     - +0.450
+     - 0
+     - +0.105
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 873,566
+   * - 59, release bars on run 58
+     - sign-off
+     - +0.450
+     - 0
+     - +0.105
+     - as run 58
+     - 0 router, 0 kit DRC (main rules)
+     - 873,566
+   * - 60, the kit's extra DRC rules on release 4.1's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
+   * - 61, sign-off's power on run 58's layout at 100.57 MHz, at ``KERNEL_SIG`` 198 and idle
+     - power
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -534,3 +574,9 @@ Run 54 recorded release 4.0, synthesized without the rewrites that the equivalen
 applied the release bars and run 56 ran the kit's extra DRC rules on its GDS. The overflow of run 51 is the
 global router's count against the capacity that the layer adjustments leave, and no gcell edge was short of
 its real tracks.
+
+Runs 57 to 61 are release 4.1, recorded in "Runs 57 to 61: release 4.1". Run 57 is the trials of the
+``axi_aclk`` chain, its trim after routing and the tree's slew aim, each laid out to GDS from release 4.1's
+synthesis with sign-off's slack and, where it was a candidate, its power, and a rebuild of release 4.0 from
+its commit, which gave run 54's power and skew. Run 58 recorded release 4.1, run 59 applied the release bars,
+run 60 ran the kit's extra DRC rules on its GDS and run 61 measured its power at the other operating points.
