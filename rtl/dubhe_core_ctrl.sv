@@ -106,6 +106,8 @@ module dubhe_core_ctrl (
   logic        apply_later;
   logic        pos_late;
   logic        pos_later;
+  logic        apply_answer;
+  logic        pos_answer;
   logic [5:0]  status_clear_seen;
   logic [5:0]  status_set;
   logic [5:0]  status_clear_now;
@@ -126,10 +128,14 @@ module dubhe_core_ctrl (
     .gclk        (event_clk)
   );
 
-  // config copy decision
-  assign copy_now   = start_taken & (first_copy | (apply_pending & ~apply_taken));
+  // config copy decision. from the start that takes a request until its taken pulse ends, the
+  // register side still shows the request pending, so no start takes it again while the answer is
+  // on the way (late stages) or being given (taken pulse).
+  assign apply_answer = apply_taken | apply_late | apply_later;
+  assign pos_answer   = pos_taken | pos_late | pos_later;
+  assign copy_now   = start_taken & (first_copy | (apply_pending & ~apply_answer));
   assign apply_take = copy_now & (apply_pending | apply_fresh);
-  assign pos_load   = start_taken & pos_pending & ~pos_taken;
+  assign pos_load   = start_taken & pos_pending & ~pos_answer;
 
   assign mode_change = ~first_copy
                      & ((reg_carrier_mode != cfg_carrier_mode)
