@@ -269,21 +269,9 @@ equivalence: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# A project check that stands on the pending list (tb/pending) still runs, and
-# its failure is printed as a listed miss; one that passes while listed fails,
-# so that its row comes off.
-define listed_run
-	if $(MAKE) $(1); then \
-	    if grep -q '^$(1)[[:space:]]' tb/pending; then echo "$(1) passes but stands in tb/pending: take its row off" >&2; exit 1; fi; \
-	else \
-	    grep -q '^$(1)[[:space:]]' tb/pending || exit 1; \
-	    echo "$(1): FAILED, a listed miss in tb/pending"; \
-	fi
-endef
-
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	$(call listed_run,unit-regif)
+	$(MAKE) unit-regif
 	$(MAKE) sim-requests
 	$(MAKE) sim-requests-fails
 	$(MAKE) place

@@ -89,6 +89,8 @@ module dubhe_regif_tb;
   logic [7:0]  reg_frame_pos;
   logic        apply_pending;
   logic        pos_pending;
+  logic        apply_fresh;
+  logic        pos_fresh;
   logic [5:0]  status_clear;
   logic        cpt_req;
   logic        cpt_we;
@@ -158,6 +160,8 @@ module dubhe_regif_tb;
     .reg_frame_pos    (reg_frame_pos),
     .apply_pending    (apply_pending),
     .pos_pending      (pos_pending),
+    .apply_fresh      (apply_fresh),
+    .pos_fresh        (pos_fresh),
     .status_clear     (status_clear),
     .cpt_req          (cpt_req),
     .cpt_we           (cpt_we),
@@ -233,12 +237,17 @@ module dubhe_regif_tb;
   // core model
   // symbol starts copy the registers while apply is pending and load the
   // position while a load is pending, each answered by a two-cycle pulse.
+  // a copy or load made while the fresh output is high holds a write of the
+  // last axi cycle and is answered two cycles later. no start copies or loads
+  // again while its answer is on the way.
   logic        symbols_on = 1'b0;
   int          symbol_period = 6;
   int          since_start = 0;
   logic        first_copy = 1'b1;
   int          apply_count = 0;
   int          pos_count = 0;
+  int          apply_delay = 0;
+  int          pos_delay = 0;
   logic [7:0]  in_gain;
   logic [7:0]  in_frame_len;
   logic [11:0] in_kernel_sig;
@@ -275,6 +284,8 @@ module dubhe_regif_tb;
       first_copy   <= 1'b1;
       apply_count  = 0;
       pos_count    = 0;
+      apply_delay  = 0;
+      pos_delay    = 0;
       cpt_state    = 0;
       cpt_need_low <= 1'b0;
       apply_taken  <= 1'b0;
@@ -286,7 +297,7 @@ module dubhe_regif_tb;
       since_start++;
       if (core_active & symbols_on & (since_start >= 4) & (($urandom % symbol_period) == 0)) begin
         since_start = 0;
-        if (first_copy | apply_pending) begin
+        if (first_copy | (apply_pending & ~apply_taken & (apply_delay == 0))) begin
           in_gain         <= reg_gain;
           in_frame_len    <= reg_frame_len;
           in_kernel_sig   <= reg_kernel_sig;
@@ -295,23 +306,39 @@ module dubhe_regif_tb;
           in_enable       <= reg_enable;
           cfg_enable      <= reg_enable;
           first_copy      <= 1'b0;
-          if (apply_pending) begin
+          if (apply_pending | apply_fresh) begin
             if (apply_write_id <= apply_copied_id) begin
               fail($sformatf("apply %0d copied again", apply_write_id));
             end
             apply_copied_id = apply_write_id;
-            apply_count = 2;
+            if (apply_fresh) begin
+              apply_delay = 3;
+            end else begin
+              apply_count = 2;
+            end
           end
         end
-        if (pos_pending) begin
+        if (pos_pending & ~pos_taken & (pos_delay == 0)) begin
           if (pos_write_id <= pos_loaded_id) begin
             fail($sformatf("position write %0d loaded again", pos_write_id));
           end
           pos_loaded_id = pos_write_id;
           pos_loads++;
           frame_position <= reg_frame_pos;
-          pos_count = 2;
+          if (pos_fresh) begin
+            pos_delay = 3;
+          end else begin
+            pos_count = 2;
+          end
         end
+      end
+      if (apply_delay > 0) begin
+        apply_delay--;
+        if (apply_delay == 0) apply_count = 2;
+      end
+      if (pos_delay > 0) begin
+        pos_delay--;
+        if (pos_delay == 0) pos_count = 2;
       end
       apply_taken <= (apply_count > 0) & core_active;
       pos_taken   <= (pos_count > 0) & core_active;
