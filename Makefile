@@ -91,9 +91,9 @@ endef
 bench_runs = python3 tests/bench_runs.py $(1) --design $(DESIGN_JSON) --cases tests/cases --period-ns $(PERIOD_NS)
 
 # release comparison: every port in every clk cycle and every register read, traced on the
-# rtl of COMPARE_SOURCE and on release 4.0's from git, over every run of design.json and
+# rtl of COMPARE_SOURCE and on release 4.1's from git, over every run of design.json and
 # every case alone
-RELEASE_BASE ?= 70a3e14
+RELEASE_BASE ?= b207055
 COMPARE_DIR := build/compare
 COMPARE_SOURCE ?= .
 COMPARE_NEW ?= $(COMPARE_DIR)/new
@@ -147,9 +147,9 @@ compare-release-fails:
 	done; exit $$status
 
 # macro pins: every SRAM macro's enables in every clk cycle, its address while enabled and its
-# data and mask while it writes, traced on the rtl of MACRO_SOURCE and on release 4.0's from git,
+# data and mask while it writes, traced on the rtl of MACRO_SOURCE and on release 4.1's from git,
 # over every run of design.json and every case alone
-MACRO_BASE ?= 70a3e14
+MACRO_BASE ?= b207055
 MACRO_DIR := build/compare-macro
 MACRO_SOURCE ?= .
 MACRO_NEW ?= $(MACRO_DIR)/new
@@ -301,7 +301,7 @@ REQUESTS_DIR := build/requests
 REQUESTS_TOP := dubhe_requests_tb
 REQUESTS_FILES := tests/requests/dubhe_requests_tb.sv
 REQUESTS_BINARY := obj/V$(REQUESTS_TOP)
-REQUESTS_LINES := ^(apply|gain|position|reset|lone apply|lone position) (offset|reference)
+REQUESTS_LINES := ^(apply|gain|position|reset|lone apply|lone position|broken apply [1-4]|broken position [1-4]) (offset|reference)
 
 .PHONY: sim-requests sim-requests-fails
 $(REQUESTS_DIR)/new/$(REQUESTS_BINARY): $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(REQUESTS_FILES)
@@ -313,9 +313,10 @@ sim-requests: $(REQUESTS_DIR)/new/$(REQUESTS_BINARY)
 	    last=$$(grep -v '^- ' $(REQUESTS_DIR)/new/run.log | tail -1); echo "$$last"; \
 	    test $$code -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(REQUESTS_DIR)/new/run.log
 
-# the same bench on the rtl of release 4.0 from git (commit 70a3e14), which must fail it, with the
-# offsets that fail
-REQUESTS_FAULT_BASE ?= 70a3e14
+# the same bench on the rtl of release 4.1 from git (commit b207055), which must fail it at exactly
+# the lines in tests/requests/release_4_1_fails.txt
+REQUESTS_FAULT_BASE ?= b207055
+REQUESTS_FAULT_EXPECT ?= tests/requests/release_4_1_fails.txt
 REQUESTS_FAULT_DIR := $(REQUESTS_DIR)/release
 
 $(REQUESTS_FAULT_DIR)/commit.txt: FORCE
@@ -333,13 +334,17 @@ $(REQUESTS_FAULT_DIR)/source/design.json: $(REQUESTS_FAULT_DIR)/commit.txt
 $(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY): $(REQUESTS_FAULT_DIR)/source/design.json $(BENCH_FILES) $(REQUESTS_FILES)
 	$(call build_bench,$(REQUESTS_FAULT_DIR)/source,$(REQUESTS_FILES),,$(REQUESTS_FAULT_DIR),$(REQUESTS_TOP))
 
-sim-requests-fails: $(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY)
+sim-requests-fails: $(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY) $(REQUESTS_FAULT_EXPECT)
 	$< +period_ns=$(PERIOD_NS) > $(REQUESTS_FAULT_DIR)/run.log 2>&1; code=$$?; \
 	    grep -E '$(REQUESTS_LINES).*FAIL$$' $(REQUESTS_FAULT_DIR)/run.log > $(REQUESTS_FAULT_DIR)/failed.txt; \
+	    cut -d, -f1 $(REQUESTS_FAULT_DIR)/failed.txt > $(REQUESTS_FAULT_DIR)/failed_names.txt; \
+	    grep -v '^#' $(REQUESTS_FAULT_EXPECT) > $(REQUESTS_FAULT_DIR)/expected_names.txt; \
 	    if [ $$code -ne 0 ] && grep -q '^BENCH FAIL$$' $(REQUESTS_FAULT_DIR)/run.log \
-	        && [ -s $(REQUESTS_FAULT_DIR)/failed.txt ]; then \
-	        echo "pass: the bench fails on $(REQUESTS_FAULT_BASE) at"; cat $(REQUESTS_FAULT_DIR)/failed.txt; \
-	    else echo "FAIL: no failing offset on $(REQUESTS_FAULT_BASE) (see $(REQUESTS_FAULT_DIR)/run.log)"; exit 1; fi
+	        && [ -s $(REQUESTS_FAULT_DIR)/expected_names.txt ] \
+	        && cmp -s $(REQUESTS_FAULT_DIR)/failed_names.txt $(REQUESTS_FAULT_DIR)/expected_names.txt; then \
+	        echo "pass: the bench fails on $(REQUESTS_FAULT_BASE) at exactly the expected lines"; cat $(REQUESTS_FAULT_DIR)/failed.txt; \
+	    else echo "FAIL: the bench's failures on $(REQUESTS_FAULT_BASE) are not those of $(REQUESTS_FAULT_EXPECT) (see $(REQUESTS_FAULT_DIR)/run.log)"; \
+	        diff $(REQUESTS_FAULT_DIR)/expected_names.txt $(REQUESTS_FAULT_DIR)/failed_names.txt; exit 1; fi
 
 # each unit synthesized alone with the block's script, and the block itself (size table)
 UNIT_SIZE_DIR := build/unit-size

@@ -16,7 +16,7 @@ module dubhe_requests_tb;
   localparam int LAST_OFFSET = 3;
   localparam int READ_DELAY = 30;
   localparam int AXI_TIMEOUT = 64;
-  localparam longint WATCHDOG = 64'd600_000;
+  localparam longint WATCHDOG = 64'd1_200_000;
 
   // frame positions: loaded at the first start, first request, second or lone
   // request.
@@ -189,6 +189,24 @@ module dubhe_requests_tb;
   always @(negedge clk) begin
     if (recording && cycle >= record_from && cycle < record_to) begin
       record.push_back({ce_valid, ce_sym_start, ce_index, ce_i, ce_q});
+    end
+  end
+
+  // copies and position loads that the core makes, counted inside the block between
+  // two edges: a second copy of values that have not changed shows at no port
+  longint      count_from = 0;
+  longint      count_to = 0;
+  int          core_copies = 0;
+  int          core_loads = 0;
+
+  always @(posedge clk) begin
+    if (cycle >= count_from && cycle < count_to) begin
+      if (dut.u_core_ctrl.copy_now === 1'b1) begin
+        core_copies <= core_copies + 1;
+      end
+      if (dut.u_core_ctrl.pos_load === 1'b1) begin
+        core_loads <= core_loads + 1;
+      end
     end
   end
 
@@ -393,14 +411,20 @@ module dubhe_requests_tb;
 
   // one run from full reset: second_at and gain_at are the handshake edges of the
   // second (or lone) request and of the gain relative to S, and phase 1 puts S on
-  // an axi edge
+  // an axi edge. broken > 0 breaks the symbol at S after that many carriers by a new
+  // start, the first carrier of a complete symbol; an apply run then also writes MODE
+  // back to 1K once the second apply is answered, which no start may take without a
+  // new apply.
   task automatic run_trial(scenario_t scenario, int second_at, bit has_gain, int gain_at, int phase,
                            output trace_t trace, output bit taken, output bit gain_taken,
-                           output int second_relative);
+                           output int second_relative, input int broken = 0);
     longint base;
     longint start_first;
     longint start;
+    longint start_full;
     longint start_next;
+    longint mode_response;
+    int     shift;
     longint reset_edge;
     longint second_edge;
     longint gain_edge;
@@ -436,7 +460,9 @@ module dubhe_requests_tb;
     position_scenario = scenario == POSITION || scenario == RESET_POSITION || scenario == LONE_POSITION;
     lone = scenario == LONE_APPLY || scenario == LONE_POSITION;
     carriers = position_scenario ? 853 : 1705;
-    start_next = start + carriers - 1 + GAP;
+    shift = broken > 0 ? 1 : 0;
+    start_full = start + broken;
+    start_next = start_full + carriers - 1 + GAP;
     symbol = scenario == RESET_POSITION ? 2 : 1;
     second_edge = start + second_at;
     second_late = second_at > READ_DELAY;
@@ -455,9 +481,13 @@ module dubhe_requests_tb;
     if (scenario != RESET_POSITION) begin
       add_burst(start_first, 853);
     end
-    add_burst(start, carriers);
+    add_burst(start_full, carriers);
     add_burst(start_next, carriers);
     record.delete();
+    count_from = start;
+    count_to = start_full + 20;
+    core_copies = 0;
+    core_loads = 0;
     record_from = start - 16;
     record_to = burst_first[burst_first.size() - 1] + carriers + 16;
     recording = 1'b1;
@@ -471,12 +501,19 @@ module dubhe_requests_tb;
         if (scenario == RESET_POSITION) begin
           stream_symbol(start_first + 853 - 1 + GAP, 300, 1, POS_FIRST + 1);
         end
+        // a broken symbol is dropped, and the complete symbol after it is one position on
         if (position_scenario) begin
-          stream_symbol(start, carriers, symbol, POS_P2);
-          stream_symbol(start_next, carriers, symbol + 1, POS_P2 + 1);
+          if (broken > 0) begin
+            stream_symbol(start, broken, symbol, POS_P2);
+          end
+          stream_symbol(start_full, carriers, symbol + shift, POS_P2 + shift);
+          stream_symbol(start_next, carriers, symbol + shift + 1, POS_P2 + shift + 1);
         end else begin
-          stream_symbol(start, carriers, symbol, POS_FIRST + 1);
-          stream_symbol(start_next, carriers, symbol + 1, POS_FIRST + 2);
+          if (broken > 0) begin
+            stream_symbol(start, broken, symbol, POS_FIRST + 1);
+          end
+          stream_symbol(start_full, carriers, symbol + shift, POS_FIRST + shift + 1);
+          stream_symbol(start_next, carriers, symbol + shift + 1, POS_FIRST + shift + 2);
         end
       end
       begin : control
@@ -515,24 +552,34 @@ module dubhe_requests_tb;
           if (has_gain) begin
             axi_write(ADDR_GAIN, 32'(GAIN_NEW), gain_edge, gain_response);
           end
+          if (broken > 0 && !position_scenario) begin
+            axi_write(ADDR_MODE, mode_value(MODE_1K), axi_edge_from(cycle + 1 > start - 1 ? cycle + 1 : start - 1),
+                      mode_response);
+            if (mode_response <= start) begin
+              fail("the MODE write after the second apply is answered by S, so the case does not hold");
+            end
+          end
         end
 
-        // after S; the copy and the load at S take the registers as they stand
-        // after edge S, so they hold a request whose response came by then
-        read_edge = start + READ_DELAY;
+        // after S (after the new start where the symbol is broken); the copy and the
+        // load at S take the registers as they stand after edge S, so they hold a
+        // request whose response came by then, and the new start takes neither again
+        read_edge = start_full + READ_DELAY;
+        taken = !second_late && second_response <= take_by;
+        if (broken > 0 && !taken) begin
+          fail("the broken-start case wants the second request answered by S");
+        end
         if (position_scenario) begin
-          taken = !second_late && second_response <= take_by;
           position_at_start = taken ? POS_P2 : POS_P1;
           if (lone && !taken) begin
             position_at_start = POS_FIRST + 1;
           end
-          expect_read(ADDR_IN_FORCE, read_edge, 32'h1ff00, 32'h10000 | 32'(position_at_start << 8),
+          expect_read(ADDR_IN_FORCE, read_edge, 32'h1ff00, 32'h10000 | 32'((position_at_start + shift) << 8),
                       "position after S");
         end else begin
-          taken = !second_late && second_response <= take_by;
           expect_read(ADDR_IN_FORCE, read_edge, 32'h1ffff,
-                      32'h10000 | 32'((POS_FIRST + 1) << 8) | 32'h80 | 32'(lone && !taken ? MODE_1K : MODE_2K),
-                      "mode after S");
+                      32'h10000 | 32'((POS_FIRST + shift + 1) << 8) | 32'h80
+                      | 32'(lone && !taken ? MODE_1K : MODE_2K), "mode after S");
         end
         pending_read = !second_late && !taken;
         expect_read(ADDR_STATUS, cycle + 1, status_mask, pending_read ? request_bit : 32'h0, "request after S");
@@ -552,18 +599,22 @@ module dubhe_requests_tb;
         // after the next start
         read_edge = start_next + READ_DELAY;
         if (position_scenario) begin
-          position_next = taken ? POS_P2 + 1 : POS_P2;
+          position_next = taken ? POS_P2 + shift + 1 : POS_P2;
           expect_read(ADDR_IN_FORCE, read_edge, 32'h1ff00, 32'h10000 | 32'(position_next << 8),
                       "position after the next start");
         end else begin
           expect_read(ADDR_IN_FORCE, read_edge, 32'h1ffff,
-                      32'h10000 | 32'((POS_FIRST + 2) << 8) | 32'h80 | 32'(MODE_2K), "mode after the next start");
+                      32'h10000 | 32'((POS_FIRST + shift + 2) << 8) | 32'h80 | 32'(MODE_2K),
+                      "mode after the next start");
         end
         expect_read(ADDR_STATUS, cycle + 1, status_mask, 32'h0, "request after the next start");
         if (position_scenario) begin
           expect_read(ADDR_FRAME_POS, cycle + 1, 32'h800000ff, 32'(POS_P2), "load after the next start");
         end else begin
           expect_read(ADDR_CTRL, cycle + 1, 32'h3, 32'h1, "apply after the next start");
+          if (broken > 0) begin
+            expect_read(ADDR_MODE, cycle + 1, 32'h7, 32'(MODE_1K), "MODE written after S, in the register only");
+          end
         end
 
         // input and lattice status once both symbols are out; a symbol at a wrong
@@ -574,6 +625,13 @@ module dubhe_requests_tb;
           end_status = 32'h0008;
         end else if (scenario == LONE_APPLY && !taken) begin
           end_status = 32'h0001;
+        end
+        if (broken > 0) begin
+          end_status |= 32'h0001;
+          if (core_copies != (position_scenario ? 0 : 1) || core_loads != (position_scenario ? 1 : 0)) begin
+            fail($sformatf("from S to the new start the core made %0d copies and %0d position loads",
+                           core_copies, core_loads));
+          end
         end
         expect_read(ADDR_STATUS, record_to, 32'h000f, end_status, "status at the end");
       end
@@ -693,6 +751,47 @@ module dubhe_requests_tb;
     end
   endtask
 
+  // a start at S broken after 1 to 4 carriers by a new start, with the second
+  // request answered from S-3 to S (both phases); the references write it well
+  // before S, so that the start at S takes it without the late answer
+  task automatic run_broken(scenario_t scenario, string kind);
+    trace_t trace;
+    bit     taken;
+    bit     gain_taken;
+    int     second_relative;
+    int     phase;
+    int     early;
+    int     difference;
+    string  name;
+    for (int broken = 1; broken <= 4; broken++) begin
+      name = $sformatf("broken %s %0d", kind, broken);
+      for (phase = 0; phase < 2; phase++) begin
+        early = phase == 1 ? -50 : -51;
+        trial_errors = 0;
+        trial_name = $sformatf("%s reference, phase %0d", name, phase);
+        run_trial(scenario, early, 1'b0, 0, phase, trace, taken, gain_taken, second_relative, broken);
+        reference_before[phase] = trace;
+        report(name, $sformatf("reference at %s", relative(early)), second_relative, phase, taken,
+               $sformatf(", new start at %s", relative(broken)));
+      end
+      if (first_difference(reference_before[0], reference_before[1]) >= 0) begin
+        fail("the references of the two phases differ");
+      end
+      for (int offset = -5; offset <= -2; offset++) begin
+        phase = offset % 2 == 0 ? 1 : 0;
+        trial_errors = 0;
+        trial_name = $sformatf("%s offset %0d", name, offset);
+        run_trial(scenario, offset, 1'b0, 0, phase, trace, taken, gain_taken, second_relative, broken);
+        difference = first_difference(trace, reference_before[phase]);
+        if (difference >= 0) begin
+          fail($sformatf("outputs differ from the reference, first at %s", relative(difference - 16)));
+        end
+        report(name, $sformatf("offset %s", relative(offset)), second_relative, phase, taken,
+               $sformatf(", new start at %s", relative(broken)));
+      end
+    end
+  endtask
+
   initial begin
     #2;
     run_references(APPLY, "apply");
@@ -708,6 +807,8 @@ module dubhe_requests_tb;
     run_offsets(LONE_APPLY, "lone apply");
     run_references(LONE_POSITION, "lone position");
     run_offsets(LONE_POSITION, "lone position");
+    run_broken(POSITION, "position");
+    run_broken(APPLY, "apply");
     $display("requests: %0d cycles, %0d errors", cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
