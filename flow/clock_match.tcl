@@ -312,10 +312,15 @@ proc clock_match_gap {offsets clock reference corner} {
   return [expr {[dict get $offsets $corner $clock] - [dict get $offsets $corner $reference]}]
 }
 
+# prints the gap at each corner and returns the largest
 proc clock_match_report {prefix clock reference} {
   set offsets [clock_match_offsets $prefix]
+  set worst 0.0
   foreach corner {slow typ fast} {
+    set gap [clock_match_gap $offsets $clock $reference $corner]
     puts [format "clock match: %s, %s registers %+.3f ns after %s at the %s corner" $prefix $clock \
-      [clock_match_gap $offsets $clock $reference $corner] $reference $corner]
+      $gap $reference $corner]
+    set worst [expr {max($worst, abs($gap))}]
   }
+  return $worst
 }

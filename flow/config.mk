@@ -113,6 +113,8 @@ export CLOCK_MATCH = axi_aclk axi_clk core_clk
 export CLOCK_MATCH_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_MATCH_LENGTH = 16
 export CLOCK_MATCH_TOLERANCE = 0.03
+# rounds of the post-route trim, each on the last one's extraction
+export CLOCK_MATCH_ROUNDS = 3
 # hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05

@@ -80,14 +80,29 @@ proc route_changed_cells {masters label {moved {}}} {
 # there, since the next would find the same changes.
 set spreads [read_routed_timing 5_2_route]
 
-# the chain at the axi_aclk port set to the routed wires, ahead of the balance
+# the chain at the axi_aclk port set to the routed wires, ahead of the balance.
+# The trim foresees a change of the last buffer's size on the routed wires,
+# but buffers taken off or added give the tree's root a new net, and a weak
+# last buffer's slew then slows the root more at the slow corner than at the
+# fast one than foreseen (by 0.06 ns on release 4.2's first trial). Each round
+# therefore trims on the previous round's extraction, until the measured gap
+# is within the tolerance or the trim changes nothing.
 source $::env(FLOW_DIR)/clock_match.tcl
-set masters [cell_masters]
-global_route -start_incremental
-route_changed_cells $masters clock_match \
-  [clock_match_trim 5_2_route {*}$::env(CLOCK_MATCH) $::env(CORNERS)]
-set spreads [read_routed_timing 5_3_match]
-clock_match_report 5_3_match {*}[lrange $::env(CLOCK_MATCH) 1 2]
+set match_from 5_2_route
+for {set round 1} {$round <= $::env(CLOCK_MATCH_ROUNDS)} {incr round} {
+  set masters [cell_masters]
+  global_route -start_incremental
+  set match_moved [clock_match_trim $match_from {*}$::env(CLOCK_MATCH) $::env(CORNERS)]
+  route_changed_cells $masters clock_match_$round $match_moved
+  if {[llength $match_moved] == 0} {
+    break
+  }
+  set match_from 5_3_match_$round
+  set spreads [read_routed_timing $match_from]
+  if {[clock_match_report $match_from {*}[lrange $::env(CLOCK_MATCH) 1 2]] <= $::env(CLOCK_MATCH_TOLERANCE)} {
+    break
+  }
+}
 
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set masters [cell_masters]
