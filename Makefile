@@ -305,7 +305,7 @@ REQUESTS_LINES := ^(apply|gain|position|reset|lone apply|lone position|broken ap
 
 .PHONY: sim-requests sim-requests-fails
 $(REQUESTS_DIR)/new/$(REQUESTS_BINARY): $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(REQUESTS_FILES)
-	$(call build_bench,.,$(REQUESTS_FILES),,$(REQUESTS_DIR)/new,$(REQUESTS_TOP))
+	$(call build_bench,.,$(REQUESTS_FILES),+define+CORE_COUNT,$(REQUESTS_DIR)/new,$(REQUESTS_TOP))
 
 sim-requests: $(REQUESTS_DIR)/new/$(REQUESTS_BINARY)
 	$< +period_ns=$(PERIOD_NS) > $(REQUESTS_DIR)/new/run.log 2>&1; code=$$?; \
@@ -332,7 +332,7 @@ $(REQUESTS_FAULT_DIR)/source/design.json: $(REQUESTS_FAULT_DIR)/commit.txt
 	test -s $@
 
 $(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY): $(REQUESTS_FAULT_DIR)/source/design.json $(BENCH_FILES) $(REQUESTS_FILES)
-	$(call build_bench,$(REQUESTS_FAULT_DIR)/source,$(REQUESTS_FILES),,$(REQUESTS_FAULT_DIR),$(REQUESTS_TOP))
+	$(call build_bench,$(REQUESTS_FAULT_DIR)/source,$(REQUESTS_FILES),+define+CORE_COUNT,$(REQUESTS_FAULT_DIR),$(REQUESTS_TOP))
 
 sim-requests-fails: $(REQUESTS_FAULT_DIR)/$(REQUESTS_BINARY) $(REQUESTS_FAULT_EXPECT)
 	$< +period_ns=$(PERIOD_NS) > $(REQUESTS_FAULT_DIR)/run.log 2>&1; code=$$?; \

@@ -193,12 +193,16 @@ module dubhe_requests_tb;
   end
 
   // copies and position loads that the core makes, counted inside the block between
-  // two edges: a second copy of values that have not changed shows at no port
+  // two edges: a second copy of values that have not changed shows at no port. The
+  // count names the core controller's instance and signals, so it is built only where
+  // the block's hierarchy is the RTL's (make sim-requests, CORE_COUNT defined); other
+  // builds of the bench check the ports alone.
   longint      count_from = 0;
   longint      count_to = 0;
   int          core_copies = 0;
   int          core_loads = 0;
 
+`ifdef CORE_COUNT
   always @(posedge clk) begin
     if (cycle >= count_from && cycle < count_to) begin
       if (dut.u_core_ctrl.copy_now === 1'b1) begin
@@ -209,6 +213,7 @@ module dubhe_requests_tb;
       end
     end
   end
+`endif
 
   // stream side
   function automatic bit continual(int index);
@@ -628,10 +633,12 @@ module dubhe_requests_tb;
         end
         if (broken > 0) begin
           end_status |= 32'h0001;
+`ifdef CORE_COUNT
           if (core_copies != (position_scenario ? 0 : 1) || core_loads != (position_scenario ? 1 : 0)) begin
             fail($sformatf("from S to the new start the core made %0d copies and %0d position loads",
                            core_copies, core_loads));
           end
+`endif
         end
         expect_read(ADDR_STATUS, record_to, 32'h000f, end_status, "status at the end");
       end
