@@ -375,46 +375,46 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Every sink in the view (ns)
    * - ``clk``
      - Slow
-     - 5,282
-     - 1.616 to 1.751
-     - 1.684
+     - 5,284
+     - 1.500 to 1.679
+     - 1.601
      - +0.000
-     - 0.525 to 1.751
+     - 0.472 to 1.679
    * - ``clk``
      - Typical
-     - 5,282
-     - 1.040 to 1.141
-     - 1.087
+     - 5,284
+     - 0.965 to 1.089
+     - 1.038
      - +0.000
-     - 0.339 to 1.142
+     - 0.313 to 1.091
    * - ``clk``
      - Fast
-     - 5,282
-     - 0.701 to 0.789
-     - 0.744
+     - 5,284
+     - 0.660 to 0.756
+     - 0.716
      - +0.000
-     - 0.238 to 0.790
+     - 0.221 to 0.756
    * - ``axi_aclk``
      - Slow
      - 282
-     - 1.696 to 1.742
-     - 1.724
-     - -0.040
-     - 1.696 to 1.742
+     - 1.606 to 1.644
+     - 1.628
+     - -0.027
+     - 1.606 to 1.644
    * - ``axi_aclk``
      - Typical
      - 282
-     - 1.057 to 1.095
-     - 1.082
-     - +0.005
-     - 1.057 to 1.095
+     - 0.996 to 1.034
+     - 1.022
+     - +0.016
+     - 0.996 to 1.034
    * - ``axi_aclk``
      - Fast
      - 282
-     - 0.705 to 0.732
-     - 0.723
-     - +0.021
-     - 0.705 to 0.732
+     - 0.660 to 0.693
+     - 0.684
+     - +0.032
+     - 0.660 to 0.693
 
 .. list-table:: Clock to output at 15 fF, over each group's bits
    :header-rows: 1
@@ -429,124 +429,124 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Fast, from the registers (ns)
    * - ``ce_valid``
      - ``clk``
-     - 2.720 to 2.814
-     - 1.036 to 1.130
-     - 1.675 to 1.740
-     - 0.588 to 0.653
-     - 1.102 to 1.134
-     - 0.358 to 0.390
+     - 2.558 to 2.628
+     - 0.957 to 1.027
+     - 1.582 to 1.632
+     - 0.544 to 0.594
+     - 1.044 to 1.067
+     - 0.328 to 0.351
    * - ``ce_sym_start``
      - ``clk``
-     - 2.366 to 2.401
-     - 0.682 to 0.717
-     - 1.486 to 1.509
-     - 0.399 to 0.422
-     - 0.993 to 1.005
-     - 0.249 to 0.261
+     - 2.321 to 2.351
+     - 0.720 to 0.750
+     - 1.464 to 1.483
+     - 0.426 to 0.445
+     - 0.980 to 0.990
+     - 0.264 to 0.274
    * - ``ce_index``
      - ``clk``
-     - 2.248 to 2.475
-     - 0.564 to 0.791
-     - 1.434 to 1.564
-     - 0.347 to 0.477
-     - 0.965 to 1.039
-     - 0.221 to 0.295
+     - 2.227 to 2.386
+     - 0.626 to 0.785
+     - 1.431 to 1.516
+     - 0.393 to 0.478
+     - 0.975 to 1.026
+     - 0.259 to 0.310
    * - ``ce_i``
      - ``clk``
-     - 2.319 to 2.662
-     - 0.635 to 0.978
-     - 1.471 to 1.664
-     - 0.384 to 0.577
-     - 0.981 to 1.092
-     - 0.237 to 0.348
+     - 2.220 to 2.468
+     - 0.619 to 0.867
+     - 1.422 to 1.557
+     - 0.384 to 0.519
+     - 0.967 to 1.038
+     - 0.251 to 0.322
    * - ``ce_q``
      - ``clk``
-     - 2.357 to 2.624
-     - 0.673 to 0.940
-     - 1.492 to 1.644
-     - 0.405 to 0.557
-     - 0.994 to 1.082
-     - 0.250 to 0.338
+     - 2.209 to 2.344
+     - 0.608 to 0.743
+     - 1.412 to 1.495
+     - 0.374 to 0.457
+     - 0.955 to 1.009
+     - 0.239 to 0.293
    * - ``s_axi_awready``
      - ``axi_aclk``
-     - 2.636 to 3.180
-     - 0.912 to 1.456
-     - 1.625 to 1.949
-     - 0.543 to 0.867
-     - 1.066 to 1.265
-     - 0.343 to 0.542
+     - 2.408 to 2.726
+     - 0.780 to 1.098
+     - 1.492 to 1.689
+     - 0.470 to 0.667
+     - 0.981 to 1.104
+     - 0.297 to 0.420
    * - ``s_axi_wready``
      - ``axi_aclk``
-     - 2.674 to 3.104
-     - 0.950 to 1.380
-     - 1.651 to 1.913
-     - 0.569 to 0.831
-     - 1.083 to 1.246
-     - 0.360 to 0.523
+     - 2.412 to 2.767
+     - 0.784 to 1.139
+     - 1.491 to 1.703
+     - 0.469 to 0.681
+     - 0.984 to 1.114
+     - 0.300 to 0.430
    * - ``s_axi_bvalid``
      - ``axi_aclk``
-     - 2.568 to 2.615
-     - 0.844 to 0.891
-     - 1.582 to 1.611
-     - 0.500 to 0.529
-     - 1.043 to 1.059
-     - 0.320 to 0.336
+     - 2.234 to 2.245
+     - 0.606 to 0.617
+     - 1.383 to 1.388
+     - 0.361 to 0.366
+     - 0.909 to 0.913
+     - 0.225 to 0.229
    * - ``s_axi_bresp``
      - ``axi_aclk``
-     - 2.514 to 2.707
-     - 0.790 to 0.983
-     - 1.556 to 1.671
-     - 0.474 to 0.589
-     - 1.026 to 1.098
-     - 0.303 to 0.375
+     - 2.258 to 2.516
+     - 0.630 to 0.888
+     - 1.401 to 1.548
+     - 0.379 to 0.526
+     - 0.923 to 1.014
+     - 0.239 to 0.330
    * - ``s_axi_arready``
      - ``axi_aclk``
-     - 3.192 to 3.357
-     - 1.468 to 1.633
-     - 1.948 to 2.079
-     - 0.866 to 0.997
-     - 1.268 to 1.356
-     - 0.545 to 0.633
+     - 2.370 to 2.728
+     - 0.742 to 1.100
+     - 1.462 to 1.689
+     - 0.440 to 0.667
+     - 0.962 to 1.103
+     - 0.278 to 0.419
    * - ``s_axi_rvalid``
      - ``axi_aclk``
-     - 2.635 to 2.697
-     - 0.911 to 0.973
-     - 1.611 to 1.652
-     - 0.529 to 0.570
-     - 1.055 to 1.078
-     - 0.332 to 0.355
+     - 2.290 to 2.316
+     - 0.662 to 0.688
+     - 1.412 to 1.429
+     - 0.390 to 0.407
+     - 0.927 to 0.937
+     - 0.243 to 0.253
    * - ``s_axi_rdata``
      - ``axi_aclk``
-     - 2.384 to 2.570
-     - 0.660 to 0.846
-     - 1.480 to 1.587
-     - 0.398 to 0.505
-     - 0.975 to 1.043
-     - 0.252 to 0.320
+     - 2.174 to 2.268
+     - 0.546 to 0.640
+     - 1.362 to 1.414
+     - 0.340 to 0.392
+     - 0.910 to 0.940
+     - 0.226 to 0.256
    * - ``s_axi_rresp``
      - ``axi_aclk``
-     - 2.459 to 2.495
-     - 0.735 to 0.771
-     - 1.526 to 1.545
-     - 0.444 to 0.463
-     - 1.007 to 1.019
-     - 0.284 to 0.296
+     - 2.203 to 2.228
+     - 0.575 to 0.600
+     - 1.379 to 1.391
+     - 0.357 to 0.369
+     - 0.920 to 0.928
+     - 0.236 to 0.244
    * - ``scan_out[0]`` to ``[6]``
      - ``clk``
-     - 2.428 to 3.326
-     - 0.744 to 1.642
-     - 1.528 to 2.130
-     - 0.441 to 1.043
-     - 1.022 to 1.436
-     - 0.278 to 0.692
+     - 2.721 to 3.879
+     - 1.120 to 2.278
+     - 1.712 to 2.388
+     - 0.674 to 1.350
+     - 1.139 to 1.563
+     - 0.423 to 0.847
    * - ``scan_out[7]``
      - ``axi_aclk``
-     - 3.175 to 3.311
-     - 1.451 to 1.587
-     - 1.927 to 2.030
-     - 0.845 to 0.948
-     - 1.249 to 1.299
-     - 0.526 to 0.576
+     - 2.759 to 2.861
+     - 1.131 to 1.233
+     - 1.670 to 1.744
+     - 0.648 to 0.722
+     - 1.083 to 1.120
+     - 0.399 to 0.436
 
 .. list-table:: Input setup, the largest over each group's bits
    :header-rows: 1
@@ -561,148 +561,148 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Fast, from the registers (ns)
    * - ``rst_n``
      - ``clk``
-     - -0.650
-     - 1.034
-     - -0.451
-     - 0.636
-     - -0.319
-     - 0.425
+     - -0.535
+     - 1.066
+     - -0.371
+     - 0.667
+     - -0.259
+     - 0.457
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - -0.927
-     - 0.797
-     - -0.575
-     - 0.507
-     - -0.395
-     - 0.328
+     - -0.846
+     - 0.782
+     - -0.518
+     - 0.504
+     - -0.348
+     - 0.336
    * - ``fft_valid``
      - ``clk``
-     - -0.326
-     - 1.358
-     - -0.286
-     - 0.801
-     - -0.270
-     - 0.474
+     - -0.515
+     - 1.086
+     - -0.408
+     - 0.630
+     - -0.330
+     - 0.386
    * - ``fft_sym_start``
      - ``clk``
-     - -0.533
-     - 1.151
-     - -0.418
-     - 0.669
-     - -0.341
-     - 0.403
+     - -0.393
+     - 1.208
+     - -0.322
+     - 0.716
+     - -0.272
+     - 0.444
    * - ``fft_index``
      - ``clk``
-     - -0.308
-     - 1.376
-     - -0.286
-     - 0.801
-     - -0.277
-     - 0.467
+     - -0.192
+     - 1.409
+     - -0.206
+     - 0.832
+     - -0.219
+     - 0.497
    * - ``fft_i``
      - ``clk``
-     - -0.289
-     - 1.395
-     - -0.272
-     - 0.815
-     - -0.267
-     - 0.477
+     - -0.172
+     - 1.429
+     - -0.185
+     - 0.853
+     - -0.202
+     - 0.514
    * - ``fft_q``
      - ``clk``
-     - -0.553
-     - 1.131
-     - -0.389
-     - 0.698
-     - -0.292
-     - 0.452
+     - -0.459
+     - 1.142
+     - -0.333
+     - 0.705
+     - -0.260
+     - 0.456
    * - ``s_axi_awvalid``
      - ``axi_aclk``
-     - -0.211
-     - 1.513
-     - -0.160
-     - 0.922
-     - -0.130
-     - 0.593
+     - -0.378
+     - 1.250
+     - -0.245
+     - 0.777
+     - -0.162
+     - 0.522
    * - ``s_axi_awaddr``
      - ``axi_aclk``
-     - -0.823
-     - 0.901
-     - -0.517
-     - 0.565
-     - -0.362
-     - 0.361
+     - -0.699
+     - 0.929
+     - -0.439
+     - 0.583
+     - -0.307
+     - 0.377
    * - ``s_axi_wvalid``
      - ``axi_aclk``
-     - -0.589
-     - 1.135
-     - -0.388
-     - 0.694
-     - -0.279
-     - 0.444
+     - -0.683
+     - 0.945
+     - -0.441
+     - 0.581
+     - -0.313
+     - 0.371
    * - ``s_axi_wdata``
      - ``axi_aclk``
-     - -0.592
-     - 1.132
-     - -0.374
-     - 0.708
-     - -0.271
-     - 0.452
+     - -0.573
+     - 1.055
+     - -0.370
+     - 0.652
+     - -0.272
+     - 0.412
    * - ``s_axi_wstrb``
      - ``axi_aclk``
-     - -0.700
-     - 1.024
-     - -0.461
-     - 0.621
-     - -0.328
-     - 0.395
+     - -0.621
+     - 1.007
+     - -0.396
+     - 0.626
+     - -0.286
+     - 0.398
    * - ``s_axi_bready``
      - ``axi_aclk``
-     - -0.502
-     - 1.222
-     - -0.338
-     - 0.744
-     - -0.258
-     - 0.465
+     - -0.690
+     - 0.938
+     - -0.433
+     - 0.589
+     - -0.300
+     - 0.384
    * - ``s_axi_arvalid``
      - ``axi_aclk``
-     - -0.727
-     - 0.997
-     - -0.473
-     - 0.609
-     - -0.325
-     - 0.398
+     - -0.594
+     - 1.034
+     - -0.392
+     - 0.630
+     - -0.284
+     - 0.400
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - -0.588
-     - 1.136
-     - -0.381
-     - 0.701
-     - -0.281
-     - 0.442
+     - -0.617
+     - 1.011
+     - -0.391
+     - 0.631
+     - -0.282
+     - 0.402
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - -0.822
-     - 0.902
-     - -0.522
-     - 0.560
-     - -0.364
-     - 0.359
+     - -0.614
+     - 1.014
+     - -0.396
+     - 0.626
+     - -0.284
+     - 0.400
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - 0.421
-     - 2.105
-     - 0.158
-     - 1.245
-     - 0.010
-     - 0.754
+     - 0.454
+     - 2.055
+     - 0.168
+     - 1.206
+     - 0.008
+     - 0.724
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - -0.888
-     - 0.836
-     - -0.550
-     - 0.532
-     - -0.375
-     - 0.348
+     - -0.806
+     - 0.822
+     - -0.504
+     - 0.518
+     - -0.349
+     - 0.335
 
 .. list-table:: Input hold, the largest over each group's bits
    :header-rows: 1
@@ -717,148 +717,148 @@ block's pin early by the offset, so the chip's paths into the block must meet th
      - Fast, from the registers (ns)
    * - ``rst_n``
      - ``clk``
-     - 1.041
-     - -0.643
-     - 0.680
-     - -0.407
-     - 0.478
-     - -0.266
+     - 0.888
+     - -0.713
+     - 0.576
+     - -0.462
+     - 0.402
+     - -0.314
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - 1.253
-     - -0.471
-     - 0.784
-     - -0.298
-     - 0.521
-     - -0.202
+     - 1.148
+     - -0.480
+     - 0.701
+     - -0.321
+     - 0.465
+     - -0.219
    * - ``fft_valid``
      - ``clk``
-     - 0.759
-     - -0.925
-     - 0.568
-     - -0.519
-     - 0.442
-     - -0.302
+     - 0.885
+     - -0.716
+     - 0.635
+     - -0.403
+     - 0.475
+     - -0.241
    * - ``fft_sym_start``
      - ``clk``
-     - 0.923
-     - -0.761
-     - 0.666
-     - -0.421
-     - 0.496
-     - -0.248
+     - 0.779
+     - -0.822
+     - 0.562
+     - -0.476
+     - 0.424
+     - -0.292
    * - ``fft_index``
      - ``clk``
-     - 0.969
-     - -0.715
-     - 0.709
-     - -0.378
-     - 0.534
-     - -0.210
+     - 1.105
+     - -0.496
+     - 0.734
+     - -0.304
+     - 0.512
+     - -0.204
    * - ``fft_i``
      - ``clk``
-     - 1.143
-     - -0.541
-     - 0.754
-     - -0.333
-     - 0.532
-     - -0.212
+     - 1.071
+     - -0.530
+     - 0.720
+     - -0.318
+     - 0.510
+     - -0.206
    * - ``fft_q``
      - ``clk``
-     - 1.116
-     - -0.568
-     - 0.749
-     - -0.338
-     - 0.529
-     - -0.215
-   * - ``s_axi_awvalid``
-     - ``axi_aclk``
-     - 1.008
-     - -0.716
-     - 0.628
-     - -0.454
-     - 0.433
-     - -0.290
-   * - ``s_axi_awaddr``
-     - ``axi_aclk``
-     - 1.237
-     - -0.487
-     - 0.784
-     - -0.298
-     - 0.527
-     - -0.196
-   * - ``s_axi_wvalid``
-     - ``axi_aclk``
-     - 1.126
-     - -0.598
-     - 0.718
-     - -0.364
-     - 0.492
-     - -0.231
-   * - ``s_axi_wdata``
-     - ``axi_aclk``
-     - 1.269
-     - -0.455
-     - 0.798
-     - -0.284
-     - 0.537
-     - -0.186
-   * - ``s_axi_wstrb``
-     - ``axi_aclk``
-     - 1.225
-     - -0.499
-     - 0.775
-     - -0.307
-     - 0.521
-     - -0.202
-   * - ``s_axi_bready``
-     - ``axi_aclk``
-     - 1.053
-     - -0.671
-     - 0.674
-     - -0.408
-     - 0.474
-     - -0.249
-   * - ``s_axi_arvalid``
-     - ``axi_aclk``
-     - 1.193
-     - -0.531
-     - 0.750
+     - 1.046
+     - -0.555
+     - 0.706
      - -0.332
      - 0.503
-     - -0.220
+     - -0.213
+   * - ``s_axi_awvalid``
+     - ``axi_aclk``
+     - 1.058
+     - -0.570
+     - 0.651
+     - -0.371
+     - 0.437
+     - -0.247
+   * - ``s_axi_awaddr``
+     - ``axi_aclk``
+     - 1.161
+     - -0.467
+     - 0.729
+     - -0.293
+     - 0.484
+     - -0.200
+   * - ``s_axi_wvalid``
+     - ``axi_aclk``
+     - 1.154
+     - -0.474
+     - 0.731
+     - -0.291
+     - 0.497
+     - -0.187
+   * - ``s_axi_wdata``
+     - ``axi_aclk``
+     - 1.195
+     - -0.433
+     - 0.760
+     - -0.262
+     - 0.510
+     - -0.174
+   * - ``s_axi_wstrb``
+     - ``axi_aclk``
+     - 1.138
+     - -0.490
+     - 0.719
+     - -0.303
+     - 0.485
+     - -0.199
+   * - ``s_axi_bready``
+     - ``axi_aclk``
+     - 1.105
+     - -0.523
+     - 0.682
+     - -0.340
+     - 0.459
+     - -0.225
+   * - ``s_axi_arvalid``
+     - ``axi_aclk``
+     - 1.178
+     - -0.450
+     - 0.744
+     - -0.278
+     - 0.504
+     - -0.180
    * - ``s_axi_araddr``
      - ``axi_aclk``
-     - 1.229
-     - -0.495
-     - 0.771
-     - -0.311
-     - 0.516
-     - -0.207
+     - 1.165
+     - -0.463
+     - 0.738
+     - -0.284
+     - 0.496
+     - -0.188
    * - ``s_axi_rready``
      - ``axi_aclk``
-     - 1.239
-     - -0.485
-     - 0.772
-     - -0.310
-     - 0.523
-     - -0.200
+     - 1.131
+     - -0.497
+     - 0.704
+     - -0.318
+     - 0.478
+     - -0.206
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
      - 1.069
-     - -0.615
-     - 0.732
-     - -0.355
-     - 0.527
-     - -0.217
+     - -0.532
+     - 0.713
+     - -0.325
+     - 0.512
+     - -0.204
    * - ``scan_in[7]``
      - ``axi_aclk``
-     - 1.225
-     - -0.499
-     - 0.765
-     - -0.317
-     - 0.506
-     - -0.217
+     - 1.138
+     - -0.490
+     - 0.716
+     - -0.306
+     - 0.478
+     - -0.206
 
 .. list-table:: Time left to the chip at the slow corner, with the block's share counted from its registers' mean clock arrival
    :header-rows: 1
@@ -871,138 +871,138 @@ block's pin early by the offset, so the chip's paths into the block must meet th
    * - ``fft_valid``
      - ``clk``
      - in
-     - 6.326
-     - 8.315
+     - 6.598
+     - 8.587
    * - ``fft_sym_start``
      - ``clk``
      - in
-     - 6.533
-     - 8.522
+     - 6.476
+     - 8.465
    * - ``fft_index``
      - ``clk``
      - in
-     - 6.308
-     - 8.297
+     - 6.275
+     - 8.264
    * - ``fft_i``
      - ``clk``
      - in
-     - 6.289
-     - 8.278
+     - 6.255
+     - 8.244
    * - ``fft_q``
      - ``clk``
      - in
-     - 6.553
-     - 8.542
+     - 6.542
+     - 8.531
    * - ``s_axi_awvalid``
      - ``axi_aclk``
      - in
-     - 14.125
-     - 18.103
+     - 14.388
+     - 18.366
    * - ``s_axi_awaddr``
      - ``axi_aclk``
      - in
-     - 14.737
-     - 18.715
+     - 14.709
+     - 18.687
    * - ``s_axi_wvalid``
      - ``axi_aclk``
      - in
-     - 14.503
-     - 18.481
+     - 14.693
+     - 18.671
    * - ``s_axi_wdata``
      - ``axi_aclk``
      - in
-     - 14.506
-     - 18.484
+     - 14.583
+     - 18.561
    * - ``s_axi_wstrb``
      - ``axi_aclk``
      - in
-     - 14.614
-     - 18.592
+     - 14.631
+     - 18.609
    * - ``s_axi_bready``
      - ``axi_aclk``
      - in
-     - 14.416
-     - 18.394
+     - 14.700
+     - 18.678
    * - ``s_axi_arvalid``
      - ``axi_aclk``
      - in
-     - 14.641
-     - 18.619
+     - 14.604
+     - 18.582
    * - ``s_axi_araddr``
      - ``axi_aclk``
      - in
-     - 14.502
-     - 18.480
+     - 14.627
+     - 18.605
    * - ``s_axi_rready``
      - ``axi_aclk``
      - in
-     - 14.736
-     - 18.714
+     - 14.624
+     - 18.602
    * - ``ce_valid``
      - ``clk``
      - out
-     - 6.554
-     - 8.543
+     - 6.657
+     - 8.646
    * - ``ce_sym_start``
      - ``clk``
      - out
-     - 6.967
-     - 8.956
+     - 6.934
+     - 8.923
    * - ``ce_index``
      - ``clk``
      - out
-     - 6.893
-     - 8.882
+     - 6.899
+     - 8.888
    * - ``ce_i``
      - ``clk``
      - out
-     - 6.706
-     - 8.695
+     - 6.817
+     - 8.806
    * - ``ce_q``
      - ``clk``
      - out
-     - 6.744
-     - 8.733
+     - 6.941
+     - 8.930
    * - ``s_axi_awready``
      - ``axi_aclk``
      - out
-     - 14.182
-     - 18.160
+     - 14.540
+     - 18.518
    * - ``s_axi_wready``
      - ``axi_aclk``
      - out
-     - 14.258
-     - 18.236
+     - 14.499
+     - 18.477
    * - ``s_axi_bvalid``
      - ``axi_aclk``
      - out
-     - 14.747
-     - 18.725
+     - 15.021
+     - 18.999
    * - ``s_axi_bresp``
      - ``axi_aclk``
      - out
-     - 14.655
-     - 18.633
+     - 14.750
+     - 18.728
    * - ``s_axi_arready``
      - ``axi_aclk``
      - out
-     - 14.005
-     - 17.983
+     - 14.538
+     - 18.516
    * - ``s_axi_rvalid``
      - ``axi_aclk``
      - out
-     - 14.665
-     - 18.643
+     - 14.950
+     - 18.928
    * - ``s_axi_rdata``
      - ``axi_aclk``
      - out
-     - 14.792
-     - 18.770
+     - 14.998
+     - 18.976
    * - ``s_axi_rresp``
      - ``axi_aclk``
      - out
-     - 14.867
-     - 18.845
+     - 15.038
+     - 19.016
 
 .. end of generated tables
 
