@@ -1,18 +1,18 @@
 name,figure,value
 dubhe_cpe,bench_carriers_per_cycle,1
 dubhe_cpe,bench_latency_cycles,45
-dubhe_cpe,cell_area_um2,873566
+dubhe_cpe,cell_area_um2,878821
 dubhe_cpe,core_area_um2,5.97655e+06
 dubhe_cpe,die_area_um2,6.19014e+06
 dubhe_cpe,excepted_endpoints,0
 dubhe_cpe,exceptions,4
-dubhe_cpe,hold_slack_ns,0.104815
+dubhe_cpe,hold_slack_ns,0.097833
 dubhe_cpe,period_ns,7.954
-dubhe_cpe,power_mw,29.0702
-dubhe_cpe,setup_slack_ns,0.44955
-dubhe_cpe,synth_cells,47557
-dubhe_cpe,timed_endpoints,27238
-dubhe_cpe,wire_length_um,3.1631e+06
+dubhe_cpe,power_mw,29.4418
+dubhe_cpe,setup_slack_ns,0.341862
+dubhe_cpe,synth_cells,47763
+dubhe_cpe,timed_endpoints,27246
+dubhe_cpe,wire_length_um,3.14818e+06
 dubhe_cpe-eco,bench_carriers_per_cycle,1
 dubhe_cpe-eco,bench_latency_cycles,45
 dubhe_cpe-eco,cell_area_um2,814898
