@@ -1013,7 +1013,7 @@ Release 4.1: requests near a symbol start, and the clock-pin relation
 ---------------------------------------------------------------------
 
 Release 4.1 mends two faults of release 4.0 (R98 and R100) in one new layout of the same outline, pins and
-macros. R99 and R101 to R103 were found as the work went.
+macros. R99, R101 and R102 were found as the work went.
 
 .. list-table::
    :header-rows: 1
@@ -1047,9 +1047,10 @@ macros. R99 and R101 to R103 were found as the work went.
        took the old values and one after a start that took the new values look the same, so the register
        interface alone cannot serve both that model and the mend.
      - minor
-     - None: the bench is locked. It runs in CI, where its failure is printed as a listed miss while its row
-       stands in ``tb/pending``.
-     - ``make unit-regif`` (fails, listed); ``make sim-requests`` on the block
+     - The locked bench's core model now answers a copy or load made while the fresh output is high two
+       cycles later, and takes no request again while its answer is on the way (R103). It passes on the
+       register interface and runs in CI.
+     - ``make unit-regif``; ``make sim-requests`` on the block
    * - R100
      - The integration notes asked for ``clk`` and ``axi_aclk`` within 150 ps of each other at the pins, and
        for each pin to be reached ahead of the chip's registers by its own balance offset, 1.820 and 0.949 ns
@@ -1079,3 +1080,46 @@ macros. R99 and R101 to R103 were found as the work went.
      - None in this release. ``STATUS[12]`` shows the load still pending after the reset, and a
        ``FRAME_POS`` write before the first start replaces it. The case is not covered by a test.
      - not covered
+
+Release 4.2: a start while the core's answer to a request is on the way
+-----------------------------------------------------------------------
+
+Release 4.2 mends one fault of release 4.1 (R103) in one new layout of the same outline, pins and macros.
+R104 was found as the work went.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R103
+     - ``FRAME_POS`` = p1 written about 80 cycles before a symbol start, then a second write p2 whose response
+       rises one edge before or at the edge S that samples the start's first carrier, and the symbol broken
+       off by a new start at S+1 or S+2. The start at S loads p2 and answers it two cycles late, since the
+       load holds a write of the last AXI cycle; until that answer the register side still shows the load
+       pending, and the start at S+1 or S+2 loaded p2 again. Every later symbol was then one position behind
+       the frame, with ``LATTICE_MISMATCH`` and held estimates until software wrote ``FRAME_POS`` again. The
+       apply took a second copy in the same window, which shows at no port because the registers cannot
+       change between the two starts.
+     - serious
+     - No start takes an apply or a position load while the core's answer to it is on the way: both guards
+       in the core controller look at the two late stages as well as the taken pulse.
+     - ``make sim-requests`` (a start at S broken after 1 to 4 carriers, the second request answered from
+       S-3 to S in both phases, with the position, the copy in force, the pending bits and the core's own
+       count of copies and loads checked); ``make sim-requests-fails``, which fails release 4.1's RTL at
+       exactly the eight runs with the new start at S+1 or S+2 and the response at S-1 or S
+   * - R104
+     - On release 4.2's netlist the trim of the ``axi_aclk`` chain after routing took three buffers off a chain
+       of seven ``sg13g2_buf_8`` and made the last one a ``sg13g2_buf_2``, foreseeing a largest gap of
+       0.047 ns; the hand-off then read ``axi_aclk`` reached 0.114 ns before ``clk`` at the slow corner,
+       against the limit of 0.05 ns. The weak last buffer's slow edge slowed the tree's root more at the slow
+       corner than the trim had foreseen from the chain as it stood.
+     - minor
+     - The trim runs in rounds, each on the last round's extraction, until the measured gap is within 0.03 ns
+       or the trim changes nothing. The second round added a buffer back and made the last one a
+       ``sg13g2_buf_8``.
+     - ``make handoff``, which fails over 0.05 ns at any corner; the flow's log (clock match)

@@ -265,6 +265,11 @@ Outcomes where requests meet
      - the later value is loaded, once: at the next symbol start if the later write's response rises at or
        before the ``clk`` edge that samples that start's first carrier, else that start loads the earlier
        value and the following start the later one
+   * - a symbol start one to four ``clk`` edges after a start that took an apply or a position load, with the
+       symbol broken off by the new start
+     - the new start takes neither request again: the position moves on by one from the loaded value,
+       ``FRAME_POS[31]`` and ``CTRL.apply`` read 0, and the copy taken at the earlier start stays in force, also
+       when that copy or load held a second write whose response rose at or just before the earlier start
    * - a W1C clear of a status bit in the same core cycle as a new event of that bit
      - the event wins and the bit stays set
    * - a ``CPT`` read or write while ``CTRL.enable`` or the enable in force is 1
