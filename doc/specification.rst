@@ -2244,14 +2244,13 @@ Release 4.0 is synthesized without the rewrites that the equivalence tool finds 
 of the default build, laid out as the same RTL (run 51), met every class with +0.335 ns and a skew of
 0.191 ns, but the tool left 174 of its compare points undecided after an hour.
 
-Release 4.1's layout (run 58) meets every class at sign-off, counted the same way: the reads +0.450 ns (CS0),
-the SRAM inputs +1.086 ns (CPT's write enable), the solver lanes +0.603 ns, the derotator +0.809 ns, sine and
-cosine +0.679 ns, the taps +0.529 ns, the ports +2.452 ns and the others +0.707 ns. Its tree's leaves aim at a
+Release 4.2's layout (run 63) meets every class at sign-off, counted the same way: the reads +0.342 ns (CS0),
+the SRAM inputs +1.421 ns (CPT's read enable), the solver lanes +0.692 ns, the derotator +0.745 ns, sine and
+cosine +0.799 ns, the taps +0.435 ns, the ports +2.504 ns and the others +0.766 ns. Its tree's leaves aim at a
 clock slew of 100 ps, and its ``axi_aclk`` tree reaches the AXI registers within 0.05 ns of the core
 registers' mean arrival at every corner (section Clocks, resets and modes), so the paths between the two
-clocks see nearly the same tree delay at both ends. Hold is +0.105 ns at the fast corner, with 232 hold
-cells added after routing, against 65 in a layout of the same netlist without the chain (run 57, where the
-AXI registers took the clock about 0.87 ns before the core registers).
+clocks see nearly the same tree delay at both ends. Hold is +0.098 ns at the fast corner, with 177 hold
+cells added after routing.
 
 Floorplan
 ---------
@@ -2605,7 +2604,7 @@ five taps.
 Release 4.0 synthesizes at 7.954 ns. Release 3.1's RTL gives 46,178 cells there against 45,025 at 9.943 ns,
 since synthesis sizes and restructures for the shorter period, and release 4.0's RTL 47,766 by sign-off's
 count with 5,516 registers, of which 350 drive the macro inputs. Synthesis leaves out the rewrites that the
-equivalence tool cannot decide (R97). Release 4.1's RTL gives 47,557 cells with 5,520 registers (run 58). The
+equivalence tool cannot decide (R97). Release 4.2's RTL gives 47,763 cells with 5,522 registers (run 63). The
 locked ceiling is 62,000 cells.
 
 Power
@@ -2618,8 +2617,9 @@ about 151,600 cycles, with ``KERNEL_SIG`` written to 0 before the first apply, s
 applied. The activity window, which is the time base of every figure below, is the whole run: 153,687 cycles
 of ``clk``, 1,222,427 ns at 7.954 ns and 1,528,265 ns at 9.943 ns. Release 2.1 draws 28.07 mW (run 32),
 release 3.0 24.98 mW (run 40) and release 3.1 22.50 mW (run 45), all at 100.57 MHz. Release 4.0 draws
-29.57 mW at 125.71 MHz (run 54) and 23.66 mW at 100.57 MHz on the same layout (``make power-figures``), and
-release 4.1 29.07 mW at 125.71 MHz (run 58) and 23.26 mW at 100.57 MHz (run 61).
+29.57 mW at 125.71 MHz (run 54) and 23.66 mW at 100.57 MHz on the same layout (``make power-figures``),
+release 4.1 29.07 mW at 125.71 MHz (run 58) and 23.26 mW at 100.57 MHz (run 61), and release 4.2 29.44 mW at
+125.71 MHz (run 63) and 23.55 mW at 100.57 MHz (run 66).
 
 Release 3.0 kept release 2.1's RTL and recovered power in synthesis and layout. Synthesis turns every timed
 register enable into a clock gate of the kit's scan clock gate, in sets of up to eight registers, and the
@@ -2684,9 +2684,18 @@ the registers 0.08 mW more, from a synthesis and placement of a netlist that dif
 cells are 930 against 1,171, and the macros and the SRAM accesses are release 4.0's. With release 4.0's flow
 the same netlist drew 29.97 mW (run 57), since its tree came out larger (R95).
 
-At 125.71 MHz every line but leakage is 1.25 times its figure at 100.57 MHz. The idle power is 5.51 mW at
-125.71 MHz (release 3.1: 4.06 mW at 100.57 MHz), and the workload with ``KERNEL_SIG`` at 198 draws
-29.57 mW.
+Release 4.2 draws 0.37 mW more than release 4.1 at 125.71 MHz (``make power-breakdown`` on run 63's layout
+against run 58's, run 65), with the same SRAM accesses and a netlist that differs in two gates of the core
+controller. The clock network gives 0.34 mW of it: the ``clk`` tree has 207 buffers ahead of the gates against
+181 (+0.17 mW) and 1,862 behind them against 1,863 (+0.23 mW), while the ``axi_aclk`` tree with its chain has
+27 buffers ahead of its gates against 50 (-0.07 mW). Combinational logic draws 0.06 mW more and the registers
+0.03 mW less. The hold cells are 1,150 against 930 (+0.04 mW), and 23 of them, added by the repairs at the
+tree and global routing steps, drive ``ce_*`` outputs directly. The tree builder's result moves this much
+between near-identical netlists (R95); release 4.2 stays 0.38 mW inside the target of 29.82 mW.
+
+At 125.71 MHz every line but leakage is 1.25 times its figure at 100.57 MHz. Release 4.0's idle power is
+5.51 mW at 125.71 MHz (release 3.1: 4.06 mW at 100.57 MHz), and its workload with ``KERNEL_SIG`` at 198 draws
+29.57 mW; release 4.2's are 5.39 and 29.44 mW (run 66).
 
 ``make power-breakdown SIGNOFF_OUT=<folder>`` breaks the figure down from a release's sign-off output folder
 and writes the tables of this section to ``build/power/breakdown.rst``, with the same lines in
@@ -3818,22 +3827,28 @@ and the units that the release does not change are release 3.1's text. The testb
 7.954 ns (as sign-off runs it) and at 9.943 ns (``make sim PERIOD_NS=9.943``), and the assertions of ``make
 sim-assert`` and the gate-level runs from random starts pass on the new RTL and netlist.
 
-Release 4.1 changes the register interface and the core controller where a symbol start meets an apply or a
-position write (interface specification, section Outcomes where requests meet). The directed testbench
-``tests/requests/dubhe_requests_tb.sv`` (``make sim-requests``, in CI, and an extra bench of sign-off's
-coverage and mutants) drives the block cycle by cycle. It places the handshake of a write at every ``clk``
-edge from eight before to three after the edge S that samples a symbol start, in both phases of S against
-``axi_aclk``, for a second apply with a mode change pending, a gain written with it, a second position with a
-load pending, a position load kept over a core reset, and a lone apply or position. After S and after the
-next start it checks the mode and position in force and the pending bits, and it compares every output
+Releases 4.1 and 4.2 change the register interface and the core controller where a symbol start meets an
+apply or a position write (interface specification, section Outcomes where requests meet). The directed
+testbench ``tests/requests/dubhe_requests_tb.sv`` (``make sim-requests``, in CI, and an extra bench of
+sign-off's coverage and mutants) drives the block cycle by cycle. It places the handshake of a write at every
+``clk`` edge from eight before to three after the edge S that samples a symbol start, in both phases of S
+against ``axi_aclk``, for a second apply with a mode change pending, a gain written with it, a second position
+with a load pending, a position load kept over a core reset, and a lone apply or position. After S and after
+the next start it checks the mode and position in force and the pending bits, and it compares every output
 carrier of both symbols with one of two reference runs of the same stimulus, the one that the rule picks; the
-references are held to the rule too. ``make sim-requests-fails`` runs the bench on release 4.0's RTL (commit
-``70a3e14``) and passes only if it fails there, which it does at S-3 and S-2 in the four scenarios with a
-request pending. ``make compare-release`` and ``make compare-macro-pins`` now compare against release 4.0's
-RTL: no case places a write inside the window that the change acts on, and every output port, register read
-and SRAM pin is release 4.0's in every cycle of all 16 runs and cases. The equivalence tool's release proofs
-were not run, since the two releases differ in that window by design. The locked register unit bench fails
-on the new handshake (R99) and stands on the pending list.
+references are held to the rule too. For a second position and a second apply answered from S-3 to S, in both
+phases, it also breaks the symbol at S after 1 to 4 carriers by a new start, checks the position and the copy
+in force after the new start and after the next one, the pending bits and a ``MODE`` written after S that no
+start may take, counts the copies and loads that the core makes from S to the new start (a second copy of
+unchanged values shows at no port), and compares the outputs with a reference whose second request comes well
+before S. That makes 140 runs. ``make sim-requests-fails`` runs the bench on release 4.1's RTL (commit
+``b207055``) and passes only if the runs that fail there are exactly those listed in
+``tests/requests/release_4_1_fails.txt``: the eight with the new start at S+1 or S+2 and the second response
+at S-1 or S. The locked register unit bench (``make unit-regif``) models the core's handshake and passes.
+``make compare-release`` and ``make compare-macro-pins`` compare against release 4.1's RTL (commit
+``b207055``): no case breaks a symbol just after a start that took a request, and every output port, register
+read and SRAM pin is release 4.1's in every cycle of all 16 runs and cases. The equivalence tool's release
+proofs are not run, since the two releases differ in that window by design.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -3864,19 +3879,21 @@ Known weaknesses
   section Size). Release 3.0's clock gates replace the enable multiplexers, and it synthesizes to 44,593
   cells at 54.82% of the L core at first placement. Release 3.1's gates and enables bring it to 45,025 cells,
   25 over that target, at 54.95%. Release 4.0 synthesizes to 47,766 cells at 7.954 ns, 55.92% at first
-  placement against its bound of 57% and 57.23% routed, and release 4.1 to 47,557 cells, 55.93% at first
-  placement and 57.03% routed.
-- CPT's inputs are still formed by logic from the register interface's table access (R94). They keep 1.09 ns
-  of setup at the slow corner in release 4.1 (run 58), and they set the 256x16 lead window's upper bound of
+  placement against its bound of 57% and 57.23% routed, release 4.1 to 47,557 cells, 55.93% at first
+  placement and 57.03% routed, and release 4.2 to 47,763 cells, 55.92% at first placement and 57.14% routed
+  (run 63).
+- CPT's inputs are still formed by logic from the register interface's table access (R94). They keep 1.42 ns
+  of setup at the slow corner in release 4.2 (run 63), and they set the 256x16 lead window's upper bound of
   2.10 ns.
 - The register tree's insertion delay moved by up to 0.6 ns between trial layouts of nearly the same netlist
-  (R95), and the clock power with it: release 4.1's RTL differs from release 4.0's in two units, and with
-  release 4.0's flow its tree drew 0.24 mW more. Each release's figures hold for its own layout only.
-- The ``axi_aclk`` chain is set after routing by whole buffers and the last buffer's size, and its delay
-  changes with the corner more than the ``clk`` tree's does, so the offsets cannot be equal at every corner:
-  release 4.1's differ by 0.040 ns at the slow corner against a limit of 0.05 ns.
-- The locked unit bench of the register interface models the core with a taken pulse from the start's own
-  edge, and fails on the mended handshake in 22 episodes (R99). It stands on the pending list.
+  (R95), and the clock power and skew with it: release 4.1's RTL differs from release 4.0's in two units, and
+  with release 4.0's flow its tree drew 0.24 mW more; release 4.2's differs from release 4.1's in two gates,
+  and its tree came out with a skew of 0.185 ns at the slow corner against 0.134 ns, which the balance after
+  routing did not narrow. Each release's figures hold for its own layout only.
+- The ``axi_aclk`` chain is set after routing by whole buffers and the last buffer's size, in rounds on the
+  measured offsets, and its delay changes with the corner more than the ``clk`` tree's does, so the offsets
+  cannot be equal at every corner: release 4.2's differ by at most 0.032 ns (fast corner) against a limit of
+  0.05 ns. A weak last buffer widens the spread between the corners (R104).
 - A core reset within five ``clk`` edges after a start that loaded ``FRAME_POS`` leaves the load pending, and
   the first start after the reset loads that position again (R102). No test covers the case.
 - The release proofs of release 3.1 against release 3.0 compare the classifier's split power registers by
