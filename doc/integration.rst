@@ -215,9 +215,9 @@ bound is 0.20 ns at every corner, and the lead must lie in the following windows
      - -5.10 to 1.70
      - -5.15 to 1.75
 
-A negative bound means that the macro may take the clock after the registers. In run 58 the check reads:
+A negative bound means that the macro may take the clock after the registers. In run 63 the check reads:
 
-.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 58)
+.. list-table:: Register clock arrival and skew, and SRAM clock lead (``make check-clocks``, run 63)
    :header-rows: 1
 
    * - Corner
@@ -227,31 +227,33 @@ A negative bound means that the macro may take the clock after the registers. In
      - Lead of the 1024x64 macros (ns)
      - Lead of CPS and CPT (ns)
    * - slow
-     - 1.851 to 1.986
-     - 0.134
-     - 0.050
-     - 0.967 to 1.279
-     - 0.526 to 0.995
-   * - typical
-     - 1.179 to 1.284
-     - 0.105
+     - 1.725 to 1.910
+     - 0.185
      - 0.040
-     - 0.590 to 0.836
-     - 0.361 to 0.629
+     - 0.822 to 1.272
+     - 0.541 to 0.892
+   * - typical
+     - 1.106 to 1.233
+     - 0.128
+     - 0.040
+     - 0.497 to 0.822
+     - 0.366 to 0.548
    * - fast
-     - 0.785 to 0.877
-     - 0.093
-     - 0.028
-     - 0.364 to 0.575
-     - 0.246 to 0.416
+     - 0.747 to 0.845
+     - 0.098
+     - 0.035
+     - 0.312 to 0.566
+     - 0.262 to 0.361
 
 The check reads late arrivals from the clock pins with the driving cell and the on-chip variation of the
 block's constraints, so its figures lie above the register insertion delay of section Timing views, which
 is read at a slew of 0 on the clock pin and without the variation.
 
 Hold is repaired in the layout flow after routing, on parasitics extracted for each corner, with the output
-ports left to sign-off's timer (the router reads them tighter). ``make layout-hold-report`` holds the flow's
-20 worst hold paths at the fast corner to sign-off's slack at the same endpoints, within 20 ps.
+ports left to sign-off's timer (the router reads them tighter). The earlier repairs at the tree and global
+routing steps do time the output ports, and in run 63 they left 23 hold buffers that drive ``ce_*`` outputs
+directly (none in release 4.1). ``make layout-hold-report`` holds the flow's 20 worst hold paths at the fast
+corner to sign-off's slack at the same endpoints, within 20 ps.
 
 Port budgets
 ------------
