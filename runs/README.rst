@@ -508,6 +508,54 @@ of the recorded run, written by ``signoff run --record``.
      -
      -
      -
+   * - 62, release 4.2's trials base, A and B, each to GDS, base and A with sign-off's slack and power
+     - layout, slack and power
+     - +0.342 (base, A)
+     - 0
+     - +0.096 (base), +0.098 (A)
+     - not read
+     - 0 router
+     -
+   * - 63, release 4.2 recorded from a clean checkout
+     - sign-off
+     - +0.342
+     - 0
+     - +0.098
+     - not read
+     - 0 router, 0 kit DRC (main rules)
+     - 878,821
+   * - 64, release bars on run 63
+     - sign-off
+     - +0.342
+     - 0
+     - +0.098
+     - as run 63
+     - 0 router, 0 kit DRC (main rules)
+     - 878,821
+   * - 65, sign-off's power of run 63 broken down beside run 58's
+     - power
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 66, sign-off's power on run 63's layout at 100.57 MHz, at ``KERNEL_SIG`` 198 and idle
+     - power
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 67, the kit's extra DRC rules on release 4.2's GDS
+     - DRC
+     -
+     -
+     -
+     -
+     - 0 kit DRC (main and extra rules)
+     -
 
 Run 6 was ``make signoff`` from a clean checkout of commit ``0346671``, on the same RTL and flow as run 5. It
 rebuilt the layout from synthesis and gave the same figures, so the record check passed against
@@ -580,3 +628,8 @@ Runs 57 to 61 are release 4.1, recorded in "Runs 57 to 61: release 4.1". Run 57 
 synthesis with sign-off's slack and, where it was a candidate, its power, and a rebuild of release 4.0 from
 its commit, which gave run 54's power and skew. Run 58 recorded release 4.1, run 59 applied the release bars,
 run 60 ran the kit's extra DRC rules on its GDS and run 61 measured its power at the other operating points.
+
+Runs 62 to 67 are release 4.2, recorded in "Runs 62 to 67: release 4.2". Run 62 is the trials of the
+``axi_aclk`` chain's trim after routing on release 4.2's synthesis. Run 63 recorded release 4.2, run 64
+applied the release bars, run 65 broke its power down beside release 4.1's, run 66 measured its power at the
+other operating points and run 67 ran the kit's extra DRC rules on its GDS.
