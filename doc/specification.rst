@@ -3848,7 +3848,9 @@ at S-1 or S. The locked register unit bench (``make unit-regif``) models the cor
 ``make compare-release`` and ``make compare-macro-pins`` compare against release 4.1's RTL (commit
 ``b207055``): no case breaks a symbol just after a start that took a request, and every output port, register
 read and SRAM pin is release 4.1's in every cycle of all 16 runs and cases. The equivalence tool's release
-proofs are not run, since the two releases differ in that window by design.
+proofs are not run, since the two releases differ in that window by design. On release 4.2's RTL ``make
+sim-assert`` passes all 16 runs, and on its synthesized netlist ``make -j4 gate-random-start`` passes the
+``startup`` and ``resets`` runs from random starts at seeds 1 and 2 (run 63's checkout).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

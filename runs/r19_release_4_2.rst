@@ -187,6 +187,16 @@ Run 66: power at the other operating points
    power-idle: 5.393 mW on the run +test=idle, mode func, corner typ_1p20V_25C
    power-workload_100: 23.55 mW on the run +test=workload, mode func, corner typ_1p20V_25C
 
+On run 63's checkout ``make -j4 gate-random-start`` ran the ``startup`` and ``resets`` runs on the synthesized
+netlist from random two-state starts, in 8 minutes:
+
+.. code-block:: text
+
+   pass startup seed 1: test startup: 88337 cycles, 0 errors, 0 warnings
+   pass startup seed 2: test startup: 88337 cycles, 0 errors, 0 warnings
+   pass resets seed 1: test resets: 168651 cycles, 0 errors, 0 warnings
+   pass resets seed 2: test resets: 168651 cycles, 0 errors, 0 warnings
+
 Run 67: the kit's extra DRC rules
 ---------------------------------
 
