@@ -145,6 +145,16 @@ failing the offsets check on its copy moved by 0.2 ns, as it must:
      - 0.039% (0.467 mV)
      - 0.034% (0.413 mV)
 
+On run 63's checkout ``make -j4 gate-random-start`` ran the ``startup`` and ``resets`` runs on the synthesized
+netlist from random two-state starts, in 8 minutes:
+
+.. code-block:: text
+
+   pass startup seed 1: test startup: 88337 cycles, 0 errors, 0 warnings
+   pass startup seed 2: test startup: 88337 cycles, 0 errors, 0 warnings
+   pass resets seed 1: test resets: 168651 cycles, 0 errors, 0 warnings
+   pass resets seed 2: test resets: 168651 cycles, 0 errors, 0 warnings
+
 Run 64: the release bars
 ------------------------
 
@@ -186,16 +196,6 @@ Run 66: power at the other operating points
    power-workload_198: 29.44 mW on the run +test=workload_198, mode func, corner typ_1p20V_25C
    power-idle: 5.393 mW on the run +test=idle, mode func, corner typ_1p20V_25C
    power-workload_100: 23.55 mW on the run +test=workload, mode func, corner typ_1p20V_25C
-
-On run 63's checkout ``make -j4 gate-random-start`` ran the ``startup`` and ``resets`` runs on the synthesized
-netlist from random two-state starts, in 8 minutes:
-
-.. code-block:: text
-
-   pass startup seed 1: test startup: 88337 cycles, 0 errors, 0 warnings
-   pass startup seed 2: test startup: 88337 cycles, 0 errors, 0 warnings
-   pass resets seed 1: test resets: 168651 cycles, 0 errors, 0 warnings
-   pass resets seed 2: test resets: 168651 cycles, 0 errors, 0 warnings
 
 Run 67: the kit's extra DRC rules
 ---------------------------------
